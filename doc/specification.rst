@@ -1,0 +1,583 @@
+=========================
+gusto-dpi Specification
+=========================
+
+1 Design
+========
+
+gusto-dpi is one slice of the web gateway's signature scanner. The chip carries eight slices, one
+for each 100 GbE port. A slice takes the compressed HTTP bodies of its port, inflates each DEFLATE
+stream (RFC 1951) and runs a multi-pattern automaton over the inflated bytes. A copy whose source
+bytes show that no pattern can complete inside it is skipped, so most repeated text is not scanned
+a second time. Matches and requests for software help leave the slice as 64-bit events.
+
+The slice is built in ASAP7 with OpenROAD-flow-scripts. It runs at 900 MHz and holds about 50,000
+cells (estimate) and 12 SRAM macros with three engines. What is seen at the ports and registers is
+given in the Interface Specification. The clock, reset, power and pin data needed by the chip are
+given in the Integration Notes.
+
+1.1 Levels
+----------
+
+The slice is built as two levels. The engine (``gusto_engine``) is hardened once and placed up to
+three times (``u_engine0`` to ``u_engine2``). The top (``gusto_dpi``) holds the ingress
+dispatcher, the event merge, the AHB-Lite slave, the register crossing and the reset
+synchronizers.
+
+The number of engines is the top's parameter ``NUM_ENGINES``. It is 2 or 3, planned as 3, and is
+set after the first synthesis to come nearest 50,000 cells over both levels. Two engines give 8
+macros and three give 12.
+
+1.2 Throughput
+--------------
+
+The core clock is set by the port rate. A 128-bit beat at 900 MHz carries 115.2 Gb/s, which is one
+100 GbE port with room for headers. Compressed bodies are under a tenth of the port's bytes, so
+each engine is sized for the inflated rate of one body at a time. The targets per engine are one
+literal or unskipped byte per cycle and 16 skipped bytes every two cycles. Section 7.2 gives the
+figures that the testbench measures.
+
+2 Engine
+========
+
+Each engine works on one body at a time. Its units are listed below in data-flow order.
+
++-----------------------------+--------------------------------------------------------------+------------------------------+
+| Unit                        | Job                                                          | Storage                      |
++=============================+==============================================================+==============================+
+| Input buffer and bit window | Takes beats from the dispatcher, detects the framing, strips | 4 beats of 16 bytes in flops |
+|                             | a gzip or zlib header and consumes its trailer, packs bytes, |                              |
+|                             | refills a 64-bit window with up to 32 bits a cycle           |                              |
++-----------------------------+--------------------------------------------------------------+------------------------------+
+| Huffman decoder             | Block headers, stored, fixed and dynamic blocks, code-length | 128x64 SRAM, limit, base and |
+|                             | decode, canonical table build, symbol decode                 | count registers              |
++-----------------------------+--------------------------------------------------------------+------------------------------+
+| Symbol resolve              | Literal, length, distance and extra bits, distance checks    | 8-entry command queue        |
++-----------------------------+--------------------------------------------------------------+------------------------------+
+| Copy unit                   | History write, copy reads, forwarding of recent bytes, byte  | Two 256x256 SRAM banks,      |
+|                             | rotate, skip decision, tail rescan                           | 48-byte recent-byte buffer   |
++-----------------------------+--------------------------------------------------------------+------------------------------+
+| Matcher                     | Byte class, automaton step, depth and match flag of each     | 256x256 SRAM, class map in   |
+|                             | byte, match events                                           | flops                        |
++-----------------------------+--------------------------------------------------------------+------------------------------+
+| Engine control              | Clock gate enable, reset register, configuration access,     | 4-entry event FIFO           |
+|                             | status                                                       |                              |
++-----------------------------+--------------------------------------------------------------+------------------------------+
+
+The front of the engine (input buffer to symbol resolve) hands the back (copy unit and matcher) one
+command at a time from the command queue. A command is a literal, a copy (length 3 to 258,
+distance 1 to 8192), the end of the body or a slow-path request. The framing rules are given in the
+Interface Specification, section 4.
+
+2.1 One-cycle loops
+-------------------
+
+Three loops close in one cycle and set the engine's clock. Their budgets are derived in
+section 6.1.
+
+1. **Bit-window advance.** The window register feeds fifteen comparisons against the left-aligned
+   code limits of the current table. The shortest length whose limit exceeds the window prefix is
+   the code length, and the window shifts by it in the same cycle. The symbol index leaves the
+   loop and addresses the 128x64 SRAM, which gives the symbol one cycle later. Each code length
+   keeps three counts of its codes in canonical order: literals, literals with the end-of-block
+   code, and those with lengths 3 to 10, which carry no extra bits. The distance table keeps a
+   count of codes 0 to 3 in the same way. A literal is therefore known before its symbol is read
+   and runs at one a cycle. A length and distance pair takes three cycles, or two when neither
+   carries extra bits. Lengths of 11 and more stall once for their extra bits, which their copy of
+   at least 11 cycles hides.
+2. **Skip decision.** A registered history word (16 source bytes with their depths and flags, and
+   the word's summary bits) selects the next read. This is either the next word of the copy or the
+   word where a rescan starts. The address reaches both banks in the same cycle. A skipped span
+   moves 16 bytes every two cycles.
+3. **Automaton step.** The table's output word (the current state's row) goes through a 28-to-1
+   selection by the class of the next byte, which was registered one cycle earlier. The selected
+   state addresses the table again.
+
+2.2 Skip rules
+--------------
+
+A full scan of the inflated text enters a state after every byte. Patterns are at most 63 bytes
+long, so the depth of a state (the length of its string) fits in 6 bits. The table compiler refuses
+a longer pattern. Each byte is written to history with a depth and a match flag. The stored depth
+is never below the true depth, and the flag is set wherever a match ends. The skip rules rely on
+that invariant alone.
+
+1. The head of a copy is scanned until the automaton's depth is no longer than the number of copy
+   bytes scanned so far.
+2. The middle is skipped. Each skipped byte is written with its source depth, limited to its offset
+   in the copy plus one, and with its source flag.
+3. The tail is rescanned from the root state, starting as many bytes before the copy's end as the
+   source depth at that end, but no earlier than the copy's first byte. The rescan only restores
+   the automaton state. Tail bytes keep the depths and flags of rule 2, because a rescan from the
+   root gives depths below the true ones.
+
+Once the head scan ends, the string of the current state lies inside the copy, and it stays there
+because depth and offset grow by at most one per byte. A rescan that starts at the copy's first
+byte therefore loses no state.
+
+Rescans read the copy's destination bytes, which have already been written or are forwarded, and
+never its source. At a distance near 8192 the copy's own writes replace its source words in the
+window, so the source can no longer be read by the time the tail is rescanned.
+
+Revision A reports a match wherever the full scan enters a match state, except where the string of
+that state lies wholly inside one copy. Revision B reports those matches as well. It scans in full
+from the first source word of a copy that carries a match flag. When that word is the copy's first
+source word, the head scan continues from its running state. A later flagged word restarts the
+scan at the root, at that word's first byte minus the stored depth of the byte before it, and no
+earlier than the copy's first byte. The exact rules of both revisions are given in the Interface
+Specification, section 5.
+
+2.3 Recent bytes
+----------------
+
+History words reach their bank several cycles after their last byte leaves the matcher. The copy
+unit therefore keeps the last 48 inflated bytes with their depths and flags in flops and forwards
+from them whenever a source byte is newer than the last word written. A copy with a distance under
+16 repeats its last bytes from that buffer. A step whose source byte still waits for its depth
+stalls.
+
+After forwarding, one any-flag bit is registered for each 16-byte source group. Change 1 reads
+this bit in the skip decision, because a copy served from the recent-byte buffer has no history
+word to read it from. Revision A computes the bit and keeps it for change 1 (section 8.2).
+
+2.4 Slow path
+-------------
+
+A copy whose distance exceeds 8192 bytes or exceeds the bytes inflated so far, a format error, a
+body that ends before its final block, and bytes after the final block and its trailer end the
+engine's work on a body. The engine emits a SLOW_PATH event with the reason and the inflated
+offset, drops the rest of the body's beats and ends with a BODY_END event. The reasons and offsets
+are given in the Interface Specification, section 6.
+
+3 Memories
+==========
+
+Every memory is a platform fakeram macro behind a wrapper. Reads are registered and return the old
+data on a read during a write. There is no write mask. The output is undefined in a cycle after one
+with the chip enable low, so a unit that needs a word held keeps it in flops. Each macro has a
+typical timing view only, so sign-off derates it by 10%. The macros of one engine are listed below.
+
++------------------+-------+--------------+----------------------------------------------------------+
+| Macro            | Count | Size (um)    | Contents                                                 |
++==================+=======+==============+==========================================================+
+| fakeram7_256x256 | 3     | 33.25 x 84.0 | History bank 0 (even words), history bank 1 (odd words), |
+|                  |       |              | automaton table                                          |
++------------------+-------+--------------+----------------------------------------------------------+
+| fakeram7_128x64  | 1     | 16.72 x 21.6 | Code lengths (4 bits each, 20 words) and symbols in      |
+|                  |       |              | canonical order                                          |
++------------------+-------+--------------+----------------------------------------------------------+
+
+The window is the last 8192 inflated bytes. The word address of a byte is ``position[12:4]`` and
+its bank is ``position[4]``. A history word is laid out as follows.
+
++---------+------------------------------------------------------------------------+
+| Bits    | Content                                                                |
++=========+========================================================================+
+| 239:0   | 16 lanes of 15 bits, byte 0 in the lowest lane, each holding the byte, |
+|         | its 6-bit depth and its match flag                                     |
++---------+------------------------------------------------------------------------+
+| 255:240 | Summary of the word, with the any-flag bit in bit 240                  |
++---------+------------------------------------------------------------------------+
+
+The summary is written in both revisions. An automaton word holds one state's row, laid out as
+follows.
+
++---------+------------------------------------------------------+
+| Bits    | Content                                              |
++=========+======================================================+
+| 223:0   | Next state for class c in bits 8c+7:8c (c = 0 to 27) |
++---------+------------------------------------------------------+
+| 229:224 | Depth of the state                                   |
++---------+------------------------------------------------------+
+| 230     | Match flag                                           |
++---------+------------------------------------------------------+
+| 246:231 | Match ID                                             |
++---------+------------------------------------------------------+
+| 255:247 | Zero                                                 |
++---------+------------------------------------------------------+
+
+The class map (256 entries of 5 bits) is kept in flops in each engine. The fixed Huffman code is
+decoded by logic, so only dynamic blocks build the SRAM table.
+
+4 Clocks, Resets and Modes
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. They are given below.
+
++------------+--------+-------------+-------------+--------------------------------------+
+| Clock      | Period | Setup       | Hold        | Domain                               |
+|            | (ns)   | uncertainty | uncertainty |                                      |
+|            |        | (ps)        | (ps)        |                                      |
++============+========+=============+=============+======================================+
+| core_clk   | 1.111  | 33          | 8           | Engines, ingress, event merge, core  |
+|            |        |             |             | registers, core half of the crossing |
++------------+--------+-------------+-------------+--------------------------------------+
+| fabric_clk | 2.000  | 60          | 8           | AHB-Lite slave, fabric half of the   |
+|            |        |             |             | crossing                             |
++------------+--------+-------------+-------------+--------------------------------------+
+
+4.2 Modes
+---------
+
+Two modes are timed. Their settings are given below.
+
++-------+---------------------------------------------------+---------+-----------+
+| Mode  | Clocks                                            | scan_en | test_mode |
++=======+===================================================+=========+===========+
+| func  | Both clocks at the periods of section 4.1         | 0       | 0         |
++-------+---------------------------------------------------+---------+-----------+
+| shift | Both clock ports carry the tester's 100 MHz shift | 1       | 1         |
+|       | clock (10 ns)                                     |         |           |
++-------+---------------------------------------------------+---------+-----------+
+
+4.3 Clock gates
+---------------
+
+Each engine has one clock gate at the root of its tree, behind a wrapper around ``ICGx1``, with
+``test_mode`` on its test enable. The gate is enabled while the engine is busy, while the
+dispatcher presents a beat to it, while a configuration access to it is pending, while its event
+FIFO is not empty and while its reset register is asserted. The reset register and the gate are
+the only logic of the engine on the ungated clock. This lets the register sample the end of a
+reset while the gate is closed.
+
+4.4 Resets
+----------
+
+Each domain has its own reset pin (``core_rst_n`` and ``fabric_rst_n``). It is asserted
+asynchronously and released through a synchronizer in the top. Every other flop has a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous one. The engines receive the
+synchronized core reset through their own reset registers, one cycle later than the top. Pure data
+storage and data pipelines have no reset, and the class map and automaton table keep their
+contents through a core reset.
+
+The minimum length of each reset clears both synchronizers, the engines' reset registers and the
+crossing handshake. The lengths, the cycle from which each port works and the effect of each reset
+alone are given in the Interface Specification, section 8.
+
+4.5 Register crossing
+---------------------
+
+Register accesses cross from the fabric domain to the core domain by a four-phase request and
+acknowledge handshake, one access at a time. The held address, data and direction have no reset
+and load only while request and acknowledge are both low. The core domain sees the fabric domain's
+reset through a synchronizer and the fabric domain sees the core's, and each half of the handshake
+is cleared when either side resets. An access cut by either reset is therefore performed once with
+its own address and data, or not at all.
+
+5 Floorplan and Power
+=====================
+
+5.1 Outline
+-----------
+
+The top is a rectangle of 1.5 to 1 with its long side east to west. The core area is the
+synthesized cell area of both levels plus the macro area, divided by the starting utilization of
+52%. The outline is fixed at RTL freeze from the measured areas. The first estimate is given below.
+
++---------------+------------------+---------------------------+------------------+
+| Item          | Cells (estimate) | Cell area (um2, estimate) | Macro area (um2) |
++===============+==================+===========================+==================+
+| One engine    | 14,000           | 2,300                     | 8,740            |
++---------------+------------------+---------------------------+------------------+
+| Three engines | 42,000           | 6,900                     | 26,220           |
++---------------+------------------+---------------------------+------------------+
+| Top logic     | 7,000            | 1,200                     |                  |
++---------------+------------------+---------------------------+------------------+
+| Total         | 49,000           | 8,100                     | 26,220           |
++---------------+------------------+---------------------------+------------------+
+
+The macro area of one engine is 3 x 33.25 x 84.0 um2 plus 16.72 x 21.6 um2, which is 8,740 um2.
+The core area is (8,100 + 26,220) / 0.52, or about 66,000 um2. At 1.5 to 1 the width is the square
+root of 1.5 x 66,000 um2, so the core is about 315 x 210 um (estimate). The placement below fits
+that outline with three engines. A two-engine outline is derived in the same way if the count is 2.
+
+5.2 Top placement
+-----------------
+
+Pins are placed on three sides: ingress on the west, events on the east, and AHB-Lite, clocks,
+resets and scan on the north. A band 20 um high along the north edge holds the top logic. The
+ingress registers sit at its west end beside the ``s_axis_`` pins, the AHB slave and the crossing
+at its middle under the north pins, and the event merge and output registers at its east end
+beside the ``ev_`` pins.
+
+The three engines stand in a row below the band, each 93 x 188 um, with their pins on their north
+edges facing the band. A gap of 36 um between engine 0 and engine 1 holds the keep-out, so the
+engines start at x = 0, 129 and 222 um and the width is 3 x 93 + 36 = 315 um. The height is the
+band plus an engine, 20 + 188 = 208 um, within the 210 um of the outline.
+
+The keep-out is 30 x 30 um at (96, 30) to (126, 60) um, off center in the south half, for the
+chip's thermal sensor and process monitor. It has a placement blockage and routing blockages on M1
+to M4, power rails included. The part of the gap above it carries top logic and the dispatcher's
+bus to engine 0.
+
+With these sizes an engine holds 11,040 um2 of cells and macros in 17,484 um2 (63%, estimate). The
+band and the gap outside the keep-out give the top logic about 12,200 um2 for 1,200 um2 of cells.
+The whole core is at 34,320 / 66,150 um2, or 52%.
+
+5.3 Engine placement
+--------------------
+
+Inside each engine the macros form two columns, each inset 4 um from the engine's outer edge.
+History bank 0 (MY, pins east) and bank 1 (R0, pins west) face each other across an 18.5 um channel
+in the north half, and the copy unit sits in the channel between their pin edges. The width is
+4 + 33.25 + 18.5 + 33.25 + 4 = 93 um. The automaton table (MY, pins east) stands in the south-west
+with the matcher beside its pins. The 128x64 SRAM (R0, pins west) stands in the south-east with
+the decoder around it. The input buffer is at the north edge. Two 84 um macros in a column leave
+20 um of the engine's 188 um height for the input buffer and the space between them.
+
+Macros are placed only as R0 or MY, because their pins are on M4 and M4 is horizontal. The rows in
+the 4 um insets carry spare groups and taps, placed there by script because the flow's tap command
+skips rows this short.
+
+5.4 Layers and power
+--------------------
+
+Signals route on M1 to M7 at both levels. The engine's grid has M1 and M2 rails, M5 and M6 straps,
+and M7 straps that are its power pins. The top adds M8 and M9 straps over the whole core and its own
+M1 to M7 grid in the band and the gap. The top is fed at modelled bump sites on M9, as the
+Integration Notes state.
+
+The static IR-drop limit of 3% per rail is shared out as 1% inside the engine and 2% at the top,
+because the drops of the two levels add. It is checked at 3 mW for each 256x256 macro and 1 mW for
+each 128x64 macro.
+
+6 Budgets
+=========
+
+6.1 One-cycle loops
+-------------------
+
+The one-cycle loops are budgeted at SS (0.63 V, 100 C) with 33 ps of setup uncertainty and 5%
+derate on cells and nets. The SRAM figures are the library's 218 ps clock to output and 50 ps
+setup with the 10% derate of a typical-only view. A scan flop's clock to output is taken as 110 ps
+and its setup as 35 ps. The time left for logic and wire is the 1,111 ps period less the fixed
+costs, divided by 1.05 for the derate and rounded down to 5 ps. The budgets are listed below.
+
++-----------------------------+----------------------------------------+-----------+
+| Path                        | Fixed costs (ps)                       | Left for  |
+|                             |                                        | logic and |
+|                             |                                        | wire (ps) |
++=============================+========================================+===========+
+| Automaton step, SRAM out to | 240 clock to output, 55 setup, 33      | 745       |
+| SRAM address                | uncertainty                            |           |
++-----------------------------+----------------------------------------+-----------+
+| Skip decision, flop to both | 110 clock to output, 55 setup, 33      | 725       |
+| banks' address              | uncertainty, 150 reserved for change 1 |           |
++-----------------------------+----------------------------------------+-----------+
+| Bit-window advance, flop to | 110 clock to output, 35 setup, 33      | 885       |
+| flop                        | uncertainty                            |           |
++-----------------------------+----------------------------------------+-----------+
+
+For example, the automaton step leaves 1,111 - 240 - 55 - 33 = 783 ps, and 783 / 1.05 gives
+745 ps. A gate at SS costs roughly 15 to 25 ps. Flop-to-flop paths are therefore kept under about 12 to
+14 gate levels plus wire, with no more than one 16-bit adder or comparator chain in series in one
+cycle.
+
+6.2 Ports
+---------
+
+Every port is registered at its edge. Budgets count from the mean clock arrival at the port
+registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 4 fF. The ingress figure
+also applies to ``s_axis_tready`` and the events figure to ``ev_credit``, because the requirements
+give one figure for each interface. The port budgets are derived in the same way as in section 6.1
+and are listed below.
+
++---------------------------+------------+-----------------------------------------+-----------+
+| Path                      | Clock      | Fixed costs (ps)                        | Left for  |
+|                           |            |                                         | logic and |
+|                           |            |                                         | wire (ps) |
++===========================+============+=========================================+===========+
+| Ingress pin to register   | core_clk   | 450 input delay, 33 uncertainty, 35     | 560       |
+|                           |            | setup                                   |           |
++---------------------------+------------+-----------------------------------------+-----------+
+| Register to s_axis_tready | core_clk   | 450 output delay, 33 uncertainty, 110   | 490       |
+|                           |            | clock to output                         |           |
++---------------------------+------------+-----------------------------------------+-----------+
+| ev_credit to register     | core_clk   | 555 input delay, 33 uncertainty, 35     | 460       |
+|                           |            | setup                                   |           |
++---------------------------+------------+-----------------------------------------+-----------+
+| Event register to pin     | core_clk   | 555 output delay, 33 uncertainty, 110   | 390       |
+|                           |            | clock to output                         |           |
++---------------------------+------------+-----------------------------------------+-----------+
+| AHB pin to register       | fabric_clk | 1,000 input delay, 60 uncertainty, 35   | 860       |
+|                           |            | setup                                   |           |
++---------------------------+------------+-----------------------------------------+-----------+
+| AHB register to pin       | fabric_clk | 1,000 output delay, 60 uncertainty, 110 | 790       |
+|                           |            | clock to output                         |           |
++---------------------------+------------+-----------------------------------------+-----------+
+
+6.3 Hold
+--------
+
+Every SRAM input has 50 ps of hold in the library, or 55 ps after the derate, at every corner.
+With the 8 ps hold uncertainty an input needs about 63 ps at FF. An engine has 871 such inputs
+(266 on each 256x256 macro and 73 on the 128x64). Their delay cells go on the short inputs of the
+address and data multiplexers and never on the skip decision's own path. Each bank's address pins
+are driven by one buffer shared by both banks. The SRAM clock pins are on the register tree, not
+on a separate macro tree.
+
+6.4 Cells
+---------
+
+SLVT cells stay at or under 28% of all cells, with RVT flops and clock buffers. Spare cells take at
+least 2% of each level's cell area, in groups of NAND2, NOR2, INV, AOI22, OAI22, XOR2, BUF and one
+flop, each group with its tie cells. Every point of each level's core lies within 25 um of a group.
+This needs groups in the engine's inset rows, two groups in the copy unit's channel beside the skip
+decision, and groups along the top's band and gap.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Scan chains are built per clock domain. Each engine has four core_clk chains. The top has four
+chains of its own, three on core_clk and one on fabric_clk. Flops are swapped to ``SDFHx1`` by a
+script after floorplan and stitched by location after global placement, because the flow's scan
+commands do not work on ASAP7. The reset synchronizer flops are not scanned, and no chain ends on a
+synchronizer's first stage. A shift simulation flushes every chain at both levels. The scan ports
+are listed in the Integration Notes, section 7.2.
+
+7.2 Verification
+----------------
+
+The top's testbench is written from the Interface Specification against a Python reference model
+that inflates, scans and predicts the events. Test bodies are made by a generator in the
+repository. It uses Python zlib for raw, zlib and gzip streams, and its own encoder for exact
+shapes such as 258-byte copies, short distances, stored blocks and format errors. The bench runs
+are listed below.
+
++--------------+-----------------------------------------------------------------------+
+| Run          | Content                                                               |
++==============+=======================================================================+
+| workload     | The three throughput bodies, one engine each, and the activity for    |
+|              | power                                                                 |
++--------------+-----------------------------------------------------------------------+
+| formats      | Each framing, the format errors, truncation and trailing bytes        |
++--------------+-----------------------------------------------------------------------+
+| copies       | Copies at every distance from 1 to 64 and from 8128 to 8192, patterns |
+|              | split across copies                                                   |
++--------------+-----------------------------------------------------------------------+
+| interleave   | Interleaved bodies, restarts, starts that wait for a draining engine, |
+|              | withheld credits                                                      |
++--------------+-----------------------------------------------------------------------+
+| random1      | Random bodies against the model, with credits returned one at a time  |
++--------------+-----------------------------------------------------------------------+
+| random2      | Random bodies against the model, with credits in bursts and pauses in |
+|              | the stream                                                            |
++--------------+-----------------------------------------------------------------------+
+| core_reset   | Core reset alone, in mid-traffic, and accesses in the first cycle     |
+|              | after it                                                              |
++--------------+-----------------------------------------------------------------------+
+| fabric_reset | Fabric reset alone, in each cycle of a register access, and accesses  |
+|              | in the first cycle after it                                           |
++--------------+-----------------------------------------------------------------------+
+| both_resets  | Both resets together at their minimum lengths from a random state     |
++--------------+-----------------------------------------------------------------------+
+| registers    | Register map, error responses, refused writes, enable and disable     |
++--------------+-----------------------------------------------------------------------+
+
+The workload run prints three figures. Each is 1000 times the inflated bytes of one engine's body
+over the cycles from its first beat accepted to its BODY_END event. The targets are listed below.
+
++-----------------------------+---------------------------------------------+----------+
+| Figure                      | Body                                        | Target   |
++=============================+=============================================+==========+
+| literal_bytes_per_kcycle    | One dynamic block of 32,768 literals        | At least |
+|                             |                                             | 950      |
++-----------------------------+---------------------------------------------+----------+
+| short_copy_bytes_per_kcycle | One dynamic block of 300 literals, then     | At least |
+|                             | 3-byte copies at distance 300, 32,768 bytes | 950      |
+|                             | in all                                      |          |
++-----------------------------+---------------------------------------------+----------+
+| skip_bytes_per_kcycle       | The ratio between two bodies that differ    | At least |
+|                             | only in 128 extra 258-byte copies at        | 6000     |
+|                             | distance 1024 over text that leaves the     |          |
+|                             | automaton at depth 0                        |          |
++-----------------------------+---------------------------------------------+----------+
+
+A four-state simulation in Icarus checks that no control output is unknown after reset.
+
+8 Metal-only Respin
+===================
+
+Revision A is closed with the spare cells in place. Revision B changes only M1 and above. The
+layers below M1, the placement and the clock tree are frozen, and only spare and tie cells change
+function.
+
+8.1 Provisions in revision A
+----------------------------
+
+Revision A carries the following for the two changes:
+
+* the any-flag bit in bit 240 of each history word, and one registered any-flag bit for each
+  16-byte source group after forwarding (section 2.3), both kept through synthesis,
+* a two-input gate in the skip select with one input on a tie cell, marked to be kept through
+  synthesis,
+* two spare groups in the copy unit's channel beside the skip decision,
+* 150 ps of the skip loop's budget reserved for change 1 (section 6.1).
+
+8.2 Change 1
+------------
+
+Change 1 scans in full the copies whose source carries a match flag. Repeats in copied text are
+then reported. It awaits the customer's approval. Its logic reads the registered any-flag bit of the
+source group and selects the rescan address that the tail already uses. It moves the tied input of
+the skip select from the tie cell to spare logic and adds no level to the loop. It costs about 7
+gates per engine (estimate). Its reporting rule is revision B's (section 2.2).
+
+8.3 Change 2
+------------
+
+Change 2 is for the next stepping of the policy engine, which returns credits two cycles later.
+The event merge stops granting below four credits instead of two. It costs about 8 gates in the
+top (estimate).
+
+8.4 ECO flow
+------------
+
+The frozen design's RTL and scripts stay as they are, so the revision A database can be rebuilt.
+Each change is a patch in ``eco/`` that is applied to a copy of the RTL, and a Tcl stage that
+rewires spare and tie cells on the routed revision A database. The result is proved equivalent to
+the patched RTL and signed off again under the same limits, with a ``[frozen]`` table. The engine's
+revision B views replace its revision A views in the top, so the top's two GDS also differ only on
+M1 and above. Both revisions are done when both pass sign-off and the layer comparison is clean.
+
+9 Sign-off
+==========
+
+Sign-off is configured for the engine and for the top, each including its locked limits, with
+revision B as a variant. The project's own scripts cover flat timing across both levels,
+utilization, clock skew and insertion delay, the SLVT share, spare coverage, the keep-out, pin
+sides, macro orientation, scan shift through every chain and the four-state reset simulation.
+
+Figures from the plan are estimates until they are measured. The main targets and their current
+figures are listed below.
+
++--------------------------+-----------------------------+------------------------------+
+| Target                   | Limit                       | Figure                       |
++==========================+=============================+==============================+
+| Cells, both levels       | about 50,000                | 49,000 (estimate)            |
++--------------------------+-----------------------------+------------------------------+
+| Core outline             | 1.5 to 1 at 52% utilization | 315 x 210 um (estimate)      |
++--------------------------+-----------------------------+------------------------------+
+| Setup at SS, both clocks | 5% OCV, no violation        | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+
+| Skip loop slack at SS,   | at least 150 ps             | to be measured at RTL freeze |
+| revision A               |                             |                              |
++--------------------------+-----------------------------+------------------------------+
+| Hold at SS and FF        | no violation                | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+
+| SLVT share               | at most 28% of cells        | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+
+| Spare cell area          | at least 2% of each level   | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+
+| Spare coverage           | every point within 25 um    | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+
+| Static IR drop           | 1% engine, 2% top           | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+
+| Throughput               | section 7.2                 | to be measured at RTL freeze |
++--------------------------+-----------------------------+------------------------------+

@@ -1,0 +1,122 @@
+# ============================================================================
+# case_copies.py
+# Copy distances, skips, rescans and split patterns
+# ============================================================================
+
+import random
+
+from builder import COPY_PATTERNS, LONG_PATTERN, Case, encoded, fragment_text, random_tokens, token_blocks
+
+WINDOW_BYTES = 8192
+EDGE_COPY_BYTES = 200
+EDGE_COPIES_PER_BODY = 33
+
+
+def literals(text):
+    return list(text)
+
+
+def body_from(rng, tokens, label, pieces=1):
+    return encoded(token_blocks(rng, tokens, ("fixed", "dynamic"), pieces), label=label)
+
+
+def review_bodies(rng):
+    cases = [
+        ("tail rescan depths", literals(b"xxxxxxxxxxyy") + [(10, 12), (10, 10)] + literals(b"Q")),
+        ("rescan before copy start", literals(b"ABCDEFGHIJ" + b"z" * 100) + [(5, 105)] + literals(b"K")),
+        ("short period copy", literals(b"evil1 ") + [(252, 6)]),
+        ("match across word edge", literals(b"z" * 13 + b"abcdef" + b"z" * 10) + [(6, 16)]),
+    ]
+    return [body_from(rng, tokens, label) for label, tokens in cases]
+
+
+def distance_bodies(rng):
+    """Every distance 1 to 64, after literals and after a partly skipped copy."""
+    bodies = []
+    for first in range(1, 65, 16):
+        tokens = []
+        for distance in range(first, first + 16):
+            tokens += literals(b"x" * distance) + [(12, distance)] + literals(b"Qzzz")
+            tokens += literals(fragment_text(rng, distance))
+            tokens += [(rng.randint(3, 40), distance)] + literals(fragment_text(rng, 8) + b"zzz")
+            tokens += literals(b"x" * distance) + [(64, distance), (12, distance)] + literals(b"Qzzz")
+            tokens += literals(fragment_text(rng, 64)) + [(100, 64)]
+            tokens += [(rng.randint(3, 40), distance)] + literals(fragment_text(rng, 8) + b"zzz")
+        bodies.append(body_from(rng, tokens, f"distances {first} to {first + 15}", pieces=2))
+    return bodies
+
+
+def split_pattern_bodies(rng):
+    """The 63-byte pattern with its head or its tail taken from a copy."""
+    bodies = []
+    for splits in (range(1, 32), range(32, 63)):
+        for copied_tail in (True, False):
+            tokens = []
+            for split in splits:
+                head, tail = LONG_PATTERN[:split], LONG_PATTERN[split:]
+                if copied_tail:
+                    tokens += literals(tail + b"z" * 20 + head)
+                    tokens += [(len(tail), 83)] if len(tail) >= 3 else literals(tail)
+                else:
+                    tokens += literals(head + b"z" * 20)
+                    tokens += [(split, split + 20)] if split >= 3 else literals(head)
+                    tokens += literals(tail)
+                tokens += literals(b"zzz")
+            which = "tail" if copied_tail else "head"
+            bodies.append(body_from(rng, tokens, f"63-byte pattern, copied {which}"))
+    return bodies
+
+
+def long_copy_body(rng):
+    tokens = literals(fragment_text(rng, WINDOW_BYTES + 100))
+    for distance in (1, 2, 3, 15, 16, 17, 31, 32, 33, 47, 48, 49, 64, 258, 259, 1000, 4096, 8191, 8192):
+        tokens += [(258, distance)] + literals(fragment_text(rng, rng.randint(1, 30)))
+    return body_from(rng, tokens, "258-byte copies", pieces=3)
+
+
+def window_edge_bodies(rng):
+    """Copies at distances 8128 to 8192 whose sources end in a deep partial
+    pattern, each followed by the literals that complete it. Each copy's
+    source lies in the leading literals, planted with the partial pattern."""
+    distances = list(range(WINDOW_BYTES - 64, WINDOW_BYTES + 1))
+    rng.shuffle(distances)
+    bodies = []
+    for start in range(0, len(distances), EDGE_COPIES_PER_BODY):
+        group = distances[start:start + EDGE_COPIES_PER_BODY]
+        depths = [rng.randint(30, 62) for _ in group]
+        gaps = [rng.randint(1, 8) for _ in group]
+        lead = WINDOW_BYTES + 108
+        filler = bytearray(b"z" * lead)
+        position = lead
+        copies = []
+        for distance, depth, gap in zip(group, depths, gaps):
+            source_end = position + EDGE_COPY_BYTES - distance
+            if source_end > lead:
+                raise AssertionError("copy source runs past the planted literals")
+            filler[source_end - depth:source_end] = LONG_PATTERN[:depth]
+            copies.append((distance, depth, gap))
+            position += EDGE_COPY_BYTES + len(LONG_PATTERN) - depth + gap
+        tokens = literals(filler)
+        for distance, depth, gap in copies:
+            tokens += [(EDGE_COPY_BYTES, distance)] + literals(LONG_PATTERN[depth:] + b"z" * gap)
+        bodies.append(body_from(rng, tokens, "distances near the window size"))
+    return bodies
+
+
+def chained_bodies(rng):
+    bodies = []
+    for index in range(4):
+        tokens = random_tokens(rng, fragment_text, 2500, max_distance=120, copy_rate=0.55, max_length=70)
+        bodies.append(body_from(rng, tokens, f"chained copies {index}", pieces=rng.randint(1, 3)))
+    return bodies
+
+
+def build():
+    rng = random.Random(0xC0C0)
+    case = Case("copies", COPY_PATTERNS)
+    bodies = review_bodies(rng) + distance_bodies(rng) + split_pattern_bodies(rng)
+    bodies += [long_copy_body(rng)] + window_edge_bodies(rng) + chained_bodies(rng)
+    for index, planned in enumerate(bodies):
+        mode = "random" if index % 2 else "full"
+        case.add(case.body(planned, 0x2000 + index, rng, mode))
+    return case

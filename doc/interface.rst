@@ -289,8 +289,8 @@ consumes and drops the remaining beats up to the body's end beat, and then sends
 +------+--------------+--------------------------------------------------------------+-------------------------+
 | 5    | TRAILING     | A byte after the final block and the trailer (section 4)     | Bytes of the body       |
 +------+--------------+--------------------------------------------------------------+-------------------------+
-| 6    | RESTART      | A body start for this flow cut the body (section 3.2) before | Bytes inflated from the |
-|      |              | its final block ended                                        | beats received          |
+| 6    | RESTART      | A body start for this flow cut the open body (section 3.2)   | Bytes inflated from the |
+|      |              | before any other reason was reported                         | beats received          |
 +------+--------------+--------------------------------------------------------------+-------------------------+
 | 7    | NO_ENGINE    | No engine could take the body (section 3.2). Engine field 3, | 0                       |
 |      |              | no BODY_END follows.                                         |                         |
@@ -312,8 +312,8 @@ An incomplete Huffman code (fewer codes than the code space allows) is legal. On
 its unused code points is an error. Code counts in a dynamic block header above 286
 literal/length or 30 distance codes are not errors by themselves.
 
-A cut body ends as if its data had ended at the cut. Where that end would give TRUNCATED, the body
-reports RESTART instead. A cut body whose final block had already ended reports no RESTART. When a format error is shown by
+A cut body ends as if its data had ended at the cut and reports RESTART, also when its final block
+and trailer had already ended. A body that already reported another reason keeps it. When a format error is shown by
 bits within the last 16 bits of a body, the body reports FORMAT or TRUNCATED, and either is
 correct.
 
@@ -559,8 +559,8 @@ Where the order is free, either outcome is correct and the testbench must accept
 | A start that would be dropped while the      | The start waits with s_axis_tready low.                  |
 | dispatcher's event register is full          |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| A restart of a body whose final block has    | No RESTART. The body ends as its data stands (section    |
-| already ended                                | 6.2).                                                    |
+| A restart of a body whose final block has    | SLOW_PATH RESTART, then BODY_END, since the body's end   |
+| already ended                                | beat never came (section 6.2).                           |
 +----------------------------------------------+----------------------------------------------------------+
 | A format error within the last 16 bits of a  | FORMAT or TRUNCATED, either is correct.                  |
 | body                                         |                                                          |

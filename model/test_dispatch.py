@@ -108,7 +108,7 @@ class Dispatch(unittest.TestCase):
         stream = complete + trailing + broken
         stream += interleave(*[beats_of(flow, stored(b"a")) for flow in (5, 6, 7)])
         flows = per_flow(run_stream(stream, TABLE).events)
-        self.assertEqual(flows[5][:1], [(BODY_END, 0, 0, 4)])
+        self.assertEqual(flows[5][:2], [(SLOW_PATH, 0, RESTART << 12, 4), (BODY_END, 0, 0, 4)])
         self.assertEqual(flows[6][:2], [(SLOW_PATH, 0, TRAILING << 12, 4), (BODY_END, 0, 0, 4)])
         self.assertEqual(flows[7][:2], [(SLOW_PATH, 0, FORMAT << 12, 0), (BODY_END, 0, 0, 0)])
 

@@ -180,9 +180,10 @@ class Framing(unittest.TestCase):
             result = inflate_body(stored + pack_bits(bits))
             self.assertEqual((result.reason, result.offset), (reason, 9000 if reason else 9003))
 
-    def test_restart_only_for_missing_data(self):
+    def test_restart_for_every_cut_without_reason(self):
         stream = compress(b"complete body", "raw", 6)
-        self.assertEqual(inflate_body(stream, cut=True).reason, 0)
+        self.assertEqual(inflate_body(stream, cut=True).reason, RESTART)
+        self.assertEqual(inflate_body(stream).reason, 0)
         self.assertEqual(inflate_body(stream[:-1], cut=True).reason, RESTART)
 
 

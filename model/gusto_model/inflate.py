@@ -319,8 +319,9 @@ FIXED_DISTANCE_CODE = HuffmanCode(FIXED_DISTANCE_LENGTHS)
 def inflate_body(body, cut=False):
     """Inflate one body as the engine does.
 
-    cut is set for a body that a restart ended: running out of data then
-    gives RESTART instead of TRUNCATED.
+    cut is set for a body that a restart ended. Such a body reports RESTART
+    unless it already stopped with a reason of its own, even when its stream
+    had ended cleanly.
     """
     body = bytes(body)
     result = Inflated()
@@ -350,6 +351,8 @@ def inflate_body(body, cut=False):
         result.reason = stop.reason
         if reader.remaining() < ERROR_MARGIN_BITS:
             result.notes.add("error_at_end")
+    if cut and result.reason == 0:
+        result.reason = RESTART
     result.offset = len(result.data)
     return result
 

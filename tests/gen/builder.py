@@ -293,8 +293,10 @@ def check_with_zlib(where, received, inflated):
         good = not failed and output.startswith(data) and len(output) > len(data)
     elif reason == TRAILING:
         good = not failed and output == data and decompressor.eof and len(decompressor.unused_data) > 0
-    elif reason in (TRUNCATED, RESTART):
+    elif reason == TRUNCATED:
         good = not failed and output == data and not decompressor.eof
+    elif reason == RESTART:
+        good = not failed and output.startswith(data)
     else:
         good = not failed and output == data
     if not good:

@@ -39,7 +39,7 @@ def build():
     repeat = case.body(long_stream(rng, 800), 0x3012, rng, "full")
     whole = case.body(python_stream(rng, http_text), 0x3013, rng, "random")
     broken = case.body(reserved_block(rng, http_text), 0x3014, rng, "full")
-    case.add(case.cut(lone, 1) + case.cut(whole, len(whole), reason=0) + case.cut(broken, len(broken), FORMAT))
+    case.add(case.cut(lone, 1) + case.cut(whole, len(whole)) + case.cut(broken, len(broken), FORMAT))
     case.add(interleave([repeat, case.body(python_stream(rng, http_text), 0x3013, rng, "full"),
                          case.body(python_stream(rng, http_text), 0x3014, rng, "random")]))
 

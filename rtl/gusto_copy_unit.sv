@@ -1,0 +1,768 @@
+// ============================================================================
+// gusto_copy_unit.sv
+// Command sequencing, copy reads, skip steps and tail rescan
+// ============================================================================
+
+module gusto_copy_unit (
+  input  logic               clk,
+  input  logic               rst,
+  // commands from the front
+  input  logic               cmd_valid,
+  output logic               cmd_ready,
+  input  logic [1:0]         cmd_kind,
+  input  logic [7:0]         cmd_byte,
+  input  logic [8:0]         cmd_length,
+  input  logic [13:0]        cmd_distance,
+  input  logic [3:0]         cmd_reason,
+  // recent-byte buffer
+  input  logic [2:0][239:0]  slot_data,
+  input  logic [2:0][15:0]   slot_known,
+  output logic               buffer_clear_all,
+  output logic               buffer_clear_valid,
+  output logic [1:0]         buffer_clear_slot,
+  output logic               produce_valid,
+  output logic [1:0]         produce_slot,
+  output logic [15:0]        produce_lanes,
+  output logic [239:0]       produce_data,
+  output logic               produce_known,
+  // history banks
+  output logic               history_read,
+  output logic               history_write,
+  output logic               history_write_bank,
+  output logic [7:0]         history_address,
+  output logic [255:0]       history_write_data,
+  input  logic [239:0]       history_bank0,
+  input  logic [239:0]       history_bank1,
+  // matcher
+  output logic               scan_valid,
+  output logic [1:0]         scan_kind,
+  output logic [7:0]         scan_byte,
+  output logic [25:0]        scan_position,
+  output logic               scan_literal,
+  output logic [5:0]         scan_limit,
+  output logic [1:0]         scan_slot,
+  output logic [3:0]         scan_lane,
+  output logic [1:0]         scan_tag,
+  input  logic               head_done,
+  input  logic [1:0]         head_done_tag,
+  input  logic [1:0]         scan_pending,
+  input  logic               matcher_busy,
+  // events
+  input  logic [2:0]         event_count,
+  output logic               body_start,
+  output logic               slow_valid,
+  output logic [3:0]         slow_reason,
+  output logic               end_valid,
+  // status
+  output logic [25:0]        bytes_count,
+  output logic [25:0]        scanned_count,
+  output logic [25:0]        skipped_count,
+  output logic               copy_active
+);
+
+  import gusto_pkg::CMD_LITERAL;
+  import gusto_pkg::CMD_COPY;
+  import gusto_pkg::CMD_END;
+
+  // shortest remainder worth skipping
+  localparam logic [8:0] SKIP_MIN = 9'd32;
+
+  localparam logic [2:0] PHASE_LITERAL    = 3'd0;
+  localparam logic [2:0] PHASE_SETUP      = 3'd1;
+  localparam logic [2:0] PHASE_HEAD       = 3'd2;
+  localparam logic [2:0] PHASE_SKIP       = 3'd3;
+  localparam logic [2:0] PHASE_TAIL_START = 3'd4;
+  localparam logic [2:0] PHASE_TAIL       = 3'd5;
+  localparam logic [2:0] PHASE_END        = 3'd6;
+  localparam logic [2:0] PHASE_SLOW       = 3'd7;
+
+  localparam logic [1:0] STATUS_NEED    = 2'd0;
+  localparam logic [1:0] STATUS_PENDING = 2'd1;
+  localparam logic [1:0] STATUS_READY   = 2'd2;
+  localparam logic [1:0] STATUS_BUFFER  = 2'd3;
+
+  localparam logic [1:0] KIND_SCAN    = 2'd0;
+  localparam logic [1:0] KIND_RESCAN  = 2'd1;
+  localparam logic [1:0] KIND_RESTART = 2'd2;
+
+  // slot of the word delta words behind the word in slot, modulo 3
+  function automatic logic [1:0] slot_back(input logic [1:0] slot, input logic [1:0] delta);
+    logic [2:0] sum;
+    sum = 3'(slot) + 3'd3 - 3'(delta);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  function automatic logic [1:0] slot_next(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // ==========================================================================
+  // Command queue
+  // ==========================================================================
+
+  logic [1:0]       queue_count;
+  logic [1:0][36:0] queue_entry;
+  logic             queue_push;
+  logic             queue_pop;
+  logic [1:0]       head_kind;
+  logic [7:0]       head_byte;
+  logic [8:0]       head_length;
+  logic [13:0]      head_distance;
+  logic [3:0]       head_reason;
+
+  assign cmd_ready  = (queue_count != 2'd2);
+  assign queue_push = cmd_valid & cmd_ready;
+  assign {head_kind, head_byte, head_length, head_distance, head_reason} = queue_entry[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_entry[0] <= (queue_count == 2'd2) ? queue_entry[1]
+                      : {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason};
+    end else if (queue_push && queue_count == 2'd0) begin
+      queue_entry[0] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason};
+    end
+    if (queue_push && (queue_count - 2'(queue_pop)) == 2'd1) begin
+      queue_entry[1] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason};
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // current command
+  logic        current_valid;
+  logic [2:0]  phase;
+  logic [7:0]  current_byte;
+  logic [8:0]  current_length;
+  logic [13:0] current_distance;
+  logic [3:0]  current_reason;
+  logic [9:0]  current_words;
+  logic        current_skippable;
+  logic [8:0]  remaining;
+  logic [5:0]  report_limit;
+  logic        head_seen;
+  logic [1:0]  copy_tag;
+  logic [5:0]  tail_depth;
+  logic [5:0]  tail_left;
+  logic [3:0]  rescan_lane;
+  logic        body_open;
+  logic        root_known;
+
+  // front of the inflated text
+  logic [25:0] position;
+  logic [1:0]  front_slot;
+  logic [1:0]  unwritten;
+  logic [8:0]  write_word;
+  logic [1:0]  write_slot;
+  logic [25:0] scanned;
+  logic [25:0] skipped;
+
+  // source window: two consecutive words, the low one low_delta words
+  // behind the front word
+  logic        window_valid;
+  logic        window_tail;
+  logic [13:0] window_distance;
+  logic [3:0]  window_rotate;
+  logic [2:0]  low_delta;
+  logic [8:0]  low_word;
+  logic [1:0]  low_status;
+  logic [1:0]  high_status;
+  logic [239:0] low_data;
+  logic [239:0] high_data;
+
+  // ==========================================================================
+  // Window view after forwarding
+  // ==========================================================================
+
+  logic         low_in_buffer;
+  logic         high_in_buffer;
+  logic [2:0]   low_select;
+  logic [2:0]   high_select;
+  logic [239:0] low_view;
+  logic [239:0] high_view;
+  logic [15:0]  low_known;
+  logic [15:0]  high_known;
+  logic         low_ready;
+  logic         high_ready;
+
+  // Slot selects are registered one-hot, so the skip loop starts at a
+  // two-level and-or instead of the slot arithmetic.
+  assign low_in_buffer  = |low_select;
+  assign high_in_buffer = |high_select;
+
+  always_comb begin
+    low_view   = low_in_buffer  ? 240'd0 : low_data;
+    high_view  = high_in_buffer ? 240'd0 : high_data;
+    low_known  = low_in_buffer  ? 16'd0  : 16'hFFFF;
+    high_known = high_in_buffer ? 16'd0  : 16'hFFFF;
+    for (int k = 0; k < 3; k++) begin
+      low_view   = low_view   | (slot_data[k]  & {240{low_select[k]}});
+      high_view  = high_view  | (slot_data[k]  & {240{high_select[k]}});
+      low_known  = low_known  | (slot_known[k] & {16{low_select[k]}});
+      high_known = high_known | (slot_known[k] & {16{high_select[k]}});
+    end
+  end
+
+  assign low_ready  = low_in_buffer  | (low_status == STATUS_READY);
+  assign high_ready = high_in_buffer | (high_status == STATUS_READY);
+
+  // source group aligned to the front word, rotated by whole lanes
+  logic [31:0][14:0] window_lanes;
+  logic [23:0][14:0] shift_eight;
+  logic [19:0][14:0] shift_four;
+  logic [17:0][14:0] shift_two;
+  logic [15:0][14:0] group;
+  logic [15:0]       group_flags;
+  logic              group_known;
+
+  assign window_lanes = {high_view, low_view};
+
+  always_comb begin
+    for (int k = 0; k < 24; k++) begin
+      shift_eight[k] = window_rotate[3] ? window_lanes[k + 8] : window_lanes[k];
+    end
+    for (int k = 0; k < 20; k++) begin
+      shift_four[k] = window_rotate[2] ? shift_eight[k + 4] : shift_eight[k];
+    end
+    for (int k = 0; k < 18; k++) begin
+      shift_two[k] = window_rotate[1] ? shift_four[k + 2] : shift_four[k];
+    end
+    for (int k = 0; k < 16; k++) begin
+      group[k]       = window_rotate[0] ? shift_two[k + 1] : shift_two[k];
+      group_flags[k] = group[k][14];
+    end
+  end
+
+  assign group_known = (&low_known) & ((window_rotate == 4'd0) | (&high_known));
+
+  // byte under the cursor
+  logic [3:0]  cursor_lane;
+  logic        window_high;
+  logic [7:0]  source_byte;
+  logic        source_ready;
+
+  assign cursor_lane  = window_tail ? rescan_lane : position[3:0];
+  assign window_high  = (5'(cursor_lane) + 5'(window_rotate)) > 5'd15;
+  assign source_byte  = group[cursor_lane][7:0];
+  assign source_ready = window_high ? high_ready : low_ready;
+
+  // Any-flag of each source group formed after forwarding. Revision A does
+  // not use it; the metal-only change 1 reads it through spare logic.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic source_any_flag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    source_any_flag <= |group_flags;
+  end
+
+  // ==========================================================================
+  // Skip step
+  // ==========================================================================
+
+  logic [9:0]   step_span;
+  logic         step_last;
+  logic         step_cross;
+  logic [4:0]   step_count;
+  logic [3:0]   step_end_lane;
+  logic [15:0]  step_lanes;
+  logic [239:0] step_data;
+  logic [5:0]   step_end_depth;
+
+  assign step_span     = 10'(remaining) + 10'(position[3:0]);
+  assign step_last     = (step_span <= 10'd16);
+  assign step_cross    = ~step_last | (step_span == 10'd16);
+  assign step_count    = step_last ? remaining[4:0] : (5'd16 - 5'(position[3:0]));
+  assign step_end_lane = step_last ? 4'(step_span - 10'd1) : 4'd15;
+  assign step_lanes    = (16'hFFFF << position[3:0]) & (16'hFFFF >> (4'd15 - step_end_lane));
+
+  // Each skipped byte keeps its source depth, limited to its offset in the
+  // copy plus one, and its source flag.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      logic [5:0] depth;
+      logic [6:0] limit;
+      depth = group[k][13:8];
+      limit = 7'(report_limit) + 7'(4'(k) - position[3:0]);
+      if (7'(depth) > limit) begin
+        depth = limit[5:0];
+      end
+      step_data[15*k +: 15] = {group[k][14], depth, group[k][7:0]};
+    end
+  end
+
+  assign step_end_depth = group[step_end_lane][13:8];
+
+  // ==========================================================================
+  // Production decisions
+  // ==========================================================================
+
+  logic scan_credit;
+  logic cross_ok;
+  logic at_lane_end;
+  logic want_skip;
+  logic step_ready;
+  logic do_literal;
+  logic do_head_scan;
+  logic do_step;
+  logic do_rescan;
+  logic front_cross;
+  logic [4:0] produce_count;
+  logic drained;
+  logic do_end;
+  logic do_slow;
+  logic [5:0] tail_length;
+  logic tail_empty;
+  logic issue_restart;
+  logic current_done;
+  logic load;
+
+  // every scanned byte in flight may still need a queue entry
+  assign scan_credit = (4'(event_count) + 4'(scan_pending)) <= 4'd3;
+  assign cross_ok    = (unwritten <= 2'd1);
+  assign at_lane_end = (position[3:0] == 4'hF);
+
+  assign want_skip  = current_skippable & (root_known | head_seen) & (remaining >= SKIP_MIN);
+  assign step_ready = low_ready & ((window_rotate == 4'd0) | high_ready) & group_known
+                    & (~step_cross | cross_ok);
+
+  assign do_literal   = current_valid & (phase == PHASE_LITERAL) & scan_credit
+                      & (~at_lane_end | cross_ok);
+  assign do_head_scan = current_valid & (phase == PHASE_HEAD) & ~want_skip & source_ready
+                      & scan_credit & (~at_lane_end | cross_ok);
+  assign do_step      = current_valid & (((phase == PHASE_HEAD) & want_skip) | (phase == PHASE_SKIP))
+                      & step_ready;
+  assign do_rescan    = current_valid & (phase == PHASE_TAIL) & source_ready;
+
+  assign front_cross   = ((do_literal | do_head_scan) & at_lane_end) | (do_step & step_cross);
+  assign produce_count = do_step ? step_count : 5'(do_literal | do_head_scan);
+
+  assign drained = ~matcher_busy & (event_count != 3'd4);
+  assign do_end  = current_valid & (phase == PHASE_END) & drained;
+  assign do_slow = current_valid & (phase == PHASE_SLOW) & drained;
+
+  // rescan length: source depth at the copy's end, never before its start
+  assign tail_length = (current_length < 9'(tail_depth)) ? current_length[5:0] : tail_depth;
+  assign tail_empty  = (tail_length == 6'd0);
+
+  assign issue_restart = current_valid & ((phase == PHASE_TAIL_START) | do_end);
+
+  always_comb begin
+    case (phase)
+      PHASE_LITERAL:    current_done = do_literal;
+      PHASE_HEAD:       current_done = do_head_scan & (remaining == 9'd1);
+      PHASE_TAIL_START: current_done = tail_empty;
+      PHASE_TAIL:       current_done = do_rescan & (tail_left == 6'd1);
+      PHASE_END:        current_done = do_end;
+      PHASE_SLOW:       current_done = do_slow;
+      default:          current_done = 1'b0;
+    endcase
+  end
+
+  // A body's last command leaves the stage empty for one cycle, so the next
+  // body's first command always finds the body closed.
+  assign load       = (queue_count != 2'd0) & (~current_valid
+                    | (current_done & (phase != PHASE_END) & (phase != PHASE_SLOW)));
+  assign queue_pop  = load;
+  assign body_start = load & ~body_open;
+
+  // ==========================================================================
+  // History port
+  // ==========================================================================
+
+  logic         window_shift;
+  logic         track_shift;
+  logic         tail_shift;
+  logic         new_high_bank;
+  logic         need_request;
+  logic         rescan_select;
+  logic         need_both;
+  logic [7:0]   high_address;
+  logic [7:0]   following_address;
+  logic [7:0]   need_address;
+  logic         step_read;
+  logic         write_ready;
+  logic [239:0] write_lanes;
+
+  assign track_shift   = front_cross & window_valid & ~window_tail;
+  assign tail_shift    = do_rescan & (rescan_lane == 4'hF);
+  assign window_shift  = track_shift | tail_shift;
+  assign new_high_bank = window_tail ? (low_delta >= 3'd5) : (low_delta >= 3'd4);
+
+  assign high_address      = 8'((low_word + 9'd1) >> 1);
+  assign following_address = 8'((low_word + 9'd2) >> 1);
+
+  // reads back to a word where a copy or a rescan starts
+  assign need_request = (low_status == STATUS_NEED) | (high_status == STATUS_NEED);
+  assign need_both    = (low_status == STATUS_NEED) & (high_status == STATUS_NEED) & ~low_word[0];
+  assign need_address = (low_status == STATUS_NEED) ? low_word[8:1] : high_address;
+
+  gusto_skip_select u_skip_select (
+    .rescan_request (need_request),
+    .change_input   (1'b0),
+    .rescan_select  (rescan_select)
+  );
+
+  // next word of the copy, in the cycle that the window moves on
+  assign step_read = window_shift & new_high_bank & ~rescan_select;
+
+  assign write_lanes = slot_data[write_slot];
+  assign write_ready = (unwritten != 2'd0) & (&slot_known[write_slot]);
+
+  assign history_read       = rescan_select | step_read;
+  assign history_write      = write_ready & ~history_read;
+  assign history_write_bank = write_word[0];
+  assign history_address    = rescan_select ? need_address
+                            : step_read     ? following_address
+                            :                 write_word[8:1];
+
+  always_comb begin
+    logic any_flag;
+    any_flag = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      any_flag = any_flag | write_lanes[15*k + 14];
+    end
+    history_write_data = {15'd0, any_flag, write_lanes};
+  end
+
+  // ==========================================================================
+  // Outputs to the buffer and the matcher
+  // ==========================================================================
+
+  logic [7:0] produce_byte;
+
+  assign produce_byte  = do_literal ? current_byte : source_byte;
+  assign produce_valid = do_literal | do_head_scan | do_step;
+  assign produce_slot  = front_slot;
+  assign produce_lanes = do_step ? step_lanes : (16'd1 << position[3:0]);
+  assign produce_data  = do_step ? step_data : {16{7'd0, produce_byte}};
+  assign produce_known = do_step;
+
+  assign buffer_clear_all   = body_start;
+  assign buffer_clear_valid = front_cross;
+  assign buffer_clear_slot  = slot_next(front_slot);
+
+  assign scan_valid    = do_literal | do_head_scan | do_rescan | issue_restart;
+  assign scan_kind     = issue_restart ? KIND_RESTART : (do_rescan ? KIND_RESCAN : KIND_SCAN);
+  assign scan_byte     = do_rescan ? source_byte : produce_byte;
+  assign scan_position = position;
+  assign scan_literal  = do_literal;
+  assign scan_limit    = report_limit;
+  assign scan_slot     = front_slot;
+  assign scan_lane     = position[3:0];
+  assign scan_tag      = copy_tag;
+
+  assign slow_valid  = do_slow;
+  assign slow_reason = current_reason;
+  assign end_valid   = do_end;
+
+  assign bytes_count   = position;
+  assign scanned_count = scanned;
+  assign skipped_count = skipped;
+  assign copy_active   = current_valid & (phase != PHASE_LITERAL) & (phase != PHASE_END)
+                       & (phase != PHASE_SLOW);
+
+  // ==========================================================================
+  // Command stage
+  // ==========================================================================
+
+  logic window_match;
+
+  assign window_match = body_open & window_valid & ~window_tail & (window_distance == head_distance);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+      phase         <= PHASE_LITERAL;
+      body_open     <= 1'b0;
+      root_known    <= 1'b1;
+      copy_tag      <= 2'd0;
+      head_seen     <= 1'b0;
+    end else begin
+      // command load
+      if (load) begin
+        current_valid <= 1'b1;
+        case (head_kind)
+          CMD_LITERAL: phase <= PHASE_LITERAL;
+          CMD_COPY:    phase <= window_match ? PHASE_HEAD : PHASE_SETUP;
+          CMD_END:     phase <= PHASE_END;
+          default:     phase <= PHASE_SLOW;
+        endcase
+        if (head_kind == CMD_COPY) begin
+          copy_tag <= copy_tag + 2'd1;
+        end
+      end else if (current_done) begin
+        current_valid <= 1'b0;
+      end else if (current_valid) begin
+        case (phase)
+          PHASE_SETUP:      phase <= PHASE_HEAD;
+          PHASE_HEAD:       if (do_step) phase <= step_last ? PHASE_TAIL_START : PHASE_SKIP;
+          PHASE_SKIP:       if (do_step && step_last) phase <= PHASE_TAIL_START;
+          PHASE_TAIL_START: phase <= PHASE_TAIL;
+          default:          ;
+        endcase
+      end
+
+      // body open from its first command to its end
+      if (body_start) begin
+        body_open <= 1'b1;
+      end else if (do_end) begin
+        body_open <= 1'b0;
+      end
+
+      // automaton known to be at the root
+      if (body_start || do_end || (current_valid && phase == PHASE_TAIL_START && tail_empty)) begin
+        root_known <= 1'b1;
+      end else if (do_literal || do_head_scan || do_rescan || (current_valid && phase == PHASE_TAIL_START)) begin
+        root_known <= 1'b0;
+      end
+
+      // head scan of the current copy has reached bytes of the copy alone
+      if (load) begin
+        head_seen <= 1'b0;
+      end else if (head_done && head_done_tag == copy_tag) begin
+        head_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      current_byte      <= head_byte;
+      current_length    <= head_length;
+      current_distance  <= head_distance;
+      current_reason    <= head_reason;
+      current_words     <= 10'((15'(head_distance) + 15'd15) >> 4);
+      current_skippable <= (head_distance >= 14'd16);
+      remaining         <= head_length;
+      report_limit      <= 6'd1;
+    end else begin
+      if (do_head_scan) begin
+        remaining    <= remaining - 9'd1;
+        report_limit <= (report_limit == 6'd63) ? 6'd63 : report_limit + 6'd1;
+      end else if (do_step) begin
+        remaining    <= remaining - 9'(step_count);
+        report_limit <= (7'(report_limit) + 7'(step_count) >= 7'd63) ? 6'd63
+                      : report_limit + 6'(step_count);
+      end
+    end
+
+    if (do_step && step_last) begin
+      tail_depth <= step_end_depth;
+    end
+
+    if (current_valid && phase == PHASE_TAIL_START) begin
+      rescan_lane <= position[3:0] - tail_length[3:0];
+      tail_left   <= tail_length;
+    end else if (do_rescan) begin
+      rescan_lane <= rescan_lane + 4'd1;
+      tail_left   <= tail_left - 6'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Front, history writes and counters
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position   <= 26'd0;
+      front_slot <= 2'd0;
+      unwritten  <= 2'd0;
+      write_word <= 9'd0;
+      write_slot <= 2'd0;
+      scanned    <= 26'd0;
+      skipped    <= 26'd0;
+    end else if (body_start) begin
+      position   <= 26'd0;
+      front_slot <= 2'd0;
+      unwritten  <= 2'd0;
+      write_word <= 9'd0;
+      write_slot <= 2'd0;
+      scanned    <= 26'd0;
+      skipped    <= 26'd0;
+    end else begin
+      position <= position + 26'(produce_count);
+      front_slot <= front_slot_next;
+      unwritten <= unwritten + 2'(front_cross) - 2'(history_write);
+      if (history_write) begin
+        write_word <= write_word + 9'd1;
+        write_slot <= slot_next(write_slot);
+      end
+      if (do_literal || do_head_scan || do_rescan) begin
+        scanned <= scanned + 26'd1;
+      end
+      if (do_step) begin
+        skipped <= skipped + 26'(step_count);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Source window
+  // ==========================================================================
+
+  logic         setup_copy;
+  logic         setup_tail;
+  logic [2:0]   copy_delta;
+  logic [2:0]   tail_delta;
+  logic [8:0]   tail_word;
+  logic         evict_copy;
+  logic [239:0] low_bank_data;
+  logic [239:0] high_bank_data;
+
+  assign setup_copy = current_valid & (phase == PHASE_SETUP);
+  assign setup_tail = current_valid & (phase == PHASE_TAIL_START) & ~tail_empty;
+  assign copy_delta = (current_words > 10'd7) ? 3'd7 : current_words[2:0];
+  assign tail_delta = 3'((7'(tail_length) + 7'd15 - 7'(position[3:0])) >> 4);
+  assign tail_word  = 9'((position[12:0] - 13'(tail_length)) >> 4);
+
+  // The word leaving the buffer moves into the window's low entry when the
+  // window still takes it from the buffer.
+  assign evict_copy = track_shift & (low_delta == 3'd3) & (high_status == STATUS_BUFFER);
+
+  assign low_bank_data  = low_word[0] ? history_bank1 : history_bank0;
+  assign high_bank_data = low_word[0] ? history_bank0 : history_bank1;
+
+  always_ff @(posedge clk) begin
+    logic [1:0]   low_status_next;
+    logic [1:0]   high_status_next;
+    logic [239:0] low_data_next;
+    logic [239:0] high_data_next;
+
+    low_status_next  = low_status;
+    high_status_next = high_status;
+    low_data_next    = low_data;
+    high_data_next   = high_data;
+
+    // read data arrives one cycle after its address
+    if (low_status == STATUS_PENDING) begin
+      low_data_next   = low_bank_data;
+      low_status_next = STATUS_READY;
+    end
+    if (high_status == STATUS_PENDING) begin
+      high_data_next   = high_bank_data;
+      high_status_next = STATUS_READY;
+    end
+
+    if (rescan_select) begin
+      if (low_status == STATUS_NEED) begin
+        low_status_next = STATUS_PENDING;
+        if (need_both) begin
+          high_status_next = STATUS_PENDING;
+        end
+      end else if (high_status == STATUS_NEED) begin
+        high_status_next = STATUS_PENDING;
+      end
+    end
+
+    // The high view is also the word leaving the buffer at a front crossing.
+    if (window_shift) begin
+      low_status_next = high_status_next;
+      low_data_next   = (high_status == STATUS_PENDING) ? high_bank_data : high_view;
+      if (evict_copy) begin
+        low_status_next = STATUS_READY;
+      end
+      high_status_next = !new_high_bank ? STATUS_BUFFER
+                       : step_read      ? STATUS_PENDING
+                       :                  STATUS_NEED;
+    end
+
+    if (setup_copy) begin
+      low_status_next  = (copy_delta <= 3'd2) ? STATUS_BUFFER : STATUS_NEED;
+      high_status_next = (copy_delta <= 3'd3) ? STATUS_BUFFER : STATUS_NEED;
+    end else if (setup_tail) begin
+      low_status_next  = (tail_delta <= 3'd2) ? STATUS_BUFFER : STATUS_NEED;
+      high_status_next = (tail_delta <= 3'd3) ? STATUS_BUFFER : STATUS_NEED;
+    end
+
+    if (rst || body_start || (do_rescan && tail_left == 6'd1)) begin
+      low_status_next  = STATUS_READY;
+      high_status_next = STATUS_READY;
+    end
+
+    low_status  <= low_status_next;
+    high_status <= high_status_next;
+    low_data    <= low_data_next;
+    high_data   <= high_data_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || body_start) begin
+      window_valid <= 1'b0;
+      window_tail  <= 1'b0;
+    end else if (setup_copy) begin
+      window_valid <= 1'b1;
+      window_tail  <= 1'b0;
+    end else if (setup_tail) begin
+      window_valid <= 1'b1;
+      window_tail  <= 1'b1;
+    end else if (do_rescan && tail_left == 6'd1) begin
+      window_valid <= 1'b0;
+      window_tail  <= 1'b0;
+    end
+  end
+
+  // slot selects follow the front slot and the window's distance to it
+  logic [1:0] front_slot_next;
+  logic [2:0] low_delta_next;
+
+  always_comb begin
+    if (body_start) begin
+      front_slot_next = 2'd0;
+    end else if (front_cross) begin
+      front_slot_next = slot_next(front_slot);
+    end else begin
+      front_slot_next = front_slot;
+    end
+    if (setup_copy) begin
+      low_delta_next = copy_delta;
+    end else if (setup_tail) begin
+      low_delta_next = tail_delta;
+    end else if (window_shift && window_tail) begin
+      low_delta_next = low_delta - 3'd1;
+    end else begin
+      low_delta_next = low_delta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_delta   <= 3'd7;
+      low_select  <= 3'd0;
+      high_select <= 3'd0;
+    end else begin
+      low_delta <= low_delta_next;
+      for (int k = 0; k < 3; k++) begin
+        low_select[k]  <= (low_delta_next <= 3'd2)
+                        & (slot_back(front_slot_next, low_delta_next[1:0]) == 2'(k));
+        high_select[k] <= (low_delta_next == 3'd0) ? (slot_back(front_slot_next, 2'd2) == 2'(k))
+                        : (low_delta_next <= 3'd3)
+                        & (slot_back(front_slot_next, 2'(low_delta_next - 3'd1)) == 2'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_copy) begin
+      window_distance <= current_distance;
+      window_rotate   <= 4'(5'd16 - 5'(current_distance[3:0]));
+      low_word        <= position[12:4] - current_words[8:0];
+    end else if (setup_tail) begin
+      window_rotate   <= 4'd0;
+      low_word        <= tail_word;
+    end else if (window_shift) begin
+      low_word        <= low_word + 9'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,710 @@
+// ============================================================================
+// gusto_huffman_decoder.sv
+// DEFLATE block decoder on the bit window
+// ============================================================================
+
+module gusto_huffman_decoder (
+  input  logic        clk,
+  input  logic        rst,
+  // bit window
+  input  logic        body_ready,
+  input  logic [63:0] window,
+  input  logic [6:0]  fill,
+  input  logic        window_done,
+  input  logic        window_aborted,
+  output logic [16:0] shift_select,
+  output logic        window_flush,
+  output logic        window_restart,
+  // table SRAM
+  output logic        sram_ce,
+  output logic        sram_we,
+  output logic [6:0]  sram_addr,
+  output logic [63:0] sram_wdata,
+  input  logic [63:0] sram_rdata,
+  // tokens to the symbol resolve
+  input  logic [4:0]  symbol,
+  output logic        token_valid,
+  output logic [2:0]  token_kind,
+  output logic [8:0]  token_index,
+  output logic [1:0]  token_source,
+  output logic        token_flag,
+  output logic [12:0] token_extra,
+  output logic [3:0]  token_reason,
+  input  logic        room,
+  input  logic        kill,
+  input  logic        end_done,
+  output logic        decoding
+);
+
+  import gusto_pkg::*;
+
+  localparam logic [2:0] TOKEN_LITERAL        = 3'd0;
+  localparam logic [2:0] TOKEN_LENGTH         = 3'd1;
+  localparam logic [2:0] TOKEN_LENGTH_EXTRA   = 3'd2;
+  localparam logic [2:0] TOKEN_DISTANCE       = 3'd3;
+  localparam logic [2:0] TOKEN_DISTANCE_EXTRA = 3'd4;
+  localparam logic [2:0] TOKEN_SLOW           = 3'd5;
+  localparam logic [2:0] TOKEN_END            = 3'd6;
+
+  localparam logic [1:0] SOURCE_TABLE  = 2'd0;
+  localparam logic [1:0] SOURCE_FIXED  = 2'd1;
+  localparam logic [1:0] SOURCE_DIRECT = 2'd2;
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_HEADER,
+    S_BLOCK,
+    S_TABLE,
+    S_STORED_ALIGN,
+    S_STORED_LENGTH,
+    S_STORED_CHECK,
+    S_STORED_COPY,
+    S_LITLEN,
+    S_LENGTH_EXTRA,
+    S_DIST,
+    S_DIST_EXTRA,
+    S_TRAILER_ALIGN,
+    S_TRAILER,
+    S_TAIL,
+    S_DRAIN,
+    S_FINISH,
+    S_WAIT_END
+  } state_t;
+
+  state_t      state;
+  logic        final_block;
+  logic        fixed_block;
+  logic [15:0] stored_left;
+  logic [3:0]  trailer_left;
+
+  // --------------------------------------------------------------------------
+  // Sub-units
+  // --------------------------------------------------------------------------
+
+  logic              header_start;
+  logic [4:0]        header_need;
+  logic [4:0]        header_amount;
+  logic              header_finished;
+  logic              header_error;
+  logic [3:0]        trailer_bytes;
+
+  logic              build_start;
+  logic              build_fixed;
+  logic              build_abort;
+  logic              build_huff;
+  logic [4:0]        build_need;
+  logic [4:0]        build_amount;
+  logic              build_finished;
+  logic              build_error;
+  logic              build_sram_ce;
+  logic              build_sram_we;
+  logic [6:0]        build_sram_addr;
+  logic [63:0]       build_sram_wdata;
+
+  logic [134:0]      lit_limit;
+  logic [134:0]      lit_end;
+  logic [134:0]      lit_short_end;
+  logic [134:0]      lit_offset;
+  logic [14:0]       eob_code;
+  logic [14:0]       eob_mask;
+  logic [134:0]      dist_limit;
+  logic [134:0]      dist_class_end;
+  logic [74:0]       dist_offset;
+
+  logic step;
+  logic code_class;
+  logic [8:0] code_index;
+
+  gusto_header_strip u_header_strip (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (header_start),
+    .step          (step && (state == S_HEADER)),
+    .bits          (window[15:0]),
+    .fill          (fill),
+    .done          (window_done),
+    .need          (header_need),
+    .amount        (header_amount),
+    .finished      (header_finished),
+    .error         (header_error),
+    .trailer_bytes (trailer_bytes)
+  );
+
+  gusto_table_build u_table_build (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (build_start),
+    .load_fixed     (build_fixed),
+    .abort          (build_abort),
+    .step           (step && (state == S_TABLE)),
+    .bits           (window[13:0]),
+    .code_plain     (code_class),
+    .code_index     (code_index[4:0]),
+    .huff           (build_huff),
+    .need           (build_need),
+    .amount         (build_amount),
+    .finished       (build_finished),
+    .error          (build_error),
+    .sram_ce        (build_sram_ce),
+    .sram_we        (build_sram_we),
+    .sram_addr      (build_sram_addr),
+    .sram_wdata     (build_sram_wdata),
+    .sram_rdata     (sram_rdata),
+    .lit_limit      (lit_limit),
+    .lit_end        (lit_end),
+    .lit_short_end  (lit_short_end),
+    .lit_offset     (lit_offset),
+    .eob_code       (eob_code),
+    .eob_mask       (eob_mask),
+    .dist_limit     (dist_limit),
+    .dist_class_end (dist_class_end),
+    .dist_offset    (dist_offset)
+  );
+
+  // --------------------------------------------------------------------------
+  // Code comparators
+  // --------------------------------------------------------------------------
+
+  // The window prefix, first stream bit as the MSB, is compared against the
+  // left-aligned limit of every code length at once. The results form a
+  // thermometer, so the code length is the first set bit without a priority
+  // chain, and its one-hot form drives the window shift directly. Both codes
+  // have their own comparators, so the mode select acts on 15 hit bits rather
+  // than on the limits.
+  logic [14:0] prefix;
+  logic        dist_mode;
+  logic [15:0] lit_below;
+  logic [15:1] lit_class;
+  logic [15:1] lit_short;
+  logic [15:1] lit_hit;
+  logic [8:0]  lit_index [1:15];
+  logic [15:0] dist_below;
+  logic [15:1] dist_class;
+  logic [15:1] dist_hit;
+  logic [4:0]  dist_index [1:15];
+  logic [15:1] code_hit;
+  logic        code_valid;
+  logic        code_short;
+  logic        code_eob;
+  logic        code_past_fill;
+  logic [8:0]  lit_code_index;
+  logic [4:0]  dist_code_index;
+  logic        lit_code_class;
+  logic        dist_code_class;
+
+  always_comb begin
+    for (int position = 0; position < 15; position++) begin
+      prefix[14 - position] = window[position];
+    end
+  end
+
+  // Flat form of a < b, so that synthesis builds AND and OR trees instead of
+  // a carry chain.
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b, input int width);
+    logic all_equal;
+    logic result;
+    all_equal = 1'b1;
+    result    = 1'b0;
+    for (int position = 15; position >= 0; position--) begin
+      if (position < width) begin
+        result    = result | (all_equal & !a[position] & b[position]);
+        all_equal = all_equal & (a[position] ~^ b[position]);
+      end
+    end
+    return result;
+  endfunction
+
+  assign dist_mode     = (state == S_DIST);
+  assign lit_below[0]  = 1'b0;
+  assign dist_below[0] = 1'b0;
+
+  for (genvar length = 1; length <= 15; length++) begin : g_length
+    localparam int LSB = (length - 1) * (length + 2) / 2;
+
+    logic [15:0] code;
+
+    assign code = 16'(prefix[14 -: length]);
+
+    assign lit_below[length]  = below(code, 16'(lit_limit[LSB +: length + 1]), length + 1);
+    assign lit_class[length]  = below(code, 16'(lit_end[LSB +: length + 1]), length + 1);
+    assign lit_short[length]  = below(code, 16'(lit_short_end[LSB +: length + 1]), length + 1);
+    assign lit_index[length]  = code[8:0] + lit_offset[9*(length-1) +: 9];
+    assign lit_hit[length]    = lit_below[length] && !lit_below[length-1];
+
+    assign dist_below[length] = below(code, 16'(dist_limit[LSB +: length + 1]), length + 1);
+    assign dist_class[length] = below(code, 16'(dist_class_end[LSB +: length + 1]), length + 1);
+    assign dist_index[length] = code[4:0] + dist_offset[5*(length-1) +: 5];
+    assign dist_hit[length]   = dist_below[length] && !dist_below[length-1];
+  end
+
+  always_comb begin
+    lit_code_class  = 1'b0;
+    dist_code_class = 1'b0;
+    code_short      = 1'b0;
+    lit_code_index  = '0;
+    dist_code_index = '0;
+    for (int length = 1; length <= 15; length++) begin
+      lit_code_class  = lit_code_class | (lit_hit[length] & lit_class[length]);
+      dist_code_class = dist_code_class | (dist_hit[length] & dist_class[length]);
+      code_short      = code_short | (lit_hit[length] & lit_short[length]);
+      lit_code_index  = lit_code_index | ({9{lit_hit[length]}} & lit_index[length]);
+      dist_code_index = dist_code_index | ({5{dist_hit[length]}} & dist_index[length]);
+    end
+  end
+
+  assign code_hit   = dist_mode ? dist_hit : lit_hit;
+  assign code_valid = dist_mode ? dist_below[15] : lit_below[15];
+  assign code_class = dist_mode ? dist_code_class : lit_code_class;
+  assign code_index = dist_mode ? {4'b1110, dist_code_index} : lit_code_index;
+  assign code_eob   = (eob_mask != 15'd0) && (((prefix ^ eob_code) & eob_mask) == 15'd0);
+
+  always_comb begin
+    code_past_fill = 1'b0;
+    for (int length = 1; length <= 15; length++) begin
+      code_past_fill = code_past_fill | (code_hit[length] & (fill < 7'(length)));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Extra bits
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  length_extra;
+  logic        length_bad;
+  logic [3:0]  dist_extra;
+  logic        dist_bad;
+  logic [3:0]  extra_count;
+  logic [12:0] extra_value;
+
+  always_comb begin
+    length_bad   = (symbol[4:0] >= 5'd30);
+    length_extra = '0;
+    if (symbol[4:0] >= 5'd9 && symbol[4:0] <= 5'd28) begin
+      length_extra = 4'((symbol[4:0] - 5'd5) >> 2);
+    end
+    dist_bad   = (symbol[4:0] >= 5'd30);
+    dist_extra = '0;
+    if (symbol[4:0] >= 5'd4) begin
+      dist_extra = 4'(symbol[4:1]) - 4'd1;
+    end
+  end
+
+  assign extra_count = (state == S_DIST_EXTRA) ? dist_extra : length_extra;
+  assign extra_value = window[12:0] & ((13'd1 << extra_count) - 13'd1);
+
+  // --------------------------------------------------------------------------
+  // Window operation of the current state
+  // --------------------------------------------------------------------------
+
+  logic       op_huff;
+  logic [4:0] op_need;
+  logic [4:0] op_amount;
+  logic       have_bits;
+  logic       short_input;
+  logic       truncated;
+  logic [3:0] truncated_reason;
+
+  always_comb begin
+    op_huff   = 1'b0;
+    op_need   = '0;
+    op_amount = '0;
+    case (state)
+      S_HEADER: begin
+        op_need   = header_need;
+        op_amount = header_amount;
+      end
+      S_BLOCK: begin
+        op_need   = 5'd3;
+        op_amount = 5'd3;
+      end
+      S_TABLE: begin
+        op_huff   = build_huff;
+        op_need   = build_need;
+        op_amount = build_amount;
+      end
+      S_STORED_ALIGN, S_TRAILER_ALIGN: begin
+        op_amount = {2'b0, fill[2:0]};
+      end
+      S_STORED_LENGTH, S_STORED_CHECK: begin
+        op_need   = 5'd16;
+        op_amount = 5'd16;
+      end
+      S_STORED_COPY: begin
+        op_need   = 5'd8;
+        op_amount = 5'd8;
+      end
+      S_LITLEN, S_DIST: begin
+        op_huff = 1'b1;
+        op_need = 5'd15;
+      end
+      S_LENGTH_EXTRA, S_DIST_EXTRA: begin
+        op_need   = {1'b0, extra_count};
+        op_amount = {1'b0, extra_count};
+      end
+      S_TRAILER: begin
+        if (trailer_left != 4'd0) begin
+          op_need   = 5'd8;
+          op_amount = 5'd8;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign have_bits        = (fill >= {2'b0, op_need});
+  assign step             = room && (have_bits || window_done);
+  assign short_input      = !have_bits && (!op_huff || !code_valid || code_past_fill);
+  assign truncated        = step && short_input;
+  assign truncated_reason = window_aborted ? SLOW_RESTART : SLOW_TRUNCATED;
+
+  always_comb begin
+    shift_select = 17'd1;
+    if (step && op_huff) begin
+      shift_select = {1'b0, code_hit, 1'b0};
+    end else if (step) begin
+      shift_select = 17'd1 << op_amount;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sub-unit controls and SRAM port
+  // --------------------------------------------------------------------------
+
+  logic kill_now;
+
+  assign kill_now       = kill && (state != S_IDLE) && (state != S_DRAIN)
+                          && (state != S_FINISH) && (state != S_WAIT_END);
+  assign header_start   = (state == S_IDLE) && body_ready;
+  assign build_start    = step && !truncated && (state == S_BLOCK) && (window[2:1] == 2'd2);
+  assign build_fixed    = step && !truncated && (state == S_BLOCK) && (window[2:1] == 2'd1);
+  assign build_abort    = kill_now || ((state == S_TABLE) && (truncated || (step && build_huff && !code_valid)
+                          || (step && build_error)));
+  assign window_flush   = (state == S_DRAIN);
+  assign window_restart = (state == S_WAIT_END) && end_done;
+  assign decoding       = (state != S_IDLE);
+
+  always_comb begin
+    sram_ce    = 1'b0;
+    sram_we    = 1'b0;
+    sram_addr  = '0;
+    sram_wdata = build_sram_wdata;
+    case (state)
+      S_TABLE: begin
+        sram_ce   = build_sram_ce;
+        sram_we   = build_sram_we;
+        sram_addr = build_sram_addr;
+      end
+      S_LITLEN, S_DIST: begin
+        sram_ce   = 1'b1;
+        sram_addr = {1'b0, code_index[8:3]};
+      end
+      S_LENGTH_EXTRA, S_DIST_EXTRA: begin
+        sram_ce   = 1'b1;
+        sram_addr = {1'b0, token_index[8:3]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Block state machine
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= S_IDLE;
+      token_valid  <= 1'b0;
+      final_block  <= 1'b0;
+      fixed_block  <= 1'b0;
+      stored_left  <= '0;
+      trailer_left <= '0;
+    end else begin
+      token_valid <= 1'b0;
+
+      if (kill_now) begin
+        state <= S_DRAIN;
+      end else begin
+        case (state)
+          S_IDLE: begin
+            if (body_ready) begin
+              state <= S_HEADER;
+            end
+          end
+
+          S_HEADER: begin
+            if (header_finished) begin
+              state <= S_BLOCK;
+            end else if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step && header_error) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= SLOW_FORMAT;
+              state        <= S_DRAIN;
+            end
+          end
+
+          S_BLOCK: begin
+            if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              final_block <= window[0];
+              case (window[2:1])
+                2'd0: begin
+                  state <= S_STORED_ALIGN;
+                end
+                2'd1: begin
+                  fixed_block <= 1'b1;
+                  state       <= S_LITLEN;
+                end
+                2'd2: begin
+                  fixed_block <= 1'b0;
+                  state       <= S_TABLE;
+                end
+                default: begin
+                  token_valid  <= 1'b1;
+                  token_kind   <= TOKEN_SLOW;
+                  token_reason <= SLOW_FORMAT;
+                  state        <= S_DRAIN;
+                end
+              endcase
+            end
+          end
+
+          S_TABLE: begin
+            if (build_finished) begin
+              state <= S_LITLEN;
+            end else if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step && (build_error || (build_huff && !code_valid))) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= SLOW_FORMAT;
+              state        <= S_DRAIN;
+            end
+          end
+
+          S_STORED_ALIGN: begin
+            if (step) begin
+              state <= S_STORED_LENGTH;
+            end
+          end
+
+          S_STORED_LENGTH: begin
+            if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              stored_left <= window[15:0];
+              state       <= S_STORED_CHECK;
+            end
+          end
+
+          S_STORED_CHECK: begin
+            if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              if (window[15:0] != ~stored_left) begin
+                token_valid  <= 1'b1;
+                token_kind   <= TOKEN_SLOW;
+                token_reason <= SLOW_FORMAT;
+                state        <= S_DRAIN;
+              end else if (stored_left == 16'd0) begin
+                state <= final_block ? S_TRAILER_ALIGN : S_BLOCK;
+              end else begin
+                state <= S_STORED_COPY;
+              end
+            end
+          end
+
+          S_STORED_COPY: begin
+            if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_LITERAL;
+              token_index  <= {1'b0, window[7:0]};
+              token_source <= SOURCE_DIRECT;
+              stored_left  <= stored_left - 16'd1;
+              if (stored_left == 16'd1) begin
+                state <= final_block ? S_TRAILER_ALIGN : S_BLOCK;
+              end
+            end
+          end
+
+          S_LITLEN: begin
+            if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              token_index  <= code_index;
+              token_source <= fixed_block ? SOURCE_FIXED : SOURCE_TABLE;
+              if (!code_valid) begin
+                token_valid  <= 1'b1;
+                token_kind   <= TOKEN_SLOW;
+                token_reason <= SLOW_FORMAT;
+                state        <= S_DRAIN;
+              end else if (code_class) begin
+                token_valid <= 1'b1;
+                token_kind  <= TOKEN_LITERAL;
+              end else if (code_eob) begin
+                state <= final_block ? S_TRAILER_ALIGN : S_BLOCK;
+              end else begin
+                token_valid <= 1'b1;
+                token_kind  <= TOKEN_LENGTH;
+                token_flag  <= !code_short;
+                state       <= code_short ? S_DIST : S_LENGTH_EXTRA;
+              end
+            end
+          end
+
+          S_LENGTH_EXTRA: begin
+            if (step && length_bad) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= SLOW_FORMAT;
+              state        <= S_DRAIN;
+            end else if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              token_valid <= 1'b1;
+              token_kind  <= TOKEN_LENGTH_EXTRA;
+              token_extra <= extra_value;
+              state       <= S_DIST;
+            end
+          end
+
+          S_DIST: begin
+            if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              token_index  <= code_index;
+              token_source <= fixed_block ? SOURCE_FIXED : SOURCE_TABLE;
+              if (!code_valid) begin
+                token_valid  <= 1'b1;
+                token_kind   <= TOKEN_SLOW;
+                token_reason <= SLOW_FORMAT;
+                state        <= S_DRAIN;
+              end else begin
+                token_valid <= 1'b1;
+                token_kind  <= TOKEN_DISTANCE;
+                token_flag  <= code_class;
+                state       <= code_class ? S_LITLEN : S_DIST_EXTRA;
+              end
+            end
+          end
+
+          S_DIST_EXTRA: begin
+            if (step && dist_bad) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= SLOW_FORMAT;
+              state        <= S_DRAIN;
+            end else if (truncated) begin
+              token_valid  <= 1'b1;
+              token_kind   <= TOKEN_SLOW;
+              token_reason <= truncated_reason;
+              state        <= S_DRAIN;
+            end else if (step) begin
+              token_valid <= 1'b1;
+              token_kind  <= TOKEN_DISTANCE_EXTRA;
+              token_extra <= extra_value;
+              state       <= S_LITLEN;
+            end
+          end
+
+          S_TRAILER_ALIGN: begin
+            if (step) begin
+              trailer_left <= trailer_bytes;
+              state        <= S_TRAILER;
+            end
+          end
+
+          S_TRAILER: begin
+            if (trailer_left == 4'd0) begin
+              state <= S_TAIL;
+            end else if (step) begin
+              if (have_bits) begin
+                trailer_left <= trailer_left - 4'd1;
+              end else begin
+                state <= S_TAIL;
+              end
+            end
+          end
+
+          // Bytes after the trailer are reported before the end of the body,
+          // so a trailing byte wins over a restart that cuts the body later.
+          S_TAIL: begin
+            if (step) begin
+              if (fill != 7'd0) begin
+                token_valid  <= 1'b1;
+                token_kind   <= TOKEN_SLOW;
+                token_reason <= SLOW_TRAILING;
+                state        <= S_DRAIN;
+              end else if (window_done) begin
+                if (window_aborted) begin
+                  token_valid  <= 1'b1;
+                  token_kind   <= TOKEN_SLOW;
+                  token_reason <= SLOW_RESTART;
+                end
+                state <= window_aborted ? S_DRAIN : S_FINISH;
+              end
+            end
+          end
+
+          S_DRAIN: begin
+            if (window_done) begin
+              state <= S_FINISH;
+            end
+          end
+
+          S_FINISH: begin
+            if (room) begin
+              token_valid <= 1'b1;
+              token_kind  <= TOKEN_END;
+              state       <= S_WAIT_END;
+            end
+          end
+
+          S_WAIT_END: begin
+            if (end_done) begin
+              state <= S_IDLE;
+            end
+          end
+
+          default: begin
+            state <= S_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule

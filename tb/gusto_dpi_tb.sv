@@ -1,0 +1,1207 @@
+// ============================================================================
+// gusto_dpi_tb.sv
+// Self-checking top-level testbench of gusto_dpi
+// ============================================================================
+
+module gusto_dpi_tb;
+
+  localparam int NUM_ENGINES = 3;
+  localparam int SCAN_WIDTH  = 4 * NUM_ENGINES + 4;
+  localparam int MAX_BODIES  = 4096;
+
+  // register map
+  localparam logic [15:0] ADDR_ID            = 16'h0000;
+  localparam logic [15:0] ADDR_FABRIC_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_ENABLE        = 16'h0100;
+  localparam logic [15:0] ADDR_STATUS        = 16'h0104;
+  localparam logic [15:0] ADDR_CREDITS       = 16'h0108;
+  localparam logic [15:0] ADDR_DROPPED       = 16'h010C;
+  localparam logic [15:0] ADDR_NO_ENGINE     = 16'h0110;
+  localparam logic [15:0] ADDR_EVENTS        = 16'h0114;
+  localparam logic [15:0] ADDR_CLASS_MAP     = 16'h0400;
+  localparam logic [15:0] ADDR_ENGINE        = 16'h2000;
+  localparam logic [15:0] ADDR_TABLE         = 16'h8000;
+  localparam logic [15:0] ENGINE_STATUS      = 16'h00;
+  localparam logic [15:0] ENGINE_BYTES       = 16'h04;
+  localparam logic [15:0] ENGINE_SCANNED     = 16'h08;
+  localparam logic [15:0] ENGINE_SKIPPED     = 16'h0C;
+  localparam logic [15:0] ENGINE_BODIES      = 16'h10;
+  localparam logic [15:0] ENGINE_SLOW_PATHS  = 16'h14;
+  localparam logic [31:0] ID_VALUE           = 32'h4744_5001;
+  localparam logic [31:0] ALL_ENGINES        = (32'd1 << NUM_ENGINES) - 1;
+
+  // credit patterns of the event checker
+  localparam int CREDITS_ALWAYS  = 0;
+  localparam int CREDITS_EAGER   = 1;
+  localparam int CREDITS_TRICKLE = 2;
+  localparam int CREDITS_BURST   = 3;
+  localparam int CREDITS_MIXED   = 5;
+  localparam int CREDITS_OFF     = 6;
+
+  localparam int QUIET_LIMIT    = 20000;
+  localparam int PROGRESS_LIMIT = 60000;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real    core_period_ns   = 1.111;
+  real    fabric_period_ns = 2.0;
+  real    fabric_phase_ns  = 0.377;
+  real    fabric_drift_ns  = 0.0;
+  logic   clocks_running   = 1'b0;
+  logic   core_clk         = 1'b0;
+  logic   fabric_clk       = 1'b0;
+  logic   core_rst_n       = 1'b0;
+  logic   fabric_rst_n     = 1'b0;
+  string  test_name        = "";
+  int     seed             = 1;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // Fabric edges keep an offset from core edges, and a drift makes the
+  // offset sweep through the core period.
+  initial begin
+    wait (clocks_running);
+    #(fabric_phase_ns);
+    forever begin
+      #((fabric_period_ns + fabric_drift_ns) / 2.0) fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design and bench modules
+  // ==========================================================================
+
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic [17:0]  s_axis_tuser;
+  logic         ev_valid;
+  logic [63:0]  ev_data;
+  logic         ev_credit;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  gusto_dpi dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tuser  (s_axis_tuser),
+    .ev_valid      (ev_valid),
+    .ev_data       (ev_data),
+    .ev_credit     (ev_credit),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ({SCAN_WIDTH{1'b0}}),
+    .scan_out      (scan_out)
+  );
+
+  gusto_ahb_master u_ahb (
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  gusto_stream_driver u_stream (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tuser  (s_axis_tuser)
+  );
+
+  gusto_event_checker #(
+    .NUM_ENGINES (NUM_ENGINES)
+  ) u_events (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ev_valid      (ev_valid),
+    .ev_data       (ev_data),
+    .ev_credit     (ev_credit),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tuser  (s_axis_tuser)
+  );
+
+  // ==========================================================================
+  // Common helpers
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s: %s (time %0t)", test_name, message, $realtime);
+    $fatal(1, "stopped on the failure above");
+  endtask
+
+  function automatic int random_below(input int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (limit <= 1) ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic real random_fraction();
+    return 0.15 + 0.7 * real'(random_below(1000)) / 1000.0;
+  endfunction
+
+  // progress watchdog: beats, events and AHB transfers
+  longint watch_cycle    = 0;
+  longint watch_progress = 0;
+  int     watch_beats    = 0;
+  int     watch_events   = 0;
+  int     watch_ahb      = 0;
+
+  always @(posedge core_clk) begin
+    watch_cycle <= watch_cycle + 1;
+    if (u_stream.beats_accepted != watch_beats || u_events.events_seen != watch_events
+        || u_ahb.transfers_done != watch_ahb) begin
+      watch_beats    <= u_stream.beats_accepted;
+      watch_events   <= u_events.events_seen;
+      watch_ahb      <= u_ahb.transfers_done;
+      watch_progress <= watch_cycle;
+    end else if (clocks_running && watch_cycle - watch_progress > PROGRESS_LIMIT) begin
+      u_events.report_pending();
+      fail($sformatf("watchdog: no beat, event or register access for %0d core cycles", PROGRESS_LIMIT));
+    end
+  end
+
+  localparam realtime TIME_LIMIT = 3.0e6;
+
+  initial begin
+    #(TIME_LIMIT);
+    fail("watchdog: simulated time limit reached");
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) begin
+      @(posedge fabric_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Both reset pins assert between clock edges and stay low for four cycles
+  // of the slower clock, which covers four cycles of each.
+  task automatic hold_minimum(input realtime asserted_at);
+    realtime minimum;
+    minimum = 4.0 * ((fabric_period_ns > core_period_ns) ? fabric_period_ns : core_period_ns);
+    while ($realtime - asserted_at < minimum) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic pulse_core_reset();
+    realtime asserted_at;
+    @(posedge core_clk);
+    #(core_period_ns * random_fraction());
+    core_rst_n  = 1'b0;
+    asserted_at = $realtime;
+    hold_minimum(asserted_at);
+    #(core_period_ns * random_fraction());
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fabric_reset();
+    realtime asserted_at;
+    @(posedge fabric_clk);
+    #(fabric_period_ns * random_fraction());
+    fabric_rst_n = 1'b0;
+    asserted_at  = $realtime;
+    hold_minimum(asserted_at);
+    @(posedge fabric_clk);
+    #(fabric_period_ns * random_fraction());
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    realtime asserted_at;
+    @(posedge core_clk);
+    #(core_period_ns * random_fraction());
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    asserted_at  = $realtime;
+    hold_minimum(asserted_at);
+    #(core_period_ns * random_fraction());
+    if (random_below(2) == 0) begin
+      core_rst_n = 1'b1;
+      #(core_period_ns * random_fraction());
+      fabric_rst_n = 1'b1;
+    end else begin
+      fabric_rst_n = 1'b1;
+      #(core_period_ns * random_fraction());
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  // Polls FABRIC_STATUS until the fabric side sees the core out of reset.
+  task automatic wait_core_visible();
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      u_ahb.read_word(ADDR_FABRIC_STATUS, value);
+      if (!value[0]) begin
+        return;
+      end
+    end
+    fail("FABRIC_STATUS still shows the core domain in reset after 200 reads");
+  endtask
+
+  task automatic power_on();
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    clocks_running = 1'b1;
+    core_cycles(8);
+    fabric_cycles(2);
+    #(fabric_period_ns * random_fraction());
+    fabric_rst_n = 1'b1;
+    core_cycles(1 + random_below(4));
+    #(core_period_ns * random_fraction());
+    core_rst_n = 1'b1;
+    u_ahb.wait_edge_count(2);
+    wait_core_visible();
+  endtask
+
+  // ==========================================================================
+  // Test case
+  // ==========================================================================
+
+  string       case_root   = "tests/cases";
+  string       case_folder = "";
+  logic [55:0] meta_words  [MAX_BODIES + 3];
+  logic [7:0]  class_words [256];
+  logic [255:0] table_rows [256];
+  int          case_beats  = 0;
+  int          case_events = 0;
+  int          case_bodies = 0;
+
+  task automatic require_file(input string name);
+    int handle;
+    handle = $fopen({case_folder, "/", name}, "r");
+    if (handle == 0) begin
+      fail($sformatf("test case file %s/%s is missing", case_folder, name));
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    logic [55:0] bodies [$];
+    case_folder = {case_root, "/", name};
+    require_file("meta.hex");
+    require_file("beats.hex");
+    require_file("events.hex");
+    require_file("classmap.hex");
+    require_file("table.hex");
+
+    for (int index = 0; index < MAX_BODIES + 3; index++) begin
+      meta_words[index] = '1;
+    end
+    $readmemh({case_folder, "/meta.hex"}, meta_words, 0, 2);
+    case_beats  = int'(meta_words[0]);
+    case_events = int'(meta_words[1]);
+    case_bodies = int'(meta_words[2]);
+    if (meta_words[2] == '1 || case_bodies > MAX_BODIES) begin
+      fail($sformatf("%s/meta.hex is unreadable or lists %0d bodies", case_folder, case_bodies));
+    end
+    if (case_bodies > 0) begin
+      $readmemh({case_folder, "/meta.hex"}, meta_words, 0, case_bodies + 2);
+    end
+    for (int index = 0; index < case_bodies; index++) begin
+      if (meta_words[index + 3] == '1) begin
+        fail($sformatf("%s/meta.hex is short", case_folder));
+      end
+      bodies.push_back(meta_words[index + 3]);
+    end
+
+    for (int index = 0; index < 256; index++) begin
+      class_words[index] = 8'hFF;
+      table_rows[index]  = '1;
+    end
+    $readmemh({case_folder, "/classmap.hex"}, class_words);
+    $readmemh({case_folder, "/table.hex"}, table_rows);
+    for (int index = 0; index < 256; index++) begin
+      if (class_words[index] > 8'd27) begin
+        fail($sformatf("%s/classmap.hex line %0d is short or out of range", case_folder, index));
+      end
+      if (table_rows[index][255:247] != '0) begin
+        fail($sformatf("%s/table.hex line %0d is short or malformed", case_folder, index));
+      end
+    end
+
+    u_stream.load(case_folder, case_beats);
+    u_events.load(case_folder, case_events, bodies);
+    $display("case %s: %0d beats, %0d events, %0d bodies", name, case_beats, case_events, case_bodies);
+  endtask
+
+  function automatic logic [31:0] class_map_word(input int word);
+    logic [31:0] value;
+    value = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      value[8 * lane +: 5] = class_words[4 * word + lane][4:0];
+    end
+    return value;
+  endfunction
+
+  // Rows that no used class can reach are never read, so only the states
+  // reachable from the root are written.
+  task automatic load_tables();
+    logic used_class [28];
+    logic reached    [256];
+    int   queue      [$];
+    int   state;
+    int   rows;
+    for (int index = 0; index < 28; index++) begin
+      used_class[index] = 1'b0;
+    end
+    for (int index = 0; index < 256; index++) begin
+      used_class[class_words[index]] = 1'b1;
+      reached[index] = 1'b0;
+    end
+
+    for (int word = 0; word < 64; word++) begin
+      u_ahb.write_word(ADDR_CLASS_MAP + 16'(4 * word), class_map_word(word));
+    end
+
+    reached[0] = 1'b1;
+    queue.push_back(0);
+    rows = 0;
+    while (queue.size() > 0) begin
+      state = queue.pop_front();
+      for (int word = 0; word < 8; word++) begin
+        u_ahb.write_word(ADDR_TABLE + 16'(32 * state + 4 * word), table_rows[state][32 * word +: 32]);
+      end
+      rows++;
+      for (int class_index = 0; class_index < 28; class_index++) begin
+        int next;
+        next = int'(table_rows[state][8 * class_index +: 8]);
+        if (used_class[class_index] && !reached[next]) begin
+          reached[next] = 1'b1;
+          queue.push_back(next);
+        end
+      end
+    end
+    $display("tables loaded: class map and %0d automaton rows", rows);
+  endtask
+
+  function automatic logic [15:0] engine_base(input int engine);
+    return ADDR_ENGINE + 16'(engine * 16'h100);
+  endfunction
+
+  task automatic enable_engines(input logic [31:0] mask);
+    u_ahb.write_word(ADDR_ENABLE, mask);
+    u_ahb.check_word(ADDR_ENABLE, mask & ALL_ENGINES, "ENABLE");
+  endtask
+
+  task automatic start_case(input string name);
+    load_case(name);
+    power_on();
+    load_tables();
+    enable_engines(ALL_ENGINES);
+  endtask
+
+  task automatic send_case();
+    int sent;
+    u_events.arm_case();
+    u_stream.send(0, case_beats - 1, sent);
+    if (sent != case_beats) begin
+      fail($sformatf("stream cut after %0d of %0d beats", sent, case_beats));
+    end
+    u_events.wait_all(QUIET_LIMIT);
+  endtask
+
+  // Counters and status once the design is quiet. Credits stop first, so
+  // the count can be compared.
+  task automatic final_checks(input logic check_credits, input logic check_dropped);
+    logic [31:0] value;
+    core_cycles(64);
+    if (check_credits) begin
+      u_events.pattern = CREDITS_OFF;
+      core_cycles(8);
+      u_ahb.check_word(ADDR_CREDITS, 32'(u_events.outstanding() & 8'hFF), "CREDITS");
+    end
+    u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS");
+    u_ahb.check_word(ADDR_EVENTS, 32'(u_events.events_seen), "EVENTS");
+    u_ahb.check_word(ADDR_NO_ENGINE, 32'(u_events.no_engine_seen), "NO_ENGINE");
+    if (check_dropped) begin
+      u_ahb.check_word(ADDR_DROPPED, 32'(u_events.dropped_model), "DROPPED_BEATS");
+    end
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      logic [15:0] base;
+      base = engine_base(engine);
+      u_ahb.check_word(base + ENGINE_STATUS, 32'h0, $sformatf("engine %0d STATUS", engine));
+      u_ahb.check_word(base + ENGINE_BODIES, 32'(u_events.engine_bodies[engine]), $sformatf("engine %0d BODIES", engine));
+      u_ahb.check_word(base + ENGINE_SLOW_PATHS, 32'(u_events.engine_slow[engine]), $sformatf("engine %0d SLOW_PATHS", engine));
+      if (u_events.engine_bodies[engine] > 0) begin
+        u_ahb.check_word(base + ENGINE_BYTES, 32'(u_events.engine_bytes[engine]), $sformatf("engine %0d BYTES", engine));
+      end
+    end
+    $display("counters: %0d events, %0d bodies, %0d NO_ENGINE, %0d dropped beats, %0d beats",
+             u_events.events_seen, u_events.body_ends_seen, u_events.no_engine_seen, u_events.dropped_model,
+             u_events.beats_seen);
+  endtask
+
+  task automatic pass();
+    $display("run %s: %0d core cycles", test_name, watch_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Traffic runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    u_stream.set_pacing(seed, 0, 0, 0, 0);
+    u_events.set_credits(seed, CREDITS_ALWAYS, 255);
+    start_case("workload");
+    send_case();
+    u_events.print_figures();
+    final_checks(1'b0, 1'b1);
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      logic [31:0] scanned;
+      logic [31:0] skipped;
+      u_ahb.read_word(engine_base(engine) + ENGINE_SCANNED, scanned);
+      u_ahb.read_word(engine_base(engine) + ENGINE_SKIPPED, skipped);
+      $display("engine %0d last body: %0d scanned, %0d skipped", engine, scanned, skipped);
+    end
+  endtask
+
+  task automatic run_stream(input string name, input int credit_kind, input int window,
+                            input int gaps, input int gap_limit, input int pauses, input int pause_limit);
+    u_stream.set_pacing(seed, gaps, gap_limit, pauses, pause_limit);
+    u_events.set_credits(seed, credit_kind, window);
+    start_case(name);
+    send_case();
+    final_checks(1'b1, 1'b1);
+
+    // once more with other pacing, unless the case leaves a body open
+    if (u_events.model_open_count == 0) begin
+      u_stream.set_pacing(seed + 1, gaps / 2, gap_limit + 4, pauses + 2, pause_limit + 100);
+      u_events.set_credits(seed + 1, CREDITS_MIXED, (window > 4) ? 3 : 12);
+      send_case();
+      final_checks(1'b1, 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  localparam logic [15:0] PROBE_FLOW = 16'hFACE;
+
+  // Reads during the reset give ERROR for core registers and 1 in
+  // FABRIC_STATUS. The fabric side must see the release within three fabric
+  // edges of core edge 2, so a read whose address phase comes one edge later
+  // returns 0.
+  int fabric_edge_at_core2 = -1;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && u_events.core_edge_count == 1) begin
+      fabric_edge_at_core2 = u_ahb.fabric_edge_count;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    fabric_edge_at_core2 = -1;
+  end
+
+  task automatic watch_core_release();
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    int          after_core2;
+    u_ahb.transfer(1'b0, ADDR_ENABLE, 3'd2, 32'h0, value, error, aborted);
+    if (core_rst_n) begin
+      fail("core reset too short to observe");
+    end
+    if (!error) begin
+      fail("ENABLE read during a core reset got OKAY, expected ERROR");
+    end
+    forever begin
+      u_ahb.transfer(1'b0, ADDR_FABRIC_STATUS, 3'd2, 32'h0, value, error, aborted);
+      after_core2 = (fabric_edge_at_core2 < 0) ? -1 : u_ahb.address_edge - fabric_edge_at_core2;
+      if (error || aborted) begin
+        fail("FABRIC_STATUS read failed");
+      end
+      if (after_core2 <= 0 && !value[0]) begin
+        fail($sformatf("FABRIC_STATUS reads 0 before core edge 2 (%0d fabric edges after it)", after_core2));
+      end
+      if (after_core2 >= 4 && value[0]) begin
+        fail($sformatf("FABRIC_STATUS still reads 1 at fabric edge %0d after core edge 2", after_core2));
+      end
+      if (!value[0]) begin
+        break;
+      end
+    end
+    $display("fabric side sees the core release in a read %0d fabric edges after core edge 2", after_core2);
+    u_ahb.write_word(ADDR_ENABLE, ALL_ENGINES);
+  endtask
+
+  task automatic probe_first_beat();
+    logic taken;
+    int   accepted_edge;
+    wait (core_rst_n && u_events.core_edge_count == 4);
+    u_stream.put_beat({2'b11, PROBE_FLOW}, 16'h0, 128'h0, taken);
+    // put_beat returns shortly after the edge that took the beat
+    accepted_edge = u_events.core_edge_count;
+    if (!taken || accepted_edge != 5) begin
+      fail($sformatf("first beat after the core reset accepted at core edge %0d, expected edge 5", accepted_edge));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int sent;
+    int dropped;
+    int cut_at;
+    int credit_edges;
+    u_stream.set_pacing(seed, 10, 3, 0, 0);
+    u_events.set_credits(seed, CREDITS_MIXED, 8);
+    start_case("traffic");
+
+    // first pass, cut by the reset
+    u_events.arm_case();
+    cut_at = case_beats / 4 + random_below(case_beats / 2 + 1);
+    fork
+      u_stream.send(0, case_beats - 1, sent);
+      begin
+        wait (u_stream.beats_accepted >= cut_at);
+        core_cycles(random_below(8));
+        u_events.pattern = CREDITS_ALWAYS;
+        pulse_core_reset_with_checks();
+      end
+    join
+    $display("core reset after %0d beats; %0d expected events of cut bodies forgotten", sent, forgotten);
+
+    u_events.wait_all(QUIET_LIMIT);
+    core_cycles(8);
+    credit_edges = u_events.credits_counted;
+    if (credit_edges != 23) begin
+      fail($sformatf("bench counted %0d credits at edges 3 to 25", credit_edges));
+    end
+    u_ahb.check_word(ADDR_CREDITS, 32'(credit_edges - u_events.events_seen), "CREDITS after the core reset");
+
+    // second pass, whole case
+    u_events.set_credits(seed + 1, CREDITS_MIXED, 8);
+    send_case();
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  int forgotten = 0;
+
+  task automatic pulse_core_reset_with_checks();
+    fork
+      pulse_core_reset();
+      begin
+        wait (!core_rst_n);
+        u_events.forget_all(forgotten);
+        u_events.expect_event({4'h2, 2'd3, PROBE_FLOW, 4'd7, 12'd0, 26'd0});
+        watch_core_release();
+      end
+      begin
+        wait (!core_rst_n);
+        wait (core_rst_n);
+        probe_first_beat();
+      end
+      // credits in every cycle from the reset through core edge 25, of
+      // which edges 3 to 25 count
+      begin
+        wait (!core_rst_n);
+        wait (core_rst_n && u_events.core_edge_count >= 24);
+        u_events.pattern = CREDITS_OFF;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Fabric reset
+  // ==========================================================================
+
+  // Starts one ENABLE access and asserts the fabric reset cut_edge fabric
+  // edges after its address phase. The access must then have happened once
+  // with its own data or not at all.
+  task automatic cut_access(input logic write, input int cut_edge, input logic [31:0] previous,
+                            input logic [31:0] written, output logic [31:0] result);
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    logic [31:0] second;
+    realtime     asserted_at;
+    fork
+      u_ahb.transfer(write, ADDR_ENABLE, 3'd2, written, value, error, aborted);
+      begin
+        if (cut_edge >= 0) begin
+          @(posedge fabric_clk);
+        end
+        repeat (cut_edge) begin
+          @(posedge fabric_clk);
+        end
+        #(fabric_period_ns * random_fraction());
+        fabric_rst_n = 1'b0;
+        asserted_at  = $realtime;
+      end
+    join
+    if (fabric_rst_n) begin
+      wait (!fabric_rst_n);
+    end
+    hold_minimum(asserted_at);
+    @(posedge fabric_clk);
+    #(fabric_period_ns * random_fraction());
+    fabric_rst_n = 1'b1;
+
+    // access with its address phase at fabric edge 3
+    u_ahb.wait_edge_count(2);
+    u_ahb.transfer(1'b0, ADDR_ENABLE, 3'd2, 32'h0, result, error, aborted);
+    if (u_ahb.address_edge != 3) begin
+      fail($sformatf("bench put the first access at fabric edge %0d", u_ahb.address_edge));
+    end
+    if (error || aborted) begin
+      fail($sformatf("ENABLE read at fabric edge 3 after a fabric reset got %s", aborted ? "cut" : "ERROR"));
+    end
+    if (result !== previous && !(write && result === (written & ALL_ENGINES))) begin
+      fail($sformatf("%s cut at fabric edge %0d: ENABLE reads 0x%08h, expected 0x%08h%s", write ? "write" : "read",
+                     cut_edge, result, previous, write ? $sformatf(" or 0x%08h", written & ALL_ENGINES) : ""));
+    end
+    core_cycles(40);
+    u_ahb.read_word(ADDR_ENABLE, second);
+    if (second !== result) begin
+      fail($sformatf("ENABLE changed from 0x%08h to 0x%08h after a cut %s", result, second, write ? "write" : "read"));
+    end
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] current;
+    logic [31:0] written;
+    logic        error;
+    logic        aborted;
+    int          handshake;
+    int          started;
+    int          sent;
+    int          done_count;
+    int          cut_count;
+
+    load_case("traffic");
+    power_on();
+
+    // length of one core register write, in fabric cycles
+    u_ahb.write_word(ADDR_ENABLE, 32'h5);
+    started = u_ahb.fabric_edge_count;
+    u_ahb.write_word(ADDR_ENABLE, 32'h5);
+    handshake = u_ahb.fabric_edge_count - started;
+    $display("core register write takes %0d fabric cycles", handshake);
+    current = 32'h5;
+
+    // a reset in every fabric cycle of a write and of a read
+    done_count = 0;
+    cut_count  = 0;
+    for (int cut_edge = -1; cut_edge <= handshake + 1; cut_edge++) begin
+      written = current ^ ALL_ENGINES;
+      cut_access(1'b1, cut_edge, current, written, value);
+      if (value === current) begin
+        cut_count++;
+      end else begin
+        done_count++;
+      end
+      current = value;
+    end
+    $display("writes cut by a fabric reset: %0d done, %0d not done", done_count, cut_count);
+    for (int cut_edge = -1; cut_edge <= handshake + 1; cut_edge++) begin
+      cut_access(1'b0, cut_edge, current, 32'h0, value);
+    end
+
+    // an address phase at fabric edge 2 is ignored
+    pulse_fabric_reset();
+    u_ahb.wait_edge_count(1);
+    u_ahb.transfer(1'b1, ADDR_ENABLE, 3'd2, current ^ ALL_ENGINES, value, error, aborted);
+    if (u_ahb.address_edge != 2) begin
+      fail($sformatf("bench put the early access at fabric edge %0d", u_ahb.address_edge));
+    end
+    u_ahb.check_word(ADDR_ENABLE, current, "ENABLE after a write at fabric edge 2");
+    u_ahb.check_word(ADDR_ID, ID_VALUE, "ID");
+
+    // traffic with a fabric reset in mid-stream; the core domain carries on
+    u_ahb.write_word(ADDR_ENABLE, 32'h0);
+    load_tables();
+    enable_engines(ALL_ENGINES);
+    u_stream.set_pacing(seed, 20, 4, 2, 200);
+    u_events.set_credits(seed, CREDITS_MIXED, 16);
+    u_events.arm_case();
+    fork
+      u_stream.send(0, case_beats - 1, sent);
+      begin
+        wait (u_stream.beats_accepted >= case_beats / 2);
+        pulse_fabric_reset();
+        u_ahb.wait_edge_count(2);
+        u_ahb.check_word(ADDR_ENABLE, ALL_ENGINES, "ENABLE after a fabric reset in mid-traffic");
+      end
+    join
+    u_events.wait_all(QUIET_LIMIT);
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Both resets
+  // ==========================================================================
+
+  logic register_noise = 1'b0;
+
+  // Reads anywhere and ENABLE writes; no class map or table writes, since
+  // those must survive the resets.
+  task automatic random_register_activity();
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    logic [15:0] address;
+    logic [15:0] picks [8];
+    picks = '{ADDR_ID, ADDR_STATUS, ADDR_CREDITS, ADDR_EVENTS, ADDR_CLASS_MAP + 16'h20, ADDR_ENGINE + 16'h0104,
+               ADDR_TABLE, 16'h0118};
+    while (register_noise) begin
+      if (!fabric_rst_n) begin
+        @(posedge fabric_clk);
+        continue;
+      end
+      address = picks[random_below(8)];
+      if (random_below(4) == 0) begin
+        u_ahb.transfer(1'b1, ADDR_ENABLE, 3'd2, 32'(random_below(8)), value, error, aborted);
+      end else begin
+        u_ahb.transfer(1'b0, address, random_below(6) == 0 ? 3'd1 : 3'd2, 32'h0, value, error, aborted);
+      end
+      fabric_cycles(random_below(4));
+    end
+  endtask
+
+  task automatic run_both_resets();
+    int sent;
+    int dropped;
+    int reset_at;
+    u_stream.set_pacing(seed, 15, 4, 0, 0);
+    u_events.set_credits(seed, CREDITS_MIXED, 6);
+    start_case("traffic");
+
+    // random start state: events are counted, not compared
+    u_events.compare_events = 1'b0;
+    reset_at = 200 + random_below(3000);
+    register_noise = 1'b1;
+    fork
+      u_stream.send(0, case_beats - 1, sent);
+      random_register_activity();
+      begin
+        core_cycles(reset_at);
+        fork
+          pulse_both_resets();
+          begin
+            wait (!core_rst_n);
+            register_noise = 1'b0;
+          end
+        join
+      end
+    join
+    $display("both resets at core cycle %0d of the traffic, after %0d beats", reset_at, sent);
+
+    // clean run on the retained tables
+    u_events.forget_all(dropped);
+    u_events.compare_events = 1'b1;
+    u_ahb.wait_edge_count(2);
+    wait_core_visible();
+    u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after the resets");
+    u_ahb.check_word(ADDR_EVENTS, 32'h0, "EVENTS after the resets");
+    enable_engines(ALL_ENGINES);
+    u_events.set_credits(seed + 7, CREDITS_MIXED, 6);
+    send_case();
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  int          slice_beats [$];
+  logic [15:0] slice_flow  = '0;
+  logic [63:0] slice_events [$];
+  int          slice_bytes = 0;
+
+  // The first body of a flow that ends normally: its own beats, taken out of
+  // the interleaved stream, and its events up to its BODY_END.
+  task automatic find_first_body();
+    logic [17:0] user;
+    logic        tried [int];
+    for (int first = 0; first < case_beats; first++) begin
+      user = u_stream.beat_user(first);
+      if (!user[16] || tried.exists(user[15:0])) begin
+        continue;
+      end
+      tried[user[15:0]] = 1'b1;
+      if (body_events(user[15:0]) && body_beats(first)) begin
+        $display("body for the register run: flow 0x%04h, %0d beats from beat %0d, %0d events, %0d bytes",
+                 slice_flow, slice_beats.size(), first, slice_events.size(), slice_bytes);
+        return;
+      end
+    end
+    fail("no body in the case ends normally");
+  endtask
+
+  function automatic logic body_events(input logic [15:0] flow);
+    logic [63:0] word;
+    slice_flow = flow;
+    slice_events.delete();
+    for (int index = 0; index < case_events; index++) begin
+      word = u_events.case_events[index];
+      if (word[57:42] == flow) begin
+        if (word[63:60] == 4'h2 && (word[41:38] == 4'd6 || word[41:38] == 4'd7)) begin
+          return 1'b0;
+        end
+        slice_events.push_back(word);
+        if (word[63:60] == 4'h3) begin
+          slice_bytes = int'(word[25:0]);
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic body_beats(input int first);
+    logic [17:0] user;
+    slice_beats.delete();
+    slice_beats.push_back(first);
+    user = u_stream.beat_user(first);
+    if (user[17]) begin
+      return 1'b1;
+    end
+    for (int index = first + 1; index < case_beats; index++) begin
+      user = u_stream.beat_user(index);
+      if (user[15:0] == slice_flow) begin
+        if (user[16]) begin
+          return 1'b0;
+        end
+        slice_beats.push_back(index);
+        if (user[17]) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic send_slice(input int first, input int last);
+    int indexes [$];
+    int sent;
+    indexes = slice_beats[first:last];
+    u_stream.send_list(indexes, sent);
+    if (sent != last - first + 1) begin
+      fail("body cut while sending");
+    end
+  endtask
+
+  // The body on one enabled engine: its events must come from that engine.
+  task automatic body_on_engine(input int engine);
+    enable_engines(32'd1 << engine);
+    foreach (slice_events[index]) begin
+      u_events.expect_event(slice_events[index]);
+    end
+    send_slice(0, slice_beats.size() - 1);
+    u_events.wait_all(QUIET_LIMIT);
+    if (u_events.last_engine[slice_flow] != engine) begin
+      fail($sformatf("body ran on engine %0d with only engine %0d enabled", u_events.last_engine[slice_flow], engine));
+    end
+    core_cycles(20);
+    u_ahb.check_word(engine_base(engine) + ENGINE_BYTES, 32'(slice_bytes),
+                     $sformatf("engine %0d BYTES", engine));
+  endtask
+
+  task automatic body_on_engine_set(input logic [31:0] mask, input int engine);
+    enable_engines(mask);
+    foreach (slice_events[index]) begin
+      u_events.expect_event(slice_events[index]);
+    end
+    send_slice(0, slice_beats.size() - 1);
+    u_events.wait_all(QUIET_LIMIT);
+    if (u_events.last_engine[slice_flow] != engine) begin
+      fail($sformatf("body ran on engine %0d with ENABLE 0x%0h, expected engine %0d", u_events.last_engine[slice_flow],
+                     mask, engine));
+    end
+  endtask
+
+  task automatic check_error_responses();
+    logic [15:0] unmapped [$];
+    logic [15:0] addresses [];
+    logic [31:0] values [];
+    logic        errors [];
+
+    // sizes and alignment
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        u_ahb.expect_error(1'b0, ADDR_ID, 3'(size), "size");
+        u_ahb.expect_error(1'b1, ADDR_ENABLE, 3'(size), "size");
+      end
+    end
+    u_ahb.expect_error(1'b0, ADDR_ID + 16'h1, 3'd2, "unaligned");
+    u_ahb.expect_error(1'b0, ADDR_ENABLE + 16'h2, 3'd2, "unaligned");
+    u_ahb.expect_error(1'b1, ADDR_ENABLE + 16'h3, 3'd2, "unaligned");
+    u_ahb.expect_error(1'b1, ADDR_CLASS_MAP + 16'h1, 3'd2, "unaligned");
+
+    // unmapped
+    unmapped = '{16'h0008, 16'h00FC, 16'h0118, 16'h0200, 16'h03FC, 16'h0500, 16'h1000, 16'h2018, 16'h20FC,
+                 16'h2118, 16'h2218, 16'h2300, 16'h2304, 16'h2400, 16'h3000, 16'h7FFC, 16'hA000, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      u_ahb.expect_error(1'b0, unmapped[index], 3'd2, "unmapped");
+      u_ahb.expect_error(1'b1, unmapped[index], 3'd2, "unmapped");
+    end
+    u_ahb.expect_error(1'b0, ADDR_TABLE, 3'd2, "TABLE read");
+    u_ahb.expect_error(1'b0, ADDR_TABLE + 16'h1FFC, 3'd2, "TABLE read");
+
+    // back-to-back reads with an ERROR and wait states among them
+    addresses = '{ADDR_ID, ADDR_ENABLE, 16'h0118, ADDR_ID, ADDR_STATUS, ADDR_FABRIC_STATUS, ADDR_TABLE, ADDR_ID};
+    u_ahb.read_burst(addresses, values, errors);
+    if (errors[0] || values[0] != ID_VALUE || errors[1] || errors[3] || values[3] != ID_VALUE || errors[4]
+        || errors[5] || values[5] != 32'h0 || errors[7] || values[7] != ID_VALUE || !errors[2] || !errors[6]) begin
+      foreach (addresses[index]) begin
+        $display("  burst 0x%04h: data 0x%08h error %0b", addresses[index], values[index], errors[index]);
+      end
+      fail("back-to-back reads answered wrongly");
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] saved;
+    int          dropped_expected;
+    int          half;
+    logic        taken;
+
+    load_case("traffic");
+    u_events.set_credits(seed, CREDITS_EAGER, 4);
+    power_on();
+
+    // reset values
+    u_ahb.check_word(ADDR_ID, ID_VALUE, "ID");
+    u_ahb.check_word(ADDR_FABRIC_STATUS, 32'h0, "FABRIC_STATUS");
+    u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE");
+    u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS");
+    u_ahb.check_word(ADDR_DROPPED, 32'h0, "DROPPED_BEATS");
+    u_ahb.check_word(ADDR_NO_ENGINE, 32'h0, "NO_ENGINE");
+    u_ahb.check_word(ADDR_EVENTS, 32'h0, "EVENTS");
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      for (int offset = 0; offset <= 16'h14; offset += 4) begin
+        u_ahb.check_word(engine_base(engine) + 16'(offset), 32'h0,
+                         $sformatf("engine %0d register 0x%02h", engine, offset));
+      end
+    end
+    check_error_responses();
+
+    // read-only and writable bits
+    u_ahb.write_word(ADDR_ENABLE, 32'hFFFF_FFFF);
+    u_ahb.check_word(ADDR_ENABLE, ALL_ENGINES, "ENABLE after writing all ones");
+    u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS with idle engines enabled");
+
+    // class map and table writes are refused while an engine is enabled
+    u_ahb.expect_error(1'b1, ADDR_CLASS_MAP, 3'd2, "CLASS_MAP write while enabled");
+    u_ahb.expect_error(1'b1, ADDR_TABLE + 16'h1C, 3'd2, "TABLE write while enabled");
+    u_ahb.write_word(ADDR_ENABLE, 32'h2);
+    u_ahb.expect_error(1'b1, ADDR_CLASS_MAP + 16'h4, 3'd2, "CLASS_MAP write while engine 1 is enabled");
+    u_ahb.write_word(ADDR_ENABLE, 32'h0);
+
+    // class map round trip
+    load_tables();
+    for (int word = 0; word < 64; word++) begin
+      u_ahb.check_word(ADDR_CLASS_MAP + 16'(4 * word), class_map_word(word), $sformatf("CLASS_MAP word %0d", word));
+    end
+
+    // a refused table write changes nothing: row 0 would send every byte back to the root
+    enable_engines(ALL_ENGINES);
+    for (int word = 0; word < 8; word++) begin
+      u_ahb.expect_error(1'b1, ADDR_TABLE + 16'(4 * word), 3'd2, "TABLE write while enabled");
+    end
+    u_ahb.expect_error(1'b1, ADDR_CLASS_MAP + 16'h8, 3'd2, "CLASS_MAP write while enabled");
+
+    // a body on each engine alone
+    find_first_body();
+    dropped_expected = 0;
+    for (int engine = NUM_ENGINES - 1; engine >= 0; engine--) begin
+      body_on_engine(engine);
+    end
+
+    // the lowest-numbered enabled idle engine takes a start
+    body_on_engine_set(32'h6, 1);
+    body_on_engine_set(32'h5, 0);
+
+    // the only enabled engine holds a body open: another start is dropped
+    if (slice_beats.size() < 2) begin
+      fail("the register run needs a body of two beats or more");
+    end
+    enable_engines(32'h1);
+    foreach (slice_events[index]) begin
+      u_events.expect_event(slice_events[index]);
+    end
+    send_slice(0, 0);
+    u_events.expect_event({4'h2, 2'd3, 16'hB0D1, 4'd7, 12'd0, 26'd0});
+    u_stream.put_beat({2'b01, 16'hB0D1}, 16'h0, 128'h0, taken);
+    u_stream.put_beat({2'b10, 16'hB0D1}, 16'h0, 128'h0, taken);
+    dropped_expected++;
+    send_slice(1, slice_beats.size() - 1);
+    u_events.wait_all(QUIET_LIMIT);
+
+    // no engine enabled: the start is dropped and the rest counted
+    enable_engines(32'h0);
+    u_events.expect_event({4'h2, 2'd3, slice_flow, 4'd7, 12'd0, 26'd0});
+    send_slice(0, slice_beats.size() - 1);
+    dropped_expected += slice_beats.size() - 1;
+    u_events.wait_all(QUIET_LIMIT);
+
+    // beats of a flow that no engine holds open
+    enable_engines(ALL_ENGINES);
+    for (int index = 0; index < 3; index++) begin
+      u_stream.put_beat({2'b00, 16'hD00D}, 16'hFFFF, {8{16'hA5A5}}, taken);
+      dropped_expected++;
+    end
+    u_stream.put_beat({2'b10, 16'hD00D}, 16'h0, 128'h0, taken);
+    dropped_expected++;
+    core_cycles(20);
+    u_ahb.check_word(ADDR_DROPPED, 32'(dropped_expected), "DROPPED_BEATS");
+    u_ahb.check_word(ADDR_NO_ENGINE, 32'h2, "NO_ENGINE");
+
+    // disabling an engine that holds a body only blocks new starts
+    enable_engines(32'h1);
+    half = (slice_beats.size() - 1) / 2;
+    foreach (slice_events[index]) begin
+      u_events.expect_event(slice_events[index]);
+    end
+    send_slice(0, half);
+    u_ahb.write_word(ADDR_ENABLE, 32'h0);
+    u_ahb.read_word(ADDR_STATUS, value);
+    if (slice_beats.size() > 1 && value[8] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h does not show engine 0 holding an open body", value));
+    end
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h does not show engine 0 busy", value));
+    end
+    u_ahb.expect_error(1'b1, ADDR_CLASS_MAP + 16'hC, 3'd2, "CLASS_MAP write while engine 0 is busy");
+    u_ahb.expect_error(1'b1, ADDR_TABLE + 16'h1C, 3'd2, "TABLE write while engine 0 is busy");
+    if (slice_beats.size() > half + 1) begin
+      send_slice(half + 1, slice_beats.size() - 1);
+    end
+    u_events.wait_all(QUIET_LIMIT);
+    if (u_events.last_engine[slice_flow] != 0) begin
+      fail("body moved off engine 0 after it was disabled");
+    end
+    core_cycles(40);
+    u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS after the body drained");
+    saved = class_map_word(3);
+    u_ahb.write_word(ADDR_CLASS_MAP + 16'hC, saved);
+    u_ahb.check_word(ADDR_CLASS_MAP + 16'hC, saved, "CLASS_MAP word 3 after an accepted write");
+
+    // the retained table still gives the case's events
+    enable_engines(ALL_ENGINES);
+    foreach (slice_events[index]) begin
+      u_events.expect_event(slice_events[index]);
+    end
+    send_slice(0, slice_beats.size() - 1);
+    u_events.wait_all(QUIET_LIMIT);
+
+    core_cycles(40);
+    u_events.pattern = CREDITS_OFF;
+    core_cycles(8);
+    u_ahb.check_word(ADDR_CREDITS, 32'(u_events.outstanding()), "CREDITS");
+    u_ahb.check_word(ADDR_EVENTS, 32'(u_events.events_seen), "EVENTS");
+    u_ahb.check_word(ADDR_DROPPED, 32'(dropped_expected), "DROPPED_BEATS");
+    u_ahb.check_word(ADDR_NO_ENGINE, 32'(u_events.no_engine_seen), "NO_ENGINE");
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      u_ahb.check_word(engine_base(engine) + ENGINE_BODIES, 32'(u_events.engine_bodies[engine]),
+                       $sformatf("engine %0d BODIES", engine));
+      u_ahb.check_word(engine_base(engine) + ENGINE_SLOW_PATHS, 32'(u_events.engine_slow[engine]),
+                       $sformatf("engine %0d SLOW_PATHS", engine));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    real period;
+    $timeformat(-9, 3, " ns", 0);
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period_ns = period;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    foreach (test_name[index]) begin
+      seed = seed * 31 + int'(test_name[index]);
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    random_state    = random_state ^ 32'(seed * 32'h9E37_79B9);
+    fabric_phase_ns = 0.2 + 0.6 * real'(random_below(1000)) / 1000.0 * core_period_ns;
+    if (test_name != "workload" && test_name != "registers") begin
+      fabric_drift_ns = 0.001 * real'(1 + random_below(4));
+    end
+    $display("run %s: core %0.3f ns, fabric %0.4f ns, phase %0.3f ns, seed %0d", test_name, core_period_ns,
+             fabric_period_ns + fabric_drift_ns, fabric_phase_ns, seed);
+
+    case (test_name)
+      "workload":     run_workload();
+      "formats":      run_stream("formats", CREDITS_MIXED, 4, 20, 3, 0, 0);
+      "copies":       run_stream("copies", CREDITS_BURST, 16, 0, 0, 1, 50);
+      "interleave":   run_stream("interleave", CREDITS_MIXED, 2, 30, 5, 3, 400);
+      "random1":      run_stream("random1", CREDITS_TRICKLE, 3, 10, 2, 0, 0);
+      "random2":      run_stream("random2", CREDITS_MIXED, 255, 5, 8, 2, 300);
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "both_resets":  run_both_resets();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass();
+  end
+
+endmodule

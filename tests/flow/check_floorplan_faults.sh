@@ -61,11 +61,12 @@ expect_failure utilization "utilization .* is not within" env CHECK_FLOORPLAN_OD
 # ----------------------------------------------------------------------------
 # Placement check
 # ----------------------------------------------------------------------------
-for fault in macro_overlap supply_pin; do
+for fault in macro_overlap supply_pin tied_gate; do
   plant $fault "$ENGINE_RESULT/3_3_place_gp.odb"
 done
 expect_failure macro_overlap "overlap" placed_check "$work/macro_overlap.odb"
 expect_failure supply_pin    "is not on a POWER net" placed_check "$work/supply_pin.odb"
+expect_failure tied_gate     "OR2 with a tied input" placed_check "$work/tied_gate.odb"
 
 sed 's/^set_output_delay .*$//' "$root/flow/gusto_engine/func.sdc" >"$work/no_outputs.sdc"
 expect_failure unconstrained "check_setup reports problems" placed_check "$ENGINE_RESULT/3_3_place_gp.odb" "$work/no_outputs.sdc"

@@ -55,6 +55,15 @@ switch $fault {
       }
     }
   }
+  tied_gate {
+    foreach inst [$block getInsts] {
+      if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
+        set other [[$inst findITerm A] getNet]
+        [$inst findITerm B] disconnect
+        [$inst findITerm B] connect $other
+      }
+    }
+  }
   utilization {
     set die [$block getDieArea]
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]

@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of gusto-dpi
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+THREADS ?= 4
+export TMPDIR := /tmp
+
+.PHONY: all cases cases-check model-test lint bench early ci signoff clean
+
+all: bench
+
+# ----------------------------------------------------------------------------
+# Model and test cases
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) tests/gen/make_cases.py
+
+cases-check:
+	$(PYTHON) tests/gen/make_cases.py --check
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# ----------------------------------------------------------------------------
+# RTL and bench
+# ----------------------------------------------------------------------------
+
+RTL_FILES := $(shell $(PYTHON) scripts/design_files.py designs/gusto_dpi.json files)
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Itb/models \
+	  $(RTL_FILES) tb/models/*.sv --top-module gusto_dpi
+
+bench:
+	signoff run signoff/gusto_dpi.toml --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci_steps.sh
+
+signoff:
+	bash scripts/signoff_all.sh
+
+clean:
+	rm -rf build/*

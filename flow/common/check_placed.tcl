@@ -1,0 +1,174 @@
+# ============================================================================
+# check_placed.tcl
+# Constraint, macro and supply checks after placement
+# ============================================================================
+
+set stage   [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_3_place_gp"}]
+set odb     [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/$stage.odb"}]
+set faults  {}
+
+proc fault {text} {
+  global faults
+  lappend faults $text
+  puts "FAIL $text"
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Constraints that match nothing
+# ----------------------------------------------------------------------------
+# Each object query of the SDC is wrapped, so that one that finds nothing
+# fails here unless the SDC asked for it with -quiet.
+set ::empty_queries {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command ::check_original_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set found [::check_original_COMMAND {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      lappend ::empty_queries "COMMAND $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(GUSTO_SDC)
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command {}
+  rename ::check_original_$command $command
+}
+foreach query $::empty_queries {
+  fault "constraint matches nothing: $query"
+}
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set report [file join $::env(REPORTS_DIR) check_setup.rpt]
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
+set handle [open $report]
+set text [read $handle]
+close $handle
+if {[string trim $text] ne ""} {
+  fault "check_setup reports problems, see $report"
+  puts $text
+}
+
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    fault "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    fault "macro $name is [$inst getOrient], only R0 and MY are legal"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fault "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    fault "macro $name is off the manufacturing grid"
+  }
+}
+foreach a $macros {
+  foreach b $macros {
+    if {[string compare [$a getName] [$b getName]] >= 0} continue
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] &&
+        [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+      fault "macros [$a getName] and [$b getName] overlap"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unconnected > 10} {
+  fault "[expr {$unconnected - 10}] more supply pins are not connected"
+}
+# Cells are not on their rows until detailed placement, so the grid is
+# checked on a legalized copy held in memory only.
+if {![string match 3_place* $stage]} {
+  detailed_placement
+}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    fault "power grid of $net_name: $message"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Metal-only hooks of the engine
+# ----------------------------------------------------------------------------
+# The skip select keeps one OR2 with an input on a tie cell, and the copy
+# unit keeps the any-flag register, for the metal-only change of revision B.
+if {$::env(DESIGN_NAME) eq "gusto_engine"} {
+  set tied_gates 0
+  set any_flag_flops 0
+  foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match *source_any_flag* $name] && [regexp {^(DFF|SDF)} $master]} {
+      incr any_flag_flops
+    }
+    if {![string match *u_skip_select* $name] || ![string match OR2* $master]} continue
+    foreach pin {A B} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          incr tied_gates
+        }
+      }
+    }
+  }
+  if {$tied_gates != 1} {
+    fault "expected one OR2 with a tied input in the skip select, found $tied_gates"
+  }
+  if {$any_flag_flops != 1} {
+    fault "expected one source_any_flag register in the copy unit, found $any_flag_flops"
+  }
+  puts "hooks        $tied_gates tied OR2 in the skip select, $any_flag_flops any-flag register"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {[llength $faults]} {
+  puts "CHECK FAIL: [llength $faults] problems in $odb"
+  exit 1
+}
+puts "CHECK PASS: $odb"

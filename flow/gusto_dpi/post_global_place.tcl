@@ -1,0 +1,32 @@
+# ============================================================================
+# post_global_place.tcl
+# Top scan stitching after global placement
+# ============================================================================
+
+source $::env(GUSTO_FLOW)/common/scan_util.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Chains of the top's own flops
+# ----------------------------------------------------------------------------
+# The engines take the first four chains each, straight from the ports.
+# The last four chains are the top's: three on core_clk, one on fabric_clk.
+set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+set first_top_chain [expr {$chain_count - 4}]
+
+set core_chains   [order_into_chains [scan_flops_on_clock $block core_clk] 3]
+set fabric_chains [order_into_chains [scan_flops_on_clock $block fabric_clk] 1]
+
+set chain $first_top_chain
+foreach flops [concat $core_chains $fabric_chains] {
+  set in_net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_load [tied_output_load [$block findBTerm "scan_out\[$chain\]"]]
+  stitch_chain $block $flops $in_net $out_load
+  utl::info FLW 921 "chain $chain: [llength $flops] flops"
+  incr chain
+}
+utl::info FLW 922 "removed [remove_unloaded_ties $block] unused tie cells"
+
+# Buffers from timing-driven placement join the supplies here
+global_connect

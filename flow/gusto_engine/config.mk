@@ -1,0 +1,72 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the engine
+# ============================================================================
+
+GUSTO_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export GUSTO_FLOW      := $(GUSTO_ROOT)/flow
+ASAP7_DIR       := $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = gusto_engine
+export DESIGN_NICKNAME  = gusto_engine
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+GUSTO_VERILOG ?= $(GUSTO_ROOT)/rtl/gusto_pkg.sv $(filter-out %/gusto_pkg.sv,$(sort $(wildcard $(GUSTO_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES      = $(GUSTO_VERILOG)
+export SDC_FILE           = $(GUSTO_FLOW)/gusto_engine/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = RVT SLVT
+
+# ABC maps the logic. The kit's adder map (FAx1, HAxp5) is left out because
+# its ripple cells are slow at SS. Generic synthesis (-noabc) would give
+# 61,000 cells, over the engine's sign-off limit of 42,000 logic cells.
+export SYNTH_ARGS         =
+export ADDER_MAP_FILE     =
+
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram7_256x256.lef \
+                         $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline holds the synthesized cells (A_cells = 5,856 um2, default ABC
+# script) and the macros (3 x 33.25 x 84.0 + 16.72 x 21.6 = 8,740 um2) at
+# 52% utilization: (5,856 + 8,740) / 0.52 = 28,069 um2. The engine stands
+# under the top's 20 um band, and two engines with the 36 um keep-out gap
+# span the top's core at 1.5 to 1:
+#   1.5 x (H + 20) = 2 x 28,069 / H + 36,  so H = 195.5 um and W = 143.6 um.
+# H is rounded to whole rows (0.27 um) and W to whole sites (0.054 um).
+ENGINE_WIDTH  ?= 143.64
+ENGINE_HEIGHT ?= 195.48
+
+export DIE_AREA          = 0 0 $(ENGINE_WIDTH) $(ENGINE_HEIGHT)
+export CORE_AREA         = 0.54 0.54 $(shell echo $(ENGINE_WIDTH) - 0.54 | bc) $(shell echo $(ENGINE_HEIGHT) - 0.54 | bc)
+export FOOTPRINT_TCL     = $(GUSTO_FLOW)/gusto_engine/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(GUSTO_FLOW)/gusto_engine/scan_swap.tcl
+export TAPCELL_TCL       = $(GUSTO_FLOW)/common/tapcell.tcl
+export PDN_TCL           = $(GUSTO_FLOW)/gusto_engine/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY               = 0.62
+export POST_GLOBAL_PLACE_TCL       = $(GUSTO_FLOW)/gusto_engine/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL       = $(GUSTO_FLOW)/common/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(GUSTO_FLOW)/common/post_cts.tcl
+export GUSTO_SDC              = $(SDC_FILE)

@@ -47,7 +47,7 @@ class Dispatch(unittest.TestCase):
     def test_three_interleaved_then_start_waits(self):
         bodies = [beats_of(flow, stored(b"x" * 40 + b"evil")) for flow in (1, 2, 3)]
         stream = interleave(*bodies) + beats_of(4, stored(b"evil"))
-        result = run_stream(stream, TABLE)
+        result = run_stream(stream, TABLE, num_engines=3)
         self.assertEqual(result.no_engine, 0)
         flows = per_flow(result.events)
         for flow in (1, 2, 3):
@@ -56,7 +56,7 @@ class Dispatch(unittest.TestCase):
 
     def test_fourth_and_fifth_open_body_dropped(self):
         bodies = [beats_of(flow, stored(b"y" * 60)) for flow in (1, 2, 3, 4, 5)]
-        result = run_stream(interleave(*bodies), TABLE)
+        result = run_stream(interleave(*bodies), TABLE, num_engines=3)
         self.assertEqual(result.no_engine, 2)
         flows = per_flow(result.events)
         for flow in (4, 5):
@@ -69,14 +69,14 @@ class Dispatch(unittest.TestCase):
         stream = [beat for body in bodies for beat in body[:1]]
         stream += beats_of(9, stored(b"evil"))
         stream += [beat for body in bodies for beat in body[1:]]
-        flows = per_flow(run_stream(stream, TABLE).events)
+        flows = per_flow(run_stream(stream, TABLE, num_engines=3).events)
         self.assertEqual(flows[9], [(SLOW_PATH, 3, NO_ENGINE << 12, 0)])
 
     def test_restart_cuts_the_open_body(self):
         first = beats_of(7, stored(b"abcevil" + b"z" * 50))
         second = beats_of(7, stored(b"evil"))
         stream = first[:2] + second + first[2:]
-        result = run_stream(stream, TABLE)
+        result = run_stream(stream, TABLE, num_engines=3)
         flows = per_flow(result.events)
         self.assertEqual(flows[7], [
             (MATCH, 0, 0x00E1, 6),
@@ -94,7 +94,7 @@ class Dispatch(unittest.TestCase):
             stream += beats_of(1, stored(b"q" * 30))[:1]
         stream += beats_of(1, stored(b"evil"))
         stream += interleave(*[beats_of(flow, stored(b"evil")) for flow in (2, 3, 4)])
-        result = run_stream(stream, TABLE)
+        result = run_stream(stream, TABLE, num_engines=3)
         self.assertEqual(result.no_engine, 0)
         reasons = [fields(word)[3] >> 12 for word in result.events if fields(word)[0] == SLOW_PATH]
         self.assertEqual(reasons, [RESTART] * 4)
@@ -107,7 +107,7 @@ class Dispatch(unittest.TestCase):
             beats[-1].end = False
         stream = complete + trailing + broken
         stream += interleave(*[beats_of(flow, stored(b"a")) for flow in (5, 6, 7)])
-        flows = per_flow(run_stream(stream, TABLE).events)
+        flows = per_flow(run_stream(stream, TABLE, num_engines=3).events)
         self.assertEqual(flows[5][:2], [(SLOW_PATH, 0, RESTART << 12, 4), (BODY_END, 0, 0, 4)])
         self.assertEqual(flows[6][:2], [(SLOW_PATH, 0, TRAILING << 12, 4), (BODY_END, 0, 0, 4)])
         self.assertEqual(flows[7][:2], [(SLOW_PATH, 0, FORMAT << 12, 0), (BODY_END, 0, 0, 0)])
@@ -118,7 +118,7 @@ class Dispatch(unittest.TestCase):
         stream += beats_of(8, stored(b"evil" * 2))
         stream += [Beat(8, b"late", end=True), Beat(0xFFFF, b"")]
         stream += beats_of(8, stored(b"ev"), size=2)
-        result = run_stream(stream, TABLE)
+        result = run_stream(stream, TABLE, num_engines=3)
         self.assertEqual(result.dropped_beats, 3)
         self.assertEqual(per_flow(result.events)[8], [
             (MATCH, 0, 0x00E1, 3), (BODY_END, 0, 1, 4),
@@ -130,7 +130,7 @@ class Dispatch(unittest.TestCase):
         body = stored(b"evil")
         stream = [Beat(3, b"", start=True), Beat(3, body[:3]), Beat(3, b""), Beat(3, body[3:]),
                   Beat(3, b"", end=True), Beat(4, b"", start=True, end=True)]
-        flows = per_flow(run_stream(stream, TABLE).events)
+        flows = per_flow(run_stream(stream, TABLE, num_engines=3).events)
         self.assertEqual(flows[3], [(MATCH, 0, 0x00E1, 3), (BODY_END, 0, 1, 4)])
         self.assertEqual(flows[4], [(SLOW_PATH, 0, TRUNCATED << 12, 0), (BODY_END, 0, 0, 0)])
 

@@ -14,6 +14,8 @@ module gusto_bit_window (
   output logic        chunk_take,
   input  logic        restart,
   input  logic        flush,
+  input  logic        code_step,
+  input  logic [15:1] code_select,
   input  logic [16:0] shift_select,
   output logic [63:0] window,
   output logic [6:0]  fill,
@@ -40,16 +42,32 @@ module gusto_bit_window (
   // One-hot shift
   // --------------------------------------------------------------------------
 
-  logic [63:0] shifted;
-  logic [6:0]  remaining;
+  // A decoded code shifts by its one-hot length, which arrives late. Every
+  // other step has an early amount, and the code path is chosen by a final
+  // two-input select so that it carries no gating.
+  logic [63:0] code_shifted;
+  logic [6:0]  code_remaining;
+  logic [63:0] other_shifted;
+  logic [6:0]  other_remaining;
 
   always_comb begin
-    shifted   = '0;
-    remaining = '0;
+    code_shifted   = '0;
+    code_remaining = '0;
+    for (int amount = 1; amount <= 15; amount++) begin
+      if (code_select[amount]) begin
+        code_shifted   = code_shifted | (merged >> amount);
+        code_remaining = code_remaining | ((total >= 7'(amount)) ? total - 7'(amount) : 7'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    other_shifted   = '0;
+    other_remaining = '0;
     for (int amount = 0; amount <= 16; amount++) begin
       if (shift_select[amount]) begin
-        shifted   = shifted | (merged >> amount);
-        remaining = remaining | ((total >= 7'(amount)) ? total - 7'(amount) : 7'd0);
+        other_shifted   = other_shifted | (merged >> amount);
+        other_remaining = other_remaining | ((total >= 7'(amount)) ? total - 7'(amount) : 7'd0);
       end
     end
   end
@@ -59,8 +77,8 @@ module gusto_bit_window (
       window <= '0;
       fill   <= '0;
     end else begin
-      window <= shifted;
-      fill   <= remaining;
+      window <= code_step ? code_shifted : other_shifted;
+      fill   <= code_step ? code_remaining : other_remaining;
     end
   end
 

@@ -15,8 +15,8 @@ module gusto_copy_unit (
   input  logic [13:0]        cmd_distance,
   input  logic [3:0]         cmd_reason,
   // recent-byte buffer
-  input  logic [2:0][239:0]  slot_data,
-  input  logic [2:0][15:0]   slot_known,
+  input  logic [719:0]       slot_data,
+  input  logic [47:0]        slot_known,
   output logic               buffer_clear_all,
   output logic               buffer_clear_valid,
   output logic [1:0]         buffer_clear_slot,
@@ -101,7 +101,8 @@ module gusto_copy_unit (
   // ==========================================================================
 
   logic [1:0]       queue_count;
-  logic [1:0][36:0] queue_entry;
+  logic [1:0][46:0] queue_entry;
+  logic [9:0]       cmd_words;
   logic             queue_push;
   logic             queue_pop;
   logic [1:0]       head_kind;
@@ -109,10 +110,14 @@ module gusto_copy_unit (
   logic [8:0]       head_length;
   logic [13:0]      head_distance;
   logic [3:0]       head_reason;
+  logic [9:0]       head_words;
 
   assign cmd_ready  = (queue_count != 2'd2);
   assign queue_push = cmd_valid & cmd_ready;
-  assign {head_kind, head_byte, head_length, head_distance, head_reason} = queue_entry[0];
+  assign {head_kind, head_byte, head_length, head_distance, head_reason, head_words} = queue_entry[0];
+
+  // distance in whole words, rounded up
+  assign cmd_words = 10'((15'(cmd_distance) + 15'd15) >> 4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,12 +130,12 @@ module gusto_copy_unit (
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       queue_entry[0] <= (queue_count == 2'd2) ? queue_entry[1]
-                      : {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason};
+                      : {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason, cmd_words};
     end else if (queue_push && queue_count == 2'd0) begin
-      queue_entry[0] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason};
+      queue_entry[0] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason, cmd_words};
     end
     if (queue_push && (queue_count - 2'(queue_pop)) == 2'd1) begin
-      queue_entry[1] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason};
+      queue_entry[1] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason, cmd_words};
     end
   end
 
@@ -163,6 +168,7 @@ module gusto_copy_unit (
   logic [1:0]  unwritten;
   logic [8:0]  write_word;
   logic [1:0]  write_slot;
+  logic [1:0]  front_slot_next;
   logic [25:0] scanned;
   logic [25:0] skipped;
 
@@ -172,7 +178,10 @@ module gusto_copy_unit (
   logic        window_tail;
   logic [13:0] window_distance;
   logic [3:0]  window_rotate;
+  logic        window_aligned;
+  logic [4:0]  window_split;
   logic [2:0]  low_delta;
+  logic [2:0]  low_delta_next;
   logic [8:0]  low_word;
   logic [1:0]  low_status;
   logic [1:0]  high_status;
@@ -187,6 +196,15 @@ module gusto_copy_unit (
   logic         high_in_buffer;
   logic [2:0]   low_select;
   logic [2:0]   high_select;
+  logic         low_entry;
+  logic         high_entry;
+
+  // Copies of the selects for the known bits alone, kept apart so that the
+  // skip decision does not start on the 240-bit select nets.
+  (* keep *) logic [2:0] low_known_select;
+  (* keep *) logic [2:0] high_known_select;
+  (* keep *) logic       low_known_entry;
+  (* keep *) logic       high_known_entry;
   logic [239:0] low_view;
   logic [239:0] high_view;
   logic [15:0]  low_known;
@@ -196,53 +214,50 @@ module gusto_copy_unit (
 
   // Slot selects are registered one-hot, so the skip loop starts at a
   // two-level and-or instead of the slot arithmetic.
-  assign low_in_buffer  = |low_select;
-  assign high_in_buffer = |high_select;
+  assign low_in_buffer  = ~low_entry;
+  assign high_in_buffer = ~high_entry;
 
   always_comb begin
-    low_view   = low_in_buffer  ? 240'd0 : low_data;
-    high_view  = high_in_buffer ? 240'd0 : high_data;
-    low_known  = low_in_buffer  ? 16'd0  : 16'hFFFF;
-    high_known = high_in_buffer ? 16'd0  : 16'hFFFF;
+    low_view   = low_data  & {240{low_entry}};
+    high_view  = high_data & {240{high_entry}};
+    low_known  = {16{low_known_entry}};
+    high_known = {16{high_known_entry}};
     for (int k = 0; k < 3; k++) begin
-      low_view   = low_view   | (slot_data[k]  & {240{low_select[k]}});
-      high_view  = high_view  | (slot_data[k]  & {240{high_select[k]}});
-      low_known  = low_known  | (slot_known[k] & {16{low_select[k]}});
-      high_known = high_known | (slot_known[k] & {16{high_select[k]}});
+      low_view   = low_view   | (slot_data[240*k +: 240] & {240{low_select[k]}});
+      high_view  = high_view  | (slot_data[240*k +: 240] & {240{high_select[k]}});
+      low_known  = low_known  | (slot_known[16*k +: 16]  & {16{low_known_select[k]}});
+      high_known = high_known | (slot_known[16*k +: 16]  & {16{high_known_select[k]}});
     end
   end
 
   assign low_ready  = low_in_buffer  | (low_status == STATUS_READY);
   assign high_ready = high_in_buffer | (high_status == STATUS_READY);
 
-  // source group aligned to the front word, rotated by whole lanes
-  logic [31:0][14:0] window_lanes;
-  logic [23:0][14:0] shift_eight;
-  logic [19:0][14:0] shift_four;
-  logic [17:0][14:0] shift_two;
-  logic [15:0][14:0] group;
-  logic [15:0]       group_flags;
-  logic              group_known;
+  // Source group aligned to the front word, rotated by whole lanes. The skip
+  // decision uses its own small registers for the rotate, not the rotate
+  // select itself, to keep the select's fanout out of the loop.
+  logic [464:0] window_lanes;
+  logic [344:0] shift_eight;
+  logic [284:0] shift_four;
+  logic [254:0] shift_two;
+  logic [239:0] group;
+  logic [15:0]  group_flags;
+  logic         group_known;
 
-  assign window_lanes = {high_view, low_view};
+  // a rotate of at most 15 lanes never reaches the top lane of the pair
+  assign window_lanes = {high_view[224:0], low_view};
+  assign shift_eight  = window_rotate[3] ? window_lanes[464:120] : window_lanes[344:0];
+  assign shift_four   = window_rotate[2] ? shift_eight[344:60]   : shift_eight[284:0];
+  assign shift_two    = window_rotate[1] ? shift_four[284:30]    : shift_four[254:0];
+  assign group        = window_rotate[0] ? shift_two[254:15]     : shift_two[239:0];
 
   always_comb begin
-    for (int k = 0; k < 24; k++) begin
-      shift_eight[k] = window_rotate[3] ? window_lanes[k + 8] : window_lanes[k];
-    end
-    for (int k = 0; k < 20; k++) begin
-      shift_four[k] = window_rotate[2] ? shift_eight[k + 4] : shift_eight[k];
-    end
-    for (int k = 0; k < 18; k++) begin
-      shift_two[k] = window_rotate[1] ? shift_four[k + 2] : shift_four[k];
-    end
     for (int k = 0; k < 16; k++) begin
-      group[k]       = window_rotate[0] ? shift_two[k + 1] : shift_two[k];
-      group_flags[k] = group[k][14];
+      group_flags[k] = group[15*k + 14];
     end
   end
 
-  assign group_known = (&low_known) & ((window_rotate == 4'd0) | (&high_known));
+  assign group_known = (&low_known) & (window_aligned | (&high_known));
 
   // byte under the cursor
   logic [3:0]  cursor_lane;
@@ -251,12 +266,17 @@ module gusto_copy_unit (
   logic        source_ready;
 
   assign cursor_lane  = window_tail ? rescan_lane : position[3:0];
-  assign window_high  = (5'(cursor_lane) + 5'(window_rotate)) > 5'd15;
-  assign source_byte  = group[cursor_lane][7:0];
+  assign window_high  = (5'(cursor_lane) >= window_split);
+  always_comb begin
+    source_byte = 8'd0;
+    for (int k = 0; k < 16; k++) begin
+      source_byte = source_byte | (group[15*k +: 8] & {8{cursor_lane == 4'(k)}});
+    end
+  end
   assign source_ready = window_high ? high_ready : low_ready;
 
   // Any-flag of each source group formed after forwarding. Revision A does
-  // not use it; the metal-only change 1 reads it through spare logic.
+  // not use it. The metal-only change 1 reads it through spare logic.
   /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic source_any_flag;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -280,7 +300,7 @@ module gusto_copy_unit (
 
   assign step_span     = 10'(remaining) + 10'(position[3:0]);
   assign step_last     = (step_span <= 10'd16);
-  assign step_cross    = ~step_last | (step_span == 10'd16);
+  assign step_cross    = (remaining[8:4] != 5'd0) | ((5'(remaining[3:0]) + 5'(position[3:0])) >= 5'd16);
   assign step_count    = step_last ? remaining[4:0] : (5'd16 - 5'(position[3:0]));
   assign step_end_lane = step_last ? 4'(step_span - 10'd1) : 4'd15;
   assign step_lanes    = (16'hFFFF << position[3:0]) & (16'hFFFF >> (4'd15 - step_end_lane));
@@ -291,16 +311,21 @@ module gusto_copy_unit (
     for (int k = 0; k < 16; k++) begin
       logic [5:0] depth;
       logic [6:0] limit;
-      depth = group[k][13:8];
+      depth = group[15*k + 8 +: 6];
       limit = 7'(report_limit) + 7'(4'(k) - position[3:0]);
       if (7'(depth) > limit) begin
         depth = limit[5:0];
       end
-      step_data[15*k +: 15] = {group[k][14], depth, group[k][7:0]};
+      step_data[15*k +: 15] = {group[15*k + 14], depth, group[15*k +: 8]};
     end
   end
 
-  assign step_end_depth = group[step_end_lane][13:8];
+  always_comb begin
+    step_end_depth = 6'd0;
+    for (int k = 0; k < 16; k++) begin
+      step_end_depth = step_end_depth | (group[15*k + 8 +: 6] & {6{step_end_lane == 4'(k)}});
+    end
+  end
 
   // ==========================================================================
   // Production decisions
@@ -309,6 +334,7 @@ module gusto_copy_unit (
   logic scan_credit;
   logic cross_ok;
   logic at_lane_end;
+  logic setup_early;
   logic want_skip;
   logic step_ready;
   logic do_literal;
@@ -332,7 +358,7 @@ module gusto_copy_unit (
   assign at_lane_end = (position[3:0] == 4'hF);
 
   assign want_skip  = current_skippable & (root_known | head_seen) & (remaining >= SKIP_MIN);
-  assign step_ready = low_ready & ((window_rotate == 4'd0) | high_ready) & group_known
+  assign step_ready = low_ready & (window_aligned | high_ready) & group_known
                     & (~step_cross | cross_ok);
 
   assign do_literal   = current_valid & (phase == PHASE_LITERAL) & scan_credit
@@ -392,6 +418,7 @@ module gusto_copy_unit (
   logic         step_read;
   logic         write_ready;
   logic [239:0] write_lanes;
+  logic [15:0]  write_known;
 
   assign track_shift   = front_cross & window_valid & ~window_tail;
   assign tail_shift    = do_rescan & (rescan_lane == 4'hF);
@@ -406,6 +433,8 @@ module gusto_copy_unit (
   assign need_both    = (low_status == STATUS_NEED) & (high_status == STATUS_NEED) & ~low_word[0];
   assign need_address = (low_status == STATUS_NEED) ? low_word[8:1] : high_address;
 
+  // Change 1 moves change_input from its tie cell to the group any-flag.
+  (* keep *)
   gusto_skip_select u_skip_select (
     .rescan_request (need_request),
     .change_input   (1'b0),
@@ -415,8 +444,16 @@ module gusto_copy_unit (
   // next word of the copy, in the cycle that the window moves on
   assign step_read = window_shift & new_high_bank & ~rescan_select;
 
-  assign write_lanes = slot_data[write_slot];
-  assign write_ready = (unwritten != 2'd0) & (&slot_known[write_slot]);
+  always_comb begin
+    write_lanes = 240'd0;
+    write_known = 16'd0;
+    for (int k = 0; k < 3; k++) begin
+      write_lanes = write_lanes | (slot_data[240*k +: 240] & {240{write_slot == 2'(k)}});
+      write_known = write_known | (slot_known[16*k +: 16]  & {16{write_slot == 2'(k)}});
+    end
+  end
+
+  assign write_ready = (unwritten != 2'd0) & (&write_known);
 
   assign history_read       = rescan_select | step_read;
   assign history_write      = write_ready & ~history_read;
@@ -479,6 +516,12 @@ module gusto_copy_unit (
 
   assign window_match = body_open & window_valid & ~window_tail & (window_distance == head_distance);
 
+  // The window is set up for a waiting copy while literals run, except in a
+  // cycle that may cross a word, because the setup takes the current front.
+  assign setup_early = body_open & (~current_valid | (phase == PHASE_LITERAL))
+                     & (queue_count != 2'd0) & (head_kind == CMD_COPY) & ~window_match
+                     & ~at_lane_end;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
@@ -493,7 +536,7 @@ module gusto_copy_unit (
         current_valid <= 1'b1;
         case (head_kind)
           CMD_LITERAL: phase <= PHASE_LITERAL;
-          CMD_COPY:    phase <= window_match ? PHASE_HEAD : PHASE_SETUP;
+          CMD_COPY:    phase <= (window_match | setup_early) ? PHASE_HEAD : PHASE_SETUP;
           CMD_END:     phase <= PHASE_END;
           default:     phase <= PHASE_SLOW;
         endcase
@@ -541,7 +584,7 @@ module gusto_copy_unit (
       current_length    <= head_length;
       current_distance  <= head_distance;
       current_reason    <= head_reason;
-      current_words     <= 10'((15'(head_distance) + 15'd15) >> 4);
+      current_words     <= head_words;
       current_skippable <= (head_distance >= 14'd16);
       remaining         <= head_length;
       report_limit      <= 6'd1;
@@ -612,6 +655,9 @@ module gusto_copy_unit (
   // ==========================================================================
 
   logic         setup_copy;
+  logic         setup_window;
+  logic [13:0]  setup_distance;
+  logic [9:0]   setup_words;
   logic         setup_tail;
   logic [2:0]   copy_delta;
   logic [2:0]   tail_delta;
@@ -620,9 +666,12 @@ module gusto_copy_unit (
   logic [239:0] low_bank_data;
   logic [239:0] high_bank_data;
 
-  assign setup_copy = current_valid & (phase == PHASE_SETUP);
+  assign setup_copy     = current_valid & (phase == PHASE_SETUP);
+  assign setup_window   = setup_copy | setup_early;
+  assign setup_distance = setup_copy ? current_distance : head_distance;
+  assign setup_words    = setup_copy ? current_words : head_words;
   assign setup_tail = current_valid & (phase == PHASE_TAIL_START) & ~tail_empty;
-  assign copy_delta = (current_words > 10'd7) ? 3'd7 : current_words[2:0];
+  assign copy_delta = (setup_words > 10'd7) ? 3'd7 : setup_words[2:0];
   assign tail_delta = 3'((7'(tail_length) + 7'd15 - 7'(position[3:0])) >> 4);
   assign tail_word  = 9'((position[12:0] - 13'(tail_length)) >> 4);
 
@@ -677,7 +726,7 @@ module gusto_copy_unit (
                        :                  STATUS_NEED;
     end
 
-    if (setup_copy) begin
+    if (setup_window) begin
       low_status_next  = (copy_delta <= 3'd2) ? STATUS_BUFFER : STATUS_NEED;
       high_status_next = (copy_delta <= 3'd3) ? STATUS_BUFFER : STATUS_NEED;
     end else if (setup_tail) begin
@@ -700,7 +749,7 @@ module gusto_copy_unit (
     if (rst || body_start) begin
       window_valid <= 1'b0;
       window_tail  <= 1'b0;
-    end else if (setup_copy) begin
+    end else if (setup_window) begin
       window_valid <= 1'b1;
       window_tail  <= 1'b0;
     end else if (setup_tail) begin
@@ -713,9 +762,6 @@ module gusto_copy_unit (
   end
 
   // slot selects follow the front slot and the window's distance to it
-  logic [1:0] front_slot_next;
-  logic [2:0] low_delta_next;
-
   always_comb begin
     if (body_start) begin
       front_slot_next = 2'd0;
@@ -724,7 +770,7 @@ module gusto_copy_unit (
     end else begin
       front_slot_next = front_slot;
     end
-    if (setup_copy) begin
+    if (setup_window) begin
       low_delta_next = copy_delta;
     end else if (setup_tail) begin
       low_delta_next = tail_delta;
@@ -740,25 +786,44 @@ module gusto_copy_unit (
       low_delta   <= 3'd7;
       low_select  <= 3'd0;
       high_select <= 3'd0;
+      low_entry   <= 1'b1;
+      high_entry  <= 1'b1;
+      low_known_select  <= 3'd0;
+      high_known_select <= 3'd0;
+      low_known_entry   <= 1'b1;
+      high_known_entry  <= 1'b1;
     end else begin
-      low_delta <= low_delta_next;
+      low_delta        <= low_delta_next;
+      low_entry        <= (low_delta_next > 3'd2);
+      high_entry       <= (low_delta_next > 3'd3);
+      low_known_entry  <= (low_delta_next > 3'd2);
+      high_known_entry <= (low_delta_next > 3'd3);
       for (int k = 0; k < 3; k++) begin
         low_select[k]  <= (low_delta_next <= 3'd2)
                         & (slot_back(front_slot_next, low_delta_next[1:0]) == 2'(k));
         high_select[k] <= (low_delta_next == 3'd0) ? (slot_back(front_slot_next, 2'd2) == 2'(k))
                         : (low_delta_next <= 3'd3)
                         & (slot_back(front_slot_next, 2'(low_delta_next - 3'd1)) == 2'(k));
+        low_known_select[k]  <= (low_delta_next <= 3'd2)
+                              & (slot_back(front_slot_next, low_delta_next[1:0]) == 2'(k));
+        high_known_select[k] <= (low_delta_next == 3'd0) ? (slot_back(front_slot_next, 2'd2) == 2'(k))
+                              : (low_delta_next <= 3'd3)
+                              & (slot_back(front_slot_next, 2'(low_delta_next - 3'd1)) == 2'(k));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup_copy) begin
-      window_distance <= current_distance;
-      window_rotate   <= 4'(5'd16 - 5'(current_distance[3:0]));
-      low_word        <= position[12:4] - current_words[8:0];
+    if (setup_window) begin
+      window_distance <= setup_distance;
+      window_rotate   <= 4'(5'd16 - 5'(setup_distance[3:0]));
+      window_aligned  <= (setup_distance[3:0] == 4'd0);
+      window_split    <= (setup_distance[3:0] == 4'd0) ? 5'd16 : 5'(setup_distance[3:0]);
+      low_word        <= position[12:4] - setup_words[8:0];
     end else if (setup_tail) begin
       window_rotate   <= 4'd0;
+      window_aligned  <= 1'b1;
+      window_split    <= 5'd16;
       low_word        <= tail_word;
     end else if (window_shift) begin
       low_word        <= low_word + 9'd1;

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module gusto_dpi #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 ) (
   input  logic                     core_clk,
   input  logic                     fabric_clk,

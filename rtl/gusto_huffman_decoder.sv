@@ -12,6 +12,8 @@ module gusto_huffman_decoder (
   input  logic [6:0]  fill,
   input  logic        window_done,
   input  logic        window_aborted,
+  output logic        code_step,
+  output logic [15:1] code_select,
   output logic [16:0] shift_select,
   output logic        window_flush,
   output logic        window_restart,
@@ -277,16 +279,17 @@ module gusto_huffman_decoder (
   logic [12:0] extra_value;
 
   always_comb begin
-    length_bad   = (symbol[4:0] >= 5'd30);
-    length_extra = '0;
-    if (symbol[4:0] >= 5'd9 && symbol[4:0] <= 5'd28) begin
-      length_extra = 4'((symbol[4:0] - 5'd5) >> 2);
-    end
-    dist_bad   = (symbol[4:0] >= 5'd30);
-    dist_extra = '0;
-    if (symbol[4:0] >= 5'd4) begin
-      dist_extra = 4'(symbol[4:1]) - 4'd1;
-    end
+    length_bad = (symbol >= 5'd30);
+    case (symbol)
+      5'd9, 5'd10, 5'd11, 5'd12:   length_extra = 4'd1;
+      5'd13, 5'd14, 5'd15, 5'd16:  length_extra = 4'd2;
+      5'd17, 5'd18, 5'd19, 5'd20:  length_extra = 4'd3;
+      5'd21, 5'd22, 5'd23, 5'd24:  length_extra = 4'd4;
+      5'd25, 5'd26, 5'd27, 5'd28:  length_extra = 4'd5;
+      default:                     length_extra = 4'd0;
+    endcase
+    dist_bad   = (symbol >= 5'd30);
+    dist_extra = (symbol < 5'd4) ? 4'd0 : 4'(symbol[4:1]) - 4'd1;
   end
 
   assign extra_count = (state == S_DIST_EXTRA) ? dist_extra : length_extra;
@@ -337,8 +340,14 @@ module gusto_huffman_decoder (
         op_huff = 1'b1;
         op_need = 5'd15;
       end
-      S_LENGTH_EXTRA, S_DIST_EXTRA: begin
-        op_need   = {1'b0, extra_count};
+      // The longest count of the state is waited for, so that the SRAM
+      // symbol sets only the shift and not the step.
+      S_LENGTH_EXTRA: begin
+        op_need   = 5'd5;
+        op_amount = {1'b0, extra_count};
+      end
+      S_DIST_EXTRA: begin
+        op_need   = 5'd13;
         op_amount = {1'b0, extra_count};
       end
       S_TRAILER: begin
@@ -354,15 +363,18 @@ module gusto_huffman_decoder (
 
   assign have_bits        = (fill >= {2'b0, op_need});
   assign step             = room && (have_bits || window_done);
-  assign short_input      = !have_bits && (!op_huff || !code_valid || code_past_fill);
+  assign short_input      = !have_bits && (op_huff ? (!code_valid || code_past_fill)
+                            : ((state == S_LENGTH_EXTRA) || (state == S_DIST_EXTRA)) ? (fill < {3'b0, extra_count})
+                            : 1'b1);
   assign truncated        = step && short_input;
   assign truncated_reason = window_aborted ? SLOW_RESTART : SLOW_TRUNCATED;
 
+  assign code_step   = step && op_huff;
+  assign code_select = code_hit;
+
   always_comb begin
     shift_select = 17'd1;
-    if (step && op_huff) begin
-      shift_select = {1'b0, code_hit, 1'b0};
-    end else if (step) begin
+    if (step && !op_huff) begin
       shift_select = 17'd1 << op_amount;
     end
   end
@@ -378,8 +390,7 @@ module gusto_huffman_decoder (
   assign header_start   = (state == S_IDLE) && body_ready;
   assign build_start    = step && !truncated && (state == S_BLOCK) && (window[2:1] == 2'd2);
   assign build_fixed    = step && !truncated && (state == S_BLOCK) && (window[2:1] == 2'd1);
-  assign build_abort    = kill_now || ((state == S_TABLE) && (truncated || (step && build_huff && !code_valid)
-                          || (step && build_error)));
+  assign build_abort    = (state != S_TABLE) && !build_start;
   assign window_flush   = (state == S_DRAIN);
   assign window_restart = (state == S_WAIT_END) && end_done;
   assign decoding       = (state != S_IDLE);

@@ -39,6 +39,8 @@ module gusto_inflate (
 
   logic        window_restart;
   logic        window_flush;
+  logic        code_step;
+  logic [15:1] code_select;
   logic [16:0] shift_select;
   logic [63:0] window;
   logic [6:0]  fill;
@@ -73,6 +75,8 @@ module gusto_inflate (
     .chunk_take   (chunk_take),
     .restart      (window_restart),
     .flush        (window_flush),
+    .code_step    (code_step),
+    .code_select  (code_select),
     .shift_select (shift_select),
     .window       (window),
     .fill         (fill),
@@ -110,6 +114,8 @@ module gusto_inflate (
     .fill           (fill),
     .window_done    (window_done),
     .window_aborted (window_aborted),
+    .code_step      (code_step),
+    .code_select    (code_select),
     .shift_select   (shift_select),
     .window_flush   (window_flush),
     .window_restart (window_restart),

@@ -19,34 +19,36 @@ module gusto_recent_buffer (
   input  logic [3:0]         depth_lane,
   input  logic [5:0]         depth_value,
   input  logic               depth_flag,
-  output logic [2:0][239:0]  slot_data,
-  output logic [2:0][15:0]   slot_known
+  output logic [719:0]       slot_data,
+  output logic [47:0]        slot_known
 );
 
-  // A lane is known when its depth is not in flight. Lanes of a fresh word
-  // are marked known so that a skip step never waits on bytes not yet made.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
-      for (int k = 0; k < 16; k++) begin
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    for (genvar k = 0; k < 16; k++) begin : g_lane
+      logic produce_here;
+      logic depth_here;
+
+      assign produce_here = produce_valid && produce_slot == 2'(s) && produce_lanes[k];
+      assign depth_here   = depth_valid && depth_slot == 2'(s) && depth_lane == 4'(k);
+
+      // A lane is known when its depth is not in flight. Lanes of a fresh
+      // word are marked known so that a skip step never waits on them.
+      always_ff @(posedge clk) begin
         if (rst || clear_all || (clear_valid && clear_slot == 2'(s))) begin
-          slot_known[s][k] <= 1'b1;
-        end else if (produce_valid && produce_slot == 2'(s) && produce_lanes[k]) begin
-          slot_known[s][k] <= produce_known;
-        end else if (depth_valid && depth_slot == 2'(s) && depth_lane == 4'(k)) begin
-          slot_known[s][k] <= 1'b1;
+          slot_known[16*s + k] <= 1'b1;
+        end else if (produce_here) begin
+          slot_known[16*s + k] <= produce_known;
+        end else if (depth_here) begin
+          slot_known[16*s + k] <= 1'b1;
         end
       end
-    end
-  end
 
-  // lane contents
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
-      for (int k = 0; k < 16; k++) begin
-        if (produce_valid && produce_slot == 2'(s) && produce_lanes[k]) begin
-          slot_data[s][15*k +: 15] <= produce_data[15*k +: 15];
-        end else if (depth_valid && depth_slot == 2'(s) && depth_lane == 4'(k)) begin
-          slot_data[s][15*k + 8 +: 7] <= {depth_flag, depth_value};
+      // lane contents
+      always_ff @(posedge clk) begin
+        if (produce_here) begin
+          slot_data[240*s + 15*k +: 15] <= produce_data[15*k +: 15];
+        end else if (depth_here) begin
+          slot_data[240*s + 15*k + 8 +: 7] <= {depth_flag, depth_value};
         end
       end
     end

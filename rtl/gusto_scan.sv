@@ -38,8 +38,8 @@ module gusto_scan (
   // Interconnect
   // ==========================================================================
 
-  logic [2:0][239:0] slot_data;
-  logic [2:0][15:0]  slot_known;
+  logic [719:0]      slot_data;
+  logic [47:0]       slot_known;
   logic              buffer_clear_all;
   logic              buffer_clear_valid;
   logic [1:0]        buffer_clear_slot;

@@ -127,7 +127,16 @@ module gusto_symbol_resolve (
     endcase
   end
 
-  assign symbol_code = symbol[4:0];
+  // The decoder needs only the low five bits, and for the fixed code they
+  // follow from the index without the subtractions above: lengths 257-279 sit
+  // at index 161-183 and 280-287 at 328-335.
+  always_comb begin
+    case (token_source)
+      SOURCE_FIXED:  symbol_code = token_index[4:0] ^ {token_index[8] && !(token_index[7] && token_index[6]), 4'b0};
+      SOURCE_DIRECT: symbol_code = token_index[4:0];
+      default:       symbol_code = table_byte[4:0];
+    endcase
+  end
 
   // --------------------------------------------------------------------------
   // Stage A: symbol values
@@ -175,6 +184,7 @@ module gusto_symbol_resolve (
   logic [7:0]  b_byte;
   logic [8:0]  b_length;
   logic [15:0] b_distance;
+  logic [8:0]  b_increment;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +214,9 @@ module gusto_symbol_resolve (
   end
 
   always_ff @(posedge clk) begin
-    b_byte     <= (a_kind == TOKEN_SLOW) ? {4'b0, a_reason} : a_value[7:0];
+    b_byte      <= (a_kind == TOKEN_SLOW) ? {4'b0, a_reason} : a_value[7:0];
+    b_increment <= (a_kind == TOKEN_LITERAL) ? 9'd1
+                   : ((a_kind == TOKEN_DISTANCE) || (a_kind == TOKEN_DISTANCE_EXTRA)) ? pair_length : 9'd0;
     b_length   <= pair_length;
     b_distance <= (a_kind == TOKEN_DISTANCE_EXTRA) ? pair_distance + a_value : a_value;
     case (a_kind)
@@ -220,9 +232,9 @@ module gusto_symbol_resolve (
   // --------------------------------------------------------------------------
 
   // Once a SLOW command has left, every later command of the body is dropped
-  // until its END, and the decoder is told to drain.
+  // until its END, and the decoder is told to drain. The byte count stops
+  // once it passes 32768, which is beyond every distance.
   logic [15:0] produced;
-  logic [16:0] produced_sum;
   logic        dead;
   logic        far;
   logic        bad;
@@ -232,9 +244,8 @@ module gusto_symbol_resolve (
   assign push         = b_valid && (!dead || (b_kind == CMD_END));
   assign end_done     = b_valid && (b_kind == CMD_END);
   assign kill         = dead;
-  assign push_length  = b_length;
+  assign push_length   = b_length;
   assign push_distance = b_distance[13:0];
-  assign produced_sum = {1'b0, produced} + ((b_kind == CMD_LITERAL) ? 17'd1 : 17'(b_length));
 
   always_comb begin
     push_kind = b_kind;
@@ -260,8 +271,8 @@ module gusto_symbol_resolve (
         if (push && push_kind == CMD_SLOW) begin
           dead <= 1'b1;
         end
-        if (b_kind == CMD_LITERAL || b_kind == CMD_COPY) begin
-          produced <= produced_sum[16] ? 16'hffff : produced_sum[15:0];
+        if (!produced[15]) begin
+          produced <= produced + 16'(b_increment);
         end
       end
     end

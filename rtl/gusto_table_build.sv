@@ -64,7 +64,8 @@ module gusto_table_build (
     T_SORT_RUN,
     T_SORT_DERIVE,
     T_SORT_FLUSH,
-    T_DONE
+    T_DONE,
+    T_FAULT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -175,8 +176,12 @@ module gusto_table_build (
   logic [19:0] sort_words;
   logic        sort_inflight;
   logic [4:0]  sort_inflight_word;
-  logic [15:0] hold_mask;
-  logic [4:0]  hold_word;
+  logic [15:0] queue_mask [3];
+  logic [4:0]  queue_word [3];
+  logic [1:0]  queue_count;
+  logic [15:0] arriving_mask;
+  logic        queue_push;
+  logic        queue_pop;
   logic [8:0]  sort_position;
   logic [8:0]  pass_position;
   logic [8:0]  pass_class;
@@ -200,16 +205,18 @@ module gusto_table_build (
   logic [6:0]  area_base;
   logic [8:0]  bank_slot [4];
 
+  // Matches of a word read from the SRAM are queued first, so the SRAM output
+  // reaches only a compare and a register. Reads are issued while the queue
+  // has room for them.
   always_comb begin
-    current_mask = hold_mask;
-    if (sort_inflight) begin
-      for (int lane = 0; lane < 16; lane++) begin
-        current_mask[lane] = (sram_rdata[4*lane +: 4] == sort_length);
-      end
+    for (int lane = 0; lane < 16; lane++) begin
+      arriving_mask[lane] = (sram_rdata[4*lane +: 4] == sort_length);
     end
   end
 
-  assign current_word = sort_inflight ? sort_inflight_word : hold_word;
+  assign queue_push   = sort_inflight && (arriving_mask != 16'd0);
+  assign current_mask = (queue_count != 2'd0) ? queue_mask[0] : 16'd0;
+  assign current_word = queue_word[0];
 
   always_comb begin
     logic [2:0] seen;
@@ -249,8 +256,11 @@ module gusto_table_build (
 
   assign left_mask  = current_mask & ~taken_mask;
   assign many_left  = (left_mask != 16'd0);
-  assign read_issue = (state == T_SORT_RUN) && !bank_pending && (sort_words != 20'd0) && !many_left;
-  assign pass_empty = (sort_words == 20'd0) && !many_left;
+  assign queue_pop  = (queue_count != 2'd0) && !many_left;
+  assign read_issue = (state == T_SORT_RUN) && !bank_pending && (sort_words != 20'd0)
+                      && ({1'b0, queue_count} + {2'b0, sort_inflight} < 3'd3);
+  assign pass_empty = (sort_words == 20'd0) && !sort_inflight
+                      && ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop));
   assign area_base  = (phase == PHASE_DIST) ? DIST_WORD_BASE : LIT_WORD_BASE;
 
   // --------------------------------------------------------------------------
@@ -259,9 +269,10 @@ module gusto_table_build (
 
   // One code length per step: first code, limit, class limits and the offset
   // from a code to its symbol index. The code-length code is counted straight
-  // from its 19 lengths and derived into the distance registers.
+  // from its 19 lengths and derived into the literal/length registers.
   logic [3:0]  derive_length;
   logic [15:0] derive_cum;
+  logic        derive_loaded;
   logic [8:0]  derive_count;
   logic [8:0]  derive_class;
   logic [4:0]  cl_count;
@@ -288,8 +299,21 @@ module gusto_table_build (
     end
   end
 
-  assign derive_count     = (phase == PHASE_CL) ? 9'(cl_count) : sort_position - pass_position;
-  assign derive_class     = (phase == PHASE_CL) ? 9'(cl_plain) : pass_class;
+  // Counts are registered first, so each length takes two cycles and the
+  // count and the limit arithmetic fall into separate cycles.
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      derive_loaded <= 1'b0;
+    end else if ((state == T_CL_DERIVE) || (state == T_SORT_DERIVE)) begin
+      if (!derive_loaded) begin
+        derive_loaded <= 1'b1;
+        derive_count  <= (phase == PHASE_CL) ? 9'(cl_count) : sort_position - pass_position;
+        derive_class  <= (phase == PHASE_CL) ? 9'(cl_plain) : pass_class;
+      end else if (step) begin
+        derive_loaded <= 1'b0;
+      end
+    end
+  end
   assign length_space     = 17'd1 << derive_length;
   assign derive_start     = {derive_cum, 1'b0};
   assign derive_cum_next  = derive_start + 17'(derive_count);
@@ -344,10 +368,9 @@ module gusto_table_build (
       T_CL_EXTRA: begin
         need   = 5'(extra_bits);
         amount = 5'(extra_bits);
-        error  = repeat_error;
       end
-      T_CL_DERIVE, T_SORT_DERIVE: begin
-        error = derive_over || eob_missing;
+      T_FAULT: begin
+        error = 1'b1;
       end
       default: begin
       end
@@ -428,7 +451,9 @@ module gusto_table_build (
         end
 
         T_CL_DERIVE: begin
-          if (step) begin
+          if (step && derive_loaded && derive_over) begin
+            state <= T_FAULT;
+          end else if (step && derive_loaded) begin
             if (derive_length <= 4'd7) begin
               cl_next[derive_length[2:0]] <= pass_position[4:0];
             end
@@ -477,7 +502,9 @@ module gusto_table_build (
         end
 
         T_CL_EXTRA: begin
-          if (step && !repeat_error) begin
+          if (step && repeat_error) begin
+            state <= T_FAULT;
+          end else if (step) begin
             run_valid      <= 1'b1;
             run_value      <= (pending_symbol == 5'd16) ? previous_length : 4'd0;
             run_count      <= repeat_count;
@@ -500,7 +527,7 @@ module gusto_table_build (
           pass_position <= sort_position;
           pass_class    <= '0;
           pass_short    <= '0;
-          hold_mask     <= '0;
+          queue_count   <= '0;
           if ((phase == PHASE_DIST) ? dist_present[sort_length] : lit_present[sort_length]) begin
             sort_words <= (phase == PHASE_DIST) ? (word_used & 20'hc0000) : (word_used & 20'h3ffff);
             state      <= T_SORT_RUN;
@@ -515,8 +542,19 @@ module gusto_table_build (
             sort_words[read_word] <= 1'b0;
             sort_inflight_word    <= read_word;
           end
-          hold_mask <= left_mask;
-          hold_word <= current_word;
+          if (queue_pop) begin
+            queue_mask[0] <= queue_mask[1];
+            queue_word[0] <= queue_word[1];
+            queue_mask[1] <= queue_mask[2];
+            queue_word[1] <= queue_word[2];
+          end else begin
+            queue_mask[0] <= left_mask;
+          end
+          if (queue_push) begin
+            queue_mask[queue_count - 2'(queue_pop)] <= arriving_mask;
+            queue_word[queue_count - 2'(queue_pop)] <= sort_inflight_word;
+          end
+          queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
           if (phase == PHASE_LIT ? (current_word < 5'd16) : (current_word == 5'd18)) begin
             pass_class <= pass_class + 9'(phase == PHASE_LIT ? taken_count : short_count);
           end
@@ -529,7 +567,9 @@ module gusto_table_build (
         end
 
         T_SORT_DERIVE: begin
-          if (step) begin
+          if (step && derive_loaded && (derive_over || eob_missing)) begin
+            state <= T_FAULT;
+          end else if (step && derive_loaded) begin
             derive_cum    <= derive_cum_next[15:0];
             derive_length <= derive_length + 4'd1;
             sort_length   <= sort_length + 4'd1;
@@ -553,6 +593,9 @@ module gusto_table_build (
 
         T_DONE: begin
           state <= T_IDLE;
+        end
+
+        T_FAULT: begin
         end
 
         default: begin
@@ -665,8 +708,10 @@ module gusto_table_build (
   logic write_dist_set;
   logic write_lit_set;
 
-  assign write_dist_set = step && (state == T_SORT_DERIVE) && (phase == PHASE_DIST);
-  assign write_lit_set  = step && (((state == T_CL_DERIVE) && (phase == PHASE_CL))
+  // A faulty code is written anyway, because the block ends with the fault
+  // and the next block loads every register again.
+  assign write_dist_set = step && derive_loaded && (state == T_SORT_DERIVE) && (phase == PHASE_DIST);
+  assign write_lit_set  = step && derive_loaded && (((state == T_CL_DERIVE) && (phase == PHASE_CL))
                           || ((state == T_SORT_DERIVE) && (phase == PHASE_LIT)));
 
   for (genvar length = 1; length <= 15; length++) begin : g_code

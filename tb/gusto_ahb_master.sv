@@ -28,7 +28,7 @@ module gusto_ahb_master (
   // Bus state
   // ==========================================================================
 
-  // Single slave: the interconnect returns its own hreadyout as hready.
+  // The only slave on the bus gets its own hreadyout back as hready.
   assign ahb_hready = ahb_hreadyout;
 
   int   fabric_edge_count = 0;
@@ -213,8 +213,8 @@ module gusto_ahb_master (
     end
   endtask
 
-  // Back-to-back reads: each address phase overlaps the previous data phase
-  // and is held through its wait states.
+  // In back-to-back reads each address phase overlaps the previous data
+  // phase and is held through its wait states.
   task automatic read_burst(input  logic [15:0] addresses [],
                             output logic [31:0] values [],
                             output logic        errors []);

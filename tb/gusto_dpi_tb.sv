@@ -5,8 +5,8 @@
 
 module gusto_dpi_tb;
 
-  localparam int NUM_ENGINES = 3;
-  localparam int SCAN_WIDTH  = 4 * NUM_ENGINES + 4;
+  localparam int MAX_ENGINES = 3;
+  localparam int SCAN_WIDTH  = 4 * MAX_ENGINES + 4;
   localparam int MAX_BODIES  = 4096;
 
   // register map
@@ -28,7 +28,6 @@ module gusto_dpi_tb;
   localparam logic [15:0] ENGINE_BODIES      = 16'h10;
   localparam logic [15:0] ENGINE_SLOW_PATHS  = 16'h14;
   localparam logic [31:0] ID_VALUE           = 32'h4744_5001;
-  localparam logic [31:0] ALL_ENGINES        = (32'd1 << NUM_ENGINES) - 1;
 
   // credit patterns of the event checker
   localparam int CREDITS_ALWAYS  = 0;
@@ -55,23 +54,39 @@ module gusto_dpi_tb;
   logic   core_rst_n       = 1'b0;
   logic   fabric_rst_n     = 1'b0;
   string  test_name        = "";
+  int     num_engines      = MAX_ENGINES;
+  logic [31:0] all_engines = (32'd1 << MAX_ENGINES) - 1;
   int     seed             = 1;
   logic [31:0] random_state = 32'h2545_F491;
 
+  // Edges are placed from the start time, so rounding to the time precision
+  // does not add up over a run.
   initial begin
+    realtime start;
+    longint  half;
     wait (clocks_running);
+    start = $realtime;
+    half  = 0;
     forever begin
-      #(core_period_ns / 2.0) core_clk = ~core_clk;
+      half++;
+      #(start + real'(half) * core_period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
     end
   end
 
   // Fabric edges keep an offset from core edges, and a drift makes the
   // offset sweep through the core period.
   initial begin
+    realtime start;
+    longint  half;
     wait (clocks_running);
+    start = $realtime + fabric_phase_ns;
+    half  = 0;
     #(fabric_phase_ns);
     forever begin
-      #((fabric_period_ns + fabric_drift_ns) / 2.0) fabric_clk = ~fabric_clk;
+      half++;
+      #(start + real'(half) * (fabric_period_ns + fabric_drift_ns) / 2.0 - $realtime);
+      fabric_clk = ~fabric_clk;
     end
   end
 
@@ -153,9 +168,7 @@ module gusto_dpi_tb;
     .s_axis_tuser  (s_axis_tuser)
   );
 
-  gusto_event_checker #(
-    .NUM_ENGINES (NUM_ENGINES)
-  ) u_events (
+  gusto_event_checker u_events (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .ev_valid      (ev_valid),
@@ -186,7 +199,7 @@ module gusto_dpi_tb;
     return 0.15 + 0.7 * real'(random_below(1000)) / 1000.0;
   endfunction
 
-  // progress watchdog: beats, events and AHB transfers
+  // progress watchdog
   longint watch_cycle    = 0;
   longint watch_progress = 0;
   int     watch_beats    = 0;
@@ -240,10 +253,14 @@ module gusto_dpi_tb;
     end
   endtask
 
-  task automatic pulse_core_reset();
+  // With this_cycle set the caller is just past an edge, and the reset
+  // asserts before the next one.
+  task automatic pulse_core_reset(input logic this_cycle);
     realtime asserted_at;
-    @(posedge core_clk);
-    #(core_period_ns * random_fraction());
+    if (!this_cycle) begin
+      @(posedge core_clk);
+    end
+    #(core_period_ns * (random_fraction() - 0.1));
     core_rst_n  = 1'b0;
     asserted_at = $realtime;
     hold_minimum(asserted_at);
@@ -308,6 +325,24 @@ module gusto_dpi_tb;
     core_rst_n = 1'b1;
     u_ahb.wait_edge_count(2);
     wait_core_visible();
+    find_engines();
+  endtask
+
+  // The engine count is a parameter of the design. ENABLE has one writable
+  // bit per engine, so it is read from there.
+  task automatic find_engines();
+    logic [31:0] value;
+    u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after reset");
+    u_ahb.write_word(ADDR_ENABLE, 32'hFFFF_FFFF);
+    u_ahb.read_word(ADDR_ENABLE, value);
+    u_ahb.write_word(ADDR_ENABLE, 32'h0);
+    if (value != 32'h3 && value != 32'h7) begin
+      fail($sformatf("ENABLE reads 0x%08h after writing all ones, expected two or three engine bits", value));
+    end
+    all_engines          = value;
+    num_engines          = $countones(value);
+    u_events.num_engines = num_engines;
+    $display("design has %0d engines", num_engines);
   endtask
 
   // ==========================================================================
@@ -437,14 +472,14 @@ module gusto_dpi_tb;
 
   task automatic enable_engines(input logic [31:0] mask);
     u_ahb.write_word(ADDR_ENABLE, mask);
-    u_ahb.check_word(ADDR_ENABLE, mask & ALL_ENGINES, "ENABLE");
+    u_ahb.check_word(ADDR_ENABLE, mask & all_engines, "ENABLE");
   endtask
 
   task automatic start_case(input string name);
     load_case(name);
     power_on();
     load_tables();
-    enable_engines(ALL_ENGINES);
+    enable_engines(all_engines);
   endtask
 
   task automatic send_case();
@@ -473,7 +508,7 @@ module gusto_dpi_tb;
     if (check_dropped) begin
       u_ahb.check_word(ADDR_DROPPED, 32'(u_events.dropped_model), "DROPPED_BEATS");
     end
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+    for (int engine = 0; engine < num_engines; engine++) begin
       logic [15:0] base;
       base = engine_base(engine);
       u_ahb.check_word(base + ENGINE_STATUS, 32'h0, $sformatf("engine %0d STATUS", engine));
@@ -505,7 +540,7 @@ module gusto_dpi_tb;
     send_case();
     u_events.print_figures();
     final_checks(1'b0, 1'b1);
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+    for (int engine = 0; engine < num_engines; engine++) begin
       logic [31:0] scanned;
       logic [31:0] skipped;
       u_ahb.read_word(engine_base(engine) + ENGINE_SCANNED, scanned);
@@ -582,7 +617,7 @@ module gusto_dpi_tb;
       end
     end
     $display("fabric side sees the core release in a read %0d fabric edges after core edge 2", after_core2);
-    u_ahb.write_word(ADDR_ENABLE, ALL_ENGINES);
+    u_ahb.write_word(ADDR_ENABLE, all_engines);
   endtask
 
   task automatic probe_first_beat();
@@ -615,6 +650,11 @@ module gusto_dpi_tb;
         wait (u_stream.beats_accepted >= cut_at);
         core_cycles(random_below(8));
         u_events.pattern = CREDITS_ALWAYS;
+        // assert the reset in a cycle whose beat would be taken at the next edge
+        do begin
+          @(posedge core_clk);
+          #(core_period_ns * 0.05);
+        end while (!(s_axis_tvalid && s_axis_tready));
         pulse_core_reset_with_checks();
       end
     join
@@ -638,7 +678,7 @@ module gusto_dpi_tb;
 
   task automatic pulse_core_reset_with_checks();
     fork
-      pulse_core_reset();
+      pulse_core_reset(1'b1);
       begin
         wait (!core_rst_n);
         u_events.forget_all(forgotten);
@@ -705,9 +745,9 @@ module gusto_dpi_tb;
     if (error || aborted) begin
       fail($sformatf("ENABLE read at fabric edge 3 after a fabric reset got %s", aborted ? "cut" : "ERROR"));
     end
-    if (result !== previous && !(write && result === (written & ALL_ENGINES))) begin
+    if (result !== previous && !(write && result === (written & all_engines))) begin
       fail($sformatf("%s cut at fabric edge %0d: ENABLE reads 0x%08h, expected 0x%08h%s", write ? "write" : "read",
-                     cut_edge, result, previous, write ? $sformatf(" or 0x%08h", written & ALL_ENGINES) : ""));
+                     cut_edge, result, previous, write ? $sformatf(" or 0x%08h", written & all_engines) : ""));
     end
     core_cycles(40);
     u_ahb.read_word(ADDR_ENABLE, second);
@@ -737,13 +777,13 @@ module gusto_dpi_tb;
     u_ahb.write_word(ADDR_ENABLE, 32'h5);
     handshake = u_ahb.fabric_edge_count - started;
     $display("core register write takes %0d fabric cycles", handshake);
-    current = 32'h5;
+    current = 32'h5 & all_engines;
 
     // a reset in every fabric cycle of a write and of a read
     done_count = 0;
     cut_count  = 0;
     for (int cut_edge = -1; cut_edge <= handshake + 1; cut_edge++) begin
-      written = current ^ ALL_ENGINES;
+      written = current ^ all_engines;
       cut_access(1'b1, cut_edge, current, written, value);
       if (value === current) begin
         cut_count++;
@@ -760,7 +800,7 @@ module gusto_dpi_tb;
     // an address phase at fabric edge 2 is ignored
     pulse_fabric_reset();
     u_ahb.wait_edge_count(1);
-    u_ahb.transfer(1'b1, ADDR_ENABLE, 3'd2, current ^ ALL_ENGINES, value, error, aborted);
+    u_ahb.transfer(1'b1, ADDR_ENABLE, 3'd2, current ^ all_engines, value, error, aborted);
     if (u_ahb.address_edge != 2) begin
       fail($sformatf("bench put the early access at fabric edge %0d", u_ahb.address_edge));
     end
@@ -770,7 +810,7 @@ module gusto_dpi_tb;
     // traffic with a fabric reset in mid-stream; the core domain carries on
     u_ahb.write_word(ADDR_ENABLE, 32'h0);
     load_tables();
-    enable_engines(ALL_ENGINES);
+    enable_engines(all_engines);
     u_stream.set_pacing(seed, 20, 4, 2, 200);
     u_events.set_credits(seed, CREDITS_MIXED, 16);
     u_events.arm_case();
@@ -780,7 +820,7 @@ module gusto_dpi_tb;
         wait (u_stream.beats_accepted >= case_beats / 2);
         pulse_fabric_reset();
         u_ahb.wait_edge_count(2);
-        u_ahb.check_word(ADDR_ENABLE, ALL_ENGINES, "ENABLE after a fabric reset in mid-traffic");
+        u_ahb.check_word(ADDR_ENABLE, all_engines, "ENABLE after a fabric reset in mid-traffic");
       end
     join
     u_events.wait_all(QUIET_LIMIT);
@@ -793,8 +833,8 @@ module gusto_dpi_tb;
 
   logic register_noise = 1'b0;
 
-  // Reads anywhere and ENABLE writes; no class map or table writes, since
-  // those must survive the resets.
+  // Reads anywhere and ENABLE writes. Class map and table writes are left
+  // out, since those must survive the resets.
   task automatic random_register_activity();
     logic [31:0] value;
     logic        error;
@@ -853,7 +893,7 @@ module gusto_dpi_tb;
     wait_core_visible();
     u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after the resets");
     u_ahb.check_word(ADDR_EVENTS, 32'h0, "EVENTS after the resets");
-    enable_engines(ALL_ENGINES);
+    enable_engines(all_engines);
     u_events.set_credits(seed + 7, CREDITS_MIXED, 6);
     send_case();
     final_checks(1'b1, 1'b1);
@@ -991,6 +1031,8 @@ module gusto_dpi_tb;
     // unmapped
     unmapped = '{16'h0008, 16'h00FC, 16'h0118, 16'h0200, 16'h03FC, 16'h0500, 16'h1000, 16'h2018, 16'h20FC,
                  16'h2118, 16'h2218, 16'h2300, 16'h2304, 16'h2400, 16'h3000, 16'h7FFC, 16'hA000, 16'hFFFC};
+    unmapped.push_back(engine_base(num_engines));
+    unmapped.push_back(engine_base(num_engines) + ENGINE_BYTES);
     foreach (unmapped[index]) begin
       u_ahb.expect_error(1'b0, unmapped[index], 3'd2, "unmapped");
       u_ahb.expect_error(1'b1, unmapped[index], 3'd2, "unmapped");
@@ -1029,7 +1071,7 @@ module gusto_dpi_tb;
     u_ahb.check_word(ADDR_DROPPED, 32'h0, "DROPPED_BEATS");
     u_ahb.check_word(ADDR_NO_ENGINE, 32'h0, "NO_ENGINE");
     u_ahb.check_word(ADDR_EVENTS, 32'h0, "EVENTS");
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+    for (int engine = 0; engine < num_engines; engine++) begin
       for (int offset = 0; offset <= 16'h14; offset += 4) begin
         u_ahb.check_word(engine_base(engine) + 16'(offset), 32'h0,
                          $sformatf("engine %0d register 0x%02h", engine, offset));
@@ -1039,7 +1081,7 @@ module gusto_dpi_tb;
 
     // read-only and writable bits
     u_ahb.write_word(ADDR_ENABLE, 32'hFFFF_FFFF);
-    u_ahb.check_word(ADDR_ENABLE, ALL_ENGINES, "ENABLE after writing all ones");
+    u_ahb.check_word(ADDR_ENABLE, all_engines, "ENABLE after writing all ones");
     u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS with idle engines enabled");
 
     // class map and table writes are refused while an engine is enabled
@@ -1055,8 +1097,8 @@ module gusto_dpi_tb;
       u_ahb.check_word(ADDR_CLASS_MAP + 16'(4 * word), class_map_word(word), $sformatf("CLASS_MAP word %0d", word));
     end
 
-    // a refused table write changes nothing: row 0 would send every byte back to the root
-    enable_engines(ALL_ENGINES);
+    // refused table writes change nothing, which the later bodies show
+    enable_engines(all_engines);
     for (int word = 0; word < 8; word++) begin
       u_ahb.expect_error(1'b1, ADDR_TABLE + 16'(4 * word), 3'd2, "TABLE write while enabled");
     end
@@ -1065,7 +1107,7 @@ module gusto_dpi_tb;
     // a body on each engine alone
     find_first_body();
     dropped_expected = 0;
-    for (int engine = NUM_ENGINES - 1; engine >= 0; engine--) begin
+    for (int engine = num_engines - 1; engine >= 0; engine--) begin
       body_on_engine(engine);
     end
 
@@ -1097,7 +1139,7 @@ module gusto_dpi_tb;
     u_events.wait_all(QUIET_LIMIT);
 
     // beats of a flow that no engine holds open
-    enable_engines(ALL_ENGINES);
+    enable_engines(all_engines);
     for (int index = 0; index < 3; index++) begin
       u_stream.put_beat({2'b00, 16'hD00D}, 16'hFFFF, {8{16'hA5A5}}, taken);
       dropped_expected++;
@@ -1139,7 +1181,7 @@ module gusto_dpi_tb;
     u_ahb.check_word(ADDR_CLASS_MAP + 16'hC, saved, "CLASS_MAP word 3 after an accepted write");
 
     // the retained table still gives the case's events
-    enable_engines(ALL_ENGINES);
+    enable_engines(all_engines);
     foreach (slice_events[index]) begin
       u_events.expect_event(slice_events[index]);
     end
@@ -1153,7 +1195,7 @@ module gusto_dpi_tb;
     u_ahb.check_word(ADDR_EVENTS, 32'(u_events.events_seen), "EVENTS");
     u_ahb.check_word(ADDR_DROPPED, 32'(dropped_expected), "DROPPED_BEATS");
     u_ahb.check_word(ADDR_NO_ENGINE, 32'(u_events.no_engine_seen), "NO_ENGINE");
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+    for (int engine = 0; engine < num_engines; engine++) begin
       u_ahb.check_word(engine_base(engine) + ENGINE_BODIES, 32'(u_events.engine_bodies[engine]),
                        $sformatf("engine %0d BODIES", engine));
       u_ahb.check_word(engine_base(engine) + ENGINE_SLOW_PATHS, 32'(u_events.engine_slow[engine]),

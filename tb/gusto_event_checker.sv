@@ -4,8 +4,7 @@
 // ============================================================================
 
 module gusto_event_checker #(
-  parameter int NUM_ENGINES = 3,
-  parameter int MAX_EVENTS  = 65536
+  parameter int MAX_EVENTS = 65536
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -37,6 +36,7 @@ module gusto_event_checker #(
   // State
   // ==========================================================================
 
+  int          num_engines     = 3;
   int          core_edge_count = 0;
   logic        reset_acted     = 1'b0;
   longint      cycle           = 0;
@@ -51,7 +51,6 @@ module gusto_event_checker #(
   int          engine_slow    [4];
   logic [25:0] engine_bytes   [4];
   int          beats_seen      = 0;
-  int          starts_seen     = 0;
   int          dropped_model   = 0;
 
   // expected events per flow, engine field cleared
@@ -66,7 +65,6 @@ module gusto_event_checker #(
   // open flows as the dispatcher must see them, from the accepted beats
   logic        model_open [int];
   int          model_open_count = 0;
-  logic        model_valid      = 1'b1;
 
   // figure bodies, per flow in start order
   logic [55:0] case_bodies [$];
@@ -201,8 +199,8 @@ module gusto_event_checker #(
     end
   endtask
 
-  // Waits until every expected event has arrived; quiet_limit cycles with no
-  // event and no accepted beat while events are owed is a failure.
+  // Waits until every expected event has arrived. A stretch of quiet_limit
+  // cycles with no event and no accepted beat while events are owed fails.
   task automatic wait_all(input int quiet_limit);
     while (pending > 0) begin
       @(posedge core_clk);
@@ -235,7 +233,6 @@ module gusto_event_checker #(
     no_engine_seen   = 0;
     body_ends_seen   = 0;
     beats_seen       = 0;
-    starts_seen      = 0;
     dropped_model    = 0;
     model_open.delete();
     model_open_count = 0;
@@ -307,7 +304,7 @@ module gusto_event_checker #(
       if (engine != 3) begin
         fail($sformatf("NO_ENGINE event with engine field %0d: %s", engine, describe(event_word)));
       end
-    end else if (engine >= NUM_ENGINES) begin
+    end else if (engine >= num_engines) begin
       fail($sformatf("event with engine field %0d: %s", engine, describe(event_word)));
     end
 
@@ -352,8 +349,8 @@ module gusto_event_checker #(
   // Ingress monitor
   // ==========================================================================
 
-  // Dispatcher view with every engine enabled: a start is dropped only while
-  // NUM_ENGINES other bodies are open, and a beat with no open body is counted.
+  // With every engine enabled, a start is dropped only while num_engines
+  // other bodies are open, and a beat of a flow with no open body is counted.
   task automatic beat_taken(input logic [17:0] user);
     logic [15:0] flow;
     logic        start;
@@ -365,9 +362,8 @@ module gusto_event_checker #(
     is_open = model_open.exists(flow);
     beats_seen++;
     if (start) begin
-      starts_seen++;
       body_opened(flow);
-      if (!is_open && model_open_count < NUM_ENGINES && !last) begin
+      if (!is_open && model_open_count < num_engines && !last) begin
         model_open[flow] = 1'b1;
         model_open_count++;
       end else if (is_open && last) begin

@@ -10,6 +10,9 @@ from .scan import DISPATCHER_ENGINE, body_events, slow_event
 
 BEAT_BYTES = 16
 
+# engines of the design as built (the top's NUM_ENGINES)
+NUM_ENGINES = 2
+
 
 @dataclass
 class Beat:
@@ -43,7 +46,7 @@ class StreamResult:
     no_engine: int
 
 
-def run_stream(beats, table, num_engines=3, revision="A"):
+def run_stream(beats, table, num_engines=NUM_ENGINES, revision="A"):
     """Predict the events of a beat sequence with every engine enabled.
 
     A start is dropped with NO_ENGINE only when every engine holds an open

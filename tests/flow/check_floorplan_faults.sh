@@ -48,7 +48,7 @@ placed_check() {
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 for fault in macro_orientation pin_side broken_chain; do
-  plant $fault "$ENGINE_RESULT/3_place.odb"
+  plant $fault "$ENGINE_RESULT/3_3_place_gp.odb"
 done
 expect_failure macro_orientation "is R180, only R0 and MY" floorplan_check "$work/macro_orientation.odb"
 expect_failure pin_side          "pin in_valid is on the bottom edge" floorplan_check "$work/pin_side.odb"
@@ -56,7 +56,7 @@ expect_failure broken_chain      "is on no chain" floorplan_check "$work/broken_
 plant utilization "$ENGINE_RESULT/2_1_floorplan.odb"
 expect_failure utilization "utilization .* is not within" env CHECK_FLOORPLAN_ODB="$work/utilization.odb" \
   $ORFS_ENGINE RUN_SCRIPT="$root/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=check_floorplan_fault \
-  CHECK_ODB="$ENGINE_RESULT/3_place.odb" run
+  CHECK_ODB="$ENGINE_RESULT/3_3_place_gp.odb" run
 
 # ----------------------------------------------------------------------------
 # Placement check

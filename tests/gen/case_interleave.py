@@ -5,6 +5,8 @@
 
 import random
 
+from gusto_model.dispatch import NUM_ENGINES
+
 from builder import (ATTACK_PATTERNS, FORMAT, Beat, Block, Case, Planned, encoded, http_text, interleave,
                      python_zlib)
 from case_formats import mixed_blocks, python_stream, reserved_block
@@ -23,8 +25,8 @@ def build():
     rng = random.Random(0x1A1A)
     case = Case("interleave", ATTACK_PATTERNS)
 
-    # three flows, beat by beat
-    streams = [case.body(long_stream(rng, 2500), flow, rng, "random") for flow in (0x3001, 0x3002, 0x3003)]
+    # one flow for each engine, beat by beat
+    streams = [case.body(long_stream(rng, 2500), 0x3001 + index, rng, "random") for index in range(NUM_ENGINES)]
     case.add(interleave(streams))
     case.add([stray(rng, 0x3001), stray(rng, 0x7777, end=True)])
 
@@ -39,18 +41,21 @@ def build():
     repeat = case.body(long_stream(rng, 800), 0x3012, rng, "full")
     whole = case.body(python_stream(rng, http_text), 0x3013, rng, "random")
     broken = case.body(reserved_block(rng, http_text), 0x3014, rng, "full")
-    case.add(case.cut(lone, 1) + case.cut(whole, len(whole)) + case.cut(broken, len(broken), FORMAT))
-    case.add(interleave([repeat, case.body(python_stream(rng, http_text), 0x3013, rng, "full"),
-                         case.body(python_stream(rng, http_text), 0x3014, rng, "random")]))
+    others = [case.body(python_stream(rng, http_text), 0x3013, rng, "full"),
+              case.body(python_stream(rng, http_text), 0x3014, rng, "random")]
+    case.add(case.cut(lone, 1) + case.cut(whole, len(whole)))
+    case.add(interleave([repeat, others[0]]))
+    case.add(case.cut(broken, len(broken), FORMAT))
+    case.add(others[1])
 
     # three restarts of one flow in a row
     for _ in range(3):
         case.add(case.cut(case.body(long_stream(rng, 500), 0x3015, rng, "full"), 1))
     case.add(case.body(long_stream(rng, 500), 0x3015, rng, "full"))
 
-    # five open bodies: the fourth and fifth starts find no engine
-    bodies = [case.body(long_stream(rng, 1200), 0x3020 + index, rng, "full") for index in range(5)]
-    for beats in bodies[3:]:
+    # two more open bodies than engines: the last two starts find no engine
+    bodies = [case.body(long_stream(rng, 1200), 0x3020 + index, rng, "full") for index in range(NUM_ENGINES + 2)]
+    for beats in bodies[NUM_ENGINES:]:
         case.drop(beats)
     single = case.drop(case.body(Planned(python_stream(rng, http_text).stream[:16], label="single beat"), 0x3026))
     case.add([beats[0] for beats in bodies] + single)
@@ -69,10 +74,10 @@ def build():
     fast = encoded([Block("stored", list(http_text(rng, 1500)), final=True)], "zlib", label="fast body")
     case.add(interleave([case.body(slow, 0x3050, rng, "full"), case.body(fast, 0x3051, rng, "full")]))
 
-    # back-to-back short bodies on three flows, then a mixed finish
-    short = [[] for _ in range(3)]
+    # back-to-back short bodies on one flow for each engine
+    short = [[] for _ in range(NUM_ENGINES)]
     for round_index in range(6):
-        for index in range(3):
+        for index in range(NUM_ENGINES):
             short[index] += case.body(mixed_blocks(rng, http_text), 0x3060 + index, rng, "random")
     case.add(interleave(short, rng))
     return case

@@ -5,13 +5,15 @@
 
 import random
 
+from gusto_model.dispatch import NUM_ENGINES
+
 from builder import (ATTACK_PATTERNS, COPY_PATTERNS, Beat, Case, encoded, fragment_text, http_text,
                      random_tokens, token_blocks)
 from case_formats import ENDINGS, ERRORS, VALID, mixed_blocks, python_stream
 
 RANDOM_PLANNED_BYTES = 45000
 TRAFFIC_BODIES = 20
-ENGINES = 3
+ENGINES = NUM_ENGINES
 
 
 def long_copies(rng, text_source):

@@ -377,8 +377,8 @@ reset (section 8.3). The accesses that get an ERROR response are listed below.
 +--------------------------------------------------------------+-------------------------------------+
 | A core-domain register while FABRIC_STATUS bit 0 is 1        | Core domain in reset                |
 +--------------------------------------------------------------+-------------------------------------+
-| A write to CLASS_MAP or TABLE while any engine is enabled or | The write is refused, staged words  |
-| busy                                                         | included                            |
+| A CLASS_MAP read or write, or a TABLE write, while any       | The access is refused, staged words |
+| engine is enabled or busy                                    | included                            |
 +--------------------------------------------------------------+-------------------------------------+
 
 7.2 Register map
@@ -412,7 +412,8 @@ class map and the table have no reset and keep their contents.
 +--------------------+---------------+--------+--------+----------------------------------------------------------+
 | 0x0400 + 4k        | CLASS_MAP     | RW     | core   | k = 0 to 63. Bits 8j+4:8j hold the class of byte 4k+j (j |
 |                    |               |        |        | = 0 to 3). Writes go to every engine, reads come from    |
-|                    |               |        |        | engine 0.                                                |
+|                    |               |        |        | engine 0. Both are refused while an engine is enabled or |
+|                    |               |        |        | busy, since a read shares the matcher's class lookup.    |
 +--------------------+---------------+--------+--------+----------------------------------------------------------+
 | 0x2000 + 0x100 x e | ENGINE        | RO     | core   | Registers of engine e at offset r (section 7.3)          |
 | + r                |               |        |        |                                                          |
@@ -451,7 +452,8 @@ Each engine has the registers below. BYTES, SCANNED and SKIPPED hold 26-bit coun
 A TABLE write to words 0 to 6 is staged. A write to word 7 writes the whole row, the staged words
 and word 7, to every engine's table. The staging is shared by all rows, so each row is written as
 words 0 to 7 before the next row. CLASS_MAP and TABLE are written while every engine is disabled
-and not busy, which is the case after a core reset. The Integration Notes give the sequence.
+and not busy, which is the case after a core reset, and CLASS_MAP is read back under the same
+condition. The Integration Notes give the sequence.
 
 8 Resets
 ========
@@ -570,8 +572,8 @@ Where the order is free, either outcome is correct and the testbench must accept
 +----------------------------------------------+----------------------------------------------------------+
 | A credit returned in the cycle of a grant    | Both count and the count is unchanged.                   |
 +----------------------------------------------+----------------------------------------------------------+
-| A CLASS_MAP or TABLE write while an engine   | ERROR, nothing changes.                                  |
-| is enabled or busy                           |                                                          |
+| A CLASS_MAP access or a TABLE write while an | ERROR, nothing changes.                                  |
+| engine is enabled or busy                    |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
 | An ENABLE write that clears the bit of an    | The body runs to its BODY_END. The engine takes no new   |
 | engine holding an open body                  | start.                                                   |

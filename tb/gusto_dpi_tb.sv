@@ -495,7 +495,6 @@ module gusto_dpi_tb;
   // Counters and status once the design is quiet. Credits stop first, so
   // the count can be compared.
   task automatic final_checks(input logic check_credits, input logic check_dropped);
-    logic [31:0] value;
     core_cycles(64);
     if (check_credits) begin
       u_events.pattern = CREDITS_OFF;
@@ -634,7 +633,6 @@ module gusto_dpi_tb;
 
   task automatic run_core_reset();
     int sent;
-    int dropped;
     int cut_at;
     int credit_edges;
     u_stream.set_pacing(seed, 10, 3, 0, 0);
@@ -1071,6 +1069,7 @@ module gusto_dpi_tb;
     u_ahb.check_word(ADDR_DROPPED, 32'h0, "DROPPED_BEATS");
     u_ahb.check_word(ADDR_NO_ENGINE, 32'h0, "NO_ENGINE");
     u_ahb.check_word(ADDR_EVENTS, 32'h0, "EVENTS");
+    u_ahb.check_word(ADDR_CREDITS, 32'(u_events.outstanding()), "CREDITS with no events sent");
     for (int engine = 0; engine < num_engines; engine++) begin
       for (int offset = 0; offset <= 16'h14; offset += 4) begin
         u_ahb.check_word(engine_base(engine) + 16'(offset), 32'h0,

@@ -271,7 +271,7 @@ module gusto_event_checker #(
       credits_counted++;
     end
 
-    if (ev_valid) begin
+    if (reset_acted && ev_valid) begin
       events_seen++;
       last_activity = cycle;
       // a grant needs a count of two, so one credit always stays unused
@@ -280,7 +280,7 @@ module gusto_event_checker #(
       check_event(ev_data);
     end
 
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (reset_acted && s_axis_tvalid && s_axis_tready) begin
       last_activity = cycle;
       beat_taken(s_axis_tuser);
     end

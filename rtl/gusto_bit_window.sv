@@ -17,7 +17,8 @@ module gusto_bit_window (
   input  logic        code_step,
   input  logic [15:1] code_select,
   input  logic [16:0] shift_select,
-  output logic [63:0] window,
+  output logic [15:0] window,
+  output logic [14:0] code_bits,
   output logic [6:0]  fill,
   output logic        done,
   output logic        aborted
@@ -29,13 +30,14 @@ module gusto_bit_window (
 
   // New bytes are placed above the valid bits before the shift, so the refill
   // shifter depends only on the registered fill and stays off the decode loop.
+  logic [63:0] window_bits;
   logic [63:0] refill;
   logic [63:0] merged;
   logic [6:0]  total;
 
   assign chunk_take = chunk_valid && !done && (fill <= 7'd32) && !restart;
   assign refill     = chunk_take ? ({32'b0, chunk_data} << fill) : 64'b0;
-  assign merged     = window | refill;
+  assign merged     = window_bits | refill;
   assign total      = fill + (chunk_take ? {1'b0, chunk_bytes, 3'b0} : 7'd0);
 
   // --------------------------------------------------------------------------
@@ -43,44 +45,52 @@ module gusto_bit_window (
   // --------------------------------------------------------------------------
 
   // A decoded code shifts by its one-hot length, which arrives late. Every
-  // other step has an early amount, and the code path is chosen by a final
-  // two-input select so that it carries no gating.
-  logic [63:0] code_shifted;
-  logic [6:0]  code_remaining;
-  logic [63:0] other_shifted;
-  logic [6:0]  other_remaining;
+  // other step has an early amount. The two one-hot amounts are merged ahead
+  // of a single shifter, which costs the code path no more than a final
+  // select would.
+  logic [16:0] amount_select;
+  logic [63:0] shifted;
+  logic [6:0]  remaining;
+
+  // A clear selects no amount, which empties the window without a gate after
+  // the shifter.
+  logic clear;
+  logic take_code;
+  logic take_other;
+
+  assign clear         = rst || restart || flush;
+  assign take_code     = code_step && !clear;
+  assign take_other    = !code_step && !clear;
+  assign amount_select = ({17{take_code}} & {1'b0, code_select, 1'b0}) | ({17{take_other}} & shift_select);
 
   always_comb begin
-    code_shifted   = '0;
-    code_remaining = '0;
-    for (int amount = 1; amount <= 15; amount++) begin
-      if (code_select[amount]) begin
-        code_shifted   = code_shifted | (merged >> amount);
-        code_remaining = code_remaining | ((total >= 7'(amount)) ? total - 7'(amount) : 7'd0);
-      end
-    end
-  end
-
-  always_comb begin
-    other_shifted   = '0;
-    other_remaining = '0;
+    shifted   = '0;
+    remaining = '0;
     for (int amount = 0; amount <= 16; amount++) begin
-      if (shift_select[amount]) begin
-        other_shifted   = other_shifted | (merged >> amount);
-        other_remaining = other_remaining | ((total >= 7'(amount)) ? total - 7'(amount) : 7'd0);
+      if (amount_select[amount]) begin
+        shifted   = shifted | (merged >> amount);
+        remaining = remaining | ((total >= 7'(amount)) ? total - 7'(amount) : 7'd0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || restart || flush) begin
-      window <= '0;
-      fill   <= '0;
-    end else begin
-      window <= code_step ? code_shifted : other_shifted;
-      fill   <= code_step ? code_remaining : other_remaining;
-    end
+    fill <= remaining;
   end
+
+  // The code bits feed about ninety loads each, so the comparators and the
+  // index adders get a copy of their own and the shifter keeps the window.
+  // The copy is stored inverted, so synthesis does not merge it back into
+  // the window flops.
+  logic [14:0] code_copy_n;
+
+  always_ff @(posedge clk) begin
+    window_bits <= shifted;
+    code_copy_n <= ~shifted[14:0];
+  end
+
+  assign window    = window_bits[15:0];
+  assign code_bits = ~code_copy_n;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin

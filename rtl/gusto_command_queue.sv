@@ -21,15 +21,18 @@ module gusto_command_queue (
   output logic [3:0]  cmd_reason
 );
 
+  import gusto_pkg::*;
+
   // The output register is the eighth entry. Room is granted while at most
   // four entries are used, because up to four commands are already on their
   // way from the decoder when it sees the flag.
   localparam int STORE_DEPTH = 7;
   localparam int ROOM_LIMIT  = 4;
 
+  // A literal byte or a slow-path reason travels in the low bits of the
+  // distance field, which only a copy uses.
   typedef struct packed {
     logic [1:0]  kind;
-    logic [7:0]  data;
     logic [8:0]  length;
     logic [13:0] distance;
   } entry_t;
@@ -46,7 +49,8 @@ module gusto_command_queue (
   logic       from_store;
   logic       to_store;
 
-  assign incoming    = '{kind: push_kind, data: push_byte, length: push_length, distance: push_distance};
+  assign incoming    = '{kind: push_kind, length: push_length,
+                         distance: (push_kind == CMD_COPY) ? push_distance : {6'b0, push_byte}};
   assign pop         = cmd_valid && cmd_ready;
   assign load_output = !cmd_valid || pop;
   assign from_store  = load_output && (store_used != 3'd0);
@@ -89,9 +93,9 @@ module gusto_command_queue (
   end
 
   assign cmd_kind     = head.kind;
-  assign cmd_byte     = head.data;
+  assign cmd_byte     = head.distance[7:0];
   assign cmd_length   = head.length;
   assign cmd_distance = head.distance;
-  assign cmd_reason   = head.data[3:0];
+  assign cmd_reason   = head.distance[3:0];
 
 endmodule

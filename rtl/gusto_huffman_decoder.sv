@@ -8,7 +8,8 @@ module gusto_huffman_decoder (
   input  logic        rst,
   // bit window
   input  logic        body_ready,
-  input  logic [63:0] window,
+  input  logic [15:0] window,
+  input  logic [14:0] code_bits,
   input  logic [6:0]  fill,
   input  logic        window_done,
   input  logic        window_aborted,
@@ -90,9 +91,7 @@ module gusto_huffman_decoder (
   logic              header_error;
   logic [3:0]        trailer_bytes;
 
-  logic              build_start;
-  logic              build_fixed;
-  logic              build_abort;
+  logic              build_active;
   logic              build_huff;
   logic [4:0]        build_need;
   logic [4:0]        build_amount;
@@ -135,9 +134,8 @@ module gusto_huffman_decoder (
   gusto_table_build u_table_build (
     .clk            (clk),
     .rst            (rst),
-    .start          (build_start),
-    .load_fixed     (build_fixed),
-    .abort          (build_abort),
+    .active         (build_active),
+    .fixed          (fixed_block),
     .step           (step && (state == S_TABLE)),
     .bits           (window[13:0]),
     .code_plain     (code_class),
@@ -196,7 +194,7 @@ module gusto_huffman_decoder (
 
   always_comb begin
     for (int position = 0; position < 15; position++) begin
-      prefix[14 - position] = window[position];
+      prefix[14 - position] = code_bits[position];
     end
   end
 
@@ -239,6 +237,8 @@ module gusto_huffman_decoder (
     assign dist_hit[length]   = dist_below[length] && !dist_below[length-1];
   end
 
+  // Every class limit lies at or below the limit of its length, so a class
+  // test needs only the miss of the shorter length and not the full hit.
   always_comb begin
     lit_code_class  = 1'b0;
     dist_code_class = 1'b0;
@@ -246,9 +246,9 @@ module gusto_huffman_decoder (
     lit_code_index  = '0;
     dist_code_index = '0;
     for (int length = 1; length <= 15; length++) begin
-      lit_code_class  = lit_code_class | (lit_hit[length] & lit_class[length]);
-      dist_code_class = dist_code_class | (dist_hit[length] & dist_class[length]);
-      code_short      = code_short | (lit_hit[length] & lit_short[length]);
+      lit_code_class  = lit_code_class | (lit_class[length] & !lit_below[length-1]);
+      dist_code_class = dist_code_class | (dist_class[length] & !dist_below[length-1]);
+      code_short      = code_short | (lit_short[length] & !lit_below[length-1]);
       lit_code_index  = lit_code_index | ({9{lit_hit[length]}} & lit_index[length]);
       dist_code_index = dist_code_index | ({5{dist_hit[length]}} & dist_index[length]);
     end
@@ -295,6 +295,40 @@ module gusto_huffman_decoder (
   assign extra_count = (state == S_DIST_EXTRA) ? dist_extra : length_extra;
   assign extra_value = window[12:0] & ((13'd1 << extra_count) - 13'd1);
 
+  // The window shift by the extra count starts at the SRAM output. Every
+  // symbol lane of the word is decoded to a one-hot count first and the lane
+  // is selected afterwards, so the select is the last step before the shifter.
+  function automatic logic [15:0] extra_select(input logic [4:0] code, input logic distance);
+    logic [3:0] count;
+    if (distance) begin
+      count = (code < 5'd4) ? 4'd0 : 4'(code[4:1]) - 4'd1;
+    end else if ((code >= 5'd9) && (code <= 5'd28)) begin
+      count = 4'(5'(code - 5'd5) >> 2);
+    end else begin
+      count = 4'd0;
+    end
+    return 16'd1 << count;
+  endfunction
+
+  logic        extra_distance;
+  logic [15:0] lane_extra [8];
+  logic [15:0] table_extra;
+  logic [15:0] extra_shift;
+
+  assign extra_distance = (state == S_DIST_EXTRA);
+
+  always_comb begin
+    table_extra = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_extra[lane] = extra_select(sram_rdata[8*lane +: 5], extra_distance);
+      if (token_index[2:0] == 3'(lane)) begin
+        table_extra = table_extra | lane_extra[lane];
+      end
+    end
+  end
+
+  assign extra_shift = (token_source == SOURCE_TABLE) ? table_extra : extra_select(symbol, extra_distance);
+
   // --------------------------------------------------------------------------
   // Window operation of the current state
   // --------------------------------------------------------------------------
@@ -303,8 +337,9 @@ module gusto_huffman_decoder (
   logic [4:0] op_need;
   logic [4:0] op_amount;
   logic       have_bits;
-  logic       short_input;
-  logic       truncated;
+  logic       truncated_plain;
+  logic       truncated_code;
+  logic       truncated_extra;
   logic [3:0] truncated_reason;
 
   always_comb begin
@@ -343,12 +378,10 @@ module gusto_huffman_decoder (
       // The longest count of the state is waited for, so that the SRAM
       // symbol sets only the shift and not the step.
       S_LENGTH_EXTRA: begin
-        op_need   = 5'd5;
-        op_amount = {1'b0, extra_count};
+        op_need = 5'd5;
       end
       S_DIST_EXTRA: begin
-        op_need   = 5'd13;
-        op_amount = {1'b0, extra_count};
+        op_need = 5'd13;
       end
       S_TRAILER: begin
         if (trailer_left != 4'd0) begin
@@ -363,10 +396,11 @@ module gusto_huffman_decoder (
 
   assign have_bits        = (fill >= {2'b0, op_need});
   assign step             = room && (have_bits || window_done);
-  assign short_input      = !have_bits && (op_huff ? (!code_valid || code_past_fill)
-                            : ((state == S_LENGTH_EXTRA) || (state == S_DIST_EXTRA)) ? (fill < {3'b0, extra_count})
-                            : 1'b1);
-  assign truncated        = step && short_input;
+  // Each state tests only its own kind of shortage, so the code comparators
+  // stay off the states that do not decode a code.
+  assign truncated_plain  = step && !have_bits;
+  assign truncated_code   = step && !have_bits && (!code_valid || code_past_fill);
+  assign truncated_extra  = step && !have_bits && (fill < {3'b0, extra_count});
   assign truncated_reason = window_aborted ? SLOW_RESTART : SLOW_TRUNCATED;
 
   assign code_step   = step && op_huff;
@@ -374,7 +408,9 @@ module gusto_huffman_decoder (
 
   always_comb begin
     shift_select = 17'd1;
-    if (step && !op_huff) begin
+    if (step && ((state == S_LENGTH_EXTRA) || (state == S_DIST_EXTRA))) begin
+      shift_select = {1'b0, extra_shift};
+    end else if (step && !op_huff) begin
       shift_select = 17'd1 << op_amount;
     end
   end
@@ -388,9 +424,7 @@ module gusto_huffman_decoder (
   assign kill_now       = kill && (state != S_IDLE) && (state != S_DRAIN)
                           && (state != S_FINISH) && (state != S_WAIT_END);
   assign header_start   = (state == S_IDLE) && body_ready;
-  assign build_start    = step && !truncated && (state == S_BLOCK) && (window[2:1] == 2'd2);
-  assign build_fixed    = step && !truncated && (state == S_BLOCK) && (window[2:1] == 2'd1);
-  assign build_abort    = (state != S_TABLE) && !build_start;
+  assign build_active   = (state == S_TABLE);
   assign window_flush   = (state == S_DRAIN);
   assign window_restart = (state == S_WAIT_END) && end_done;
   assign decoding       = (state != S_IDLE);
@@ -447,7 +481,7 @@ module gusto_huffman_decoder (
           S_HEADER: begin
             if (header_finished) begin
               state <= S_BLOCK;
-            end else if (truncated) begin
+            end else if (truncated_plain) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -461,7 +495,7 @@ module gusto_huffman_decoder (
           end
 
           S_BLOCK: begin
-            if (truncated) begin
+            if (truncated_plain) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -474,7 +508,7 @@ module gusto_huffman_decoder (
                 end
                 2'd1: begin
                   fixed_block <= 1'b1;
-                  state       <= S_LITLEN;
+                  state       <= S_TABLE;
                 end
                 2'd2: begin
                   fixed_block <= 1'b0;
@@ -493,7 +527,7 @@ module gusto_huffman_decoder (
           S_TABLE: begin
             if (build_finished) begin
               state <= S_LITLEN;
-            end else if (truncated) begin
+            end else if (build_huff ? truncated_code : truncated_plain) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -513,7 +547,7 @@ module gusto_huffman_decoder (
           end
 
           S_STORED_LENGTH: begin
-            if (truncated) begin
+            if (truncated_plain) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -525,7 +559,7 @@ module gusto_huffman_decoder (
           end
 
           S_STORED_CHECK: begin
-            if (truncated) begin
+            if (truncated_plain) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -545,7 +579,7 @@ module gusto_huffman_decoder (
           end
 
           S_STORED_COPY: begin
-            if (truncated) begin
+            if (truncated_plain) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -563,7 +597,7 @@ module gusto_huffman_decoder (
           end
 
           S_LITLEN: begin
-            if (truncated) begin
+            if (truncated_code) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -596,7 +630,7 @@ module gusto_huffman_decoder (
               token_kind   <= TOKEN_SLOW;
               token_reason <= SLOW_FORMAT;
               state        <= S_DRAIN;
-            end else if (truncated) begin
+            end else if (truncated_extra) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -610,7 +644,7 @@ module gusto_huffman_decoder (
           end
 
           S_DIST: begin
-            if (truncated) begin
+            if (truncated_code) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;
@@ -638,7 +672,7 @@ module gusto_huffman_decoder (
               token_kind   <= TOKEN_SLOW;
               token_reason <= SLOW_FORMAT;
               state        <= S_DRAIN;
-            end else if (truncated) begin
+            end else if (truncated_extra) begin
               token_valid  <= 1'b1;
               token_kind   <= TOKEN_SLOW;
               token_reason <= truncated_reason;

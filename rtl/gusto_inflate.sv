@@ -42,7 +42,8 @@ module gusto_inflate (
   logic        code_step;
   logic [15:1] code_select;
   logic [16:0] shift_select;
-  logic [63:0] window;
+  logic [15:0] window;
+  logic [14:0] code_bits;
   logic [6:0]  fill;
   logic        window_done;
   logic        window_aborted;
@@ -79,6 +80,7 @@ module gusto_inflate (
     .code_select  (code_select),
     .shift_select (shift_select),
     .window       (window),
+    .code_bits    (code_bits),
     .fill         (fill),
     .done         (window_done),
     .aborted      (window_aborted)
@@ -111,6 +113,7 @@ module gusto_inflate (
     .rst            (rst),
     .body_ready     (chunk_valid || (fill != 7'd0) || window_done),
     .window         (window),
+    .code_bits      (code_bits),
     .fill           (fill),
     .window_done    (window_done),
     .window_aborted (window_aborted),

@@ -78,18 +78,41 @@ module gusto_symbol_resolve (
     endcase
   endfunction
 
-  // Distance bases follow 2^k steps: code 2k+2 and 2k+3 start at
-  // 2^(k+1)+1 and 3*2^k+1 for k >= 1.
   function automatic logic [15:0] dist_base(input logic [4:0] code);
-    logic [3:0] step_index;
-    if (code < 5'd4) begin
-      return 16'(code) + 16'd1;
-    end
-    step_index = 4'(code[4:1]) - 4'd1;
-    if (code[0]) begin
-      return (16'd3 << step_index) + 16'd1;
-    end
-    return (16'd2 << step_index) + 16'd1;
+    case (code)
+      5'd0:    return 16'd1;
+      5'd1:    return 16'd2;
+      5'd2:    return 16'd3;
+      5'd3:    return 16'd4;
+      5'd4:    return 16'd5;
+      5'd5:    return 16'd7;
+      5'd6:    return 16'd9;
+      5'd7:    return 16'd13;
+      5'd8:    return 16'd17;
+      5'd9:    return 16'd25;
+      5'd10:   return 16'd33;
+      5'd11:   return 16'd49;
+      5'd12:   return 16'd65;
+      5'd13:   return 16'd97;
+      5'd14:   return 16'd129;
+      5'd15:   return 16'd193;
+      5'd16:   return 16'd257;
+      5'd17:   return 16'd385;
+      5'd18:   return 16'd513;
+      5'd19:   return 16'd769;
+      5'd20:   return 16'd1025;
+      5'd21:   return 16'd1537;
+      5'd22:   return 16'd2049;
+      5'd23:   return 16'd3073;
+      5'd24:   return 16'd4097;
+      5'd25:   return 16'd6145;
+      5'd26:   return 16'd8193;
+      5'd27:   return 16'd12289;
+      5'd28:   return 16'd16385;
+      5'd29:   return 16'd24577;
+      5'd30:   return 16'd32769;
+      default: return 16'd49153;
+    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -182,7 +205,6 @@ module gusto_symbol_resolve (
   logic        b_valid;
   logic [1:0]  b_kind;
   logic [7:0]  b_byte;
-  logic [8:0]  b_length;
   logic [15:0] b_distance;
   logic [8:0]  b_increment;
 
@@ -215,9 +237,6 @@ module gusto_symbol_resolve (
 
   always_ff @(posedge clk) begin
     b_byte      <= (a_kind == TOKEN_SLOW) ? {4'b0, a_reason} : a_value[7:0];
-    b_increment <= (a_kind == TOKEN_LITERAL) ? 9'd1
-                   : ((a_kind == TOKEN_DISTANCE) || (a_kind == TOKEN_DISTANCE_EXTRA)) ? pair_length : 9'd0;
-    b_length   <= pair_length;
     b_distance <= (a_kind == TOKEN_DISTANCE_EXTRA) ? pair_distance + a_value : a_value;
     case (a_kind)
       TOKEN_LITERAL: b_kind <= CMD_LITERAL;
@@ -239,12 +258,15 @@ module gusto_symbol_resolve (
   logic        far;
   logic        bad;
 
+  // The next length reaches pair_length no earlier than the cycle after a
+  // copy leaves, so the copy takes its length from there.
+  assign b_increment  = (b_kind == CMD_LITERAL) ? 9'd1 : (b_kind == CMD_COPY) ? pair_length : 9'd0;
   assign far          = (b_distance > FAR_LIMIT);
   assign bad          = (b_distance > produced);
   assign push         = b_valid && (!dead || (b_kind == CMD_END));
   assign end_done     = b_valid && (b_kind == CMD_END);
   assign kill         = dead;
-  assign push_length   = b_length;
+  assign push_length   = pair_length;
   assign push_distance = b_distance[13:0];
 
   always_comb begin

@@ -5,7 +5,7 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-THREADS ?= 4
+THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-test lint bench early ci signoff clean
@@ -49,7 +49,7 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 
 ci:
-	bash scripts/ci_steps.sh
+	FLOW_THREADS=$(THREADS) bash scripts/ci_steps.sh
 
 signoff:
 	bash scripts/signoff_all.sh

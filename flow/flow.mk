@@ -3,17 +3,17 @@
 # Make targets of the physical flow per level and stage
 # ============================================================================
 
-GUSTO_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_HOME    ?= /opt/orfs/flow
-FLOW_THREADS ?= 4
-OPENROAD     ?= openroad
+GUSTO_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_THREADS   ?= 4
+OPENROAD       ?= openroad
 
-FLOW_BUILD    := $(GUSTO_ROOT)/build/flow
-ENGINE_WORK   := $(FLOW_BUILD)/gusto_engine
-TOP_WORK      := $(FLOW_BUILD)/gusto_dpi
+FLOW_BUILD     := $(GUSTO_ROOT)/build/flow
+ENGINE_WORK    := $(FLOW_BUILD)/gusto_engine
+TOP_WORK       := $(FLOW_BUILD)/gusto_dpi
 ENGINE_VARIANT ?= base
-ENGINE_RESULT := $(ENGINE_WORK)/results/asap7/gusto_engine/$(ENGINE_VARIANT)
-TOP_RESULT    := $(TOP_WORK)/results/asap7/gusto_dpi/base
+ENGINE_RESULT  := $(ENGINE_WORK)/results/asap7/gusto_engine/$(ENGINE_VARIANT)
+TOP_RESULT     := $(TOP_WORK)/results/asap7/gusto_dpi/base
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
@@ -29,9 +29,9 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" ENGINE_RESULT=$(ENGINE_RESULT)
 
-.PHONY: engine-synth engine-floorplan engine-gp engine-place engine-abstract engine-check
+.PHONY: engine-synth engine-floorplan engine-gp engine-place engine-abstract engine-abstract-gp engine-check
 .PHONY: top-synth top-floorplan top-gp top-place top-check
-.PHONY: flow-ci floorplan-check floorplan-check-test flow-clean
+.PHONY: flow-ci floorplan-check floorplan-check-test pictures flow-clean
 
 # ----------------------------------------------------------------------------
 # Engine
@@ -48,11 +48,21 @@ engine-gp:
 engine-place:
 	$(ORFS_ENGINE) place
 
-# The abstract is written from the placed database in a session that loads
-# only the slow corner. The flow names that view _typ, so it is renamed.
+# The abstract is written one corner a session, from the placed database
+# or, for CI's early sign-off of the top, from the global placement.
+write_abstract = \
+  $(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/write_abstract.tcl ABSTRACT_STAGE=$(1) \
+    RUN_LOG_NAME_STEM=write_abstract_ss CORNER=WC ABSTRACT_CORNER=ss run && \
+  $(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/write_abstract.tcl ABSTRACT_STAGE=$(1) \
+    RUN_LOG_NAME_STEM=write_abstract_ff CORNER=BC ABSTRACT_CORNER=ff run && \
+  $(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/write_abstract.tcl ABSTRACT_STAGE=$(1) \
+    RUN_LOG_NAME_STEM=write_abstract_tt CORNER=TC ABSTRACT_CORNER=tt run
+
 engine-abstract: engine-place
-	$(ORFS_ENGINE) ABSTRACT_SOURCE=3_place do-generate_abstract
-	mv -f $(ENGINE_RESULT)/gusto_engine_typ.lib $(ENGINE_RESULT)/gusto_engine_ss.lib
+	$(call write_abstract,3_place)
+
+engine-abstract-gp: engine-gp
+	$(call write_abstract,3_3_place_gp)
 
 engine-check: engine-gp
 	$(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/check_placed.tcl \
@@ -61,8 +71,9 @@ engine-check: engine-gp
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
+# The netlist alone needs no engine abstract, so CI can judge it early
 top-synth:
-	$(ORFS_TOP) synth
+	$(ORFS_TOP) $(TOP_RESULT)/1_2_yosys.v
 
 top-floorplan: engine-abstract
 	$(ORFS_TOP) floorplan
@@ -80,19 +91,38 @@ top-check: top-gp
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-floorplan-check: engine-place
+# CI takes the engine through global placement only, so its floorplan and
+# scan targets are checked there. The top is checked once it is placed.
+floorplan-check: engine-gp
 	$(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan run
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ENGINE_RESULT)/3_3_place_gp.odb run
 	if [ -f $(TOP_RESULT)/3_place.odb ]; then \
 	  $(ORFS_TOP) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan run; \
 	fi
 
-floorplan-check-test: engine-place
+floorplan-check-test: engine-gp
 	ORFS_ENGINE='$(ORFS_ENGINE)' ENGINE_RESULT=$(ENGINE_RESULT) \
 	  $(GUSTO_ROOT)/tests/flow/check_floorplan_faults.sh
 
-flow-ci: engine-check floorplan-check
+flow-ci: engine-check floorplan-check floorplan-check-test engine-abstract-gp
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# OpenROAD draws without a display on Qt's offscreen platform, and the
+# palette is cut to 16 colors to keep each picture small.
+PICTURES := $(FLOW_BUILD)/pictures
+
+pictures:
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ENGINE_RESULT)/3_place.odb PICTURE_PNG=$(PICTURES)/gusto_engine_placed.png \
+	  $(OPENROAD) -no_init -exit -no_splash $(GUSTO_ROOT)/flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_RESULT)/3_place.odb PICTURE_PNG=$(PICTURES)/gusto_dpi_placed.png \
+	  $(OPENROAD) -no_init -exit -no_splash $(GUSTO_ROOT)/flow/common/save_picture.tcl
+	for picture in $(PICTURES)/gusto_engine_placed.png $(PICTURES)/gusto_dpi_placed.png; do \
+	  convert $$picture -colors 16 $$picture; \
+	done
 
 flow-clean:
 	rm -rf $(ENGINE_WORK) $(TOP_WORK)

@@ -10,7 +10,7 @@
 set results   $::env(RESULTS_DIR)
 set placed    [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
 set level     $::env(DESIGN_NAME)
-set target    0.52
+set target    $::env(GUSTO_UTILIZATION)
 set tolerance 0.05
 set faults    {}
 
@@ -173,13 +173,15 @@ if {$level eq "gusto_dpi"} {
     foreach net [$block getNets] {
       foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
+          if {![overlaps $shape $x1 $y1 $x2 $y2]} continue
           set layer [$shape getTechLayer]
           if {$layer eq "NULL"} {
-            set layer_names [lmap via_layer [[$shape getTechVia] getBoxes] {[$via_layer getTechLayer] getName}]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getBlockVia] }
+            set layer_names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
           } else {
             set layer_names [list [$layer getName]]
           }
-          if {![overlaps $shape $x1 $y1 $x2 $y2]} continue
           foreach layer_name $layer_names {
             if {$layer_name in {M1 M2 M3 M4}} {
               fault "supply shape of [$net getName] on $layer_name enters the keep-out"

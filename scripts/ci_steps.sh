@@ -8,53 +8,77 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-THREADS=${THREADS:-8}
+FLOW_THREADS=${FLOW_THREADS:-8}
+SIGNOFF_CORES=${SIGNOFF_CORES:-6}
 LOG_DIR=build/ci
+rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 
-passed=0
-failed=0
-failed_names=()
-
-# Each step runs to the end; its log goes to build/ci/NAME.log.
+# Each step leaves its log in build/ci/NAME.log and its exit status in
+# build/ci/NAME.status.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" >"$LOG_DIR/$name.log" 2>&1; then
+  "$@" >"$LOG_DIR/$name.log" 2>&1
+  echo $? >"$LOG_DIR/$name.status"
+  echo "ci: $name finished with status $(cat "$LOG_DIR/$name.status") after $((SECONDS - start)) s"
+}
+
+# A sign-off run passes only with a verdict line that is not FAIL or ERROR.
+run_signoff() {
+  signoff run "$@" || return 1
+}
+
+verdict_ok() {
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$1"
+}
+
+# ----------------------------------------------------------------------------
+# Function checks, beside the flow
+# ----------------------------------------------------------------------------
+
+step model make model-test
+step cases make cases-check
+
+step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants \
+  -j "$SIGNOFF_CORES" --out build/signoff/ci_function &
+function_pid=$!
+
+# ----------------------------------------------------------------------------
+# Flow through global placement, its checks and the early sign-off
+# ----------------------------------------------------------------------------
+
+step flow make flow-ci FLOW_THREADS="$FLOW_THREADS"
+step early_engine run_signoff signoff/gusto_engine.toml --out build/signoff/ci_early_engine \
+  --early build/flow/gusto_engine/results/asap7/gusto_engine/base/3_3_place_gp.odb
+step top_synth make top-synth FLOW_THREADS="$FLOW_THREADS"
+step early_top run_signoff signoff/gusto_dpi.toml --out build/signoff/ci_early_top \
+  --early build/flow/gusto_dpi/results/asap7/gusto_dpi/base/1_2_yosys.v
+
+wait "$function_pid"
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+for status_file in "$LOG_DIR"/*.status; do
+  name=$(basename "$status_file" .status)
+  status=$(cat "$status_file")
+  if [ "$status" -eq 0 ] && { [[ $name != function && $name != early_* ]] || verdict_ok "$LOG_DIR/$name.log"; }; then
     passed=$((passed + 1))
-    echo "ci: $name passed ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
-    failed_names+=("$name")
-    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines:"
-    tail -n 30 "$LOG_DIR/$name.log"
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -n 40 "$LOG_DIR/$name.log"
   fi
-}
+done
 
-# A verdict line must be present: a missing one is a failure.
-signoff_ok() {
-  local log=$1
-  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
-}
-
-run_signoff() {
-  local name=$1
-  shift
-  signoff run "$@" | tee "$LOG_DIR/$name.verdict"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && signoff_ok "$LOG_DIR/$name.verdict"
-}
-
-step model       make model-test
-step cases       make cases-check
-step bench       run_signoff bench signoff/gusto_dpi.toml --only lock,design,bench,mutants
-step engine_gp   make engine-check FLOW_THREADS=$THREADS
-step floorplan   make floorplan-check FLOW_THREADS=$THREADS
-step floorplan_faults make floorplan-check-test FLOW_THREADS=$THREADS
-step early_engine run_signoff early_engine signoff/gusto_engine.toml --early build/flow/gusto_engine/results/asap7/gusto_engine/base/3_3_place_gp.odb
-step top_synth   make top-synth FLOW_THREADS=$THREADS
-step early_top   run_signoff early_top signoff/gusto_dpi.toml --early build/flow/gusto_dpi/results/asap7/gusto_dpi/base/1_synth.v
+for name in function early_engine early_top; do
+  [ -f "$LOG_DIR/$name.log" ] && grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' "$LOG_DIR/$name.log"
+done
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -6,6 +6,32 @@
 include = "signoff/gusto_dpi.limits.toml"
 design = "designs/gusto_dpi.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/gusto_dpi/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/gusto_dpi/shift.sdc"]
+
+# scan ports carry no budget in the specification; the top gives them one
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "gusto_engine"
+lef = "build/flow/gusto_engine/results/asap7/gusto_engine/base/gusto_engine.lef"
+lib = { SS = "build/flow/gusto_engine/results/asap7/gusto_engine/base/gusto_engine_ss.lib", FF = "build/flow/gusto_engine/results/asap7/gusto_engine/base/gusto_engine_ff.lib", TT = "build/flow/gusto_engine/results/asap7/gusto_engine/base/gusto_engine_tt.lib" }
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]

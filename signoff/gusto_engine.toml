@@ -6,6 +6,32 @@
 include = "signoff/gusto_engine.limits.toml"
 design = "designs/gusto_engine.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/gusto_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/gusto_engine/shift.sdc"]
+
+# The engine's port budgets are the top's share: inputs leave top registers
+# and cross the band, outputs reach top registers (see its func.sdc).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]

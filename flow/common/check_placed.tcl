@@ -102,16 +102,27 @@ foreach a $macros {
 # ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------
+# Supply pins are looked up once for each master
+set supply_pins [dict create]
 set unconnected 0
 foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [$iterm getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {![dict exists $supply_pins $master_name]} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend pins [$mterm getName] [$mterm getSigType]
+      }
+    }
+    dict set supply_pins $master_name $pins
+  }
+  foreach {pin type} [dict get $supply_pins $master_name] {
+    set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] ne $type} {
       incr unconnected
       if {$unconnected <= 10} {
-        fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        fault "supply pin [$inst getName]/$pin is not on a $type net"
       }
     }
   }
@@ -124,9 +135,12 @@ if {$unconnected > 10} {
 if {![string match 3_place* $stage]} {
   detailed_placement
 }
-foreach net_name {VDD VSS} {
-  if {[catch {check_power_grid -net $net_name} message]} {
-    fault "power grid of $net_name: $message"
+# CHECK_POWER_GRID=0 leaves out this slowest step, for planted faults elsewhere
+if {![info exists ::env(CHECK_POWER_GRID)] || $::env(CHECK_POWER_GRID)} {
+  foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} message]} {
+      fault "power grid of $net_name: $message"
+    }
   }
 }
 

@@ -38,16 +38,17 @@ export ADDITIONAL_LIBS = $(wildcard $(ENGINE_RESULT)/gusto_engine_ss.lib)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two engines of 143.64 x 195.48 um stand side by side with the 36 um
+# Two engines of 141.588 x 192.78 um stand side by side with the 36 um
 # keep-out gap between them, under the 20 um band of top logic:
-#   W = 2 x 143.64 + 36 = 323.28 um,  H = 195.48 + 20 = 215.48 um  (1.50 to 1)
+#   W = 2 x 141.588 + 36 = 319.18 um,  H = 192.78 + 20 = 212.78 um  (1.50 to 1)
 # W is rounded up to whole sites (0.054 um) and H to whole rows (0.27 um),
 # which leaves a band of 20.25 um. The synthesized cells and macros of both
 # levels fill 43% of this core. The band and the gap are set by the plan,
 # not by the top's own cells, so the core is larger than the cells and
 # macros alone would need at 52%.
-TOP_CORE_WIDTH  ?= 323.298
-TOP_CORE_HEIGHT ?= 215.73
+TOP_CORE_WIDTH  ?= 319.194
+TOP_CORE_HEIGHT ?= 213.03
+export GUSTO_UTILIZATION = 0.43
 TOP_MARGIN      := 2.16
 
 export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \

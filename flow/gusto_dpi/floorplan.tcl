@@ -16,30 +16,37 @@ set core_top    [to_um [$core yMax]]
 # Engines
 # ----------------------------------------------------------------------------
 # The engines stand in a row under the 20 um band of top logic, pins north.
-# Engine 0 is at the west edge, and the 36 um gap east of it holds the
-# keep-out and top logic.
+# Engine 0 is at the west edge and the others at the east edge, and the gap
+# between them, at least 36 um, holds the keep-out and top logic.
 set band    20.0
-set gap     36.0
+set min_gap 36.0
 set engines [find_macros_of $block gusto_engine]
 if {[llength $engines] < 2} {
   utl::error FLW 941 "expected two or three gusto_engine instances, found [llength $engines]"
 }
+set engine_width  [macro_width  [lindex $engines 0]]
 set engine_height [macro_height [lindex $engines 0]]
 set engine_y      $core_bottom
 if {$core_top - $engine_y - $engine_height < $band} {
   utl::error FLW 942 "engines of $engine_height um leave less than the $band um band"
 }
 
-set x $core_left
-set index 0
+set x [expr {$core_right - ([llength $engines] - 1) * $engine_width}]
 foreach engine $engines {
-  place_macro -macro_name [$engine getName] -location [list $x $engine_y] -orientation R0
+  set location [list $x $engine_y]
+  if {$engine eq [lindex $engines 0]} {
+    set location [list $core_left $engine_y]
+  } else {
+    set x [expr {$x + $engine_width}]
+  }
+  # Placed by database units, since place_macro snaps engine 1 past the core
+  $engine setOrient R0
+  $engine setLocation {*}[lmap value $location {expr {int(round($value * [$block getDbUnitsPerMicron]))}}]
   $engine setPlacementStatus FIRM
-  set x [expr {[macro_right $engine] + ($index == 0 ? $gap : 0.0)}]
-  incr index
 }
-if {[macro_right [lindex $engines end]] > $core_right} {
-  utl::error FLW 943 "engines end at [macro_right [lindex $engines end]] um, beyond the core"
+set gap [expr {[macro_left [lindex $engines 1]] - [macro_right [lindex $engines 0]]}]
+if {$gap < $min_gap} {
+  utl::error FLW 943 [format "the gap between engine 0 and engine 1 is %.2f um, below %.1f um" $gap $min_gap]
 }
 
 # ----------------------------------------------------------------------------

@@ -36,18 +36,20 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline holds the synthesized cells (A_cells = 5,856 um2, default ABC
+# The outline holds the synthesized cells (A_cells = 5,452 um2, default ABC
 # script) and the macros (3 x 33.25 x 84.0 + 16.72 x 21.6 = 8,740 um2) at
-# 52% utilization: (5,856 + 8,740) / 0.52 = 28,069 um2. The engine stands
+# 52% utilization: (5,452 + 8,740) / 0.52 = 27,292 um2. The engine stands
 # under the top's 20 um band, and two engines with the 36 um keep-out gap
 # span the top's core at 1.5 to 1:
-#   1.5 x (H + 20) = 2 x 28,069 / H + 36,  so H = 195.5 um and W = 143.6 um.
+#   1.5 x (H + 20) = 2 x 27,292 / H + 36,  so H = 192.8 um and W = 141.6 um.
 # H is rounded to whole rows (0.27 um) and W to whole sites (0.054 um).
-ENGINE_WIDTH  ?= 143.64
-ENGINE_HEIGHT ?= 195.48
+ENGINE_WIDTH  ?= 141.588
+ENGINE_HEIGHT ?= 192.78
+export GUSTO_UTILIZATION = 0.52
 
 export DIE_AREA          = 0 0 $(ENGINE_WIDTH) $(ENGINE_HEIGHT)
 export CORE_AREA         = 0.54 0.54 $(shell echo $(ENGINE_WIDTH) - 0.54 | bc) $(shell echo $(ENGINE_HEIGHT) - 0.54 | bc)
+export PRE_FLOORPLAN_TCL = $(GUSTO_FLOW)/gusto_engine/pre_floorplan.tcl
 export FOOTPRINT_TCL     = $(GUSTO_FLOW)/gusto_engine/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(GUSTO_FLOW)/gusto_engine/scan_swap.tcl
 export TAPCELL_TCL       = $(GUSTO_FLOW)/common/tapcell.tcl

@@ -6,6 +6,13 @@
 source $::env(GUSTO_FLOW)/common/floorplan_util.tcl
 
 set block [ord::get_db_block]
+
+# Dead-logic removal is over, so the cells kept for revision B are freed
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 set die        [$block getDieArea]
 set die_left   [to_um [$die xMin]]
 set die_bottom [to_um [$die yMin]]

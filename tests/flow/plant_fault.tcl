@@ -55,6 +55,15 @@ switch $fault {
       }
     }
   }
+  supply_grid {
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+          odb::dbSBox_destroy $shape
+        }
+      }
+    }
+  }
   tied_gate {
     foreach inst [$block getInsts] {
       if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
@@ -64,11 +73,16 @@ switch $fault {
       }
     }
   }
+  any_flag {
+    foreach inst [$block getInsts] {
+      if {[string match *source_any_flag* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
   utilization {
-    set die [$block getDieArea]
-    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-    foreach row [$block getRows] {
-      if {[[$row getBBox] yMin] > $middle} { odb::dbRow_destroy $row }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { odb::dbInst_destroy $inst }
     }
   }
   default {

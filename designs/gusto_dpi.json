@@ -90,6 +90,7 @@
   "spec": "doc/interface.rst",
   "model": "model/gusto_model/__init__.py",
   "macros": [
+    "gusto_engine",
     "fakeram7_256x256",
     "fakeram7_128x64"
   ],

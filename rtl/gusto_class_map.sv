@@ -5,32 +5,22 @@
 
 module gusto_class_map (
   input  logic        clk,
-  input  logic        cls_we,
-  input  logic [5:0]  cls_index,
-  input  logic [19:0] cls_wdata,
-  output logic [19:0] cls_rdata,
-  input  logic [7:0]  lookup_byte,
-  output logic [4:0]  lookup_class
+  input  logic        write_enable,
+  input  logic [5:0]  write_index,
+  input  logic [19:0] write_data,
+  input  logic [5:0]  read_index,
+  output logic [19:0] read_data
 );
 
-  logic [4:0] class_entry [256];
+  logic [19:0] class_group [64];
 
-  // configuration write, four entries at a time
+  // four classes to a group, written together
   always_ff @(posedge clk) begin
-    if (cls_we) begin
-      for (int j = 0; j < 4; j++) begin
-        class_entry[{cls_index, 2'(j)}] <= cls_wdata[5*j +: 5];
-      end
+    if (write_enable) begin
+      class_group[write_index] <= write_data;
     end
   end
 
-  // configuration read
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      cls_rdata[5*j +: 5] = class_entry[{cls_index, 2'(j)}];
-    end
-  end
-
-  assign lookup_class = class_entry[lookup_byte];
+  assign read_data = class_group[read_index];
 
 endmodule

@@ -16,18 +16,13 @@ module gusto_copy_unit (
   input  logic [3:0]         cmd_reason,
   // recent-byte buffer
   input  logic [719:0]       slot_data,
-  input  logic [47:0]        slot_known,
-  output logic               buffer_clear_all,
-  output logic               buffer_clear_valid,
-  output logic [1:0]         buffer_clear_slot,
   output logic               produce_valid,
   output logic [1:0]         produce_slot,
   output logic [15:0]        produce_lanes,
   output logic [239:0]       produce_data,
-  output logic               produce_known,
   // history banks
   output logic               history_read,
-  output logic               history_write,
+  output logic               history_write_request,
   output logic               history_write_bank,
   output logic [7:0]         history_address,
   output logic [255:0]       history_write_data,
@@ -41,11 +36,11 @@ module gusto_copy_unit (
   output logic               scan_literal,
   output logic [5:0]         scan_limit,
   output logic [1:0]         scan_slot,
-  output logic [3:0]         scan_lane,
   output logic [1:0]         scan_tag,
   input  logic               head_done,
   input  logic [1:0]         head_done_tag,
   input  logic [1:0]         scan_pending,
+  input  logic [2:0]         slot_pending,
   input  logic               matcher_busy,
   // events
   input  logic [2:0]         event_count,
@@ -101,23 +96,36 @@ module gusto_copy_unit (
   // ==========================================================================
 
   logic [1:0]       queue_count;
-  logic [1:0][46:0] queue_entry;
+  logic [1:0][24:0] queue_entry;
+  logic [24:0]      cmd_entry;
   logic [9:0]       cmd_words;
   logic             queue_push;
   logic             queue_pop;
   logic [1:0]       head_kind;
-  logic [7:0]       head_byte;
+  logic [22:0]      head_fields;
   logic [8:0]       head_length;
-  logic [13:0]      head_distance;
-  logic [3:0]       head_reason;
-  logic [9:0]       head_words;
+  logic [13:0]      head_key;
 
   assign cmd_ready  = (queue_count != 2'd2);
   assign queue_push = cmd_valid & cmd_ready;
-  assign {head_kind, head_byte, head_length, head_distance, head_reason, head_words} = queue_entry[0];
 
   // distance in whole words, rounded up
   assign cmd_words = 10'((15'(cmd_distance) + 15'd15) >> 4);
+
+  // An entry keeps only the fields of its kind. A copy distance is kept as
+  // its word count and its low four bits (the distance key), which together
+  // give the distance exactly.
+  always_comb begin
+    case (cmd_kind)
+      CMD_LITERAL: cmd_entry = {cmd_kind, 15'd0, cmd_byte};
+      CMD_COPY:    cmd_entry = {cmd_kind, cmd_length, cmd_words, cmd_distance[3:0]};
+      default:     cmd_entry = {cmd_kind, 19'd0, cmd_reason};
+    endcase
+  end
+
+  assign {head_kind, head_fields} = queue_entry[0];
+  assign head_length = head_fields[22:14];
+  assign head_key    = head_fields[13:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,13 +137,12 @@ module gusto_copy_unit (
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      queue_entry[0] <= (queue_count == 2'd2) ? queue_entry[1]
-                      : {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason, cmd_words};
+      queue_entry[0] <= (queue_count == 2'd2) ? queue_entry[1] : cmd_entry;
     end else if (queue_push && queue_count == 2'd0) begin
-      queue_entry[0] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason, cmd_words};
+      queue_entry[0] <= cmd_entry;
     end
     if (queue_push && (queue_count - 2'(queue_pop)) == 2'd1) begin
-      queue_entry[1] <= {cmd_kind, cmd_byte, cmd_length, cmd_distance, cmd_reason, cmd_words};
+      queue_entry[1] <= cmd_entry;
     end
   end
 
@@ -146,11 +153,11 @@ module gusto_copy_unit (
   // current command
   logic        current_valid;
   logic [2:0]  phase;
+  logic [22:0] current_fields;
   logic [7:0]  current_byte;
   logic [8:0]  current_length;
-  logic [13:0] current_distance;
+  logic [13:0] current_key;
   logic [3:0]  current_reason;
-  logic [9:0]  current_words;
   logic        current_skippable;
   logic [8:0]  remaining;
   logic [5:0]  report_limit;
@@ -162,8 +169,15 @@ module gusto_copy_unit (
   logic        body_open;
   logic        root_known;
 
+  assign current_byte   = current_fields[7:0];
+  assign current_reason = current_fields[3:0];
+  assign current_length = current_fields[22:14];
+  assign current_key    = current_fields[13:0];
+
   // front of the inflated text
   logic [25:0] position;
+  logic [3:0]  front_lane;
+  logic [3:0]  front_lane_n;
   logic [1:0]  front_slot;
   logic [1:0]  unwritten;
   logic [8:0]  write_word;
@@ -176,8 +190,9 @@ module gusto_copy_unit (
   // behind the front word
   logic        window_valid;
   logic        window_tail;
-  logic [13:0] window_distance;
-  logic [3:0]  window_rotate;
+  logic [13:0] window_key;
+  logic [3:0]  coarse_select;
+  logic [3:0]  fine_select;
   logic        window_aligned;
   logic [4:0]  window_split;
   logic [2:0]  low_delta;
@@ -199,16 +214,25 @@ module gusto_copy_unit (
   logic         low_entry;
   logic         high_entry;
 
-  // Copies of the selects for the known bits alone, kept apart so that the
-  // skip decision does not start on the 240-bit select nets.
-  (* keep *) logic [2:0] low_known_select;
-  (* keep *) logic [2:0] high_known_select;
-  (* keep *) logic       low_known_entry;
-  (* keep *) logic       high_known_entry;
+  logic [2:0]   low_select_next;
+  logic [2:0]   high_select_next;
+  logic [2:0]   low_upper_select;
+  logic [2:0]   high_upper_select;
+  logic         low_upper_entry;
+  logic         high_upper_entry;
+
+  // Copies of the selects for the depth state alone, so that the skip
+  // decision does not start on the 240-bit select nets. They are held
+  // inverted because synthesis merges flops with equal inputs.
+  logic [2:0]   low_known_select_n;
+  logic [2:0]   high_known_select_n;
+  logic         low_known_entry_n;
+  logic         high_known_entry_n;
   logic [239:0] low_view;
   logic [239:0] high_view;
-  logic [15:0]  low_known;
-  logic [15:0]  high_known;
+  logic [2:0]   slot_complete;
+  logic         low_known;
+  logic         high_known;
   logic         low_ready;
   logic         high_ready;
 
@@ -217,18 +241,28 @@ module gusto_copy_unit (
   assign low_in_buffer  = ~low_entry;
   assign high_in_buffer = ~high_entry;
 
+  // The upper eight lanes take their own copy of the selects, which halves
+  // the load on each select net of the data path. The copy has no reset, so
+  // synthesis keeps it apart from the selects above.
   always_comb begin
-    low_view   = low_data  & {240{low_entry}};
-    high_view  = high_data & {240{high_entry}};
-    low_known  = {16{low_known_entry}};
-    high_known = {16{high_known_entry}};
+    low_view[119:0]    = low_data[119:0]    & {120{low_entry}};
+    high_view[119:0]   = high_data[119:0]   & {120{high_entry}};
+    low_view[239:120]  = low_data[239:120]  & {120{low_upper_entry}};
+    high_view[239:120] = high_data[239:120] & {120{high_upper_entry}};
     for (int k = 0; k < 3; k++) begin
-      low_view   = low_view   | (slot_data[240*k +: 240] & {240{low_select[k]}});
-      high_view  = high_view  | (slot_data[240*k +: 240] & {240{high_select[k]}});
-      low_known  = low_known  | (slot_known[16*k +: 16]  & {16{low_known_select[k]}});
-      high_known = high_known | (slot_known[16*k +: 16]  & {16{high_known_select[k]}});
+      low_view[119:0]    = low_view[119:0]    | (slot_data[240*k +: 120]       & {120{low_select[k]}});
+      high_view[119:0]   = high_view[119:0]   | (slot_data[240*k +: 120]       & {120{high_select[k]}});
+      low_view[239:120]  = low_view[239:120]  | (slot_data[240*k + 120 +: 120] & {120{low_upper_select[k]}});
+      high_view[239:120] = high_view[239:120] | (slot_data[240*k + 120 +: 120] & {120{high_upper_select[k]}});
     end
   end
+
+  // A buffer word has every depth when no scanned byte of it is still in
+  // the matcher. Bytes return in a fixed three cycles, so the matcher's
+  // stage slots tell this without a known bit per lane.
+  assign slot_complete = ~slot_pending;
+  assign low_known     = ~low_known_entry_n  | (|(~low_known_select_n  & slot_complete));
+  assign high_known    = ~high_known_entry_n | (|(~high_known_select_n & slot_complete));
 
   assign low_ready  = low_in_buffer  | (low_status == STATUS_READY);
   assign high_ready = high_in_buffer | (high_status == STATUS_READY);
@@ -237,19 +271,25 @@ module gusto_copy_unit (
   // decision uses its own small registers for the rotate, not the rotate
   // select itself, to keep the select's fanout out of the loop.
   logic [464:0] window_lanes;
-  logic [344:0] shift_eight;
-  logic [284:0] shift_four;
-  logic [254:0] shift_two;
+  logic [284:0] coarse;
   logic [239:0] group;
   logic [15:0]  group_flags;
   logic         group_known;
 
   // a rotate of at most 15 lanes never reaches the top lane of the pair
   assign window_lanes = {high_view[224:0], low_view};
-  assign shift_eight  = window_rotate[3] ? window_lanes[464:120] : window_lanes[344:0];
-  assign shift_four   = window_rotate[2] ? shift_eight[344:60]   : shift_eight[284:0];
-  assign shift_two    = window_rotate[1] ? shift_four[284:30]    : shift_four[254:0];
-  assign group        = window_rotate[0] ? shift_two[254:15]     : shift_two[239:0];
+
+  // four lanes at a time, then single lanes, each with a one-hot select
+  always_comb begin
+    coarse = '0;
+    group  = '0;
+    for (int c = 0; c < 4; c++) begin
+      coarse = coarse | (window_lanes[60*c +: 285] & {285{coarse_select[c]}});
+    end
+    for (int f = 0; f < 4; f++) begin
+      group = group | (coarse[15*f +: 240] & {240{fine_select[f]}});
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -257,7 +297,7 @@ module gusto_copy_unit (
     end
   end
 
-  assign group_known = (&low_known) & (window_aligned | (&high_known));
+  assign group_known = low_known & (window_aligned | high_known);
 
   // byte under the cursor
   logic [3:0]  cursor_lane;
@@ -266,7 +306,7 @@ module gusto_copy_unit (
   logic        source_ready;
 
   assign cursor_lane  = window_tail ? rescan_lane : position[3:0];
-  assign window_high  = (5'(cursor_lane) >= window_split);
+  assign window_high  = (5'(window_tail ? rescan_lane : front_lane) >= window_split);
   always_comb begin
     source_byte = 8'd0;
     for (int k = 0; k < 16; k++) begin
@@ -300,7 +340,7 @@ module gusto_copy_unit (
 
   assign step_span     = 10'(remaining) + 10'(position[3:0]);
   assign step_last     = (step_span <= 10'd16);
-  assign step_cross    = (remaining[8:4] != 5'd0) | ((5'(remaining[3:0]) + 5'(position[3:0])) >= 5'd16);
+  assign step_cross    = (remaining[8:4] != 5'd0) | ((5'(remaining[3:0]) + 5'(front_lane)) >= 5'd16);
   assign step_count    = step_last ? remaining[4:0] : (5'd16 - 5'(position[3:0]));
   assign step_end_lane = step_last ? 4'(step_span - 10'd1) : 4'd15;
   assign step_lanes    = (16'hFFFF << position[3:0]) & (16'hFFFF >> (4'd15 - step_end_lane));
@@ -336,6 +376,7 @@ module gusto_copy_unit (
   logic at_lane_end;
   logic setup_early;
   logic want_skip;
+  logic step_phase;
   logic step_ready;
   logic do_literal;
   logic do_head_scan;
@@ -355,7 +396,7 @@ module gusto_copy_unit (
   // every scanned byte in flight may still need a queue entry
   assign scan_credit = (4'(event_count) + 4'(scan_pending)) <= 4'd3;
   assign cross_ok    = (unwritten <= 2'd1);
-  assign at_lane_end = (position[3:0] == 4'hF);
+  assign at_lane_end = (front_lane == 4'hF);
 
   assign want_skip  = current_skippable & (root_known | head_seen) & (remaining >= SKIP_MIN);
   assign step_ready = low_ready & (window_aligned | high_ready) & group_known
@@ -365,8 +406,8 @@ module gusto_copy_unit (
                       & (~at_lane_end | cross_ok);
   assign do_head_scan = current_valid & (phase == PHASE_HEAD) & ~want_skip & source_ready
                       & scan_credit & (~at_lane_end | cross_ok);
-  assign do_step      = current_valid & (((phase == PHASE_HEAD) & want_skip) | (phase == PHASE_SKIP))
-                      & step_ready;
+  assign step_phase   = ((phase == PHASE_HEAD) & want_skip) | (phase == PHASE_SKIP);
+  assign do_step      = current_valid & step_phase & step_ready;
   assign do_rescan    = current_valid & (phase == PHASE_TAIL) & source_ready;
 
   assign front_cross   = ((do_literal | do_head_scan) & at_lane_end) | (do_step & step_cross);
@@ -395,11 +436,13 @@ module gusto_copy_unit (
   end
 
   // A body's last command leaves the stage empty for one cycle, so the next
-  // body's first command always finds the body closed.
+  // body's first command always finds the body closed. A closed body thus
+  // has an empty stage, and body_start needs only the registers, which keeps
+  // the decision out of the wide reset of the counters.
   assign load       = (queue_count != 2'd0) & (~current_valid
                     | (current_done & (phase != PHASE_END) & (phase != PHASE_SLOW)));
   assign queue_pop  = load;
-  assign body_start = load & ~body_open;
+  assign body_start = (queue_count != 2'd0) & ~body_open;
 
   // ==========================================================================
   // History port
@@ -417,8 +460,10 @@ module gusto_copy_unit (
   logic [7:0]   need_address;
   logic         step_read;
   logic         write_ready;
+  logic         history_write;
   logic [239:0] write_lanes;
-  logic [15:0]  write_known;
+  (* keep *) logic [7:0] held_address;
+  (* keep *) logic [7:0] moving_address;
 
   assign track_shift   = front_cross & window_valid & ~window_tail;
   assign tail_shift    = do_rescan & (rescan_lane == 4'hF);
@@ -441,26 +486,40 @@ module gusto_copy_unit (
     .rescan_select  (rescan_select)
   );
 
-  // next word of the copy, in the cycle that the window moves on
-  assign step_read = window_shift & new_high_bank & ~rescan_select;
+  // The next word of the copy is read in the cycle that the window moves
+  // on. This copy of the window shift is built from the registers again and
+  // kept, so the skip loop does not pass through the high-fanout produce and
+  // step nets. It equals window_shift & new_high_bank.
+  (* keep *) logic shift_read;
+
+  assign shift_read = new_high_bank & current_valid
+                    & ((window_valid & ~window_tail & cross_ok
+                        & ((at_lane_end & scan_credit & (phase == PHASE_LITERAL))
+                         | (at_lane_end & scan_credit & (phase == PHASE_HEAD) & ~want_skip & source_ready)
+                         | (step_cross & step_phase & low_ready & (window_aligned | high_ready) & group_known)))
+                     | ((phase == PHASE_TAIL) & source_ready & (rescan_lane == 4'hF)));
+
+  assign step_read = shift_read & ~rescan_select;
 
   always_comb begin
     write_lanes = 240'd0;
-    write_known = 16'd0;
     for (int k = 0; k < 3; k++) begin
       write_lanes = write_lanes | (slot_data[240*k +: 240] & {240{write_slot == 2'(k)}});
-      write_known = write_known | (slot_known[16*k +: 16]  & {16{write_slot == 2'(k)}});
     end
   end
 
-  assign write_ready = (unwritten != 2'd0) & (&write_known);
+  assign write_ready = (unwritten != 2'd0) & slot_complete[write_slot];
 
-  assign history_read       = rescan_select | step_read;
-  assign history_write      = write_ready & ~history_read;
-  assign history_write_bank = write_word[0];
-  assign history_address    = rescan_select ? need_address
-                            : step_read     ? following_address
-                            :                 write_word[8:1];
+  // Both address choices are formed ahead of the late shift select and
+  // kept, so that the select stays on the last gate before the macros.
+  assign held_address   = rescan_select ? need_address : write_word[8:1];
+  assign moving_address = rescan_select ? need_address : following_address;
+
+  assign history_read          = rescan_select | shift_read;
+  assign history_write_request = write_ready;
+  assign history_write         = write_ready & ~history_read;
+  assign history_write_bank    = write_word[0];
+  assign history_address       = shift_read ? moving_address : held_address;
 
   always_comb begin
     logic any_flag;
@@ -477,25 +536,21 @@ module gusto_copy_unit (
 
   logic [7:0] produce_byte;
 
-  assign produce_byte  = do_literal ? current_byte : source_byte;
+  // Lanes and data are chosen by the phase, which is known early. Only
+  // produce_valid waits for the decision.
+  assign produce_byte  = (phase == PHASE_LITERAL) ? current_byte : source_byte;
   assign produce_valid = do_literal | do_head_scan | do_step;
   assign produce_slot  = front_slot;
-  assign produce_lanes = do_step ? step_lanes : (16'd1 << position[3:0]);
-  assign produce_data  = do_step ? step_data : {16{7'd0, produce_byte}};
-  assign produce_known = do_step;
-
-  assign buffer_clear_all   = body_start;
-  assign buffer_clear_valid = front_cross;
-  assign buffer_clear_slot  = slot_next(front_slot);
+  assign produce_lanes = step_phase ? step_lanes : (16'd1 << position[3:0]);
+  assign produce_data  = step_phase ? step_data : {16{7'd0, produce_byte}};
 
   assign scan_valid    = do_literal | do_head_scan | do_rescan | issue_restart;
   assign scan_kind     = issue_restart ? KIND_RESTART : (do_rescan ? KIND_RESCAN : KIND_SCAN);
-  assign scan_byte     = do_rescan ? source_byte : produce_byte;
+  assign scan_byte     = produce_byte;
   assign scan_position = position;
   assign scan_literal  = do_literal;
   assign scan_limit    = report_limit;
   assign scan_slot     = front_slot;
-  assign scan_lane     = position[3:0];
   assign scan_tag      = copy_tag;
 
   assign slow_valid  = do_slow;
@@ -514,7 +569,7 @@ module gusto_copy_unit (
 
   logic window_match;
 
-  assign window_match = body_open & window_valid & ~window_tail & (window_distance == head_distance);
+  assign window_match = body_open & window_valid & ~window_tail & (window_key == head_key);
 
   // The window is set up for a waiting copy while literals run, except in a
   // cycle that may cross a word, because the setup takes the current front.
@@ -580,12 +635,8 @@ module gusto_copy_unit (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      current_byte      <= head_byte;
-      current_length    <= head_length;
-      current_distance  <= head_distance;
-      current_reason    <= head_reason;
-      current_words     <= head_words;
-      current_skippable <= (head_distance >= 14'd16);
+      current_fields    <= head_fields;
+      current_skippable <= (head_key[13:4] >= 10'd2) | (head_key == {10'd1, 4'd0});
       remaining         <= head_length;
       report_limit      <= 6'd1;
     end else begin
@@ -616,6 +667,29 @@ module gusto_copy_unit (
   // Front, history writes and counters
   // ==========================================================================
 
+  // The front moves by at most 16 bytes, so the upper bits take a prepared
+  // increment selected by the carry of the lane sum.
+  logic [4:0]  front_sum;
+  logic        front_carry;
+  (* keep *) logic [21:0] front_upper_next;
+
+  assign front_sum        = 5'(position[3:0]) + produce_count;
+  assign front_carry      = front_sum[4];
+  assign front_upper_next = position[25:4] + 22'd1;
+
+  // The decisions of the skip loop read the front lane from their own copy,
+  // apart from the wide lane logic of the data path. The copy is held
+  // inverted because synthesis merges flops with equal inputs.
+  assign front_lane = ~front_lane_n;
+
+  always_ff @(posedge clk) begin
+    if (rst || body_start) begin
+      front_lane_n <= 4'hF;
+    end else begin
+      front_lane_n <= ~front_sum[3:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       position   <= 26'd0;
@@ -634,7 +708,7 @@ module gusto_copy_unit (
       scanned    <= 26'd0;
       skipped    <= 26'd0;
     end else begin
-      position <= position + 26'(produce_count);
+      position <= {front_carry ? front_upper_next : position[25:4], front_sum[3:0]};
       front_slot <= front_slot_next;
       unwritten <= unwritten + 2'(front_cross) - 2'(history_write);
       if (history_write) begin
@@ -656,20 +730,24 @@ module gusto_copy_unit (
 
   logic         setup_copy;
   logic         setup_window;
-  logic [13:0]  setup_distance;
+  logic [13:0]  setup_key;
+  logic [3:0]   setup_rotate;
   logic [9:0]   setup_words;
   logic         setup_tail;
   logic [2:0]   copy_delta;
   logic [2:0]   tail_delta;
   logic [8:0]   tail_word;
   logic         evict_copy;
-  logic [239:0] low_bank_data;
-  logic [239:0] high_bank_data;
+  logic         low_take_bank;
+  logic         low_take_odd;
+  logic         low_take_view;
+  logic         high_take_bank;
 
   assign setup_copy     = current_valid & (phase == PHASE_SETUP);
   assign setup_window   = setup_copy | setup_early;
-  assign setup_distance = setup_copy ? current_distance : head_distance;
-  assign setup_words    = setup_copy ? current_words : head_words;
+  assign setup_key    = setup_copy ? current_key : head_key;
+  assign setup_rotate = 4'(5'd16 - 5'(setup_key[3:0]));
+  assign setup_words  = setup_key[13:4];
   assign setup_tail = current_valid & (phase == PHASE_TAIL_START) & ~tail_empty;
   assign copy_delta = (setup_words > 10'd7) ? 3'd7 : setup_words[2:0];
   assign tail_delta = 3'((7'(tail_length) + 7'd15 - 7'(position[3:0])) >> 4);
@@ -679,27 +757,36 @@ module gusto_copy_unit (
   // window still takes it from the buffer.
   assign evict_copy = track_shift & (low_delta == 3'd3) & (high_status == STATUS_BUFFER);
 
-  assign low_bank_data  = low_word[0] ? history_bank1 : history_bank0;
-  assign high_bank_data = low_word[0] ? history_bank0 : history_bank1;
+  // Read data arrives one cycle after its address. At a shift the low entry
+  // takes over the high word, from its bank if that read is arriving, else
+  // from the high view, which also holds the word leaving the buffer.
+  assign low_take_bank  = window_shift ? (high_status == STATUS_PENDING) : (low_status == STATUS_PENDING);
+  assign low_take_odd   = low_word[0] ^ window_shift;
+  assign low_take_view  = window_shift & (high_status != STATUS_PENDING);
+  assign high_take_bank = (high_status == STATUS_PENDING);
+
+  always_ff @(posedge clk) begin
+    if (low_take_bank) begin
+      low_data <= low_take_odd ? history_bank1 : history_bank0;
+    end else if (low_take_view) begin
+      low_data <= high_view;
+    end
+    if (high_take_bank) begin
+      high_data <= low_word[0] ? history_bank0 : history_bank1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [1:0]   low_status_next;
     logic [1:0]   high_status_next;
-    logic [239:0] low_data_next;
-    logic [239:0] high_data_next;
 
     low_status_next  = low_status;
     high_status_next = high_status;
-    low_data_next    = low_data;
-    high_data_next   = high_data;
 
-    // read data arrives one cycle after its address
     if (low_status == STATUS_PENDING) begin
-      low_data_next   = low_bank_data;
       low_status_next = STATUS_READY;
     end
     if (high_status == STATUS_PENDING) begin
-      high_data_next   = high_bank_data;
       high_status_next = STATUS_READY;
     end
 
@@ -714,10 +801,8 @@ module gusto_copy_unit (
       end
     end
 
-    // The high view is also the word leaving the buffer at a front crossing.
     if (window_shift) begin
       low_status_next = high_status_next;
-      low_data_next   = (high_status == STATUS_PENDING) ? high_bank_data : high_view;
       if (evict_copy) begin
         low_status_next = STATUS_READY;
       end
@@ -741,8 +826,6 @@ module gusto_copy_unit (
 
     low_status  <= low_status_next;
     high_status <= high_status_next;
-    low_data    <= low_data_next;
-    high_data   <= high_data_next;
   end
 
   always_ff @(posedge clk) begin
@@ -781,47 +864,58 @@ module gusto_copy_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      low_delta   <= 3'd7;
-      low_select  <= 3'd0;
-      high_select <= 3'd0;
-      low_entry   <= 1'b1;
-      high_entry  <= 1'b1;
-      low_known_select  <= 3'd0;
-      high_known_select <= 3'd0;
-      low_known_entry   <= 1'b1;
-      high_known_entry  <= 1'b1;
-    end else begin
-      low_delta        <= low_delta_next;
-      low_entry        <= (low_delta_next > 3'd2);
-      high_entry       <= (low_delta_next > 3'd3);
-      low_known_entry  <= (low_delta_next > 3'd2);
-      high_known_entry <= (low_delta_next > 3'd3);
-      for (int k = 0; k < 3; k++) begin
-        low_select[k]  <= (low_delta_next <= 3'd2)
-                        & (slot_back(front_slot_next, low_delta_next[1:0]) == 2'(k));
-        high_select[k] <= (low_delta_next == 3'd0) ? (slot_back(front_slot_next, 2'd2) == 2'(k))
-                        : (low_delta_next <= 3'd3)
-                        & (slot_back(front_slot_next, 2'(low_delta_next - 3'd1)) == 2'(k));
-        low_known_select[k]  <= (low_delta_next <= 3'd2)
-                              & (slot_back(front_slot_next, low_delta_next[1:0]) == 2'(k));
-        high_known_select[k] <= (low_delta_next == 3'd0) ? (slot_back(front_slot_next, 2'd2) == 2'(k))
-                              : (low_delta_next <= 3'd3)
-                              & (slot_back(front_slot_next, 2'(low_delta_next - 3'd1)) == 2'(k));
-      end
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      low_select_next[k]  = (low_delta_next <= 3'd2)
+                          & (slot_back(front_slot_next, low_delta_next[1:0]) == 2'(k));
+      high_select_next[k] = (low_delta_next == 3'd0) ? (slot_back(front_slot_next, 2'd2) == 2'(k))
+                          : (low_delta_next <= 3'd3)
+                          & (slot_back(front_slot_next, 2'(low_delta_next - 3'd1)) == 2'(k));
     end
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      low_delta           <= 3'd7;
+      low_select          <= 3'd0;
+      high_select         <= 3'd0;
+      low_entry           <= 1'b1;
+      high_entry          <= 1'b1;
+      low_known_select_n  <= 3'b111;
+      high_known_select_n <= 3'b111;
+      low_known_entry_n   <= 1'b0;
+      high_known_entry_n  <= 1'b0;
+    end else begin
+      low_delta           <= low_delta_next;
+      low_select          <= low_select_next;
+      high_select         <= high_select_next;
+      low_entry           <= (low_delta_next > 3'd2);
+      high_entry          <= (low_delta_next > 3'd3);
+      low_known_select_n  <= ~low_select_next;
+      high_known_select_n <= ~high_select_next;
+      low_known_entry_n   <= (low_delta_next <= 3'd2);
+      high_known_entry_n  <= (low_delta_next <= 3'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_upper_select  <= low_select_next;
+    high_upper_select <= high_select_next;
+    low_upper_entry   <= (low_delta_next > 3'd2);
+    high_upper_entry  <= (low_delta_next > 3'd3);
+  end
+
+  always_ff @(posedge clk) begin
     if (setup_window) begin
-      window_distance <= setup_distance;
-      window_rotate   <= 4'(5'd16 - 5'(setup_distance[3:0]));
-      window_aligned  <= (setup_distance[3:0] == 4'd0);
-      window_split    <= (setup_distance[3:0] == 4'd0) ? 5'd16 : 5'(setup_distance[3:0]);
+      window_key      <= setup_key;
+      coarse_select   <= 4'b0001 << setup_rotate[3:2];
+      fine_select     <= 4'b0001 << setup_rotate[1:0];
+      window_aligned  <= (setup_key[3:0] == 4'd0);
+      window_split    <= (setup_key[3:0] == 4'd0) ? 5'd16 : 5'(setup_key[3:0]);
       low_word        <= position[12:4] - setup_words[8:0];
     end else if (setup_tail) begin
-      window_rotate   <= 4'd0;
+      coarse_select   <= 4'b0001;
+      fine_select     <= 4'b0001;
       window_aligned  <= 1'b1;
       window_split    <= 5'd16;
       low_word        <= tail_word;

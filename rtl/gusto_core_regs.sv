@@ -105,7 +105,9 @@ module gusto_core_regs
   assign engine_index  = access_address[9:8];
   assign engine_exists = (int'(engine_index) < NUM_ENGINES);
 
-  // Tables and class maps change only while every engine is stopped and empty.
+  // Tables and class maps are reached only while every engine is stopped and
+  // empty. A class map read uses the matcher's lookup port, so it is refused
+  // under the same condition as the writes.
   assign refused = (|enable) | (|busy) | (|pending);
 
   // local read value
@@ -144,7 +146,8 @@ module gusto_core_regs
       engine_access = !refused;
       targets       = '1;
     end else if (class_map_hit) begin
-      engine_access = 1'b1;
+      decode_error  = refused;
+      engine_access = !refused;
       targets[0]    = 1'b1;
     end else if (table_hit & access_write) begin
       decode_error  = refused;

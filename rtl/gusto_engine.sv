@@ -58,8 +58,9 @@ module gusto_engine (
   logic         decoding;
 
   logic         scan_ev_valid;
-  logic         scan_ev_ready;
-  logic [63:0]  scan_ev_data;
+  logic [43:0]  scan_ev_data;
+  logic [2:0]   event_count;
+  logic [43:0]  event_word;
 
   logic         tbl_we;
   logic [7:0]   tbl_addr;
@@ -91,11 +92,10 @@ module gusto_engine (
     .in_ready      (in_ready),
     .flow          (flow),
     .scan_ev_valid (scan_ev_valid),
-    .scan_ev_ready (scan_ev_ready),
-    .scan_ev_type  (scan_ev_data[63:60]),
+    .scan_ev_type  (scan_ev_data[43:42]),
     .fifo_valid    (ev_valid),
     .fifo_ready    (ev_ready),
-    .fifo_type     (ev_data[63:60]),
+    .fifo_type     (event_word[43:42]),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -148,7 +148,6 @@ module gusto_engine (
   gusto_scan u_scan (
     .clk           (gated_clk),
     .rst           (rst),
-    .flow          (flow),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd_kind      (cmd_kind),
@@ -157,8 +156,8 @@ module gusto_engine (
     .cmd_distance  (cmd_distance),
     .cmd_reason    (cmd_reason),
     .ev_valid      (scan_ev_valid),
-    .ev_ready      (scan_ev_ready),
     .ev_data       (scan_ev_data),
+    .ev_count      (event_count),
     .tbl_we        (tbl_we),
     .tbl_addr      (tbl_addr),
     .tbl_wdata     (tbl_wdata),
@@ -180,11 +179,14 @@ module gusto_engine (
     .clk       (gated_clk),
     .rst       (rst),
     .in_valid  (scan_ev_valid),
-    .in_ready  (scan_ev_ready),
     .in_data   (scan_ev_data),
+    .count     (event_count),
     .out_valid (ev_valid),
     .out_ready (ev_ready),
-    .out_data  (ev_data)
+    .out_data  (event_word)
   );
+
+  // Every queued event belongs to the body of the held flow.
+  assign ev_data = {2'b00, event_word[43:42], 2'b00, flow, event_word[41:0]};
 
 endmodule

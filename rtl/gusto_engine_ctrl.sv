@@ -22,11 +22,10 @@ module gusto_engine_ctrl
 
   // events
   input  logic         scan_ev_valid,
-  input  logic         scan_ev_ready,
-  input  logic [3:0]   scan_ev_type,
+  input  logic [1:0]   scan_ev_type,
   input  logic         fifo_valid,
   input  logic         fifo_ready,
-  input  logic [3:0]   fifo_type,
+  input  logic [1:0]   fifo_type,
 
   // configuration
   input  logic         cfg_valid,
@@ -86,7 +85,7 @@ module gusto_engine_ctrl
 
   assign in_ready       = inflate_ready & !rst;
   assign start_accepted = in_valid & in_ready & in_start;
-  assign body_end_sent  = fifo_valid & fifo_ready & (fifo_type == EV_BODY_END);
+  assign body_end_sent  = fifo_valid & fifo_ready & (fifo_type == EV_BODY_END[1:0]);
 
   always_ff @(posedge gated_clk) begin
     if (start_accepted) begin
@@ -107,19 +106,16 @@ module gusto_engine_ctrl
   // body and slow-path counters
   logic [31:0] bodies;
   logic [31:0] slow_paths;
-  logic        event_pushed;
-
-  assign event_pushed = scan_ev_valid & scan_ev_ready;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       bodies     <= '0;
       slow_paths <= '0;
-    end else if (event_pushed) begin
-      if (scan_ev_type == EV_BODY_END) begin
+    end else if (scan_ev_valid) begin
+      if (scan_ev_type == EV_BODY_END[1:0]) begin
         bodies <= bodies + 32'd1;
       end
-      if (scan_ev_type == EV_SLOW_PATH) begin
+      if (scan_ev_type == EV_SLOW_PATH[1:0]) begin
         slow_paths <= slow_paths + 32'd1;
       end
     end
@@ -131,26 +127,31 @@ module gusto_engine_ctrl
 
   // capture
   logic        access;
+  logic        settle;
   logic        write;
   logic [15:2] address;
   logic [31:0] wdata;
 
+  // The matcher's lookup register takes a class map index at the end of the
+  // access cycle, so read data are captured one settle cycle later.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       access    <= 1'b0;
+      settle    <= 1'b0;
       cfg_ready <= 1'b0;
     end else begin
-      access    <= cfg_valid & !access & !cfg_ready;
-      cfg_ready <= access;
+      access    <= cfg_valid & !access & !settle & !cfg_ready;
+      settle    <= access;
+      cfg_ready <= settle;
     end
   end
 
+  // The top holds cfg_write, cfg_addr and cfg_wdata from its request to
+  // the ready cycle, so the capture and read data need no load enable.
   always_ff @(posedge gated_clk) begin
-    if (cfg_valid & !access & !cfg_ready) begin
-      write   <= cfg_write;
-      address <= cfg_addr[15:2];
-      wdata   <= cfg_wdata;
-    end
+    write   <= cfg_write;
+    address <= cfg_addr[15:2];
+    wdata   <= cfg_wdata;
   end
 
   // decode
@@ -204,9 +205,7 @@ module gusto_engine_ctrl
   end
 
   always_ff @(posedge gated_clk) begin
-    if (access) begin
-      cfg_rdata <= read_value;
-    end
+    cfg_rdata <= read_value;
   end
 
 endmodule

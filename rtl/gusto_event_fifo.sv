@@ -7,26 +7,23 @@ module gusto_event_fifo (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
-  output logic        in_ready,
-  input  logic [63:0] in_data,
+  input  logic [43:0] in_data,
+  output logic [2:0]  count,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [63:0] out_data
+  output logic [43:0] out_data
 );
 
-  logic [63:0] entry [4];
+  logic [43:0] entry [4];
   logic [1:0]  write_index;
   logic [1:0]  read_index;
-  logic [2:0]  count;
-  logic        push;
   logic        pop;
 
-  assign in_ready  = (count != 3'd4);
+  // The scan issues a byte only while a place is left for every event it
+  // may still produce, so a push never finds the queue full.
   assign out_valid = (count != 3'd0);
   assign out_data  = entry[read_index];
-
-  assign push = in_valid & in_ready;
-  assign pop  = out_valid & out_ready;
+  assign pop       = out_valid & out_ready;
 
   // pointers
   always_ff @(posedge clk) begin
@@ -35,19 +32,19 @@ module gusto_event_fifo (
       read_index  <= 2'd0;
       count       <= 3'd0;
     end else begin
-      if (push) begin
+      if (in_valid) begin
         write_index <= write_index + 2'd1;
       end
       if (pop) begin
         read_index <= read_index + 2'd1;
       end
-      count <= count + {2'b00, push} - {2'b00, pop};
+      count <= count + {2'b00, in_valid} - {2'b00, pop};
     end
   end
 
   // storage
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_valid) begin
       entry[write_index] <= in_data;
     end
   end

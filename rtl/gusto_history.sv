@@ -6,7 +6,7 @@
 module gusto_history (
   input  logic         clk,
   input  logic         read_enable,
-  input  logic         write_enable,
+  input  logic         write_request,
   input  logic         write_bank,
   input  logic [7:0]   address,
   input  logic [255:0] write_data,
@@ -19,11 +19,13 @@ module gusto_history (
   logic bank0_write;
   logic bank1_write;
 
-  // both banks read together, a write goes to one bank
-  assign bank0_write  = write_enable & ~write_bank;
-  assign bank1_write  = write_enable & write_bank;
-  assign bank0_enable = read_enable | bank0_write;
-  assign bank1_enable = read_enable | bank1_write;
+  // Both banks read together. A waiting write goes to one bank in a cycle
+  // without a read, and the enables skip that condition because a read
+  // enables both banks anyway.
+  assign bank0_write  = write_request & ~read_enable & ~write_bank;
+  assign bank1_write  = write_request & ~read_enable & write_bank;
+  assign bank0_enable = read_enable | (write_request & ~write_bank);
+  assign bank1_enable = read_enable | (write_request & write_bank);
 
   // Both macros take the same address net, so no hold buffer can be placed
   // on one bank's branch of the skip decision path.

@@ -14,7 +14,6 @@ module gusto_matcher (
   input  logic         in_literal,
   input  logic [5:0]   in_limit,
   input  logic [1:0]   in_slot,
-  input  logic [3:0]   in_lane,
   input  logic [1:0]   in_tag,
   // table and class map access
   input  logic         tbl_we,
@@ -36,6 +35,7 @@ module gusto_matcher (
   output logic         out_head_done,
   output logic [1:0]   out_tag,
   output logic [1:0]   scan_pending,
+  output logic [2:0]   slot_pending,
   output logic         busy
 );
 
@@ -47,7 +47,7 @@ module gusto_matcher (
   localparam logic [1:0] KIND_SCAN    = 2'd0;
   localparam logic [1:0] KIND_RESTART = 2'd2;
 
-  localparam int META_BITS = 26 + 1 + 6 + 2 + 4 + 2;
+  localparam int META_BITS = 26 + 1 + 6 + 2 + 2;
 
   // ==========================================================================
   // Stage 0: byte register
@@ -55,7 +55,7 @@ module gusto_matcher (
 
   logic                 m0_valid;
   logic [1:0]           m0_kind;
-  logic [7:0]           m0_byte;
+  logic [1:0]           m0_entry;
   logic [META_BITS-1:0] m0_meta;
 
   always_ff @(posedge clk) begin
@@ -66,10 +66,16 @@ module gusto_matcher (
     end
   end
 
+  // Configuration reads share the class map's lookup port, which is free
+  // then because class map reads are refused while an engine is enabled or
+  // busy. Without a byte the lookup register takes cls_index.
+  logic [5:0] class_index;
+
   always_ff @(posedge clk) begin
-    m0_kind <= in_kind;
-    m0_byte <= in_byte;
-    m0_meta <= {in_position, in_literal, in_limit, in_slot, in_lane, in_tag};
+    m0_kind     <= in_kind;
+    m0_entry    <= in_byte[1:0];
+    m0_meta     <= {in_position, in_literal, in_limit, in_slot, in_tag};
+    class_index <= in_valid ? in_byte[7:2] : cls_index;
   end
 
   // ==========================================================================
@@ -77,6 +83,7 @@ module gusto_matcher (
   // ==========================================================================
 
   logic [4:0]             m0_class;
+  logic [19:0]            class_group;
   logic                   m1_valid;
   logic [1:0]             m1_kind;
   logic [NUM_CLASSES-1:0] m1_class_select;
@@ -84,13 +91,15 @@ module gusto_matcher (
 
   gusto_class_map u_class_map (
     .clk          (clk),
-    .cls_we       (cls_we),
-    .cls_index    (cls_index),
-    .cls_wdata    (cls_wdata),
-    .cls_rdata    (cls_rdata),
-    .lookup_byte  (m0_byte),
-    .lookup_class (m0_class)
+    .write_enable (cls_we),
+    .write_index  (cls_index),
+    .write_data   (cls_wdata),
+    .read_index   (class_index),
+    .read_data    (class_group)
   );
+
+  assign cls_rdata = class_group;
+  assign m0_class  = class_group[5*m0_entry +: 5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,7 +188,7 @@ module gusto_matcher (
 
   always_ff @(posedge clk) begin
     m2_kind <= m1_kind;
-    {m2_position, m2_literal, m2_limit, out_slot, out_lane, out_tag} <= m1_meta;
+    {m2_position, m2_literal, m2_limit, out_slot, out_tag} <= m1_meta;
   end
 
   assign m2_scan      = m2_valid & (m2_kind == KIND_SCAN);
@@ -188,6 +197,7 @@ module gusto_matcher (
   assign out_flag     = row[ROW_FLAG_BIT];
   assign out_id       = row[ROW_ID_LSB +: 16];
   assign out_position = m2_position;
+  assign out_lane     = m2_position[3:0];
 
   // A copied byte reports only when the state's string reaches back before
   // the copy, that is when the depth exceeds the copy bytes so far.
@@ -198,12 +208,23 @@ module gusto_matcher (
   // Occupancy
   // ==========================================================================
 
-  logic m0_scan;
-  logic m1_scan;
+  logic       m0_scan;
+  logic       m1_scan;
+  logic [1:0] m0_slot;
+  logic [1:0] m1_slot;
 
   assign m0_scan      = m0_valid & (m0_kind == KIND_SCAN);
   assign m1_scan      = m1_valid & (m1_kind == KIND_SCAN);
+  assign m0_slot      = m0_meta[3:2];
+  assign m1_slot      = m1_meta[3:2];
   assign scan_pending = 2'(m0_scan) + 2'(m1_scan) + 2'(m2_scan);
+
+  // buffer words with a depth still in flight
+  for (genvar s = 0; s < 3; s++) begin : g_pending
+    assign slot_pending[s] = (m0_scan & (m0_slot == 2'(s)))
+                           | (m1_scan & (m1_slot == 2'(s)))
+                           | (m2_scan & (out_slot == 2'(s)));
+  end
   assign busy         = m0_valid | m1_valid | m2_valid;
 
 endmodule

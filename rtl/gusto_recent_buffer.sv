@@ -5,22 +5,16 @@
 
 module gusto_recent_buffer (
   input  logic               clk,
-  input  logic               rst,
-  input  logic               clear_all,
-  input  logic               clear_valid,
-  input  logic [1:0]         clear_slot,
   input  logic               produce_valid,
   input  logic [1:0]         produce_slot,
   input  logic [15:0]        produce_lanes,
   input  logic [239:0]       produce_data,
-  input  logic               produce_known,
   input  logic               depth_valid,
   input  logic [1:0]         depth_slot,
   input  logic [3:0]         depth_lane,
   input  logic [5:0]         depth_value,
   input  logic               depth_flag,
-  output logic [719:0]       slot_data,
-  output logic [47:0]        slot_known
+  output logic [719:0]       slot_data
 );
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
@@ -30,18 +24,6 @@ module gusto_recent_buffer (
 
       assign produce_here = produce_valid && produce_slot == 2'(s) && produce_lanes[k];
       assign depth_here   = depth_valid && depth_slot == 2'(s) && depth_lane == 4'(k);
-
-      // A lane is known when its depth is not in flight. Lanes of a fresh
-      // word are marked known so that a skip step never waits on them.
-      always_ff @(posedge clk) begin
-        if (rst || clear_all || (clear_valid && clear_slot == 2'(s))) begin
-          slot_known[16*s + k] <= 1'b1;
-        end else if (produce_here) begin
-          slot_known[16*s + k] <= produce_known;
-        end else if (depth_here) begin
-          slot_known[16*s + k] <= 1'b1;
-        end
-      end
 
       // lane contents
       always_ff @(posedge clk) begin

@@ -6,7 +6,6 @@
 module gusto_scan (
   input  logic         clk,
   input  logic         rst,
-  input  logic [15:0]  flow,
   // commands from the front
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -15,10 +14,10 @@ module gusto_scan (
   input  logic [8:0]   cmd_length,
   input  logic [13:0]  cmd_distance,
   input  logic [3:0]   cmd_reason,
-  // events
+  // events to the engine's queue
   output logic         ev_valid,
-  input  logic         ev_ready,
-  output logic [63:0]  ev_data,
+  output logic [43:0]  ev_data,
+  input  logic [2:0]   ev_count,
   // table and class map access
   input  logic         tbl_we,
   input  logic [7:0]   tbl_addr,
@@ -39,18 +38,13 @@ module gusto_scan (
   // ==========================================================================
 
   logic [719:0]      slot_data;
-  logic [47:0]       slot_known;
-  logic              buffer_clear_all;
-  logic              buffer_clear_valid;
-  logic [1:0]        buffer_clear_slot;
   logic              produce_valid;
   logic [1:0]        produce_slot;
   logic [15:0]       produce_lanes;
   logic [239:0]      produce_data;
-  logic              produce_known;
 
   logic              history_read;
-  logic              history_write;
+  logic              history_write_request;
   logic              history_write_bank;
   logic [7:0]        history_address;
   logic [255:0]      history_write_data;
@@ -68,7 +62,6 @@ module gusto_scan (
   logic              scan_literal;
   logic [5:0]        scan_limit;
   logic [1:0]        scan_slot;
-  logic [3:0]        scan_lane;
   logic [1:0]        scan_tag;
 
   logic              result_valid;
@@ -82,9 +75,9 @@ module gusto_scan (
   logic              result_head_done;
   logic [1:0]        result_tag;
   logic [1:0]        scan_pending;
+  logic [2:0]        slot_pending;
   logic              matcher_busy;
 
-  logic [2:0]        event_count;
   logic              body_start;
   logic              slow_valid;
   logic [3:0]        slow_reason;
@@ -99,85 +92,74 @@ module gusto_scan (
   // ==========================================================================
 
   gusto_copy_unit u_copy_unit (
-    .clk                (clk),
-    .rst                (rst),
-    .cmd_valid          (cmd_valid),
-    .cmd_ready          (cmd_ready),
-    .cmd_kind           (cmd_kind),
-    .cmd_byte           (cmd_byte),
-    .cmd_length         (cmd_length),
-    .cmd_distance       (cmd_distance),
-    .cmd_reason         (cmd_reason),
-    .slot_data          (slot_data),
-    .slot_known         (slot_known),
-    .buffer_clear_all   (buffer_clear_all),
-    .buffer_clear_valid (buffer_clear_valid),
-    .buffer_clear_slot  (buffer_clear_slot),
-    .produce_valid      (produce_valid),
-    .produce_slot       (produce_slot),
-    .produce_lanes      (produce_lanes),
-    .produce_data       (produce_data),
-    .produce_known      (produce_known),
-    .history_read       (history_read),
-    .history_write      (history_write),
-    .history_write_bank (history_write_bank),
-    .history_address    (history_address),
-    .history_write_data (history_write_data),
-    .history_bank0      (history_lanes0),
-    .history_bank1      (history_lanes1),
-    .scan_valid         (scan_valid),
-    .scan_kind          (scan_kind),
-    .scan_byte          (scan_byte),
-    .scan_position      (scan_position),
-    .scan_literal       (scan_literal),
-    .scan_limit         (scan_limit),
-    .scan_slot          (scan_slot),
-    .scan_lane          (scan_lane),
-    .scan_tag           (scan_tag),
-    .head_done          (result_head_done),
-    .head_done_tag      (result_tag),
-    .scan_pending       (scan_pending),
-    .matcher_busy       (matcher_busy),
-    .event_count        (event_count),
-    .body_start         (body_start),
-    .slow_valid         (slow_valid),
-    .slow_reason        (slow_reason),
-    .end_valid          (end_valid),
-    .bytes_count        (bytes_count),
-    .scanned_count      (scanned_count),
-    .skipped_count      (skipped_count),
-    .copy_active        (copy_active)
+    .clk                   (clk),
+    .rst                   (rst),
+    .cmd_valid             (cmd_valid),
+    .cmd_ready             (cmd_ready),
+    .cmd_kind              (cmd_kind),
+    .cmd_byte              (cmd_byte),
+    .cmd_length            (cmd_length),
+    .cmd_distance          (cmd_distance),
+    .cmd_reason            (cmd_reason),
+    .slot_data             (slot_data),
+    .produce_valid         (produce_valid),
+    .produce_slot          (produce_slot),
+    .produce_lanes         (produce_lanes),
+    .produce_data          (produce_data),
+    .history_read          (history_read),
+    .history_write_request (history_write_request),
+    .history_write_bank    (history_write_bank),
+    .history_address       (history_address),
+    .history_write_data    (history_write_data),
+    .history_bank0         (history_lanes0),
+    .history_bank1         (history_lanes1),
+    .scan_valid            (scan_valid),
+    .scan_kind             (scan_kind),
+    .scan_byte             (scan_byte),
+    .scan_position         (scan_position),
+    .scan_literal          (scan_literal),
+    .scan_limit            (scan_limit),
+    .scan_slot             (scan_slot),
+    .scan_tag              (scan_tag),
+    .head_done             (result_head_done),
+    .head_done_tag         (result_tag),
+    .scan_pending          (scan_pending),
+    .slot_pending          (slot_pending),
+    .matcher_busy          (matcher_busy),
+    .event_count           (ev_count),
+    .body_start            (body_start),
+    .slow_valid            (slow_valid),
+    .slow_reason           (slow_reason),
+    .end_valid             (end_valid),
+    .bytes_count           (bytes_count),
+    .scanned_count         (scanned_count),
+    .skipped_count         (skipped_count),
+    .copy_active           (copy_active)
   );
 
   gusto_recent_buffer u_recent_buffer (
     .clk           (clk),
-    .rst           (rst),
-    .clear_all     (buffer_clear_all),
-    .clear_valid   (buffer_clear_valid),
-    .clear_slot    (buffer_clear_slot),
     .produce_valid (produce_valid),
     .produce_slot  (produce_slot),
     .produce_lanes (produce_lanes),
     .produce_data  (produce_data),
-    .produce_known (produce_known),
     .depth_valid   (result_valid),
     .depth_slot    (result_slot),
     .depth_lane    (result_lane),
     .depth_value   (result_depth),
     .depth_flag    (result_flag),
-    .slot_data     (slot_data),
-    .slot_known    (slot_known)
+    .slot_data     (slot_data)
   );
 
   gusto_history u_history (
-    .clk          (clk),
-    .read_enable  (history_read),
-    .write_enable (history_write),
-    .write_bank   (history_write_bank),
-    .address      (history_address),
-    .write_data   (history_write_data),
-    .bank0_data   (history_bank0),
-    .bank1_data   (history_bank1)
+    .clk           (clk),
+    .read_enable   (history_read),
+    .write_request (history_write_request),
+    .write_bank    (history_write_bank),
+    .address       (history_address),
+    .write_data    (history_write_data),
+    .bank0_data    (history_bank0),
+    .bank1_data    (history_bank1)
   );
 
   gusto_matcher u_matcher (
@@ -190,7 +172,6 @@ module gusto_scan (
     .in_literal    (scan_literal),
     .in_limit      (scan_limit),
     .in_slot       (scan_slot),
-    .in_lane       (scan_lane),
     .in_tag        (scan_tag),
     .tbl_we        (tbl_we),
     .tbl_addr      (tbl_addr),
@@ -210,13 +191,13 @@ module gusto_scan (
     .out_head_done (result_head_done),
     .out_tag       (result_tag),
     .scan_pending  (scan_pending),
+    .slot_pending  (slot_pending),
     .busy          (matcher_busy)
   );
 
   gusto_event_build u_event_build (
     .clk            (clk),
     .rst            (rst),
-    .flow           (flow),
     .body_start     (body_start),
     .match_valid    (result_match),
     .match_id       (result_id),
@@ -225,9 +206,7 @@ module gusto_scan (
     .slow_reason    (slow_reason),
     .end_valid      (end_valid),
     .byte_count     (bytes_count),
-    .event_count    (event_count),
     .ev_valid       (ev_valid),
-    .ev_ready       (ev_ready),
     .ev_data        (ev_data)
   );
 

@@ -31,7 +31,9 @@ its severity, the fix or the reason for none, and the test or run that covers it
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
 | R4  | Three interleaved flows. The end beat of one   | serious  | An open bit per engine. A start waits      | test=interleave, a start in each |
 |     | is accepted, and the next body start finds no  |          | while a closed body drains and is dropped  | cycle of an engine's drain with  |
-|     | idle engine and goes to software.              |          | only when no engine is idle or draining.   | no SLOW_PATH expected            |
+|     | idle engine and goes to software.              |          | only when no engine is idle or draining.   | no SLOW_PATH expected, run with  |
+|     |                                                |          |                                            | the engine count as built        |
+|     |                                                |          |                                            | (NUM_ENGINES = 2)                |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
 | R5  | Runs of 3-byte copies take four decoder cycles | serious  | Counts per code length of literals, of     | test=workload,                   |
 |     | a pair, which is 750 bytes per kilocycle.      |          | literals with end of block and of lengths  | short_copy_bytes_per_kcycle at   |
@@ -58,12 +60,14 @@ its severity, the fix or the reason for none, and the test or run that covers it
 | R9  | With every engine open and fewer than two      | serious  | s_axis_tready is low while the             | test=interleave, four and more   |
 |     | credits, a second dropped start in the next    |          | dispatcher's event register is full.       | interleaved bodies with credits  |
 |     | cycle overwrites the waiting NO_ENGINE event.  |          |                                            | withheld, one SLOW_PATH for each |
-|     |                                                |          |                                            | dropped body                     |
+|     |                                                |          |                                            | dropped body, run with the       |
+|     |                                                |          |                                            | engine count as built            |
+|     |                                                |          |                                            | (NUM_ENGINES = 2)                |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
 | R10 | A second start for an open flow goes to        | serious  | A start for an open flow cuts that body    | test=interleave, a duplicate     |
 |     | another engine and the first engine never sees |          | with SLOW_PATH RESTART and is then handled | start in mid-body followed by    |
-|     | its end. After three such starts every body is |          | as a new start.                            | normal bodies on every engine    |
-|     | dropped.                                       |          |                                            |                                  |
+|     | its end. After NUM_ENGINES such starts every   |          | as a new start.                            | normal bodies on every engine    |
+|     | body is dropped.                               |          |                                            |                                  |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
 | R11 | A 130-byte pattern split across literals and a | serious  | Patterns are limited to 63 bytes and the   | test=copies, a 63-byte pattern   |
 |     | copy gives a stored depth of 63 where the true |          | table compiler refuses longer ones.        | split across a copy boundary at  |
@@ -76,19 +80,19 @@ its severity, the fix or the reason for none, and the test or run that covers it
 |     | and the first beat meets a stale synchronous   |          | register is asserted.                      | the reset ends, and the four-    |
 |     | reset.                                         |          |                                            | state reset simulation           |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
-| R13 | With 90 um engines there are no rows outside   | serious  | The macro columns are inset 4 um with      | Spare-coverage script on every   |
-|     | the macro columns, and the middle of the       |          | spare groups and script-placed taps in     | placed level                     |
-|     | automaton table's west edge is 33 um from any  |          | those rows, and the engine is 93 um wide.  |                                  |
+| R13 | With 90 um engines there are no rows outside   | serious  | The macro columns are inset 4 um, with     | Spare-coverage script on every   |
+|     | the macro columns, and the middle of the       |          | script-placed taps and spare groups in     | placed level. Not run yet.       |
+|     | automaton table's west edge is 33 um from any  |          | those rows.                                |                                  |
 |     | spare.                                         |          |                                            |                                  |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
-| R14 | A spare NAND2 25 um away costs about 150 ps,   | serious  | The any-flag bit is stored in revision A,  | Placed and routed timing at SS,  |
-|     | and change 1 needs two levels, or four more    |          | a two-input gate with one tied input sits  | skip loop slack of at least 150  |
-|     | with an OR of 16 lane flags. The reserve       |          | in the skip select, and two spare groups   | ps in revision A, and revision B |
-|     | covers one spare gate at most.                 |          | sit beside the decision.                   |                                  |
+| R14 | A spare NAND2 25 um away costs about 150 ps,   | serious  | The any-flag bit is stored in revision A,  | Routed timing at SS, skip loop   |
+|     | and change 1 needs two levels, or four more    |          | a two-input gate with one tied input sits  | slack of at least 150 ps in      |
+|     | with an OR of 16 lane flags. The reserve       |          | in the skip select, and two spare groups   | revision A, and revision B. Not  |
+|     | covers one spare gate at most.                 |          | sit beside the decision.                   | run yet.                         |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
-| R15 | 871 SRAM inputs need about 63 ps of hold each  | serious  | Delay cells go on the short multiplexer    | Placed and routed hold at FF and |
-|     | at FF, and repair puts the buffers on the      |          | inputs only, one buffer drives both banks' | skip loop setup at SS, with the  |
-|     | address net that the skip decision drives,     |          | address pins, and the SRAM clock pins are  | hold cells counted               |
+| R15 | 871 SRAM inputs need about 63 ps of hold each  | serious  | Delay cells go on the short multiplexer    | Routed hold at FF and skip loop  |
+|     | at FF, and repair puts the buffers on the      |          | inputs only, one buffer drives both banks' | setup at SS, with the hold cells |
+|     | address net that the skip decision drives,     |          | address pins, and the SRAM clock pins are  | counted. Not run yet.            |
 |     | costing 160 to 215 ps at SS.                   |          | on the register tree.                      |                                  |
 +-----+------------------------------------------------+----------+--------------------------------------------+----------------------------------+
 | R16 | The clock gate can open one edge late for a    | minor    | The gate is also enabled by the            | test=interleave, a start to an   |

@@ -15,20 +15,21 @@ facts for the chip are given below.
 +=========================+==================================================================+
 | Top module              | gusto_dpi                                                        |
 +-------------------------+------------------------------------------------------------------+
-| Engines                 | NUM_ENGINES, 2 or 3, planned 3, fixed when the block is hardened |
-|                         | (section 8)                                                      |
+| Engines                 | NUM_ENGINES, 2 as built (u_engine0 and u_engine1), fixed when    |
+|                         | the block is hardened (section 8)                                |
 +-------------------------+------------------------------------------------------------------+
-| SRAM macros             | 4 per engine, 12 with three engines                              |
+| SRAM macros             | 4 per engine, 8 in all                                           |
 +-------------------------+------------------------------------------------------------------+
-| Core outline            | About 315 x 210 um with three engines (estimate), fixed at RTL   |
-|                         | freeze                                                           |
+| Core outline            | 319.194 x 213.03 um                                              |
++-------------------------+------------------------------------------------------------------+
+| Die outline             | 323.514 x 217.35 um, the core with 2.16 um on every side         |
 +-------------------------+------------------------------------------------------------------+
 | Signal layers           | M1 to M7                                                         |
 +-------------------------+------------------------------------------------------------------+
 | Power layers            | M8 and M9                                                        |
 +-------------------------+------------------------------------------------------------------+
-| Keep-out for the chip   | 30 x 30 um at (96, 30) to (126, 60) um from the lower-left       |
-|                         | corner of the core                                               |
+| Keep-out for the chip   | 30 x 30 um at (146.76, 32.16) to (176.76, 62.16) um from the     |
+|                         | lower-left corner of the die                                     |
 +-------------------------+------------------------------------------------------------------+
 | Views for each revision | GDS, LEF, Liberty, netlist, SPEF and SDC                         |
 +-------------------------+------------------------------------------------------------------+
@@ -88,7 +89,7 @@ Software brings the block up with the following steps, all over AHB-Lite:
 4. Write the 64 words of CLASS_MAP. They can be read back.
 5. Write the table, as words 0 to 7 of each state in turn (2,048 writes for 256 states). The
    table is write-only.
-6. Write ENABLE with bits N-1:0 set, where N is the number of engines.
+6. Write ENABLE with bits NUM_ENGINES-1:0 set (0x3 as built).
 7. Let the ingress source send bodies.
 
 To load a new class map or table, software clears ENABLE, waits until STATUS reads 0 and then
@@ -105,7 +106,8 @@ The event port has no ready signal. The receiver must take every event in the cy
 
 * It returns one credit for each free entry of its event buffer, by holding ``ev_credit`` high for
   one cycle per credit.
-* It keeps the credits returned minus the events received at or below 255.
+* It keeps the credits returned minus the events received at or below 255. The block's count
+  holds at 255, so a further credit is lost.
 * After a core reset it starts returning credits at core edge 4. Credits returned before core
   edge 3 are lost.
 * The block never spends the last credit in revision A, or the last three in revision B. At least
@@ -121,28 +123,35 @@ BODY_END. Events of different bodies can arrive interleaved.
 6 Pins
 ======
 
-The pins are placed on three sides of the block, as listed below. The counts are for three
-engines. The positions along each side are set by the flow and given in the LEF.
+The pins are placed on three sides of the block, as listed below for two engines. The engines
+fill the core below the top's 20.25 um band and block M1 to M7 there, so the west and east pins
+are placed beside the band at the north end of those edges. Side pins are on M4 and north pins on
+M5. The exact positions are given in the LEF.
 
-+-------+----------------------+----------------------------------------------------+------+
-| Side  | Interface            | Ports                                              | Pins |
-+=======+======================+====================================================+======+
-| West  | Ingress, AXI4-Stream | s_axis_tvalid, s_axis_tready, s_axis_tdata[127:0], | 164  |
-|       |                      | s_axis_tkeep[15:0], s_axis_tuser[17:0]             |      |
-+-------+----------------------+----------------------------------------------------+------+
-| East  | Events               | ev_valid, ev_data[63:0], ev_credit                 | 66   |
-+-------+----------------------+----------------------------------------------------+------+
-| North | AHB-Lite             | ahb_hsel, ahb_haddr[15:0], ahb_htrans[1:0],        | 90   |
-|       |                      | ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0],      |      |
-|       |                      | ahb_hready, ahb_hreadyout, ahb_hresp,              |      |
-|       |                      | ahb_hrdata[31:0]                                   |      |
-+-------+----------------------+----------------------------------------------------+------+
-| North | Clocks and resets    | core_clk, fabric_clk, core_rst_n, fabric_rst_n     | 4    |
-+-------+----------------------+----------------------------------------------------+------+
-| North | Test                 | scan_en, test_mode, scan_in[15:0], scan_out[15:0]  | 34   |
-+-------+----------------------+----------------------------------------------------+------+
-| South | None                 |                                                    | 0    |
-+-------+----------------------+----------------------------------------------------+------+
++-------------------+----------------------+------------------------------------------+------+
+| Side              | Interface            | Ports                                    | Pins |
++===================+======================+==========================================+======+
+| West, beside the  | Ingress, AXI4-Stream | s_axis_tvalid, s_axis_tready,            | 164  |
+| band              |                      | s_axis_tdata[127:0], s_axis_tkeep[15:0], |      |
+|                   |                      | s_axis_tuser[17:0]                       |      |
++-------------------+----------------------+------------------------------------------+------+
+| East, beside the  | Events               | ev_valid, ev_data[63:0], ev_credit       | 66   |
+| band              |                      |                                          |      |
++-------------------+----------------------+------------------------------------------+------+
+| North, west part  | Core clock, reset    | core_clk, core_rst_n, scan_en,           | 16   |
+|                   | and test inputs      | test_mode, scan_in[11:0]                 |      |
++-------------------+----------------------+------------------------------------------+------+
+| North, middle     | AHB-Lite             | ahb_hsel, ahb_haddr[15:0],               | 90   |
+|                   |                      | ahb_htrans[1:0], ahb_hwrite,             |      |
+|                   |                      | ahb_hsize[2:0], ahb_hwdata[31:0],        |      |
+|                   |                      | ahb_hready, ahb_hreadyout, ahb_hresp,    |      |
+|                   |                      | ahb_hrdata[31:0]                         |      |
++-------------------+----------------------+------------------------------------------+------+
+| North, east part  | Fabric clock and     | fabric_clk, fabric_rst_n, scan_out[11:0] | 14   |
+|                   | reset, scan outputs  |                                          |      |
++-------------------+----------------------+------------------------------------------+------+
+| South             | None                 |                                          | 0    |
++-------------------+----------------------+------------------------------------------+------+
 
 Every port is registered at its edge of the block. Inputs are budgeted for a ``BUFx2_ASAP7_75t_R``
 driver and outputs for a 4 fF load.
@@ -164,19 +173,22 @@ budget. The drop is checked at 3 mW for each 256x256 macro and 1 mW for each 128
 7.2 Scan
 --------
 
-The block has 4N+4 scan chains, built per clock domain and stitched in the layout. The chains are
-listed below. In RTL ``scan_out`` is tied low, so the chains exist only in the netlist of the
-layout. Chain lengths are to be measured at RTL freeze.
+The block has 4 x NUM_ENGINES + 4 scan chains, built per clock domain and stitched in the layout.
+Engine e uses chains 4e to 4e+3 and the top uses the last four. In RTL ``scan_out`` is tied low, so
+the chains exist only in the netlist of the layout. The chains of the block as built are listed
+below. Each engine's flops are shared out over its four chains.
 
-+------------+------------+--------------------+
-| Chains     | Clock      | Flops              |
-+============+============+====================+
-| 4e to 4e+3 | core_clk   | Engine e           |
-+------------+------------+--------------------+
-| 4N to 4N+2 | core_clk   | Top, core domain   |
-+------------+------------+--------------------+
-| 4N+3       | fabric_clk | Top, fabric domain |
-+------------+------------+--------------------+
++------------+------------+--------------------+--------------+
+| Chains     | Clock      | Owner              | Scan flops   |
++============+============+====================+==============+
+| 0 to 3     | core_clk   | Engine 0           | 6,270        |
++------------+------------+--------------------+--------------+
+| 4 to 7     | core_clk   | Engine 1           | 6,270        |
++------------+------------+--------------------+--------------+
+| 8, 9, 10   | core_clk   | Top, core domain   | 279 each     |
++------------+------------+--------------------+--------------+
+| 11         | fabric_clk | Top, fabric domain | 141          |
++------------+------------+--------------------+--------------+
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. For shift, both are 1 and both clock ports
 carry the 100 MHz shift clock. ``test_mode`` holds the engines' clock gates open. The reset
@@ -185,12 +197,13 @@ synchronizer flops are not on any chain.
 8 Engine Count
 ==============
 
-The parameter ``NUM_ENGINES`` of ``gusto_dpi`` sets the number of engines to 2 or 3. It is set
-after the first synthesis to come nearest 50,000 cells over both levels and is fixed in the
-hardened block. Its effects are listed below.
+The parameter ``NUM_ENGINES`` of ``gusto_dpi`` sets the number of engines and is fixed in the
+hardened block. It is 2, because two engines come nearest the target of 50,000 cells over both
+levels (gusto-dpi Specification, section 1.1). The design also builds with 3. The engine register block of engine e is at
+0x2000 + 0x100 x e. The effects of the count are listed below.
 
 +------------------------+------------------------------+------------------------------+
-| Item                   | 2 engines                    | 3 engines                    |
+| Item                   | 2 engines (as built)         | 3 engines                    |
 +========================+==============================+==============================+
 | Engine instances       | u_engine0, u_engine1         | u_engine0 to u_engine2       |
 +------------------------+------------------------------+------------------------------+
@@ -206,6 +219,5 @@ hardened block. Its effects are listed below.
 +------------------------+------------------------------+------------------------------+
 | Engine field of events | 0 or 1, 3 for the dispatcher | 0 to 2, 3 for the dispatcher |
 +------------------------+------------------------------+------------------------------+
-| Core outline           | to be measured at RTL freeze | About 315 x 210 um           |
-|                        |                              | (estimate)                   |
+| Core outline           | Section 1                    | Not derived                  |
 +------------------------+------------------------------+------------------------------+

@@ -11,10 +11,10 @@ that software loads over AHB-Lite. Matches, requests for software help and the e
 leave as 64-bit events on a port with credits. The ingress, the engines and the event port run on
 ``core_clk``. The AHB-Lite slave runs on ``fabric_clk``, which is asynchronous to ``core_clk``.
 
-The number of engines is the parameter ``NUM_ENGINES`` (2 or 3, default 3), written N below.
-Revision A and revision B differ at the ports only in the matching rule (section 5.3) and in the
-credit threshold (section 6.4). The throughput targets are given in the gusto-dpi Specification,
-section 7.2.
+The number of engines is the parameter ``NUM_ENGINES``, written N below. It is 2 in the block as
+built and can be set to 3. Revision A and revision B differ at the ports only in the matching rule
+(section 5.3) and in the credit threshold (section 6.4). The throughput targets are given in the
+gusto-dpi Specification, section 7.2.
 
 2 Ports
 =======
@@ -75,8 +75,8 @@ Every port is registered at its edge. The ports are listed below.
 +---------------+-----+-------+------------+----------------------------------------------------------+
 | test_mode     | in  | 1     |            | Holds every clock gate open, 0 in functional mode        |
 +---------------+-----+-------+------------+----------------------------------------------------------+
-| scan_in       | in  | 4N+4  | shift      | Scan chain inputs. Chains 4e to 4e+3 belong to engine e, |
-|               |     |       |            | the last four to the top.                                |
+| scan_in       | in  | 4N+4  | shift      | Scan chain inputs, 12 bits as built. Chains 4e to 4e+3   |
+|               |     |       |            | belong to engine e, the last four to the top.            |
 +---------------+-----+-------+------------+----------------------------------------------------------+
 | scan_out      | out | 4N+4  | shift      | Scan chain outputs, tied low in RTL and stitched in the  |
 |               |     |       |            | layout                                                   |
@@ -333,7 +333,7 @@ merge serves the engines' event queues and the dispatcher's event register in ro
 and sends one event per cycle at most. It keeps an 8-bit credit count, which behaves as follows:
 
 * it is 0 after a core reset,
-* it rises by one for each cycle that the registered ``ev_credit`` is 1,
+* it rises by one for each cycle that the registered ``ev_credit`` is 1, and holds at 255,
 * it falls by one at each grant, and a credit and a grant in the same cycle both count,
 * an event is granted only while the count is at least 2 in revision A, or at least 4 in
   revision B.
@@ -341,7 +341,8 @@ and sends one event per cycle at most. It keeps an 8-bit credit count, which beh
 The merge thus never spends the last credit in revision A, or the last three in revision B, and
 the events sent never exceed the credits returned. The receiver must return at least 2 (revision
 A) or 4 (revision B) credits before the first event can leave. It must keep the credits returned
-minus the events received at or below 255, the largest count. The count can be read in CREDITS.
+minus the events received at or below 255, because a credit that would raise the count above 255
+is lost. The count can be read in CREDITS.
 
 ``ev_credit`` is registered at the port. A credit is counted when ``ev_credit`` is high at core
 edge 3 or later after a core reset, and credits at edges 1 and 2 are lost. The receiver should

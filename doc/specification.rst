@@ -11,22 +11,24 @@ stream (RFC 1951) and runs a multi-pattern automaton over the inflated bytes. A 
 bytes show that no pattern can complete inside it is skipped, so most repeated text is not scanned
 a second time. Matches and requests for software help leave the slice as 64-bit events.
 
-The slice is built in ASAP7 with OpenROAD-flow-scripts. It runs at 900 MHz and holds about 50,000
-cells (estimate) and 12 SRAM macros with three engines. What is seen at the ports and registers is
-given in the Interface Specification. The clock, reset, power and pin data needed by the chip are
+The slice is built in ASAP7 with OpenROAD-flow-scripts. It runs at 900 MHz and, with its two
+engines, holds 8 SRAM macros and about 91,500 cells (section 9). What is seen at the ports and
+registers is given in the Interface Specification. The clock, reset, power and pin data needed by the chip are
 given in the Integration Notes.
 
 1.1 Levels
 ----------
 
-The slice is built as two levels. The engine (``gusto_engine``) is hardened once and placed up to
-three times (``u_engine0`` to ``u_engine2``). The top (``gusto_dpi``) holds the ingress
-dispatcher, the event merge, the AHB-Lite slave, the register crossing and the reset
-synchronizers.
+The slice is built as two levels. The engine (``gusto_engine``) is hardened once and placed
+``NUM_ENGINES`` times, as ``u_engine0`` and ``u_engine1`` in the block as built. The top
+(``gusto_dpi``) holds the ingress dispatcher, the event merge, the AHB-Lite slave, the register
+crossing and the reset synchronizers.
 
-The number of engines is the top's parameter ``NUM_ENGINES``. It is 2 or 3, planned as 3, and is
-set after the first synthesis to come nearest 50,000 cells over both levels. Two engines give 8
-macros and three give 12.
+The number of engines is the top's parameter ``NUM_ENGINES``, which is 2 by default. It was set
+from the first synthesis, which gave about 48,500 cells for each engine with the flow's default
+ABC script and about 4,400 in the top. Two engines (about 101,000 cells) come nearest the
+requirements' target of 50,000 cells, and three would give about 150,000. The design also builds
+with three engines, which carry 12 macros instead of 8.
 
 1.2 Throughput
 --------------
@@ -273,66 +275,86 @@ its own address and data, or not at all.
 5.1 Outline
 -----------
 
-The top is a rectangle of 1.5 to 1 with its long side east to west. The core area is the
-synthesized cell area of both levels plus the macro area, divided by the starting utilization of
-52%. The outline is fixed at RTL freeze from the measured areas. The first estimate is given below.
+The engine's outline is derived first, from its synthesized cells and its macros at 52%
+utilization. The areas are listed below.
 
-+---------------+------------------+---------------------------+------------------+
-| Item          | Cells (estimate) | Cell area (um2, estimate) | Macro area (um2) |
-+===============+==================+===========================+==================+
-| One engine    | 14,000           | 2,300                     | 8,740            |
-+---------------+------------------+---------------------------+------------------+
-| Three engines | 42,000           | 6,900                     | 26,220           |
-+---------------+------------------+---------------------------+------------------+
-| Top logic     | 7,000            | 1,200                     |                  |
-+---------------+------------------+---------------------------+------------------+
-| Total         | 49,000           | 8,100                     | 26,220           |
-+---------------+------------------+---------------------------+------------------+
++----------------------------------------------+------------+
+| Item                                         | Area (um2) |
++==============================================+============+
+| Cells, synthesis of an earlier RTL with the  | 5,452      |
+| default ABC script                           |            |
++----------------------------------------------+------------+
+| Macros, 3 x 33.25 x 84.0 + 16.72 x 21.6      | 8,740      |
++----------------------------------------------+------------+
+| Engine at 52%, (5,452 + 8,740) / 0.52        | 27,292     |
++----------------------------------------------+------------+
 
-The macro area of one engine is 3 x 33.25 x 84.0 um2 plus 16.72 x 21.6 um2, which is 8,740 um2.
-The core area is (8,100 + 26,220) / 0.52, or about 66,000 um2. At 1.5 to 1 the width is the square
-root of 1.5 x 66,000 um2, so the core is about 315 x 210 um (estimate). The placement below fits
-that outline with three engines. A two-engine outline is derived in the same way if the count is 2.
+The engine stands under the top's 20 um band, and two engines with a 36 um gap for the keep-out
+span the top's core at 1.5 to 1. For an engine of height H this gives
 
-5.2 Top placement
+   1.5 x (H + 20) = 2 x 27,292 / H + 36
+
+so H = 192.8 um and W = 27,292 / H = 141.6 um. H is rounded to whole rows (0.27 um) and W to
+whole sites (0.054 um), which gives 141.588 x 192.78 um. The top's core is 2 x 141.588 + 36 =
+319.18 um wide, rounded up to 319.194 um on the site grid, which widens the gap to 36.02 um. Its
+height is an engine plus a band of 20.25 um (whole rows), or 213.03 um. The die adds a margin of
+2.16 um on every side of the core. The outlines and the utilization of the placement run of
+commit 4cc92fa are listed below.
+
++----------+----------------------------+------------------------------------------------------+
+| Level    | Outline (um)               | Utilization                                          |
++==========+============================+======================================================+
+| Engine   | 141.588 x 192.78           | 54.0%, counting cells, taps and macros over the core |
++----------+----------------------------+------------------------------------------------------+
+| Top      | 319.194 x 213.03 (core),   | 43.8%, counting the engines' cells and macros. 81.4% |
+|          | 1.498 to 1                 | when each engine's whole outline counts as a macro.  |
++----------+----------------------------+------------------------------------------------------+
+
+5.2 Utilization
+---------------
+
+The plan sets the top's utilization, counting the cells of both levels and all macros, at 52%.
+That rule and 52% inside each engine cannot both hold. At 52% the two engines alone would fill the
+whole core and leave no room for the band and the gap. A top at 52% would force an engine 174 um
+high, below the 184 um that a history bank over the automaton table needs (a 4 um inset, two
+84 um macros and the 12 um band for the input buffer). The engines are therefore kept at 52%, and
+the top's core follows from the geometry above. The top's utilization stays an open item.
+
+5.3 Top placement
 -----------------
 
 Pins are placed on three sides: ingress on the west, events on the east, and AHB-Lite, clocks,
-resets and scan on the north. A band 20 um high along the north edge holds the top logic. The
-ingress registers sit at its west end beside the ``s_axis_`` pins, the AHB slave and the crossing
-at its middle under the north pins, and the event merge and output registers at its east end
-beside the ``ev_`` pins.
+resets and scan on the north. The 20.25 um band along the north edge holds the top logic. The
+ingress registers sit at its west end, the AHB slave and the crossing at its middle under the
+north pins, and the event merge and output registers at its east end. The engines block M1 to M7
+below the band, so the ``s_axis_`` and ``ev_`` pins are placed beside the band.
 
-The three engines stand in a row below the band, each 93 x 188 um, with their pins on their north
-edges facing the band. A gap of 36 um between engine 0 and engine 1 holds the keep-out, so the
-engines start at x = 0, 129 and 222 um and the width is 3 x 93 + 36 = 315 um. The height is the
-band plus an engine, 20 + 188 = 208 um, within the 210 um of the outline.
+Engine 0 stands against the west edge and engine 1 against the east edge, both on the south edge
+with their pins facing the band. The gap between them holds the keep-out and top logic.
 
-The keep-out is 30 x 30 um at (96, 30) to (126, 60) um, off center in the south half, for the
-chip's thermal sensor and process monitor. It has a placement blockage and routing blockages on M1
-to M4, power rails included. The part of the gap above it carries top logic and the dispatcher's
-bus to engine 0.
+The keep-out is 30 x 30 um at (146.76, 32.16) to (176.76, 62.16) um from the lower-left corner of
+the die. It lies in the gap, in the south half and off the core's center, and is left for the
+chip's thermal sensor and process monitor. It has a placement blockage and routing blockages on
+M1 to M4, power rails included, and the rows are cut around it.
 
-With these sizes an engine holds 11,040 um2 of cells and macros in 17,484 um2 (63%, estimate). The
-band and the gap outside the keep-out give the top logic about 12,200 um2 for 1,200 um2 of cells.
-The whole core is at 34,320 / 66,150 um2, or 52%.
-
-5.3 Engine placement
+5.4 Engine placement
 --------------------
 
-Inside each engine the macros form two columns, each inset 4 um from the engine's outer edge.
-History bank 0 (MY, pins east) and bank 1 (R0, pins west) face each other across an 18.5 um channel
-in the north half, and the copy unit sits in the channel between their pin edges. The width is
-4 + 33.25 + 18.5 + 33.25 + 4 = 93 um. The automaton table (MY, pins east) stands in the south-west
-with the matcher beside its pins. The 128x64 SRAM (R0, pins west) stands in the south-east with
-the decoder around it. The input buffer is at the north edge. Two 84 um macros in a column leave
-20 um of the engine's 188 um height for the input buffer and the space between them.
+The back end takes the west part of the engine and the decoder the east part. History bank 0 (MY,
+pins east) stands 4 um inside the west edge in the north half, under a 12 um band kept for the
+input buffer. Bank 1 (R0, pins west) faces it across an 18.5 um channel, and the copy unit sits in
+the channel between their pin edges. The automaton table (MY, pins east) stands under bank 0, 4 um
+above the south edge, with the matcher beside its pins. The 128x64 SRAM (R0, pins west) stands
+4 um inside the south-east corner with the decoder around it.
+
+Every engine pin is on the north edge, facing the band. Events and configuration leave in the west
+part of the edge, beats enter in the east part, and clock, reset and test pins sit between them.
 
 Macros are placed only as R0 or MY, because their pins are on M4 and M4 is horizontal. The rows in
-the 4 um insets carry spare groups and taps, placed there by script because the flow's tap command
-skips rows this short.
+the 4 um insets carry taps placed by script, because the flow's tap command skips rows this short,
+and are kept for spare groups. The placed engine holds 42,309 cells with 5,793.9 um2 of cell area.
 
-5.4 Layers and power
+5.5 Layers and power
 --------------------
 
 Signals route on M1 to M7 at both levels. The engine's grid has M1 and M2 rails, M5 and M6 straps,
@@ -428,17 +450,44 @@ flop, each group with its tie cells. Every point of each level's core lies withi
 This needs groups in the engine's inset rows, two groups in the copy unit's channel beside the skip
 decision, and groups along the top's band and gap.
 
+6.5 Timing at placement
+-----------------------
+
+The placement run of commit 4cc92fa is timed at SS with a 5% derate (10% on the SRAMs), 33 ps of
+setup uncertainty, ideal clocks and scan flops. The top is timed through the engine's SS view.
+The slacks are listed below. No clock tree, routing or hold analysis has been run yet.
+
++------------------------------------------+------------+----------------------------------------+
+| Path                                     | Slack (ps) | Note                                   |
++==========================================+============+========================================+
+| Engine, worst path                       | +20.0      | Code table SRAM to the bit-window      |
+|                                          |            | register. TNS 0.                       |
++------------------------------------------+------------+----------------------------------------+
+| Bit-window advance, code table and       | +20.0      |                                        |
+| decoder state into the window            |            |                                        |
++------------------------------------------+------------+----------------------------------------+
+| Skip decision to bank 0 address          | +296.1     | The 150 ps reserve for change 1 holds. |
++------------------------------------------+------------+----------------------------------------+
+| Skip decision to bank 1 address          | +360.2     |                                        |
++------------------------------------------+------------+----------------------------------------+
+| Automaton step                           | +448.2     |                                        |
++------------------------------------------+------------+----------------------------------------+
+| Top, worst path                          | +46.0      | Engine 0's ev_valid through the merge  |
+|                                          |            | grant to the engines' ev_ready. TNS 0. |
++------------------------------------------+------------+----------------------------------------+
+
 7 Test
 ======
 
 7.1 Scan
 --------
 
-Scan chains are built per clock domain. Each engine has four core_clk chains. The top has four
-chains of its own, three on core_clk and one on fabric_clk. Flops are swapped to ``SDFHx1`` by a
-script after floorplan and stitched by location after global placement, because the flow's scan
-commands do not work on ASAP7. The reset synchronizer flops are not scanned, and no chain ends on a
-synchronizer's first stage. A shift simulation flushes every chain at both levels. The scan ports
+Scan chains are built per clock domain. Each engine has four core_clk chains, and engine e uses
+chains 4e to 4e+3 of the scan ports. The top has four chains of its own after those of the
+engines (8 to 11 as built), three on core_clk and one on fabric_clk. Flops are swapped to
+``SDFHx1`` by a script after floorplan and stitched by location after global placement, because
+the flow's scan commands do not work on ASAP7. The reset synchronizer flops are not scanned, and
+no chain ends on a synchronizer's first stage. A shift simulation flushes every chain at both levels. The scan ports
 are listed in the Integration Notes, section 7.2.
 
 7.2 Verification
@@ -481,23 +530,26 @@ are listed below.
 +--------------+-----------------------------------------------------------------------+
 
 The workload run prints three figures. Each is 1000 times the inflated bytes of one engine's body
-over the cycles from its first beat accepted to its BODY_END event. The targets are listed below.
+over the cycles from its first beat accepted to its BODY_END event. The targets and the figures of
+the sign-off bench (ten runs, all passing) are listed below.
 
-+-----------------------------+---------------------------------------------+----------+
-| Figure                      | Body                                        | Target   |
-+=============================+=============================================+==========+
-| literal_bytes_per_kcycle    | One dynamic block of 32,768 literals        | At least |
-|                             |                                             | 950      |
-+-----------------------------+---------------------------------------------+----------+
-| short_copy_bytes_per_kcycle | One dynamic block of 300 literals, then     | At least |
-|                             | 3-byte copies at distance 300, 32,768 bytes | 950      |
-|                             | in all                                      |          |
-+-----------------------------+---------------------------------------------+----------+
-| skip_bytes_per_kcycle       | The ratio between two bodies that differ    | At least |
-|                             | only in 128 extra 258-byte copies at        | 6000     |
-|                             | distance 1024 over text that leaves the     |          |
-|                             | automaton at depth 0                        |          |
-+-----------------------------+---------------------------------------------+----------+
++-----------------------------+---------------------------------------------+------------+------------+
+| Figure                      | Body                                        | Target     | Measured   |
++=============================+=============================================+============+============+
+| literal_bytes_per_kcycle    | One dynamic block of 32,768 literals        | At least   | 969.1      |
+|                             |                                             | 950        |            |
++-----------------------------+---------------------------------------------+------------+------------+
+| short_copy_bytes_per_kcycle | One dynamic block of 300 literals, then     | At least   | 967.7      |
+|                             | 3-byte copies at distance 300, 32,768 bytes | 950        |            |
+|                             | in all                                      |            |            |
++-----------------------------+---------------------------------------------+------------+------------+
+| skip_bytes_per_kcycle       | The ratio between two bodies that differ    | At least   | 8098.1     |
+|                             | only in 128 extra 258-byte copies at        | 6000       |            |
+|                             | distance 1024 over text that leaves the     |            |            |
+|                             | automaton at depth 0                        |            |            |
++-----------------------------+---------------------------------------------+------------+------------+
+
+Line and branch coverage of the sign-off bench are both at least 90%.
 
 A four-state simulation in Icarus checks that no control output is unknown after reset.
 
@@ -554,30 +606,43 @@ revision B as a variant. The project's own scripts cover flat timing across both
 utilization, clock skew and insertion delay, the SLVT share, spare coverage, the keep-out, pin
 sides, macro orientation, scan shift through every chain and the four-state reset simulation.
 
-Figures from the plan are estimates until they are measured. The main targets and their current
-figures are listed below.
+The figures below come from synthesis of commit 4cc92fa and from the placement run of commit
+4cc92fa. Clock tree synthesis, routing, spare insertion and the IR-drop analysis have not been run
+yet. The main targets and their current figures are listed below.
 
-+--------------------------+-----------------------------+------------------------------+
-| Target                   | Limit                       | Figure                       |
-+==========================+=============================+==============================+
-| Cells, both levels       | about 50,000                | 49,000 (estimate)            |
-+--------------------------+-----------------------------+------------------------------+
-| Core outline             | 1.5 to 1 at 52% utilization | 315 x 210 um (estimate)      |
-+--------------------------+-----------------------------+------------------------------+
-| Setup at SS, both clocks | 5% OCV, no violation        | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
-| Skip loop slack at SS,   | at least 150 ps             | to be measured at RTL freeze |
-| revision A               |                             |                              |
-+--------------------------+-----------------------------+------------------------------+
-| Hold at SS and FF        | no violation                | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
-| SLVT share               | at most 28% of cells        | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
-| Spare cell area          | at least 2% of each level   | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
-| Spare coverage           | every point within 25 um    | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
-| Static IR drop           | 1% engine, 2% top           | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
-| Throughput               | section 7.2                 | to be measured at RTL freeze |
-+--------------------------+-----------------------------+------------------------------+
++----------------------------+--------------------------------+--------------------------------------+
+| Target                     | Limit                          | Figure                               |
++============================+================================+======================================+
+| Cells, both levels         | About 50,000                   | 91,521 after synthesis (2 x 43,435 + |
+|                            |                                | 4,651), nearest with two engines     |
+|                            |                                | (section 1.1)                        |
++----------------------------+--------------------------------+--------------------------------------+
+| Engine logic cells without | At most 1.5 x 28,000 = 42,000  | 39,576 after synthesis               |
+| buffers and ties           |                                |                                      |
++----------------------------+--------------------------------+--------------------------------------+
+| Core outline               | 1.5 to 1 at 52% utilization    | 319.194 x 213.03 um. 52% in the      |
+|                            |                                | engines, the top open (section 5.2)  |
++----------------------------+--------------------------------+--------------------------------------+
+| Setup at SS, both clocks   | 5% OCV, no violation           | None at placement (section 6.5)      |
++----------------------------+--------------------------------+--------------------------------------+
+| Skip loop slack at SS,     | At least 150 ps                | Met at placement (section 6.5)       |
+| revision A                 |                                |                                      |
++----------------------------+--------------------------------+--------------------------------------+
+| Hold at SS and FF          | No violation                   | Not run yet                          |
++----------------------------+--------------------------------+--------------------------------------+
+| SLVT share                 | At most 28% of cells           | 14.2% of the engine's cells after    |
+|                            |                                | synthesis                            |
++----------------------------+--------------------------------+--------------------------------------+
+| Spare cell area            | At least 2% of each level      | Not run yet                          |
++----------------------------+--------------------------------+--------------------------------------+
+| Spare coverage             | Every point within 25 um       | Not run yet                          |
++----------------------------+--------------------------------+--------------------------------------+
+| Static IR drop             | 1% engine, 2% top              | Not run yet                          |
++----------------------------+--------------------------------+--------------------------------------+
+| Throughput                 | Section 7.2                    | Met (section 7.2)                    |
++----------------------------+--------------------------------+--------------------------------------+
+
+After synthesis the engine has 6,270 flops and 5,232.7 um2 of cells. Both levels are synthesized
+with the flow's default ABC script. Generic synthesis without ABC (``-noabc``) gave 61,144 cells in
+the engine, and the area script (``ABC_AREA=1``) built the 26-bit byte counter as a ripple chain of
+22 stages, which failed by 268 ps at placement.

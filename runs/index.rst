@@ -1,0 +1,65 @@
+==============
+gusto-dpi Runs
+==============
+
+1 Table of runs
+===============
+
+The runs that decided something are listed below, newest last. Slack is setup slack at SS
+(0.63 V, 100 C) with 5% derate on cells and nets, 10% on the SRAM macros, the specification's
+uncertainties and ideal clocks. Hold, overflow and DRC are not measured before the clock tree
+and routing, so those columns say "not run". The RTL column gives the commit whose RTL was built;
+"work tree" marks a run on changes that were committed later in a changed form.
+
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| Run | RTL         | Level        | Stage reached   | WNS ps  | TNS ps  | Hold     | Overflow | DRC      | Cells     | Cell area um2     |
++=====+=============+==============+=================+=========+=========+==========+==========+==========+===========+===================+
+| 1   | work tree   | gusto_engine | synthesis,      |         |         | not run  | not run  | not run  | 61,144    | 7,032             |
+|     | of 0b0c6a7  |              | -noabc          |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 2   | work tree   | gusto_engine | synthesis,      |         |         | not run  | not run  | not run  | 48,467    | 5,684             |
+|     | of 0b0c6a7  |              | default ABC     |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 3   | work tree   | gusto_engine | placement,      | -267.8  | -385.8  | not run  | not run  | not run  | 53,058    | 6,635             |
+|     | before      |              | ABC_AREA=1,     |         | ns      |          |          |          |           |                   |
+|     | b434490     |              |                 |         |         |          |          |          |           |                   |
+|     |             |              | stopped         |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 4   | work tree   | gusto_engine | placement       | -0.7    | -0.7    | not run  | not run  | not run  | 49,182    | 6,558             |
+|     | before      |              |                 |         |         |          |          |          |           |                   |
+|     | b434490     |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 5   | 4cc92fa     | gusto_engine | placement       | +20.0   | 0       | not run  | not run  | not run  | 42,309    | 5,793.9           |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 6   | 4cc92fa     | gusto_dpi    | placement       | +46.0   | 0       | not run  | not run  | not run  | 5,250     | 739.1             |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+
+The records below give the cause and the decision of each run.
+
+* First synthesis and the engine count (runs 1 and 2): first_synthesis.rst.
+* Placement of both levels (runs 3 to 6): placement.rst, with the pictures gusto_engine_placed.png
+  and gusto_dpi_placed.png.
+
+2 Function runs
+===============
+
+The sign-off command's function checks on commit 4cc92fa gave the results below (`signoff run
+signoff/gusto_dpi.toml --only lock,design,bench` and `--only mutants,coverage`).
+
++--------------------------------------+------------------------------------------------------+
+| Check                                | Result                                               |
++======================================+======================================================+
+| bench, ten runs                      | pass, 14 of 14 items                                 |
++--------------------------------------+------------------------------------------------------+
+| bench_literal_bytes_per_kcycle       | 969.1 (target at least 950)                          |
++--------------------------------------+------------------------------------------------------+
+| bench_short_copy_bytes_per_kcycle    | 967.7 (target at least 950)                          |
++--------------------------------------+------------------------------------------------------+
+| bench_skip_bytes_per_kcycle          | 8098.1 (target at least 6000)                        |
++--------------------------------------+------------------------------------------------------+
+| coverage                             | pass, 3 of 3 items (lines and branches at least 90%) |
++--------------------------------------+------------------------------------------------------+
+| mutants, all modules                 | fail, 22 of 30 caught (at least 26 needed)           |
++--------------------------------------+------------------------------------------------------+
+| mutants, control logic               | pass                                                 |
++--------------------------------------+------------------------------------------------------+

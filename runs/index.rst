@@ -63,3 +63,19 @@ signoff/gusto_dpi.toml --only lock,design,bench` and `--only mutants,coverage`).
 +--------------------------------------+------------------------------------------------------+
 | mutants, control logic               | pass                                                 |
 +--------------------------------------+------------------------------------------------------+
+| mutants, all modules, after the      | fail, 23 of 30 caught                                |
+| round-robin test of test=registers   |                                                      |
++--------------------------------------+------------------------------------------------------+
+| mutants, control logic, after it     | pass, 19 of 20 caught                                |
++--------------------------------------+------------------------------------------------------+
+| coverage, after it                   | pass, 98.63% of lines and 98.20% of branches         |
++--------------------------------------+------------------------------------------------------+
+
+The round-robin test caught mutant 24, which flipped the merge's pointer. Of the seven survivors,
+analysis of the RTL around each shows that five (1, 4, 18, 21 and 101) change nothing at the
+ports: a queue count that cannot exceed two either way, a mask entry that is rewritten before it
+is read, an engine-register decode that the AHB slave's own filter already covers, a repeated
+idempotent register access, and a clock gate that never closes. Mutant 30 delays some aligned
+skip steps and leaves every event unchanged; no cycle bound of the specification is tight enough
+to catch it. For mutant 5 no input that shows it was found in about 5,800 targeted bodies, and it
+has not been shown unobservable. The miss stands in signoff/pending.

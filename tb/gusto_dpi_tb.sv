@@ -1200,6 +1200,73 @@ module gusto_dpi_tb;
       u_ahb.check_word(engine_base(engine) + ENGINE_SLOW_PATHS, 32'(u_events.engine_slow[engine]),
                        $sformatf("engine %0d SLOW_PATHS", engine));
     end
+
+    // arbitration, from a fresh reset so that no credit is left over
+    run_directed();
+  endtask
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+
+  logic grant_watch = 1'b0;
+  int   grant_engine [$];
+
+  always @(posedge core_clk) begin
+    if (grant_watch && ev_valid) begin
+      grant_engine.push_back(int'(ev_data[59:58]));
+    end
+  end
+
+  // Two one-beat bodies go to two engines while no credit is returned, so
+  // both engines hold events when the credits start. Round robin must then
+  // serve the other engine second, whichever it served first.
+  task automatic check_round_robin();
+    logic [17:0] first_user;
+    logic [17:0] second_user;
+    int          sent;
+    first_user  = u_stream.beat_user(0);
+    second_user = u_stream.beat_user(1);
+    if (first_user[17:16] != 2'b11 || second_user[17:16] != 2'b11 || first_user[15:0] == second_user[15:0]) begin
+      fail("the directed case must open with two one-beat bodies of two flows");
+    end
+
+    u_events.set_credits(seed, CREDITS_OFF, 0);
+    u_stream.send(0, 1, sent);
+    if (sent != 2) begin
+      fail("arbitration bodies not taken");
+    end
+    core_cycles(300);
+    grant_engine.delete();
+    grant_watch = 1'b1;
+    u_events.set_credits(seed, CREDITS_ALWAYS, 255);
+    for (int cycle = 0; cycle < 200 && grant_engine.size() < 2; cycle++) begin
+      core_cycles(1);
+    end
+    grant_watch = 1'b0;
+    if (grant_engine.size() < 2) begin
+      fail("no two events within 200 cycles of the first credits");
+    end
+    if (grant_engine[0] == grant_engine[1]) begin
+      fail($sformatf("engine %0d was granted twice in a row while the other engine held an event", grant_engine[0]));
+    end
+    $display("first grants after the credits: engine %0d, engine %0d", grant_engine[0], grant_engine[1]);
+  endtask
+
+  task automatic run_directed();
+    int sent;
+    u_stream.set_pacing(seed, 0, 0, 0, 0);
+    u_events.set_credits(seed, CREDITS_OFF, 0);
+    start_case("directed");
+    u_events.arm_case();
+    check_round_robin();
+    u_events.set_credits(seed, CREDITS_EAGER, 6);
+    u_stream.send(2, case_beats - 1, sent);
+    if (sent != case_beats - 2) begin
+      fail($sformatf("stream cut after %0d of %0d beats", sent + 2, case_beats));
+    end
+    u_events.wait_all(QUIET_LIMIT);
+    final_checks(1'b1, 1'b1);
   endtask
 
   // ==========================================================================

@@ -22,6 +22,8 @@ The folders are the bench's runs:
     random1     random mix over the attack signatures
     random2     random mix over the copy patterns
     traffic     twenty valid bodies, at most three open, no dropped beats
+    directed    two one-beat bodies for the arbitration check, then
+                copies at distance 16 and at distances 17 to 48
 
 Every folder holds classmap.hex, table.hex, beats.hex, events.hex and
 meta.hex as the bench reads them with $readmemh. Each file opens with one
@@ -50,6 +52,7 @@ import tempfile
 sys.dont_write_bytecode = True
 
 import case_copies  # noqa: E402
+import case_directed  # noqa: E402
 import case_formats  # noqa: E402
 import case_interleave  # noqa: E402
 import case_mixed  # noqa: E402
@@ -67,6 +70,7 @@ BUILDERS = {
     "random1": lambda: case_mixed.build_random("random1", 0x7A01),
     "random2": lambda: case_mixed.build_random("random2", 0x7A02),
     "traffic": case_mixed.build_traffic,
+    "directed": case_directed.build,
 }
 
 

@@ -36,7 +36,7 @@ specification against the latest measurement and the commit of the run that made
 | Static IR drop | at most 3% per rail | not run | |
 | Spare cells | at least 2% of cell area, 25 um coverage | not inserted yet | |
 | Bench, coverage | all runs pass, 90% lines and branches | pass, pass | sign-off function checks, 4cc92fa |
-| Mutants | 26 of 30, 14 of 20 in control | 22 of 30 (open), control passes | sign-off function checks, 4cc92fa |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open), 19 of 20 in control | sign-off function checks, 4cc92fa with the round-robin test |
 | Sign-off | SIGNOFF PASS at both levels | not run past the function checks and the early checks | |
 
 Open items stand in `signoff/pending` and `tb/pending` with their figures. The top's

@@ -33,12 +33,17 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 | 6   | 4cc92fa     | gusto_dpi    | placement       | +46.0   | 0       | not run  | not run  | not run  | 5,250     | 739.1             |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 7   | 4cc92fa     | gusto_engine | clock tree,     | -60 to  | 2,189   | not run  | not run  | not run  | 43,012    |                   |
+|     |             |              | repair stopped  | -114    | end-    |          |          |          |           |                   |
+|     |             |              |                 |         | points  |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
 * First synthesis and the engine count (runs 1 and 2): first_synthesis.rst.
 * Placement of both levels (runs 3 to 6): placement.rst, with the pictures gusto_engine_placed.png
   and gusto_dpi_placed.png.
+* First clock tree of the engine (run 7, stopped): clock_tree_trial.rst.
 
 2 Function runs
 ===============

@@ -40,10 +40,10 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 
 The records below give the cause and the decision of each run.
 
-* First synthesis and the engine count (runs 1 and 2): first_synthesis.rst.
-* Placement of both levels (runs 3 to 6): placement.rst, with the pictures gusto_engine_placed.png
-  and gusto_dpi_placed.png.
-* First clock tree of the engine (run 7, stopped): clock_tree_trial.rst.
+* Runs 1 and 2: Run record: first synthesis and count.
+* Runs 3 to 6: Run record: placement of the engine and top, with the pictures of both placed
+  levels beside it.
+* Run 7: Run record: first clock tree (stopped).
 
 2 Function runs
 ===============
@@ -83,4 +83,4 @@ is read, an engine-register decode that the AHB slave's own filter already cover
 idempotent register access, and a clock gate that never closes. Mutant 30 delays some aligned
 skip steps and leaves every event unchanged; no cycle bound of the specification is tight enough
 to catch it. For mutant 5 no input that shows it was found in about 5,800 targeted bodies, and it
-has not been shown unobservable. The miss stands in signoff/pending.
+has not been shown unobservable. The miss stands in the pending list.

@@ -581,6 +581,11 @@ source group and selects the rescan address that the tail already uses. It moves
 the skip select from the tie cell to spare logic and adds no level to the loop. It costs about 7
 gates per engine (estimate). Its reporting rule is revision B's (section 2.2).
 
+That estimate is open. In the copy unit as built, a redirect to the restart word also needs the
+window to be reloaded at that word and the rest of the copy to be scanned with events on, which is
+sequencing state beyond the tied gate, so change 1 will likely need more than seven gates. It is
+judged when the revision B patch is written, and it stands in the pending list until then.
+
 8.3 Change 2
 ------------
 

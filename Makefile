@@ -38,6 +38,8 @@ lint:
 bench:
 	signoff run signoff/gusto_dpi.toml --only lock,design,bench
 
+include tests/xsim/xsim.mk
+
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------

@@ -49,8 +49,8 @@ module gusto_command_queue (
   logic       from_store;
   logic       to_store;
 
-  assign incoming    = '{kind: push_kind, length: push_length,
-                         distance: (push_kind == CMD_COPY) ? push_distance : {6'b0, push_byte}};
+  assign incoming    = {push_kind, push_length,
+                         (push_kind == CMD_COPY) ? push_distance : {6'b0, push_byte}};
   assign pop         = cmd_valid && cmd_ready;
   assign load_output = !cmd_valid || pop;
   assign from_store  = load_output && (store_used != 3'd0);

@@ -157,7 +157,7 @@ module gusto_header_strip (
         H_EXTRA_LENGTH: begin
           skip_count <= bits;
           flags[2]   <= 1'b0;
-          state      <= (bits == 16'd0) ? after_fields({flags[4:3], 1'b0, flags[1]}) : H_EXTRA_DATA;
+          state      <= state_t'((bits == 16'd0) ? after_fields({flags[4:3], 1'b0, flags[1]}) : state_t'(H_EXTRA_DATA));
         end
         H_EXTRA_DATA: begin
           skip_count <= skip_count - 16'd1;

@@ -571,7 +571,7 @@ module gusto_huffman_decoder (
                 token_reason <= SLOW_FORMAT;
                 state        <= S_DRAIN;
               end else if (stored_left == 16'd0) begin
-                state <= final_block ? S_TRAILER_ALIGN : S_BLOCK;
+                state <= state_t'(final_block ? S_TRAILER_ALIGN : S_BLOCK);
               end else begin
                 state <= S_STORED_COPY;
               end
@@ -591,7 +591,7 @@ module gusto_huffman_decoder (
               token_source <= SOURCE_DIRECT;
               stored_left  <= stored_left - 16'd1;
               if (stored_left == 16'd1) begin
-                state <= final_block ? S_TRAILER_ALIGN : S_BLOCK;
+                state <= state_t'(final_block ? S_TRAILER_ALIGN : S_BLOCK);
               end
             end
           end
@@ -614,12 +614,12 @@ module gusto_huffman_decoder (
                 token_valid <= 1'b1;
                 token_kind  <= TOKEN_LITERAL;
               end else if (code_eob) begin
-                state <= final_block ? S_TRAILER_ALIGN : S_BLOCK;
+                state <= state_t'(final_block ? S_TRAILER_ALIGN : S_BLOCK);
               end else begin
                 token_valid <= 1'b1;
                 token_kind  <= TOKEN_LENGTH;
                 token_flag  <= !code_short;
-                state       <= code_short ? S_DIST : S_LENGTH_EXTRA;
+                state       <= state_t'(code_short ? S_DIST : S_LENGTH_EXTRA);
               end
             end
           end
@@ -661,7 +661,7 @@ module gusto_huffman_decoder (
                 token_valid <= 1'b1;
                 token_kind  <= TOKEN_DISTANCE;
                 token_flag  <= code_class;
-                state       <= code_class ? S_LITLEN : S_DIST_EXTRA;
+                state       <= state_t'(code_class ? S_LITLEN : S_DIST_EXTRA);
               end
             end
           end
@@ -719,7 +719,7 @@ module gusto_huffman_decoder (
                   token_kind   <= TOKEN_SLOW;
                   token_reason <= SLOW_RESTART;
                 end
-                state <= window_aborted ? S_DRAIN : S_FINISH;
+                state <= state_t'(window_aborted ? S_DRAIN : S_FINISH);
               end
             end
           end

@@ -45,10 +45,7 @@ module gusto_table_build (
   localparam logic [6:0] DIST_WORD_BASE   = 7'd56;
   localparam logic [8:0] DIST_LENGTHS     = 9'd288;
 
-  localparam logic [4:0] CL_ORDER [19] = '{
-    5'd16, 5'd17, 5'd18, 5'd0, 5'd8, 5'd7, 5'd9, 5'd6, 5'd10, 5'd5,
-    5'd11, 5'd4, 5'd12, 5'd3, 5'd13, 5'd2, 5'd14, 5'd1, 5'd15
-  };
+  localparam logic [94:0] CL_ORDER = {5'd15, 5'd1, 5'd14, 5'd2, 5'd13, 5'd3, 5'd12, 5'd4, 5'd11, 5'd5, 5'd10, 5'd6, 5'd9, 5'd7, 5'd8, 5'd0, 5'd18, 5'd17, 5'd16};
 
   typedef enum logic [3:0] {
     T_IDLE,
@@ -196,7 +193,7 @@ module gusto_table_build (
   logic [8:0]  pass_position;
   logic [8:0]  pass_class;
   logic [3:0]  pass_short;
-  logic [1:0][7:0][7:0] bank;
+  logic [127:0] bank;
   logic        bank_pending;
   logic        bank_pending_select;
   logic [6:0]  bank_pending_address;
@@ -512,7 +509,7 @@ module gusto_table_build (
       sram_we   = 1'b1;
       sram_addr = bank_pending ? bank_pending_address : area_base + 7'(sort_position[8:3]);
       for (int slot = 0; slot < 8; slot++) begin
-        sram_wdata[8*slot +: 8] = bank[bank_pending ? bank_pending_select : sort_position[3]][slot];
+        sram_wdata[8*slot +: 8] = bank[64*(bank_pending ? bank_pending_select : sort_position[3]) + 8*slot +: 8];
       end
     end else if (read_issue) begin
       sram_ce   = 1'b1;
@@ -566,7 +563,7 @@ module gusto_table_build (
 
         T_CL_LENGTHS: begin
           if (step) begin
-            cl_length[CL_ORDER[cl_read]] <= bits[2:0];
+            cl_length[CL_ORDER[5*cl_read +: 5]] <= bits[2:0];
             cl_read <= cl_read + 5'd1;
             if (cl_read + 5'd1 == cl_codes) begin
               state         <= T_CL_DERIVE;
@@ -654,7 +651,7 @@ module gusto_table_build (
             run_count    <= {4'b0, repeat_base} + {1'b0, extra_value};
             codes_left   <= repeat_room[8:0] - {2'b0, extra_value};
             first_length <= 1'b0;
-            state        <= (repeat_room == {3'b0, extra_value}) ? T_CL_WAIT : T_CL_DECODE;
+            state        <= state_t'((repeat_room == {3'b0, extra_value}) ? T_CL_WAIT : T_CL_DECODE);
           end
         end
 
@@ -709,7 +706,7 @@ module gusto_table_build (
             if (derive_over || eob_missing) begin
               state <= T_FAULT;
             end else if (!fixed) begin
-              state <= (derive_length == 4'd15) ? T_SORT_FLUSH : T_SORT_PASS;
+              state <= state_t'((derive_length == 4'd15) ? T_SORT_FLUSH : T_SORT_PASS);
             end else if (derive_length != 4'd15) begin
               pass_position <= pass_position + count_now;
             end else if (phase == PHASE_LIT) begin
@@ -839,7 +836,7 @@ module gusto_table_build (
       logic [3:0] offset;
       offset = 4'(slot) - pick_position[3:0];
       if (pick_valid && (offset < 4'(pick_count))) begin
-        bank[slot / 8][slot % 8] <= (phase == PHASE_DIST)
+        bank[8*slot +: 8] <= (phase == PHASE_DIST)
           ? {3'b0, pick_word[0], pick_lane[offset[1:0]]} : {pick_word, pick_lane[offset[1:0]]};
       end
     end

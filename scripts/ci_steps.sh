@@ -40,6 +40,8 @@ verdict_ok() {
 
 step model make model-test
 step cases make cases-check
+step xsim make xsim
+step xsim_faults make xsim-fault-test
 
 step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants \
   -j "$SIGNOFF_CORES" --out build/signoff/ci_function &

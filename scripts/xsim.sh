@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# xsim.sh
+# Four-state reset simulation of gusto_dpi in Icarus
+# ============================================================================
+
+set -u
+
+# An optional source root with rtl/, tb/models/ and designs/ replaces the
+# repository's own, which lets the fault test run on planted copies.
+repo=$(cd "$(dirname "$0")/.." && pwd)
+root=$(cd "${1:-$repo}" 2>/dev/null && pwd) || { echo "XSIM FAIL source root ${1:-} not found"; exit 1; }
+build=${XSIM_BUILD:-$repo/build/xsim}
+bench=$repo/tests/xsim/gusto_dpi_xsim_tb.sv
+PYTHON=${PYTHON:-python3}
+
+fail() {
+  echo "XSIM FAIL $*"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Tools and sources
+# ----------------------------------------------------------------------------
+
+command -v iverilog >/dev/null || fail "iverilog not found"
+command -v vvp >/dev/null || fail "vvp not found"
+mkdir -p "$build" || fail "cannot create $build"
+
+files=$(cd "$root" && $PYTHON "$repo/scripts/design_files.py" designs/gusto_dpi.json files) \
+  || fail "cannot read the file list of $root/designs/gusto_dpi.json"
+[ -n "$files" ] || fail "empty file list in $root/designs/gusto_dpi.json"
+
+sources=()
+for file in $files; do
+  [ -f "$root/$file" ] || fail "missing source $root/$file"
+  sources+=("$root/$file")
+done
+models=("$root"/tb/models/*.sv)
+[ -f "${models[0]}" ] || fail "no models in $root/tb/models"
+
+# ----------------------------------------------------------------------------
+# Compile
+# ----------------------------------------------------------------------------
+
+# Icarus warns for every constant select in an always_comb, which is harmless,
+# so those lines are kept out of the console and left in the log.
+rm -f "$build/xsim.vvp"
+iverilog -g2012 -o "$build/xsim.vvp" -s gusto_dpi_xsim_tb \
+  "${sources[@]}" "${models[@]}" "$bench" >"$build/compile.log" 2>&1
+status=$?
+grep -v "sorry: constant selects in always_\* processes" "$build/compile.log"
+if [ $status -ne 0 ] || [ ! -s "$build/xsim.vvp" ]; then
+  fail "compile: iverilog -g2012 rejected the sources (exit $status, errors above, log $build/compile.log)"
+fi
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+timeout 600 vvp -n "$build/xsim.vvp" >"$build/run.log" 2>&1
+status=$?
+cat "$build/run.log"
+
+if grep -q "^XSIM FAIL" "$build/run.log"; then
+  exit 1
+fi
+if [ $status -ne 0 ]; then
+  fail "run: vvp ended with exit $status (log $build/run.log)"
+fi
+grep -q "^XSIM PASS" "$build/run.log" || fail "run: no verdict in $build/run.log"
+exit 0

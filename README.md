@@ -49,7 +49,7 @@ something.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and
 OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, Yosys (with `read_slang`), Verilator 5,
-GNU make, `bc` and Python 3.11; `make pictures` also needs ImageMagick's `convert`. Only SIGNOFF
+Icarus Verilog 13, GNU make, `bc` and Python 3.11; `make pictures` also needs ImageMagick's `convert`. Only SIGNOFF
 PASS from `signoff` counts as signed off.
 
 ## Use
@@ -58,7 +58,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-tests, checks that the generated test cases are up to date, runs
+It runs the model's self-tests, checks that the generated test cases are up to date, runs the
+four-state reset simulation in Icarus and its fault test, runs
 `signoff run signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants`, takes the engine
 through global placement with its placement, floorplan and scan checks and their fault test, runs
 `signoff run --early` on both levels, and ends with a count of passed and failed steps.
@@ -70,6 +71,7 @@ Other targets:
 | `make cases` | writes the test cases in `tests/cases/` from `tests/gen/` |
 | `make model-test` | runs the reference model's self-tests |
 | `make bench` | the sign-off command's design and bench checks |
+| `make xsim`, `xsim-fault-test` | the four-state reset simulation in Icarus, and its planted faults |
 | `make engine-synth`, `engine-place`, `engine-abstract` | the engine's flow and its views for the top |
 | `make top-synth`, `top-place` | the top's flow |
 | `make floorplan-check`, `floorplan-check-test` | the floorplan and scan target check, and its planted faults |

@@ -29,7 +29,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" ENGINE_RESULT=$(ENGINE_RESULT)
 
-.PHONY: engine-synth engine-floorplan engine-gp engine-place engine-abstract engine-abstract-gp engine-check
+.PHONY: engine-synth engine-floorplan engine-gp engine-place engine-cts engine-grt engine-clock-report engine-abstract engine-abstract-gp engine-check
 .PHONY: top-synth top-floorplan top-gp top-place top-check
 .PHONY: flow-ci floorplan-check floorplan-check-test pictures flow-clean
 
@@ -47,6 +47,19 @@ engine-gp:
 
 engine-place:
 	$(ORFS_ENGINE) place
+
+engine-cts: engine-place
+	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 cts
+
+engine-grt: engine-cts
+	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 grt
+
+# Clock figures after the tree, one corner a session
+engine-clock-report:
+	for corner in slow fast; do \
+	  $(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/report_clock_tree.tcl \
+	    RUN_LOG_NAME_STEM=clock_tree_$$corner REPORT_CORNER=$$corner run || exit 1; \
+	done
 
 # The abstract is written one corner a session, from the placed database
 # or, for CI's early sign-off of the top, from the global placement.

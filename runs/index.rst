@@ -37,6 +37,9 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     |             |              | repair stopped  | -114    | end-    |          |          |          |           |                   |
 |     |             |              |                 |         | points  |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 8   | 7731c9b     | gusto_engine | global route    | +0.87   | 0       | +6.0 ps  | 0        | not run  | 49,321    |                   |
+|     |             |              |                 |         |         | at FF    |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -44,6 +47,7 @@ The records below give the cause and the decision of each run.
 * Runs 3 to 6: Run record: placement of the engine and top, with the pictures of both placed
   levels beside it.
 * Run 7: Run record: first clock tree (stopped).
+* Run 8: Run record: engine clock tree to global route.
 
 2 Function runs
 ===============

@@ -1,11 +1,183 @@
 # ============================================================================
 # post_cts.tcl
-# Constraints read again once the tree is built
+# SRAM clock leaves, constraints again, repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# SRAM clock leaves
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin gets its own buffer, of the leaf master, on the input
+# net of the leaf buffer nearest to the pin. The SRAM then sits at the same
+# depth as the flops, and its 25 fF pin loads no register leaf.
+proc buffer_like {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {![$master isBlock] && $inputs == 1 && $outputs == 1}
+}
+
+proc signal_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no $direction pin"
+}
+
+if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
+  set block [ord::get_db_block]
+
+  # Leaf buffers below the clock gate
+  set gate {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate $inst
+    }
+  }
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  set leaf_buffers {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[buffer_like [$inst getMaster]]} {
+        set output_net [[signal_pin $inst OUTPUT] getNet]
+        if {$output_net ne "NULL"} {
+          lappend pending $output_net
+        }
+      } else {
+        set is_leaf 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$is_leaf && $driver ne "NULL" && [buffer_like [[$driver getInst] getMaster]]} {
+      lappend leaf_buffers [$driver getInst]
+    }
+  }
+  puts "Register tree has [llength $leaf_buffers] leaf buffers"
+
+  set index 0
+  foreach sram_pin $::sram_clock_pins {
+    set sram [$sram_pin getInst]
+    set pin_box [$sram_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set nearest {}
+    set nearest_distance {}
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq {} || $distance < $nearest_distance} {
+        set nearest $buffer
+        set nearest_distance $distance
+      }
+    }
+    set master [$nearest getMaster]
+    set parent_net [[signal_pin $nearest INPUT] getNet]
+
+    # Beside the macro edge that carries the pin
+    set sram_box [$sram getBBox]
+    set margin [ord::microns_to_dbu 1.5]
+    if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+      set x [expr {[$sram_box xMin] - $margin - [$master getWidth]}]
+    } else {
+      set x [expr {[$sram_box xMax] + $margin}]
+    }
+
+    set name "sram_clkbuf_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "sram_clk_$index"]
+    $leaf_net setSigType CLOCK
+    [signal_pin $buffer INPUT] connect $parent_net
+    [signal_pin $buffer OUTPUT] connect $leaf_net
+    $sram_pin connect $leaf_net
+    puts [format "%-40s %s beside %s on %s (%.1f um off)" [$sram getName] $name \
+      [$nearest getName] [$parent_net getName] [ord::dbu_to_microns $nearest_distance]]
+    incr index
+  }
+  set ::sram_clock_pins {}
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Skip decision address
+# ----------------------------------------------------------------------------
+# The address that reaches both history banks in one cycle is the skip
+# decision's. Its nets, from the deciding gate through any placement buffers
+# to the pins, are held so that repair adds no hold buffer on them. Their
+# hold cells belong on the short inputs of the address multiplexer.
+set block [ord::get_db_block]
+set address_trees [dict create]
+foreach inst [$block getInsts] {
+  if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match addr_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set nets [list $net]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [buffer_like [[$driver getInst] getMaster]]} {
+      set net [[signal_pin [$driver getInst] INPUT] getNet]
+      lappend nets $net
+      set driver [$net getFirstOutput]
+    }
+    dict lappend address_trees [$net getName] [list [$inst getName] $nets]
+  }
+}
+
+set held 0
+dict for {root entries} $address_trees {
+  set srams [lsort -unique [lmap entry $entries {lindex $entry 0}]]
+  if {[llength $srams] < 2} {
+    continue
+  }
+  foreach entry $entries {
+    foreach net [lindex $entry 1] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+}
+puts "Held $held nets of SRAM addresses shared between macros"
+
+# ----------------------------------------------------------------------------
+# Constraints and repair
+# ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival at the port registers, which is
 # known only now, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(GUSTO_SDC)
-repair_timing_helper
+repair_timing_helper -setup
+
+# The SRAM inputs need 50 ps of hold at every corner. The platform bars the
+# RVT delay cells with the other xp67 cells, but HB4xp67 gives about three
+# times the delay of BUFx2 at FF, so they are freed for hold repair alone.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
 detailed_placement

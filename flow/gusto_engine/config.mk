@@ -69,6 +69,27 @@ export POST_DETAIL_PLACE_TCL       = $(GUSTO_FLOW)/common/report_placed.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# From the tree on, repair sees SS and FF in one session, so that hold is
+# fixed at FF. Placement stays on the slow corner alone, as CI runs it.
+ifeq ($(GUSTO_BOTH_CORNERS),1)
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# The tree is built of RVT BUFx12 alone. Its leaf clusters hold about 12
+# flops, against 20 under the stock BUFx24, so the leaf nets stay short.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(GUSTO_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(GUSTO_FLOW)/common/post_cts.tcl
 export GUSTO_SDC              = $(SDC_FILE)
+
+# Flat timing across the top reads hold inside an engine a few ps worse than
+# the engine alone, so hold is repaired to 6 ps.
+export HOLD_SLACK_MARGIN      = 6
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(GUSTO_FLOW)/common/clock_figures.tcl

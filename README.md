@@ -16,15 +16,15 @@ The picture shows the placed engine of commit 4cc92fa (141.6 x 192.8 um); the pl
 
 ## Targets and results
 
-The design is **not signed off**. It is placed at both levels; clock trees, routing, GDS and the
-full sign-off run come next, and the RTL is not frozen yet. The table gives each target of the
+The design is **not signed off**. It is placed at both levels and the engine reaches global route;
+detailed routing, GDS and the full sign-off run come next, and the RTL is not frozen yet. The table gives each target of the
 specification against the latest measurement and the commit of the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +20.0 ps, top +46.0 ps, TNS 0, placed, ideal clocks | placement, 4cc92fa |
 | Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | top fabric paths +435.8 ps, placed | placement, 4cc92fa |
-| Hold at SS and FF, 8 ps | slack >= 0 | not run (no clock tree yet) | |
+| Hold at SS and FF, 8 ps | slack >= 0 | engine at global route: +6.0 ps at FF, setup +0.87 ps at SS, overflow 0; top not run | engine global route, 7731c9b |
 | Cells | about 50,000 | 91,521 in synthesis: 2 engines of 43,435 and a top of 4,651 | synthesis, 4cc92fa |
 | Engine count, SRAM macros | 2 to 3, 8 to 12 | 2 engines, 8 macros | first synthesis |
 | Engine netlist size (sign-off) | at most 42,000 logic cells | 39,576 | synthesis, 4cc92fa |

@@ -29,7 +29,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" ENGINE_RESULT=$(ENGINE_RESULT)
 
-.PHONY: engine-synth engine-floorplan engine-gp engine-place engine-cts engine-grt engine-clock-report engine-abstract engine-abstract-gp engine-check
+.PHONY: engine-synth engine-floorplan engine-gp engine-place engine-cts engine-grt engine-route engine-final engine-clock-report engine-abstract engine-abstract-gp engine-check
 .PHONY: top-synth top-floorplan top-gp top-place top-check
 .PHONY: flow-ci floorplan-check floorplan-check-test pictures flow-clean
 
@@ -54,6 +54,12 @@ engine-cts: engine-place
 engine-grt: engine-cts
 	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 grt
 
+engine-route: engine-grt
+	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 route
+
+engine-final: engine-route
+	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 finish
+
 # Clock figures after the tree, one corner a session
 engine-clock-report:
 	for corner in slow fast; do \
@@ -61,7 +67,7 @@ engine-clock-report:
 	    RUN_LOG_NAME_STEM=clock_tree_$$corner REPORT_CORNER=$$corner run || exit 1; \
 	done
 
-# The abstract is written one corner a session, from the placed database
+# The abstract is written one corner a session, from the routed database
 # or, for CI's early sign-off of the top, from the global placement.
 write_abstract = \
   $(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/write_abstract.tcl ABSTRACT_STAGE=$(1) \
@@ -71,8 +77,8 @@ write_abstract = \
   $(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/write_abstract.tcl ABSTRACT_STAGE=$(1) \
     RUN_LOG_NAME_STEM=write_abstract_tt CORNER=TC ABSTRACT_CORNER=tt run
 
-engine-abstract: engine-place
-	$(call write_abstract,3_place)
+engine-abstract: engine-final
+	$(call write_abstract,6_final)
 
 engine-abstract-gp: engine-gp
 	$(call write_abstract,3_3_place_gp)

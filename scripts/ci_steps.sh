@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 FLOW_THREADS=${FLOW_THREADS:-8}
-SIGNOFF_CORES=${SIGNOFF_CORES:-6}
+SIGNOFF_CORES=${SIGNOFF_CORES:-5}
 LOG_DIR=build/ci
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
@@ -47,6 +47,10 @@ step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,covera
   -j "$SIGNOFF_CORES" --out build/signoff/ci_function &
 function_pid=$!
 
+step engine_function run_signoff signoff/gusto_engine.toml --only lock,design,bench,coverage \
+  -j 2 --out build/signoff/ci_engine_function &
+engine_function_pid=$!
+
 # ----------------------------------------------------------------------------
 # Flow through global placement, its checks and the early sign-off
 # ----------------------------------------------------------------------------
@@ -58,7 +62,7 @@ step top_synth make top-synth FLOW_THREADS="$FLOW_THREADS"
 step early_top run_signoff signoff/gusto_dpi.toml --out build/signoff/ci_early_top \
   --early build/flow/gusto_dpi/results/asap7/gusto_dpi/base/1_2_yosys.v
 
-wait "$function_pid"
+wait "$function_pid" "$engine_function_pid"
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -69,7 +73,7 @@ failed=0
 for status_file in "$LOG_DIR"/*.status; do
   name=$(basename "$status_file" .status)
   status=$(cat "$status_file")
-  if [ "$status" -eq 0 ] && { [[ $name != function && $name != early_* ]] || verdict_ok "$LOG_DIR/$name.log"; }; then
+  if [ "$status" -eq 0 ] && { [[ $name != *function && $name != early_* ]] || verdict_ok "$LOG_DIR/$name.log"; }; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -78,7 +82,7 @@ for status_file in "$LOG_DIR"/*.status; do
   fi
 done
 
-for name in function early_engine early_top; do
+for name in function engine_function early_engine early_top; do
   [ -f "$LOG_DIR/$name.log" ] && grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' "$LOG_DIR/$name.log"
 done
 

@@ -6,6 +6,11 @@
 include = "signoff/gusto_dpi.limits.toml"
 design = "designs/gusto_dpi.json"
 
+[files]
+synth = "build/flow/gusto_dpi/results/asap7/gusto_dpi/base/1_2_yosys.v"
+odb   = "build/flow/gusto_dpi/results/asap7/gusto_dpi/base/6_final.odb"
+gds   = "build/flow/gusto_dpi/results/asap7/gusto_dpi/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["flow/gusto_dpi/func.sdc"]

@@ -6,6 +6,11 @@
 include = "signoff/gusto_engine.limits.toml"
 design = "designs/gusto_engine.json"
 
+[files]
+synth = "build/flow/gusto_engine/results/asap7/gusto_engine/base/1_2_yosys.v"
+odb   = "build/flow/gusto_engine/results/asap7/gusto_engine/base/6_final.odb"
+gds   = "build/flow/gusto_engine/results/asap7/gusto_engine/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["flow/gusto_engine/func.sdc"]

@@ -1,31 +1,47 @@
 # ============================================================================
 # write_abstract.tcl
-# Engine LEF and Liberty of one corner from placement
+# Engine LEF and Liberty of one corner
 # ============================================================================
 
-# ABSTRACT_STAGE gives an earlier database, such as the global placement
-# that CI stops at, with the SDC that the flow keeps for it.
-set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
-set sdc   [expr {$stage eq "3_place" ? "3_place.sdc" : "2_floorplan.sdc"}]
+# ABSTRACT_STAGE names the database: the routed 6_final for the hand-off
+# views, or the global placement that CI stops at.
+set stage $::env(ABSTRACT_STAGE)
+set sdc   [expr {$stage eq "3_3_place_gp" ? "2_floorplan.sdc" : "$stage.sdc"}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $sdc
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 
-# The input drivers are the top's own cells, so they stay out of the arcs
+# The input drivers, the clock port's too, are the top's own cells, so they
+# stay out of the arcs. A driving cell on the clock port would add about
+# 25 ps to every arc and hide hold misses at the top.
 set_drive 0 [all_inputs]
 set_input_transition 10 [all_inputs]
 
 # One corner is loaded in each session (ABSTRACT_CORNER ss, ff or tt with
 # CORNER WC, BC or TC), so every view gets its own clock to output.
 set lib_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
+
+if {$stage eq "6_final"} {
+  # ----------------------------------------------------------------------------
+  # Routed engine
+  # ----------------------------------------------------------------------------
+  # Clocks are propagated through the built tree, so the clock tree arcs
+  # carry the engine's insertion delay to the top.
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+  write_timing_model $lib_file
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Placed engine
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
 write_timing_model $lib_file
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
-# ----------------------------------------------------------------------------
-# Clock tree arcs
-# ----------------------------------------------------------------------------
 # Before the tree is built the clock gate drives all 6,600 flops alone, and
 # the model's clock tree path came out at 19.5 ns, which the top took off
 # every output arc. The arcs are timed with ideal clocks, so the tree arcs

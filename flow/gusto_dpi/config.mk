@@ -73,9 +73,34 @@ export POST_GLOBAL_PLACE_TCL  = $(GUSTO_FLOW)/gusto_dpi/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(GUSTO_FLOW)/common/report_placed.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree and reports
+# Clock tree
 # ----------------------------------------------------------------------------
+# From the tree on, repair sees SS and FF in one session, so that hold is
+# fixed at FF. The engine's views there must come from its built tree, since
+# the placed views are timed with ideal clocks and hold no insertion delay.
+ENGINE_VIEWS  ?= $(ENGINE_RESULT)
+FAKERAM_LIBS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+ifeq ($(GUSTO_BOTH_CORNERS),1)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/gusto_engine_ss.lib $(FAKERAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/gusto_engine_ff.lib $(FAKERAM_LIBS)
+endif
+
+# The engine's mean insertion delay from its clock pin to its flops (ps),
+# measured on its global route. The top registers are delayed to match.
+export GUSTO_ENGINE_INSERTION = slow 525 fast 275
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(GUSTO_FLOW)/common/post_cts.tcl
-export PRE_FINAL_REPORT_TCL   = $(GUSTO_FLOW)/gusto_dpi/layer_rc.tcl
+export PRE_CTS_TCL            = $(GUSTO_FLOW)/gusto_dpi/pre_cts.tcl
+export POST_CTS_TCL           = $(GUSTO_FLOW)/gusto_dpi/post_cts.tcl
 export GUSTO_SDC              = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Route and reports
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(GUSTO_FLOW)/gusto_dpi/clock_report.tcl
+export PRE_FINAL_REPORT_TCL   = $(GUSTO_FLOW)/gusto_dpi/layer_rc.tcl

@@ -62,11 +62,14 @@ set keepout_y1   [expr {$core_bottom + 30.0}]
 set keepout_x2   [expr {$keepout_x1 + $keepout_size}]
 set keepout_y2   [expr {$keepout_y1 + $keepout_size}]
 
-set dbu [$block getDbUnitsPerMicron]
-set box [lmap value [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2] {
-  expr {int(round($value * $dbu))}
-}]
-lassign $box x1 y1 x2 y2
+# The box is widened to the next 10 nm outward, so that it covers the
+# keep-out's rounded coordinates as well as the exact ones.
+set dbu  [$block getDbUnitsPerMicron]
+set grid [expr {$dbu / 100}]
+set x1 [expr {int(floor($keepout_x1 * $dbu / $grid + 1e-6)) * $grid}]
+set y1 [expr {int(floor($keepout_y1 * $dbu / $grid + 1e-6)) * $grid}]
+set x2 [expr {int(ceil($keepout_x2 * $dbu / $grid - 1e-6)) * $grid}]
+set y2 [expr {int(ceil($keepout_y2 * $dbu / $grid - 1e-6)) * $grid}]
 
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 foreach layer_name {M1 M2 M3 M4} {
@@ -95,7 +98,8 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site $east_start $bottom $orient HORIZONTAL $east_sites $spacing
   }
 }
-utl::info FLW 944 [format "keep-out (%.2f, %.2f) to (%.2f, %.2f)" $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+utl::info FLW 944 [format "keep-out (%.3f, %.3f) to (%.3f, %.3f)" \
+  [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2]]
 
 # ----------------------------------------------------------------------------
 # Pins

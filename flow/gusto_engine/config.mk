@@ -17,7 +17,11 @@ export DESIGN_NICKNAME  = gusto_engine
 GUSTO_VERILOG ?= $(GUSTO_ROOT)/rtl/gusto_pkg.sv $(filter-out %/gusto_pkg.sv,$(sort $(wildcard $(GUSTO_ROOT)/rtl/*.sv)))
 
 export VERILOG_FILES      = $(GUSTO_VERILOG)
-export SDC_FILE           = $(GUSTO_FLOW)/gusto_engine/func.sdc
+export SDC_FILE           = $(GUSTO_FLOW)/gusto_engine/flow.sdc
+
+# The flow SDC reads the functional one, so the period that ABC maps for is
+# given here.
+export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_HDL_FRONTEND = slang
 export CORNER             = WC
 export ASAP7_USE_VT       = RVT SLVT
@@ -36,13 +40,16 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline holds the synthesized cells (A_cells = 5,452 um2, default ABC
-# script) and the macros (3 x 33.25 x 84.0 + 16.72 x 21.6 = 8,740 um2) at
-# 52% utilization: (5,452 + 8,740) / 0.52 = 27,292 um2. The engine stands
-# under the top's 20 um band, and two engines with the 36 um keep-out gap
-# span the top's core at 1.5 to 1:
-#   1.5 x (H + 20) = 2 x 27,292 / H + 36,  so H = 192.8 um and W = 141.6 um.
-# H is rounded to whole rows (0.27 um) and W to whole sites (0.054 um).
+# The outline holds the synthesized cells and the macros
+# (3 x 33.25 x 84.0 + 16.72 x 21.6 = 8,740 um2) at 52% utilization. The
+# engine stands under the top's 20 um band, and two engines with the 36 um
+# keep-out gap span the top's core at 1.5 to 1:
+#   1.5 x (H + 20) = 2 x A / H + 36,  with A = (A_cells + 8,740) / 0.52
+# The first synthesis gave A_cells = 5,452 um2, so H = 192.8 um and
+# W = 141.6 um, rounded to whole rows (0.27 um) and sites (0.054 um).
+# At RTL freeze synthesis gives 43,624 cells and A_cells = 5,253 um2. That
+# would give 191.4 x 140.6 um, under 1% smaller, so the outline is kept: its
+# core of 140.508 x 191.70 um holds the frozen cells and macros at 51.9%.
 ENGINE_WIDTH  ?= 141.588
 ENGINE_HEIGHT ?= 192.78
 export GUSTO_UTILIZATION = 0.52

@@ -39,6 +39,7 @@ bench:
 	signoff run signoff/gusto_dpi.toml --only lock,design,bench
 
 include tests/xsim/xsim.mk
+include tests/scan/scan.mk
 
 # ----------------------------------------------------------------------------
 # Physical flow

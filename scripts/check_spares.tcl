@@ -124,7 +124,8 @@ dict for {group cells} $groups {
     }
   }
 
-  # Every input of the group's gates and flop is on one of its own ties
+  # Every input of the group's gates and flop is on one of its own ties,
+  # except the flop's clock, which is on a clock net
   foreach inst $cells {
     if {$inst in $ties} continue
     foreach iterm [$inst getITerms] {
@@ -132,6 +133,13 @@ dict for {group cells} $groups {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
+          fault "clock pin $pin is not on a clock net"
+          incr untied
+        }
+        continue
+      }
       if {$net eq "NULL"} {
         set problem "input $pin is open"
       } elseif {$driver eq "NULL" || [$driver getInst] ni $ties} {

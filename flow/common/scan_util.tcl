@@ -124,6 +124,7 @@ proc fanout_flops {inst {levels 3}} {
 # synchronizer takes data from a flop of another clock and feeds only the
 # second stage, which tells it apart from held data that a handshake reads.
 proc scan_exclusion {inst} {
+  if {[string match spare_* [$inst getName]]} { return "spare flop" }
   if {[has_async_pin $inst]} { return "reset synchronizer" }
   set clock [clock_source $inst]
   set foreign 0
@@ -282,7 +283,22 @@ proc stitch_chain {block flops in_net out_load} {
   }
   set load [lindex $out_load 0]
   $load disconnect
-  $load connect $previous
+  if {![string match *dbBTerm* $load]} {
+    $load connect $previous
+    return
+  }
+
+  # A port whose tie had no output buffer gets one here, so that the
+  # chain's last flop drives no port directly
+  set base [string map {[ _ ] {}} [$load getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}_buffer]
+  set pin_box [$load getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${base}_buffered]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $load connect $port_net
 }
 
 proc scan_flops_on_clock {block clock_port} {

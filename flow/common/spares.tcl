@@ -16,8 +16,10 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Gates repeat in sets, one of each kind per set. NAND2 and OAI22 inputs go
 # to the group's TIEHI and every other input to its TIELO, so both ties carry
-# loads and every output rests at a known level. The flop's clock is on the
-# TIELO, so it joins no clock tree.
+# loads and every output rests at a known level. The flop's clock pin is on
+# the level's register clock before the tree is built, so the flop is a sink
+# of the frozen tree and a metal-only change can use it without touching
+# the tree. An unclocked flop would also leave check_setup unclean.
 set ::spare_gates {
   nand2 NAND2x1_ASAP7_75t_R  hi
   nor2  NOR2x1_ASAP7_75t_R   lo
@@ -73,6 +75,9 @@ proc spare_master_area {kind} {
 # ----------------------------------------------------------------------------
 set cell_area 0.0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    utl::error FLW 969 "the block already holds spare cells ([$inst getName])"
+  }
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -355,6 +360,27 @@ proc spare_add_cell {block name kind anchor_x anchor_y} {
   return $inst
 }
 
+# ----------------------------------------------------------------------------
+# Register clock
+# ----------------------------------------------------------------------------
+# The engine's registers hang below its root clock gate, and the top's core
+# registers on the core_clk port's net.
+set ::spare_clock_net NULL
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $level eq "gusto_engine"} {
+    set ::spare_clock_net [[$inst findITerm GCLK] getNet]
+  }
+}
+if {$level ne "gusto_engine"} {
+  set clock_port [$block findBTerm core_clk]
+  if {$clock_port ne "NULL"} {
+    set ::spare_clock_net [$clock_port getNet]
+  }
+}
+if {$::spare_clock_net eq "NULL"} {
+  utl::error FLW 964 "no register clock net found for the spare flops of $level"
+}
+
 proc spare_tie_inputs {inst net} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -373,6 +399,8 @@ proc spare_build_group {block group anchor_x anchor_y sets} {
   lassign $::spare_flop kind name tie
   set flop [spare_add_cell $block spare_${group}_$kind $kind $anchor_x $anchor_y]
   spare_tie_inputs $flop $net($tie)
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $::spare_clock_net
   lappend members $flop
 
   foreach {kind name} $::spare_ties {

@@ -92,11 +92,17 @@ export PRE_CTS_TCL            = $(GUSTO_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(GUSTO_FLOW)/common/post_cts.tcl
 export GUSTO_SDC              = $(SDC_FILE)
 
-# Flat timing across the top reads hold inside an engine a few ps worse than
-# the engine alone, so hold is repaired to 6 ps.
-export HOLD_SLACK_MARGIN      = 6
+# The first routed engine read 13 ps less setup slack and 11 ps less hold
+# slack than at global route, and flat timing across the top reads hold
+# inside an engine a few ps worse again. Setup is therefore repaired to
+# 20 ps and hold to 15 ps ahead of routing, and slew to 20% under the limit
+# after two placement buffers routed 7% over it.
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 15
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_ROUTE_TCL  = $(GUSTO_FLOW)/common/clock_figures.tcl
+

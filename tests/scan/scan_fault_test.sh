@@ -108,22 +108,26 @@ add si_swap gusto_engine "scan flops on no chain" \
   swap @2:300 @2:301 SI
 
 # One flop held in capture, which the trace cannot see
-add scan_enable gusto_engine "SHIFT FAIL gusto_engine 1 of 4" \
+add scan_enable gusto_engine "gusto_engine 1 of 4 chains" \
   tie @3:900 SE "1'b0"
 
 # Test-enable of the root clock gate low, so the gate follows the logic
-add clock_gate_test_enable gusto_engine "SHIFT FAIL gusto_engine 4 of 4" \
+add clock_gate_test_enable gusto_engine "gusto_engine 4 of 4 chains" \
   tie master:ICGx1_ASAP7_75t_R SE "1'b0"
 
 # Clock of one top flop cut
-add top_clock gusto_dpi "SHIFT FAIL gusto_dpi 1 of 12" \
+add top_clock gusto_dpi "gusto_dpi 1 of 12 chains" \
   tie @9:100 CLK "1'b0"
 
 # Scan inputs of the second engine crossed at the top
 add engine_inputs_crossed gusto_dpi "chain 4 reaches scan_out\[5\]" \
   cross u_engine1 scan_in
 
+# At most four runs at a time
 for fault in "${!level_of[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+    sleep 1
+  done
   run "$fault" "${level_of[$fault]}" &
   job[$fault]=$!
 done

@@ -1,0 +1,233 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_spares_faults.sh
+# Planted faults that the spare check must catch
+# ============================================================================
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+engine_odb=${SPARES_ENGINE_ODB:-$root/build/flow/gusto_engine/results/asap7/gusto_engine/base/3_place.odb}
+top_odb=${SPARES_TOP_ODB:-$root/build/flow/gusto_dpi/results/asap7/gusto_dpi/base/3_place.odb}
+check=$root/scripts/check_spares.tcl
+for odb in "$engine_odb" "$top_odb"; do
+  if [ ! -f "$odb" ]; then
+    echo "FAULT TEST FAIL: $odb is missing"
+    exit 1
+  fi
+done
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# ----------------------------------------------------------------------------
+# Planting
+# ----------------------------------------------------------------------------
+cat >"$work/plant.tcl" <<'EOF'
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set fault $::env(PLANT_FAULT)
+
+# The spares are freed of dont_touch, which blocks editing them
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+    $inst setDoNotTouch 0
+  }
+}
+
+proc centre {cells} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+
+proc remove_cells {block cells} {
+  foreach inst $cells {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+  }
+}
+
+switch $fault {
+  lone_group {
+    # The group that alone covers the points farthest from every other one,
+    # on a 2 um grid and leaving out points over the engines
+    set names [dict keys $groups]
+    set centres [lmap group $names { centre [dict get $groups $group] }]
+    set engines {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "gusto_engine"} { lappend engines [$inst getBBox] }
+    }
+    set core [$block getCoreArea]
+    set loss [dict create]
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x 2000} {
+      for {set y [$core yMin]} {$y <= [$core yMax]} {incr y 2000} {
+        set over 0
+        foreach box $engines {
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set over 1 }
+        }
+        if {$over} continue
+        set first Inf
+        set second Inf
+        set nearest ""
+        foreach group $names point $centres {
+          set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+          if {$distance < $first} {
+            set second $first
+            set first $distance
+            set nearest $group
+          } elseif {$distance < $second} {
+            set second $distance
+          }
+        }
+        if {![dict exists $loss $nearest] || $second > [dict get $loss $nearest]} {
+          dict set loss $nearest $second
+        }
+      }
+    }
+    set victim [lindex [lsort -real -decreasing -stride 2 -index 1 $loss] 0]
+    puts [format "removing group %s, which leaves a point %.2f um from the next group" \
+      $victim [expr {[dict get $loss $victim] / $dbu}]]
+    remove_cells $block [dict get $groups $victim]
+  }
+  low_area {
+    # One gate of each kind is kept in every group, so only the area falls
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_[A-Za-z0-9]+_[a-z0-9]+_([0-9]+)$} [$inst getName] -> copy] && $copy > 0} {
+        remove_cells $block [list $inst]
+      }
+    }
+  }
+  untied_input {
+    set nand [$block findInst spare_g01_nand2_0]
+    [$nand findITerm A] disconnect
+  }
+  foreign_input {
+    set nor [$block findInst spare_g02_nor2_0]
+    [$nor findITerm A] disconnect
+    [$nor findITerm A] connect [[[$block findInst spare_g03_tielo] findITerm L] getNet]
+  }
+  missing_kind {
+    remove_cells $block [lmap inst [dict get $groups g01] {
+      if {[string match XOR2* [[$inst getMaster] getName]]} { set inst } else { continue }
+    }]
+  }
+  skip_moved {
+    # Every group near the skip select gate moves 60 um towards the core's
+    # middle row
+    foreach inst [$block getInsts] {
+      if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
+        lassign [centre [list $inst]] gate_x gate_y
+      }
+    }
+    set core [$block getCoreArea]
+    set shift [expr {$gate_y > ([$core yMin] + [$core yMax]) / 2 ? -60000 : 60000}]
+    dict for {group cells} $groups {
+      lassign [centre $cells] x y
+      if {hypot($x - $gate_x, $y - $gate_y) > 15.0 * $dbu} continue
+      puts "moving group $group"
+      foreach inst $cells {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + $shift}]
+      }
+    }
+  }
+  no_spares {
+    dict for {group cells} $groups { remove_cells $block $cells }
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+write_db $::env(PLANT_OUTPUT)
+EOF
+
+plant() {
+  local fault=$1 source=$2
+  PLANT_FAULT=${fault#top_} PLANT_OUTPUT="$work/$fault.odb" \
+    openroad -no_init -exit -no_splash <(printf 'read_db %s\nsource %s\n' "$source" "$work/plant.tcl") \
+    >"$work/plant_$fault.log" 2>&1 || { echo "FAULT TEST FAIL: could not plant $fault"; cat "$work/plant_$fault.log"; exit 1; }
+}
+
+for fault in lone_group low_area untied_input foreign_input missing_kind skip_moved no_spares; do
+  plant $fault "$engine_odb"
+done
+plant top_lone_group "$top_odb"
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+# Each case runs in the background, four at a time, and leaves its verdict
+# in NAME.result. A clean case must end on SPARES PASS with exit 0, a fault
+# must end on SPARES FAIL with the expected reason and a non-zero exit.
+run_case() {
+  local name=$1 expect=$2 pattern=$3
+  shift 3
+  while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+    wait -n
+  done
+  (
+    env -u CHECK_ODB -u CHECK_ENGINE_ODB "$@" openroad -no_init -exit -no_splash "$check" >"$work/$name.log" 2>&1
+    status=$?
+    last=$(tail -n 1 "$work/$name.log")
+    if [ "$expect" = pass ]; then
+      if [ $status -eq 0 ] && [ "$last" = "SPARES PASS" ]; then
+        echo "PASSED  $name"
+      else
+        echo "MISSED  $name: a clean database gave '$last' (exit $status)"
+      fi
+    elif [ $status -eq 0 ]; then
+      echo "MISSED  $name: the check passed"
+    elif ! printf '%s\n' "$last" | grep -q -E -- "^SPARES FAIL: .*$pattern"; then
+      echo "MISSED  $name: last line '$last' does not match '$pattern'"
+    else
+      echo "CAUGHT  $name: $(grep -m1 -o -E -- "$pattern.*" "$work/$name.log" | cut -c1-100)"
+    fi >"$work/$name.result"
+  ) &
+}
+
+run_case engine_clean   pass ""                                CHECK_ODB="$engine_odb"
+run_case top_clean      pass ""                                CHECK_ODB="$top_odb" CHECK_ENGINE_ODB="$engine_odb"
+run_case lone_group     fail "worst distance .* is over"       CHECK_ODB="$work/lone_group.odb"
+run_case top_lone_group fail "worst distance .* is over"       CHECK_ODB="$work/top_lone_group.odb" CHECK_ENGINE_ODB="$engine_odb"
+run_case low_area       fail "spare share .* is below"         CHECK_ODB="$work/low_area.odb"
+run_case untied_input   fail "input spare_g01_nand2_0/A is open" CHECK_ODB="$work/untied_input.odb"
+run_case foreign_input  fail "input spare_g02_nor2_0/A is not on a tie cell of group g02" CHECK_ODB="$work/foreign_input.odb"
+run_case missing_kind   fail "group g01 lacks XOR2"            CHECK_ODB="$work/missing_kind.odb"
+run_case skip_moved     fail "skip select gate has [01] spare groups" CHECK_ODB="$work/skip_moved.odb"
+run_case no_spares      fail "no spare cells"                  CHECK_ODB="$work/no_spares.odb"
+run_case no_engine_odb  fail "without the engine database"     CHECK_ODB="$top_odb"
+run_case missing_odb    fail "is missing"                      CHECK_ODB="$work/absent.odb"
+run_case no_odb         fail "CHECK_ODB is not set"            CHECK_UNUSED=1
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+wait
+cases=13
+cat "$work"/*.result
+results=$(ls "$work"/*.result | wc -l)
+missed=$(cat "$work"/*.result | grep -c '^MISSED')
+if [ "$results" -ne $cases ]; then
+  echo "FAULT TEST FAIL: only $results of $cases cases gave a verdict"
+  exit 1
+fi
+if [ "$missed" -ne 0 ]; then
+  echo "FAULT TEST FAIL: $missed cases went wrong"
+  exit 1
+fi
+echo "FAULT TEST PASS"

@@ -30,7 +30,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" ENGINE_RESULT=$(ENGINE_RESULT)
 
 .PHONY: engine-synth engine-floorplan engine-gp engine-place engine-cts engine-grt engine-route engine-final engine-clock-report engine-abstract engine-abstract-gp engine-check
-.PHONY: top-synth top-floorplan top-gp top-place top-check
+.PHONY: top-synth top-floorplan top-gp top-place top-final top-check
 .PHONY: flow-ci floorplan-check floorplan-check-test pictures flow-clean
 
 # ----------------------------------------------------------------------------
@@ -103,6 +103,9 @@ top-gp: engine-abstract
 top-place: engine-abstract
 	$(ORFS_TOP) place
 
+top-final: engine-abstract
+	$(ORFS_TOP) GUSTO_BOTH_CORNERS=1 finish
+
 top-check: top-gp
 	$(ORFS_TOP) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/check_placed.tcl \
 	  RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=3_3_place_gp run
@@ -145,3 +148,47 @@ pictures:
 
 flow-clean:
 	rm -rf $(ENGINE_WORK) $(TOP_WORK)
+
+# ----------------------------------------------------------------------------
+# Routed layout checks
+# ----------------------------------------------------------------------------
+# Both read the parasitics that the sign-off run extracts, so they run after
+# it and before the next run empties its folder.
+SIGNOFF_OUT  := $(GUSTO_ROOT)/build/signoff
+LAYOUT_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) \
+                $(GUSTO_ROOT)/scripts/check_layout.tcl
+SPARES_CHECK  = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(GUSTO_ROOT)/scripts/check_spares.tcl
+
+.PHONY: layout-check layout-check-test spares-check spares-check-test
+
+layout-check:
+	status=0; \
+	for corner in SS FF; do \
+	  lib_corner=$$(tr A-Z a-z <<<$$corner); \
+	  CHECK_ODB=$(ENGINE_RESULT)/6_final.odb CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_engine/parasitics/$$corner.spef \
+	    $(LAYOUT_CHECK) || status=1; \
+	  CHECK_ODB=$(TOP_RESULT)/6_final.odb CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi/func.sdc \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_dpi/parasitics/$$corner.spef \
+	    ENGINE_LIB=$(ENGINE_RESULT)/gusto_engine_$$lib_corner.lib \
+	    $(LAYOUT_CHECK) || status=1; \
+	done; \
+	exit $$status
+
+layout-check-test:
+	LAYOUT_ENGINE_ODB=$(ENGINE_RESULT)/6_final.odb \
+	LAYOUT_ENGINE_SPEF=$(SIGNOFF_OUT)/gusto_engine/parasitics/SS.spef \
+	LAYOUT_TOP_ODB=$(TOP_RESULT)/6_final.odb \
+	LAYOUT_TOP_SPEF=$(SIGNOFF_OUT)/gusto_dpi/parasitics/SS.spef \
+	ENGINE_LIB=$(ENGINE_RESULT)/gusto_engine_ss.lib FLOW_HOME=$(FLOW_HOME) \
+	  $(GUSTO_ROOT)/tests/flow/check_layout_faults.sh
+
+spares-check:
+	CHECK_ODB=$(ENGINE_RESULT)/6_final.odb $(SPARES_CHECK)
+	CHECK_ODB=$(TOP_RESULT)/6_final.odb CHECK_ENGINE_ODB=$(ENGINE_RESULT)/6_final.odb $(SPARES_CHECK)
+
+spares-check-test:
+	SPARES_ENGINE_ODB=$(ENGINE_RESULT)/3_place.odb SPARES_TOP_ODB=$(TOP_RESULT)/3_place.odb \
+	  $(GUSTO_ROOT)/tests/flow/check_spares_faults.sh

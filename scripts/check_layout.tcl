@@ -54,12 +54,16 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
-# Taps, fillers and decaps carry no logic
-proc is_physical_only {master} {
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} { return 1 }
+# Fillers and decaps only fill the rows, and taps carry no logic either
+proc is_fill {master} {
   set name [$master getName]
-  return [expr {[string match -nocase *TAPCELL* $name] || [string match -nocase FILLER* $name] ||
+  return [expr {[$master getType] eq "CORE_SPACER" || [string match -nocase FILLER* $name] ||
                 [string match -nocase DECAP* $name]}]
+}
+
+proc is_physical_only {master} {
+  return [expr {[is_fill $master] || [$master getType] eq "CORE_WELLTAP" ||
+                [string match -nocase *TAPCELL* [$master getName]]}]
 }
 
 proc is_macro {master} {
@@ -126,10 +130,11 @@ part "SLVT share" {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# The floorplan target (52% of synthesized cells and macros) is judged on
-# the floorplan. Here the final figure is reported, and the cell density of
-# the core left free by macros and placement blockages is held to 80%, a
-# routability bound. The top counts each engine by its outline.
+# The starting utilization of 52% (synthesized cells and macros) is judged
+# on the floorplan, so the final figure is only reported here. The 80%
+# routability bound is held on the cell density of the core that macros and
+# placement blockages leave free, because the outlines of the two engines
+# alone cover 80% of the top's core.
 part "Utilization" {
   set density_limit 0.80
   set cell_area  0.0
@@ -138,9 +143,7 @@ part "Utilization" {
     set master [$inst getMaster]
     if {[is_macro $master]} {
       set macro_area [expr {$macro_area + [um2 [$inst getBBox]]}]
-    } elseif {![string match -nocase {FILLER*} [$master getName]] &&
-              ![string match -nocase {DECAP*} [$master getName]] &&
-              [$master getType] ne "CORE_SPACER"} {
+    } elseif {![is_fill $master]} {
       set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
@@ -153,6 +156,9 @@ part "Utilization" {
   set core_area [um2 $core]
   set free_area [expr {$core_area - $macro_area - $blocked_area}]
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  if {$free_area <= 0} {
+    error "macros and blockages cover the whole core"
+  }
   set density [expr {$cell_area / $free_area}]
   puts [format "  %-22s %10.1f um2" "core" $core_area]
   puts [format "  %-22s %10.1f um2" "standard cells" $cell_area]
@@ -168,8 +174,6 @@ part "Utilization" {
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------
-# The keep-out is found as the placement blockage of the top. The
-# obstructions that mark it on M1 to M4 are not counted.
 # Counts one shape on each keep-out layer that it touches
 proc count_shape {kind layer_names owner} {
   global counts examples keepout_layers
@@ -184,6 +188,8 @@ proc via_layers {via} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# The keep-out is found as the placement blockage of the top. The
+# obstructions that mark it on M1 to M4 are not counted.
 if {$level eq "gusto_dpi"} {
   part "Keep-out" {
     set keepout_layers {M1 M2 M3 M4}
@@ -229,7 +235,7 @@ if {$level eq "gusto_dpi"} {
       set path_shape [odb::dbWirePathShape]
       foreach net [$block getNets] {
         set wire [$net getWire]
-        if {$wire ne "NULL" && [overlaps [$wire getBBox] $x1 $y1 $x2 $y2]} {
+        if {$wire ne "NULL"} {
           $path_iterator begin $wire
           while {[$path_iterator getNextPath $path]} {
             while {[$path_iterator getNextShape $path_shape]} {
@@ -463,9 +469,11 @@ part "Clock skew and insertion delay" {
     error "the parasitic annotation report can't be read"
   }
   set missing {}
+  set section ""
   foreach line [split $annotation \n] {
     set driver [string trim $line]
-    if {$driver eq "" || [string match Found* $driver]} continue
+    if {[regexp {^Found \d+ (unannotated|partially)} $driver -> section]} continue
+    if {$driver eq "" || $section ne "unannotated"} continue
     set net NULL
     if {[regexp {^(.*)/([^/]+)$} $driver -> inst_name pin_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
       set iterm [$inst findITerm $pin_name]
@@ -482,62 +490,69 @@ part "Clock skew and insertion delay" {
     fault "the SPEF leaves [llength $missing] loaded nets and $partial partial nets without parasitics, such as [lindex $missing 0]"
   }
 
+  # Sinks of each clock. Clock gates and engines are found by instance,
+  # since the timer lists neither as a register.
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set master_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram7_* $master_name]} {
+      dict lappend sinks srams $pin
+    } elseif {$master_name ne "gusto_engine"} {
+      dict lappend sinks registers $pin
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      dict lappend sinks gates {*}[get_pins -quiet [$inst getName]/CLK]
+    } elseif {$master_name eq "gusto_engine"} {
+      dict lappend sinks engines {*}[get_pins -quiet [$inst getName]/clk]
+    }
+  }
+
   # Arrivals at the clock pins
   set rows {}
   set skews [dict create]
   set pin_lines {}
-  set register_total 0
+  set unclocked 0
   foreach clock [all_clocks] {
     set clock_name [get_property $clock name]
     set late  [dict create registers {} gates {} srams {} engines {}]
     set early [dict create registers {} gates {} srams {} engines {}]
-    foreach pin [all_registers -clock $clock_name -clock_pins] {
-      set master_name [get_property [get_cells -of_objects $pin] ref_name]
-      set group registers
-      if {[string match fakeram7_* $master_name]} {
-        set group srams
-      } elseif {$master_name eq "gusto_engine"} {
-        set group engines
-      } elseif {[string match ICG* $master_name]} {
-        set group gates
-      }
-      set late_arrival  [arrival $pin max]
-      set early_arrival [arrival $pin min]
-      if {$late_arrival eq "" || $early_arrival eq ""} continue
-      dict lappend late $group $late_arrival
-      dict lappend early $group $early_arrival
-      if {$group in {srams engines}} {
-        lappend pin_lines [format "  %-52s %8.1f %8.1f" [get_full_name $pin] $early_arrival $late_arrival]
-      }
-    }
-
-    # Engine clock pins at the top, in case the engine model is no register
-    if {$level eq "gusto_dpi" && ![llength [dict get $late engines]]} {
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "gusto_engine"} continue
-        foreach pin [get_pins -quiet [$inst getName]/clk] {
-          if {$clock_name ni [get_property [get_property $pin clocks] full_name]} continue
-          set late_arrival  [arrival $pin max]
-          set early_arrival [arrival $pin min]
-          if {$late_arrival eq ""} continue
-          dict lappend late engines $late_arrival
-          dict lappend early engines $early_arrival
+    dict for {group pins} $sinks {
+      foreach pin $pins {
+        if {$clock_name ni [get_property [get_property $pin clocks] full_name]} continue
+        set late_arrival  [arrival $pin max]
+        set early_arrival [arrival $pin min]
+        if {$late_arrival eq "" || $early_arrival eq ""} {
+          incr unclocked
+          continue
+        }
+        dict lappend late $group $late_arrival
+        dict lappend early $group $early_arrival
+        if {$group ne "registers"} {
           lappend pin_lines [format "  %-52s %8.1f %8.1f" [get_full_name $pin] $early_arrival $late_arrival]
         }
       }
     }
-
     foreach {group label} {registers "registers" gates "clock gates" srams "SRAM clock pins" engines "engine clock pins"} {
       if {![llength [dict get $late $group]]} continue
       lappend rows [list "$clock_name $label, late"  {*}[summary [dict get $late $group]]]
       lappend rows [list "$clock_name $label, early" {*}[summary [dict get $early $group]]]
     }
-    set registers [dict get $late registers]
-    if {[llength $registers]} {
-      incr register_total [llength $registers]
-      lassign [summary $registers] count minimum mean maximum spread
-      dict set skews $clock_name $spread
+    if {[llength [dict get $late registers]]} {
+      dict set skews $clock_name [lindex [summary [dict get $late registers]] end]
     }
+  }
+  set register_total 0
+  if {[dict exists $sinks registers]} {
+    foreach pin [dict get $sinks registers] {
+      incr register_total
+      if {![llength [get_property $pin clocks]]} { incr unclocked }
+    }
+  }
+  if {$unclocked} {
+    fault "$unclocked register clock pins have no clock arrival"
   }
 
   puts "\n  Clock insertion delay at $corner (ps)"
@@ -546,13 +561,13 @@ part "Clock skew and insertion delay" {
     puts [format "  %-40s %6d %8.1f %8.1f %8.1f %8.1f" {*}$row]
   }
   if {[llength $pin_lines]} {
-    puts [format "\n  %-52s %8s %8s" "Macro clock pin" Early Late]
+    puts [format "\n  %-52s %8s %8s" "Clock pin of a gate or macro" Early Late]
     puts [join $pin_lines \n]
   }
 
   puts ""
   if {$register_total == 0} {
-    fault "no register clock pin has a clock arrival"
+    fault "no register clock pins found"
   } else {
     dict for {clock_name spread} $skews {
       puts [format "  skew %-12s %8.1f ps  (limit %.1f ps)" $clock_name $spread $skew_limit]

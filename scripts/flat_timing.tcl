@@ -24,6 +24,12 @@ proc capture {script} {
   return $text
 }
 
+proc step {name} {
+  puts [format "flat %s %s: %s at %.1f s" $::corner $::mode $name \
+    [expr {([clock milliseconds] - $::session_start) / 1000.0}]]
+  flush stdout
+}
+
 proc count_of {text pattern} {
   if {[regexp $pattern $text -> count]} { return $count }
   return 0
@@ -35,11 +41,9 @@ proc in_ps {seconds} {
 
 proc loaded {name} {
   set pin [sta::find_pin $name]
-  if {$pin ne "NULL"} {
-    set net [$pin net]
-  } else {
-    set net [sta::find_net $name]
-  }
+  set net NULL
+  if {$pin ne "NULL"} { set net [$pin net] }
+  if {$net eq "NULL"} { set net [sta::find_net $name] }
   if {$net eq "NULL"} { return 0 }
   set pins [$net connected_pin_iterator]
   set found 0
@@ -60,6 +64,7 @@ set status [catch {
   set top_netlist    $::env(FLAT_TOP_NETLIST)
   set sdc_file       $::env(FLAT_SDC)
   set parasitics     [expr {$::env(FLAT_PARASITICS) eq "1"}]
+  if {$corner ni {SS FF}} { error "unknown corner $corner" }
   require_file $engine_netlist "engine netlist"
   require_file $top_netlist "top netlist"
   require_file $sdc_file "SDC"
@@ -81,6 +86,7 @@ set status [catch {
   } else {
     puts $report "Parasitics      none (development run)"
   }
+  puts $report "SRAM macros     typical view only, derated by 10% in the SDC"
 
   # --------------------------------------------------------------------------
   # Liberty
@@ -120,7 +126,7 @@ set status [catch {
     close $file
     set dropped [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
     if {!$dropped} { error "no clock gate condition found in $original" }
-    set copy $work_dir/liberty/[file tail $original]
+    set copy $work_dir/liberty_${corner}_${mode}/[file tail $original]
     file mkdir [file dirname $copy]
     set file [open $copy w]
     puts -nonewline $file $text
@@ -130,6 +136,7 @@ set status [catch {
   }
   lappend libraries $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_128x64.lib
 
+  step "reading Liberty"
   foreach library $libraries {
     require_file $library "Liberty"
     read_liberty $library
@@ -142,6 +149,7 @@ set status [catch {
   # --------------------------------------------------------------------------
   # Netlists
   # --------------------------------------------------------------------------
+  step "linking"
   read_verilog $engine_netlist
   read_verilog $top_netlist
   set link_log [capture { link_design gusto_dpi }]
@@ -151,11 +159,16 @@ set status [catch {
   # only. Boxes without connections are physical cells and do no harm.
   set black_boxes {}
   set leaf_count 0
+  set sram_count 0
   set iterator [sta::leaf_instance_iterator]
   while {[$iterator has_next]} {
     set instance [$iterator next]
     incr leaf_count
-    if {[$instance liberty_cell] ne "NULL"} continue
+    set cell [$instance liberty_cell]
+    if {$cell ne "NULL"} {
+      if {[string match fakeram7_* [$cell name]]} { incr sram_count }
+      continue
+    }
     set pins [$instance pin_iterator]
     while {[$pins has_next]} {
       if {[[$pins next] net] ne "NULL"} {
@@ -167,6 +180,7 @@ set status [catch {
   }
   $iterator finish
   record cells $leaf_count
+  record srams $sram_count
   if {[llength $black_boxes]} {
     error "link left [llength $black_boxes] connected black boxes, first [lrange $black_boxes 0 4]"
   }
@@ -174,12 +188,17 @@ set status [catch {
     if {[get_cells -quiet $engine] eq ""} { error "no instance $engine in the top netlist" }
   }
 
+  # The SDC derates the SRAMs through their Liberty cells, and finds none
+  # without complaint if their views are missing
+  if {$sram_count != 8} { error "$sram_count SRAM macros linked, 8 expected" }
+
   # --------------------------------------------------------------------------
   # Parasitics
   # --------------------------------------------------------------------------
   set unannotated 0
   set partial 0
   if {$parasitics} {
+    step "reading parasitics"
     read_spef $top_spef
     foreach engine {u_engine0 u_engine1} {
       read_spef -path $engine $engine_spef
@@ -193,15 +212,16 @@ set status [catch {
 
     # Drivers without a load (clock tree dummy loads, unread SRAM outputs,
     # unused inputs) get no parasitics and are not counted
-    set block [lindex [split [lindex [split $annotation \n] 0] \n] 0]
-    regexp {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> block
-    foreach driver [split [string trim $block] \n] {
-      set driver [string trim $driver]
-      if {$driver eq ""} continue
-      if {[loaded $driver]} { incr unannotated }
+    set drivers {}
+    set inside 0
+    foreach line [split $annotation \n] {
+      if {[string match "Found * partially unannotated drivers." $line]} break
+      if {$inside && [string trim $line] ne ""} { lappend drivers [string trim $line] }
+      if {[string match "Found * unannotated drivers." $line]} { set inside 1 }
     }
-    if {$listed > 0 && $unannotated == 0 && [string trim $block] eq ""} {
-      error "unreadable list of unannotated drivers"
+    if {[llength $drivers] != $listed} { error "unreadable list of unannotated drivers" }
+    foreach driver $drivers {
+      if {[loaded $driver]} { incr unannotated }
     }
   }
   record unannotated $unannotated
@@ -212,6 +232,7 @@ set status [catch {
   # --------------------------------------------------------------------------
   # The netlists carry built clock trees, so latencies are propagated and
   # the port budgets count from the registers' mean arrival.
+  step "reading constraints"
   set ::clock_tree_built 1
   source $sdc_file
   set_propagated_clock [all_clocks]
@@ -220,6 +241,7 @@ set status [catch {
   # --------------------------------------------------------------------------
   # Coverage of the constraints
   # --------------------------------------------------------------------------
+  step "checking constraints"
   set checks [capture { check_setup -verbose }]
   puts $report "check_setup"
   puts $report $checks
@@ -236,6 +258,7 @@ set status [catch {
   set sides [expr {$corner eq "SS" ? {max min} : {min}}]
   foreach side $sides {
     set name [dict get {max setup min hold} $side]
+    step "timing $name"
     set worst [sta::worst_slack_cmd $side]
     if {$worst > 1e-3} { error "no $name paths were timed" }
     record ${name}_wns [in_ps $worst]
@@ -246,12 +269,13 @@ set status [catch {
     }]
   }
   close $report
+  step "done"
 
 } message]
 
 if {$status} {
   record error [string map {\n " "} $message]
 }
-record seconds [expr {([clock milliseconds] - $session_start) / 1000.0}]
+record seconds [format %.0f [expr {([clock milliseconds] - $session_start) / 1000.0}]]
 close $summary
 exit $status

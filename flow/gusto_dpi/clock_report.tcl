@@ -51,6 +51,9 @@ foreach engine [get_cells -filter "ref_name == gusto_engine"] {
 if {[llength $engine_flops] == 0} {
   error "no gusto_engine instance"
 }
+set engine_mean [dict map {corner value} [lindex $engine_flops 0] {
+  expr {[tcl::mathop::+ {*}[lmap flops $engine_flops {dict get $flops $corner}]] / [llength $engine_flops]}
+}]
 
 # ----------------------------------------------------------------------------
 # Port registers
@@ -59,7 +62,43 @@ if {[llength $engine_flops] == 0} {
 # outnumber the top's, so each port register is measured against both.
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  dict set clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+
+# Registers reached from the port through logic, forward from an input and
+# backward from an output
+proc port_registers {bterm clock_pins} {
+  set found {}
+  set seen [dict create]
+  set pending [list [$bterm getNet]]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {$forward} {
+      set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    } else {
+      set driver [$net getFirstOutput]
+      set iterms [expr {$driver eq "NULL" ? {} : [list $driver]}]
+    }
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[dict exists $clock_pins [$inst getName]]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] in {POWER GROUND}} continue
+        if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
 }
 
 set port_groups {
@@ -68,14 +107,12 @@ set port_groups {
 }
 puts "\nPort registers, furthest from the mean (ps)"
 dict for {clock patterns} $port_groups {
-  set inputs  [get_ports -quiet $patterns -filter "direction == input"]
-  set outputs [get_ports -quiet $patterns -filter "direction == output"]
   set registers {}
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                      [all_fanin -to $outputs -startpoints_only -flat]] {
-    set cell [get_full_name [get_cells -quiet -of_objects $pin]]
-    if {[dict exists $clock_pins $cell]} {
-      lappend registers $cell
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend registers {*}[port_registers $bterm $clock_pins]
+      }
     }
   }
   set registers [lsort -unique $registers]
@@ -90,7 +127,7 @@ dict for {clock patterns} $port_groups {
       set off_top [expr {$value - [dict get $means $clock $corner]}]
       set off_engine 0.0
       if {$clock eq "core_clk"} {
-        set off_engine [expr {$value - [dict get [lindex $engine_flops 0] $corner]}]
+        set off_engine [expr {$value - [dict get $engine_mean $corner]}]
       }
       foreach {key off} [list top $off_top engine $off_engine] {
         if {![dict exists $worst $corner $key] || abs($off) > abs([lindex [dict get $worst $corner $key] 0])} {
@@ -111,16 +148,26 @@ dict for {clock patterns} $port_groups {
 # ----------------------------------------------------------------------------
 # Clock pin slew
 # ----------------------------------------------------------------------------
+# Sign-off's limit is 60 ps at the typical corner
 set slew_worst 0.0
 set slew_pin {}
+set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
+  if {$slew > 60.0} {
+    lappend slow_pins [list $slew [get_full_name $pin]]
+  }
   if {$slew > $slew_worst} {
     set slew_worst $slew
     set slew_pin [get_full_name $pin]
   }
 }
-puts [format "\nWorst clock pin slew (ps): %.1f at %s" $slew_worst $slew_pin]
+puts [format "\nWorst clock pin slew (ps): %.1f at %s, %d pins above 60" $slew_worst $slew_pin [llength $slow_pins]]
+foreach entry [lrange [lsort -real -decreasing -index 0 $slow_pins] 0 4] {
+  lassign $entry slew name
+  set net [get_nets -of_objects [get_pins $name]]
+  puts [format "  %6.1f  %s  on %s (%d pins)" $slew $name [get_full_name $net] [llength [get_pins -of_objects $net]]]
+}
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -89,7 +89,7 @@ endif
 
 # The engine's mean insertion delay from its clock pin to its flops (ps),
 # measured on its global route. The top registers are delayed to match.
-export GUSTO_ENGINE_INSERTION = slow 525 fast 275
+export GUSTO_ENGINE_INSERTION = slow 525 fast 275 typical 365
 
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -31,17 +31,31 @@ if {$core_top - $engine_y - $engine_height < $band} {
   utl::error FLW 942 "engines of $engine_height um leave less than the $band um band"
 }
 
-set x [expr {$core_right - ([llength $engines] - 1) * $engine_width}]
-foreach engine $engines {
-  set location [list $x $engine_y]
-  if {$engine eq [lindex $engines 0]} {
-    set location [list $core_left $engine_y]
-  } else {
-    set x [expr {$x + $engine_width}]
-  }
-  # Placed by database units, since place_macro snaps engine 1 past the core
+# The engine pins lie on M5 tracks counted from the engine's own origin, so
+# every engine stands a whole number of M5 pitches from engine 0. Otherwise
+# the router finds no access point on engine 1. The east engines move west
+# by less than one pitch for that.
+set dbu       [$block getDbUnitsPerMicron]
+set m5_pitch  [[[ord::get_db_tech] findLayer M5] getPitch]
+set width_dbu [expr {int(round($engine_width * $dbu))}]
+set x0        [expr {int(round($core_left * $dbu))}]
+set y0        [expr {int(round($engine_y * $dbu))}]
+
+# East engines placed from the core's east edge westward
+set locations [list [list $x0 $y0]]
+set x [expr {int(round($core_right * $dbu))}]
+set east {}
+foreach engine [lrange $engines 1 end] {
+  set x [expr {$x - $width_dbu}]
+  set x [expr {$x0 + (($x - $x0) / $m5_pitch) * $m5_pitch}]
+  set east [linsert $east 0 [list $x $y0]]
+}
+lappend locations {*}$east
+
+# Placed by database units, since place_macro snaps engine 1 past the core
+foreach engine $engines location $locations {
   $engine setOrient R0
-  $engine setLocation {*}[lmap value $location {expr {int(round($value * [$block getDbUnitsPerMicron]))}}]
+  $engine setLocation {*}$location
   $engine setPlacementStatus FIRM
 }
 set gap [expr {[macro_left [lindex $engines 1]] - [macro_right [lindex $engines 0]]}]
@@ -64,7 +78,6 @@ set keepout_y2   [expr {$keepout_y1 + $keepout_size}]
 
 # The box is widened to the next 10 nm outward, so that it covers the
 # keep-out's rounded coordinates as well as the exact ones.
-set dbu  [$block getDbUnitsPerMicron]
 set grid [expr {$dbu / 100}]
 set x1 [expr {int(floor($keepout_x1 * $dbu / $grid + 1e-6)) * $grid}]
 set y1 [expr {int(floor($keepout_y1 * $dbu / $grid + 1e-6)) * $grid}]

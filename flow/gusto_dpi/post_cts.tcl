@@ -46,6 +46,7 @@ proc location_of {inst} {
 # Latency in ps at each corner, midway between early and late
 proc pin_latency {pin_name clock} {
   set pin [get_pins $pin_name]
+  sta::worst_slack_cmd max
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $found $clock]} {
     error "$pin_name is not reached by $clock"
@@ -145,6 +146,41 @@ while {$target - [dict get $registers slow] > max($step / 2.0, 5.0)} {
   set registers $later
 }
 
+# The last buffer stays only if it brings both corners closer to the engine
+proc latency_error {engine registers} {
+  set worst 0.0
+  dict for {corner value} $registers {
+    set wanted [expr {[dict get $engine $corner] + [dict get $::env(GUSTO_ENGINE_INSERTION) $corner]}]
+    set worst [expr {max($worst, abs($value - $wanted))}]
+  }
+  return $worst
+}
+
+if {$stages > 0} {
+  set engine [engine_latency]
+  set with_last [latency_error $engine $registers]
+  set last [$block findInst core_clk_delay_[expr {$stages - 1}]]
+  set last_output [[$last findITerm Y] getNet]
+  set last_input  [[$last findITerm A] getNet]
+  foreach load $tree_loads {
+    $load disconnect
+    $load connect $last_input
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $last_output
+  estimate_parasitics -placement
+  set without_last [register_latency core_clk]
+  if {[latency_error $engine $without_last] < $with_last} {
+    incr stages -1
+    set registers $without_last
+  } else {
+    add_buffer $delay_master core_clk_delay_[expr {$stages - 1}] \
+      [expr {$tree_x - 1.0 - 0.4 * ($stages - 1)}] $tree_y $last_input $tree_loads
+    estimate_parasitics -placement
+    set registers [register_latency core_clk]
+  }
+}
+
 set engine [engine_latency]
 puts "$stages delay buffers of $delay_master"
 latency_line "engine pins (ps)"                $engine
@@ -160,7 +196,14 @@ latency_line "fabric_clk registers"            [register_latency fabric_clk]
 # only now, so the SDC is read again before timing repair.
 read_sdc $::env(GUSTO_SDC)
 repair_timing_helper -setup
+
+# The port paths see the 5% derates on the whole delayed tree, so the inputs
+# need hold delay. The RVT delay cells, barred with the other xp67 cells,
+# are freed for hold repair alone to keep the buffer count down.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -48,6 +48,17 @@ include tests/scan/scan.mk
 include flow/flow.mk
 
 # ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+.PHONY: flat-timing flat-timing-test
+
+flat-timing:
+	bash scripts/flat_timing.sh
+
+flat-timing-test:
+	bash tests/flow/flat_timing_faults.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 

@@ -40,6 +40,17 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 | 8   | 7731c9b     | gusto_engine | global route    | +0.87   | 0       | +6.0 ps  | 0        | not run  | 49,321    |                   |
 |     |             |              |                 |         |         | at FF    |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 9   | 7731c9b     | gusto_engine | detailed route, | -12.39  | -36.6   | -5.2 ps  | 0        | 0        |           | 6,146.7           |
+|     | (6d3e0ad    |              | GDS, sign-off   |         |         | at FF    |          |          |           |                   |
+|     | flow)       |              | timing          |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 10  | 7731c9b     | gusto_engine | detailed route  | not run | not run | not run  | not run  | not run  |           |                   |
+|     | (work tree) |              | ECO, crashed    |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 11  | 7731c9b     | gusto_engine | detailed route, | -4.68   | -12.7   | 2 end-   | 0        | 0        | 47,104    | 6,504             |
+|     | (ff86164    |              | GDS             |         |         | points   |          |          |           |                   |
+|     | flow)       |              |                 |         |         | miss     |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -48,6 +59,9 @@ The records below give the cause and the decision of each run.
   levels beside it.
 * Run 7: Run record: first clock tree (stopped).
 * Run 8: Run record: engine clock tree to global route.
+* Runs 9 to 11: Run record: routed engine. Run 9's figures are the sign-off command's timing
+  check; run 11's are the flow's final report with one extraction, and its cell area is the
+  flow's design area less the macros.
 
 2 Function runs
 ===============

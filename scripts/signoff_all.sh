@@ -43,7 +43,7 @@ step signoff_top signoff run signoff/gusto_dpi.toml -j "$THREADS"
 # ----------------------------------------------------------------------------
 step layout_check make layout-check FLOW_THREADS="$THREADS"
 step scan_sim make scan-sim
-step flat_timing bash scripts/flat_timing.sh
+step flat_timing make flat-timing
 step xsim make xsim
 
 # ----------------------------------------------------------------------------

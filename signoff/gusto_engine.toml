@@ -50,3 +50,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The engine field of an event (bits 59:58) is filled in by the top's merge,
+# and the type codes 1 to 3 leave bits 63:62 at zero.
+[[allow]]
+what = "constant_output"
+names = ["ev_data[58]", "ev_data[59]", "ev_data[62]", "ev_data[63]"]
+reason = "event bits that the engine leaves at zero: the top writes the engine number, and every type code is below 4"
+
+# Register accesses are whole words, so the byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration accesses are 32-bit words, so the two byte-offset bits are not decoded"

@@ -49,7 +49,8 @@ switch $fault {
   }
   supply_pin {
     foreach inst [$block getInsts] {
-      if {[string match NAND2* [[$inst getMaster] getName]]} {
+      # spares are dont_touch, so a logic NAND2 is taken
+      if {[string match NAND2* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         [$inst findITerm VDD] disconnect
         break
       }

@@ -47,9 +47,9 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 | 10  | 7731c9b     | gusto_engine | detailed route  | not run | not run | not run  | not run  | not run  |           |                   |
 |     | (work tree) |              | ECO, crashed    |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
-| 11  | 7731c9b     | gusto_engine | detailed route, | -4.68   | -12.7   | 2 end-   | 0        | 0        | 47,104    | 6,504             |
-|     | (ff86164    |              | GDS             |         |         | points   |          |          |           |                   |
-|     | flow)       |              |                 |         |         | miss     |          |          |           |                   |
+| 11  | 7731c9b     | gusto_engine | detailed route, | -4.68   | -12.7   | +0.37 ps | 0        | 0        | 47,104    | 6,504             |
+|     | (ff86164    |              | GDS, sign-off   |         |         |          |          |          |           |                   |
+|     | flow)       |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
@@ -60,8 +60,7 @@ The records below give the cause and the decision of each run.
 * Run 7: Run record: first clock tree (stopped).
 * Run 8: Run record: engine clock tree to global route.
 * Runs 9 to 11: Run record: routed engine. Run 9's figures are the sign-off command's timing
-  check; run 11's are the flow's final report with one extraction, and its cell area is the
-  flow's design area less the macros.
+  check, as are run 11's; run 11's cell area is the flow's design area less the macros.
 
 2 Function runs
 ===============

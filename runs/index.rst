@@ -51,6 +51,10 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | (ff86164    |              | GDS, sign-off   |         |         |          |          |          |           |                   |
 |     | flow)       |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 12  | 7731c9b     | gusto_dpi    | detailed route, | +26.8   | 0       | -3.5 ps  | 0        | 0        | 5,250     |                   |
+|     | (6b9b4a0    |              | GDS without     |         |         | at FF    |          |          | (placed)  |                   |
+|     | flow)       |              | engine layout   |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -61,6 +65,7 @@ The records below give the cause and the decision of each run.
 * Run 8: Run record: engine clock tree to global route.
 * Runs 9 to 11: Run record: routed engine. Run 9's figures are the sign-off command's timing
   check, as are run 11's; run 11's cell area is the flow's design area less the macros.
+* Run 12: Run record: routed top. Its figures are the flow's own, one corner a session.
 
 2 Function runs
 ===============

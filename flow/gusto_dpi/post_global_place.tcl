@@ -30,3 +30,8 @@ utl::info FLW 922 "removed [remove_unloaded_ties $block] unused tie cells"
 
 # Buffers from timing-driven placement join the supplies here
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source $::env(GUSTO_FLOW)/common/spares.tcl

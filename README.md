@@ -17,8 +17,9 @@ placed top is in `runs/gusto_dpi_placed.png`.
 ## Targets and results
 
 The design is **not signed off**. The engine is routed to GDS and judged by the sign-off command
-(run 11), where setup at SS misses by 4.7 ps at 3 endpoints. The top is placed only; its
-clock tree, routing and sign-off are not done, so flat timing has not run. The RTL is frozen at
+(run 11), where setup at SS misses by 4.7 ps at 3 endpoints. The top was routed to GDS once
+without the engine's layout (run 12, router DRC 0, hold -3.5 ps at FF, three clock pins over the
+slew limit); its sign-off and flat timing have not run. The RTL is frozen at
 commit 7731c9b (see below). The table gives each target of the specification against the latest
 measurement and the run that made it.
 

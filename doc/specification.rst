@@ -12,7 +12,7 @@ bytes show that no pattern can complete inside it is skipped, so most repeated t
 a second time. Matches and requests for software help leave the slice as 64-bit events.
 
 The slice is built in ASAP7 with OpenROAD-flow-scripts. It runs at 900 MHz and, with its two
-engines, holds 8 SRAM macros and about 91,500 cells (section 9). What is seen at the ports and
+engines, holds 8 SRAM macros and about 92,000 cells (section 1.1). What is seen at the ports and
 registers is given in the Interface Specification. The clock, reset, power and pin data needed by the chip are
 given in the Integration Notes.
 
@@ -29,6 +29,11 @@ from the first synthesis, which gave about 48,500 cells for each engine with the
 ABC script and about 4,400 in the top. Two engines (about 101,000 cells) come nearest the
 requirements' target of 50,000 cells, and three would give about 150,000. The design also builds
 with three engines, which carry 12 macros instead of 8.
+
+The requirements give the cell figures as estimates and accept two engines. The planned size is
+therefore corrected to the measured one, about 92,000 cells over both levels (two engines of
+about 43,600 cells and a top of about 4,700), with 8 SRAM macros. No function is cut or added to
+move it.
 
 1.2 Throughput
 --------------
@@ -275,94 +280,101 @@ its own address and data, or not at all.
 5.1 Outline
 -----------
 
-The engine's outline is derived first, from its synthesized cells and its macros at 52%
-utilization. The areas are listed below.
+The top's core holds the synthesized cells and the macros of both levels at the starting
+utilization of 52%. The engines carry the keep-out inside their own outlines and stand flush side
+by side, so the top's core is exactly two engines wide, and the band of top logic above them is
+what the 1.5 to 1 rectangle leaves. The areas at RTL freeze are listed below.
 
-+----------------------------------------------+------------+
-| Item                                         | Area (um2) |
-+==============================================+============+
-| Cells, synthesis of an earlier RTL with the  | 5,452      |
-| default ABC script                           |            |
-+----------------------------------------------+------------+
-| Macros, 3 x 33.25 x 84.0 + 16.72 x 21.6      | 8,740      |
-+----------------------------------------------+------------+
-| Engine at 52%, (5,452 + 8,740) / 0.52        | 27,292     |
-+----------------------------------------------+------------+
++----------------------------------------------------+------------+
+| Item                                               | Area (um2) |
++====================================================+============+
+| Engine cells, synthesis at RTL freeze              | 5,253      |
++----------------------------------------------------+------------+
+| Engine macros, 3 x 33.25 x 84.0 + 16.72 x 21.6     | 8,740      |
++----------------------------------------------------+------------+
+| Top cells, synthesis at RTL freeze                 | about 650  |
++----------------------------------------------------+------------+
+| Both levels, 2 x (5,253 + 8,740) + 650             | 28,636     |
++----------------------------------------------------+------------+
+| Top core at 52%, 28,636 / 0.52                     | 55,070     |
++----------------------------------------------------+------------+
 
-The engine stands under the top's 20 um band, and two engines with a 36 um gap for the keep-out
-span the top's core at 1.5 to 1. For an engine of height H this gives
+Each engine holds its own cells and macros at about 60%, so that its standard cells take under
+half of the area that its macros leave free. With the keep-out the engine's core needs
+(5,253 + 8,740) / 0.60 + 900 = 24,222 um2. The engine's width W must be a multiple of 0.432 um,
+which is whole sites (0.054 um) and whole M5 pitches (0.048 um), so that engine 1, abutting
+engine 0, finds its pins on the same tracks. The die is (2 W + 4.32) x (H + 4.32) um at 1.5 to 1,
+with 2.16 um margins and a core of height H in whole rows (0.27 um).
 
-   1.5 x (H + 20) = 2 x 27,292 / H + 36
+W = 334 x 0.432 = 144.288 um gives a core 288.576 um wide, a die 292.896 um wide and a core of
+190.89 um (707 rows). The engine's core of 24,222 um2 over 143.208 um needs 169.14 um, so the
+engine is 630 rows, 170.1 um, high, and the band above it is 20.79 um. The outlines are listed
+below.
 
-so H = 192.8 um and W = 27,292 / H = 141.6 um. H is rounded to whole rows (0.27 um) and W to
-whole sites (0.054 um), which gives 141.588 x 192.78 um. The top's core is 2 x 141.588 + 36 =
-319.18 um wide at least. Engine 1 stands flush with the core's east edge and a whole number of M5
-pitches (0.048 um) from engine 0, because the engines' pins lie on M5 tracks from their own
-origins, and the width is whole sites. The first width that meets both is 319.572 um, which
-widens the gap to 36.40 um. The height is an engine plus a band of 20.25 um (whole rows), or
-213.03 um. The die of 323.514 x 217.35 um leaves 2.16 um around the core, and 1.782 um on its east
-side. The outlines and the utilization of the placement run of
-commit 4cc92fa are listed below.
++----------+--------------------------------+-----------------------------------------------------+
+| Level    | Outline (um)                   | Utilization at the floorplan                        |
++==========+================================+=====================================================+
+| Engine   | 144.288 x 170.1, core inset    | 60.0% of the core less the keep-out                 |
+|          | 0.54                           |                                                     |
++----------+--------------------------------+-----------------------------------------------------+
+| Top      | die 292.896 x 195.21 (57,176   | 52.0%, counting the cells and macros of both levels |
+|          | um2, 1.50 to 1), core 288.576  |                                                     |
+|          | x 190.89                       |                                                     |
++----------+--------------------------------+-----------------------------------------------------+
 
-+----------+----------------------------+------------------------------------------------------+
-| Level    | Outline (um)               | Utilization                                          |
-+==========+============================+======================================================+
-| Engine   | 141.588 x 192.78           | 54.0%, counting cells, taps and macros over the core |
-+----------+----------------------------+------------------------------------------------------+
-| Top      | 319.572 x 213.03 (core),   | 43.8%, counting the engines' cells and macros. 81.4% |
-|          | 1.498 to 1                 | when each engine's whole outline counts as a macro.  |
-+----------+----------------------------+------------------------------------------------------+
+5.2 Band
+--------
 
-5.2 Utilization
----------------
-
-The plan sets the top's utilization, counting the cells of both levels and all macros, at 52%.
-That rule and 52% inside each engine cannot both hold. At 52% the two engines alone would fill the
-whole core and leave no room for the band and the gap. A top at 52% would force an engine 174 um
-high, below the 184 um that a history bank over the automaton table needs (a 4 um inset, two
-84 um macros and the 12 um band for the input buffer). The engines are therefore kept at 52%, and
-the top's core follows from the geometry above. The top's utilization stays an open item.
+The band carries the top's own cells, about 920 um2 after routing in the first full pass, and
+every bus between the top and the engines. Its 20.79 um hold 577 M2, 433 M4 and 260 M6 tracks
+east to west. The widest cut, at the joint between the engines, is crossed by engine 1's beats
+(153 signals), engine 0's events (66 signals) and one engine's configuration bus (about 75
+signals), about 300 tracks or a quarter of those in the band. The ``s_axis_`` pins (163) stand on
+M4 on the west edge beside the band, two tracks apart, and the ``ev_`` pins on the east edge.
 
 5.3 Top placement
 -----------------
 
 Pins are placed on three sides: ingress on the west, events on the east, and AHB-Lite, clocks,
-resets and scan on the north. The 20.25 um band along the north edge holds the top logic. The
-ingress registers sit at its west end, the AHB slave and the crossing at its middle under the
-north pins, and the event merge and output registers at its east end. The engines block M1 to M7
-below the band, so the ``s_axis_`` and ``ev_`` pins are placed beside the band.
+resets and scan on the north. The ingress registers sit at the band's west end, the AHB slave and
+the crossing at its middle under the north pins, and the event merge and output registers at its
+east end. The engines block M1 to M7 below the band, so the ``s_axis_`` and ``ev_`` pins are placed
+beside the band. Engine 0 stands against the west edge and engine 1 against the east edge, both on
+the south edge with their pins facing the band.
 
-Engine 0 stands against the west edge and engine 1 against the east edge, both on the south edge
-with their pins facing the band. The gap between them holds the keep-out and top logic.
-
-The keep-out is 30 x 30 um at (146.94, 32.16) to (176.95, 62.16) um from the lower-left corner of
-the die, centered in the gap and rounded outward to the manufacturing grid. It lies in the gap, in the south half and off the core's center, and is left for the
-chip's thermal sensor and process monitor. It has a placement blockage and routing blockages on
-M1 to M4, power rails included, and the rows are cut around it.
+The keep-out is 30 x 30 um, 10 um inside each engine's south-west corner. In the top it lies at
+(12.16, 12.16) to (42.16, 42.16) um from the lower-left corner of the die in engine 0 and at
+(156.45, 12.16) to (186.45, 42.16) um in engine 1, both in the south half and off the core's
+center. The chip places its thermal sensor and process monitor in engine 0's. Each has a
+placement blockage and routing blockages on M1 to M4, power rails included, and the rows are cut
+around it.
 
 5.4 Engine placement
 --------------------
 
-The back end takes the west part of the engine and the decoder the east part. History bank 0 (MY,
-pins east) stands 4 um inside the west edge in the north half, under a 12 um band kept for the
-input buffer. Bank 1 (R0, pins west) faces it across an 18.5 um channel, and the copy unit sits in
-the channel between their pin edges. The automaton table (MY, pins east) stands under bank 0, 4 um
-above the south edge, with the matcher beside its pins. The 128x64 SRAM (R0, pins west) stands
-4 um inside the south-east corner with the decoder around it.
+The copy unit's loop takes the north-west of the engine. History bank 0 (MY, pins east) stands
+4 um inside the west edge, under a 12 um band kept for the input buffer. Bank 1 (R0, pins west)
+faces it across an 18.5 um channel, and the copy unit sits in the channel between their pin
+edges. The automaton table (R0, pins west) stands 4 um inside the south-east corner with its pins
+facing an 18 um channel beside bank 1, where the matcher sits. The 128x64 SRAM (R0, pins west)
+stands in the east, 22 um above the table, with the decoder around it. The keep-out takes the
+south-west corner under the banks.
 
-Every engine pin is on the north edge, facing the band. Events and configuration leave in the west
-part of the edge, beats enter in the east part, and clock, reset and test pins sit between them.
+Every engine pin is on the north edge, facing the band. Configuration enters in the west part of
+the edge, events leave in the middle above the matcher's channel, beats enter in the east part
+over the input buffer and the decoder, and clock, reset and test pins sit between configuration
+and events.
 
 Macros are placed only as R0 or MY, because their pins are on M4 and M4 is horizontal. The rows in
 the 4 um insets carry taps placed by script, because the flow's tap command skips rows this short,
-and are kept for spare groups. The placed engine holds 42,309 cells with 5,793.9 um2 of cell area.
+and are kept for spare groups.
 
 5.5 Layers and power
 --------------------
 
 Signals route on M1 to M7 at both levels. The engine's grid has M1 and M2 rails, M5 and M6 straps,
 and M7 straps that are its power pins. The top adds M8 and M9 straps over the whole core and its own
-M1 to M7 grid in the band and the gap. The top is fed at modelled bump sites on M9, as the
+M1 to M7 grid in the band. The top is fed at modelled bump sites on M9, as the
 Integration Notes state.
 
 The static IR-drop limit of 3% per rail is shared out as 1% inside the engine and 2% at the top,

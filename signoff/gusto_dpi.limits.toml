@@ -67,3 +67,10 @@ min = 950
 [[goal]]
 figure = "bench_skip_bytes_per_kcycle"
 min = 6000
+
+# Outline at the starting utilization of 52%: the frozen netlists' cells and
+# macros of both levels (2 x (5,253 + 8,740) + about 650 um2) over a core of
+# about 55,070 um2, at 1.5 to 1 with 2.16 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 57200

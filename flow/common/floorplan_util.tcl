@@ -130,3 +130,49 @@ proc place_edge_pins {block patterns edge layer_name {start_um ""} {end_um ""}} 
   }
   utl::info FLW 908 [format "%d pins on the %s edge, %.3f um apart" $count $edge $step]
 }
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# No cell is placed in the box and nothing is routed there on M1 to M4,
+# power rails included, so the rows under it are cut. The box is widened to
+# the next 10 nm outward, so that it covers the rounded coordinates as well
+# as the exact ones.
+proc make_keepout {block x1_um y1_um x2_um y2_um} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set grid [expr {$dbu / 100}]
+  set x1 [expr {int(floor($x1_um * $dbu / $grid + 1e-6)) * $grid}]
+  set y1 [expr {int(floor($y1_um * $dbu / $grid + 1e-6)) * $grid}]
+  set x2 [expr {int(ceil($x2_um * $dbu / $grid - 1e-6)) * $grid}]
+  set y2 [expr {int(ceil($y2_um * $dbu / $grid - 1e-6)) * $grid}]
+
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach layer_name {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+  }
+
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y1 || [$row_box yMin] >= $y2} continue
+    if {[$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} continue
+    set site    [$row getSite]
+    set spacing [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set left    [$row_box xMin]
+    set right   [$row_box xMax]
+    set bottom  [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $left) / $spacing}]
+    set east_start [expr {$left + (($x2 - $left + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($right - $east_start) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $left $bottom $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $bottom $orient HORIZONTAL $east_sites $spacing
+    }
+  }
+  utl::info FLW 944 [format "keep-out (%.3f, %.3f) to (%.3f, %.3f)" \
+    [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2]]
+}

@@ -118,6 +118,61 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+# The tree builder hangs the clock gate on two buffers of its own, placed
+# beside the gate in the middle of the engine, so the port's driver pulled
+# about 120 um of wire and the root arrived 126 ps after the port at SS in
+# the first full pass. The first of those buffers moves to the clock pin,
+# where it takes the long wire from the port's driver, and the second is
+# taken out. Every other load of the port net moves behind the pin buffer.
+set block      [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+set gate {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate $inst
+  }
+}
+set chain {}
+set net [[$gate findITerm CLK] getNet]
+while {$net ne $port_net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![buffer_like [[$driver getInst] getMaster]]} {
+    error "the clock gate's input does not lead back to the clock port through buffers"
+  }
+  set chain [linsert $chain 0 [$driver getInst]]
+  set net [[signal_pin [$driver getInst] INPUT] getNet]
+}
+if {[llength $chain] > 0} {
+  set pin_buffer [lindex $chain 0]
+  set root_net   [[signal_pin $pin_buffer OUTPUT] getNet]
+  foreach buffer [lrange $chain 1 end] {
+    set output_net [[signal_pin $buffer OUTPUT] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $root_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] ne $pin_buffer && [$iterm isInputSignal]} {
+      $iterm connect $root_net
+    }
+  }
+  set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+  set core    [$block getCoreArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$pin_buffer getMaster] getWidth] / 2}]
+  set y [expr {[$core yMax] - 2 * [[$pin_buffer getMaster] getHeight]}]
+  $pin_buffer setLocation $x $y
+  $pin_buffer setPlacementStatus PLACED
+  puts "Clock root: [$pin_buffer getName] moved to the clock pin, [expr {[llength $chain] - 1}] buffers taken out"
+}
+
+# ----------------------------------------------------------------------------
 # Leaf balance
 # ----------------------------------------------------------------------------
 # Early leaves get delay buffers, so that the port registers stand within the

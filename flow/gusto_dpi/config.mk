@@ -38,24 +38,23 @@ export ADDITIONAL_LIBS = $(wildcard $(ENGINE_RESULT)/gusto_engine_ss.lib)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two engines of 141.588 x 192.78 um stand side by side with the 36 um
-# keep-out gap between them, under the 20 um band of top logic:
-#   W = 2 x 141.588 + 36 = 319.18 um,  H = 192.78 + 20 = 212.78 um  (1.50 to 1)
-# H is rounded up to whole rows (0.27 um), which leaves a band of 20.25 um.
-# W must be whole sites (0.054 um), and engine 1, flush with the east edge,
-# must stand a whole number of M5 pitches (0.048 um) from engine 0, since
-# the engines' pins lie on M5 tracks from their own origin. The first width
-# that meets both is 5918 sites, 319.572 um, with engine 1 at 3708 pitches
-# and a gap of 36.40 um. With both engines flush, no sliver of core is left
-# beside them where no spare group could be placed. The die keeps its
-# 323.514 um, so the east margin is 1.782 um. The synthesized cells and
-# macros of both levels fill 43% of this core. The band and the gap are set
-# by the plan, not by the top's own cells, so the core is larger than the
-# cells and macros alone would need at 52%.
-TOP_CORE_WIDTH  ?= 319.572
-TOP_CORE_HEIGHT ?= 213.03
-TOP_DIE_WIDTH   ?= 323.514
-export GUSTO_UTILIZATION = 0.43
+# Two engines of 144.288 x 170.1 um stand flush side by side, each with
+# the keep-out inside, under a band of top logic (see the engine's
+# settings for the derivation):
+#   W = 2 x 144.288 = 288.576 um,  H = 707 rows = 190.89 um,  band 20.79 um
+# The die, with 2.16 um margins, is 292.896 x 195.21 um (57,176 um2, 1.50 to
+# 1). The frozen cells and macros of both levels, 2 x (5,253 + 8,740) + about
+# 650 um2, fill 52.0% of this core.
+# The band carries the top's own cells (about 920 um2 after routing in the
+# first full pass) and every bus between the top and the engines. Its
+# 20.79 um hold 577 M2, 433 M4 and 260 M6 tracks east-west. The widest cut,
+# at the engines' joint, is crossed by engine 1's beats (153 signals),
+# engine 0's events (66) and one engine's configuration bus (about 75), so
+# about 300 tracks, a quarter of them, are used there.
+TOP_CORE_WIDTH  ?= 288.576
+TOP_CORE_HEIGHT ?= 190.89
+TOP_DIE_WIDTH   ?= 292.896
+export GUSTO_UTILIZATION = 0.52
 TOP_MARGIN      := 2.16
 
 export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \

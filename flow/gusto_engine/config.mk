@@ -40,19 +40,23 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline holds the synthesized cells and the macros
-# (3 x 33.25 x 84.0 + 16.72 x 21.6 = 8,740 um2) at 52% utilization. The
-# engine stands under the top's 20 um band, and two engines with the 36 um
-# keep-out gap span the top's core at 1.5 to 1:
-#   1.5 x (H + 20) = 2 x A / H + 36,  with A = (A_cells + 8,740) / 0.52
-# The first synthesis gave A_cells = 5,452 um2, so H = 192.8 um and
-# W = 141.6 um, rounded to whole rows (0.27 um) and sites (0.054 um).
-# At RTL freeze synthesis gives 43,624 cells and A_cells = 5,253 um2. That
-# would give 191.4 x 140.6 um, under 1% smaller, so the outline is kept: its
-# core of 140.508 x 191.70 um holds the frozen cells and macros at 51.9%.
-ENGINE_WIDTH  ?= 141.588
-ENGINE_HEIGHT ?= 192.78
-export GUSTO_UTILIZATION = 0.52
+# Two engines stand flush side by side under the top's band, and carry the
+# keep-out themselves, so the top's core is two engines wide. The top's core
+# holds the cells and macros of both levels at the starting utilization of
+# 52%, and each engine holds its own at about 60%:
+#   engine core  (A_cells + 8,740) / 0.60 + 900 keep-out = 24,222 um2
+#                with A_cells = 5,253 um2 at RTL freeze
+#   width W      a multiple of 0.432 um (sites of 0.054, M5 pitch of 0.048),
+#                so that engine 1 lands on engine 0's pin tracks
+#   top die      (2 W + 4.32) x (H_engine + band + 4.32) at 1.5 to 1
+# W = 334 x 0.432 = 144.288 um gives a top core of 288.576 um and a die of
+# 292.896 x 195.264 um, so the top's core is 190.89 um high in whole rows.
+# The engine's core of 24,222 um2 over 143.208 um needs 169.14 um, so the
+# engine is 630 rows, 170.1 um (core 169.02 um, 60.0% without the keep-out),
+# and the band 20.79 um.
+ENGINE_WIDTH  ?= 144.288
+ENGINE_HEIGHT ?= 170.1
+export GUSTO_UTILIZATION = 0.60
 
 export DIE_AREA          = 0 0 $(ENGINE_WIDTH) $(ENGINE_HEIGHT)
 export CORE_AREA         = 0.54 0.54 $(shell echo $(ENGINE_WIDTH) - 0.54 | bc) $(shell echo $(ENGINE_HEIGHT) - 0.54 | bc)
@@ -84,9 +88,14 @@ export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 endif
 
-# The tree is built of RVT BUFx12 alone. Its leaf clusters hold about 12
-# flops, against 20 under the stock BUFx24, so the leaf nets stay short.
+# The tree is built of RVT BUFx12 alone. Left to choose, the builder made
+# clusters of 10 flops within 50 um, 590 leaves under six levels, and the
+# engine's flops sat 468 ps after the clock pin at SS in the first full
+# pass. Clusters of up to 20 flops within 50 um take one level out; a
+# BUFx12 still drives 20 scan flops and their wire at about 40 ps of slew.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(GUSTO_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(GUSTO_FLOW)/common/post_cts.tcl

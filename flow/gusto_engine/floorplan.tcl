@@ -33,15 +33,17 @@ lassign $history_banks bank0 bank1
 # ----------------------------------------------------------------------------
 # Macro placement
 # ----------------------------------------------------------------------------
-# The back end takes the west part of the outline. History bank 0 stands
-# 4 um inside the west edge and bank 1 faces it across the copy unit's
-# 18.5 um channel, both under a 12 um band kept for the input buffer. The
-# automaton table stands under bank 0 with its pins facing the matcher. The
-# 128x64 SRAM stands 4 um inside the south-east corner, and the decoder takes
-# the east part of the outline around it.
+# The copy unit's loop keeps its place in the north-west: history bank 0
+# stands 4 um inside the west edge and bank 1 faces it across the 18.5 um
+# channel, both under a 12 um band kept for the input buffer. The automaton
+# table stands 4 um inside the south-east corner with its pins facing west,
+# into the matcher's channel beside bank 1. The 128x64 SRAM stands in the
+# east above the table, pins west, with the decoder around it. The keep-out
+# takes the south-west corner under the banks.
 set inset       4.0
 set channel     18.5
 set north_band  12.0
+set code_gap    22.0
 set wide_width  [macro_width $bank0]
 set wide_height [macro_height $bank0]
 
@@ -49,34 +51,57 @@ set west_x      [expr {$die_left + $inset}]
 set bank1_x     [expr {$west_x + $wide_width + $channel}]
 set bank_y      [expr {$die_top - $north_band - $wide_height}]
 set south_y     [expr {$die_bottom + $inset}]
+set table_x     [expr {$die_right - $inset - $wide_width}]
 set code_x      [expr {$die_right - $inset - [macro_width $code_macro]}]
+set code_y      [expr {$south_y + $wide_height + $code_gap}]
 
-place_macro -macro_name [$bank0 getName]       -location [list $west_x $bank_y]  -orientation MY
-place_macro -macro_name [$bank1 getName]       -location [list $bank1_x $bank_y] -orientation R0
-place_macro -macro_name [$table_macro getName] -location [list $west_x $south_y] -orientation MY
-place_macro -macro_name [$code_macro getName]  -location [list $code_x $south_y] -orientation R0
+place_macro -macro_name [$bank0 getName]       -location [list $west_x $bank_y]   -orientation MY
+place_macro -macro_name [$bank1 getName]       -location [list $bank1_x $bank_y]  -orientation R0
+place_macro -macro_name [$table_macro getName] -location [list $table_x $south_y] -orientation R0
+place_macro -macro_name [$code_macro getName]  -location [list $code_x $code_y]   -orientation R0
 
 foreach macro [list $bank0 $bank1 $table_macro $code_macro] {
   $macro setPlacementStatus FIRM
 }
 
-if {$bank_y < $south_y + $wide_height} {
-  utl::error FLW 909 "the history banks overlap the automaton table in a $die_top um outline"
+set matcher_channel [expr {$table_x - [macro_right $bank1]}]
+if {$matcher_channel < 12.0} {
+  utl::error FLW 909 [format "the matcher's channel is %.2f um wide" $matcher_channel]
 }
-utl::info FLW 902 [format "history channel %.2f um, table %s, banks %s %s" \
-  [expr {[macro_left $bank1] - [macro_right $bank0]}] [$table_macro getName] [$bank0 getName] [$bank1 getName]]
+if {$code_y + [macro_height $code_macro] > $die_top - $north_band} {
+  utl::error FLW 910 "the 128x64 SRAM reaches into the input buffer's band"
+}
+utl::info FLW 902 [format "history channel %.2f um, matcher channel %.2f um, table %s, banks %s %s" \
+  [expr {[macro_left $bank1] - [macro_right $bank0]}] $matcher_channel \
+  [$table_macro getName] [$bank0 getName] [$bank1 getName]]
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# The chip's thermal sensor and process monitor need 30 x 30 um free of
+# cells and of M1 to M4 in the south half of the top. Both engines carry
+# it, 10 um inside their south-west corner, so that the top needs no gap;
+# the chip places its sensor in engine 0's.
+set keepout_size 30.0
+set keepout_x1   [expr {$die_left + 10.0}]
+set keepout_y1   [expr {$die_bottom + 10.0}]
+if {$keepout_x1 + $keepout_size > $bank1_x || $keepout_y1 + $keepout_size > $bank_y} {
+  utl::error FLW 911 "the keep-out reaches under bank 1 or into the banks"
+}
+make_keepout $block $keepout_x1 $keepout_y1 \
+  [expr {$keepout_x1 + $keepout_size}] [expr {$keepout_y1 + $keepout_size}]
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Every pin is on the north edge, facing the top's band. Events,
-# configuration and status leave over the back end in the west, beats
-# enter over the input buffer in the east, and clock, reset and test pins
-# sit between them.
+# Every pin is on the north edge, facing the top's band. Configuration
+# enters over the history banks in the west, events leave above the
+# matcher's channel in the middle, and beats enter over the input buffer
+# and decoder in the east.
 set pin_order {
-  ev_data* ev_valid ev_ready busy
   cfg_rdata* cfg_ready cfg_valid cfg_write cfg_addr* cfg_wdata*
-  scan_out* scan_in* scan_en test_mode rst_n clk
+  scan_out* scan_in* scan_en test_mode rst_n clk busy
+  ev_ready ev_valid ev_data*
   in_ready in_flow* in_abort in_end in_start in_valid in_count* in_data*
 }
 place_edge_pins $block $pin_order top M5

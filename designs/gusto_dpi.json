@@ -9,6 +9,7 @@
     "rtl/gusto_command_queue.sv",
     "rtl/gusto_copy_unit.sv",
     "rtl/gusto_core_regs.sv",
+    "rtl/gusto_credit_select.sv",
     "rtl/gusto_dispatcher.sv",
     "rtl/gusto_dpi.sv",
     "rtl/gusto_engine.sv",

@@ -185,6 +185,7 @@ module gusto_dpi #(
 
   logic [NUM_ENGINES-1:0] engine_ev_valid;
   logic [NUM_ENGINES-1:0] engine_ev_ready;
+  logic [NUM_ENGINES-1:0] engine_working;
   logic [63:0]            engine_ev_data [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] cfg_valid;
   logic                   cfg_write;
@@ -217,7 +218,7 @@ module gusto_dpi #(
     .cfg_wdata (cfg_wdata),
     .cfg_ready (cfg_ready[0]),
     .cfg_rdata (cfg_rdata[0]),
-    .busy      (engine_busy[0])
+    .busy      (engine_working[0])
   );
 
   gusto_engine u_engine1 (
@@ -244,7 +245,7 @@ module gusto_dpi #(
     .cfg_wdata (cfg_wdata),
     .cfg_ready (cfg_ready[1]),
     .cfg_rdata (cfg_rdata[1]),
-    .busy      (engine_busy[1])
+    .busy      (engine_working[1])
   );
 
   if (NUM_ENGINES == 3) begin : g_engine2
@@ -272,7 +273,7 @@ module gusto_dpi #(
       .cfg_wdata (cfg_wdata),
       .cfg_ready (cfg_ready[2]),
       .cfg_rdata (cfg_rdata[2]),
-      .busy      (engine_busy[2])
+      .busy      (engine_working[2])
     );
   end
 
@@ -280,8 +281,9 @@ module gusto_dpi #(
   // Event merge
   // ==========================================================================
 
-  logic       ev_valid_q;
-  logic [7:0] credits;
+  logic                   ev_valid_q;
+  logic [7:0]             credits;
+  logic [NUM_ENGINES-1:0] end_held;
 
   gusto_event_merge #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -297,8 +299,12 @@ module gusto_dpi #(
     .ev_valid       (ev_valid_q),
     .ev_data        (ev_data),
     .ev_credit      (ev_credit),
-    .credits        (credits)
+    .credits        (credits),
+    .end_held       (end_held)
   );
+
+  // An engine stays busy while its BODY_END waits in the merge.
+  assign engine_busy = engine_working | end_held;
 
   // Valid drops at once when the core reset is asserted, before the next edge.
   assign ev_valid = ev_valid_q & core_rst_n_sync;

@@ -3,7 +3,9 @@
 // Round-robin event merge with port credits
 // ============================================================================
 
-module gusto_event_merge #(
+module gusto_event_merge
+  import gusto_pkg::*;
+#(
   parameter int NUM_ENGINES = 3
 ) (
   input  logic                   clk,
@@ -25,14 +27,11 @@ module gusto_event_merge #(
   input  logic                   ev_credit,
 
   // status
-  output logic [7:0]             credits
+  output logic [7:0]             credits,
+  output logic [NUM_ENGINES-1:0] end_held
 );
 
   localparam int SOURCES = NUM_ENGINES + 1;
-
-  // Revision B raises this to 4 with spare cells, so it stays a single
-  // compare against a constant.
-  localparam logic [7:0] CREDIT_THRESHOLD = 8'd2;
 
   // ==========================================================================
   // Credit count
@@ -63,6 +62,45 @@ module gusto_event_merge #(
     end
   end
 
+  // Change 2 moves change_input to a tie-high cell.
+  logic allowed;
+
+  (* keep *)
+  gusto_credit_select u_credit_select (
+    .credits      (credits),
+    .change_input (1'b0),
+    .allowed      (allowed)
+  );
+
+  // ==========================================================================
+  // Engine holding registers
+  // ==========================================================================
+
+  // Engine ready comes from the holding register alone, so no path runs
+  // from one engine's event queue through the arbitration into another
+  // engine. An event popped in a cycle that another source wins waits here.
+  logic [NUM_ENGINES-1:0] held;
+  logic [61:0]            held_data [NUM_ENGINES];
+  logic [NUM_ENGINES-1:0] engine_request;
+  logic [61:0]            engine_word [NUM_ENGINES];
+
+  assign engine_ready   = ~held;
+  assign engine_request = held | engine_valid;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      engine_word[e] = held[e] ? held_data[e] : {engine_data[e][63:60], engine_data[e][57:0]};
+    end
+  end
+
+  // The engine drops busy when its BODY_END is popped, so the top must keep
+  // the engine busy while that event waits here.
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      end_held[e] = held[e] & (held_data[e][61:58] == EV_BODY_END);
+    end
+  end
+
   // ==========================================================================
   // Arbitration
   // ==========================================================================
@@ -75,7 +113,7 @@ module gusto_event_merge #(
   logic [1:0]         last;
   logic [1:0]         chosen;
 
-  assign request = {dispatch_valid, engine_valid};
+  assign request = {dispatch_valid, engine_request};
 
   // lowest request above the last grant, else the lowest request
   always_comb begin
@@ -97,8 +135,7 @@ module gusto_event_merge #(
     end
   end
 
-  assign grant          = (|request) & (credits >= CREDIT_THRESHOLD);
-  assign engine_ready   = grant ? select[NUM_ENGINES-1:0] : '0;
+  assign grant          = (|request) & allowed;
   assign dispatch_ready = grant & select[NUM_ENGINES];
 
   always_ff @(posedge clk) begin
@@ -106,6 +143,22 @@ module gusto_event_merge #(
       last <= 2'(NUM_ENGINES);
     end else if (grant) begin
       last <= chosen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      held <= engine_request & ~(grant ? select[NUM_ENGINES-1:0] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (!held[e]) begin
+        held_data[e] <= {engine_data[e][63:60], engine_data[e][57:0]};
+      end
     end
   end
 
@@ -119,7 +172,7 @@ module gusto_event_merge #(
     chosen_data = {dispatch_data[63:60], 2'd3, dispatch_data[57:0]};
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (select[e]) begin
-        chosen_data = {engine_data[e][63:60], 2'(e), engine_data[e][57:0]};
+        chosen_data = {engine_word[e][61:58], 2'(e), engine_word[e][57:0]};
       end
     end
   end

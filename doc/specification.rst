@@ -307,30 +307,35 @@ engine 0, finds its pins on the same tracks. The die is (2 W + 4.32) x (H + 4.32
 with 2.16 um margins and a core of height H in whole rows (0.27 um).
 
 W = 334 x 0.432 = 144.288 um gives a core 288.576 um wide, a die 292.896 um wide and a core of
-190.89 um (707 rows). The engine's core of 24,222 um2 over 143.208 um needs 169.14 um, so the
-engine is 630 rows, 170.1 um, high, and the band above it is 20.79 um. The outlines are listed
+190.89 um (707 rows). The engine's core of 24,222 um2 over 143.208 um needs 169.14 um. The
+engine is rounded down to 630 rows, 170.1 um, which holds its contents at 60.04%, and the band
+above it is 20.79 um. The top's 52% counts the keep-outs as core, as the rule of the plan does;
+without them the top is at 53.7%. The outlines are listed
 below.
 
 +----------+--------------------------------+-----------------------------------------------------+
 | Level    | Outline (um)                   | Utilization at the floorplan                        |
 +==========+================================+=====================================================+
-| Engine   | 144.288 x 170.1, core inset    | 60.0% of the core less the keep-out                 |
-|          | 0.54                           |                                                     |
+| Engine   | 144.288 x 170.1, core inset    | 60.0% of the core less the keep-out, 57.8% of the   |
+|          | 0.54                           | whole core                                          |
 +----------+--------------------------------+-----------------------------------------------------+
-| Top      | die 292.896 x 195.21 (57,176   | 52.0%, counting the cells and macros of both levels |
-|          | um2, 1.50 to 1), core 288.576  |                                                     |
-|          | x 190.89                       |                                                     |
+| Top      | die 292.896 x 195.21 (57,176   | 52.0% of the whole core, counting the cells and     |
+|          | um2, 1.50 to 1), core 288.576  | macros of both levels; 53.7% of the core less both  |
+|          | x 190.89                       | keep-outs                                           |
 +----------+--------------------------------+-----------------------------------------------------+
 
 5.2 Band
 --------
 
 The band carries the top's own cells, about 920 um2 after routing in the first full pass, and
-every bus between the top and the engines. Its 20.79 um hold 577 M2, 433 M4 and 260 M6 tracks
-east to west. The widest cut, at the joint between the engines, is crossed by engine 1's beats
-(153 signals), engine 0's events (66 signals) and one engine's configuration bus (about 75
-signals), about 300 tracks or a quarter of those in the band. The ``s_axis_`` pins (163) stand on
-M4 on the west edge beside the band, two tracks apart, and the ``ev_`` pins on the east edge.
+every bus between the top and the engines. Its 77 rows hold about 1,020 usable tracks east to
+west: 462 M2 tracks clear of the rails, about 280 M4 tracks clear of the rails' via pads under
+the M5 straps, and about 275 M6 tracks. The widest cut lies just west of engine 0's beat pins. It
+is crossed by the beat bus (154 signals, shared by both engines), engine 0's events (66), the
+dispatcher's events on their way to the merge at the east end (66), the configuration bus (83)
+and the scan, busy and clock nets, about 380 signals or 37% of the tracks. The ``s_axis_`` pins
+(164) stand on M4 on the west edge beside the band, two tracks apart, and the ``ev_`` pins on the
+east edge.
 
 5.3 Top placement
 -----------------
@@ -342,12 +347,13 @@ east end. The engines block M1 to M7 below the band, so the ``s_axis_`` and ``ev
 beside the band. Engine 0 stands against the west edge and engine 1 against the east edge, both on
 the south edge with their pins facing the band.
 
-The keep-out is 30 x 30 um, 10 um inside each engine's south-west corner. In the top it lies at
-(12.16, 12.16) to (42.16, 42.16) um from the lower-left corner of the die in engine 0 and at
-(156.45, 12.16) to (186.45, 42.16) um in engine 1, both in the south half and off the core's
-center. The chip places its thermal sensor and process monitor in engine 0's. Each has a
-placement blockage and routing blockages on M1 to M4, power rails included, and the rows are cut
-around it.
+The keep-out is 30 x 30 um on each engine's south edge, 10 um from its west edge. In the top it
+lies at (12.16, 2.16) to (42.16, 32.16) um from the lower-left corner of the die in engine 0 and
+at (156.448, 2.16) to (186.448, 32.16) um in engine 1, both in the south half and off the core's
+center. The chip places its thermal sensor and process monitor in engine 0's, and reaches it on
+M1 to M4 from the die's south edge across the 2.16 um margin, where the top has no shape on those
+layers. Each has a placement blockage and routing blockages on M1 to M4, power rails included,
+and the rows are cut around it. The engine's M5 to M7 straps pass over it.
 
 5.4 Engine placement
 --------------------
@@ -358,12 +364,12 @@ faces it across an 18.5 um channel, and the copy unit sits in the channel betwee
 edges. The automaton table (R0, pins west) stands 4 um inside the south-east corner with its pins
 facing an 18 um channel beside bank 1, where the matcher sits. The 128x64 SRAM (R0, pins west)
 stands in the east, 22 um above the table, with the decoder around it. The keep-out takes the
-south-west corner under the banks.
+south edge under the banks.
 
 Every engine pin is on the north edge, facing the band. Configuration enters in the west part of
-the edge, events leave in the middle above the matcher's channel, beats enter in the east part
-over the input buffer and the decoder, and clock, reset and test pins sit between configuration
-and events.
+the edge, over bank 0, and clock, reset and test pins follow. Events leave over the copy unit's
+channel and bank 1, and beats enter in the east half over the matcher's channel, the input buffer
+and the decoder.
 
 Macros are placed only as R0 or MY, because their pins are on M4 and M4 is horizontal. The rows in
 the 4 um insets carry taps placed by script, because the flow's tap command skips rows this short,
@@ -463,7 +469,7 @@ SLVT cells stay at or under 28% of all cells, with RVT flops and clock buffers. 
 least 2% of each level's cell area, in groups of NAND2, NOR2, INV, AOI22, OAI22, XOR2, BUF and one
 flop, each group with its tie cells. Every point of each level's core lies within 25 um of a group.
 This needs groups in the engine's inset rows, two groups in the copy unit's channel beside the skip
-decision, and groups along the top's band and gap.
+decision, and groups along the top's band.
 
 6.5 Timing at placement
 -----------------------

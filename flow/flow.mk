@@ -121,18 +121,21 @@ top-check: top-gp
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# CI takes the engine through global placement only, so its floorplan and
-# scan targets are checked there. The top is checked once it is placed.
-floorplan-check: engine-gp
+# CI takes the engine through placement, so its floorplan and scan targets
+# are checked there. Global placement alone still leaves a few cells in the
+# keep-out, which legalization takes out. The top is checked once it is
+# placed.
+floorplan-check: engine-place
 	$(ORFS_ENGINE) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ENGINE_RESULT)/3_3_place_gp.odb run
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ENGINE_RESULT)/3_place.odb run
 	if [ -f $(TOP_RESULT)/3_place.odb ]; then \
 	  $(ORFS_TOP) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_floorplan.tcl \
-	    RUN_LOG_NAME_STEM=check_floorplan run; \
+	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ENGINE_ODB=$(ENGINE_RESULT)/3_place.odb run; \
 	fi
 
-floorplan-check-test: engine-gp
+floorplan-check-test: engine-place
 	ORFS_ENGINE='$(ORFS_ENGINE)' ENGINE_RESULT=$(ENGINE_RESULT) \
+	ORFS_TOP='$(ORFS_TOP)' TOP_RESULT=$(TOP_RESULT) \
 	  $(GUSTO_ROOT)/tests/flow/check_floorplan_faults.sh
 
 flow-ci: engine-check floorplan-check floorplan-check-test engine-abstract-gp
@@ -190,7 +193,7 @@ layout-check:
 	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc \
 	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_engine/parasitics/$$corner.spef \
 	    $(LAYOUT_CHECK) || status=1; \
-	  CHECK_ODB=$(TOP_RESULT)/6_final.odb CHECK_CORNER=$$corner \
+	  CHECK_ODB=$(TOP_RESULT)/6_final.odb CHECK_ENGINE_ODB=$(ENGINE_RESULT)/6_final.odb CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi/func.sdc \
 	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_dpi/parasitics/$$corner.spef \
 	    ENGINE_LIB=$(ENGINE_RESULT)/gusto_engine_$$lib_corner.lib \

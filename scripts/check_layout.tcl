@@ -5,7 +5,8 @@
 
 # Run as: openroad -no_init -exit -threads 4 scripts/check_layout.tcl, with
 # CHECK_ODB, CHECK_CORNER (SS or FF), CHECK_SDC, CHECK_SPEF and, at the top,
-# ENGINE_LIB set. CHECK_SKEW_PS gives the register skew bound.
+# ENGINE_LIB and CHECK_ENGINE_ODB set. CHECK_SKEW_PS gives the register skew
+# bound.
 
 set faults {}
 set failed_parts {}
@@ -130,11 +131,11 @@ part "SLVT share" {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# The starting utilization of 52% (synthesized cells and macros) is judged
-# on the floorplan, so the final figure is only reported here. The 80%
-# routability bound is held on the cell density of the core that macros and
-# placement blockages leave free, because the outlines of the two engines
-# alone cover 80% of the top's core.
+# The starting utilization (synthesized cells and macros) is judged on the
+# floorplan, so the final figure is only reported here. The 80% routability
+# bound is held on the cell density of the core that macros and placement
+# blockages leave free, because the outlines of the two engines alone cover
+# 89% of the top's core.
 part "Utilization" {
   set density_limit 0.80
   set cell_area  0.0
@@ -174,6 +175,28 @@ part "Utilization" {
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------
+# The 30 x 30 um keep-out lies in each engine as its one placement blockage,
+# with obstructions on M1 to M4 that are not counted as shapes. The top
+# carries each engine's keep-out over from the engine's database
+# (CHECK_ENGINE_ODB) by the instance's place and orientation.
+set keepout_layers {M1 M2 M3 M4}
+set keepout_size   30.0
+
+proc box_text {box} {
+  lassign $box x1 y1 x2 y2
+  return [format "(%.3f, %.3f) to (%.3f, %.3f) um" [um $x1] [um $y1] [um $x2] [um $y2]]
+}
+
+proc check_size {box label} {
+  global keepout_size
+  lassign $box x1 y1 x2 y2
+  set width  [um [expr {$x2 - $x1}]]
+  set height [um [expr {$y2 - $y1}]]
+  if {abs($width - $keepout_size) > 0.1 || abs($height - $keepout_size) > 0.1} {
+    fault [format "%s is %.3f x %.3f um, the keep-out is 30 x 30 um" $label $width $height]
+  }
+}
+
 # Counts one shape on each keep-out layer that it touches
 proc count_shape {kind layer_names owner} {
   global counts examples keepout_layers
@@ -188,103 +211,208 @@ proc via_layers {via} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-# The keep-out is found as the placement blockage of the top. The
-# obstructions that mark it on M1 to M4 are not counted.
-if {$level eq "gusto_dpi"} {
-  part "Keep-out" {
-    set keepout_layers {M1 M2 M3 M4}
-    set keepouts [lmap blockage [$block getBlockages] {
-      if {[$blockage isSoft]} continue
-      set blockage
-    }]
-    if {![llength $keepouts]} {
-      fault "the top has no placement blockage, so the keep-out can't be found"
+# Instances and shapes of the level in the box. Engine instances are
+# passed, as they carry the keep-out.
+proc check_content {box label} {
+  global block keepout_layers counts examples
+  lassign $box x1 y1 x2 y2
+
+  # Instances
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "gusto_engine"} continue
+    if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
+      lappend intruders [$inst getName]
     }
-    foreach blockage $keepouts {
-      set box [$blockage getBBox]
-      set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-      puts [format "  keep-out      (%.3f, %.3f) to (%.3f, %.3f) um" [um $x1] [um $y1] [um $x2] [um $y2]]
-      if {abs([um [expr {$x2 - $x1}]] - 30.0) > 0.1 || abs([um [expr {$y2 - $y1}]] - 30.0) > 0.1} {
-        fault [format "placement blockage is %.3f x %.3f um, the keep-out is 30 x 30 um" \
-          [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
-      }
+  }
+  puts [format "  %-13s %6d" instances [llength $intruders]]
+  foreach name [lrange $intruders 0 9] {
+    fault "instance $name lies in $label"
+  }
+  if {[llength $intruders] > 10} {
+    fault "[expr {[llength $intruders] - 10}] more instances lie in $label"
+  }
 
-      # Instances
-      set intruders {}
-      foreach inst [$block getInsts] {
-        if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
-          lappend intruders [$inst getName]
+  # Shapes by layer and kind
+  set counts [dict create]
+  set examples [dict create]
+  foreach layer_name $keepout_layers {
+    foreach kind {signal via supply pin fill} { dict set counts $layer_name $kind 0 }
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $path_iterator begin $wire
+      while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {![overlaps $shape $x1 $y1 $x2 $y2]} continue
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            count_shape via [via_layers $via] [$net getName]
+          } else {
+            count_shape signal [list [[$shape getTechLayer] getName]] [$net getName]
+          }
         }
       }
-      puts [format "  %-13s %6d" instances [llength $intruders]]
-      foreach name [lrange $intruders 0 9] {
-        fault "instance $name lies in the keep-out"
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![overlaps $shape $x1 $y1 $x2 $y2]} continue
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getBlockVia] }
+          count_shape supply [via_layers $via] [$net getName]
+        } else {
+          count_shape supply [list [[$shape getTechLayer] getName]] [$net getName]
+        }
       }
-      if {[llength $intruders] > 10} {
-        fault "[expr {[llength $intruders] - 10}] more instances lie in the keep-out"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {![overlaps $pin_box $x1 $y1 $x2 $y2]} continue
+        set layer [$pin_box getTechLayer]
+        if {$layer ne "NULL"} { count_shape pin [list [$layer getName]] [$bterm getName] }
       }
+    }
+  }
+  set fill_box [odb::Rect]
+  foreach fill [$block getFills] {
+    $fill getRect $fill_box
+    if {[overlaps $fill_box $x1 $y1 $x2 $y2]} {
+      count_shape fill [list [[$fill getTechLayer] getName]] "metal fill"
+    }
+  }
 
-      # Shapes by layer and kind
-      set counts [dict create]
-      set examples [dict create]
+  puts [format "  %-13s %6s %6s %6s %6s %6s" layer signal via supply pin fill]
+  foreach layer_name $keepout_layers {
+    set row [dict get $counts $layer_name]
+    puts [format "  %-13s %6d %6d %6d %6d %6d" $layer_name \
+      [dict get $row signal] [dict get $row via] [dict get $row supply] [dict get $row pin] [dict get $row fill]]
+    dict for {kind count} $row {
+      if {$count} {
+        fault "$count $kind shapes on $layer_name enter $label, such as [dict get $examples $layer_name,$kind]"
+      }
+    }
+  }
+}
+
+# The engine's keep-out as {x1 y1 x2 y2} from its die corner, and its size,
+# in the top's units
+proc engine_keepout {path} {
+  set db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $db $path} message]} {
+    error "engine database $path can't be read: $message"
+  }
+  set engine_block [[$db getChip] getBlock]
+  set die [$engine_block getDieArea]
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron]) / [$engine_block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach blockage [$engine_block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [lmap value [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+                                    [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]] {
+      expr {round($value * $scale)}
+    }]
+  }
+  set size [list [expr {round([$die dx] * $scale)}] [expr {round([$die dy] * $scale)}]]
+  odb::dbDatabase_destroy $db
+  return [list $size $boxes]
+}
+
+proc place_box {inst box} {
+  lassign $box x1 y1 x2 y2
+  set outline [$inst getBBox]
+  set left   [$outline xMin]
+  set bottom [$outline yMin]
+  set right  [$outline xMax]
+  set top    [$outline yMax]
+  switch [$inst getOrient] {
+    R0   { return [list [expr {$left + $x1}]  [expr {$bottom + $y1}] [expr {$left + $x2}]  [expr {$bottom + $y2}]] }
+    MY   { return [list [expr {$right - $x2}] [expr {$bottom + $y1}] [expr {$right - $x1}] [expr {$bottom + $y2}]] }
+    MX   { return [list [expr {$left + $x1}]  [expr {$top - $y2}]    [expr {$left + $x2}]  [expr {$top - $y1}]] }
+    R180 { return [list [expr {$right - $x2}] [expr {$top - $y2}]    [expr {$right - $x1}] [expr {$top - $y1}]] }
+  }
+  error "engine [$inst getName] is [$inst getOrient], so its keep-out can't be placed"
+}
+
+if {$level eq "gusto_engine"} {
+  part "Keep-out" {
+    set blockages [$block getBlockages]
+    if {[llength $blockages] != 1} {
+      fault "expected one placement blockage for the keep-out, found [llength $blockages]"
+    }
+    foreach blockage $blockages {
+      set bbox [$blockage getBBox]
+      set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      lassign $box x1 y1 x2 y2
+      puts "  keep-out      [box_text $box]"
+      if {[$blockage isSoft]} {
+        fault "the keep-out's placement blockage is soft"
+      }
+      check_size $box "placement blockage"
+      if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || 2 * $y2 > [$core yMin] + [$core yMax]} {
+        fault "keep-out [box_text $box] is not in the south half of the core"
+      }
+      set covered {}
+      foreach obstruction [$block getObstructions] {
+        set obs_box [$obstruction getBBox]
+        if {[$obstruction getInstance] ne "NULL"} continue
+        if {[$obs_box xMin] <= $x1 && [$obs_box yMin] <= $y1 && [$obs_box xMax] >= $x2 && [$obs_box yMax] >= $y2} {
+          lappend covered [[$obs_box getTechLayer] getName]
+        }
+      }
       foreach layer_name $keepout_layers {
-        foreach kind {signal via supply pin} { dict set counts $layer_name $kind 0 }
-      }
-      set path_iterator [odb::dbWirePathItr]
-      set path [odb::dbWirePath]
-      set path_shape [odb::dbWirePathShape]
-      foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          $path_iterator begin $wire
-          while {[$path_iterator getNextPath $path]} {
-            while {[$path_iterator getNextShape $path_shape]} {
-              set shape [$path_shape cget -shape]
-              if {![overlaps $shape $x1 $y1 $x2 $y2]} continue
-              if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                count_shape via [via_layers $via] [$net getName]
-              } else {
-                count_shape signal [list [[$shape getTechLayer] getName]] [$net getName]
-              }
-            }
-          }
-        }
-        foreach swire [$net getSWires] {
-          foreach shape [$swire getWires] {
-            if {![overlaps $shape $x1 $y1 $x2 $y2]} continue
-            if {[$shape isVia]} {
-              set via [$shape getTechVia]
-              if {$via eq "NULL"} { set via [$shape getBlockVia] }
-              count_shape supply [via_layers $via] [$net getName]
-            } else {
-              count_shape supply [list [[$shape getTechLayer] getName]] [$net getName]
-            }
-          }
+        if {$layer_name ni $covered} {
+          fault "keep-out has no routing blockage on $layer_name"
         }
       }
-      foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-          foreach pin_box [$bpin getBoxes] {
-            if {![overlaps $pin_box $x1 $y1 $x2 $y2]} continue
-            set layer [$pin_box getTechLayer]
-            if {$layer ne "NULL"} { count_shape pin [list [$layer getName]] [$bterm getName] }
-          }
-        }
+      check_content $box "the keep-out"
+    }
+  }
+} else {
+  part "Keep-out" {
+    if {![info exists ::env(CHECK_ENGINE_ODB)] || ![file readable $::env(CHECK_ENGINE_ODB)]} {
+      error "CHECK_ENGINE_ODB must name the engine's database, which holds the keep-out"
+    }
+    lassign [engine_keepout $::env(CHECK_ENGINE_ODB)] engine_size local_boxes
+    puts "  engine        $::env(CHECK_ENGINE_ODB)"
+    if {[llength $local_boxes] != 1} {
+      error "the engine's database holds [llength $local_boxes] placement blockages, expected the keep-out alone"
+    }
+    set local_box [lindex $local_boxes 0]
+    set engines [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "gusto_engine"} { set inst } else { continue }
+    }]
+    if {[$block findInst u_engine0] eq "NULL" || [llength $engines] != 2} {
+      fault "expected the engines u_engine0 and u_engine1, found [llength $engines] engines"
+    }
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    foreach inst $engines {
+      set master [$inst getMaster]
+      if {$engine_size ne [list [$master getWidth] [$master getHeight]]} {
+        error [format "the engine's database is %.3f x %.3f um, its instances are %.3f x %.3f um" \
+          [um [lindex $engine_size 0]] [um [lindex $engine_size 1]] [um [$master getWidth]] [um [$master getHeight]]]
       }
-
-      puts [format "  %-13s %6s %6s %6s %6s" layer signal via supply pin]
-      foreach layer_name $keepout_layers {
-        set row [dict get $counts $layer_name]
-        puts [format "  %-13s %6d %6d %6d %6d" $layer_name \
-          [dict get $row signal] [dict get $row via] [dict get $row supply] [dict get $row pin]]
-        dict for {kind count} $row {
-          if {$count} {
-            fault "$count $kind shapes on $layer_name enter the keep-out, such as [dict get $examples $layer_name,$kind]"
-          }
-        }
+      set box [place_box $inst $local_box]
+      lassign $box x1 y1 x2 y2
+      set label "the keep-out of [$inst getName]"
+      puts "\n  keep-out      [box_text $box] in [$inst getName]"
+      check_size $box "keep-out of [$inst getName]"
+      if {$y2 > $centre_y || $y1 < [$core yMin] || $x1 < [$core xMin] || $x2 > [$core xMax]} {
+        fault "keep-out of [$inst getName] at [box_text $box] is not in the south half of the core"
       }
+      if {$centre_x >= $x1 && $centre_x <= $x2 && $centre_y >= $y1 && $centre_y <= $y2} {
+        fault "keep-out of [$inst getName] at [box_text $box] covers the core's center"
+      }
+      check_content $box $label
     }
   }
 }

@@ -160,7 +160,48 @@ if {$untied > 10} {
 # Reach
 # ----------------------------------------------------------------------------
 # Group centres are the mean of their cell centres. At the top, the groups
-# of the engine database are carried into each engine instance.
+# of the engine database are carried into each engine instance, and so is
+# the engine's keep-out.
+set keepout_size 30.0
+
+proc keepout_valid {box} {
+  global keepout_size dbu
+  lassign $box x1 y1 x2 y2
+  return [expr {abs(($x2 - $x1) / double($dbu) - $keepout_size) <= 0.1 && abs(($y2 - $y1) / double($dbu) - $keepout_size) <= 0.1}]
+}
+
+proc box_text {box} {
+  global dbu
+  return [format "(%.2f, %.2f) to (%.2f, %.2f) um" {*}[lmap value $box { expr {$value / double($dbu)} }]]
+}
+
+# Placement blockages of a block as {x1 y1 x2 y2} from its die corner
+proc blockage_boxes {block} {
+  set die [$block getDieArea]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+                        [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+  }
+  return $boxes
+}
+
+set keepouts {}
+if {$level eq "gusto_engine"} {
+  set boxes [blockage_boxes $block]
+  if {[llength $boxes] != 1} {
+    fault "expected the keep-out as the one placement blockage, found [llength $boxes]"
+  } elseif {![keepout_valid [lindex $boxes 0]]} {
+    fault "placement blockage [box_text [lindex $boxes 0]] is not the 30 x 30 um keep-out"
+  } else {
+    set die [$block getDieArea]
+    lassign [lindex $boxes 0] x1 y1 x2 y2
+    set keepouts [list [list [expr {$x1 + [$die xMin]}] [expr {$y1 + [$die yMin]}] \
+                             [expr {$x2 + [$die xMin]}] [expr {$y2 + [$die yMin]}]]]
+  }
+}
+
 set centres {}
 dict for {group cells} $groups {
   lappend centres {*}[group_centre $cells]
@@ -187,9 +228,25 @@ if {[llength $engines]} {
     if {![llength $engine_centres]} {
       fault "the engine database $::env(CHECK_ENGINE_ODB) holds no spare groups"
     }
+    set engine_keepout {}
+    set boxes [lmap box [blockage_boxes $engine_block] {
+      lmap value $box { expr {round($value * $scale)} }
+    }]
+    if {[llength $boxes] != 1} {
+      fault "the engine database holds [llength $boxes] placement blockages, expected the keep-out alone"
+    } elseif {![keepout_valid [lindex $boxes 0]]} {
+      fault "the engine's placement blockage [box_text [lindex $boxes 0]] is not the 30 x 30 um keep-out"
+    } else {
+      set engine_keepout [lindex $boxes 0]
+    }
     foreach engine $engines {
       set box [$engine getBBox]
       set orient [$engine getOrient]
+      set master [$engine getMaster]
+      if {round([$engine_die dx] * $scale) != [$master getWidth] || round([$engine_die dy] * $scale) != [$master getHeight]} {
+        fault "the engine database's die differs from the outline of [$engine getName]"
+        continue
+      }
       if {$orient ni {R0 MY MX R180}} {
         fault "engine [$engine getName] is $orient, its groups can't be carried over"
         continue
@@ -200,19 +257,69 @@ if {[llength $engines]} {
         lappend centres [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]
         incr engine_groups
       }
+      if {$engine_keepout ne ""} {
+        lassign $engine_keepout x1 y1 x2 y2
+        if {$orient in {MY R180}} { lassign [list [expr {[$box getDX] - $x2}] [expr {[$box getDX] - $x1}]] x1 x2 }
+        if {$orient in {MX R180}} { lassign [list [expr {[$box getDY] - $y2}] [expr {[$box getDY] - $y1}]] y1 y2 }
+        lappend keepouts [list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+                               [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
+      }
     }
     odb::dbDatabase_destroy $engine_db
   }
 }
 
-# Worst point of the core on the sampling grid
+# Sampling points: the core on a grid, less the inside of each keep-out,
+# where no cell can stand. Cells can stand on a keep-out's edge, so its
+# outline is sampled at the same step.
+proc inside_keepout {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return 1 }
+  }
+  return 0
+}
+
 set step [expr {round($sample_step * $dbu)}]
-set worst -1.0
-set worst_at {}
+set points {}
+set left_out {}
 for {set x [$core xMin]} {$x <= [$core xMax] + $step - 1} {incr x $step} {
   set x [expr {min($x, [$core xMax])}]
   for {set y [$core yMin]} {$y <= [$core yMax] + $step - 1} {incr y $step} {
     set y [expr {min($y, [$core yMax])}]
+    if {[inside_keepout $x $y]} {
+      lappend left_out $x $y
+    } else {
+      lappend points $x $y
+    }
+  }
+}
+set edge_points 0
+foreach box $keepouts {
+  lassign $box x1 y1 x2 y2
+  for {set x $x1} {$x <= $x2 + $step - 1} {incr x $step} {
+    set x [expr {min($x, $x2)}]
+    foreach y [list $y1 $y2] {
+      if {![inside_keepout $x $y]} { lappend points $x $y; incr edge_points }
+    }
+  }
+  for {set y $y1} {$y <= $y2 + $step - 1} {incr y $step} {
+    set y [expr {min($y, $y2)}]
+    foreach x [list $x1 $x2] {
+      if {![inside_keepout $x $y]} { lappend points $x $y; incr edge_points }
+    }
+  }
+}
+
+# Worst point as {distance x y} in um. The points left out are measured as
+# well, for the figures.
+proc worst_point {points} {
+  global centres core dbu
+  set worst -1.0
+  set worst_at {0 0}
+  foreach {x y} $points {
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
     set nearest Inf
     foreach {centre_x centre_y} $centres {
       set squared [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]
@@ -223,11 +330,11 @@ for {set x [$core xMin]} {$x <= [$core xMax] + $step - 1} {incr x $step} {
       set worst_at [list $x $y]
     }
   }
+  return [list [expr {$worst < 0 ? 0.0 : sqrt($worst) / $dbu}] {*}[lmap value $worst_at { expr {$value / double($dbu)} }]]
 }
-set worst [expr {sqrt($worst) / $dbu}]
-lassign $worst_at worst_x worst_y
-set worst_x [expr {$worst_x / double($dbu)}]
-set worst_y [expr {$worst_y / double($dbu)}]
+
+lassign [worst_point $points] worst worst_x worst_y
+lassign [worst_point $left_out] inner_worst inner_x inner_y
 if {$worst > $reach_limit} {
   fault [format "worst distance %.2f um at (%.2f, %.2f) is over %.1f um" $worst $worst_x $worst_y $reach_limit]
 }
@@ -288,7 +395,16 @@ puts [format "  %-22s %d" "spare cells" $spare_count]
 puts [format "  %-22s %.2f um2" "spare area" $spare_area]
 puts [format "  %-22s %.2f um2  (standard cells, spares included, without taps, fillers, decaps)" "cell area" $cell_area]
 puts [format "  %-22s %.2f %%  (limit %.1f %%)" "spare share" $share $share_limit]
+foreach box $keepouts {
+  puts [format "  %-22s %s" keep-out [box_text $box]]
+}
+puts [format "  %-22s %d on the grid, %d on the keep-outs' edges" "sampling points" \
+  [expr {[llength $points] / 2 - $edge_points}] $edge_points]
 puts [format "  %-22s %.2f um at (%.2f, %.2f)  (limit %.1f um)" "worst distance" $worst $worst_x $worst_y $reach_limit]
+if {[llength $left_out]} {
+  puts [format "  %-22s %d points left out, worst %.2f um at (%.2f, %.2f)" "inside the keep-outs" \
+    [expr {[llength $left_out] / 2}] $inner_worst $inner_x $inner_y]
+}
 if {$skip_note ne ""} {
   puts [format "  %-22s %s" "skip select groups" $skip_note]
 }

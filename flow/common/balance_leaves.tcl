@@ -10,7 +10,8 @@
 # clock arrival, against a window of 55.6 ps. This step measures each leaf
 # buffer's latest sink at the slow corner and puts BUFx2 cells in series
 # ahead of the leaf buffers that are more than GUSTO_LEAF_SPREAD ps early,
-# one round at a time, until every leaf is within that spread of the latest.
+# one round at a time, until every leaf is within that spread of the latest
+# leaf of the built tree.
 # It runs after the tree is built and before timing repair.
 
 proc balance_buffer_like {master} {
@@ -151,13 +152,21 @@ proc balance_leaves {spread rounds} {
   balance_port_report "before"
   set leaves [balance_leaf_buffers $gate]
   set added 0
+  set target {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set arrivals {}
     foreach leaf $leaves {
       lappend arrivals [list $leaf [balance_leaf_arrival $leaf]]
     }
     set latest [lindex [lsort -real -index 1 $arrivals] end 1]
-    set target [expr {$latest - $spread}]
+
+    # The target is set once, from the latest leaf of the built tree. A
+    # padded leaf can overshoot it by up to one cell's delay, and a target
+    # that followed the new latest leaf chased that overshoot round after
+    # round (1,596 cells and 77 ps later in a trial of the second outline).
+    if {$target eq {}} {
+      set target [expr {$latest - $spread}]
+    }
     set early {}
     foreach entry $arrivals {
       if {[lindex $entry 1] < $target} {

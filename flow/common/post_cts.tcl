@@ -145,6 +145,7 @@ while {$net ne $port_net} {
   set chain [linsert $chain 0 [$driver getInst]]
   set net [[signal_pin [$driver getInst] INPUT] getNet]
 }
+set root_net $port_net
 if {[llength $chain] > 0} {
   set pin_buffer [lindex $chain 0]
   set root_net   [[signal_pin $pin_buffer OUTPUT] getNet]
@@ -180,6 +181,74 @@ if {[llength $chain] > 0} {
 set_propagated_clock [all_clocks]
 source $::env(GUSTO_FLOW)/common/balance_leaves.tcl
 balance_leaves $::env(GUSTO_LEAF_SPREAD) 6
+
+# ----------------------------------------------------------------------------
+# Ungated branch
+# ----------------------------------------------------------------------------
+# The tree builder delays the registers ahead of the clock gate (the reset
+# register) with a chain of its own buffers, to match the gated tree as it
+# was built. The gated tree is faster once the root buffer stands at the
+# pin, so the chain is shortened from its end until those registers stand
+# within 20 ps of the mean arrival.
+set chain {}
+set net $root_net
+while {1} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match delaybuf* [$inst getName]] && [buffer_like [$inst getMaster]]} {
+      set next $inst
+    }
+  }
+  if {$next eq {}} break
+  lappend chain $next
+  set net [[signal_pin $next OUTPUT] getNet]
+}
+set ungated {}
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal] && ![buffer_like [[$iterm getInst] getMaster]]} {
+    lappend ungated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc latest_of {pin_names} {
+  set latest 0.0
+  foreach name $pin_names {
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return $latest
+}
+set removed 0
+while {[llength $chain] > 0 && [llength $ungated] > 0} {
+  estimate_parasitics -placement
+  set mean   [mean_register_arrival]
+  set latest [latest_of $ungated]
+  if {$latest - $mean <= 20.0} break
+  set last [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  set input_net  [[signal_pin $last INPUT] getNet]
+  set output_net [[signal_pin $last OUTPUT] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+estimate_parasitics -placement
+puts [format "Ungated branch: %d delay buffers taken out, %d left; latest %.1f ps against a mean of %.1f ps" \
+  $removed [llength $chain] [latest_of $ungated] [mean_register_arrival]]
+
 detailed_placement
 estimate_parasitics -placement
 

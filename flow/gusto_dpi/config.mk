@@ -46,11 +46,12 @@ export ADDITIONAL_LIBS = $(wildcard $(ENGINE_RESULT)/gusto_engine_ss.lib)
 # 1). The frozen cells and macros of both levels, 2 x (5,253 + 8,740) + about
 # 650 um2, fill 52.0% of this core.
 # The band carries the top's own cells (about 920 um2 after routing in the
-# first full pass) and every bus between the top and the engines. Its
-# 20.79 um hold 577 M2, 433 M4 and 260 M6 tracks east-west. The widest cut,
-# at the engines' joint, is crossed by engine 1's beats (153 signals),
-# engine 0's events (66) and one engine's configuration bus (about 75), so
-# about 300 tracks, a quarter of them, are used there.
+# first full pass) and every bus between the top and the engines. Its 77
+# rows hold about 1,020 usable east-west tracks (462 M2 clear of the rails,
+# about 280 M4 clear of the rail via pads, about 275 M6). The widest cut,
+# west of engine 0's beat pins, carries the beat bus (154), engine 0's and
+# the dispatcher's events (66 each), the configuration bus (83) and a few
+# single nets, about 380 tracks or 37%.
 TOP_CORE_WIDTH  ?= 288.576
 TOP_CORE_HEIGHT ?= 190.89
 TOP_DIE_WIDTH   ?= 292.896

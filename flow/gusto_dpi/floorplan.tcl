@@ -17,7 +17,7 @@ set core_top    [to_um [$core yMax]]
 # ----------------------------------------------------------------------------
 # The engines stand flush side by side under the band of top logic, pins
 # north, and fill the core's width. Each carries the keep-out in its
-# south-west corner, so the top has no gap and no keep-out of its own.
+# south edge, so the top has no gap and no keep-out of its own.
 set min_band 16.0
 set engines [find_macros_of $block gusto_engine]
 if {[llength $engines] != 2} {
@@ -41,6 +41,9 @@ set x0        [expr {int(round($core_left * $dbu))}]
 set y0        [expr {int(round($engine_y * $dbu))}]
 if {$width_dbu % $m5_pitch != 0} {
   utl::error FLW 943 "the engine's width of $engine_width um is not a multiple of the M5 pitch"
+}
+if {$x0 % $m5_pitch != 0} {
+  utl::error FLW 946 "the core's west edge at $core_left um is off the M5 pitch, so the engine pins miss the top's tracks"
 }
 if {$x0 + 2 * $width_dbu != int(round($core_right * $dbu))} {
   utl::error FLW 945 "two engines of $engine_width um do not fill the core's width"

@@ -13,11 +13,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Band and gap grid
+# Band grid
 # ----------------------------------------------------------------------------
-# The lower layers are cut around the engines and reach only the band, the
-# gap and the strip under the engines. M8 and M9 run over everything and are
-# the top's supply pins, fed at the bump sites.
+# The lower layers are cut around the engines and reach only the band. M8
+# and M9 run over everything and are the top's supply pins, fed at the bump
+# sites.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

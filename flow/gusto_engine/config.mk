@@ -49,11 +49,12 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib \
 #   width W      a multiple of 0.432 um (sites of 0.054, M5 pitch of 0.048),
 #                so that engine 1 lands on engine 0's pin tracks
 #   top die      (2 W + 4.32) x (H_engine + band + 4.32) at 1.5 to 1
-# W = 334 x 0.432 = 144.288 um gives a top core of 288.576 um and a die of
-# 292.896 x 195.264 um, so the top's core is 190.89 um high in whole rows.
-# The engine's core of 24,222 um2 over 143.208 um needs 169.14 um, so the
-# engine is 630 rows, 170.1 um (core 169.02 um, 60.0% without the keep-out),
-# and the band 20.79 um.
+# W = 334 x 0.432 = 144.288 um gives a top core of 288.576 um and a die
+# 292.896 um wide, 195.264 um high at 1.5 to 1, so the top's core is
+# 190.89 um high in whole rows and the die 195.21 um.
+# The engine's core of 24,222 um2 over 143.208 um needs 169.14 um. The
+# engine is rounded down to 630 rows, 170.1 um (core 169.02 um, 60.04%
+# without the keep-out), and the band is 20.79 um.
 ENGINE_WIDTH  ?= 144.288
 ENGINE_HEIGHT ?= 170.1
 export GUSTO_UTILIZATION = 0.60
@@ -88,14 +89,12 @@ export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 endif
 
-# The tree is built of RVT BUFx12 alone. Left to choose, the builder made
-# clusters of 10 flops within 50 um, 590 leaves under six levels, and the
-# engine's flops sat 468 ps after the clock pin at SS in the first full
-# pass. Clusters of up to 20 flops within 50 um take one level out; a
-# BUFx12 still drives 20 scan flops and their wire at about 40 ps of slew.
+# The tree is built of RVT BUFx12 alone. Left to choose, the builder makes
+# clusters of about 10 flops within 50 um under six even levels. Clusters of
+# 20 within 50 um were tried on the second outline: the tree came out with
+# five levels to some leaves and six to others, and its leaves spread over
+# 159 ps at SS against 89 ps before, so the builder's choice stands.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
-export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(GUSTO_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(GUSTO_FLOW)/common/post_cts.tcl

@@ -39,7 +39,7 @@ lassign $history_banks bank0 bank1
 # table stands 4 um inside the south-east corner with its pins facing west,
 # into the matcher's channel beside bank 1. The 128x64 SRAM stands in the
 # east above the table, pins west, with the decoder around it. The keep-out
-# takes the south-west corner under the banks.
+# takes the south edge under the banks.
 set inset       4.0
 set channel     18.5
 set north_band  12.0
@@ -80,11 +80,12 @@ utl::info FLW 902 [format "history channel %.2f um, matcher channel %.2f um, tab
 # ----------------------------------------------------------------------------
 # The chip's thermal sensor and process monitor need 30 x 30 um free of
 # cells and of M1 to M4 in the south half of the top. Both engines carry
-# it, 10 um inside their south-west corner, so that the top needs no gap;
-# the chip places its sensor in engine 0's.
+# it, 10 um from their west edge and on their south edge, so that the top
+# needs no gap and the chip can reach the site from the die's south edge on
+# M1 to M4. The chip places its sensor in engine 0's.
 set keepout_size 30.0
 set keepout_x1   [expr {$die_left + 10.0}]
-set keepout_y1   [expr {$die_bottom + 10.0}]
+set keepout_y1   $die_bottom
 if {$keepout_x1 + $keepout_size > $bank1_x || $keepout_y1 + $keepout_size > $bank_y} {
   utl::error FLW 911 "the keep-out reaches under bank 1 or into the banks"
 }

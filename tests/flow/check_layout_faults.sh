@@ -13,9 +13,13 @@ set -u
 : "${FLOW_HOME:?name the ORFS flow directory}"
 export FLOW_HOME ENGINE_LIB
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# The top finds the keep-outs in the engine's database that it was built
+# with, by default the routed engine above
+top_engine_odb=${LAYOUT_TOP_ENGINE_ODB:-$LAYOUT_ENGINE_ODB}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-for input in "$LAYOUT_ENGINE_ODB" "$LAYOUT_ENGINE_SPEF" "$LAYOUT_TOP_ODB" "$LAYOUT_TOP_SPEF" "$ENGINE_LIB"; do
+for input in "$LAYOUT_ENGINE_ODB" "$LAYOUT_ENGINE_SPEF" "$LAYOUT_TOP_ODB" "$LAYOUT_TOP_SPEF" "$ENGINE_LIB" "$top_engine_odb"; do
   [ -r "$input" ] || { echo "FAULT TEST FAIL: $input can't be read"; exit 1; }
 done
 
@@ -31,7 +35,7 @@ check_engine() {
 
 # TOP_SKEW_PS can raise the top's skew bound while the top has no tree
 check_top() {
-  CHECK_ODB=$1 CHECK_SPEF=$2 CHECK_CORNER=SS CHECK_SDC="$root/flow/gusto_dpi/func.sdc" \
+  CHECK_ODB=$1 CHECK_SPEF=$2 CHECK_CORNER=SS CHECK_SDC="$root/flow/gusto_dpi/func.sdc" CHECK_ENGINE_ODB=${3:-$top_engine_odb} \
     env ${TOP_SKEW_PS:+CHECK_SKEW_PS=$TOP_SKEW_PS} openroad -no_init -exit -no_splash -threads 2 "$root/scripts/check_layout.tcl"
 }
 
@@ -101,7 +105,7 @@ set needed [expr {int(0.40 * [llength $logic]) - $slvt}]
 foreach inst $logic {
   if {$needed <= 0} break
   set name [[$inst getMaster] getName]
-  if {![string match *_R $name]} continue
+  if {![string match *_R $name] || [$inst isDoNotTouch]} continue
   set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
   if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr needed -1 }
 }
@@ -155,42 +159,68 @@ odb::dbBox_create $bpin [$tech findLayer M4] [$die xMin] $y [expr {[$die xMin] +
 $bpin setPlacementStatus FIRM
 EOF
 
-plant keepout_missing "$LAYOUT_TOP_ODB" <<'EOF'
-foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
-EOF
+# Faults in the keep-out, each planted in the engine and in the top. The
+# engine's keep-out is its placement blockage, and the top's lies 10 um
+# inside the south-west corner of the named engine.
+keepout_plants() {
+  cat <<'EOF'
+proc keepout_box {block engine_name} {
+  if {$engine_name eq ""} {
+    set box [[lindex [$block getBlockages] 0] getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set box [[$block findInst $engine_name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] + 10 * $dbu}] [expr {[$box yMin] + 10 * $dbu}] \
+               [expr {[$box xMin] + 40 * $dbu}] [expr {[$box yMin] + 40 * $dbu}]]
+}
 
 # A buffer moved into the middle of the keep-out
-plant keepout_cell "$LAYOUT_TOP_ODB" <<'EOF'
-set box [[lindex [$block getBlockages] 0] getBBox]
-foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]]} break
+proc plant_cell {block engine_name} {
+  lassign [keepout_box $block $engine_name] x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} break
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
 }
-$inst setPlacementStatus PLACED
-$inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-EOF
 
 # An M3 supply stripe across the keep-out
-plant keepout_supply "$LAYOUT_TOP_ODB" <<'EOF'
-set box [[lindex [$block getBlockages] 0] getBBox]
-set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
-odb::dbSBox_create $swire [$tech findLayer M3] [expr {[$box xMin] - 2000}] $y [expr {[$box xMax] + 2000}] [expr {$y + 500}] STRIPE
-EOF
+proc plant_supply {block engine_name} {
+  lassign [keepout_box $block $engine_name] x1 y1 x2 y2
+  set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+  set y [expr {($y1 + $y2) / 2}]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M3] [expr {$x1 - 2000}] $y [expr {$x2 + 2000}] [expr {$y + 500}] STRIPE
+}
 
 # A signal wire on M2 with a via up to M3 inside the keep-out
-plant keepout_wire "$LAYOUT_TOP_ODB" <<'EOF'
-set box [[lindex [$block getBlockages] 0] getBBox]
-set wire [odb::dbWire_create [odb::dbNet_create $block planted_wire]]
-set encoder [odb::dbWireEncoder]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
-$encoder begin $wire
-$encoder newPath [$tech findLayer M2] ROUTED
-$encoder addPoint [expr {[$box xMin] - 2000}] $y
-$encoder addPoint $x $y
-$encoder addTechVia [$tech findVia VIA23]
-$encoder addPoint $x [expr {$y + 4000}]
-$encoder end
+proc plant_wire {block engine_name} {
+  lassign [keepout_box $block $engine_name] x1 y1 x2 y2
+  set tech [ord::get_db_tech]
+  set wire [odb::dbWire_create [odb::dbNet_create $block planted_wire]]
+  set encoder [odb::dbWireEncoder]
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer M2] ROUTED
+  $encoder addPoint [expr {$x1 - 2000}] $y
+  $encoder addPoint $x $y
+  $encoder addTechVia [$tech findVia VIA23]
+  $encoder addPoint $x [expr {$y + 4000}]
+  $encoder end
+}
+EOF
+}
+
+{ keepout_plants; echo 'plant_cell $block ""'; } | plant keepout_cell "$LAYOUT_ENGINE_ODB"
+{ keepout_plants; echo 'plant_supply $block ""'; } | plant keepout_supply "$LAYOUT_ENGINE_ODB"
+{ keepout_plants; echo 'plant_wire $block ""'; } | plant keepout_wire "$LAYOUT_ENGINE_ODB"
+{ keepout_plants; echo 'plant_cell $block u_engine0'; } | plant top_keepout_cell "$LAYOUT_TOP_ODB"
+{ keepout_plants; echo 'plant_supply $block u_engine0'; } | plant top_keepout_supply "$LAYOUT_TOP_ODB"
+{ keepout_plants; echo 'plant_wire $block u_engine1'; } | plant top_keepout_wire "$LAYOUT_TOP_ODB"
+
+plant keepout_missing "$LAYOUT_ENGINE_ODB" <<'EOF'
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 EOF
 
 # ----------------------------------------------------------------------------
@@ -262,10 +292,15 @@ expect_failure engine_pin_side    "is on the south edge, expected north" check_e
 expect_failure sram_orientation   "is MX, only R0 and MY" check_engine "$work/sram_orientation.odb" "$LAYOUT_ENGINE_SPEF"
 expect_failure engine_orientation "u_engine1 is R180, only R0 and MY" check_top "$work/engine_orientation.odb" "$LAYOUT_TOP_SPEF"
 expect_failure top_pin_side       "pin ev_valid is on the west edge, expected east" check_top "$work/top_pin_side.odb" "$LAYOUT_TOP_SPEF"
-expect_failure keepout_missing    "no placement blockage" check_top "$work/keepout_missing.odb" "$LAYOUT_TOP_SPEF"
-expect_failure keepout_cell       "instance .* lies in the keep-out" check_top "$work/keepout_cell.odb" "$LAYOUT_TOP_SPEF"
-expect_failure keepout_supply     "supply shapes on M3 enter the keep-out" check_top "$work/keepout_supply.odb" "$LAYOUT_TOP_SPEF"
-expect_failure keepout_wire       "signal shapes on M2 enter the keep-out" check_top "$work/keepout_wire.odb" "$LAYOUT_TOP_SPEF"
+expect_failure keepout_cell       "instance .* lies in the keep-out" check_engine "$work/keepout_cell.odb" "$LAYOUT_ENGINE_SPEF"
+expect_failure keepout_supply     "supply shapes on M3 enter the keep-out" check_engine "$work/keepout_supply.odb" "$LAYOUT_ENGINE_SPEF"
+expect_failure keepout_wire       "signal shapes on M2 enter the keep-out" check_engine "$work/keepout_wire.odb" "$LAYOUT_ENGINE_SPEF"
+expect_failure keepout_missing    "expected one placement blockage for the keep-out, found 0" check_engine "$work/keepout_missing.odb" "$LAYOUT_ENGINE_SPEF"
+expect_failure top_keepout_cell   "instance .* lies in the keep-out of u_engine0" check_top "$work/top_keepout_cell.odb" "$LAYOUT_TOP_SPEF"
+expect_failure top_keepout_supply "supply shapes on M3 enter the keep-out of u_engine0" check_top "$work/top_keepout_supply.odb" "$LAYOUT_TOP_SPEF"
+expect_failure top_keepout_wire   "signal shapes on M2 enter the keep-out of u_engine1" check_top "$work/top_keepout_wire.odb" "$LAYOUT_TOP_SPEF"
+expect_failure engine_no_keepout  "holds 0 placement blockages" check_top "$LAYOUT_TOP_ODB" "$LAYOUT_TOP_SPEF" "$work/keepout_missing.odb"
+expect_failure no_engine_odb      "CHECK_ENGINE_ODB must name" check_top "$LAYOUT_TOP_ODB" "$LAYOUT_TOP_SPEF" "$work/absent.odb"
 expect_failure slow_leaf          "register skew of core_clk is .* above" check_engine "$LAYOUT_ENGINE_ODB" "$work/slow_leaf.spef"
 expect_failure garbage_spef       "without parasitics|could not run" check_engine "$LAYOUT_ENGINE_ODB" "$work/garbage.spef"
 expect_failure foreign_spef       "FAIL the SPEF leaves [0-9]+ loaded nets" check_engine "$LAYOUT_ENGINE_ODB" "$LAYOUT_TOP_SPEF"
@@ -278,7 +313,7 @@ expect_failure no_database        "no database" check_engine "$work/missing.odb"
 # Verdict
 # ----------------------------------------------------------------------------
 wait
-cases=17
+cases=22
 cat "$work"/*.result
 if [ "$(ls "$work"/*.result | wc -l)" -ne "$cases" ]; then
   echo "FAULT TEST FAIL: only $(ls "$work"/*.result | wc -l) of $cases cases gave a verdict"

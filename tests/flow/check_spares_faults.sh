@@ -149,6 +149,60 @@ switch $fault {
   no_spares {
     dict for {group cells} $groups { remove_cells $block $cells }
   }
+  keepout_hole - keepout_beside - keepout_grown {
+    # A group goes whose loss leaves a hole, points over 25 um from every
+    # other group, that fits in 26 x 26 um. The keep-out moves onto the hole,
+    # 16 um beside it, or grows to 60 um over it.
+    set names [dict keys $groups]
+    set centres [lmap group $names { centre [dict get $groups $group] }]
+    set reach [expr {25 * $dbu}]
+    set core [$block getCoreArea]
+    set hole ""
+    foreach victim $names point $centres {
+      lassign $point victim_x victim_y
+      set box {}
+      for {set x [expr {$victim_x - 40 * $dbu}]} {$x <= $victim_x + 40 * $dbu} {set x [expr {$x + 2 * $dbu}]} {
+        if {$x < [$core xMin] || $x > [$core xMax]} continue
+        for {set y [expr {$victim_y - 40 * $dbu}]} {$y <= $victim_y + 40 * $dbu} {set y [expr {$y + 2 * $dbu}]} {
+          if {$y < [$core yMin] || $y > [$core yMax]} continue
+          set covered 0
+          foreach group $names other $centres {
+            if {$group ne $victim && hypot($x - [lindex $other 0], $y - [lindex $other 1]) <= $reach} {
+              set covered 1
+              break
+            }
+          }
+          if {$covered} continue
+          if {$box eq ""} {
+            set box [list $x $y $x $y]
+          } else {
+            lassign $box x1 y1 x2 y2
+            set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+          }
+        }
+      }
+      if {$box eq ""} continue
+      lassign $box x1 y1 x2 y2
+      if {$x2 - $x1 <= 26 * $dbu && $y2 - $y1 <= 26 * $dbu &&
+          $x1 - 17 * $dbu >= [$core xMin] && $x2 + 17 * $dbu <= [$core xMax] &&
+          $y1 - 17 * $dbu >= [$core yMin] && $y2 + 17 * $dbu <= [$core yMax]} {
+        set hole [list $victim [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        break
+      }
+    }
+    if {$hole eq ""} { error "no group leaves a hole that fits in the keep-out" }
+    lassign $hole victim x y
+    remove_cells $block [dict get $groups $victim]
+    set half [expr {($fault eq "keepout_grown" ? 30 : 15) * $dbu}]
+    if {$fault eq "keepout_beside"} { set x [expr {$x - 16 * $dbu}] }
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    odb::dbBlockage_create $block [expr {round($x - $half)}] [expr {round($y - $half)}] \
+      [expr {round($x + $half)}] [expr {round($y + $half)}]
+    puts [format "removed group %s, keep-out centred at (%.2f, %.2f)" $victim [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  keepout_missing {
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+  }
   default {
     error "unknown fault $fault"
   }
@@ -163,7 +217,8 @@ plant() {
     >"$work/plant_$fault.log" 2>&1 || { echo "FAULT TEST FAIL: could not plant $fault"; cat "$work/plant_$fault.log"; exit 1; }
 }
 
-for fault in lone_group low_area untied_input foreign_input missing_kind skip_moved no_spares; do
+for fault in lone_group low_area untied_input foreign_input missing_kind skip_moved no_spares \
+             keepout_hole keepout_beside keepout_grown keepout_missing; do
   plant $fault "$engine_odb"
 done
 plant top_lone_group "$top_odb"
@@ -173,7 +228,8 @@ plant top_lone_group "$top_odb"
 # ----------------------------------------------------------------------------
 # Each case runs in the background, four at a time, and leaves its verdict
 # in NAME.result. A clean case must end on SPARES PASS with exit 0, a fault
-# must end on SPARES FAIL with the expected reason and a non-zero exit.
+# must end on SPARES FAIL with the expected reason and a non-zero exit. A
+# hole case must pass while points inside the keep-out are out of reach.
 run_case() {
   local name=$1 expect=$2 pattern=$3
   shift 3
@@ -184,9 +240,12 @@ run_case() {
     env -u CHECK_ODB -u CHECK_ENGINE_ODB "$@" openroad -no_init -exit -no_splash "$check" >"$work/$name.log" 2>&1
     status=$?
     last=$(tail -n 1 "$work/$name.log")
-    if [ "$expect" = pass ]; then
+    inner=$(sed -n 's/^  inside the keep-outs .* worst \([0-9.]*\) um.*/\1/p' "$work/$name.log")
+    if [ "$expect" = hole ] && ! awk -v inner="${inner:-0}" 'BEGIN { exit !(inner > 25) }'; then
+      echo "MISSED  $name: the points inside the keep-out are in reach (${inner:-none} um), so the case shows nothing"
+    elif [ "$expect" = pass ] || [ "$expect" = hole ]; then
       if [ $status -eq 0 ] && [ "$last" = "SPARES PASS" ]; then
-        echo "PASSED  $name"
+        echo "PASSED  $name${inner:+ (inside the keep-outs, worst $inner um)}"
       else
         echo "MISSED  $name: a clean database gave '$last' (exit $status)"
       fi
@@ -210,6 +269,12 @@ run_case foreign_input  fail "input spare_g02_nor2_0/A is not on a tie cell of g
 run_case missing_kind   fail "group g01 lacks XOR2"            CHECK_ODB="$work/missing_kind.odb"
 run_case skip_moved     fail "skip select gate has [01] spare groups" CHECK_ODB="$work/skip_moved.odb"
 run_case no_spares      fail "no spare cells"                  CHECK_ODB="$work/no_spares.odb"
+run_case keepout_hole   hole ""                                CHECK_ODB="$work/keepout_hole.odb"
+run_case keepout_beside fail "worst distance .* is over"       CHECK_ODB="$work/keepout_beside.odb"
+run_case keepout_grown  fail "is not the 30 x 30 um keep-out"  CHECK_ODB="$work/keepout_grown.odb"
+run_case keepout_missing fail "expected the keep-out as the one placement blockage, found 0" CHECK_ODB="$work/keepout_missing.odb"
+run_case top_no_keepout fail "the engine database holds 0 placement blockages" \
+  CHECK_ODB="$top_odb" CHECK_ENGINE_ODB="$work/keepout_missing.odb"
 run_case no_engine_odb  fail "without the engine database"     CHECK_ODB="$top_odb"
 run_case missing_odb    fail "is missing"                      CHECK_ODB="$work/absent.odb"
 run_case no_odb         fail "CHECK_ODB is not set"            CHECK_UNUSED=1
@@ -218,7 +283,7 @@ run_case no_odb         fail "CHECK_ODB is not set"            CHECK_UNUSED=1
 # Verdict
 # ----------------------------------------------------------------------------
 wait
-cases=13
+cases=18
 cat "$work"/*.result
 results=$(ls "$work"/*.result | wc -l)
 missed=$(cat "$work"/*.result | grep -c '^MISSED')

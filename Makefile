@@ -46,6 +46,8 @@ include tests/scan/scan.mk
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/revb.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels

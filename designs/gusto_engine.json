@@ -44,6 +44,7 @@
     "files": [
       "rtl/gusto_ahb_slave.sv",
       "rtl/gusto_core_regs.sv",
+      "rtl/gusto_credit_select.sv",
       "rtl/gusto_dispatcher.sv",
       "rtl/gusto_dpi.sv",
       "rtl/gusto_event_merge.sv",

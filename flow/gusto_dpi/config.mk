@@ -132,5 +132,17 @@ export HOLD_SLACK_MARGIN      = 20
 export POST_GLOBAL_ROUTE_TCL  = $(GUSTO_FLOW)/gusto_dpi/clock_report.tcl
 export PRE_FINAL_REPORT_TCL   = $(GUSTO_FLOW)/gusto_dpi/layer_rc.tcl
 
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# Ahead of filler placement, the routed top is timed on extracted parasitics
+# in both sign-off modes, one corner a session. Hold under 3 ps gets a delay
+# cell at the register's pin, so each port keeps its own buffer as its only
+# load. Run 15 was routed 0.41 ps short of hold at FF on two s_axis_ inputs.
+export PRE_FILLCELL_TCL       = $(GUSTO_FLOW)/common/eco.tcl
+export ECO_SDC_FILES          = $(GUSTO_FLOW)/gusto_dpi/func.sdc $(GUSTO_FLOW)/gusto_dpi/shift.sdc
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 3
+
 # The engines' layout is merged into the top's GDS
 export ADDITIONAL_GDS = $(ENGINE_RESULT)/6_final.gds

@@ -1,0 +1,57 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of both revisions and levels
+# ============================================================================
+
+# Included after flow.mk and revb.mk. Each revision and level gets its own
+# folder under build/handoff, and the target fails if any view is missing.
+HANDOFF_DIR     ?= $(GUSTO_ROOT)/build/handoff
+HANDOFF_CORNERS := ss:WC tt:TC ff:BC
+
+.PHONY: handoff handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi
+
+# Copies of what the flow writes, SPEF of every corner, and for the top its
+# own abstract and Liberty. A copy that fails is reported with the other
+# missing views at the end. $(1) revision, $(2) level, $(3) results folder,
+# $(4) ORFS call, $(5) 1 where the level's Liberty and LEF are written here,
+# $(6) the engine views that the top is timed with.
+define handoff_level
+handoff-$(1)-$(2):
+	rm -rf $(HANDOFF_DIR)/$(1)/$(2)
+	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+	-cp $(3)/6_final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
+	-cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
+	-cp $(GUSTO_ROOT)/flow/$(2)/func.sdc $(GUSTO_ROOT)/flow/$(2)/shift.sdc $(HANDOFF_DIR)/$(1)/$(2)/
+	-if [ $(5) = 0 ]; then \
+	  cp $(3)/$(2).lef $(3)/$(2)_ss.lib $(3)/$(2)_tt.lib $(3)/$(2)_ff.lib $(HANDOFF_DIR)/$(1)/$(2)/; \
+	fi
+	status=0; \
+	if [ -f $(3)/6_final.odb ]; then \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(4) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$$${corner%:*} \
+	      CORNER=$$$${corner#*:} HANDOFF_CORNER=$$$${corner%:*} HANDOFF_MODEL=$(5) \
+	      HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2) \
+	      $(if $(6),ADDITIONAL_LIBS=$(6)/gusto_engine_$$$${corner%:*}.lib) run || status=1; \
+	  done; \
+	fi; \
+	for view in $(2).gds $(2).lef $(2).v func.sdc shift.sdc \
+	            $(2)_ss.lib $(2)_tt.lib $(2)_ff.lib $(2)_ss.spef $(2)_tt.spef $(2)_ff.spef; do \
+	  if [ ! -s $(HANDOFF_DIR)/$(1)/$(2)/$$$$view ]; then \
+	    echo "handoff: $(1)/$(2)/$$$$view is missing"; status=1; \
+	  fi; \
+	done; \
+	exit $$$$status
+endef
+
+$(eval $(call handoff_level,A,gusto_engine,$(ENGINE_REVA),$(ORFS_ENGINE),0,))
+$(eval $(call handoff_level,A,gusto_dpi,$(TOP_REVA),$(ORFS_TOP),1,$(ENGINE_REVA)))
+$(eval $(call handoff_level,B,gusto_engine,$(ENGINE_REVB),$(ORFS_ENGINE_REVB),0,))
+$(eval $(call handoff_level,B,gusto_dpi,$(TOP_REVB),$(ORFS_TOP_REVB),1,$(ENGINE_REVB)))
+
+# Every level is tried, so that one run lists all that is missing
+handoff:
+	status=0; \
+	for target in handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status

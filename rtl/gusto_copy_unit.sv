@@ -159,6 +159,7 @@ module gusto_copy_unit (
   logic [13:0] current_key;
   logic [3:0]  current_reason;
   logic        current_skippable;
+  logic        head_skippable;
   logic [8:0]  remaining;
   logic [5:0]  report_limit;
   logic        head_seen;
@@ -168,6 +169,7 @@ module gusto_copy_unit (
   logic [3:0]  rescan_lane;
   logic        body_open;
   logic        root_known;
+  logic        restarting;
 
   assign current_byte   = current_fields[7:0];
   assign current_reason = current_fields[3:0];
@@ -200,6 +202,15 @@ module gusto_copy_unit (
   logic [8:0]  low_word;
   logic [1:0]  low_status;
   logic [1:0]  high_status;
+
+  // Copies of the window state for the flag check alone, so that the check
+  // adds no load to the skip loop's registers. The bank copy is held
+  // inverted because synthesis merges flops with equal inputs.
+  logic        low_even;
+  logic        low_arriving;
+  logic        high_arriving;
+  logic        low_waiting;
+  logic        high_waiting;
   logic [239:0] low_data;
   logic [239:0] high_data;
 
@@ -273,7 +284,6 @@ module gusto_copy_unit (
   logic [464:0] window_lanes;
   logic [284:0] coarse;
   logic [239:0] group;
-  logic [15:0]  group_flags;
   logic         group_known;
 
   // a rotate of at most 15 lanes never reaches the top lane of the pair
@@ -288,12 +298,6 @@ module gusto_copy_unit (
     end
     for (int f = 0; f < 4; f++) begin
       group = group | (coarse[15*f +: 240] & {240{fine_select[f]}});
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      group_flags[k] = group[15*k + 14];
     end
   end
 
@@ -314,16 +318,6 @@ module gusto_copy_unit (
     end
   end
   assign source_ready = window_high ? high_ready : low_ready;
-
-  // Any-flag of each source group formed after forwarding. Revision A does
-  // not use it. The metal-only change 1 reads it through spare logic.
-  /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic source_any_flag;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_ff @(posedge clk) begin
-    source_any_flag <= |group_flags;
-  end
 
   // ==========================================================================
   // Skip step
@@ -387,11 +381,21 @@ module gusto_copy_unit (
   logic drained;
   logic do_end;
   logic do_slow;
+  logic [8:0] copied;
+  logic [8:0] tail_reach;
   logic [5:0] tail_length;
   logic tail_empty;
   logic issue_restart;
   logic current_done;
   logic load;
+  logic rescan_select;
+  logic flag_trigger;
+  logic check_hold;
+  logic full_scan;
+  logic full_start;
+  logic restart_start;
+  logic restart_done;
+  logic window_match;
 
   // every scanned byte in flight may still need a queue entry
   assign scan_credit = (4'(event_count) + 4'(scan_pending)) <= 4'd3;
@@ -405,9 +409,9 @@ module gusto_copy_unit (
   assign do_literal   = current_valid & (phase == PHASE_LITERAL) & scan_credit
                       & (~at_lane_end | cross_ok);
   assign do_head_scan = current_valid & (phase == PHASE_HEAD) & ~want_skip & source_ready
-                      & scan_credit & (~at_lane_end | cross_ok);
+                      & scan_credit & (~at_lane_end | cross_ok) & ~check_hold;
   assign step_phase   = ((phase == PHASE_HEAD) & want_skip) | (phase == PHASE_SKIP);
-  assign do_step      = current_valid & step_phase & step_ready;
+  assign do_step      = current_valid & step_phase & step_ready & ~check_hold & ~flag_trigger;
   assign do_rescan    = current_valid & (phase == PHASE_TAIL) & source_ready;
 
   assign front_cross   = ((do_literal | do_head_scan) & at_lane_end) | (do_step & step_cross);
@@ -417,8 +421,12 @@ module gusto_copy_unit (
   assign do_end  = current_valid & (phase == PHASE_END) & drained;
   assign do_slow = current_valid & (phase == PHASE_SLOW) & drained;
 
-  // rescan length: source depth at the copy's end, never before its start
-  assign tail_length = (current_length < 9'(tail_depth)) ? current_length[5:0] : tail_depth;
+  // Rescan length: the source depth at the front, never reaching before
+  // the copy's first byte. The tail reaches back over the whole copy, a
+  // restart only over the bytes copied so far.
+  assign copied      = current_length - remaining;
+  assign tail_reach  = restarting ? copied : current_length;
+  assign tail_length = (tail_reach < 9'(tail_depth)) ? tail_reach[5:0] : tail_depth;
   assign tail_empty  = (tail_length == 6'd0);
 
   assign issue_restart = current_valid & ((phase == PHASE_TAIL_START) | do_end);
@@ -427,8 +435,8 @@ module gusto_copy_unit (
     case (phase)
       PHASE_LITERAL:    current_done = do_literal;
       PHASE_HEAD:       current_done = do_head_scan & (remaining == 9'd1);
-      PHASE_TAIL_START: current_done = tail_empty;
-      PHASE_TAIL:       current_done = do_rescan & (tail_left == 6'd1);
+      PHASE_TAIL_START: current_done = tail_empty & ~restarting;
+      PHASE_TAIL:       current_done = do_rescan & (tail_left == 6'd1) & ~restarting;
       PHASE_END:        current_done = do_end;
       PHASE_SLOW:       current_done = do_slow;
       default:          current_done = 1'b0;
@@ -445,6 +453,108 @@ module gusto_copy_unit (
   assign body_start = (queue_count != 2'd0) & ~body_open;
 
   // ==========================================================================
+  // Source flag check
+  // ==========================================================================
+
+  // Change 1 never skips a byte whose source byte carries a match flag, and
+  // turns on the events of head bytes from the first such byte. The copy's
+  // lanes of the front word are checked in a cycle that produces nothing,
+  // and the result is registered, so the skip loop starts on flops alone.
+  logic [15:0] low_flags;
+  logic [15:0] high_flags;
+  logic [30:0] window_flags;
+  logic [18:0] coarse_flags;
+  logic [15:0] ahead_flags;
+  logic        low_settled;
+  logic        high_settled;
+  logic        check_valid;
+  logic        check_flagged;
+  logic [8:0]  next_remaining;
+  logic [15:0] next_lanes;
+  logic        step_check;
+  logic        step_flagged;
+  logic        load_check;
+  logic        load_flagged;
+  logic        check_request;
+  logic        full_request;
+  logic        group_clean;
+  (* keep *) logic source_any_flag;
+
+  // A word still arriving is taken from its bank's output, so the check is
+  // done in the cycle of the read and the step keeps its two-cycle pace.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      logic low_bank_flag;
+      logic high_bank_flag;
+      low_bank_flag  = low_even ? history_bank0[15*k + 14] : history_bank1[15*k + 14];
+      high_bank_flag = low_even ? history_bank1[15*k + 14] : history_bank0[15*k + 14];
+      low_flags[k]   = low_entry & (low_arriving ? low_bank_flag : low_data[15*k + 14]);
+      high_flags[k]  = high_entry & (high_arriving ? high_bank_flag : high_data[15*k + 14]);
+      for (int n = 0; n < 3; n++) begin
+        low_flags[k]  = low_flags[k] | (slot_data[240*n + 15*k + 14] & low_select[n]);
+        high_flags[k] = high_flags[k] | (slot_data[240*n + 15*k + 14] & high_select[n]);
+      end
+    end
+  end
+
+  // same lane rotate as the source group
+  assign window_flags = {high_flags[14:0], low_flags};
+
+  always_comb begin
+    coarse_flags = '0;
+    ahead_flags  = '0;
+    for (int c = 0; c < 4; c++) begin
+      coarse_flags = coarse_flags | (window_flags[4*c +: 19] & {19{coarse_select[c]}});
+    end
+    for (int f = 0; f < 4; f++) begin
+      ahead_flags = ahead_flags | (coarse_flags[f +: 16] & {16{fine_select[f]}});
+    end
+  end
+
+  // A cycle without production leaves the front, the window and the slots
+  // as they are, and a pending word is ready in the next cycle.
+  assign low_settled   = low_known & ~low_waiting;
+  assign high_settled  = high_known & ~high_waiting;
+  assign check_valid   = current_valid & current_skippable & ((phase == PHASE_HEAD) | (phase == PHASE_SKIP))
+                       & window_valid & ~window_tail & ~produce_valid
+                       & low_settled & (window_aligned | high_settled);
+  assign check_flagged = |(ahead_flags & step_lanes);
+
+  // A step over an aligned window moves its high word into the group, and
+  // a copy that reuses the window finds its group already in place, so both
+  // are checked in that same cycle and the steps keep their pace.
+  assign next_remaining = remaining - 9'(step_count);
+  assign next_lanes     = (next_remaining >= 9'd16) ? 16'hFFFF : ~(16'hFFFF << next_remaining[3:0]);
+  assign step_check     = do_step & step_cross & ~step_last & current_skippable & window_aligned
+                        & high_entry & high_settled;
+  assign step_flagged   = |(high_flags & next_lanes);
+  assign load_check     = load & window_match & (head_kind == CMD_COPY) & head_skippable
+                        & (head_length >= SKIP_MIN) & ~produce_valid
+                        & low_settled & (window_aligned | high_settled);
+  assign load_flagged   = |(ahead_flags & (16'hFFFF << position[3:0]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_any_flag <= 1'b0;
+      group_clean     <= 1'b0;
+    end else begin
+      source_any_flag <= ((check_valid & check_flagged) | (step_check & step_flagged) | (load_check & load_flagged))
+                       & ~flag_trigger;
+      if (load) begin
+        group_clean <= load_check & ~load_flagged;
+      end else if (front_cross) begin
+        group_clean <= step_check & ~step_flagged;
+      end else if (check_valid && !check_flagged) begin
+        group_clean <= 1'b1;
+      end
+    end
+  end
+
+  // A copy that is never skipped is scanned with its events on throughout.
+  assign check_request = current_skippable & ~group_clean;
+  assign full_request  = ~current_skippable;
+
+  // ==========================================================================
   // History port
   // ==========================================================================
 
@@ -453,7 +563,6 @@ module gusto_copy_unit (
   logic         tail_shift;
   logic         new_high_bank;
   logic         need_request;
-  logic         rescan_select;
   logic         need_both;
   logic [7:0]   high_address;
   logic [7:0]   following_address;
@@ -478,12 +587,20 @@ module gusto_copy_unit (
   assign need_both    = (low_status == STATUS_NEED) & (high_status == STATUS_NEED) & ~low_word[0];
   assign need_address = (low_status == STATUS_NEED) ? low_word[8:1] : high_address;
 
-  // Change 1 moves change_input from its tie cell to the group any-flag.
+  // Change 1 moves change_enable from its tie-low cell to a tie-high cell.
+  // The flagged check then reaches the address as a rescan request through
+  // the kept gate, and no other change 1 net enters the skip loop.
   (* keep *)
   gusto_skip_select u_skip_select (
     .rescan_request (need_request),
-    .change_input   (1'b0),
-    .rescan_select  (rescan_select)
+    .flag_request   (source_any_flag),
+    .check_request  (check_request),
+    .full_request   (full_request),
+    .change_enable  (1'b0),
+    .rescan_select  (rescan_select),
+    .flag_trigger   (flag_trigger),
+    .check_hold     (check_hold),
+    .full_scan      (full_scan)
   );
 
   // The next word of the copy is read in the cycle that the window moves
@@ -548,7 +665,7 @@ module gusto_copy_unit (
   assign scan_kind     = issue_restart ? KIND_RESTART : (do_rescan ? KIND_RESCAN : KIND_SCAN);
   assign scan_byte     = produce_byte;
   assign scan_position = position;
-  assign scan_literal  = do_literal;
+  assign scan_literal  = do_literal | (do_head_scan & full_scan);
   assign scan_limit    = report_limit;
   assign scan_slot     = front_slot;
   assign scan_tag      = copy_tag;
@@ -567,9 +684,18 @@ module gusto_copy_unit (
   // Command stage
   // ==========================================================================
 
-  logic window_match;
-
   assign window_match = body_open & window_valid & ~window_tail & (window_key == head_key);
+
+  // A flagged word ends skipping. In the head the scan goes on from its
+  // running state. After a step the state is restored by a rescan from the
+  // root, and the window is then set up again at the front.
+  assign full_start    = current_valid & (phase == PHASE_HEAD) & flag_trigger;
+  assign restart_start = current_valid & (phase == PHASE_SKIP) & flag_trigger;
+  assign restart_done  = current_valid & restarting
+                       & (((phase == PHASE_TAIL_START) & tail_empty)
+                        | ((phase == PHASE_TAIL) & do_rescan & (tail_left == 6'd1)));
+
+  assign head_skippable = (head_key[13:4] >= 10'd2) | (head_key == {10'd1, 4'd0});
 
   // The window is set up for a waiting copy while literals run, except in a
   // cycle that may cross a word, because the setup takes the current front.
@@ -585,6 +711,7 @@ module gusto_copy_unit (
       root_known    <= 1'b1;
       copy_tag      <= 2'd0;
       head_seen     <= 1'b0;
+      restarting    <= 1'b0;
     end else begin
       // command load
       if (load) begin
@@ -604,8 +731,9 @@ module gusto_copy_unit (
         case (phase)
           PHASE_SETUP:      phase <= PHASE_HEAD;
           PHASE_HEAD:       if (do_step) phase <= step_last ? PHASE_TAIL_START : PHASE_SKIP;
-          PHASE_SKIP:       if (do_step && step_last) phase <= PHASE_TAIL_START;
-          PHASE_TAIL_START: phase <= PHASE_TAIL;
+          PHASE_SKIP:       if ((do_step && step_last) || restart_start) phase <= PHASE_TAIL_START;
+          PHASE_TAIL_START: phase <= restart_done ? PHASE_SETUP : PHASE_TAIL;
+          PHASE_TAIL:       if (restart_done) phase <= PHASE_SETUP;
           default:          ;
         endcase
       end
@@ -630,16 +758,26 @@ module gusto_copy_unit (
       end else if (head_done && head_done_tag == copy_tag) begin
         head_seen <= 1'b1;
       end
+
+      // rescan ahead of a flagged word
+      if (load || restart_done) begin
+        restarting <= 1'b0;
+      end else if (restart_start) begin
+        restarting <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       current_fields    <= head_fields;
-      current_skippable <= (head_key[13:4] >= 10'd2) | (head_key == {10'd1, 4'd0});
+      current_skippable <= head_skippable & (head_length >= SKIP_MIN);
       remaining         <= head_length;
       report_limit      <= 6'd1;
     end else begin
+      if (full_start || restart_start) begin
+        current_skippable <= 1'b0;
+      end
       if (do_head_scan) begin
         remaining    <= remaining - 9'd1;
         report_limit <= (report_limit == 6'd63) ? 6'd63 : report_limit + 6'd1;
@@ -650,7 +788,8 @@ module gusto_copy_unit (
       end
     end
 
-    if (do_step && step_last) begin
+    // source depth of the byte ahead of the front
+    if (do_step) begin
       tail_depth <= step_end_depth;
     end
 
@@ -824,8 +963,12 @@ module gusto_copy_unit (
       high_status_next = STATUS_READY;
     end
 
-    low_status  <= low_status_next;
-    high_status <= high_status_next;
+    low_status    <= low_status_next;
+    high_status   <= high_status_next;
+    low_arriving  <= (low_status_next == STATUS_PENDING);
+    high_arriving <= (high_status_next == STATUS_PENDING);
+    low_waiting   <= (low_status_next == STATUS_NEED);
+    high_waiting  <= (high_status_next == STATUS_NEED);
   end
 
   always_ff @(posedge clk) begin
@@ -913,14 +1056,17 @@ module gusto_copy_unit (
       window_aligned  <= (setup_key[3:0] == 4'd0);
       window_split    <= (setup_key[3:0] == 4'd0) ? 5'd16 : 5'(setup_key[3:0]);
       low_word        <= position[12:4] - setup_words[8:0];
+      low_even        <= ~(position[4] ^ setup_words[0]);
     end else if (setup_tail) begin
       coarse_select   <= 4'b0001;
       fine_select     <= 4'b0001;
       window_aligned  <= 1'b1;
       window_split    <= 5'd16;
       low_word        <= tail_word;
+      low_even        <= ~tail_word[0];
     end else if (window_shift) begin
       low_word        <= low_word + 9'd1;
+      low_even        <= ~low_even;
     end
   end
 

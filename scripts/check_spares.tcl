@@ -340,35 +340,36 @@ if {$worst > $reach_limit} {
 }
 
 # ----------------------------------------------------------------------------
-# Skip select of the engine
+# Kept modules of the metal-only changes
 # ----------------------------------------------------------------------------
+# Change 1 rewires the engine's skip select and change 2 the top's credit
+# select, so each needs two groups close by.
 set skip_note ""
-if {$level eq "gusto_engine"} {
-  set gates [lmap inst [$block getInsts] {
-    if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
-      set inst
-    } else {
-      continue
-    }
-  }]
-  if {[llength $gates] != 1} {
-    fault "expected one OR2 of the skip select (u_skip_select), found [llength $gates]"
+set kept_pattern [dict get {gusto_engine *u_skip_select* gusto_dpi *u_credit_select*} $level]
+set gates [lmap inst [$block getInsts] {
+  if {[string match $kept_pattern [$inst getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+    set inst
   } else {
-    lassign [group_centre $gates] gate_x gate_y
-    set distances {}
-    dict for {group cells} $groups {
-      lassign [group_centre $cells] x y
-      lappend distances [expr {hypot($x - $gate_x, $y - $gate_y) / $dbu}]
-    }
-    set distances [lsort -real $distances]
-    set near [llength [lmap distance $distances {
-      if {$distance <= $skip_limit} { set distance } else { continue }
-    }]]
-    set skip_note [format "%d within %.1f um, nearest %s um" $near $skip_limit \
-      [join [lmap distance [lrange $distances 0 1] {format %.2f $distance}] " and "]]
-    if {$near < 2} {
-      fault [format "skip select gate has %d spare groups within %.1f um, needs 2" $near $skip_limit]
-    }
+    continue
+  }
+}]
+if {[llength $gates] == 0} {
+  fault "no gate of the kept module ($kept_pattern)"
+} else {
+  lassign [group_centre $gates] gate_x gate_y
+  set distances {}
+  dict for {group cells} $groups {
+    lassign [group_centre $cells] x y
+    lappend distances [expr {hypot($x - $gate_x, $y - $gate_y) / $dbu}]
+  }
+  set distances [lsort -real $distances]
+  set near [llength [lmap distance $distances {
+    if {$distance <= $skip_limit} { set distance } else { continue }
+  }]]
+  set skip_note [format "%d within %.1f um, nearest %s um" $near $skip_limit \
+    [join [lmap distance [lrange $distances 0 1] {format %.2f $distance}] " and "]]
+  if {$near < 2} {
+    fault [format "kept module %s has %d spare groups within %.1f um, needs 2" $kept_pattern $near $skip_limit]
   }
 }
 
@@ -406,7 +407,7 @@ if {[llength $left_out]} {
     [expr {[llength $left_out] / 2}] $inner_worst $inner_x $inner_y]
 }
 if {$skip_note ne ""} {
-  puts [format "  %-22s %s" "skip select groups" $skip_note]
+  puts [format "  %-22s %s" "kept module groups" $skip_note]
 }
 puts ""
 

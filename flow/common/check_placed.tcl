@@ -147,8 +147,9 @@ if {![info exists ::env(CHECK_POWER_GRID)] || $::env(CHECK_POWER_GRID)} {
 # ----------------------------------------------------------------------------
 # Metal-only hooks of the engine
 # ----------------------------------------------------------------------------
-# The skip select keeps one OR2 with an input on a tie cell, and the copy
-# unit keeps the any-flag register, for the metal-only change of revision B.
+# The skip select keeps its gates with the change 1 enable on a tie-low
+# cell, and the copy unit keeps the any-flag register, for the metal-only
+# change of revision B.
 if {$::env(DESIGN_NAME) eq "gusto_engine"} {
   set tied_gates 0
   set any_flag_flops 0
@@ -158,24 +159,23 @@ if {$::env(DESIGN_NAME) eq "gusto_engine"} {
     if {[string match *source_any_flag* $name] && [regexp {^(DFF|SDF)} $master]} {
       incr any_flag_flops
     }
-    if {![string match *u_skip_select* $name] || ![string match OR2* $master]} continue
-    foreach pin {A B} {
-      set net [[$inst findITerm $pin] getNet]
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+    if {![string match *u_skip_select* $name] || [string match BUF* $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
           incr tied_gates
         }
       }
     }
   }
-  if {$tied_gates != 1} {
-    fault "expected one OR2 with a tied input in the skip select, found $tied_gates"
+  if {$tied_gates < 1} {
+    fault "no gate of the skip select has an input on a tie-low cell"
   }
   if {$any_flag_flops != 1} {
     fault "expected one source_any_flag register in the copy unit, found $any_flag_flops"
   }
-  puts "hooks        $tied_gates tied OR2 in the skip select, $any_flag_flops any-flag register"
+  puts "hooks        $tied_gates tied inputs in the skip select, $any_flag_flops any-flag register"
 }
 
 # ----------------------------------------------------------------------------

@@ -250,35 +250,43 @@ proc spare_worst {} {
 set flop_width [[dict get $::spare_master dff] getWidth]
 set anchors {}
 
-# Skip decision of the engine
-# The metal-only change 1 feeds the skip select gate from spare logic, so
-# two groups sit next to that gate.
-if {$level eq "gusto_engine"} {
-  set select_gates {}
+# Gates of the metal-only changes
+# Change 1 rewires the tied enable of the engine's skip select and change 2
+# the tied input of the top's credit select. Two groups sit next to each
+# kept module, so that a change can also draw on spare gates there.
+proc spare_kept_cells {block pattern} {
+  set cells {}
   foreach inst [$block getInsts] {
-    if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
-      lappend select_gates $inst
+    if {[string match $pattern [$inst getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+      lappend cells $inst
     }
   }
-  if {[llength $select_gates] != 1} {
-    utl::error FLW 963 "expected one OR2 of the skip select (u_skip_select), found [llength $select_gates]"
-  }
-  set gate_box [[lindex $select_gates 0] getBBox]
-  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0}]
-  set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0}]
-  set spot [spare_nearest_spot $flop_width $gate_x $gate_y]
-  if {$spot eq ""} {
-    utl::error FLW 964 "no free row space near the skip select gate [[lindex $select_gates 0] getName]"
-  }
-  lassign $spot row x
-  set anchor_y [expr {([lindex $::spare_rows $row 0] + [lindex $::spare_rows $row 1]) / 2.0}]
-  foreach group {skip1 skip2} {
-    lappend anchors [list $group [expr {$x + $flop_width / 2.0}] $anchor_y]
-    spare_cover [expr {$x + $flop_width / 2.0}] $anchor_y
-  }
-  utl::info FLW 965 [format "skip select gate %s at (%.2f, %.2f)" \
-    [[lindex $select_gates 0] getName] [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]]
+  return $cells
 }
+set kept_pattern [dict get {gusto_engine *u_skip_select* gusto_dpi *u_credit_select*} $level]
+set kept_cells   [spare_kept_cells $block $kept_pattern]
+if {[llength $kept_cells] == 0} {
+  utl::error FLW 963 "no gate of the kept module $kept_pattern"
+}
+set gate_x 0.0
+set gate_y 0.0
+foreach inst $kept_cells {
+  set box [$inst getBBox]
+  set gate_x [expr {$gate_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $kept_cells]}]
+  set gate_y [expr {$gate_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $kept_cells]}]
+}
+set spot [spare_nearest_spot $flop_width $gate_x $gate_y]
+if {$spot eq ""} {
+  utl::error FLW 964 "no free row space near the kept module $kept_pattern"
+}
+lassign $spot row x
+set anchor_y [expr {([lindex $::spare_rows $row 0] + [lindex $::spare_rows $row 1]) / 2.0}]
+foreach group [dict get {gusto_engine {skip1 skip2} gusto_dpi {merge1 merge2}} $level] {
+  lappend anchors [list $group [expr {$x + $flop_width / 2.0}] $anchor_y]
+  spare_cover [expr {$x + $flop_width / 2.0}] $anchor_y
+}
+utl::info FLW 965 [format "kept module %s, %d gates at (%.2f, %.2f)" \
+  $kept_pattern [llength $kept_cells] [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]]
 
 # Regular grid, then the worst point until every point is in reach
 set columns [expr {int(ceil([$core dx] / ($grid_pitch * $dbu)))}]

@@ -143,9 +143,10 @@ from them whenever a source byte is newer than the last word written. A copy wit
 16 repeats its last bytes from that buffer. A step whose source byte still waits for its depth
 stalls.
 
-After forwarding, one any-flag bit is registered for each 16-byte source group. Change 1 reads
-this bit in the skip decision, because a copy served from the recent-byte buffer has no history
-word to read it from. Revision A computes the bit and keeps it for change 1 (section 8.2).
+Change 1 checks the source flags of the copy's lanes of each source word after forwarding, because
+a copy served from the recent-byte buffer has no history word whose any-flag bit it could read.
+The result is registered and feeds the skip decision. Revision A carries the check dormant
+(section 8.1).
 
 2.4 Slow path
 -------------
@@ -584,35 +585,50 @@ function.
 8.1 Provisions in revision A
 ----------------------------
 
-Revision A carries the following for the two changes:
+Change 1 needs sequencing state in the copy unit: a check of the source flags of each copy word, a
+restart of the scan, a reload of the window and a full scan of the rest of the copy. That is far
+more than the few spare gates beside the skip decision could build, and it would lengthen the
+skip loop. Revision A therefore carries all of change 1's logic, held dormant by one tied enable,
+and change 2's threshold behind one tied input. Revision A carries the following:
 
-* the any-flag bit in bit 240 of each history word, and one registered any-flag bit for each
-  16-byte source group after forwarding (section 2.3), both kept through synthesis,
-* a two-input gate in the skip select with one input on a tie cell, marked to be kept through
-  synthesis,
-* two spare groups in the copy unit's channel beside the skip decision,
+* the any-flag bit in bit 240 of each history word, written in both revisions,
+* change 1's flag check and sequencing in the copy unit, whose every effect passes through the
+  kept skip select (``u_scan.u_copy_unit.u_skip_select``). Its input ``change_enable`` is tied low,
+  so revision A behaves exactly as without it, cycle by cycle. The check registers its result
+  (``source_any_flag``), so the skip loop starts on flops alone,
+* the event merge's threshold in the kept credit select (``u_event_merge.u_credit_select``), whose
+  input ``change_input`` is tied low, so the merge grants from two credits,
+* two spare groups beside each kept module, with tie-high and tie-low cells,
 * 150 ps of the skip loop's budget reserved for change 1 (section 6.1).
+
+The dormant logic of change 1 costs 409 cells (39 um2) in the engine's synthesis. Both kept
+modules keep their gates and their tied inputs through synthesis.
 
 8.2 Change 1
 ------------
 
 Change 1 scans in full the copies whose source carries a match flag. Repeats in copied text are
-then reported. It awaits the customer's approval. Its logic reads the registered any-flag bit of the
-source group and selects the rescan address that the tail already uses. It moves the tied input of
-the skip select from the tie cell to spare logic and adds no level to the loop. It costs about 7
-gates per engine (estimate). Its reporting rule is revision B's (section 2.2).
+then reported, by revision B's rule (section 2.2). It awaits the customer's approval. Before a
+byte of a copy word is scanned or skipped, the source flags of the copy's lanes in that word are
+checked in a cycle that produces nothing. A flag found during the head continues the head scan
+from its running state with every match reported. A flag found after a skip step restarts the scan
+at the root, as many bytes before the word as the stored depth of the byte before it but never
+before the copy's first byte, restores the state without events, and then scans the rest of the
+copy in full with the scanned depths and flags written. Copies that revision A never skips
+(distance under 16 or length under 32) are scanned with events on.
 
-That estimate is open. In the copy unit as built, a redirect to the restart word also needs the
-window to be reloaded at that word and the rest of the copy to be scanned with events on, which is
-sequencing state beyond the tied gate, so change 1 will likely need more than seven gates. It is
-judged when the revision B patch is written, and it stands in the pending list until then.
+The change moves ``change_enable`` from its tie-low cell to a tie-high cell of a nearby spare
+group. Synthesis of the patched RTL differs from revision A's in that one tie connection and
+nothing else. The change adds no logic level to the skip loop, because the trigger's gate is
+already in place in revision A.
 
 8.3 Change 2
 ------------
 
 Change 2 is for the next stepping of the policy engine, which returns credits two cycles later.
-The event merge stops granting below four credits instead of two. It costs about 8 gates in the
-top (estimate).
+The event merge stops granting below four credits instead of two. The kept credit select computes
+the grant condition as any of the count's bits 7 to 2, or bit 1 with ``change_input`` low. The
+change moves ``change_input`` from its tie-low cell to a tie-high cell of a nearby spare group.
 
 8.4 ECO flow
 ------------

@@ -74,7 +74,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=copy_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,7 +74,8 @@
       "+test=core_reset +revision=B",
       "+test=fabric_reset +revision=B",
       "+test=both_resets +revision=B",
-      "+test=registers +revision=B"
+      "+test=registers +revision=B",
+      "+test=copy_rate +revision=B"
     ]
   },
   "spec": "doc/interface.rst",

@@ -97,6 +97,32 @@ class Revisions(unittest.TestCase):
         tokens = literals(b"abcdef") + [(3, 6), (3, 6)]
         self.assertEqual(reported(tokens, table), [(5, 0x0D01), (11, 0x0D01)])
 
+    def test_copy_from_recent_bytes(self):
+        table = compile_patterns([(b"evil", 0x0E03)])
+        for distance in (6, 16, 31, 48, 49, 64):
+            tokens = literals(b"z" + b"evil" + b"z" * (distance - 5)) + [(distance, distance)]
+            self.assertEqual(reported(tokens, table), [(4, 0x0E03)], distance)
+            self.assertEqual(reported(tokens, table, "B"), [(4, 0x0E03), (distance + 4, 0x0E03)], distance)
+
+    def test_copy_that_starts_inside_a_pattern(self):
+        table = compile_patterns([(b"evil", 0x0E03), (b"1 evil", 0x0E02)])
+        tokens = literals(b"ilzevilzz1 ev") + [(9, 13)]
+        self.assertEqual(reported(tokens, table), [(6, 0x0E03), (14, 0x0E02)])
+        self.assertEqual(reported(tokens, table, "B"), [(6, 0x0E03), (14, 0x0E02), (19, 0x0E03)])
+
+    def test_restart_stays_inside_the_copy(self):
+        table = compile_patterns([(b"evil", 0x0E03), (b"ABCDEFGHIJK", 0x0B01)])
+        tokens = literals(b"ABCDEFGHIJKzzzevil") + [(6, 13)]
+        self.assertEqual(reported(tokens, table), [(10, 0x0B01), (17, 0x0E03)])
+        self.assertEqual(reported(tokens, table, "B"), [(10, 0x0B01), (17, 0x0E03)])
+
+    def test_whole_pattern_at_the_window_edge(self):
+        table = compile_patterns([(b"abcdef", 0x0D01)])
+        for distance in (8128, 8191, 8192):
+            tokens = literals(b"zabcdefz" + b"z" * (distance - 8)) + [(200, distance)]
+            self.assertEqual(reported(tokens, table), [(6, 0x0D01)], distance)
+            self.assertEqual(reported(tokens, table, "B"), [(6, 0x0D01), (distance + 6, 0x0D01)], distance)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -8,6 +8,8 @@ module gusto_dpi_tb;
   localparam int MAX_ENGINES = 3;
   localparam int SCAN_WIDTH  = 4 * MAX_ENGINES + 4;
   localparam int MAX_BODIES  = 4096;
+  localparam int MAX_SECTIONS = 16;
+  localparam int META_HEADER  = 5;
 
   // register map
   localparam logic [15:0] ADDR_ID            = 16'h0000;
@@ -57,6 +59,7 @@ module gusto_dpi_tb;
   int     num_engines      = MAX_ENGINES;
   logic [31:0] all_engines = (32'd1 << MAX_ENGINES) - 1;
   int     seed             = 1;
+  string  revision         = "A";
   logic [31:0] random_state = 32'h2545_F491;
 
   // Edges are placed from the start time, so rounding to the time precision
@@ -351,12 +354,18 @@ module gusto_dpi_tb;
 
   string       case_root   = "tests/cases";
   string       case_folder = "";
-  logic [55:0] meta_words  [MAX_BODIES + 3];
+  logic [55:0] meta_words  [MAX_BODIES + META_HEADER];
+  logic [55:0] section_words [MAX_SECTIONS];
   logic [7:0]  class_words [256];
   logic [255:0] table_rows [256];
   int          case_beats  = 0;
   int          case_events = 0;
   int          case_bodies = 0;
+  int          case_sections = 0;
+
+  // sections.hex modes
+  localparam int SECTION_EXACT    = 1;
+  localparam int SECTION_WITHHELD = 2;
 
   task automatic require_file(input string name);
     int handle;
@@ -372,28 +381,44 @@ module gusto_dpi_tb;
     case_folder = {case_root, "/", name};
     require_file("meta.hex");
     require_file("beats.hex");
-    require_file("events.hex");
+    require_file(u_events.events_file);
+    require_file("sections.hex");
     require_file("classmap.hex");
     require_file("table.hex");
 
-    for (int index = 0; index < MAX_BODIES + 3; index++) begin
+    for (int index = 0; index < MAX_BODIES + META_HEADER; index++) begin
       meta_words[index] = '1;
     end
-    $readmemh({case_folder, "/meta.hex"}, meta_words, 0, 2);
-    case_beats  = int'(meta_words[0]);
-    case_events = int'(meta_words[1]);
-    case_bodies = int'(meta_words[2]);
-    if (meta_words[2] == '1 || case_bodies > MAX_BODIES) begin
-      fail($sformatf("%s/meta.hex is unreadable or lists %0d bodies", case_folder, case_bodies));
+    $readmemh({case_folder, "/meta.hex"}, meta_words, 0, META_HEADER - 1);
+    case_beats    = int'(meta_words[0]);
+    case_events   = int'(meta_words[revision == "B" ? 3 : 1]);
+    case_bodies   = int'(meta_words[2]);
+    case_sections = int'(meta_words[4]);
+    if (meta_words[META_HEADER - 1] == '1 || case_bodies > MAX_BODIES || case_sections > MAX_SECTIONS) begin
+      fail($sformatf("%s/meta.hex is unreadable or lists %0d bodies and %0d sections", case_folder, case_bodies,
+                     case_sections));
     end
     if (case_bodies > 0) begin
-      $readmemh({case_folder, "/meta.hex"}, meta_words, 0, case_bodies + 2);
+      $readmemh({case_folder, "/meta.hex"}, meta_words, 0, case_bodies + META_HEADER - 1);
     end
     for (int index = 0; index < case_bodies; index++) begin
-      if (meta_words[index + 3] == '1) begin
+      if (meta_words[index + META_HEADER] == '1) begin
         fail($sformatf("%s/meta.hex is short", case_folder));
       end
-      bodies.push_back(meta_words[index + 3]);
+      bodies.push_back(meta_words[index + META_HEADER]);
+    end
+
+    for (int index = 0; index < MAX_SECTIONS; index++) begin
+      section_words[index] = '1;
+    end
+    if (case_sections > 0) begin
+      $readmemh({case_folder, "/sections.hex"}, section_words, 0, case_sections - 1);
+    end
+    for (int index = 0; index < case_sections; index++) begin
+      if (section_words[index] == '1 || section_last(index) >= case_beats || section_first(index) > section_last(index)
+          || (index > 0 && section_first(index) <= section_last(index - 1))) begin
+        fail($sformatf("%s/sections.hex line %0d is short or out of order", case_folder, index));
+      end
     end
 
     for (int index = 0; index < 256; index++) begin
@@ -413,8 +438,17 @@ module gusto_dpi_tb;
 
     u_stream.load(case_folder, case_beats);
     u_events.load(case_folder, case_events, bodies);
-    $display("case %s: %0d beats, %0d events, %0d bodies", name, case_beats, case_events, case_bodies);
+    $display("case %s: %0d beats, %0d events of revision %s, %0d bodies", name, case_beats, case_events, revision,
+             case_bodies);
   endtask
+
+  function automatic int section_first(input int index);
+    return int'(section_words[index][55:40]);
+  endfunction
+
+  function automatic int section_last(input int index);
+    return int'(section_words[index][39:24]);
+  endfunction
 
   function automatic logic [31:0] class_map_word(input int word);
     logic [31:0] value;
@@ -473,6 +507,7 @@ module gusto_dpi_tb;
   task automatic enable_engines(input logic [31:0] mask);
     u_ahb.write_word(ADDR_ENABLE, mask);
     u_ahb.check_word(ADDR_ENABLE, mask & all_engines, "ENABLE");
+    u_events.starts_dropped = (mask & all_engines) == '0;
   endtask
 
   task automatic start_case(input string name);
@@ -482,13 +517,55 @@ module gusto_dpi_tb;
     enable_engines(all_engines);
   endtask
 
-  task automatic send_case();
+  task automatic send_range(input int first, input int last);
     int sent;
-    u_events.arm_case();
-    u_stream.send(0, case_beats - 1, sent);
-    if (sent != case_beats) begin
-      fail($sformatf("stream cut after %0d of %0d beats", sent, case_beats));
+    if (last < first) begin
+      return;
     end
+    u_stream.send(first, last, sent);
+    if (sent != last - first + 1) begin
+      fail($sformatf("stream cut after %0d of beats %0d to %0d", sent, first, last));
+    end
+  endtask
+
+  // An exact section keeps only the case's idle cycles and returns a credit
+  // in every cycle. A withheld section returns none for the given cycles
+  // from its first beat, and the stream may stall meanwhile.
+  task automatic send_section(input int index);
+    int cycles;
+    cycles = int'(section_words[index][15:0]);
+    case (int'(section_words[index][23:16]))
+      SECTION_EXACT: begin
+        u_stream.exact = 1'b1;
+        u_events.push_credits(CREDITS_EAGER, 64);
+        send_range(section_first(index), section_last(index));
+        u_events.pop_credits();
+        u_stream.exact = 1'b0;
+      end
+      SECTION_WITHHELD: begin
+        fork
+          send_range(section_first(index), section_last(index));
+          begin
+            u_events.push_credits(CREDITS_OFF, 0);
+            core_cycles(cycles);
+            u_events.pop_credits();
+          end
+        join
+      end
+      default: fail($sformatf("section %0d has an unknown mode", index));
+    endcase
+  endtask
+
+  task automatic send_case();
+    int next;
+    u_events.arm_case();
+    next = 0;
+    for (int index = 0; index < case_sections; index++) begin
+      send_range(next, section_first(index) - 1);
+      send_section(index);
+      next = section_last(index) + 1;
+    end
+    send_range(next, case_beats - 1);
     u_events.wait_all(QUIET_LIMIT);
   endtask
 
@@ -555,6 +632,7 @@ module gusto_dpi_tb;
     start_case(name);
     send_case();
     final_checks(1'b1, 1'b1);
+    print_rates(name);
 
     // once more with other pacing, unless the case leaves a body open
     if (u_events.model_open_count == 0) begin
@@ -562,7 +640,128 @@ module gusto_dpi_tb;
       u_events.set_credits(seed + 1, CREDITS_MIXED, (window > 4) ? 3 : 12);
       send_case();
       final_checks(1'b1, 1'b1);
+      print_rates(name);
     end
+  endtask
+
+  // The slow and the fast body of the interleave case carry tags 5 and 6.
+  // Each rate runs from the body's first beat accepted to its BODY_END.
+  task automatic print_rates(input string name);
+    string label [2] = '{"slow", "fast"};
+    if (name != "interleave") begin
+      return;
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (!u_events.figure_seen[5 + index]) begin
+        fail($sformatf("the %s interleaved body did not end", label[index]));
+      end
+      $display("rate of the %s interleaved body: %0d bytes in %0d cycles, %0.1f bytes per kilocycle", label[index],
+               u_events.figure_bytes[5 + index], u_events.figure_cycles[5 + index], u_events.figure_rate(5 + index));
+    end
+  endtask
+
+  // ==========================================================================
+  // Exact copy rate
+  // ==========================================================================
+
+  // Each body of the rate case is one fixed block, sent alone to one engine
+  // and timed from its first beat accepted to its BODY_END event:
+  //
+  //   tag 1  1,200 literals of upper-case text, which holds no pattern byte
+  //          and leaves the automaton at depth 0 after every byte
+  //   tag 2  the same text with 1,024 more literals
+  //   tag 3  tag 1 and then 32 copies of 258 bytes at distance 1024
+  //   tag 4  tag 1 and then 64 such copies
+  //   tag 5  tag 1 and then 64 copies at distances 1024 and 1040 in turn
+  //
+  // No latency from a beat to BODY_END or from a copy command to its first
+  // step is specified, so each bound compares two bodies that differ only in
+  // their last tokens. Literals go one per cycle, so tag 2 takes at most
+  // 1,024 cycles more than tag 1. Each copy starts at depth 0 and its source
+  // ends at depth 0, so rule 1 scans no head and rule 3 rescans no tail. The
+  // 32 copies that tag 4 adds to tag 3 are 8,256 skipped bytes at 16 bytes
+  // every two cycles, or 1,032 cycles, and their pairs are decoded while the
+  // copies before them run. 8,256 is a whole number of words, so both bodies
+  // end at the same lane. Tag 5 is printed only, because the specification
+  // gives no cost for a copy whose distance differs from the one before.
+  task automatic send_tagged_body(input int tag, output logic [15:0] flow);
+    logic [17:0] user;
+    int          first;
+    int          last;
+    int          sent;
+    first = -1;
+    flow  = '0;
+    foreach (u_events.case_bodies[entry]) begin
+      if (int'(u_events.case_bodies[entry][39:32]) == tag) begin
+        flow = u_events.case_bodies[entry][55:40];
+      end
+    end
+    for (int index = 0; index < case_beats && first < 0; index++) begin
+      user = u_stream.beat_user(index);
+      if (user[16] && user[15:0] == flow) begin
+        first = index;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("the rate case has no body with tag %0d", tag));
+    end
+    last = first;
+    user = u_stream.beat_user(last);
+    while (!user[17]) begin
+      last++;
+      user = u_stream.beat_user(last);
+    end
+    u_stream.send(first, last, sent);
+    while (u_events.pending_for(flow) > 0) begin
+      core_cycles(1);
+    end
+  endtask
+
+  task automatic run_copy_rate();
+    logic [15:0] flow;
+    longint      cycles [6];
+    longint      bytes  [6];
+    longint      literal_bound;
+    longint      copy_bound;
+    u_stream.set_pacing(seed, 0, 0, 0, 0);
+    u_events.set_credits(seed, CREDITS_EAGER, 64);
+    start_case("rate");
+    for (int engine = 0; engine < num_engines; engine++) begin
+      enable_engines(32'd1 << engine);
+      u_events.arm_case();
+      for (int tag = 1; tag <= 5; tag++) begin
+        send_tagged_body(tag, flow);
+        if (u_events.last_engine[flow] != engine) begin
+          fail($sformatf("rate body %0d ran on engine %0d with only engine %0d enabled", tag,
+                         u_events.last_engine[flow], engine));
+        end
+        cycles[tag] = u_events.figure_cycles[tag];
+        bytes[tag]  = u_events.figure_bytes[tag];
+      end
+      u_events.wait_all(QUIET_LIMIT);
+
+      literal_bound = bytes[2] - bytes[1];
+      copy_bound    = (bytes[4] - bytes[3]) / 8;
+      $display("engine %0d: %0d literals in %0d cycles", engine, bytes[1], cycles[1]);
+      $display("engine %0d: %0d more literals take %0d cycles more, bound %0d", engine, bytes[2] - bytes[1],
+               cycles[2] - cycles[1], literal_bound);
+      $display("engine %0d: %0d bytes of copies take %0d cycles more than the literals, %0d more than 16 bytes every two cycles",
+               engine, bytes[3] - bytes[1], cycles[3] - cycles[1], cycles[3] - cycles[1] - (bytes[3] - bytes[1]) / 8);
+      $display("engine %0d: %0d more bytes of copies take %0d cycles more, bound %0d", engine, bytes[4] - bytes[3],
+               cycles[4] - cycles[3], copy_bound);
+      $display("engine %0d: copies at two distances in turn take %0d cycles more than at one, %0.2f for each copy",
+               engine, cycles[5] - cycles[4], real'(cycles[5] - cycles[4]) * 258.0 / real'(bytes[5] - bytes[1]));
+      if ((bytes[4] - bytes[3]) % 16 != 0 || bytes[5] != bytes[4]) begin
+        fail("the copy bodies of the rate case do not match their plan");
+      end
+      if (cycles[2] - cycles[1] > literal_bound) begin
+        fail($sformatf("engine %0d: literals slower than one per cycle", engine));
+      end
+      if (cycles[4] - cycles[3] > copy_bound) begin
+        fail($sformatf("engine %0d: skipped copies slower than 16 bytes every two cycles", engine));
+      end
+    end
+    final_checks(1'b1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -616,19 +815,103 @@ module gusto_dpi_tb;
       end
     end
     $display("fabric side sees the core release in a read %0d fabric edges after core edge 2", after_core2);
-    u_ahb.write_word(ADDR_ENABLE, all_engines);
   endtask
 
+  // A start beat is presented from the first cycle after the release, then
+  // one more beat of its body. ENABLE is still 0, so the start must be
+  // taken at core edge 5 and dropped with NO_ENGINE, and the second beat
+  // dropped and counted in DROPPED_BEATS.
   task automatic probe_first_beat();
     logic taken;
     int   accepted_edge;
-    wait (core_rst_n && u_events.core_edge_count == 4);
-    u_stream.put_beat({2'b11, PROBE_FLOW}, 16'h0, 128'h0, taken);
+    u_stream.put_beat({2'b01, PROBE_FLOW}, 16'h0, 128'h0, taken);
     // put_beat returns shortly after the edge that took the beat
     accepted_edge = u_events.core_edge_count;
     if (!taken || accepted_edge != 5) begin
       fail($sformatf("first beat after the core reset accepted at core edge %0d, expected edge 5", accepted_edge));
     end
+    u_stream.put_beat({2'b10, PROBE_FLOW}, 16'hFFFF, {8{16'h5A5A}}, taken);
+    if (!taken) begin
+      fail("second beat of the dropped body not taken");
+    end
+  endtask
+
+  localparam logic [15:0] ENABLE_PROBE_FLOW = 16'h4F00;
+  localparam int          ENABLE_PROBES     = 12;
+
+  // The one-beat bodies at the end of the traffic case go back to back while
+  // ENABLE is written. Each start meets ENABLE at 0 and is dropped, or at 1
+  // and runs, and once one has run every later one must. The train stops
+  // two bodies after the write has answered.
+  task automatic enable_during_starts();
+    int          first;
+    int          sent;
+    int          after_write;
+    int          count;
+    int          first_run;
+    logic        written;
+    logic [15:0] flow;
+    longint      accepted [ENABLE_PROBES];
+    longint      answered;
+    int          indexes [$];
+
+    first = case_beats - ENABLE_PROBES;
+    if (u_stream.beat_user(first) != {2'b11, ENABLE_PROBE_FLOW}) begin
+      fail("the traffic case must end with the one-beat bodies of the ENABLE probe");
+    end
+    written     = 1'b0;
+    after_write = 0;
+    count       = 0;
+    answered    = 0;
+    fork
+      begin
+        u_ahb.write_word(ADDR_ENABLE, all_engines);
+        answered = u_events.cycle;
+        written  = 1'b1;
+      end
+      while (after_write < 2) begin
+        if (count == ENABLE_PROBES) begin
+          fail("ENABLE write still unanswered after the last probe body");
+        end
+        flow = ENABLE_PROBE_FLOW + 16'(count);
+        if (!body_events(flow)) begin
+          fail($sformatf("probe body of flow 0x%04h has no events", flow));
+        end
+        u_events.expect_or_drop(flow, slice_events);
+        indexes = '{first + count};
+        u_stream.send_list(indexes, sent);
+        accepted[count] = u_events.cycle;
+        count++;
+        if (written) begin
+          after_write++;
+        end
+      end
+    join
+    u_events.starts_dropped = 1'b0;
+    u_events.wait_all(QUIET_LIMIT);
+
+    first_run = -1;
+    for (int probe = 0; probe < count; probe++) begin
+      flow = ENABLE_PROBE_FLOW + 16'(probe);
+      if (!u_events.was_dropped.exists(flow)) begin
+        fail($sformatf("no event for probe body of flow 0x%04h", flow));
+      end
+      if (!u_events.was_dropped[flow] && first_run < 0) begin
+        first_run = probe;
+      end
+      if (u_events.was_dropped[flow] && first_run >= 0) begin
+        fail($sformatf("probe start %0d dropped after start %0d ran", probe, first_run));
+      end
+      if (u_events.was_dropped[flow] && accepted[probe] > answered) begin
+        fail($sformatf("probe start %0d dropped after the ENABLE write answered", probe));
+      end
+    end
+    if (u_events.last_engine[ENABLE_PROBE_FLOW + 16'(first_run)] != 0) begin
+      fail("first body after ENABLE did not run on engine 0");
+    end
+    $display("ENABLE probe: %0d starts dropped, the first to run taken at cycle %0d, %0d cycles after the last dropped start, write answered at cycle %0d",
+             first_run, accepted[first_run], (first_run > 0) ? accepted[first_run] - accepted[first_run - 1] : -1,
+             answered);
   endtask
 
   task automatic run_core_reset();
@@ -665,10 +948,49 @@ module gusto_dpi_tb;
       fail($sformatf("bench counted %0d credits at edges 3 to 25", credit_edges));
     end
     u_ahb.check_word(ADDR_CREDITS, 32'(credit_edges - u_events.events_seen), "CREDITS after the core reset");
+    u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after the core reset");
+
+    // first starts while ENABLE is written
+    u_events.set_credits(seed, CREDITS_EAGER, 16);
+    enable_during_starts();
 
     // second pass, whole case
     u_events.set_credits(seed + 1, CREDITS_MIXED, 8);
     send_case();
+    final_checks(1'b1, 1'b1);
+
+    // a core reset while every engine is idle and its gate closed
+    quiet_core_reset();
+  endtask
+
+  // Every core-domain register must read 0 after the reset, also in an
+  // engine whose gate was closed throughout, and the first starts after
+  // ENABLE must run on engines that have seen the reset end.
+  task automatic quiet_core_reset();
+    u_events.set_credits(seed + 2, CREDITS_EAGER, 16);
+    core_cycles(20);
+    fork
+      pulse_core_reset(1'b0);
+      begin
+        wait (!core_rst_n);
+        u_events.expect_event({4'h2, 2'd3, PROBE_FLOW, 4'd7, 12'd0, 26'd0});
+        wait (core_rst_n);
+        probe_first_beat();
+      end
+    join
+    u_events.wait_all(QUIET_LIMIT);
+    wait_core_visible();
+    u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after a quiet core reset");
+    u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS after a quiet core reset");
+    u_ahb.check_word(ADDR_NO_ENGINE, 32'h1, "NO_ENGINE after a quiet core reset");
+    u_ahb.check_word(ADDR_DROPPED, 32'h1, "DROPPED_BEATS after a quiet core reset");
+    for (int engine = 0; engine < num_engines; engine++) begin
+      for (int offset = 0; offset <= 16'h14; offset += 4) begin
+        u_ahb.check_word(engine_base(engine) + 16'(offset), 32'h0,
+                         $sformatf("engine %0d register 0x%02h after a quiet core reset", engine, offset));
+      end
+    end
+    enable_during_starts();
     final_checks(1'b1, 1'b1);
   endtask
 
@@ -1288,13 +1610,20 @@ module gusto_dpi_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("revision=%s", revision));
+    if (revision == "B") begin
+      u_events.credit_threshold = 4;
+      u_events.events_file      = "events_b.hex";
+    end else if (revision != "A") begin
+      fail($sformatf("unknown revision %s", revision));
+    end
     random_state    = random_state ^ 32'(seed * 32'h9E37_79B9);
     fabric_phase_ns = 0.2 + 0.6 * real'(random_below(1000)) / 1000.0 * core_period_ns;
-    if (test_name != "workload" && test_name != "registers") begin
+    if (test_name != "workload" && test_name != "registers" && test_name != "copy_rate") begin
       fabric_drift_ns = 0.001 * real'(1 + random_below(4));
     end
-    $display("run %s: core %0.3f ns, fabric %0.4f ns, phase %0.3f ns, seed %0d", test_name, core_period_ns,
-             fabric_period_ns + fabric_drift_ns, fabric_phase_ns, seed);
+    $display("run %s, revision %s: core %0.3f ns, fabric %0.4f ns, phase %0.3f ns, seed %0d", test_name, revision,
+             core_period_ns, fabric_period_ns + fabric_drift_ns, fabric_phase_ns, seed);
 
     case (test_name)
       "workload":     run_workload();
@@ -1307,6 +1636,7 @@ module gusto_dpi_tb;
       "fabric_reset": run_fabric_reset();
       "both_resets":  run_both_resets();
       "registers":    run_registers();
+      "copy_rate":    run_copy_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

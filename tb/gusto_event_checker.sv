@@ -37,6 +37,8 @@ module gusto_event_checker #(
   // ==========================================================================
 
   int          num_engines     = 3;
+  int          credit_threshold = 2;
+  string       events_file     = "events.hex";
   int          core_edge_count = 0;
   logic        reset_acted     = 1'b0;
   longint      cycle           = 0;
@@ -44,6 +46,7 @@ module gusto_event_checker #(
 
   // credits and events since the last core reset
   int          credits_counted = 0;
+  int          credit_history [3];
   int          events_seen     = 0;
   int          no_engine_seen  = 0;
   int          body_ends_seen  = 0;
@@ -52,6 +55,7 @@ module gusto_event_checker #(
   logic [25:0] engine_bytes   [4];
   int          beats_seen      = 0;
   int          dropped_model   = 0;
+  logic        starts_dropped  = 1'b1;
 
   // expected events per flow, engine field cleared
   logic [63:0] case_events [MAX_EVENTS];
@@ -61,6 +65,10 @@ module gusto_event_checker #(
   logic        compare_events = 1'b1;
   int          body_engine [int];
   int          last_engine [int];
+
+  // flows whose start may be dropped instead, and what became of them
+  logic        drop_allowed [int];
+  logic        was_dropped  [int];
 
   // open flows as the dispatcher must see them, from the accepted beats
   logic        model_open [int];
@@ -86,6 +94,8 @@ module gusto_event_checker #(
   int          withhold_max   = 3000;
   int          phase_left     = 0;
   int          phase_count    = 0;
+  int          saved_pattern  = PATTERN_EAGER;
+  int          saved_window   = 8;
   logic [31:0] random_state   = 32'h0BAD_5EED;
 
   initial begin
@@ -94,6 +104,9 @@ module gusto_event_checker #(
       engine_bodies[index] = 0;
       engine_slow[index]   = 0;
       engine_bytes[index]  = '0;
+    end
+    for (int index = 0; index < 3; index++) begin
+      credit_history[index] = 0;
     end
     for (int index = 0; index < 8; index++) begin
       figure_bytes[index]  = 0;
@@ -138,11 +151,11 @@ module gusto_event_checker #(
       case_events[index] = '1;
     end
     if (count > 0) begin
-      $readmemh({folder, "/events.hex"}, case_events, 0, count - 1);
+      $readmemh({folder, "/", events_file}, case_events, 0, count - 1);
     end
     for (int index = 0; index < count; index++) begin
       if (case_events[index] == '1 || case_events[index][59:58] != 2'd0) begin
-        fail($sformatf("%s/events.hex line %0d is short or malformed", folder, index));
+        fail($sformatf("%s/%s line %0d is short or malformed", folder, events_file, index));
       end
     end
     num_case_events = count;
@@ -155,6 +168,16 @@ module gusto_event_checker #(
     event_word[59:58] = 2'd0;
     expected[flow].push_back(event_word);
     pending++;
+  endtask
+
+  // The body's events, or a NO_ENGINE event in their place when its start
+  // meets a cleared ENABLE.
+  task automatic expect_or_drop(input logic [15:0] flow, input logic [63:0] events [$]);
+    foreach (events[index]) begin
+      expect_event(events[index]);
+    end
+    drop_allowed[flow] = 1'b1;
+    was_dropped.delete(flow);
   endtask
 
   task automatic expect_body(input logic [15:0] flow, input logic [7:0] tag, input logic [31:0] bytes);
@@ -181,6 +204,7 @@ module gusto_event_checker #(
     body_info.delete();
     body_engine.delete();
     pending = 0;
+    drop_allowed.delete();
   endtask
 
   function automatic int pending_for(input logic [15:0] flow);
@@ -236,7 +260,11 @@ module gusto_event_checker #(
     dropped_model    = 0;
     model_open.delete();
     model_open_count = 0;
+    starts_dropped   = 1'b1;
     last_engine.delete();
+    for (int index = 0; index < 3; index++) begin
+      credit_history[index] = 0;
+    end
     for (int index = 0; index < 4; index++) begin
       engine_bodies[index] = 0;
       engine_slow[index]   = 0;
@@ -249,9 +277,15 @@ module gusto_event_checker #(
     clear_counts();
   end
 
+  // A credit at core edge n is registered at n and counted at n+1, so the
+  // earliest grant it allows loads the port register at n+2, and that event
+  // is seen here at n+3. An event seen at edge m may therefore use only the
+  // credits counted up to edge m-3, less the threshold's reserve.
   always @(posedge core_clk) begin
     int edge_number;
+    int usable;
     edge_number = core_rst_n ? core_edge_count + 1 : 0;
+    usable      = credit_history[2];
 
     // Nothing leaves or enters while the core domain is in reset. Outputs
     // are judged from the second edge of the first reset on, so that a
@@ -274,11 +308,14 @@ module gusto_event_checker #(
     if (reset_acted && ev_valid) begin
       events_seen++;
       last_activity = cycle;
-      // a grant needs a count of two, so one credit always stays unused
-      assert (events_seen <= credits_counted - 1)
-      else fail($sformatf("event %0d sent with only %0d credits returned since reset", events_seen, credits_counted));
+      assert (events_seen <= usable - (credit_threshold - 1))
+      else fail($sformatf("event %0d sent with %0d credits counted by core edge %0d, threshold %0d", events_seen,
+                          usable, edge_number - 3, credit_threshold));
       check_event(ev_data);
     end
+    credit_history[2] = credit_history[1];
+    credit_history[1] = credit_history[0];
+    credit_history[0] = credits_counted;
 
     if (reset_acted && s_axis_tvalid && s_axis_tready) begin
       last_activity = cycle;
@@ -306,6 +343,17 @@ module gusto_event_checker #(
       end
     end else if (engine >= num_engines) begin
       fail($sformatf("event with engine field %0d: %s", engine, describe(event_word)));
+    end
+
+    if (drop_allowed.exists(flow)) begin
+      drop_allowed.delete(flow);
+      was_dropped[flow] = no_engine;
+      if (no_engine) begin
+        pending -= pending_for(flow);
+        expected.delete(flow);
+        expected[flow].push_back(masked);
+        pending++;
+      end
     end
 
     if (compare_events) begin
@@ -363,7 +411,7 @@ module gusto_event_checker #(
     beats_seen++;
     if (start) begin
       body_opened(flow);
-      if (!is_open && model_open_count < num_engines && !last) begin
+      if (!is_open && model_open_count < num_engines && !last && !starts_dropped) begin
         model_open[flow] = 1'b1;
         model_open_count++;
       end else if (is_open && last) begin
@@ -411,6 +459,10 @@ module gusto_event_checker #(
     return (cycles <= 0) ? 0.0 : 1000.0 * real'(bytes) / real'(cycles);
   endfunction
 
+  function automatic real figure_rate(input int tag);
+    return per_kcycle(figure_bytes[tag], figure_cycles[tag]);
+  endfunction
+
   task automatic print_figures();
     for (int tag = 1; tag <= 4; tag++) begin
       if (!figure_seen[tag]) begin
@@ -429,11 +481,32 @@ module gusto_event_checker #(
   // Credit return
   // ==========================================================================
 
+  // The window counts the credits that the merge may spend, so the
+  // threshold's reserve is added to it, up to the count's limit of 255.
+  function automatic int credit_window(input int limit);
+    return (limit + credit_threshold - 2 > 255) ? 255 : limit + credit_threshold - 2;
+  endfunction
+
   task automatic set_credits(input int seed, input int kind, input int limit);
     random_state = 32'h0BAD_5EED ^ seed;
     pattern      = kind;
-    window       = limit;
+    window       = credit_window(limit);
     phase_left   = 0;
+  endtask
+
+  // another pattern for a while, without a new seed
+  task automatic push_credits(input int kind, input int limit);
+    saved_pattern = pattern;
+    saved_window  = window;
+    pattern       = kind;
+    window        = credit_window(limit);
+    phase_left    = 0;
+  endtask
+
+  task automatic pop_credits();
+    pattern    = saved_pattern;
+    window     = saved_window;
+    phase_left = 0;
   endtask
 
   function automatic int outstanding();

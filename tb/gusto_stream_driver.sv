@@ -30,6 +30,7 @@ module gusto_stream_driver #(
   int           gap_max        = 0;
   int           pause_permille = 0;
   int           pause_max      = 0;
+  logic         exact          = 1'b0;
   logic [31:0]  random_state   = 32'h1234_5678;
 
   initial begin
@@ -127,7 +128,8 @@ module gusto_stream_driver #(
   endtask
 
   // Sends beats first..last of the case. sent is the number taken before a
-  // core reset cut the stream.
+  // core reset cut the stream. With exact set, only the case's own idle
+  // cycles are kept.
   task automatic send(input int first, input int last, output int sent);
     logic taken;
     int   gap;
@@ -137,10 +139,10 @@ module gusto_stream_driver #(
     for (int index = first; index <= last && index < num_beats; index++) begin
       gap = int'(beat_words[index][191:184]);
       if (random_below(100) < gap_percent) begin
-        gap += 1 + random_below(gap_max);
+        gap += exact ? 0 : 1 + random_below(gap_max);
       end
       if (random_below(1000) < pause_permille) begin
-        gap += 1 + random_below(pause_max);
+        gap += exact ? 0 : 1 + random_below(pause_max);
       end
       if (gap > 0) begin
         idle_cycles(gap);

@@ -204,10 +204,20 @@ while {1} {
   lappend chain $next
   set net [[signal_pin $next OUTPUT] getNet]
 }
+# The registers hang below the chain, behind the builder's own buffers
 set ungated {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal] && ![buffer_like [[$iterm getInst] getMaster]]} {
-    lappend ungated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+set pending [list $net]
+while {[llength $pending] > 0} {
+  set sink_net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$sink_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[buffer_like [$inst getMaster]]} {
+      lappend pending [[signal_pin $inst OUTPUT] getNet]
+    } else {
+      lappend ungated "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
   }
 }
 proc mean_register_arrival {} {
@@ -227,7 +237,10 @@ proc latest_of {pin_names} {
   return $latest
 }
 set removed 0
-while {[llength $chain] > 0 && [llength $ungated] > 0} {
+if {[llength $ungated] == 0} {
+  error "no register below the clock gate's ungated branch"
+}
+while {[llength $chain] > 0} {
   estimate_parasitics -placement
   set mean   [mean_register_arrival]
   set latest [latest_of $ungated]

@@ -6,6 +6,7 @@
 import random
 
 from builder import COPY_PATTERNS, LONG_PATTERN, Case, encoded, fragment_text, random_tokens, token_blocks
+from gusto_model import expand
 
 WINDOW_BYTES = 8192
 EDGE_COPY_BYTES = 200
@@ -18,6 +19,29 @@ def literals(text):
 
 def body_from(rng, tokens, label, pieces=1):
     return encoded(token_blocks(rng, tokens, ("fixed", "dynamic"), pieces), label=label)
+
+
+def inside_matches(tokens):
+    """Bytes of copies at which a pattern ends after a 'z' of the same copy.
+    No pattern holds a 'z', so the state string there lies wholly inside the
+    copy, and only revision B reports it."""
+    data, source = expand(tokens)
+    count = 0
+    for end in range(len(data)):
+        for pattern, _ in COPY_PATTERNS:
+            start = end + 1 - len(pattern)
+            if start < 0 or bytes(data[start:end + 1]) != pattern or source[end] < 0:
+                continue
+            if any(source[offset] == source[end] and data[offset] == ord("z")
+                   for offset in range(max(0, start - 258), start)):
+                count += 1
+                break
+    return count
+
+
+def planned_b(planned, tokens, extra=None):
+    planned.extra_b = inside_matches(tokens) if extra is None else extra
+    return planned
 
 
 def review_bodies(rng):
@@ -103,6 +127,84 @@ def window_edge_bodies(rng):
     return bodies
 
 
+def recent_source_bodies(rng):
+    """Copies at distances 6 to 64 whose source holds a whole "evil" between
+    'z' bytes. Up to distance 48 the source comes from the recent-byte
+    buffer, which has no history word to carry the word's match flag."""
+    bodies = []
+    for distances in (range(6, 36), range(36, 65)):
+        tokens = literals(b"z" * rng.randint(1, 16))
+        for distance in distances:
+            pad = rng.randint(1, distance - 5)
+            tokens += literals(b"z" * pad + b"evil" + b"z" * (distance - 4 - pad))
+            tokens += [(distance + rng.randint(0, 40), distance)] + literals(b"zzz")
+        first, last = distances[0], distances[-1]
+        planned = body_from(rng, tokens, f"whole pattern in the source, distances {first} to {last}")
+        bodies.append(planned_b(planned, tokens))
+    return bodies
+
+
+def running_state_bodies(rng):
+    """Copies that start inside a pattern. The text before each copy ends in
+    "1 ev" and its source starts with "il", so "1 evil" ends inside the copy
+    from the running state, which both revisions report. A flagged first
+    source word must keep that state in revision B, which also reports the
+    "evil" further inside the copy."""
+    tokens = []
+    extra = 0
+    for lane in range(16):
+        source = b"il" + b"z" * rng.randint(1, 6) + b"evil" + b"z" * rng.randint(1, 12)
+        between = b"z" * rng.randint(0, 20) + b"1 ev"
+        tokens += literals(b"z" * lane + source + between)
+        tokens += [(len(source), len(source) + len(between))] + literals(b"zz")
+        extra += 1
+    return [planned_b(body_from(rng, tokens, "copies that start inside a pattern"), tokens, extra)]
+
+
+def restart_edge_bodies(rng):
+    """Copies that start inside "ABCDEFGHIJK" after text ending in "evil".
+    The deep state before a later flagged source word must not restart the
+    revision B scan before the copy's first byte, which would report "evil"
+    again, and the copied "FGHIJK" completes no pattern."""
+    tokens = []
+    for lane in range(16):
+        for cut in (3, 5, 7):
+            lead = b"z" * lane + b"ABCDEFGHIJK" + b"z" * rng.randint(1, 20)
+            before = b"zzevil"
+            tokens += literals(lead + before)
+            distance = len(lead) - lane - cut + len(before)
+            tokens += [(11 - cut + rng.randint(0, 3), distance)] + literals(b"zz")
+    return [planned_b(body_from(rng, tokens, "copies that start inside a deep pattern"), tokens, 0)]
+
+
+def window_edge_whole_bodies(rng):
+    """Copies at distances 8128 to 8192 whose source holds a whole "abcdef"
+    and ends in a deep part of the 63-byte pattern. Only revision B reports
+    the "abcdef", from source words that the copy's own writes replace."""
+    distances = list(range(WINDOW_BYTES - 64, WINDOW_BYTES + 1))
+    rng.shuffle(distances)
+    bodies = []
+    for start in range(0, len(distances), EDGE_COPIES_PER_BODY):
+        group = distances[start:start + EDGE_COPIES_PER_BODY]
+        lead = WINDOW_BYTES + 108
+        filler = bytearray(b"z" * lead)
+        position = lead
+        copies = []
+        for distance in group:
+            depth, gap = rng.randint(30, 62), rng.randint(1, 8)
+            source_end = position + EDGE_COPY_BYTES - distance
+            whole = source_end - rng.randint(depth + 10, EDGE_COPY_BYTES - 10)
+            filler[whole:whole + 8] = b"zabcdefz"
+            filler[source_end - depth:source_end] = LONG_PATTERN[:depth]
+            copies.append((distance, depth, gap))
+            position += EDGE_COPY_BYTES + len(LONG_PATTERN) - depth + gap
+        tokens = literals(filler)
+        for distance, depth, gap in copies:
+            tokens += [(EDGE_COPY_BYTES, distance)] + literals(LONG_PATTERN[depth:] + b"z" * gap)
+        bodies.append(planned_b(body_from(rng, tokens, "whole pattern near the window size"), tokens))
+    return bodies
+
+
 def chained_bodies(rng):
     bodies = []
     for index in range(4):
@@ -116,6 +218,10 @@ def build():
     case = Case("copies", COPY_PATTERNS)
     bodies = review_bodies(rng) + distance_bodies(rng) + split_pattern_bodies(rng)
     bodies += [long_copy_body(rng)] + window_edge_bodies(rng) + chained_bodies(rng)
+
+    # revision B: matches inside copies, and where it must report nothing new
+    bodies += recent_source_bodies(rng) + running_state_bodies(rng) + restart_edge_bodies(rng)
+    bodies += window_edge_whole_bodies(rng)
     for index, planned in enumerate(bodies):
         mode = "random" if index % 2 else "full"
         case.add(case.body(planned, 0x2000 + index, rng, mode))

@@ -7,8 +7,8 @@ import random
 
 from gusto_model.dispatch import NUM_ENGINES
 
-from builder import (ATTACK_PATTERNS, FORMAT, Beat, Block, Case, Planned, encoded, http_text, interleave,
-                     python_zlib)
+from builder import (ATTACK_PATTERNS, FORMAT, SECTION_EXACT, SECTION_WITHHELD, Beat, Block, Case, Planned,
+                     encoded, http_text, interleave, python_zlib)
 from case_formats import mixed_blocks, python_stream, reserved_block
 
 
@@ -16,9 +16,38 @@ def stray(rng, flow, end=False):
     return Beat(flow, bytes(rng.randrange(256) for _ in range(rng.randint(0, 16))), end=end)
 
 
+# figure tags of the slow and the fast body
+TAG_SLOW = 5
+TAG_FAST = 6
+
+DRAIN_SWEEP = 64
+
+
 def long_stream(rng, size):
     plain = http_text(rng, size)
     return Planned(python_zlib(plain, rng.choice(["raw", "zlib", "gzip"]), 6), plain, label="long body")
+
+
+def short_body(text, label):
+    return encoded([Block("fixed", list(text), final=True)], label=label)
+
+
+def drain_sweep(case, rng):
+    """Flow 3071 holds one engine open throughout. In each round a body of
+    flow 3070 ends on the other engine, and a one-beat body of flow 3072
+    starts k idle cycles after that end beat, for k = 0 to 63. The bench
+    sends these beats with their own idle cycles only and a credit in every
+    cycle, so every start falls in some cycle of the engine's drain, or just
+    after it, and must wait for the drain instead of being dropped."""
+    holder = case.body(long_stream(rng, 1500), 0x3071, rng, "full")
+    beats = holder[:1]
+    for k in range(DRAIN_SWEEP):
+        ending = case.body(short_body(http_text(rng, 40) + b"<script", "draining body"), 0x3070, rng, "full")
+        late = case.body(short_body(b"alert(" + bytes([65 + k % 26]), "start in a drain"), 0x3072)
+        late[0].idle = k
+        beats += ending + late
+    case.section(beats, SECTION_EXACT)
+    case.add(holder[1:])
 
 
 def build():
@@ -53,12 +82,19 @@ def build():
         case.add(case.cut(case.body(long_stream(rng, 500), 0x3015, rng, "full"), 1))
     case.add(case.body(long_stream(rng, 500), 0x3015, rng, "full"))
 
-    # two more open bodies than engines: the last two starts find no engine
+    # starts in each cycle of an engine's drain
+    drain_sweep(case, rng)
+
+    # Two more open bodies than engines. Flows 3020 and 3021 take the
+    # engines, then flows 3022, 3023 and a one-beat 3026 start in
+    # back-to-back beats. The bench returns no credit for 400 cycles from the
+    # first of these starts, so each of the three is dropped while the
+    # NO_ENGINE event of the one before still waits unsent.
     bodies = [case.body(long_stream(rng, 1200), 0x3020 + index, rng, "full") for index in range(NUM_ENGINES + 2)]
     for beats in bodies[NUM_ENGINES:]:
         case.drop(beats)
     single = case.drop(case.body(Planned(python_stream(rng, http_text).stream[:16], label="single beat"), 0x3026))
-    case.add([beats[0] for beats in bodies] + single)
+    case.section([beats[0] for beats in bodies] + single, SECTION_WITHHELD, 400)
     case.add(interleave([beats[1:] for beats in bodies]))
 
     # successive bodies of one flow beside a long body
@@ -72,6 +108,7 @@ def build():
     tokens = list(http_text(rng, 200)) + [(258, rng.randint(1, 200)) for _ in range(30)]
     slow = encoded([Block("dynamic", tokens, final=True)], "gzip", label="slow body")
     fast = encoded([Block("stored", list(http_text(rng, 1500)), final=True)], "zlib", label="fast body")
+    slow.tag, fast.tag = TAG_SLOW, TAG_FAST
     case.add(interleave([case.body(slow, 0x3050, rng, "full"), case.body(fast, 0x3051, rng, "full")]))
 
     # back-to-back short bodies on one flow for each engine

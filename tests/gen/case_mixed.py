@@ -7,12 +7,14 @@ import random
 
 from gusto_model.dispatch import NUM_ENGINES
 
-from builder import (ATTACK_PATTERNS, COPY_PATTERNS, Beat, Case, encoded, fragment_text, http_text,
+from builder import (ATTACK_PATTERNS, COPY_PATTERNS, Beat, Block, Case, encoded, fragment_text, http_text,
                      random_tokens, token_blocks)
 from case_formats import ENDINGS, ERRORS, VALID, mixed_blocks, python_stream
 
 RANDOM_PLANNED_BYTES = 45000
 TRAFFIC_BODIES = 20
+ENABLE_PROBES = 12
+ENABLE_PROBE_FLOW = 0x4F00
 ENGINES = NUM_ENGINES
 
 
@@ -137,4 +139,9 @@ def build_traffic():
             remaining -= 1
             continue
         streamer.send(rng.choice(streamer.active))
+
+    # one-beat bodies that the core reset run sends while ENABLE is written
+    for index in range(ENABLE_PROBES):
+        planned = encoded([Block("fixed", list(b"1=1<script"), final=True)], label="enable probe")
+        case.add(case.body(planned, ENABLE_PROBE_FLOW + index))
     return case

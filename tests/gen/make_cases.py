@@ -15,26 +15,35 @@ The folders are the bench's runs:
     workload    the four bodies of the throughput figures, tags 1 to 4
     formats     framings, block types, trailing data, truncation, format
                 errors, far and bad distances, partial and empty beats
-    copies      copy distances, skipped copies, tail rescans and the
-                63-byte pattern split across copy edges
-    interleave  interleaved flows, restarts, dropped starts, successive
-                bodies of one flow and beats of unknown flows
+    copies      copy distances, skipped copies, tail rescans, the 63-byte
+                pattern split across copy edges, and whole patterns inside
+                copies that only revision B reports
+    interleave  interleaved flows, restarts, starts in an engine's drain,
+                dropped starts with credits withheld, successive bodies of
+                one flow, beats of unknown flows, a slow and a fast body
     random1     random mix over the attack signatures
     random2     random mix over the copy patterns
-    traffic     twenty valid bodies, at most three open, no dropped beats
+    traffic     twenty valid bodies, at most three open, no dropped beats,
+                then twelve one-beat bodies for the ENABLE probe
     directed    two one-beat bodies for the arbitration check, then
                 copies at distance 16 and at distances 17 to 48
+    rate        literal and skipped-copy bodies of the exact rate run,
+                tags 1 to 5
 
-Every folder holds classmap.hex, table.hex, beats.hex, events.hex and
-meta.hex as the bench reads them with $readmemh. Each file opens with one
-comment line. Lines of beats.hex are 192 bits: idle cycles before the beat
-in bits 191:184, tuser in 183:166, tkeep in 165:150 and tdata in 127:0 (byte
-0 in bits 7:0, unused bytes zero). events.hex lists the expected events with
-the engine field cleared, in the order the model finishes them, so the bench
-compares them per flow. meta.hex holds the number of beats, events and body
-starts, then one line per body start in stream order: flow in bits 55:40,
-figure tag in 39:32 and inflated bytes (the BODY_END count, 0 for a dropped
-body) in 31:0.
+Every folder holds classmap.hex, table.hex, beats.hex, events.hex,
+events_b.hex, sections.hex and meta.hex as the bench reads them with
+$readmemh. Each file opens with one comment line. Lines of beats.hex are 192
+bits: idle cycles before the beat in bits 191:184, tuser in 183:166, tkeep
+in 165:150 and tdata in 127:0 (byte 0 in bits 7:0, unused bytes zero).
+events.hex lists the expected events of revision A with the engine field
+cleared, in the order the model finishes them, so the bench compares them
+per flow, and events_b.hex those of revision B. sections.hex lists stretches
+of beats that the bench sends under its own pacing: first beat in bits
+55:40, last beat in 39:24, mode in 23:16 (1 exact, 2 credits withheld) and
+cycles in 15:0. meta.hex holds the number of beats, events, body starts,
+revision B events and sections, then one line per body start in stream
+order: flow in bits 55:40, figure tag in 39:32 and inflated bytes (the
+BODY_END count, 0 for a dropped body) in 31:0.
 
 Every body is inflated by the model and checked against the plan that made
 it and against Python zlib where zlib accepts the stream. The run stops on
@@ -56,6 +65,7 @@ import case_directed  # noqa: E402
 import case_formats  # noqa: E402
 import case_interleave  # noqa: E402
 import case_mixed  # noqa: E402
+import case_rate  # noqa: E402
 import case_workload  # noqa: E402
 from builder import summary, verify_files, write_case  # noqa: E402
 
@@ -71,6 +81,7 @@ BUILDERS = {
     "random2": lambda: case_mixed.build_random("random2", 0x7A02),
     "traffic": case_mixed.build_traffic,
     "directed": case_directed.build,
+    "rate": case_rate.build,
 }
 
 

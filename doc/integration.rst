@@ -8,7 +8,7 @@ gusto-dpi Integration Notes
 gusto-dpi is delivered as one hardened block, the top ``gusto_dpi`` with its engines placed as
 hardened instances. Its ports, events and registers are specified in the gusto-dpi Interface
 Specification, and its design, floorplan and budgets in the gusto-dpi Specification. The main
-facts for the chip are given below.
+facts for the chip are given below. Coordinates are in um from the lower-left corner of the die.
 
 +-------------------------+------------------------------------------------------------------+
 | Item                    | Value                                                            |
@@ -20,27 +20,22 @@ facts for the chip are given below.
 +-------------------------+------------------------------------------------------------------+
 | SRAM macros             | 4 per engine, 8 in all                                           |
 +-------------------------+------------------------------------------------------------------+
-| Core outline            | 319.572 x 213.03 um                                              |
+| Die outline             | 292.896 x 195.21 um (57,176 um2, 1.50 to 1)                      |
 +-------------------------+------------------------------------------------------------------+
-| Die outline             | 323.514 x 217.35 um, the core with 2.16 um on the west, south    |
-|                         | and north sides and 1.782 um on the east side                    |
+| Core outline            | 288.576 x 190.89 um from (2.16, 2.16), a 2.16 um margin on       |
+|                         | every side                                                       |
 +-------------------------+------------------------------------------------------------------+
 | Signal layers           | M1 to M7                                                         |
 +-------------------------+------------------------------------------------------------------+
-| Power layers            | M8 and M9                                                        |
+| Power layers            | M8 and M9, supply pins on M9 (section 7.1)                       |
 +-------------------------+------------------------------------------------------------------+
-| Keep-out for the chip   | 30 x 30 um at (146.94, 32.16) to (176.95, 62.16) um from the     |
-|                         | lower-left corner of the die                                     |
+| Keep-out for the chip   | 30 x 30 um at (12.16, 2.16) to (42.16, 32.16) in engine 0        |
+|                         | (section 6.2)                                                    |
 +-------------------------+------------------------------------------------------------------+
-| Views for each revision | GDS, LEF, Liberty, netlist, SPEF and SDC                         |
+| Revisions               | A and B, with the same pins and outline (section 9)              |
 +-------------------------+------------------------------------------------------------------+
-
-Revision A and revision B differ only on M1 and above, so the chip can take revision B as a
-metal-only change. At the ports they differ only in the matching rule and in the credit threshold
-of the event port.
-
-The keep-out is left for the chip's thermal sensor and process monitor. It holds no cells of the
-block and no routing or power rails on M1 to M4.
+| Views for each revision | GDS, LEF, Liberty, netlist, SPEF and SDC (section 10)            |
++-------------------------+------------------------------------------------------------------+
 
 2 Clocks
 ========
@@ -60,7 +55,25 @@ two clocks as asynchronous groups.
 
 In scan shift both clock ports carry the tester's 100 MHz shift clock. The input and output
 budgets of the ports are given in the gusto-dpi Specification, section 6.2. They count from the
-mean clock arrival at the block's port registers.
+mean clock arrival at the block's port registers, so the chip balances its clock to the block
+with the insertion delay from each clock pin and the skew of the port registers about it. The
+figures of the routed block are listed below for the SS, TT and FF corners.
+
++------------+----------------------------------------+-------------------------------------------+
+| Clock      | Figure                                 | SS, TT and FF (ps)                        |
++============+========================================+===========================================+
+| core_clk   | Insertion delay, pin to registers,     | To be measured on the routed run of the   |
+|            | mean                                   | new outline                               |
++------------+----------------------------------------+-------------------------------------------+
+| core_clk   | Skew at the port registers, furthest   | To be measured on the routed run of the   |
+|            | from that mean                         | new outline                               |
++------------+----------------------------------------+-------------------------------------------+
+| fabric_clk | Insertion delay, pin to registers,     | To be measured on the routed run of the   |
+|            | mean                                   | new outline                               |
++------------+----------------------------------------+-------------------------------------------+
+| fabric_clk | Skew at the port registers, furthest   | To be measured on the routed run of the   |
+|            | from that mean                         | new outline                               |
++------------+----------------------------------------+-------------------------------------------+
 
 3 Resets
 ========
@@ -118,41 +131,89 @@ The event port has no ready signal. The receiver must take every event in the cy
   flight get no BODY_END event and are not waited for.
 
 Revision B stops granting below four credits instead of two, for the policy engine's next stepping,
-which returns its credits two cycles later. Events of one body arrive in order, ending with its
-BODY_END. Events of different bodies can arrive interleaved.
+which returns its credits two cycles later. Above the threshold the block can send an event in
+every cycle. Each engine's ready comes from a holding register in the top, where one event of that
+engine can wait while another source is granted, and this costs no cycle at the port. Events of
+one body arrive in order, ending with its BODY_END. Events of different bodies can arrive
+interleaved.
 
-6 Pins
-======
+6 Floorplan and Pins
+====================
 
-The pins are placed on three sides of the block, as listed below for two engines. The engines
-fill the core below the top's 20.25 um band and block M1 to M7 there, so the west and east pins
-are placed beside the band at the north end of those edges. Side pins are on M4 and north pins on
-M5. The exact positions are given in the LEF.
+6.1 Outline
+-----------
 
-+-------------------+----------------------+------------------------------------------+------+
-| Side              | Interface            | Ports                                    | Pins |
-+===================+======================+==========================================+======+
-| West, beside the  | Ingress, AXI4-Stream | s_axis_tvalid, s_axis_tready,            | 164  |
-| band              |                      | s_axis_tdata[127:0], s_axis_tkeep[15:0], |      |
-|                   |                      | s_axis_tuser[17:0]                       |      |
-+-------------------+----------------------+------------------------------------------+------+
-| East, beside the  | Events               | ev_valid, ev_data[63:0], ev_credit       | 66   |
-| band              |                      |                                          |      |
-+-------------------+----------------------+------------------------------------------+------+
-| North, west part  | Core clock, reset    | core_clk, core_rst_n, scan_en,           | 16   |
-|                   | and test inputs      | test_mode, scan_in[11:0]                 |      |
-+-------------------+----------------------+------------------------------------------+------+
-| North, middle     | AHB-Lite             | ahb_hsel, ahb_haddr[15:0],               | 90   |
-|                   |                      | ahb_htrans[1:0], ahb_hwrite,             |      |
-|                   |                      | ahb_hsize[2:0], ahb_hwdata[31:0],        |      |
-|                   |                      | ahb_hready, ahb_hreadyout, ahb_hresp,    |      |
-|                   |                      | ahb_hrdata[31:0]                         |      |
-+-------------------+----------------------+------------------------------------------+------+
-| North, east part  | Fabric clock and     | fabric_clk, fabric_rst_n, scan_out[11:0] | 14   |
-|                   | reset, scan outputs  |                                          |      |
-+-------------------+----------------------+------------------------------------------+------+
-| South             | None                 |                                          | 0    |
-+-------------------+----------------------+------------------------------------------+------+
+The two engines, each 144.288 x 170.1 um, stand flush side by side in the south of the core, both
+in R0 with their pins on the north edge. The band of top logic runs 20.79 um along the north edge
+above them. The engines block M1 to M7 below the band, and the top's M8 and M9 straps pass over
+the whole die. The outline is derived in the gusto-dpi Specification, section 5.1. The areas of
+the block are listed below.
+
++--------------------------+---------------------+---------------------+
+| Area                     | Lower left          | Upper right         |
++==========================+=====================+=====================+
+| Die                      | (0, 0)              | (292.896, 195.21)   |
++--------------------------+---------------------+---------------------+
+| Core                     | (2.16, 2.16)        | (290.736, 193.05)   |
++--------------------------+---------------------+---------------------+
+| Engine 0 (u_engine0)     | (2.16, 2.16)        | (146.448, 172.26)   |
++--------------------------+---------------------+---------------------+
+| Engine 1 (u_engine1)     | (146.448, 2.16)     | (290.736, 172.26)   |
++--------------------------+---------------------+---------------------+
+| Band of top logic        | (2.16, 172.26)      | (290.736, 193.05)   |
++--------------------------+---------------------+---------------------+
+| Keep-out in engine 0,    | (12.16, 2.16)       | (42.16, 32.16)      |
+| sensor site              |                     |                     |
++--------------------------+---------------------+---------------------+
+| Keep-out in engine 1     | (156.448, 2.16)     | (186.448, 32.16)    |
++--------------------------+---------------------+---------------------+
+
+6.2 Keep-out
+------------
+
+Each engine carries a keep-out of 30 x 30 um on its south edge, 10 um from its west edge. The
+chip places its thermal sensor and process monitor in the keep-out of engine 0. A keep-out holds
+no cell and no shape on M1 to M4, power rails included. The engines' M5 to M7 straps and the top's
+M8 and M9 straps pass over it. The chip reaches the site on M1 to M4 from the die's south edge,
+across the 2.16 um margin, where the block has no shape on those layers.
+
+The block's LEF abstract must leave M1 to M4 open over both keep-outs and over the margin south of
+them. An abstract that covers them with obstructions is not a valid hand-off view, because the
+chip's router would then find no way to the site.
+
+6.3 Pins
+--------
+
+The pins are placed on three sides of the block, as listed below for two engines. The side pins
+stand beside the band, between the engines' north edge at y = 172.26 and the top of the die,
+because the engines block M1 to M7 below it. The pins of each group are spread evenly at the
+pitch given and centred in their range. The exact positions are given in the LEF.
+
++--------------------+-------+----------------------+------------------------------------------+------+-------+
+| Side and range     | Layer | Interface            | Ports                                    | Pins | Pitch |
+|                    |       |                      |                                          |      | (um)  |
++====================+=======+======================+==========================================+======+=======+
+| West, y = 172.26   | M4    | Ingress, AXI4-Stream | s_axis_tvalid, s_axis_tready,            | 164  | 0.096 |
+| to 195.21          |       |                      | s_axis_tdata[127:0], s_axis_tkeep[15:0], |      |       |
+|                    |       |                      | s_axis_tuser[17:0]                       |      |       |
++--------------------+-------+----------------------+------------------------------------------+------+-------+
+| East, y = 172.26   | M4    | Events               | ev_valid, ev_data[63:0], ev_credit       | 66   | 0.336 |
+| to 195.21          |       |                      |                                          |      |       |
++--------------------+-------+----------------------+------------------------------------------+------+-------+
+| North, x = 12.16   | M5    | Core clock, reset    | core_clk, core_rst_n, scan_en,           | 16   | 5.616 |
+| to 102.16          |       | and test inputs      | test_mode, scan_in[11:0]                 |      |       |
++--------------------+-------+----------------------+------------------------------------------+------+-------+
+| North, x = 112.16  | M5    | AHB-Lite             | ahb_hsel, ahb_haddr[15:0],               | 90   | 0.720 |
+| to 180.736         |       |                      | ahb_htrans[1:0], ahb_hwrite,             |      |       |
+|                    |       |                      | ahb_hsize[2:0], ahb_hwdata[31:0],        |      |       |
+|                    |       |                      | ahb_hready, ahb_hreadyout, ahb_hresp,    |      |       |
+|                    |       |                      | ahb_hrdata[31:0]                         |      |       |
++--------------------+-------+----------------------+------------------------------------------+------+-------+
+| North, x = 190.736 | M5    | Fabric clock and     | fabric_clk, fabric_rst_n, scan_out[11:0] | 14   | 6.384 |
+| to 280.736         |       | reset, scan outputs  |                                          |      |       |
++--------------------+-------+----------------------+------------------------------------------+------+-------+
+| South              |       | None                 |                                          | 0    |       |
++--------------------+-------+----------------------+------------------------------------------+------+-------+
 
 Every port is registered at its edge of the block. Inputs are budgeted for a ``BUFx2_ASAP7_75t_R``
 driver and outputs for a 4 fF load.
@@ -163,15 +224,34 @@ driver and outputs for a 4 fF load.
 7.1 Power
 ---------
 
-The block's own grid ends in M8 and M9 straps over the whole core. The top is fed at modelled bump
-sites on M9: 11 x 7 sites at a 30 um pitch, VDD and VSS alternating, each a 16 um pad on the
-nearest strap of its net. The chip connects its supply to those sites. At a 40 um pitch the drop
-at the centre of engine 0 exceeded the top's share of the limit.
+The block's own grid ends in M8 and M9 straps over the whole die, 1.6 um wide at a 20 um pitch,
+and its supply pins are on M9. The top is fed at modelled bump sites on M9, and the chip connects
+its supply to those sites. The sites stand on a square array at a 30 um pitch, centred on the die,
+with VDD and VSS alternating in both directions. Each site is a 16 um pad, moved across onto the
+nearest M9 strap of its net. A die of width W and height H holds floor((W - 16) / 30) + 1 columns
+and floor((H - 16) / 30) + 1 rows of sites, which gives 10 x 6 sites on this die. The pitch is
+30 um because at 40 um the drop at the centre of engine 0 exceeded the top's share of the limit.
 The block uses every layer up to M9, so the chip routes no signal over it.
 
 The static IR-drop limit of 3% per rail is used inside the block, 1% in the engines and 2% at the
 top, counted from the M9 sites. The drop from the chip's supply to those sites is outside this
-budget. The drop is checked at 3 mW for each 256x256 macro and 1 mW for each 128x64 macro.
+budget. The power figures are listed below.
+
++----------------------------+-------------------------------------------------------------+
+| Figure                     | Value                                                       |
++============================+=============================================================+
+| Straps                     | M8 and M9, 1.6 um wide, 20 um pitch, over the whole die     |
++----------------------------+-------------------------------------------------------------+
+| Bump sites                 | 10 x 6 on M9 at a 30 um pitch, 30 VDD and 30 VSS, 16 um     |
+|                            | pads                                                        |
++----------------------------+-------------------------------------------------------------+
+| Power in the analysis      | 3 mW for each 256x256 macro, 1 mW for each 128x64 macro     |
++----------------------------+-------------------------------------------------------------+
+| Static IR-drop limit       | 1% in the engines, 2% at the top                            |
++----------------------------+-------------------------------------------------------------+
+| Static IR drop, worst      | From the routed run of the new outline, to be filled (see   |
+|                            | gusto-dpi Runs)                                             |
++----------------------------+-------------------------------------------------------------+
 
 7.2 Scan
 --------
@@ -202,8 +282,8 @@ synchronizer flops are not on any chain.
 
 The parameter ``NUM_ENGINES`` of ``gusto_dpi`` sets the number of engines and is fixed in the
 hardened block. It is 2, because two engines come nearest the target of 50,000 cells over both
-levels (gusto-dpi Specification, section 1.1). The design also builds with 3. The engine register block of engine e is at
-0x2000 + 0x100 x e. The effects of the count are listed below.
+levels (gusto-dpi Specification, section 1.1). The design also builds with 3. The engine register
+block of engine e is at 0x2000 + 0x100 x e. The effects of the count are listed below.
 
 +------------------------+------------------------------+------------------------------+
 | Item                   | 2 engines (as built)         | 3 engines                    |
@@ -222,5 +302,67 @@ levels (gusto-dpi Specification, section 1.1). The design also builds with 3. Th
 +------------------------+------------------------------+------------------------------+
 | Engine field of events | 0 or 1, 3 for the dispatcher | 0 to 2, 3 for the dispatcher |
 +------------------------+------------------------------+------------------------------+
-| Core outline           | Section 1                    | Not derived                  |
+| Core outline           | Section 6.1                  | Not derived                  |
 +------------------------+------------------------------+------------------------------+
+
+9 Revisions A and B
+===================
+
+Revision B is a metal-only respin of revision A. The two revisions have the same pins, outline
+and keep-outs, and the same layers below M1, placement and clock tree. Only M1 and above differ,
+where spare and tie cells are rewired in the engines (change 1) and in the top (change 2). The
+differences seen by the chip are listed below.
+
++----------------------------+----------------------------------+----------------------------------+
+| Item                       | Revision A                       | Revision B                       |
++============================+==================================+==================================+
+| Credit threshold           | Events are granted while the     | Events are granted while the     |
+|                            | count is at least 2              | count is at least 4 (change 2)   |
++----------------------------+----------------------------------+----------------------------------+
+| Credits returned before    | 2                                | 4                                |
+| the first event            |                                  |                                  |
++----------------------------+----------------------------------+----------------------------------+
+| Matches inside copies      | A match whose state string lies  | Reported (change 1)              |
+|                            | wholly inside one copy is not    |                                  |
+|                            | reported                         |                                  |
++----------------------------+----------------------------------+----------------------------------+
+| Copies whose source        | Head scan, skip and tail rescan  | Scanned in full from the first   |
+| carries a match flag       | as for any other copy            | flagged source word              |
++----------------------------+----------------------------------+----------------------------------+
+
+Revision B sends every MATCH event that revision A sends, and the match count of BODY_END follows
+the rule of its revision. Event formats, event order, the register map and the ID value are the same
+in both revisions, so software cannot tell them apart by ID. The exact rules are given in the
+gusto-dpi Interface Specification, sections 5.3 and 6.4, and the changes in the gusto-dpi
+Specification, section 8.
+
+10 Hand-off Views
+=================
+
+The views of both revisions and both levels are written by ``make handoff`` into
+``build/handoff/<revision>/<level>/``, where the revision is A or B and the level is
+``gusto_engine`` or ``gusto_dpi``. The target fails and names every view that is missing. The
+views of one folder are listed below.
+
++------------------------------------------------+-------------------------------------------------+
+| File                                           | View                                            |
++================================================+=================================================+
+| <level>.gds                                    | Layout. That of gusto_dpi holds both engines.   |
++------------------------------------------------+-------------------------------------------------+
+| <level>.lef                                    | Abstract                                        |
++------------------------------------------------+-------------------------------------------------+
+| <level>_ss.lib, <level>_tt.lib, <level>_ff.lib | Liberty timing models at SS, TT and FF          |
++------------------------------------------------+-------------------------------------------------+
+| <level>.v                                      | Final netlist, with the scan chains stitched    |
++------------------------------------------------+-------------------------------------------------+
+| <level>_ss.spef, <level>_tt.spef,              | Parasitics at SS, TT and FF                     |
+| <level>_ff.spef                                |                                                 |
++------------------------------------------------+-------------------------------------------------+
+| func.sdc, shift.sdc                            | Constraints of the functional and shift modes   |
++------------------------------------------------+-------------------------------------------------+
+
+The chip takes the views of ``gusto_dpi``. Those of ``gusto_engine`` are the views that the top
+was built and timed with. The top's Liberty models are written from its routed database with
+propagated clocks on its extracted parasitics. The kit has one extraction rule set, so the three
+SPEF files of a level are extracted with the same rules. The top's abstract must meet the
+requirement of section 6.2.

@@ -13,7 +13,8 @@ leave as 64-bit events on a port with credits. The ingress, the engines and the 
 
 The number of engines is the parameter ``NUM_ENGINES``, written N below. It is 2 in the block as
 built and can be set to 3. Revision A and revision B differ at the ports only in the matching rule
-(section 5.3) and in the credit threshold (section 6.4). The throughput targets are given in the
+(section 5.3) and in the credit threshold (section 6.4). The matching rule also changes the
+engines' SCANNED and SKIPPED counts (section 7.3). The throughput targets are given in the
 gusto-dpi Specification, section 7.2.
 
 2 Ports
@@ -237,7 +238,8 @@ copy. Revision B reports a MATCH event at every byte i where the flag of s is se
 carries the match ID of s and the offset i. At most one MATCH event is reported for a byte.
 
 A match that ends inside a copy but whose state string starts before the copy, or spans two
-copies, is reported in both revisions.
+copies, is reported in both revisions. Every MATCH event of revision A is also sent by
+revision B, and the match count of BODY_END (section 6.1) follows the rule of the revision.
 
 6 Events
 ========
@@ -446,6 +448,10 @@ Each engine has the registers below. BYTES, SCANNED and SKIPPED hold 26-bit coun
 +--------+------------+--------------------------------------------------------------------+
 | 0x14   | SLOW_PATHS | SLOW_PATH events of this engine (wraps)                            |
 +--------+------------+--------------------------------------------------------------------+
+
+In revision B a copy whose source carries a match flag is scanned in full from its first flagged
+source word, and those bytes count in SCANNED instead of SKIPPED. Where part of the copy was
+skipped before that word, the scan that restores the automaton state counts as a rescan.
 
 7.4 Loading the class map and table
 -----------------------------------

@@ -128,10 +128,10 @@ window, so the source can no longer be read by the time the tail is rescanned.
 
 Revision A reports a match wherever the full scan enters a match state, except where the string of
 that state lies wholly inside one copy. Revision B reports those matches as well. It scans in full
-from the first source word of a copy that carries a match flag. When that word is the copy's first
-source word, the head scan continues from its running state. A later flagged word restarts the
-scan at the root, at that word's first byte minus the stored depth of the byte before it, and no
-earlier than the copy's first byte. The exact rules of both revisions are given in the Interface
+from the first source word of a copy that carries a match flag. When the flag is found while the
+head is still being scanned, the head scan continues from its running state. A flag found after a
+skip step restarts the scan at the root, at that word's first byte minus the stored depth of the
+byte before it, and no earlier than the copy's first byte. The exact rules of both revisions are given in the Interface
 Specification, section 5.
 
 2.3 Recent bytes
@@ -380,7 +380,7 @@ and are kept for spare groups.
 --------------------
 
 Signals route on M1 to M7 at both levels. The engine's grid has M1 and M2 rails, M5 and M6 straps,
-and M7 straps that are its power pins. The top adds M8 and M9 straps over the whole core and its own
+and M7 straps that are its power pins. The top adds M8 and M9 straps over the whole die and its own
 M1 to M7 grid in the band. The top is fed at modelled bump sites on M9, as the
 Integration Notes state.
 

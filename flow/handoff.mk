@@ -8,13 +8,14 @@
 HANDOFF_DIR     ?= $(GUSTO_ROOT)/build/handoff
 HANDOFF_CORNERS := ss:WC tt:TC ff:BC
 
-.PHONY: handoff handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi
+.PHONY: handoff handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-keepout-test
 
 # Copies of what the flow writes, SPEF of every corner, and for the top its
-# own abstract and Liberty. A copy that fails is reported with the other
-# missing views at the end. $(1) revision, $(2) level, $(3) results folder,
-# $(4) ORFS call, $(5) 1 where the level's Liberty and LEF are written here,
-# $(6) the engine views that the top is timed with.
+# own abstract and Liberty. The abstract is opened over the keep-outs and
+# then checked. A copy that fails is reported with the other missing views
+# at the end. $(1) revision, $(2) level, $(3) results folder, $(4) ORFS
+# call, $(5) 1 where the level's Liberty and LEF are written here, $(6) the
+# engine views and database that the top is built with.
 define handoff_level
 handoff-$(1)-$(2):
 	rm -rf $(HANDOFF_DIR)/$(1)/$(2)
@@ -31,9 +32,12 @@ handoff-$(1)-$(2):
 	    $(4) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$$${corner%:*} \
 	      CORNER=$$$${corner#*:} HANDOFF_CORNER=$$$${corner%:*} HANDOFF_MODEL=$(5) \
 	      HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2) \
-	      $(if $(6),ADDITIONAL_LIBS=$(6)/gusto_engine_$$$${corner%:*}.lib) run || status=1; \
+	      $(if $(6),ADDITIONAL_LIBS=$(6)/gusto_engine_$$$${corner%:*}.lib HANDOFF_ENGINE_ODB=$(6)/6_final.odb) run || status=1; \
 	  done; \
 	fi; \
+	$(4) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_lef_keepout.tcl RUN_LOG_NAME_STEM=handoff_keepout \
+	  CHECK_LEF=$(HANDOFF_DIR)/$(1)/$(2)/$(2).lef CHECK_ODB=$(3)/6_final.odb \
+	  $(if $(6),CHECK_ENGINE_ODB=$(6)/6_final.odb) run || status=1; \
 	for view in $(2).gds $(2).lef $(2).v func.sdc shift.sdc \
 	            $(2)_ss.lib $(2)_tt.lib $(2)_ff.lib $(2)_ss.spef $(2)_tt.spef $(2)_ff.spef; do \
 	  if [ ! -s $(HANDOFF_DIR)/$(1)/$(2)/$$$$view ]; then \
@@ -55,3 +59,11 @@ handoff:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
+
+# Planted faults in revision A's abstracts, once they are handed off
+handoff-keepout-test:
+	OPENROAD=$(OPENROAD) \
+	ENGINE_LEF=$(HANDOFF_DIR)/A/gusto_engine/gusto_engine.lef ENGINE_ODB=$(ENGINE_REVA)/6_final.odb \
+	ENGINE_UNCUT_LEF=$(ENGINE_REVA)/gusto_engine.lef \
+	TOP_LEF=$(HANDOFF_DIR)/A/gusto_dpi/gusto_dpi.lef TOP_ODB=$(TOP_REVA)/6_final.odb \
+	  $(GUSTO_ROOT)/tests/flow/lef_keepout_faults.sh

@@ -459,7 +459,10 @@ latency_line "core_clk registers with the spares" [register_latency core_clk]
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which is known
 # only now, so the SDC is read again before timing repair.
+# The spare flops' new leaf nets have no parasitics yet, and repair stopped
+# on them (EST-0104) on the second outline.
 read_sdc $::env(GUSTO_SDC)
+estimate_parasitics -placement
 repair_timing_helper -setup
 
 # The port paths see the 5% derates on the whole delayed tree, so the inputs

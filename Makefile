@@ -48,6 +48,7 @@ include tests/scan/scan.mk
 include flow/flow.mk
 include flow/revb.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels

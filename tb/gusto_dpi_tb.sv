@@ -673,6 +673,10 @@ module gusto_dpi_tb;
   //   tag 3  tag 1 and then 32 copies of 258 bytes at distance 1024
   //   tag 4  tag 1 and then 64 such copies
   //   tag 5  tag 1 and then 64 copies at distances 1024 and 1040 in turn
+  //   tag 6  24 dynamic blocks of five literals and a 3-byte copy at
+  //          distance 1, whose distance code is 15 bits long
+  //   tag 7  tag 6 with distance 5, whose code has the same length and
+  //          one extra bit
   //
   // No latency from a beat to BODY_END or from a copy command to its first
   // step is specified, so each bound compares two bodies that differ only in
@@ -684,6 +688,12 @@ module gusto_dpi_tb;
   // copies before them run. 8,256 is a whole number of words, so both bodies
   // end at the same lane. Tag 5 is printed only, because the specification
   // gives no cost for a copy whose distance differs from the one before.
+  //
+  // A pair whose length and distance carry no extra bits is decoded in two
+  // cycles, and one with a distance extra bit in three. Each block of tags
+  // 6 and 7 starts with a table build that lets the copy unit drain, so the
+  // copy waits for its pair and tag 7 takes at least one cycle more for
+  // each block.
   task automatic send_tagged_body(input int tag, output logic [15:0] flow);
     logic [17:0] user;
     int          first;
@@ -719,8 +729,9 @@ module gusto_dpi_tb;
 
   task automatic run_copy_rate();
     logic [15:0] flow;
-    longint      cycles [6];
-    longint      bytes  [6];
+    longint      cycles [8];
+    longint      bytes  [8];
+    longint      pair_blocks;
     longint      literal_bound;
     longint      copy_bound;
     u_stream.set_pacing(seed, 0, 0, 0, 0);
@@ -729,7 +740,7 @@ module gusto_dpi_tb;
     for (int engine = 0; engine < num_engines; engine++) begin
       enable_engines(32'd1 << engine);
       u_events.arm_case();
-      for (int tag = 1; tag <= 5; tag++) begin
+      for (int tag = 1; tag <= 7; tag++) begin
         send_tagged_body(tag, flow);
         if (u_events.last_engine[flow] != engine) begin
           fail($sformatf("rate body %0d ran on engine %0d with only engine %0d enabled", tag,
@@ -751,8 +762,14 @@ module gusto_dpi_tb;
                cycles[4] - cycles[3], copy_bound);
       $display("engine %0d: copies at two distances in turn take %0d cycles more than at one, %0.2f for each copy",
                engine, cycles[5] - cycles[4], real'(cycles[5] - cycles[4]) * 258.0 / real'(bytes[5] - bytes[1]));
-      if ((bytes[4] - bytes[3]) % 16 != 0 || bytes[5] != bytes[4]) begin
+      pair_blocks = bytes[6] / 8;
+      $display("engine %0d: %0d blocks of one pair take %0d cycles with plain distances, %0d with an extra bit",
+               engine, pair_blocks, cycles[6], cycles[7]);
+      if ((bytes[4] - bytes[3]) % 16 != 0 || bytes[5] != bytes[4] || bytes[6] % 8 != 0 || bytes[7] != bytes[6]) begin
         fail("the copy bodies of the rate case do not match their plan");
+      end
+      if (cycles[7] - cycles[6] < pair_blocks) begin
+        fail($sformatf("engine %0d: pairs without extra bits not decoded a cycle faster", engine));
       end
       if (cycles[2] - cycles[1] > literal_bound) begin
         fail($sformatf("engine %0d: literals slower than one per cycle", engine));

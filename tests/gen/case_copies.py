@@ -5,7 +5,8 @@
 
 import random
 
-from builder import COPY_PATTERNS, LONG_PATTERN, Case, encoded, fragment_text, random_tokens, token_blocks
+from builder import (COPY_PATTERNS, LONG_PATTERN, Case, encoded, fragment_text, interleave, random_tokens,
+                     token_blocks)
 from gusto_model import expand
 
 WINDOW_BYTES = 8192
@@ -205,6 +206,30 @@ def window_edge_whole_bodies(rng):
     return bodies
 
 
+def skip_after_head_bodies(rng):
+    """Copies whose head ends at their first byte, one body for each position
+    of that byte among the 48 recent bytes. The head's next bytes are still
+    in the matcher when the first skip step writes the 16 bytes after them,
+    so each depth that returns must land in its own lane. The skipped bytes
+    hold the first 16 bytes of the 63-byte pattern, and a later copy whose
+    source ends on the sixteenth is followed by the rest of the pattern,
+    which only its stored depth of 16 lets the tail rescan report."""
+    bodies = []
+    for align in range(48):
+        distance = rng.randint(33, 64)
+        first = 200 + (align - 200) % 48
+        lead = bytearray(b"z" * first)
+        for offset in range(4, distance):
+            lead[first - distance + offset] = LONG_PATTERN[offset - 4]
+        gap = rng.randint(0, 20)
+        tokens = literals(lead) + [(64, distance)] + literals(b"z" * gap)
+        produced = first + 64 + gap
+        length = rng.randint(32, 60)
+        tokens += [(length, produced - (first + 19 - length + 1))] + literals(LONG_PATTERN[16:] + b"zzz")
+        bodies.append(body_from(rng, tokens, f"skip after a one-byte head, position {align}"))
+    return bodies
+
+
 def chained_bodies(rng):
     bodies = []
     for index in range(4):
@@ -225,4 +250,10 @@ def build():
     for index, planned in enumerate(bodies):
         mode = "random" if index % 2 else "full"
         case.add(case.body(planned, 0x2000 + index, rng, mode))
+
+    # in interleaved pairs, so that every engine takes half of them
+    pairs = skip_after_head_bodies(rng)
+    for index in range(0, len(pairs), 2):
+        case.add(interleave([case.body(planned, 0x2400 + index + offset, rng, "full")
+                             for offset, planned in enumerate(pairs[index:index + 2])]))
     return case

@@ -6,7 +6,7 @@
 import random
 
 from builder import (ATTACK_PATTERNS, BAD_DISTANCE, FAR_DISTANCE, FORMAT, TRAILING, TRUNCATED, Block, Case,
-                     Planned, encoded, frame, http_text, python_zlib, random_tokens, token_blocks)
+                     Planned, encoded, frame, http_text, interleave, python_zlib, random_tokens, token_blocks)
 from deflate_writer import deflate, token_bytes
 
 PADDING = b"\x00\x5a\xa5\xff\x00\x5a"
@@ -61,6 +61,20 @@ def gzip_fields(rng, text_source):
         options["comment"] = b"captured at the edge"
     options["header_crc"] = rng.random() < 0.5
     return encoded(token_blocks(rng, tokens), "gzip", label="gzip fields", **options)
+
+
+def gzip_flag_set(rng, text_source, flags):
+    """One gzip body with exactly the optional fields in flags, the bits of
+    FLG (FHCRC 0x02, FEXTRA 0x04, FNAME 0x08, FCOMMENT 0x10)."""
+    tokens = random_tokens(rng, text_source, rng.randint(60, 300))
+    options = {"header_crc": bool(flags & 0x02), "mtime": rng.randrange(1 << 32)}
+    if flags & 0x04:
+        options["extra"] = bytes(rng.randrange(256) for _ in range(rng.randint(1, 12)))
+    if flags & 0x08:
+        options["name"] = b"page-%d.js" % rng.randint(0, 99)
+    if flags & 0x10:
+        options["comment"] = b"mirror"
+    return encoded(token_blocks(rng, tokens), "gzip", label=f"gzip flags {flags:02x}", **options)
 
 
 def stored_only(rng, text_source):
@@ -347,4 +361,12 @@ def build():
     for index, planned in enumerate(bodies):
         mode = modes[index % 3]
         case.add(case.body(planned, flows[index], rng, mode, idle=3 if index % 4 == 0 else 0))
+
+    # Every combination of the optional gzip fields on every engine. The two
+    # bodies of a pair are interleaved, so the second start finds the first
+    # engine open and goes to the next one.
+    for flags in range(0, 0x20, 2):
+        pair = [case.body(gzip_flag_set(rng, http_text, flags), 0x1800 + 2 * flags + offset, rng, "full")
+                for offset in range(2)]
+        case.add(interleave(pair))
     return case

@@ -19,6 +19,17 @@ TAG_LITERALS = 2
 TAG_COPIES = 3
 TAG_MORE_COPIES = 4
 TAG_TWO_DISTANCES = 5
+TAG_PLAIN_DISTANCE = 6
+TAG_EXTRA_DISTANCE = 7
+
+# Decoder-bound blocks: each dynamic block holds five literals and one
+# 3-byte copy, whose distance code is 15 bits long. Distances 1 and 5 have
+# codes of the same length, and only the code of distance 5 carries an extra
+# bit, so only its pair takes the third decoder cycle.
+PAIR_BLOCKS = 24
+PAIR_LITERALS = 5
+PAIR_COPY = 3
+DISTANCE_LENGTHS = [15, 15, 15, 0, 15] + list(range(1, 14)) + [0] * 12
 
 
 def build():
@@ -41,6 +52,17 @@ def build():
     }
     for tag, tokens in bodies.items():
         planned = encoded([Block("fixed", tokens, final=True)], label=f"rate body {tag}")
+        planned.tag = tag
+        planned.extra_b = 0
+        case.add(case.body(planned, 0x8000 + tag))
+
+    for tag, distance in ((TAG_PLAIN_DISTANCE, 1), (TAG_EXTRA_DISTANCE, PAIR_LITERALS)):
+        blocks = []
+        for index in range(PAIR_BLOCKS):
+            tokens = list(text[PAIR_LITERALS * index:PAIR_LITERALS * (index + 1)]) + [(PAIR_COPY, distance)]
+            blocks.append(Block("dynamic", tokens, final=index == PAIR_BLOCKS - 1,
+                                distance_lengths=list(DISTANCE_LENGTHS)))
+        planned = encoded(blocks, label=f"rate body {tag}")
         planned.tag = tag
         planned.extra_b = 0
         case.add(case.body(planned, 0x8000 + tag))

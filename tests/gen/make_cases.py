@@ -14,10 +14,12 @@ The folders are the bench's runs:
 
     workload    the four bodies of the throughput figures, tags 1 to 4
     formats     framings, block types, trailing data, truncation, format
-                errors, far and bad distances, partial and empty beats
+                errors, far and bad distances, partial and empty beats,
+                every set of optional gzip fields on each engine
     copies      copy distances, skipped copies, tail rescans, the 63-byte
-                pattern split across copy edges, and whole patterns inside
-                copies that only revision B reports
+                pattern split across copy edges, whole patterns inside
+                copies that only revision B reports, and skips that start
+                while the head's last bytes are still in the matcher
     interleave  interleaved flows, restarts, starts in an engine's drain,
                 dropped starts with credits withheld, successive bodies of
                 one flow, beats of unknown flows, a slow and a fast body
@@ -28,7 +30,8 @@ The folders are the bench's runs:
     directed    two one-beat bodies for the arbitration check, then
                 copies at distance 16 and at distances 17 to 48
     rate        literal and skipped-copy bodies of the exact rate run,
-                tags 1 to 5
+                tags 1 to 5, and blocks of one pair with and without a
+                distance extra bit, tags 6 and 7
 
 Every folder holds classmap.hex, table.hex, beats.hex, events.hex,
 events_b.hex, sections.hex and meta.hex as the bench reads them with

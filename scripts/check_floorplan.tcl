@@ -266,8 +266,8 @@ if {$level eq "gusto_engine"} {
     if {abs([um [expr {$x2 - $x1}]] - $keepout_size) > 0.1 || abs([um [expr {$y2 - $y1}]] - $keepout_size) > 0.1} {
       fault [format "keep-out is %.3f x %.3f um, not 30 x 30 um" [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
     }
-    if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || 2 * $y2 > [$core yMin] + [$core yMax]} {
-      fault "keep-out [box_text $x1 $y1 $x2 $y2] is not in the south half of the core"
+    if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || 2 * $y2 > [$core yMin] + [$core yMax]} {
+      fault "keep-out [box_text $x1 $y1 $x2 $y2] is not in the south half of the block"
     }
 
     set covered {}

@@ -357,8 +357,8 @@ if {$level eq "gusto_engine"} {
         fault "the keep-out's placement blockage is soft"
       }
       check_size $box "placement blockage"
-      if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || 2 * $y2 > [$core yMin] + [$core yMax]} {
-        fault "keep-out [box_text $box] is not in the south half of the core"
+      if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || 2 * $y2 > [$core yMin] + [$core yMax]} {
+        fault "keep-out [box_text $box] is not in the south half of the block"
       }
       set covered {}
       foreach obstruction [$block getObstructions] {

@@ -2,15 +2,16 @@
 gusto-dpi Design Review
 ============================
 
-The plan was reviewed against the requirements before design work (R1 to R19) and again after the
-architecture changes that followed (R20 to R25). Each finding below is given with its failing case,
+The plan was reviewed against the requirements before design work (R1 to R19), again after the
+architecture changes that followed (R20 to R25), and once more when the outline was derived again
+at 52% over both levels (R26 to R33). Each finding below is given with its failing case,
 its severity, the fix or the reason for none, the test or run that covers it, and its latest
 result.
 
 The bench results come from the bench check of the sign-off command at both levels, which runs the
-same ten runs of the top's testbench with two engines. The physical results are taken from the run
-records of run 13 (the routed engine) and run 15 (one make signoff of both levels), listed in
-gusto-dpi Runs, section 1. A finding whose test or run has failed or not run stays open.
+same eleven runs of the top's testbench with two engines. The physical results are taken from the
+run records of runs 17 and 18 (both levels on the 52% outline), listed in gusto-dpi Runs,
+section 1. A finding whose test or run has failed or not run stays open.
 
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | ID  | Failing case                           | Severity | Fix or reason for none                 | Covered by                       | Result                                         |
@@ -31,18 +32,19 @@ gusto-dpi Runs, section 1. A finding whose test or run has failed or not run sta
 |     | and misses the pattern of ten x        |          |                                        |                                  |                                                |
 |     | followed by a literal Q.               |          |                                        |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R3  | Revision B restarted at a word edge    | serious  | The restart begins at the root at that | Revision B regression            | Not run, because the revision B regression is  |
-|     | with no known state. With "abc" at the |          | word's first byte minus the stored     |                                  | not built yet.                                 |
-|     | end of one source word and "def" at    |          | depth of the byte before it. R22       |                                  |                                                |
-|     | the start of the flagged next word,    |          | refines this.                          |                                  |                                                |
-|     | the scan from the flagged word misses  |          |                                        |                                  |                                                |
+| R3  | Revision B restarted at a word edge    | serious  | The restart begins at the root at that | Revision B regression            | The bench in revision B mode (+revision=B)     |
+|     | with no known state. With "abc" at the |          | word's first byte minus the stored     |                                  | passed all eleven runs on the patched RTL, in  |
+|     | end of one source word and "def" at    |          | depth of the byte before it. R22       |                                  | simulation outside the sign-off command;       |
+|     | the start of the flagged next word,    |          | refines this.                          |                                  | revision B's sign-off was not run, so the      |
+|     | the scan from the flagged word misses  |          |                                        |                                  | finding stays open for it.                     |
 |     | "abcdef".                              |          |                                        |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R4  | Three interleaved flows. The end beat  | serious  | An open bit per engine. A start waits  | test=interleave, a start in each | test=interleave passed (sign-off bench check,  |
-|     | of one is accepted, and the next body  |          | while a closed body drains and is      | cycle of an engine's drain with  | commit 0de6d51) with NUM_ENGINES = 2. Each     |
-|     | start finds no idle engine and goes to |          | dropped only when no engine is idle or | no SLOW_PATH expected, run with  | pass gave only the three NO_ENGINE events that |
-|     | software.                              |          | draining.                              | the engine count as built        | the case plans.                                |
-|     |                                        |          |                                        | (NUM_ENGINES = 2)                |                                                |
+| R4  | Three interleaved flows. The end beat  | serious  | An open bit per engine. A start waits  | test=interleave, a start in each | test=interleave passed in the sign-off bench   |
+|     | of one is accepted, and the next body  |          | while a closed body drains and is      | cycle of an engine's drain with  | check of runs 17 and 18. Its R4 section, shown |
+|     | start finds no idle engine and goes to |          | dropped only when no engine is idle or | no SLOW_PATH expected, run with  | in the case generator, starts flow 3072 0 to   |
+|     | software.                              |          | draining.                              | the engine count as built        | 63 idle cycles after flow 3070's end on one    |
+|     |                                        |          |                                        | (NUM_ENGINES = 2)                | engine while flow 3071 holds the other, with   |
+|     |                                        |          |                                        |                                  | no SLOW_PATH expected.                         |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R5  | Runs of 3-byte copies take four        | serious  | Counts per code length of literals, of | test=workload,                   | test=workload passed (sign-off bench check,    |
 |     | decoder cycles a pair, which is 750    |          | literals with end of block and of      | short_copy_bytes_per_kcycle at   | commit 0de6d51), with                          |
@@ -68,12 +70,12 @@ gusto-dpi Runs, section 1. A finding whose test or run has failed or not run sta
 |     |                                        |          |                                        | trickled and in bursts in        |                                                |
 |     |                                        |          |                                        | test=random1 and test=random2    |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R9  | With every engine open and fewer than  | serious  | s_axis_tready is low while the         | test=interleave, four and more   | test=interleave passed (sign-off bench check,  |
-|     | two credits, a second dropped start in |          | dispatcher's event register is full.   | interleaved bodies with credits  | commit 0de6d51) with NUM_ENGINES = 2, giving   |
-|     | the next cycle overwrites the waiting  |          |                                        | withheld, one SLOW_PATH for each | one NO_ENGINE event for each of the three      |
-|     | NO_ENGINE event.                       |          |                                        | dropped body, run with the       | dropped starts in each pass.                   |
-|     |                                        |          |                                        | engine count as built            |                                                |
-|     |                                        |          |                                        | (NUM_ENGINES = 2)                |                                                |
+| R9  | With every engine open and fewer than  | serious  | s_axis_tready is low while the         | test=interleave, four and more   | test=interleave passed in the sign-off bench   |
+|     | two credits, a second dropped start in |          | dispatcher's event register is full.   | interleaved bodies with credits  | check of runs 17 and 18. Its R9 section starts |
+|     | the next cycle overwrites the waiting  |          |                                        | withheld, one SLOW_PATH for each | three bodies back to back while both engines   |
+|     | NO_ENGINE event.                       |          |                                        | dropped body, run with the       | are open and no credit is returned for 400     |
+|     |                                        |          |                                        | engine count as built            | cycles, and expects one NO_ENGINE event for    |
+|     |                                        |          |                                        | (NUM_ENGINES = 2)                | each.                                          |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R10 | A second start for an open flow goes   | serious  | A start for an open flow cuts that     | test=interleave, a duplicate     | test=interleave passed (sign-off bench check,  |
 |     | to another engine and the first engine |          | body with SLOW_PATH RESTART and is     | start in mid-body followed by    | commit 0de6d51), with the six RESTART events   |
@@ -86,39 +88,33 @@ gusto-dpi Runs, section 1. A finding whose test or run has failed or not run sta
 |     | 113, so the head scan ends early and   |          |                                        | compiler's refusal of a 64-byte  | refusal among them.                            |
 |     | the match is missed.                   |          |                                        | pattern                          |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R12 | An idle engine's gate closes as reset  | serious  | The reset register is clocked ahead of | test=core_reset, a beat to each  | test=core_reset passed (sign-off bench check,  |
-|     | ends, so its reset register never      |          | the gate, and the gate is open while   | engine in the first cycle after  | commit 0de6d51), and so did the four-state     |
-|     | samples the release, and the first     |          | the register is asserted.              | the reset ends, and the          | reset simulation (make xsim, 4 reset phases).  |
-|     | beat meets a stale synchronous reset.  |          |                                        | four-state reset simulation      | The run's first beat after the reset, at core  |
-|     |                                        |          |                                        |                                  | edge 5, meets ENABLE at 0 and is dropped as    |
-|     |                                        |          |                                        |                                  | planned, so no engine takes a beat in that     |
-|     |                                        |          |                                        |                                  | cycle.                                         |
+| R12 | An idle engine's gate closes as reset  | serious  | The reset register is clocked ahead of | test=core_reset, a beat to each  | test=core_reset passed in runs 17 and 18: a    |
+|     | ends, so its reset register never      |          | the gate, and the gate is open while   | engine in the first cycle after  | start beat from the first cycle after the      |
+|     | samples the release, and the first     |          | the register is asserted.              | the reset ends, and the four-    | reset is taken at core edge 5 and dropped with |
+|     | beat meets a stale synchronous reset.  |          |                                        | state reset simulation           | NO_ENGINE while ENABLE is 0, a train of starts |
+|     |                                        |          |                                        |                                  | around the ENABLE write runs on engine 0       |
+|     |                                        |          |                                        |                                  | first, and every register reads 0 after a      |
+|     |                                        |          |                                        |                                  | reset of idle engines. The four-state reset    |
+|     |                                        |          |                                        |                                  | simulation passed on run 18's RTL.             |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R13 | With 90 um engines there are no rows   | serious  | The macro columns are inset 4 um, with | Spare-coverage script on every   | Run 15 (make signoff): the own spare check     |
-|     | outside the macro columns, and the     |          | script-placed taps and spare groups in | placed level                     | passed on both routed levels, 42 groups and    |
-|     | middle of the automaton table's west   |          | those rows.                            |                                  | 2.29% of cell area in the engine with a worst  |
-|     | edge is 33 um from any spare.          |          |                                        |                                  | point 23.9 um from a spare, and 20 groups,     |
-|     |                                        |          |                                        |                                  | 2.67% and 23.8 um in the top. Passed.          |
+| R13 | With 90 um engines there are no rows   | serious  | The macro columns are inset 4 um, with | Spare-coverage script on every   | Runs 17 and 18: the spare check passed, 37     |
+|     | outside the macro columns, and the     |          | script-placed taps and spare groups in | placed level                     | groups and 2.29% with a worst point 23.52 um   |
+|     | middle of the automaton table's west   |          | those rows.                            |                                  | from a spare in the engine, 12 groups and      |
+|     | edge is 33 um from any spare.          |          |                                        |                                  | 2.24% with 23.71 um in the top.                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R14 | A spare NAND2 25 um away costs about   | serious  | The any-flag bit is stored in revision | Routed timing at SS, skip loop   | Run 13 (final engine, SIGNOFF PASS): every     |
-|     | 150 ps, and change 1 needs two levels, |          | A, a two-input gate with one tied      | slack of at least 150 ps in      | path to the history banks' address pins has    |
-|     | or four more with an OR of 16 lane     |          | input sits in the skip select, and two | revision A, and revision B       | +236.1 ps of setup at SS after routing, on the |
-|     | flags. The reserve covers one spare    |          | spare groups sit beside the decision.  |                                  | flow's extraction of the final layout, so the  |
-|     | gate at most.                          |          |                                        |                                  | 150 ps reserve holds in revision A. The spare  |
-|     |                                        |          |                                        |                                  | check, which needs two groups within 15 um of  |
-|     |                                        |          |                                        |                                  | the skip select gate, passed at placement.     |
-|     |                                        |          |                                        |                                  | Revision B is not run, so the finding stays    |
-|     |                                        |          |                                        |                                  | open for it.                                   |
+| R14 | A spare NAND2 25 um away costs about   | serious  | The any-flag bit is stored in revision | Routed timing at SS, skip loop   | Run 17: the skip loop has 344.4 ps of setup at |
+|     | 150 ps, and change 1 needs two levels, |          | A, a two-input gate with one tied      | slack of at least 150 ps in      | SS to the banks' address pins in revision A,   |
+|     | or four more with an OR of 16 lane     |          | input sits in the skip select, and two | revision A, and revision B       | and 384.2 ps through the kept gates with       |
+|     | flags. The reserve covers one spare    |          | spare groups sit beside the decision.  |                                  | change 1's enable set to 1 by case analysis on |
+|     | gate at most.                          |          |                                        |                                  | revision A's wires. Revision B's layout was    |
+|     |                                        |          |                                        |                                  | not signed off, so the finding stays open for  |
+|     |                                        |          |                                        |                                  | it.                                            |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R15 | 871 SRAM inputs need about 63 ps of    | serious  | Delay cells go on the short            | Routed hold at FF and skip loop  | Run 15 (make signoff): hold at FF +3.6 ps in   |
-|     | hold each at FF, and repair puts the   |          | multiplexer inputs only, one buffer    | setup at SS, with the hold cells | the engine after routing, with 5 delay cells   |
-|     | buffers on the address net that the    |          | drives both banks' address pins, and   | counted                          | from the routed ECO; setup at SS +6.9 ps. Run  |
-|     | skip decision drives, costing 160 to   |          | the SRAM clock pins are on the         |                                  | 13 read +236.1 ps of setup on every path to    |
-|     | 215 ps at SS.                          |          | register tree.                         |                                  | the history banks' address pins, with 1,104    |
-|     |                                        |          |                                        |                                  | hold cells from repair and 53 from its ECO.    |
-|     |                                        |          |                                        |                                  | Passed in the engine; the top misses hold at   |
-|     |                                        |          |                                        |                                  | FF by 0.41 ps on two ingress inputs, outside   |
-|     |                                        |          |                                        |                                  | this finding.                                  |
+| R15 | 871 SRAM inputs need about 63 ps of    | serious  | Delay cells go on the short            | Routed hold at FF and skip loop  | Run 17 (SIGNOFF PASS): hold at FF +5.1 ps with |
+|     | hold each at FF, and repair puts the   |          | multiplexer inputs only, one buffer    | setup at SS, with the hold cells | two delay cells from the routed ECO, setup at  |
+|     | buffers on the address net that the    |          | drives both banks' address pins, and   | counted                          | SS +22.4 ps, skip loop +344.4 ps.              |
+|     | skip decision drives, costing 160 to   |          | the SRAM clock pins are on the         |                                  |                                                |
+|     | 215 ps at SS.                          |          | register tree.                         |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R16 | The clock gate can open one edge late  | minor    | The gate is also enabled by the        | test=interleave, a start to an   | test=interleave passed (sign-off bench check,  |
 |     | for a new body and close with events   |          | dispatcher's write strobe and while    | idle engine and a BODY_END held  | commit 0de6d51).                               |
@@ -128,39 +124,43 @@ gusto-dpi Runs, section 1. A finding whose test or run has failed or not run sta
 |     | zlib bodies would be format errors.    |          | header, and other bodies are raw       | framing                          | commit 0de6d51).                               |
 |     |                                        |          | DEFLATE.                               |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R18 | A slow body holds back the shared      | minor    | No design change, because the          | test=interleave, one slow and    | test=interleave passed (sign-off bench check,  |
-|     | stream behind its full input buffer.   |          | requirements give one stream. The      | one fast interleaved body with   | commit 0de6d51). The run does not print the    |
-|     |                                        |          | Interface Specification states it.     | the rate recorded                | rate.                                          |
+| R18 | A slow body holds back the shared      | minor    | No design change, because the          | test=interleave, one slow and    | test=interleave passed in runs 17 and 18 and   |
+|     | stream behind its full input buffer.   |          | requirements give one stream. The      | one fast interleaved body with   | prints each pass's rates: slow bodies 3,033    |
+|     |                                        |          | Interface Specification states it.     | the rate recorded                | and 3,035, fast bodies 765 and 657 bytes per   |
+|     |                                        |          |                                        |                                  | kilocycle, the fast stored body held back      |
+|     |                                        |          |                                        |                                  | behind the slow one.                           |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R19 | The budget table takes a flop's clock  | minor    | The budget table uses 110 ps and the   | Placed and routed timing at SS   | Run 15 (make signoff): setup at SS passes at   |
-|     | to output as 60 ps where SDFHx1 gives  |          | derate.                                |                                  | both levels, engine +6.9 ps and top +48.9 ps   |
-|     | about 110 ps at SS, and leaves the     |          |                                        |                                  | with the engine read by its Liberty view. Flat |
-|     | derate out of the port rows.           |          |                                        |                                  | timing across both levels misses setup by 20.9 |
-|     |                                        |          |                                        |                                  | ps at SS on engine-to-engine paths through the |
-|     |                                        |          |                                        |                                  | event merge, so the finding stays open.        |
+| R19 | The budget table takes a flop's clock  | minor    | The budget table uses 110 ps and the   | Placed and routed timing at SS   | Runs 17 and 18: setup at SS passes at both     |
+|     | to output as 60 ps where SDFHx1 gives  |          | derate.                                |                                  | levels (engine +22.4 ps), and flat timing      |
+|     | about 110 ps at SS, and leaves the     |          |                                        |                                  | across both levels passes with +22.4 ps at SS. |
+|     | derate out of the port rows.           |          |                                        |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R20 | A gzip body with more than one member. | serious  | The trailer is consumed as the format  | test=formats                     | test=formats passed (sign-off bench check,     |
 |     | The members after the first are never  |          | says, and any byte after it gives      |                                  | commit 0de6d51), with the two TRAILING events  |
 |     | scanned.                               |          | SLOW_PATH TRAILING before BODY_END.    |                                  | of each pass as the model gives them.          |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R21 | A tail rescan that reads the source of | serious  | Rescans read the copy's destination    | test=copies, distances 8128 to   | test=copies passed (sign-off bench check,      |
-|     | a copy at a distance near 8192 reads   |          | bytes.                                 | 8192 with deep tails             | commit 0de6d51).                               |
-|     | bytes that the copy has already        |          |                                        |                                  |                                                |
-|     | overwritten.                           |          |                                        |                                  |                                                |
+| R21 | A tail rescan that reads the source of | serious  | Rescans read the copy's destination    | test=copies, distances 8128 to   | test=copies passed in runs 17 and 18. Its      |
+|     | a copy at a distance near 8192 reads   |          | bytes.                                 | 8192 with deep tails             | revision B bodies (distances 8128 to 8192 with |
+|     | bytes that the copy has already        |          |                                        |                                  | a whole pattern in the source) passed with     |
+|     | overwritten.                           |          |                                        |                                  | +revision=B on the patched RTL, outside the    |
+|     |                                        |          |                                        |                                  | sign-off command.                              |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R22 | A rescan starts before the copy's      | serious  | The rescan start is limited to the     | test=copies                      | test=copies passed (sign-off bench check,      |
-|     | first byte and reports a false match.  |          | copy's first byte. In revision B a     |                                  | commit 0de6d51).                               |
-|     |                                        |          | flagged first source word continues    |                                  |                                                |
-|     |                                        |          | the head scan from its running state   |                                  |                                                |
-|     |                                        |          | instead of restarting.                 |                                  |                                                |
+| R22 | A rescan starts before the copy's      | serious  | The rescan start is limited to the     | test=copies                      | test=copies passed in runs 17 and 18,          |
+|     | first byte and reports a false match.  |          | copy's first byte. In revision B a     |                                  | including bodies whose restart would start     |
+|     |                                        |          | flagged first source word continues    |                                  | inside the copy's source pattern. The limit    |
+|     |                                        |          | the head scan from its running state   |                                  | itself is not visible in the events, so a copy |
+|     |                                        |          | instead of restarting.                 |                                  | unit without it passes the bench (listed as a  |
+|     |                                        |          |                                        |                                  | weakness).                                     |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R23 | The events of two successive bodies of | serious  | A start waits while an engine drains a | test=interleave                  | test=interleave passed (sign-off bench check,  |
 |     | one flow cannot be told apart.         |          | body of the same flow, until that      |                                  | commit 0de6d51).                               |
 |     |                                        |          | body's BODY_END is granted.            |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R24 | Change 1 has no match flag for a copy  | serious  | Revision A registers one any-flag bit  | Revision B regression            | Not run, because the revision B regression is  |
-|     | served from the recent-byte buffer.    |          | for each 16-byte source group after    |                                  | not built yet.                                 |
-|     |                                        |          | forwarding, kept through synthesis.    |                                  |                                                |
+| R24 | Change 1 has no match flag for a copy  | serious  | Revision A registers one any-flag bit  | Revision B regression            | Copies at distances 6 to 64 whose source is a  |
+|     | served from the recent-byte buffer.    |          | for each 16-byte source group after    |                                  | whole pattern in the recent-byte buffer passed |
+|     |                                        |          | forwarding, kept through synthesis.    |                                  | with +revision=B on the patched RTL, outside   |
+|     |                                        |          |                                        |                                  | the sign-off command. Revision B's sign-off    |
+|     |                                        |          |                                        |                                  | was not run.                                   |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R25 | A disabled engine can hang the ingress | serious  | Disabling blocks only new starts. A    | test=registers, test=interleave  | test=registers and test=interleave passed      |
 |     | port, and table writes can reach a     |          | start is dropped when no enabled       |                                  | (sign-off bench check, commit 0de6d51).        |
@@ -168,3 +168,48 @@ gusto-dpi Runs, section 1. A finding whose test or run has failed or not run sta
 |     |                                        |          | map and table writes are refused while |                                  |                                                |
 |     |                                        |          | any engine is enabled or busy.         |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R26 | The keep-out inside engine 0's outline | serious  | The keep-out stands on the engine's    | Own floorplan, layout and spare  | Floorplan, layout and spare checks passed on   |
+|     | is covered by the engine's abstract    |          | south edge, so the chip reaches it on  | checks; own check of the hand-   | runs 17 and 18 (keep-out at (12.16, 2.16) to   |
+|     | and by the top's layers, so the chip   |          | M1 to M4 from the die's south edge     | off LEFs (make handoff)          | (42.16, 32.16) um in the top). The hand-off    |
+|     | cannot reach a sensor placed there.    |          | across the top's 2.16 um margin. The   |                                  | LEF check passed on trial databases only; make |
+|     |                                        |          | hand-off abstracts leave M1 to M4 open |                                  | handoff was not run on runs 17 and 18.         |
+|     |                                        |          | over it, the top's down to the die's   |                                  |                                                |
+|     |                                        |          | edge.                                  |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R27 | The Integration Notes and section 9 of | serious  | Both documents are rewritten from the  | Document review against the      | Integration Notes and Specification follow     |
+|     | the Specification still gave the first |          | new derivation and the routed runs.    | floorplan log                    | runs 17 and 18.                                |
+|     | outline, the 20.25 um band, 11 x 7     |          |                                        |                                  |                                                |
+|     | bump sites and the old keep-out, which |          |                                        |                                  |                                                |
+|     | now lies on engine 1's rows.           |          |                                        |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R28 | The loop and port timing figures came  | serious  | Placement is run again on the new      | Placement of the new outline     | Run 16a: loops +454.5 (bit window), +341.4 and |
+|     | from the first outline. The bit-window |          | outline. The merge's grant side is     | (the three loops), flat timing,  | +341.7 (skip), +428.7 ps (automaton) at        |
+|     | path and engine 0's event valid to     |          | registered, so no path runs from one   | block-path check in CI           | placement. Run 18: flat timing passed, setup   |
+|     | ready path through the merge are long  |          | engine's outputs to another's inputs.  |                                  | +22.4 ps at SS.                                |
+|     | on the new outline.                    |          |                                        |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R29 | The band's track count left out the    | minor    | The count is restated in the flow      | Global route of the top          | Run 18 routed with no overflow and no router   |
+|     | dispatcher's events and overcounted    |          | settings and the Specification.        | (overflow)                       | violation.                                     |
+|     | the supply: about 380 signals cross    |          |                                        |                                  |                                                |
+|     | the widest cut, against about 1,020    |          |                                        |                                  |                                                |
+|     | usable tracks (37%, not a quarter).    |          |                                        |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R30 | 25 of 316 engine pins are in line with | minor    | None in the floorplan. The router jogs | Detailed route of the engine and | Runs 17 and 18 routed with no violation; DRC   |
+|     | M5 power straps of either level and    |          | such pins.                             | the top with no pin access       | passed at both levels.                         |
+|     | need a jog at the edge.                |          |                                        | failure                          |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R31 | The engine's 60% leaves its keep-out   | minor    | Both figures are given in the          | Own floorplan check              | The engine's check counts the core less the    |
+|     | out while the top's 52% counts both    |          | Specification (top 52.0% of the whole  |                                  | keep-out.                                      |
+|     | keep-outs as core.                     |          | core, 53.7% without the keep-outs).    |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R32 | The engines' abutment check did not    | minor    | The top's floorplan stops when the     | Top floorplan                    | Run 18's floorplan passed the added test.      |
+|     | test the core's west edge against the  |          | core's west edge is off the M5 pitch.  |                                  |                                                |
+|     | M5 pitch, so a margin off the pitch    |          |                                        |                                  |                                                |
+|     | would pass with every engine pin off   |          |                                        |                                  |                                                |
+|     | the top's tracks.                      |          |                                        |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R33 | Stale wording of the first outline     | minor    | Wording removed; IR figures name their | Document review                  | Done in the Specification, flow settings and   |
+|     | (gap, strip) and an IR figure quoted   |          | runs.                                  |                                  | Integration Notes.                             |
+|     | without its run.                       |          |                                        |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+

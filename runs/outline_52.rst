@@ -1,0 +1,119 @@
+==========================================
+Run record: both levels on the 52% outline
+==========================================
+
+1 Runs
+======
+
+Runs 16a and 16b tried the new outline on the frozen RTL of commit 7731c9b through global route.
+Run 17 took the engine of commit ec07ed9 (change 1's dormant logic in, see the run record of the
+respin provisions) to GDS at 8 threads, and run 18 took the top of the same commit, with the
+merge's registered grant side, to GDS against run 17's views with the engine GDS merged. Both levels
+were then judged by the sign-off command (``signoff run signoff/gusto_engine.toml --record -j 4``
+and ``signoff run signoff/gusto_dpi.toml --record -j 6``) and by the own checks. The flow of both
+runs is that of commit 13c699a and later (routed ECO at both levels), with the tree of the run
+record of the engine clock tree on the 52% outline.
+
+2 Cause
+=======
+
+Run 15's top held the cells and macros of both levels at 43.8% of a 70,316 um2 die, because each
+engine was sized at 52% on its own and the 20 um band and 36 um keep-out gap of the three-engine
+plan were kept. The limits now carry a goal of at most 57,200 um2 on the top's die. The derivation
+is in the engines' flow settings and the Specification, section 5.1: each engine holds its own
+cells and macros at 60%, carries the keep-out on its south edge, and the two engines abut under a
+20.79 um band. The macros were rearranged to fit 170.1 um of height: the history banks and the
+copy unit keep their place in the north-west, the automaton table moved to the south-east with its
+pins facing an 18 um matcher channel beside bank 1, and the 128x64 SRAM stands above it.
+
+The derivation was reviewed before the first run; its findings are R26 to R33 of the Design
+Review. The keep-out moved from 10 um inside the engine to its south edge after the first
+finding, so the chip reaches it from the die's edge.
+
+3 Results
+=========
+
+Placement of the new outline (run 16a, engine only) met setup with 33.4 ps at SS and ideal clocks,
+and the three one-cycle loops kept their margins:
+
+::
+
+   == loop: bit-window advance             454.5   slack (MET)
+   == loop: skip decision to history bank 0 341.4   slack (MET)
+   == loop: skip decision to history bank 1 341.7   slack (MET)
+   == loop: automaton step                  428.7   slack (MET)
+
+Global route of run 16a had no overflow, with M2 at 35.4% and M3 at 36.1% of their resources. Its
+setup miss of 33.1 ps came from the tree (see the engine tree's record), not from the outline.
+
+The sign-off figures of runs 17 and 18 are given below, with run 15 for comparison.
+
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| Figure                                      | Engine, run 15 | Engine, run 17 | Top, run 15    | Top, run 18    |
++=============================================+================+================+================+================+
+| die (um)                                    | 141.588 x      | 144.288 x      | 323.514 x      | 292.896 x      |
+|                                             | 192.78         | 170.1          | 217.35         | 195.21         |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| die area (um2)                              | 27,295         | 24,543         | 70,316         | 57,176         |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| setup at SS, functional (ps)                | +6.9           | +22.4          | +48.9          | TOP_SETUP      |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| hold, worst corner (ps)                     | +3.6 (FF)      | +5.1 (FF)      | -0.41 (FF)     | TOP_HOLD       |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| port registers about the mean (ps)          | 29.0           | 38.0           | 41.0           | TOP_PORT       |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| clock arrival at the registers, SS (ps)     | 467.8 (mean)   | 380.3          |                |                |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| static drop (%)                             | 0.38           | 0.37           | 1.92           | TOP_IR         |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| cells, cell area (um2)                      | 48,221, 6,455  | 47,638, 6,396  | 6,052, 849     | TOP_CELLS      |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| mutants caught                              | 27 of 30       | 26 of 30       | 23 of 30       | TOP_MUT        |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+| verdict                                     | SIGNOFF PASS   | SIGNOFF PASS   | SIGNOFF FAIL   | TOP_VERDICT    |
++---------------------------------------------+----------------+----------------+----------------+----------------+
+
+The routed ECO of the engine added two hold cells (u_ctrl.wdata[2] at 1.52 ps and the reset
+register at 2.89 ps) and no threshold swap; the top's made no change.
+
+The own checks of run 18 all passed. The results are listed below.
+
++--------------------------+---------------------------------------------------------------------+
+| Check                    | Result                                                              |
++==========================+=====================================================================+
+| spares                   | engine 37 groups, 2.29%, worst point 23.52 um, 4 groups within      |
+|                          | 15 um of the skip select; top 12 groups, 2.24%, worst point         |
+|                          | 23.71 um, 3 groups within 15 um of the credit select                |
++--------------------------+---------------------------------------------------------------------+
+| layout                   | pass at SS and FF on both levels; core_clk register skew 56.1 ps    |
+|                          | (engine) and 53.0 ps (top) at SS, 47.6 and 43.4 ps at FF, against   |
+|                          | the check's 100 ps; SLVT 12.0% (engine) and 9.5% (top)              |
++--------------------------+---------------------------------------------------------------------+
+| flat timing              | pass: setup +22.4 ps at SS, hold +26.7 ps at SS and +5.1 ps at FF,  |
+|                          | both modes, no unconstrained or unannotated endpoint                |
++--------------------------+---------------------------------------------------------------------+
+| scan shift               | pass, every chain of both levels                                    |
++--------------------------+---------------------------------------------------------------------+
+| four-state reset         | pass, 1,432 core and 795 fabric edges sampled, 4 reset phases       |
++--------------------------+---------------------------------------------------------------------+
+
+4 Flat timing and the top's tree
+================================
+
+Run 15's flat timing failed setup by 20.9 ps from engine 0 through the merge's arbitration into
+engine 1, and hold by 42.7 ps at SS on the ``s_axis_`` inputs. The merge now takes each engine's
+event into a holding register at the top, and each engine's ready comes from that register alone,
+so no path runs from one engine's outputs to another engine's inputs (checked in CI by
+scripts/check_block_paths.py, which fails on the old merge with four paths). The top's registers
+stand at the engines' mean clock arrival: at global route the mean of the top's 980 core_clk
+registers was 530.4 ps at SS against 531.4 and 527.9 ps for the flops of engines 0 and 1, and their
+port registers were within 30.7 ps of either mean. Without the keep-out gap there are no spare
+flops far below the band, and the register spread fell from 150.7 ps to 53.0 ps at SS.
+
+5 What was not run
+==================
+
+The top's drop was read over the modelled bump sites of the new die (10 x 6 at 30 um). Revision B
+was not laid out or signed off in these runs. The run was not made by one ``make signoff`` from a
+clean checkout: the stages were run one by one in the working folder, with the engine's trial
+variants beside them.

@@ -648,43 +648,45 @@ revision B as a variant. The project's own scripts cover flat timing across both
 utilization, clock skew and insertion delay, the SLVT share, spare coverage, the keep-out, pin
 sides, macro orientation, scan shift through every chain and the four-state reset simulation.
 
-The figures below come from synthesis of commit 4cc92fa and from the placement run of commit
-4cc92fa. Clock tree synthesis, routing, spare insertion and the IR-drop analysis have not been run
-yet. The main targets and their current figures are listed below.
+The figures below come from runs 17 and 18, both levels of commit ec07ed9 on the outline of
+section 5, judged by the sign-off command and the own scripts (gusto-dpi Runs, run record of both
+levels on the 52% outline). The main targets and their figures are listed below.
 
 +----------------------------+--------------------------------+--------------------------------------+
 | Target                     | Limit                          | Figure                               |
 +============================+================================+======================================+
-| Cells, both levels         | About 50,000                   | 91,521 after synthesis (2 x 43,435 + |
-|                            |                                | 4,651), nearest with two engines     |
-|                            |                                | (section 1.1)                        |
+| Cells, both levels         | About 92,000 as planned        | 93,042 after synthesis (2 x 44,031 + |
+|                            | (section 1.1)                  | 4,980)                               |
 +----------------------------+--------------------------------+--------------------------------------+
-| Engine logic cells without | At most 1.5 x 28,000 = 42,000  | 39,576 after synthesis               |
+| Engine logic cells without | At most 1.5 x 28,000 = 42,000  | 40,161                               |
 | buffers and ties           |                                |                                      |
 +----------------------------+--------------------------------+--------------------------------------+
-| Core outline               | 1.5 to 1 at 52% utilization    | 319.572 x 213.03 um. 52% in the      |
-|                            |                                | engines, the top open (section 5.2)  |
+| Top die                    | At most 57,200 um2, 1.5 to 1   | 292.896 x 195.21 um, 57,176 um2      |
 +----------------------------+--------------------------------+--------------------------------------+
-| Setup at SS, both clocks   | 5% OCV, no violation           | None at placement (section 6.5)      |
+| Setup at SS, both clocks   | 5% OCV, no violation           | Engine +22.4 ps, top +40.6 ps, flat  |
+|                            |                                | +22.4 ps                             |
 +----------------------------+--------------------------------+--------------------------------------+
-| Skip loop slack at SS,     | At least 150 ps                | Met at placement (section 6.5)       |
-| revision A                 |                                |                                      |
+| Skip loop slack at SS      | At least 150 ps                | 344.4 ps in revision A, the same     |
+|                            |                                | with change 1's enable at 1 (case    |
+|                            |                                | analysis on revision A's wires)      |
 +----------------------------+--------------------------------+--------------------------------------+
-| Hold at SS and FF          | No violation                   | Not run yet                          |
+| Hold at SS and FF          | No violation                   | Engine +5.1 ps, top +3.7 ps, flat    |
+|                            |                                | +5.1 ps at FF                        |
 +----------------------------+--------------------------------+--------------------------------------+
-| SLVT share                 | At most 28% of cells           | 14.2% of the engine's cells after    |
-|                            |                                | synthesis                            |
+| SLVT share                 | At most 28% of cells           | Engine 12.0%, top 9.5%               |
 +----------------------------+--------------------------------+--------------------------------------+
-| Spare cell area            | At least 2% of each level      | Not run yet                          |
+| Spare cell area            | At least 2% of each level      | Engine 2.29%, top 2.24%              |
 +----------------------------+--------------------------------+--------------------------------------+
-| Spare coverage             | Every point within 25 um       | Not run yet                          |
+| Spare coverage             | Every point within 25 um       | Worst 23.52 um (engine), 23.71 um    |
+|                            |                                | (top)                                |
 +----------------------------+--------------------------------+--------------------------------------+
-| Static IR drop             | 1% engine, 2% top              | Not run yet                          |
+| Static IR drop             | 1% engine, 2% top              | Engine 0.37%, top TOPIR%             |
 +----------------------------+--------------------------------+--------------------------------------+
-| Throughput                 | Section 7.2                    | Met (section 7.2)                    |
+| Throughput                 | Section 7.2                    | 969.1, 967.7 and 8,098.1 bytes per   |
+|                            |                                | kcycle                               |
 +----------------------------+--------------------------------+--------------------------------------+
 
-After synthesis the engine has 6,270 flops and 5,232.7 um2 of cells. Both levels are synthesized
+After synthesis the engine has 6,282 flops and 5,292.3 um2 of cells, change 1's dormant logic included. Both levels are synthesized
 with the flow's default ABC script. Generic synthesis without ABC (``-noabc``) gave 61,144 cells in
 the engine, and the area script (``ABC_AREA=1``) built the 26-bit byte counter as a ripple chain of
 22 stages, which failed by 268 ps at placement.

@@ -81,6 +81,19 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | make        |              |                 |         |         |          |          |          |           |                   |
 |     | signoff)    |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 16a | 7731c9b     | gusto_engine | global route,   | -33.1   | -33.1   | +15.0 ps | 0        | not run  | 48,101    |                   |
+|     | (974a55e    |              | 52% outline,    |         |         |          |          |          |           |                   |
+|     | flow)       |              | trial           |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 16b | 7731c9b     | gusto_engine | global route,   | +35.8   | 0       | +15.0 ps | 0        | not run  | 47,970    |                   |
+|     | (work tree  |              | 52% outline,    |         |         |          |          |          |           |                   |
+|     | flow)       |              | trial           |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 17  | ec07ed9     | gusto_engine | full sign-off   | +22.4   | 0       | +5.1 ps  | 0        | 0        | 47,638    | 6,396             |
+|     |             |              | PASS            |         |         | at FF    |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 18  | ec07ed9     | gusto_dpi    | full sign-off   | +40.6   | 0       | +3.7 ps  | 0        | 0        | TOPCELLS  | 915.7             |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -97,6 +110,10 @@ The records below give the cause and the decision of each run.
   engine; its full sign-off failed levels only because its flow merged the engine's GDS again
   after the engine's sign-off had judged it, and record, which had no row yet.
 * Run 15: Run record: make signoff, run 15 (sign-off figures of both levels and the own checks).
+* Runs 16a and 16b: Run record: engine clock tree on the 52% outline (trials of the new outline
+  on the frozen RTL; their figures are the flow's own at global route).
+* Runs 17 and 18: Run record: both levels on the 52% outline (sign-off figures and own checks),
+  and Run record: respin provisions for change 1 and change 2.
 
 2 Function runs
 ===============

@@ -104,3 +104,30 @@ BUFx3 drivers of the input bus to both engines, 180 um long, came out at 328 to 
 against 320 ps, so the slew margin is now 40%. The ``s_axis_`` hold misses of run 12 came from the
 global-route estimate, which put twice the extracted capacitance on the long input port nets,
 so those paths lost 14 to 18 ps of hold after extraction; the hold margin of 20 ps covers it.
+
+5 Routed ECO on a copy of run 15
+================================
+
+The routed timing ECO of the engine was made common to both levels (flow/common/eco.tcl and
+eco_pick.tcl) and given to the top, which judges hold in both modes at SS and FF, one corner a
+session with that corner's engine view. On a copy of run 15's routed top (commit 0eebb11) it put
+four delay cells at register pins and made no threshold swap, and the sign-off command's timing,
+routing, DRC and LVS checks were run on the result.
+
++-----------------------------------+----------------------+----------------------+
+| Figure                            | Run 15               | After the ECO        |
++===================================+======================+======================+
+| setup, functional, SS             | +48.92 ps            | +42.29 ps            |
++-----------------------------------+----------------------+----------------------+
+| hold, both modes, FF              | -0.41 ps             | +4.17 ps             |
+|                                   | (2 endpoints)        |                      |
++-----------------------------------+----------------------+----------------------+
+| hold, both modes, SS              | +7.37 ps             | +14.45 ps            |
++-----------------------------------+----------------------+----------------------+
+| DRC, LVS, routing                 | pass                 | pass, wire length    |
+|                                   |                      | unchanged            |
++-----------------------------------+----------------------+----------------------+
+
+The HB4xp67 cell that went on u_ingress_buffer.data[0][100], which already passed hold by 2.14 ps,
+costs about 105 ps at SS, so setup fell by 6.6 ps. The DRC deck ran on 146 of the die's 726
+windows, so the new cells may lie outside the sample.

@@ -9,60 +9,48 @@ port with credits, and software loads the automaton and reads status over AHB-Li
 built in ASAP7 with OpenROAD-flow-scripts at 900 MHz, as two levels: the engine `gusto_engine`,
 hardened once and placed twice, and the top `gusto_dpi`.
 
-![Routed engine: history banks 0 and 1 facing each other in the north half, the automaton table under bank 0, the 128x64 code table in the south-east corner](runs/gusto_engine_routed.png)
+![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
-The picture shows the routed engine of run 15 (141.6 x 192.8 um, commit 0a07248); the routed top
-of the same run is in `runs/gusto_dpi_routed.png`.
+The picture shows the routed engine of run 17 (144.3 x 170.1 um, commit RUNCOMMIT); the routed top
+of run 18, two engines under a band of top logic, is in `runs/gusto_dpi_routed.png`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 15 is one `make signoff` from a clean checkout, finished at
-commit 0a07248 (its run record tells why it was started once more on the same clone): both
-levels to GDS, the sign-off command on each, and the own checks. The engine gives
-**SIGNOFF PASS**. The top gives SIGNOFF FAIL on hold at FF, short by 0.41 ps at two `s_axis_`
-inputs, with its mutant score open; every other check of the top passes, DRC and LVS among them.
-Flat timing across both levels and the own skew bound at the top are missed (see below). The
-RTL is frozen at commit 7731c9b. The table gives each target of the specification against the
-latest measurement and the run that made it.
+STATUS_PARAGRAPH
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +6.9 ps, top +48.9 ps (sign-off, the engine by its Liberty view); flat across both levels -20.9 ps (open) | run 15 |
-| Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at the top's sign-off | run 15 |
-| Hold at SS and FF, 8 ps | slack >= 0 | engine +3.6 ps; top -0.41 ps at FF on two inputs (open) | run 15 |
-| Port registers about the mean clock arrival | within 55.6 ps | engine 29.0 ps, top 41.0 ps | run 15 |
-| Cells | about 50,000 | 91,895 in synthesis: 2 engines of 43,622 and a top of 4,651 | run 15 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps, top +40.6 ps (the engine by its Liberty view); flat across both levels +22.4 ps | runs 17, 18 |
+| Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at the top's sign-off | run 18 |
+| Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps, top +3.7 ps; flat +5.1 ps at FF | runs 17, 18 |
+| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps, top TOPPORT ps | runs 17, 18 |
+| Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) | run 18 |
+| Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis | runs 17, 18 |
 | Engine count, SRAM macros | 2 to 3, 8 to 12 | 2 engines, 8 macros | first synthesis |
-| Engine netlist size (sign-off) | at most 42,000 logic cells | 39,830 | run 15 |
-| Starting utilization | 52% | engine 51.9% of synthesized cells and macros; top 43.8% (open, see below) | RTL freeze |
-| SLVT share | at most 28% of cells | engine 8.5%, top 9.3% | own layout check, run 15 |
-| Literal throughput | at least 950 bytes per kcycle | 969.1 | bench, run 15 |
-| Short-copy throughput | at least 950 bytes per kcycle | 967.7 | bench, run 15 |
-| Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 | bench, run 15 |
-| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.38%, top 1.92% at 30 um bump sites | run 15 |
-| Spare cells | at least 2% of cell area, 25 um coverage | engine 42 groups, 2.29%, worst point 23.9 um; top 20 groups, 2.67%, 23.8 um | own spare check, run 15 |
-| Bench, coverage | all runs pass, 90% lines and branches | pass; engine 98.5% and 98.0%, top 98.6% and 98.2% | run 15 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 16 of 20; top 23 of 30 (open) and 19 of 20 | run 15 |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS; top FAIL (hold at FF, 0.41 ps) | run 15 |
+| Engine netlist size (sign-off) | at most 42,000 logic cells | 40,161 | run 17 |
+| SLVT share | at most 28% of cells | engine 12.0%, top 9.5% | own layout check, runs 17, 18 |
+| Literal throughput | at least 950 bytes per kcycle | 969.1 | bench, runs 17, 18 |
+| Short-copy throughput | at least 950 bytes per kcycle | 967.7 | bench, runs 17, 18 |
+| Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 | bench, runs 17, 18 |
+| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top TOPIR% at 30 um bump sites | runs 17, 18 |
+| Spare cells | at least 2% of cell area, 25 um coverage | engine 37 groups, 2.29%, worst point 23.5 um; top 12 groups, 2.24%, 23.7 um | own spare check, runs 17, 18 |
+| Bench, coverage | all runs pass, 90% lines and branches | pass; engine 98.5% and 97.5% | runs 17, 18 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 16 of 20; top 26 of 30 and 19 of 20 | runs 17, 18 |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS; top TOPVERDICT | runs 17, 18 |
 
-The RTL is frozen at commit 7731c9b. Its synthesis gives 43,624 engine cells with 5,253 um2 of
-cell area and 8,740 um2 of macros, which the engine's core of 140.508 x 191.70 um holds at 51.9%
-(the derivation of the outline at 52% and 1.5 to 1 is in the engine's flow settings). Later RTL
-changes need a reason from a report, a review or a failing test.
+Runs 17 and 18 built both levels on the outline at 52% over both levels, with revision A's RTL of
+commit ec07ed9, which carries change 1's logic dormant behind one tied enable and change 2's
+threshold behind one tied input. The own checks passed on them: spare coverage, layout (SLVT
+share, density, keep-out, pin sides, macro orientation, clock skew of 56.1 ps in the engine and
+53.0 ps in the top at SS), scan shift through the engine's 4 chains and the top's 12, the
+four-state reset simulation and flat timing across both levels. They were run stage by stage in
+the working folder, not by one `make signoff` from a clean checkout, which is still to be done.
 
-Of the own checks, run 15 passed the spare coverage, the scan shift through all 16 chains and
-the four-state reset simulation. The layout check failed on the top's core_clk register skew,
-150.7 ps at SS against the check's own 100 ps bound (SLVT share, density, keep-out, pin sides and
-macro orientation pass at both levels). Flat timing across both levels failed: setup -20.9 ps
-at SS on engine-to-engine paths through the event merge, where the derate acts on the engines'
-deep trees, and hold -42.7 ps at SS on `s_axis_` inputs, whose budget flat timing counts from the
-mean arrival over both levels' registers. The causes are in the run record of run 15.
-
-Open items stand in `signoff/pending` and `tb/pending` with their figures. The top's
-utilization is one of them: at 52% inside each engine, the two engines fill the core that the
-plan's rule of 52% over both levels gives, so the top's core follows from the engines, the band
-and the keep-out gap. `runs/` holds the table of runs and a record of each run that decided
-something.
+Revision B (the metal-only respin) is not signed off. Its patches, change stages, sign-off
+configurations, layer comparison and hand-off target exist; synthesis of the patched RTL differs
+from revision A's by one tie connection at each level, and the bench passes in revision B mode on
+the patched RTL. Open items stand in `signoff/pending`; it is empty after run 18. `runs/` holds
+the table of runs and a record of each run that decided something.
 
 ## Tools
 
@@ -81,7 +69,8 @@ It runs the model's self-tests, checks that the generated test cases are up to d
 four-state reset simulation in Icarus and its fault test, runs
 `signoff run signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants` and the engine's
 lock, design, bench and coverage checks, takes the engine
-through global placement with its placement, floorplan and scan checks and their fault test, runs
+through placement with its placement, floorplan and scan checks and their fault test, checks that
+no combinational path runs between the engines' pins at the top, runs
 `signoff run --early` on both levels, and ends with a count of passed and failed steps.
 
 Other targets:
@@ -99,6 +88,10 @@ Other targets:
 | `make flow-ci` | the flow part of `make ci` |
 | `make engine-final`, `top-final` | each level to GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own checks; it fails unless both say SIGNOFF PASS |
+| `make revb` | revision B from the routed revision A databases: `eco/` patches on a copy of the RTL, the change stages, revision B's views |
+| `make layer-compare`, `layer-compare-test` | per-layer comparison of the two revisions' top GDS, passing only with differences on M1 and above, and its fault test |
+| `make handoff` | GDS, LEF (keep-out left open on M1 to M4), Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of each revision and level, in `build/handoff/` |
+| `make formal` | own formal proofs (a mutant of the command queue that changes no output) |
 | `make spares-check`, `layout-check`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `scan-sim-fault-test`, `flat-timing-test`) |
 
 `THREADS` (default 8) sets the flow's thread count. `build/` may be a link to a cache folder.

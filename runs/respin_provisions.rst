@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run record: respin provisions for change 1 and change 2
-=====================================================
+=======================================================
 
 1 Cause
 =======
@@ -64,8 +64,26 @@ change 1 sets them, the worst path through the kept gates to the address pins ha
 loop keeps 344.4 ps after change 1, against the 150 ps reserve. These figures rest on revision A's
 wires; the change stage reroutes the four inputs' net only.
 
-5 What was not run
+5 Change 1 on the routed engine
+===============================
+
+``make engine-revb`` ran change 1's stage on run 17's routed engine (4 threads). It moved the four
+tied inputs to the tie-high cell of spare group skip1, 1.99 um from the gates, and routed only
+their net again:
+
+::
+
+   rewired u_scan.u_copy_unit.u_skip_select/_1_/A (AND2x2_ASAP7_75t_SL): from
+     u_scan.u_copy_unit.u_skip_select/_1__10 on net9 to spare_skip1_tiehi on spare_skip1_hi
+   ...
+   4 pins moved to spare_skip1_tiehi, 1.99 um from the gates
+   [INFO DRT-0199]   Number of violations = 0.
+
+Revision B's engine views were written from that database; its mean insertion delay at TT is
+274.0 ps against revision A's 274.2 ps.
+
+6 What was not run
 ==================
 
-Revision B's sign-off, its equivalence with the patched RTL and the layer comparison were not run
-on the layouts of runs 17 and 18.
+Revision B's sign-off at both levels, change 2's stage on run 18's top and the layer comparison of
+the two top GDS were not run.

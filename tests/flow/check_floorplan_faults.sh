@@ -160,7 +160,7 @@ fi
 expect_failure macro_overlap "and .* overlap" placed_check macro_overlap "$work/macro_overlap.odb"
 expect_failure supply_pin    "is not on a POWER net" placed_check supply_pin "$work/supply_pin.odb"
 expect_failure supply_grid   "power grid of VDD" placed_check supply_grid "$work/supply_grid.odb"
-expect_failure tied_gate     "OR2 with a tied input" placed_check tied_gate "$work/tied_gate.odb"
+expect_failure tied_gate     "no gate of the skip select has an input on a tie-low cell" placed_check tied_gate "$work/tied_gate.odb"
 expect_failure any_flag      "source_any_flag register" placed_check any_flag "$work/any_flag.odb"
 
 sed 's/^set_output_delay .*$//' "$root/flow/gusto_engine/func.sdc" >"$work/no_outputs.sdc"

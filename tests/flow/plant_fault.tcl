@@ -115,10 +115,21 @@ switch $fault {
   }
   tied_gate {
     foreach inst [$block getInsts] {
-      if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
-        set other [[$inst findITerm A] getNet]
-        [$inst findITerm B] disconnect
-        [$inst findITerm B] connect $other
+      if {![string match *u_skip_select* [$inst getName]] || [string match BUF* [[$inst getMaster] getName]]} continue
+      set inputs [lmap iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+      }]
+      foreach iterm $inputs {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+        foreach other $inputs {
+          if {$other ne $iterm} {
+            set net [$other getNet]
+            $iterm disconnect
+            $iterm connect $net
+            break
+          }
+        }
       }
     }
   }

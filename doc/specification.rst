@@ -680,7 +680,7 @@ levels on the 52% outline). The main targets and their figures are listed below.
 | Spare coverage             | Every point within 25 um       | Worst 23.52 um (engine), 23.71 um    |
 |                            |                                | (top)                                |
 +----------------------------+--------------------------------+--------------------------------------+
-| Static IR drop             | 1% engine, 2% top              | Engine 0.37%, top TOPIR%             |
+| Static IR drop             | 1% engine, 2% top              | Engine 0.37%, top 1.08%              |
 +----------------------------+--------------------------------+--------------------------------------+
 | Throughput                 | Section 7.2                    | 969.1, 967.7 and 8,098.1 bytes per   |
 |                            |                                | kcycle                               |

@@ -92,7 +92,8 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 | 17  | ec07ed9     | gusto_engine | full sign-off   | +22.4   | 0       | +5.1 ps  | 0        | 0        | 47,638    | 6,396             |
 |     |             |              | PASS            |         |         | at FF    |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
-| 18  | ec07ed9     | gusto_dpi    | full sign-off   | +40.6   | 0       | +3.7 ps  | 0        | 0        | TOPCELLS  | 915.7             |
+| 18  | ec07ed9     | gusto_dpi    | full sign-off   | +40.6   | 0       | +3.7 ps  | 0        | 0        | 6,369     | 915.7             |
+|     |             |              | PASS            |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.

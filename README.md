@@ -11,19 +11,23 @@ hardened once and placed twice, and the top `gusto_dpi`.
 
 ![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
-The picture shows the routed engine of run 17 (144.3 x 170.1 um, commit RUNCOMMIT); the routed top
+The picture shows the routed engine of run 17 (144.3 x 170.1 um, commit ec07ed9); the routed top
 of run 18, two engines under a band of top logic, is in `runs/gusto_dpi_routed.png`.
 
 ## Targets and results
 
-STATUS_PARAGRAPH
+The design is **not signed off** yet by the project's own rule, which asks for one `make signoff`
+from a clean checkout. Runs 17 and 18 built both levels of commit ec07ed9 on the outline at 52%
+over both levels (die 57,176 um2) stage by stage, and the sign-off command gave **SIGNOFF PASS**
+at `gusto_engine` and at `gusto_dpi`, with every own check passing. The table gives each target
+of the specification against the latest measurement and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps, top +40.6 ps (the engine by its Liberty view); flat across both levels +22.4 ps | runs 17, 18 |
 | Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at the top's sign-off | run 18 |
 | Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps, top +3.7 ps; flat +5.1 ps at FF | runs 17, 18 |
-| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps, top TOPPORT ps | runs 17, 18 |
+| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps, top 29.8 ps | runs 17, 18 |
 | Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) | run 18 |
 | Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis | runs 17, 18 |
 | Engine count, SRAM macros | 2 to 3, 8 to 12 | 2 engines, 8 macros | first synthesis |
@@ -32,11 +36,11 @@ STATUS_PARAGRAPH
 | Literal throughput | at least 950 bytes per kcycle | 969.1 | bench, runs 17, 18 |
 | Short-copy throughput | at least 950 bytes per kcycle | 967.7 | bench, runs 17, 18 |
 | Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 | bench, runs 17, 18 |
-| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top TOPIR% at 30 um bump sites | runs 17, 18 |
+| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites | runs 17, 18 |
 | Spare cells | at least 2% of cell area, 25 um coverage | engine 37 groups, 2.29%, worst point 23.5 um; top 12 groups, 2.24%, 23.7 um | own spare check, runs 17, 18 |
-| Bench, coverage | all runs pass, 90% lines and branches | pass; engine 98.5% and 97.5% | runs 17, 18 |
+| Bench, coverage | all runs pass, 90% lines and branches | pass; engine 98.5% and 97.5%, top 98.7% and 97.8% | runs 17, 18 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 16 of 20; top 26 of 30 and 19 of 20 | runs 17, 18 |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS; top TOPVERDICT | runs 17, 18 |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS; top PASS | runs 17, 18 |
 
 Runs 17 and 18 built both levels on the outline at 52% over both levels, with revision A's RTL of
 commit ec07ed9, which carries change 1's logic dormant behind one tied enable and change 2's

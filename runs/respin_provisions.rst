@@ -82,8 +82,17 @@ their net again:
 Revision B's engine views were written from that database; its mean insertion delay at TT is
 274.0 ps against revision A's 274.2 ps.
 
-6 What was not run
+6 Revision B sign-off of the engine
+===================================
+
+``signoff run signoff/gusto_engine_revb.toml -j 4`` on that database passed 28 checks, among them
+equivalence with the patched RTL, the frozen table against run 17 (layers below M1, placement,
+clock tree, ports, pins, outline), the bench in revision B mode, mutants, DRC and LVS. Setup at SS
+is +22.4 ps and hold at FF +4.6 ps. It ended SIGNOFF FAIL on the record check alone, because
+runs/signoff.csv has no row for the revision B engine yet; a run with ``--record`` was not made.
+
+7 What was not run
 ==================
 
-Revision B's sign-off at both levels, change 2's stage on run 18's top and the layer comparison of
-the two top GDS were not run.
+The revision B engine's recording run, change 2's stage on run 18's top, the revision B top's
+sign-off and the layer comparison of the two top GDS were not run.

@@ -179,6 +179,20 @@ flow-clean:
 # Both read the parasitics that the sign-off run extracts, so they run after
 # it and before the next run empties its folder.
 SIGNOFF_OUT  := $(GUSTO_ROOT)/build/signoff
+
+# CHECK_REVISION=B runs the same checks on revision B's databases and
+# sign-off parasitics.
+CHECK_REVISION ?= A
+ifeq ($(CHECK_REVISION),B)
+CHECK_ENGINE := $(ENGINE_WORK)/results/asap7/gusto_engine/revb
+CHECK_TOP    := $(TOP_WORK)/results/asap7/gusto_dpi/revb
+CHECK_SUFFIX := -revb
+else
+CHECK_ENGINE := $(ENGINE_RESULT)
+CHECK_TOP    := $(TOP_RESULT)
+CHECK_SUFFIX :=
+endif
+
 LAYOUT_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) \
                 $(GUSTO_ROOT)/scripts/check_layout.tcl
 SPARES_CHECK  = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(GUSTO_ROOT)/scripts/check_spares.tcl
@@ -189,29 +203,29 @@ layout-check:
 	status=0; \
 	for corner in SS FF; do \
 	  lib_corner=$$(tr A-Z a-z <<<$$corner); \
-	  CHECK_ODB=$(ENGINE_RESULT)/6_final.odb CHECK_CORNER=$$corner \
+	  CHECK_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc \
-	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_engine/parasitics/$$corner.spef \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/parasitics/$$corner.spef \
 	    $(LAYOUT_CHECK) || status=1; \
-	  CHECK_ODB=$(TOP_RESULT)/6_final.odb CHECK_ENGINE_ODB=$(ENGINE_RESULT)/6_final.odb CHECK_CORNER=$$corner \
+	  CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi/func.sdc \
-	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_dpi/parasitics/$$corner.spef \
-	    ENGINE_LIB=$(ENGINE_RESULT)/gusto_engine_$$lib_corner.lib \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_dpi$(CHECK_SUFFIX)/parasitics/$$corner.spef \
+	    ENGINE_LIB=$(CHECK_ENGINE)/gusto_engine_$$lib_corner.lib \
 	    $(LAYOUT_CHECK) || status=1; \
 	done; \
 	exit $$status
 
 layout-check-test:
-	LAYOUT_ENGINE_ODB=$(ENGINE_RESULT)/6_final.odb \
-	LAYOUT_ENGINE_SPEF=$(SIGNOFF_OUT)/gusto_engine/parasitics/SS.spef \
-	LAYOUT_TOP_ODB=$(TOP_RESULT)/6_final.odb \
-	LAYOUT_TOP_SPEF=$(SIGNOFF_OUT)/gusto_dpi/parasitics/SS.spef \
-	ENGINE_LIB=$(ENGINE_RESULT)/gusto_engine_ss.lib FLOW_HOME=$(FLOW_HOME) \
+	LAYOUT_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb \
+	LAYOUT_ENGINE_SPEF=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/parasitics/SS.spef \
+	LAYOUT_TOP_ODB=$(CHECK_TOP)/6_final.odb \
+	LAYOUT_TOP_SPEF=$(SIGNOFF_OUT)/gusto_dpi$(CHECK_SUFFIX)/parasitics/SS.spef \
+	ENGINE_LIB=$(CHECK_ENGINE)/gusto_engine_ss.lib FLOW_HOME=$(FLOW_HOME) \
 	  $(GUSTO_ROOT)/tests/flow/check_layout_faults.sh
 
 spares-check:
-	CHECK_ODB=$(ENGINE_RESULT)/6_final.odb $(SPARES_CHECK)
-	CHECK_ODB=$(TOP_RESULT)/6_final.odb CHECK_ENGINE_ODB=$(ENGINE_RESULT)/6_final.odb $(SPARES_CHECK)
+	CHECK_ODB=$(CHECK_ENGINE)/6_final.odb $(SPARES_CHECK)
+	CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb $(SPARES_CHECK)
 
 spares-check-test:
 	SPARES_ENGINE_ODB=$(ENGINE_RESULT)/3_place.odb SPARES_TOP_ODB=$(TOP_RESULT)/3_place.odb \

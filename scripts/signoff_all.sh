@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff_all.sh
-# Both levels to GDS, sign-off and own checks
+# Both revisions and levels to GDS, sign-off and own checks
 # ============================================================================
 
 set -u
@@ -10,65 +10,137 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 THREADS=${THREADS:-8}
 LOG_DIR=build/signoff_all
+rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
-failed=()
 
+# Steps may run in the background, so each leaves its exit status in
+# LOG_DIR/NAME.status and the verdicts are read from those at the end.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" >"$LOG_DIR/$name.log" 2>&1; then
+  "$@" >"$LOG_DIR/$name.log" 2>&1
+  local status=$?
+  echo "$status" >"$LOG_DIR/$name.status"
+  if [ "$status" -eq 0 ]; then
     echo "signoff_all: $name passed after $((SECONDS - start)) s"
   else
     echo "signoff_all: $name FAILED after $((SECONDS - start)) s (see $LOG_DIR/$name.log)"
-    failed+=("$name")
+  fi
+  return "$status"
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off run of one level
+# ----------------------------------------------------------------------------
+# A level without a row in runs/signoff.csv is run with --record, and its
+# row is then committed. A level with a row and nothing pending is run with
+# --release, which runs every check and compares the figures with the row.
+# Any other level gets a plain run.
+signoff_level() {
+  local name=$1 config=$2 cores=$3
+  local stem
+  stem=$(basename "$config" .toml)
+  if ! grep -q "^$name," runs/signoff.csv 2>/dev/null; then
+    echo "signoff_all: $name has no record row, so it is recorded and not released"
+    signoff run "$config" -j "$cores" --record
+  elif grep -Eq "^($name|$stem)(:|[[:space:]]|$)" signoff/pending 2>/dev/null; then
+    echo "signoff_all: $name has pending rows, so it is not released"
+    signoff run "$config" -j "$cores"
+  else
+    signoff run "$config" -j "$cores" --release
   fi
 }
 
-# A level without a row in runs/signoff.csv is run once with --record, and
-# its row is then committed; later runs are compared with it.
-record_flag() {
-  grep -q "^$1," runs/signoff.csv 2>/dev/null || echo --record
+# ----------------------------------------------------------------------------
+# Own checks on one revision
+# ----------------------------------------------------------------------------
+# They read the databases and the parasitics and netlists of that
+# revision's sign-off runs.
+own_checks() {
+  local revision=$1 suffix=$2
+  step "spares_$revision" make spares-check CHECK_REVISION="$revision" FLOW_THREADS=4
+  step "layout_$revision" make layout-check CHECK_REVISION="$revision" FLOW_THREADS=4
+  step "scan_sim_$revision" make scan-sim \
+    SCAN_ENGINE_NETLIST="build/signoff/gusto_engine$suffix/layout/final.v" \
+    SCAN_TOP_NETLIST="build/signoff/gusto_dpi$suffix/layout/final.v"
+  step "flat_timing_$revision" env FLAT_WORK="build/flat/revision_$revision" \
+    FLAT_ENGINE_NETLIST="build/signoff/gusto_engine$suffix/layout/final.v" \
+    FLAT_TOP_NETLIST="build/signoff/gusto_dpi$suffix/layout/final.v" \
+    FLAT_ENGINE_SPEF_SS="build/signoff/gusto_engine$suffix/parasitics/SS.spef" \
+    FLAT_ENGINE_SPEF_FF="build/signoff/gusto_engine$suffix/parasitics/FF.spef" \
+    FLAT_TOP_SPEF_SS="build/signoff/gusto_dpi$suffix/parasitics/SS.spef" \
+    FLAT_TOP_SPEF_FF="build/signoff/gusto_dpi$suffix/parasitics/FF.spef" \
+    make flat-timing
+  step "handoff_${revision}_engine" make "handoff-$revision-gusto_engine" FLOW_THREADS=4
+  step "handoff_${revision}_top" make "handoff-$revision-gusto_dpi" FLOW_THREADS=4
 }
 
 # ----------------------------------------------------------------------------
-# Layout
+# Revision A engine, then its sign-off beside revision B's change stage
 # ----------------------------------------------------------------------------
 step engine_flow make engine-abstract FLOW_THREADS="$THREADS"
 
-# The top's flow needs only the engine's views, so the engine's sign-off
-# runs beside it. The top's sign-off reads the engine's verdict.
-step signoff_engine signoff run signoff/gusto_engine.toml -j 4 $(record_flag gusto_engine) &
-engine_pid=$!
+step signoff_engine signoff_level gusto_engine signoff/gusto_engine.toml 4 &
+engine_a_pid=$!
+
+{
+  step engine_revb make engine-revb FLOW_THREADS=4 &&
+    step signoff_engine_revb signoff_level gusto_engine-revb signoff/gusto_engine_revb.toml 4
+} &
+engine_b_pid=$!
+
+# ----------------------------------------------------------------------------
+# Revision A top
+# ----------------------------------------------------------------------------
+# The top's sign-off reads the engine's verdict, so it waits for it.
 step top_flow make top-final FLOW_THREADS="$THREADS"
-wait "$engine_pid"
-[ -f "$LOG_DIR/signoff_engine.log" ] && grep -q '^SIGNOFF' "$LOG_DIR/signoff_engine.log" \
-  || failed+=("signoff_engine")
+wait "$engine_a_pid"
+
+{
+  step signoff_top signoff_level gusto_dpi signoff/gusto_dpi.toml 6
+  own_checks A ""
+  step handoff_keepout_test make handoff-keepout-test
+} &
+top_a_pid=$!
 
 # ----------------------------------------------------------------------------
-# Sign-off of the top
+# Revision B top, after the revision B engine's sign-off
 # ----------------------------------------------------------------------------
-step signoff_top signoff run signoff/gusto_dpi.toml -j "$THREADS" $(record_flag gusto_dpi)
-step spares_check make spares-check FLOW_THREADS="$THREADS"
+wait "$engine_b_pid"
+step top_revb make top-revb FLOW_THREADS=4 &&
+  step signoff_top_revb signoff_level gusto_dpi-revb signoff/gusto_dpi_revb.toml 6
+wait "$top_a_pid"
+own_checks B -revb
 
 # ----------------------------------------------------------------------------
-# Own checks on the sign-off netlists and parasitics
+# Checks across the revisions
 # ----------------------------------------------------------------------------
-step layout_check make layout-check FLOW_THREADS="$THREADS"
-step scan_sim make scan-sim
-step flat_timing make flat-timing
+step layer_compare make layer-compare FLOW_THREADS=4
+step layer_compare_test make layer-compare-test FLOW_THREADS=4
 step xsim make xsim
 
 # ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
-for log in signoff_engine signoff_top; do
-  grep -h '^SIGNOFF' "$LOG_DIR/$log.log" || echo "signoff_all: no verdict in $log"
-  grep -q '^SIGNOFF PASS' "$LOG_DIR/$log.log" || failed+=("$log verdict")
+# A step that never ran has no status file and counts as failed.
+failed=()
+for name in engine_flow signoff_engine engine_revb signoff_engine_revb top_flow signoff_top \
+            top_revb signoff_top_revb spares_A layout_A scan_sim_A flat_timing_A spares_B layout_B \
+            scan_sim_B flat_timing_B handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top \
+            handoff_keepout_test layer_compare layer_compare_test xsim; do
+  if [ "$(cat "$LOG_DIR/$name.status" 2>/dev/null)" != 0 ]; then
+    failed+=("$name")
+  fi
+done
+for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb; do
+  verdict=$(grep -h '^SIGNOFF' "$LOG_DIR/$name.log" 2>/dev/null | tail -1)
+  echo "signoff_all: $name: ${verdict:-no verdict}"
+  [ "$verdict" = "SIGNOFF PASS" ] || failed+=("$name verdict")
 done
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff_all: not signed off, failed: ${failed[*]}"
   exit 1
 fi
-echo "signoff_all: every level and own check passed"
+echo "signoff_all: both revisions of both levels and every own check passed"

@@ -197,7 +197,7 @@ LAYOUT_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(FLO
                 $(GUSTO_ROOT)/scripts/check_layout.tcl
 SPARES_CHECK  = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(GUSTO_ROOT)/scripts/check_spares.tcl
 
-.PHONY: layout-check layout-check-test spares-check spares-check-test
+.PHONY: layout-check layout-check-test spares-check spares-check-test skip-loop skip-loop-test
 
 layout-check:
 	status=0; \
@@ -226,6 +226,19 @@ layout-check-test:
 spares-check:
 	CHECK_ODB=$(CHECK_ENGINE)/6_final.odb $(SPARES_CHECK)
 	CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb $(SPARES_CHECK)
+
+# Revision A keeps the 150 ps that change 1 may take from the skip loop,
+# and revision B keeps a slack of at least zero.
+SKIP_LIMIT_PS := $(if $(filter B,$(CHECK_REVISION)),0,150)
+
+skip-loop:
+	SKIP_NETLIST=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/layout/final.v \
+	SKIP_SPEF=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/parasitics/SS.spef \
+	SKIP_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc SKIP_LIMIT_PS=$(SKIP_LIMIT_PS) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit $(GUSTO_ROOT)/scripts/skip_loop.tcl
+
+skip-loop-test:
+	FLOW_HOME=$(FLOW_HOME) $(GUSTO_ROOT)/tests/flow/skip_loop_faults.sh
 
 spares-check-test:
 	SPARES_ENGINE_ODB=$(ENGINE_RESULT)/3_place.odb SPARES_TOP_ODB=$(TOP_RESULT)/3_place.odb \

@@ -61,6 +61,7 @@ own_checks() {
   local revision=$1 suffix=$2
   step "spares_$revision" make spares-check CHECK_REVISION="$revision" FLOW_THREADS=4
   step "layout_$revision" make layout-check CHECK_REVISION="$revision" FLOW_THREADS=4
+  step "skip_loop_$revision" make skip-loop CHECK_REVISION="$revision"
   step "scan_sim_$revision" make scan-sim \
     SCAN_ENGINE_NETLIST="build/signoff/gusto_engine$suffix/layout/final.v" \
     SCAN_TOP_NETLIST="build/signoff/gusto_dpi$suffix/layout/final.v"
@@ -101,6 +102,7 @@ wait "$engine_a_pid"
   step signoff_top signoff_level gusto_dpi signoff/gusto_dpi.toml 6
   own_checks A ""
   step handoff_keepout_test make handoff-keepout-test
+  step skip_loop_test make skip-loop-test
 } &
 top_a_pid=$!
 
@@ -126,9 +128,9 @@ step xsim make xsim
 # A step that never ran has no status file and counts as failed.
 failed=()
 for name in engine_flow signoff_engine engine_revb signoff_engine_revb top_flow signoff_top \
-            top_revb signoff_top_revb spares_A layout_A scan_sim_A flat_timing_A spares_B layout_B \
-            scan_sim_B flat_timing_B handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top \
-            handoff_keepout_test layer_compare layer_compare_test xsim; do
+            top_revb signoff_top_revb spares_A layout_A skip_loop_A scan_sim_A flat_timing_A spares_B layout_B \
+            skip_loop_B scan_sim_B flat_timing_B handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top \
+            handoff_keepout_test skip_loop_test layer_compare layer_compare_test xsim; do
   if [ "$(cat "$LOG_DIR/$name.status" 2>/dev/null)" != 0 ]; then
     failed+=("$name")
   fi

@@ -15,6 +15,22 @@ gusto_dpi,setup_slack_ns,0.040624
 gusto_dpi,synth_cells,4980
 gusto_dpi,timed_endpoints,5496
 gusto_dpi,wire_length_um,97236.9
+gusto_dpi-revb,bench_literal_bytes_per_kcycle,969.1
+gusto_dpi-revb,bench_short_copy_bytes_per_kcycle,967.7
+gusto_dpi-revb,bench_skip_bytes_per_kcycle,8098.1
+gusto_dpi-revb,cell_area_um2,915.697
+gusto_dpi-revb,core_area_um2,55086.3
+gusto_dpi-revb,die_area_um2,57176.2
+gusto_dpi-revb,excepted_endpoints,380
+gusto_dpi-revb,exceptions,16
+gusto_dpi-revb,hold_slack_ns,0.003598
+gusto_dpi-revb,max_delays_ns,1
+gusto_dpi-revb,period_ns,1.111
+gusto_dpi-revb,power_mw,44.0306
+gusto_dpi-revb,setup_slack_ns,0.040992
+gusto_dpi-revb,synth_cells,4980
+gusto_dpi-revb,timed_endpoints,5496
+gusto_dpi-revb,wire_length_um,97237.9
 gusto_engine,bench_literal_bytes_per_kcycle,969.1
 gusto_engine,bench_short_copy_bytes_per_kcycle,967.7
 gusto_engine,bench_skip_bytes_per_kcycle,8098.1
@@ -30,3 +46,18 @@ gusto_engine,setup_slack_ns,0.022396
 gusto_engine,synth_cells,44031
 gusto_engine,timed_endpoints,27010
 gusto_engine,wire_length_um,277051
+gusto_engine-revb,bench_literal_bytes_per_kcycle,969.1
+gusto_engine-revb,bench_short_copy_bytes_per_kcycle,967.7
+gusto_engine-revb,bench_skip_bytes_per_kcycle,8098.1
+gusto_engine-revb,cell_area_um2,6396.03
+gusto_engine-revb,core_area_um2,24205
+gusto_engine-revb,die_area_um2,24543.4
+gusto_engine-revb,excepted_endpoints,0
+gusto_engine-revb,exceptions,4
+gusto_engine-revb,hold_slack_ns,0.004574
+gusto_engine-revb,period_ns,1.111
+gusto_engine-revb,power_mw,20.9564
+gusto_engine-revb,setup_slack_ns,0.022438
+gusto_engine-revb,synth_cells,44031
+gusto_engine-revb,timed_endpoints,27010
+gusto_engine-revb,wire_length_um,277062

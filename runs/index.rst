@@ -95,6 +95,14 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 | 18  | ec07ed9     | gusto_dpi    | full sign-off   | +40.6   | 0       | +3.7 ps  | 0        | 0        | 6,369     | 915.7             |
 |     |             |              | PASS            |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 19  | ec07ed9 +   | gusto_engine | change 1 stage, | +22.4   | 0       | +4.6 ps  | 0        | 0        |           | 6,396             |
+|     | eco/        | revision B   | full sign-off   |         |         | at FF    |          |          |           |                   |
+|     | patches     |              | PASS            |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 19  | ec07ed9 +   | gusto_dpi    | change 2 stage, | +41.0   | 0       | +3.6 ps  | 0        | 0        |           | 915.7             |
+|     | eco/        | revision B   | full sign-off   |         |         |          |          |          |           |                   |
+|     | patches     |              | PASS            |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -115,6 +123,8 @@ The records below give the cause and the decision of each run.
   on the frozen RTL; their figures are the flow's own at global route).
 * Runs 17 and 18: Run record: both levels on the 52% outline (sign-off figures and own checks),
   and Run record: respin provisions for change 1 and change 2.
+* Run 19: Run record: respin provisions for change 1 and change 2, sections 5 to 9 (revision B
+  of both levels from runs 17 and 18, each recorded with ``--record``, and the layer comparison).
 
 2 Function runs
 ===============

@@ -85,14 +85,108 @@ Revision B's engine views were written from that database; its mean insertion de
 6 Revision B sign-off of the engine
 ===================================
 
-``signoff run signoff/gusto_engine_revb.toml -j 4`` on that database passed 28 checks, among them
-equivalence with the patched RTL, the frozen table against run 17 (layers below M1, placement,
-clock tree, ports, pins, outline), the bench in revision B mode, mutants, DRC and LVS. Setup at SS
-is +22.4 ps and hold at FF +4.6 ps. It ended SIGNOFF FAIL on the record check alone, because
-runs/signoff.csv has no row for the revision B engine yet; a run with ``--record`` was not made.
+``signoff run signoff/gusto_engine_revb.toml -j 4`` on that database first passed 28 checks, among
+them equivalence with the patched RTL, the frozen table against run 17 (layers below M1,
+placement, clock tree, ports, pins, outline), the bench in revision B mode, mutants, DRC and LVS.
+It ended SIGNOFF FAIL on the record check alone, because runs/signoff.csv had no row for the
+revision B engine. The run with ``--record`` (run 19, commit 25d668b) then gave:
 
-7 What was not run
+::
+
+   PASS  frozen       6 of 6 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  mutants      2 of 2 items passed, 1542 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gusto_engine-revb: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+Its figures are compared with revision A's below.
+
++-------------------------------+-----------------------+-----------------------+
+| Figure                        | Revision A (run 17)   | Revision B (run 19)   |
++===============================+=======================+=======================+
+| Setup slack at SS             | +22.4 ps              | +22.4 ps              |
++-------------------------------+-----------------------+-----------------------+
+| Hold slack at FF              | +5.1 ps               | +4.6 ps               |
++-------------------------------+-----------------------+-----------------------+
+| Drop, VDD and VSS             | 0.37%                 | 0.36% and 0.37%       |
++-------------------------------+-----------------------+-----------------------+
+| Mutants caught                | 26 of 30, 16 of 20    | 26 of 30, 16 of 20    |
++-------------------------------+-----------------------+-----------------------+
+| Frozen items changed          |                       | 0 of 6                |
++-------------------------------+-----------------------+-----------------------+
+
+7 Skip loop after change 1
+==========================
+
+``make skip-loop`` (scripts/skip_loop.tcl) times the sign-off netlist with the sign-off command's
+SS parasitics in OpenSTA, with the functional SDC's derates and propagated clocks, and reports
+the worst path into the 16 address pins of the two banks. Revision A must keep the 150 ps reserve,
+and revision B a slack of at least zero. Its fault test (``make skip-loop-test``) fails it on an
+800 ps clock and on a missing parasitics file.
+
++--------------------------------------+-----------------------+-----------------------+
+| Skip loop at SS                      | Revision A (run 17)   | Revision B (run 19)   |
++======================================+=======================+=======================+
+| Worst path into the bank addresses   | 344.4 ps              | 344.5 ps              |
++--------------------------------------+-----------------------+-----------------------+
+| Worst path through the skip select   | 384.4 ps              | 384.2 ps              |
++--------------------------------------+-----------------------+-----------------------+
+| Required                             | 150 ps                | 0 ps                  |
++--------------------------------------+-----------------------+-----------------------+
+
+Change 1 costs the loop nothing that can be measured, because it moves no gate into the loop.
+It only turns a tied input of the kept skip select into a live constant from a spare tie cell.
+
+8 Change 2 on the routed top
+============================
+
+``make top-revb`` (8 threads, 5 min 56 s with the patched top's synthesis) ran change 2's stage on
+run 18's routed top. It found the credit select under the event merge, moved its tied input to the
+tie-high cell of spare group merge2, and routed that net again:
+
+::
+
+   rewired u_event_merge.u_credit_select/_3_/A (INVx1_ASAP7_75t_R): from
+     u_event_merge.u_credit_select/_3__5 on net4 to spare_merge2_tiehi on spare_merge2_hi
+   1 pins moved to spare_merge2_tiehi, 0.66 um from the gates
+   [INFO DRT-0199]   Number of violations = 0.
+
+The revision B top merges the revision B engine's GDS and reads its views.
+``signoff run signoff/gusto_dpi_revb.toml --record -j 6`` (run 19) then gave:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 27 s
+   PASS  bench        15 of 15 items passed, 447 s
+   PASS  drc          3 of 3 items passed, 1331 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS gusto_dpi-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
++-------------------------------+-----------------------+-----------------------+
+| Figure                        | Revision A (run 18)   | Revision B (run 19)   |
++===============================+=======================+=======================+
+| Setup slack at SS             | +40.6 ps              | +41.0 ps              |
++-------------------------------+-----------------------+-----------------------+
+| Hold slack                    | +3.7 ps               | +3.6 ps               |
++-------------------------------+-----------------------+-----------------------+
+| Drop, VDD                     | 1.08%                 | 1.08%                 |
++-------------------------------+-----------------------+-----------------------+
+| Mutants caught                | 26 of 30, 19 of 20    | 26 of 30, 17 of 20    |
++-------------------------------+-----------------------+-----------------------+
+| Die area                      | 57,176 um2            | 57,176 um2            |
++-------------------------------+-----------------------+-----------------------+
+| Frozen items changed          |                       | 0 of 6                |
++-------------------------------+-----------------------+-----------------------+
+
+9 Layer comparison
 ==================
 
-The revision B engine's recording run, change 2's stage on run 18's top, the revision B top's
-sign-off and the layer comparison of the two top GDS were not run.
+``make layer-compare`` compared run 18's top GDS with run 19's, both with their engines merged:
+
+::
+
+   compare_layers: 44 layers compared, 11 differ
+   compare_layers: PASS, every difference is on M1 and above
+
+The layers that differ are M1 to M6 and V1 to V5. M1 to M5 differ by more than the rewired nets,
+because the router moved neighbouring wires when it routed those nets again.

@@ -1389,6 +1389,92 @@ module gusto_dpi_tb;
     end
   endtask
 
+  // A CLASS_MAP write that meets the end of the last busy engine is either
+  // refused or performed: ERROR must leave the word unchanged and OKAY must
+  // write it. Engine 0 is disabled with its body open, its end beat is sent,
+  // and each try starts the write one core cycle later around the drain that
+  // the first try measures on the event port.
+  //
+  // Each switch between beats and bus transfers first waits for an edge of
+  // its own clock. A task that starts just after an edge of the other clock
+  // can otherwise drive its inputs in the instant of its own edge, where the
+  // design and the task may see them in different cycles.
+  task automatic check_write_at_drain();
+    localparam int WORD  = 9;
+    localparam int TRIES = 28;
+    logic [15:0] address;
+    logic [31:0] original;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic        error;
+    logic        aborted;
+    int          last;
+    int          ends;
+    int          drain;
+    int          refused;
+    int          taken;
+
+    address  = ADDR_CLASS_MAP + 16'(4 * WORD);
+    original = class_map_word(WORD);
+    last     = slice_beats.size() - 1;
+    drain    = 0;
+    refused  = 0;
+    taken    = 0;
+    for (int attempt = -1; attempt < TRIES; attempt++) begin
+      fabric_cycles(1);
+      enable_engines(32'h1);
+      foreach (slice_events[index]) begin
+        u_events.expect_event(slice_events[index]);
+      end
+      core_cycles(1);
+      send_slice(0, last - 1);
+      fabric_cycles(1);
+      u_ahb.write_word(ADDR_ENABLE, 32'h0);
+      core_cycles(100);
+      ends = u_events.body_ends_seen;
+      send_slice(last, last);
+
+      if (attempt < 0) begin
+        while (u_events.body_ends_seen == ends) begin
+          core_cycles(1);
+          drain++;
+          if (drain > QUIET_LIMIT) begin
+            fail("no BODY_END after the end beat of the drain body");
+          end
+        end
+      end else begin
+        core_cycles((drain > TRIES - attempt) ? drain - TRIES + attempt : 0);
+        written = original ^ {4{3'b000, 5'(attempt + 1)}};
+        fabric_cycles(1);
+        u_ahb.transfer(1'b1, address, 3'd2, written, unused, error, aborted);
+        if (aborted) begin
+          fail("CLASS_MAP write at the drain cut by a fabric reset");
+        end
+        u_events.wait_all(QUIET_LIMIT);
+        core_cycles(20);
+        fabric_cycles(1);
+        u_ahb.read_word(address, value);
+        if (value !== (error ? original : written)) begin
+          fail($sformatf("CLASS_MAP word %0d reads 0x%08h after a write of 0x%08h at the drain that got %s", WORD, value,
+                         written, error ? "ERROR" : "OKAY"));
+        end
+        if (error) begin
+          refused++;
+        end else begin
+          taken++;
+          u_ahb.write_word(address, original);
+        end
+      end
+      u_events.wait_all(QUIET_LIMIT);
+    end
+
+    if (refused == 0 || taken == 0) begin
+      fail($sformatf("the writes around the drain were %0d refused and %0d taken, so none met it", refused, taken));
+    end
+    $display("writes at the drain, %0d cycles after the end beat: %0d refused, %0d taken", drain, refused, taken);
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] saved;
@@ -1517,6 +1603,7 @@ module gusto_dpi_tb;
     saved = class_map_word(3);
     u_ahb.write_word(ADDR_CLASS_MAP + 16'hC, saved);
     u_ahb.check_word(ADDR_CLASS_MAP + 16'hC, saved, "CLASS_MAP word 3 after an accepted write");
+    check_write_at_drain();
 
     // the retained table still gives the case's events
     enable_engines(all_engines);

@@ -138,7 +138,7 @@ done
 for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb; do
   verdict=$(grep -h '^SIGNOFF' "$LOG_DIR/$name.log" 2>/dev/null | tail -1)
   echo "signoff_all: $name: ${verdict:-no verdict}"
-  [ "$verdict" = "SIGNOFF PASS" ] || failed+=("$name verdict")
+  [[ $verdict == "SIGNOFF PASS "* ]] || failed+=("$name verdict")
 done
 
 if [ ${#failed[@]} -gt 0 ]; then

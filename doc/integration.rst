@@ -59,21 +59,26 @@ mean clock arrival at the block's port registers, so the chip balances its clock
 with the insertion delay from each clock pin and the skew of the port registers about it. The
 figures of the routed block are listed below for the SS, TT and FF corners.
 
-+------------+----------------------------------------+-------------------------------------------+
-| Clock      | Figure                                 | SS, TT and FF (ps)                        |
-+============+========================================+===========================================+
-| core_clk   | Insertion delay, pin to registers,     | To be measured on the routed run of the   |
-|            | mean                                   | new outline                               |
-+------------+----------------------------------------+-------------------------------------------+
-| core_clk   | Skew at the port registers, furthest   | To be measured on the routed run of the   |
-|            | from that mean                         | new outline                               |
-+------------+----------------------------------------+-------------------------------------------+
-| fabric_clk | Insertion delay, pin to registers,     | To be measured on the routed run of the   |
-|            | mean                                   | new outline                               |
-+------------+----------------------------------------+-------------------------------------------+
-| fabric_clk | Skew at the port registers, furthest   | To be measured on the routed run of the   |
-|            | from that mean                         | new outline                               |
-+------------+----------------------------------------+-------------------------------------------+
++------------+----------------------------------------+---------+---------+---------+
+| Clock      | Figure (ps)                            | SS      | TT      | FF      |
++============+========================================+=========+=========+=========+
+| core_clk   | Insertion delay, pin to the mean of    | 507.9   | 355.6   | 268.3   |
+|            | the 398 port registers                 |         |         |         |
++------------+----------------------------------------+---------+---------+---------+
+| core_clk   | Skew, furthest port register from that | 29.8    | 25.1    | 22.4    |
+|            | mean                                   |         |         |         |
++------------+----------------------------------------+---------+---------+---------+
+| fabric_clk | Insertion delay, pin to the mean of    | 129.3   | 89.8    | 67.6    |
+|            | the 90 port registers                  |         |         |         |
++------------+----------------------------------------+---------+---------+---------+
+| fabric_clk | Skew, furthest port register from that | 2.8     | 2.7     | 2.8     |
+|            | mean                                   |         |         |         |
++------------+----------------------------------------+---------+---------+---------+
+
+The figures are those of the sign-off command's port skew check on the extracted layout of
+revision A in run 21 (gusto-dpi Runs). Revision B keeps the clock tree, and its figures in run 21
+differ from these by at most 0.2 ps. The limits are 55.6 ps of skew for core_clk and 100 ps for
+fabric_clk.
 
 3 Resets
 ========
@@ -216,7 +221,36 @@ pitch given and centred in their range. The exact positions are given in the LEF
 +--------------------+-------+----------------------+------------------------------------------+------+-------+
 
 Every port is registered at its edge of the block. Inputs are budgeted for a ``BUFx2_ASAP7_75t_R``
-driver and outputs for a 4 fF load.
+driver and outputs for a 4 fF load. The budgets of both modes are listed below. Each is the delay
+outside the block, counted from the mean clock arrival at the port registers of its clock
+(section 2), with no minimum delay outside the block.
+
++------------------------------------------+------------+------------------+-----------------+
+| Ports                                    | Clock      | func (ps)        | shift (ps)      |
++==========================================+============+==================+=================+
+| s_axis_tvalid, s_axis_tdata,             | core_clk   | 450 input        | 2,000 input     |
+| s_axis_tkeep, s_axis_tuser               |            |                  |                 |
++------------------------------------------+------------+------------------+-----------------+
+| s_axis_tready                            | core_clk   | 450 output       | 2,000 output    |
++------------------------------------------+------------+------------------+-----------------+
+| ev_credit                                | core_clk   | 555 input        | 2,000 input     |
++------------------------------------------+------------+------------------+-----------------+
+| ev_valid, ev_data                        | core_clk   | 555 output       | 2,000 output    |
++------------------------------------------+------------+------------------+-----------------+
+| ahb_hsel, ahb_haddr, ahb_htrans,         | fabric_clk | 1,000 input      | 2,000 input     |
+| ahb_hwrite, ahb_hsize, ahb_hwdata,       |            |                  |                 |
+| ahb_hready                               |            |                  |                 |
++------------------------------------------+------------+------------------+-----------------+
+| ahb_hreadyout, ahb_hresp, ahb_hrdata     | fabric_clk | 1,000 output     | 2,000 output    |
++------------------------------------------+------------+------------------+-----------------+
+| scan_in, scan_out                        | core_clk,  | 400 input and    | 2,000 input and |
+|                                          | fabric_clk | output           | output          |
+|                                          | (chain 11) |                  |                 |
++------------------------------------------+------------+------------------+-----------------+
+
+In shift mode both clocks are the tester's 10 ns clock, and ``scan_en`` and ``test_mode`` are held
+at 1. The chip's setup and hold checks at the block's edge follow from these budgets and the
+clock figures of section 2.
 
 7 Power and Scan
 ================

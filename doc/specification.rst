@@ -648,9 +648,11 @@ revision B as a variant. The project's own scripts cover flat timing across both
 utilization, clock skew and insertion delay, the SLVT share, spare coverage, the keep-out, pin
 sides, macro orientation, scan shift through every chain and the four-state reset simulation.
 
-The figures below come from runs 17 and 18, both levels of commit ec07ed9 on the outline of
-section 5, judged by the sign-off command and the own scripts (gusto-dpi Runs, run record of both
-levels on the 52% outline). The main targets and their figures are listed below.
+The figures below come from run 21, one ``make signoff`` on a clone of release 1.0 that built both
+revisions of both levels of the RTL of commit ec07ed9 on the outline of section 5, and judged
+them with the sign-off command and the own scripts (gusto-dpi Runs, run record of release 1.0).
+Where revision B differs from revision A, its figure is given as well. The main targets and
+their figures are listed below.
 
 +----------------------------+--------------------------------+--------------------------------------+
 | Target                     | Limit                          | Figure                               |
@@ -663,15 +665,15 @@ levels on the 52% outline). The main targets and their figures are listed below.
 +----------------------------+--------------------------------+--------------------------------------+
 | Top die                    | At most 57,200 um2, 1.5 to 1   | 292.896 x 195.21 um, 57,176 um2      |
 +----------------------------+--------------------------------+--------------------------------------+
-| Setup at SS, both clocks   | 5% OCV, no violation           | Engine +22.4 ps, top +40.6 ps, flat  |
-|                            |                                | +22.4 ps                             |
+| Setup at SS, both clocks   | 5% OCV, no violation           | Engine +22.4 ps, top +40.6 ps        |
+|                            |                                | (revision B +41.0 ps), flat +22.4 ps |
 +----------------------------+--------------------------------+--------------------------------------+
-| Skip loop slack at SS      | At least 150 ps                | 344.4 ps in revision A, the same     |
-|                            |                                | with change 1's enable at 1 (case    |
-|                            |                                | analysis on revision A's wires)      |
+| Skip loop slack at SS      | At least 150 ps (revision A),  | 344.4 ps in revision A, 344.5 ps in  |
+|                            | at least 0 (revision B)        | revision B after change 1            |
 +----------------------------+--------------------------------+--------------------------------------+
-| Hold at SS and FF          | No violation                   | Engine +5.1 ps, top +3.7 ps, flat    |
-|                            |                                | +5.1 ps at FF                        |
+| Hold at SS and FF          | No violation                   | Engine +5.1 ps (revision B +4.6 ps), |
+|                            |                                | top +3.7 ps (revision B +3.6 ps),    |
+|                            |                                | flat +5.1 ps at FF                   |
 +----------------------------+--------------------------------+--------------------------------------+
 | SLVT share                 | At most 28% of cells           | Engine 12.0%, top 9.5%               |
 +----------------------------+--------------------------------+--------------------------------------+
@@ -684,6 +686,12 @@ levels on the 52% outline). The main targets and their figures are listed below.
 +----------------------------+--------------------------------+--------------------------------------+
 | Throughput                 | Section 7.2                    | 969.1, 967.7 and 8,098.1 bytes per   |
 |                            |                                | kcycle                               |
++----------------------------+--------------------------------+--------------------------------------+
+| Revision B, frozen items   | No change below M1, in the     | 0 changes of 6 items at each level   |
+|                            | placement or the clock tree    |                                      |
++----------------------------+--------------------------------+--------------------------------------+
+| Layer comparison of the    | Differences on M1 and above    | 11 of 44 layers differ, M1 to M6 and |
+| two top GDS                | only                           | V1 to V5                             |
 +----------------------------+--------------------------------+--------------------------------------+
 
 After synthesis the engine has 6,282 flops and 5,292.3 um2 of cells, change 1's dormant logic included. Both levels are synthesized

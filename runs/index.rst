@@ -103,6 +103,20 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | eco/        | revision B   | full sign-off   |         |         |          |          |          |           |                   |
 |     | patches     |              | PASS            |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 20  | ec07ed9     | both levels, | full sign-off:  | +22.4 / | 0       | +3.6 ps  | 0        | 0        |           |                   |
+|     | (2ac241a,   | both         | PASS at three   | +40.6 / |         |          |          |          |           |                   |
+|     | make        | revisions    | levels, FAIL    | +41.0   |         |          |          |          |           |                   |
+|     | signoff)    |              | (mutants 25 of  |         |         |          |          |          |           |                   |
+|     |             |              | 30) at the      |         |         |          |          |          |           |                   |
+|     |             |              | revision B top  |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 21  | ec07ed9     | both levels, | full sign-off   | +22.4 / | 0       | +3.6 ps  | 0        | 0        | 47,638    | 6,396 and 915.7   |
+|     | (0f6d11a,   | both         | PASS at all     | +40.6 / |         |          |          |          | and 6,369 |                   |
+|     | make        | revisions    | four with       | +41.0   |         |          |          |          |           |                   |
+|     | signoff,    |              | --release, own  |         |         |          |          |          |           |                   |
+|     | release     |              | checks pass     |         |         |          |          |          |           |                   |
+|     | 1.0)        |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -125,6 +139,10 @@ The records below give the cause and the decision of each run.
   and Run record: respin provisions for change 1 and change 2.
 * Run 19: Run record: respin provisions for change 1 and change 2, sections 5 to 9 (revision B
   of both levels from runs 17 and 18, each recorded with ``--record``, and the layer comparison).
+* Runs 20 and 21: Run record: release 1.0. Each is one ``make signoff`` of both revisions and
+  both levels. The figures of runs 20 and 21 are the sign-off command's, with the engine's and
+  the two tops' setup slack given in that order, and the worst hold slack of the four levels.
+  Run 21 is release 1.0.
 
 2 Function runs
 ===============

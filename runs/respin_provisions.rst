@@ -178,6 +178,11 @@ The revision B top merges the revision B engine's GDS and reads its views.
 | Frozen items changed          |                       | 0 of 6                |
 +-------------------------------+-----------------------+-----------------------+
 
+The mutant figure of this run is not that of commit 25d668b. The run read the testbench of the
+working tree, which then held the register test that was committed later as 5b669dd, and that
+test caught top mutant 20. Without it, in run 20, the revision B top caught 25 of 30 and failed
+its mutant check (gusto-dpi Runs, run record of release 1.0).
+
 9 Layer comparison
 ==================
 

@@ -102,9 +102,10 @@ floorplan and scan checks and their fault test, checks that no combinational pat
 the engines' pins at the top, runs `signoff run --early` on both levels, and ends with a count of
 passed and failed steps.
 
-`make signoff` builds both revisions of both levels from a clean checkout and signs them off. It
-takes about 2.5 hours at 8 threads and fails unless every level gives SIGNOFF PASS and every own
-check passes. Its steps and logs are in `build/signoff_all/`.
+`make signoff` builds both revisions of both levels from a clean checkout and signs them off. From
+an empty `build/` it takes about three hours at 8 threads, an hour of it in the engine's flow. It
+fails unless every level gives SIGNOFF PASS and every own check passes. Its steps and logs are in
+`build/signoff_all/`.
 
 Other targets:
 

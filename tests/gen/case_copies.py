@@ -12,6 +12,7 @@ from gusto_model import expand
 WINDOW_BYTES = 8192
 EDGE_COPY_BYTES = 200
 EDGE_COPIES_PER_BODY = 33
+RECENT_BYTES = 48
 
 
 def literals(text):
@@ -230,6 +231,76 @@ def skip_after_head_bodies(rng):
     return bodies
 
 
+def recent_offset(position, residue, gap):
+    """First position at least gap bytes after position whose place in the
+    recent-byte buffer is residue (slot times 16 plus lane)."""
+    start = position + gap
+    return start + (residue - start) % RECENT_BYTES
+
+
+def stale_flag_tokens(rng, produced):
+    """For every place in the recent-byte buffer, an "evil" that ends there,
+    a 'z' scanned 16 or 32 bytes later into the same lane of another slot,
+    and a copy a few bytes after that whose source holds the "evil" and
+    still comes from the buffer. Only the source flag of the 'l' lets
+    revision B report the copied "evil"."""
+    tokens = []
+    for residue in range(RECENT_BYTES):
+        lane = residue % 16
+        for ahead in (16, 32):
+            farthest = RECENT_BYTES - 1 - lane
+            if ahead + 9 > farthest:
+                continue
+            end = recent_offset(produced, residue, 52)
+            start = end + ahead + 5
+            distance = rng.randint(ahead + 9, farthest)
+            length = rng.randint(32, 60)
+            tokens += literals(b"z" * (end - 3 - produced) + b"evil" + b"z" * (start - end - 1))
+            tokens += [(length, distance)]
+            produced = start + length
+    return tokens, produced
+
+
+def stale_depth_tokens(rng, produced):
+    """For every place in the recent-byte buffer, a short prefix of the
+    63-byte pattern that ends there, then a copy whose head starts 16 or 32
+    bytes later, in the same lane of another slot. The copy skips the
+    prefix from the buffer, and a later copy whose source ends on the
+    skipped prefix is followed by the rest of the pattern, which only the
+    skipped byte's stored depth lets the tail rescan report."""
+    tokens = []
+    for residue in range(RECENT_BYTES):
+        lane = residue % 16
+        for ahead in (16, 32):
+            farthest = RECENT_BYTES - 1 - lane
+            if ahead + 6 > farthest:
+                continue
+            distance = rng.randint(ahead + 6, farthest)
+            depth = rng.randint(2, distance - ahead - 1)
+            end = recent_offset(produced, residue, 52)
+            start = end + ahead
+
+            # A copy skips only when 32 bytes remain after its head of up to
+            # eight bytes, so both copies are at least 44 bytes long.
+            length = rng.randint(44, 60)
+            gap = rng.randint(1, 8)
+            tokens += literals(b"z" * (end + 1 - depth - produced) + LONG_PATTERN[:depth] + b"z" * (ahead - 1))
+            tokens += [(length, distance)] + literals(b"z" * gap)
+            second = start + length + gap
+            second_length = rng.randint(44, 60)
+            tokens += [(second_length, second + second_length - 1 - (end + distance))]
+            tokens += literals(LONG_PATTERN[depth:] + b"zzz")
+            produced = second + second_length + len(LONG_PATTERN) - depth + 3
+    return tokens, produced
+
+
+def stale_recent_body(rng):
+    depth_tokens, produced = stale_depth_tokens(rng, 0)
+    flag_tokens, _ = stale_flag_tokens(rng, produced)
+    tokens = depth_tokens + flag_tokens + literals(b"zzz")
+    return planned_b(body_from(rng, tokens, "recent bytes after a scan in their lane", pieces=2), tokens)
+
+
 def chained_bodies(rng):
     bodies = []
     for index in range(4):
@@ -256,4 +327,7 @@ def build():
     for index in range(0, len(pairs), 2):
         case.add(interleave([case.body(planned, 0x2400 + index + offset, rng, "full")
                              for offset, planned in enumerate(pairs[index:index + 2])]))
+
+    # open together, so that each engine takes one
+    case.add(interleave([case.body(stale_recent_body(rng), 0x2600 + offset, rng, "full") for offset in range(2)]))
     return case

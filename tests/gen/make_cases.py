@@ -18,8 +18,11 @@ The folders are the bench's runs:
                 every set of optional gzip fields on each engine
     copies      copy distances, skipped copies, tail rescans, the 63-byte
                 pattern split across copy edges, whole patterns inside
-                copies that only revision B reports, and skips that start
-                while the head's last bytes are still in the matcher
+                copies that only revision B reports, skips that start
+                while the head's last bytes are still in the matcher, and
+                on each engine, sources in every place of the recent-byte
+                buffer read just after a scan into the same lane of
+                another slot
     interleave  interleaved flows, restarts, starts in an engine's drain,
                 dropped starts with credits withheld, successive bodies of
                 one flow, beats of unknown flows, a slow and a fast body

@@ -144,6 +144,8 @@ The own checks gave the results below on both revisions.
 ===================
 
 * The top's mutant check caught 26 of 30 in revision B, exactly the bar. Mutant 23 has neither a
-  test nor a proof, and mutant 5 has no revision B test.
+  test nor a proof, and mutant 5 had no revision B test. Commit df98618, after the release, adds
+  copies that show mutant 5 in revision B mode; ``signoff run signoff/gusto_dpi_revb.toml --only
+  mutants`` then caught 27 of 30 (17 of 20 in control). No full sign-off run was made on it.
 * ``make ci`` is not part of ``make signoff``. It was run on its own on a clean clone of commit
   5b669dd, whose testbench equals that of 0f6d11a (11 steps passed, none failed, 14 min 22 s).

@@ -61,13 +61,17 @@ pins in each engine, one in the top).
 
 Open, and known weaknesses of the verification:
 
-* The top's mutant check catches 27 of 30 in revision A and 26 of 30 in revision B, where the bar
-  is 26. Mutants 1 and 4 are shown to change no output by the own proofs of `make formal`.
-  Mutant 23 (engine 1's clock gate never closes) has neither a test nor a proof, because its proof
-  needs two copies of a whole engine. In revision B, mutant 5 (a depth write of the recent-byte
-  buffer that also lands in a second slot) survives as well. Revision A's copy tests show it, and
-  no case shows it in revision B mode. Control mutant 101 (an engine register decode that the AHB
-  slave's filter already covers) has no test.
+* The top's mutant check catches 27 of 30 in revision A and 26 of 30 in revision B in release
+  1.0, where the bar is 26. Mutants 1 and 4 are shown to change no output by the own proofs of
+  `make formal`. Mutant 23 (engine 1's clock gate never closes) has neither a test nor a proof,
+  because its proof needs two copies of a whole engine. Control mutants 101 (an engine register
+  decode that the AHB slave's filter already covers), 104 and 106 (revision B) have no test.
+* After release 1.0, commit df98618 added copies that read recent bytes after a scan in the same
+  lane of another slot. They show mutant 5 (a depth write of the recent-byte buffer that also
+  lands in a second slot) in revision B mode, where it had survived, and the revision B top's
+  mutant check then caught 27 of 30 (`--only mutants`, not a full sign-off run).
+* No check confirms which engine ran a body, because the model leaves the engine out. Engine 1
+  gets bodies only while engine 0 is busy, so its coverage depends on the timing of the cases.
 * The limit of a rescan to the copy's first byte cannot be seen in the events, so a copy unit
   without it passes the testbench.
 * The engine's own STATUS busy bit drops while its BODY_END waits in the event merge's holding

@@ -32,7 +32,7 @@ facts for the chip are given below. Coordinates are in um from the lower-left co
 | Keep-out for the chip   | 30 x 30 um at (12.16, 2.16) to (42.16, 32.16) in engine 0        |
 |                         | (section 6.2)                                                    |
 +-------------------------+------------------------------------------------------------------+
-| Revisions               | A and B, with the same pins and outline (section 9)              |
+| Revisions               | A, B and C, with the same pins and outline (section 9)           |
 +-------------------------+------------------------------------------------------------------+
 | Views for each revision | GDS, LEF, Liberty, netlist, SPEF and SDC (section 10)            |
 +-------------------------+------------------------------------------------------------------+
@@ -339,43 +339,51 @@ block of engine e is at 0x2000 + 0x100 x e. The effects of the count are listed 
 | Core outline           | Section 6.1                  | Not derived                  |
 +------------------------+------------------------------+------------------------------+
 
-9 Revisions A and B
-===================
+9 Revisions
+===========
 
-Revision B is a metal-only respin of revision A. The two revisions have the same pins, outline
-and keep-outs, and the same layers below M1, placement and clock tree. Only M1 and above differ,
-where spare and tie cells are rewired in the engines (change 1) and in the top (change 2). The
-differences seen by the chip are listed below.
+Revisions B and C are metal-only respins of revision A. The three revisions have the same pins,
+outline and keep-outs, and the same layers below M1, placement and clock tree. Only M1 and above
+differ. Revision B rewires spare and tie cells in the engines (change 1) and in the top (change 2).
+Revision C is revision B with spare logic gates of the top rewired into the engine register read
+path (change 3). The differences seen by the chip are listed below.
 
-+----------------------------+----------------------------------+----------------------------------+
-| Item                       | Revision A                       | Revision B                       |
-+============================+==================================+==================================+
-| Credit threshold           | Events are granted while the     | Events are granted while the     |
-|                            | count is at least 2              | count is at least 4 (change 2)   |
-+----------------------------+----------------------------------+----------------------------------+
-| Credits returned before    | 2                                | 4                                |
-| the first event            |                                  |                                  |
-+----------------------------+----------------------------------+----------------------------------+
-| Matches inside copies      | A match whose state string lies  | Reported (change 1)              |
-|                            | wholly inside one copy is not    |                                  |
-|                            | reported                         |                                  |
-+----------------------------+----------------------------------+----------------------------------+
-| Copies whose source        | Head scan, skip and tail rescan  | Scanned in full from the first   |
-| carries a match flag       | as for any other copy            | flagged source word              |
-+----------------------------+----------------------------------+----------------------------------+
++----------------------------+------------------------------+------------------------------+------------------------------+
+| Item                       | Revision A                   | Revision B                   | Revision C                   |
++============================+==============================+==============================+==============================+
+| Credit threshold           | Events are granted while the | Events are granted while the | As revision B                |
+|                            | count is at least 2          | count is at least 4          |                              |
+|                            |                              | (change 2)                   |                              |
++----------------------------+------------------------------+------------------------------+------------------------------+
+| Credits returned before    | 2                            | 4                            | 4                            |
+| the first event            |                              |                              |                              |
++----------------------------+------------------------------+------------------------------+------------------------------+
+| Matches inside copies      | A match whose state string   | Reported (change 1)          | As revision B                |
+|                            | lies wholly inside one copy  |                              |                              |
+|                            | is not reported              |                              |                              |
++----------------------------+------------------------------+------------------------------+------------------------------+
+| Copies whose source        | Head scan, skip and tail     | Scanned in full from the     | As revision B                |
+| carries a match flag       | rescan as for any other copy | first flagged source word    |                              |
++----------------------------+------------------------------+------------------------------+------------------------------+
+| Engine STATUS bit 0        | Clears while the engine's    | As revision A (erratum 1)    | Busy until the cycle after   |
+|                            | BODY_END waits in the merge  |                              | the BODY_END is granted      |
+|                            | (erratum 1)                  |                              | (change 3)                   |
++----------------------------+------------------------------+------------------------------+------------------------------+
 
-Revision B sends every MATCH event that revision A sends, and the match count of BODY_END follows
-the rule of its revision. Event formats, event order, the register map and the ID value are the same
-in both revisions, so software cannot tell them apart by ID. The exact rules are given in the
-gusto-dpi Interface Specification, sections 5.3 and 6.4, and the changes in the gusto-dpi
-Specification, section 8.
+Revisions B and C send every MATCH event that revision A sends, and the match count of BODY_END
+follows the rule of its revision. Event formats, event order, the register map and the ID value are
+the same in every revision, so software cannot tell them apart by ID. On revisions A and B,
+software that waits for the end of a body polls bit e of STATUS (0x0104), not the engine's own
+STATUS register. The exact rules are given in the gusto-dpi Interface Specification, sections
+5.3, 6.4 and 10, and the changes in the gusto-dpi Specification, section 8.
 
 10 Hand-off Views
 =================
 
-The views of both revisions and both levels are written by ``make handoff`` into
-``build/handoff/<revision>/<level>/``, where the revision is A or B and the level is
-``gusto_engine`` or ``gusto_dpi``. The target fails and names every view that is missing. The
+The views of every revision and level are written by ``make handoff`` into
+``build/handoff/<revision>/<level>/``, where the revision is A, B or C and the level is
+``gusto_engine`` or ``gusto_dpi``. Revision C has only a top, whose engine views are those of
+revision B. The target fails and names every view that is missing. The
 views of one folder are listed below.
 
 +------------------------------------------------+-------------------------------------------------+

@@ -14,8 +14,9 @@ leave as 64-bit events on a port with credits. The ingress, the engines and the 
 The number of engines is the parameter ``NUM_ENGINES``, written N below. It is 2 in the block as
 built and can be set to 3. Revision A and revision B differ at the ports only in the matching rule
 (section 5.3) and in the credit threshold (section 6.4). The matching rule also changes the
-engines' SCANNED and SKIPPED counts (section 7.3). The throughput targets are given in the
-gusto-dpi Specification, section 7.2.
+engines' SCANNED and SKIPPED counts (section 7.3). Revision C is revision B with the busy bit of
+each engine's STATUS register corrected (section 7.3 and erratum 1 in section 10). The throughput
+targets are given in the gusto-dpi Specification, section 7.2.
 
 2 Ports
 =======
@@ -435,7 +436,8 @@ Each engine has the registers below. BYTES, SCANNED and SKIPPED hold 26-bit coun
 +--------+------------+--------------------------------------------------------------------+
 | Offset | Name       | Content                                                            |
 +========+============+====================================================================+
-| 0x00   | STATUS     | Bit 0 busy, bit 1 decoding, bit 2 copy unit active                 |
+| 0x00   | STATUS     | Bit 0 busy (section 3.2), bit 1 decoding, bit 2 copy unit active.  |
+|        |            | Revisions A and B differ in bit 0 (erratum 1, section 10).         |
 +--------+------------+--------------------------------------------------------------------+
 | 0x04   | BYTES      | Inflated bytes of the current or last body                         |
 +--------+------------+--------------------------------------------------------------------+
@@ -602,3 +604,36 @@ Where the order is free, either outcome is correct and the testbench must accept
 | TABLE word 7 after staged words of another   | The row is written with the staged words as they stand.  |
 | row                                          |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
+
+10 Errata
+=========
+
+The errata of each revision are listed below. Revision C has none.
+
++---------+-----------+---------------------------------------------------------------------+
+| Erratum | Revisions | Summary                                                             |
++=========+===========+=====================================================================+
+| 1       | A, B      | Engine STATUS bit 0 clears while the engine's BODY_END still waits  |
+|         |           | in the event merge                                                  |
++---------+-----------+---------------------------------------------------------------------+
+
+10.1 Erratum 1: engine busy bit clears early
+--------------------------------------------
+
+In revisions A and B, bit 0 of an engine's STATUS register (ENGINE offset 0x00) shows the engine's
+own busy flag. That flag is set in the cycle after the engine accepts a start beat, as the busy
+rule of section 3.2 says, but it clears in the cycle after the engine passes its BODY_END event to
+the event merge, not in the cycle after the merge grants it. While the credit count is below the
+threshold of section 6.4, the BODY_END waits in the merge, and for that time the engine's STATUS
+bit 0 reads 0 while STATUS (0x0104) bit e reads 1. Once the merge has granted the BODY_END, both
+read 0. The dispatcher and STATUS (0x0104) follow section 3.2 in every revision.
+
+Software that polls an engine's STATUS register for the end of a body can thus take the body as
+finished before its BODY_END can leave the port. The workaround is to poll bit e of STATUS
+(0x0104) instead.
+
+In revision C, bit 0 of an engine's STATUS register is the busy of section 3.2 and equals STATUS
+(0x0104) bit e, apart from the old-or-new rule of section 9 for a read in the cycle in which the
+bit changes. A read of an engine's STATUS therefore returns 1 while its BODY_END waits in the
+merge.
+

@@ -640,6 +640,42 @@ the patched RTL and signed off again under the same limits, with a ``[frozen]`` 
 revision B views replace its revision A views in the top, so the top's two GDS also differ only on
 M1 and above. Both revisions are done when both pass sign-off and the layer comparison is clean.
 
+8.5 Change 3 (revision C)
+-------------------------
+
+Revision C is a second metal-only respin, made after release 1.0 on the layers below M1 of
+revisions A and B. It fixes erratum 1 of the gusto-dpi Interface Specification (section 10): in
+revisions A and B, bit 0 of an engine's STATUS register shows the engine's own busy flag, which
+drops when the engine passes its BODY_END to the event merge, while the busy rule of section 3.2
+of that document keeps the engine busy until the cycle after the merge grants it. The dispatcher
+and the top's STATUS register already follow the rule, through the top's ``engine_busy``, which is
+the engine's ``busy`` output ORed with its BODY_END held in the merge.
+
+Change 3 lies in the top's register read path. When an engine register read is returned, bit 0 is
+ORed with ``engine_busy[e]`` of the engine read, under a decode of register offset 0. The engine
+and its views stay those of revision B. The busy rule of each revision is given below.
+
++----------+----------------------------------------------+----------------------------------------+
+| Revision | Engine STATUS bit 0                          | Top STATUS (0x0104) bit e              |
++==========+==============================================+========================================+
+| A, B     | Set in the cycle after a start beat is       | Busy of section 3.2: set until the     |
+|          | accepted, cleared in the cycle after the     | cycle after the merge grants the       |
+|          | BODY_END leaves the engine (erratum 1)       | BODY_END                               |
++----------+----------------------------------------------+----------------------------------------+
+| C        | Busy of section 3.2, equal to the top's bit  | Busy of section 3.2                    |
++----------+----------------------------------------------+----------------------------------------+
+
+The change is built from the top's spare logic gates, not from a tie swap. Its cone is derived
+from the RTL change and attached to nets found from register and port pins, because synthesis of
+the patched top renames generated nets across the flattened netlist. It takes 19 gates: a NAND and
+NOR tree of 7 gates decodes offset 0 from the inverted outputs of the held address register, and
+each engine gets 6 gates that decode its held BODY_END from the merge's holding flops, form its
+busy with the engine's ``busy`` pin, invert the read bit and merge the three. An AOI22 with both
+second inputs tied high stands in for a NOR2, and an OAI22 with both tied low for a NAND2, where
+a group's own gate of that kind is taken. The stage moves no cell and writes the list of spare
+cells that it used, which the own spare check leaves out of the free spares. The gate list, the
+spares and their distances are given in gusto-dpi Runs, run record of change 3.
+
 9 Sign-off
 ==========
 

@@ -7,7 +7,7 @@
 # revision B is the revb variant beside it in the same work folders.
 REVB_BUILD    ?= $(GUSTO_ROOT)/build/revb
 REVB_RTL      := $(REVB_BUILD)/rtl
-REVB_PATCHES  ?= $(sort $(wildcard $(GUSTO_ROOT)/eco/*.patch))
+REVB_PATCHES  ?= $(GUSTO_ROOT)/eco/change1.patch $(GUSTO_ROOT)/eco/change2.patch
 
 ENGINE_REVA   := $(ENGINE_WORK)/results/asap7/gusto_engine/base
 TOP_REVA      := $(TOP_WORK)/results/asap7/gusto_dpi/base

@@ -180,17 +180,27 @@ flow-clean:
 # it and before the next run empties its folder.
 SIGNOFF_OUT  := $(GUSTO_ROOT)/build/signoff
 
-# CHECK_REVISION=B runs the same checks on revision B's databases and
-# sign-off parasitics.
+# CHECK_REVISION (A, B or C) picks the databases and sign-off runs. Revision
+# C changes only the top, so its engine checks and the skip loop read
+# revision B's engine.
 CHECK_REVISION ?= A
-ifeq ($(CHECK_REVISION),B)
-CHECK_ENGINE := $(ENGINE_WORK)/results/asap7/gusto_engine/revb
-CHECK_TOP    := $(TOP_WORK)/results/asap7/gusto_dpi/revb
-CHECK_SUFFIX := -revb
+ifeq ($(CHECK_REVISION),A)
+CHECK_ENGINE     := $(ENGINE_RESULT)
+CHECK_TOP        := $(TOP_RESULT)
+CHECK_ENGINE_RUN := gusto_engine
+CHECK_TOP_RUN    := gusto_dpi
+else ifeq ($(CHECK_REVISION),B)
+CHECK_ENGINE     := $(ENGINE_WORK)/results/asap7/gusto_engine/revb
+CHECK_TOP        := $(TOP_WORK)/results/asap7/gusto_dpi/revb
+CHECK_ENGINE_RUN := gusto_engine-revb
+CHECK_TOP_RUN    := gusto_dpi-revb
+else ifeq ($(CHECK_REVISION),C)
+CHECK_ENGINE     := $(ENGINE_WORK)/results/asap7/gusto_engine/revb
+CHECK_TOP        := $(TOP_WORK)/results/asap7/gusto_dpi/revc
+CHECK_ENGINE_RUN := gusto_engine-revb
+CHECK_TOP_RUN    := gusto_dpi-revc
 else
-CHECK_ENGINE := $(ENGINE_RESULT)
-CHECK_TOP    := $(TOP_RESULT)
-CHECK_SUFFIX :=
+$(error CHECK_REVISION is '$(CHECK_REVISION)', not A, B or C)
 endif
 
 LAYOUT_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) \
@@ -205,11 +215,11 @@ layout-check:
 	  lib_corner=$$(tr A-Z a-z <<<$$corner); \
 	  CHECK_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc \
-	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/parasitics/$$corner.spef \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/parasitics/$$corner.spef \
 	    $(LAYOUT_CHECK) || status=1; \
 	  CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi/func.sdc \
-	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_dpi$(CHECK_SUFFIX)/parasitics/$$corner.spef \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP_RUN)/parasitics/$$corner.spef \
 	    ENGINE_LIB=$(CHECK_ENGINE)/gusto_engine_$$lib_corner.lib \
 	    $(LAYOUT_CHECK) || status=1; \
 	done; \
@@ -217,23 +227,28 @@ layout-check:
 
 layout-check-test:
 	LAYOUT_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb \
-	LAYOUT_ENGINE_SPEF=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/parasitics/SS.spef \
+	LAYOUT_ENGINE_SPEF=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/parasitics/SS.spef \
 	LAYOUT_TOP_ODB=$(CHECK_TOP)/6_final.odb \
-	LAYOUT_TOP_SPEF=$(SIGNOFF_OUT)/gusto_dpi$(CHECK_SUFFIX)/parasitics/SS.spef \
+	LAYOUT_TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP_RUN)/parasitics/SS.spef \
 	ENGINE_LIB=$(CHECK_ENGINE)/gusto_engine_ss.lib FLOW_HOME=$(FLOW_HOME) \
 	  $(GUSTO_ROOT)/tests/flow/check_layout_faults.sh
 
+# Change 3's stage lists the top's spares that it rewired, and a missing
+# list fails the check.
+CHECK_SPARES_USED := $(if $(filter C,$(CHECK_REVISION)),$(CHECK_TOP)/change3_spares.txt)
+
 spares-check:
 	CHECK_ODB=$(CHECK_ENGINE)/6_final.odb $(SPARES_CHECK)
-	CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb $(SPARES_CHECK)
+	CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb \
+	  $(if $(CHECK_SPARES_USED),SPARES_USED=$(CHECK_SPARES_USED)) $(SPARES_CHECK)
 
-# Revision A keeps the 150 ps that change 1 may take from the skip loop,
-# and revision B keeps a slack of at least zero.
-SKIP_LIMIT_PS := $(if $(filter B,$(CHECK_REVISION)),0,150)
+# Revision A keeps the 150 ps that change 1 may take from the skip loop.
+# Revisions B and C, both on revision B's engine, keep at least zero.
+SKIP_LIMIT_PS := $(if $(filter B C,$(CHECK_REVISION)),0,150)
 
 skip-loop:
-	SKIP_NETLIST=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/layout/final.v \
-	SKIP_SPEF=$(SIGNOFF_OUT)/gusto_engine$(CHECK_SUFFIX)/parasitics/SS.spef \
+	SKIP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/layout/final.v \
+	SKIP_SPEF=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/parasitics/SS.spef \
 	SKIP_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc SKIP_LIMIT_PS=$(SKIP_LIMIT_PS) FLOW_HOME=$(FLOW_HOME) \
 	  sta -no_init -exit $(GUSTO_ROOT)/scripts/skip_loop.tcl
 

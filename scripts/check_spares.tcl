@@ -5,7 +5,8 @@
 
 # CHECK_ODB names the placed database of either level. At the top,
 # CHECK_ENGINE_ODB names the engine's database, whose groups cover the
-# points over each engine instance. Exits 1 on any fault.
+# points over each engine instance. SPARES_USED names the list of spare
+# cells that a metal-only change has rewired. Exits 1 on any fault.
 
 set share_limit  2.0
 set reach_limit  25.0
@@ -72,12 +73,47 @@ if {![dict size $groups]} {
 }
 
 # ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+# Revision C's change stage writes one instance name a line, with comments
+# after '#'. The listed cells are left out of the tie check and of the free
+# share and reach below.
+set used [dict create]
+set used_list ""
+if {[info exists ::env(SPARES_USED)]} {
+  set used_list $::env(SPARES_USED)
+  if {![file isfile $used_list] || [catch {open $used_list r} channel]} {
+    stop "used spare list $used_list can't be read"
+  }
+  set text [read $channel]
+  close $channel
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^[^\s#]+$} $line]} {
+      stop "line $number of $used_list is not one instance name: $line"
+    }
+    set inst [$block findInst $line]
+    if {$inst eq "NULL" || ![regexp {^spare_([A-Za-z0-9]+)_} $line -> group] || $inst ni [dict get $groups $group]} {
+      fault "listed cell $line is not a spare cell of $level"
+    } elseif {[dict exists $used $line]} {
+      fault "listed cell $line is named twice"
+    } else {
+      dict set used $line $inst
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Area share
 # ----------------------------------------------------------------------------
 # The base is every standard cell of the level, spares included, apart from
 # taps, fillers and decaps. Macros and engine instances are not counted.
 set cell_area  0.0
 set spare_area 0.0
+set used_area  0.0
 set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -87,11 +123,15 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
     incr spare_count
+    if {[dict exists $used [$inst getName]]} {
+      set used_area [expr {$used_area + $area}]
+    }
   }
 }
-set share [expr {100.0 * $spare_area / $cell_area}]
-if {$share < $share_limit} {
-  fault [format "spare share %.2f%% is below %.1f%%" $share $share_limit]
+set share      [expr {100.0 * $spare_area / $cell_area}]
+set free_share [expr {100.0 * ($spare_area - $used_area) / $cell_area}]
+if {$free_share < $share_limit} {
+  fault [format "free spare share %.2f%% is below %.1f%%" $free_share $share_limit]
 }
 
 # ----------------------------------------------------------------------------
@@ -110,8 +150,11 @@ set kinds {
   TIELO {^TIELO}
 }
 set untied 0
+set free_groups [dict create]
+set rewired 0
 dict for {group cells} $groups {
   set ties {}
+  set whole 1
   foreach {kind pattern} $kinds {
     set found [lmap inst $cells {
       if {[regexp $pattern [[$inst getMaster] getName]]} { set inst } else { continue }
@@ -122,12 +165,48 @@ dict for {group cells} $groups {
     if {[string match TIE* $kind]} {
       lappend ties {*}$found
     }
+    set free [lmap inst $found {
+      if {[dict exists $used [$inst getName]]} { continue } else { set inst }
+    }]
+    if {![llength $free]} { set whole 0 }
+  }
+
+  # A group is free while its unlisted cells still hold every kind
+  if {$whole} {
+    dict set free_groups $group [lmap inst $cells {
+      if {[dict exists $used [$inst getName]]} { continue } else { set inst }
+    }]
+  }
+
+  # Listed cells are counted, not judged
+  foreach inst $cells {
+    if {![dict exists $used [$inst getName]] || $inst in $ties} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+      if {[$iterm isOutputSignal] || [$net getFirstOutput] eq "NULL" || [[$net getFirstOutput] getInst] ni $ties} {
+        incr rewired
+        break
+      }
+    }
+  }
+
+  # Every output of the group's gates and flop is open
+  foreach inst $cells {
+    if {$inst in $ties || [dict exists $used [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      incr untied
+      if {$untied <= 10} {
+        fault "output [$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName] but is not on the used list"
+      }
+    }
   }
 
   # Every input of the group's gates and flop is on one of its own ties,
   # except the flop's clock, which is on a clock net
   foreach inst $cells {
-    if {$inst in $ties} continue
+    if {$inst in $ties || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -153,7 +232,7 @@ dict for {group cells} $groups {
   }
 }
 if {$untied > 10} {
-  fault "[expr {$untied - 10}] more spare inputs are not tied"
+  fault "[expr {$untied - 10}] more spare pins are not tied or not open"
 }
 
 # ----------------------------------------------------------------------------
@@ -203,8 +282,11 @@ if {$level eq "gusto_engine"} {
 }
 
 set centres {}
-dict for {group cells} $groups {
+dict for {group cells} $free_groups {
   lappend centres {*}[group_centre $cells]
+}
+if {![llength $centres]} {
+  fault "no spare group of $level is left whole"
 }
 
 set engines [lmap inst [$block getInsts] {
@@ -379,29 +461,41 @@ if {[llength $gates] == 0} {
 puts ""
 puts "Spare groups of $level"
 puts ""
-puts [format "  %-6s %5s %9s   %s" group cells "area um2" "centre um"]
+puts [format "  %-6s %5s %5s %9s   %-18s %s" group cells used "area um2" "centre um" state]
 foreach group [lsort -dictionary [dict keys $groups]] {
   set cells [dict get $groups $group]
   set area 0.0
-  foreach inst $cells { set area [expr {$area + [cell_area $inst]}] }
+  set listed 0
+  foreach inst $cells {
+    set area [expr {$area + [cell_area $inst]}]
+    incr listed [dict exists $used [$inst getName]]
+  }
   lassign [group_centre $cells] x y
-  puts [format "  %-6s %5d %9.2f   (%.2f, %.2f)" $group [llength $cells] $area [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  set state [expr {[dict exists $free_groups $group] ? "free" : "not whole"}]
+  puts [format "  %-6s %5d %5d %9.2f   %-18s %s" $group [llength $cells] $listed $area \
+    [format "(%.2f, %.2f)" [expr {$x / $dbu}] [expr {$y / $dbu}]] $state]
 }
 puts ""
 puts [format "  %-22s %s" groups [dict size $groups]]
 if {[llength $engines]} {
   puts [format "  %-22s %s" "engine groups" "$engine_groups in [llength $engines] engines"]
 }
+puts [format "  %-22s %d" "free groups" [dict size $free_groups]]
+if {$used_list ne ""} {
+  puts [format "  %-22s %s" "used list" $used_list]
+}
+puts [format "  %-22s %d listed, %d rewired, %.2f um2" "used spares" [dict size $used] $rewired $used_area]
 puts [format "  %-22s %d" "spare cells" $spare_count]
 puts [format "  %-22s %.2f um2" "spare area" $spare_area]
 puts [format "  %-22s %.2f um2  (standard cells, spares included, without taps, fillers, decaps)" "cell area" $cell_area]
-puts [format "  %-22s %.2f %%  (limit %.1f %%)" "spare share" $share $share_limit]
+puts [format "  %-22s %.2f %%" "spare share" $share]
+puts [format "  %-22s %.2f %%  (limit %.1f %%)" "free share" $free_share $share_limit]
 foreach box $keepouts {
   puts [format "  %-22s %s" keep-out [box_text $box]]
 }
 puts [format "  %-22s %d on the grid, %d on the keep-outs' edges" "sampling points" \
   [expr {[llength $points] / 2 - $edge_points}] $edge_points]
-puts [format "  %-22s %.2f um at (%.2f, %.2f)  (limit %.1f um)" "worst distance" $worst $worst_x $worst_y $reach_limit]
+puts [format "  %-22s %.2f um at (%.2f, %.2f) from a free group  (limit %.1f um)" "worst distance" $worst $worst_x $worst_y $reach_limit]
 if {[llength $left_out]} {
   puts [format "  %-22s %d points left out, worst %.2f um at (%.2f, %.2f)" "inside the keep-outs" \
     [expr {[llength $left_out] / 2}] $inner_worst $inner_x $inner_y]

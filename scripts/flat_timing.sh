@@ -18,8 +18,13 @@ FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-10}
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-ENGINE_SIGNOFF=build/signoff/gusto_engine
-TOP_SIGNOFF=build/signoff/gusto_dpi
+# Sign-off runs of each revision. Revision C's top holds revision B's engine.
+case ${CHECK_REVISION:-A} in
+  A) ENGINE_SIGNOFF=build/signoff/gusto_engine      TOP_SIGNOFF=build/signoff/gusto_dpi ;;
+  B) ENGINE_SIGNOFF=build/signoff/gusto_engine-revb TOP_SIGNOFF=build/signoff/gusto_dpi-revb ;;
+  C) ENGINE_SIGNOFF=build/signoff/gusto_engine-revb TOP_SIGNOFF=build/signoff/gusto_dpi-revc ;;
+  *) echo "FLAT FAIL: CHECK_REVISION is '$CHECK_REVISION', not A, B or C"; exit 1 ;;
+esac
 FLAT_DEV=${FLAT_DEV:-0}
 ENGINE_NETLIST_GIVEN=${FLAT_ENGINE_NETLIST:+1}
 TOP_NETLIST_GIVEN=${FLAT_TOP_NETLIST:+1}

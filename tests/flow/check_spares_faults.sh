@@ -127,13 +127,16 @@ switch $fault {
     }]
   }
   skip_moved {
-    # Every group near the skip select gate moves 60 um towards the core's
-    # middle row
-    foreach inst [$block getInsts] {
-      if {[string match *u_skip_select* [$inst getName]] && [string match OR2* [[$inst getMaster] getName]]} {
-        lassign [centre [list $inst]] gate_x gate_y
+    # Every group near the skip select's gates moves 60 um towards the
+    # core's middle row. The gates are those that the check takes.
+    set gates [lmap inst [$block getInsts] {
+      if {[string match *u_skip_select* [$inst getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+        set inst
+      } else {
+        continue
       }
-    }
+    }]
+    lassign [centre $gates] gate_x gate_y
     set core [$block getCoreArea]
     set shift [expr {$gate_y > ([$core yMin] + [$core yMax]) / 2 ? -60000 : 60000}]
     dict for {group cells} $groups {
@@ -148,6 +151,38 @@ switch $fault {
   }
   no_spares {
     dict for {group cells} $groups { remove_cells $block $cells }
+  }
+  rewired - output_used {
+    # A logic net, as a change stage would reach it
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      if {[string match spare_* [$source getName]] || [regexp {^TIE} [[$source getMaster] getName]]} continue
+      break
+    }
+    set names [open $::env(PLANT_OUTPUT).names w]
+    puts $names "logic [$source getName]"
+    dict for {group cells} $groups {
+      foreach inst $cells { puts $names "spare [$inst getName]" }
+    }
+    if {$fault eq "rewired"} {
+      # Two gates of two groups leave their ties, as change 3 leaves them
+      foreach name {spare_g04_nand2_0 spare_g05_nor2_0} {
+        set gate [$block findInst $name]
+        [$gate findITerm A] disconnect
+        [$gate findITerm A] connect $net
+        [$gate findITerm Y] connect [odb::dbNet_create $block planted_${name}_y]
+        puts $names "rewired $name"
+      }
+    } else {
+      # An inverter keeps its tied input and drives a net
+      set gate [$block findInst spare_g03_inv_0]
+      [$gate findITerm Y] connect [odb::dbNet_create $block planted_inverter_y]
+      puts $names "rewired spare_g03_inv_0"
+    }
+    close $names
   }
   keepout_hole - keepout_beside - keepout_grown {
     # A group goes whose loss leaves a hole, points over 25 um from every
@@ -221,23 +256,52 @@ for fault in lone_group low_area untied_input foreign_input missing_kind skip_mo
              keepout_hole keepout_beside keepout_grown keepout_missing; do
   plant $fault "$engine_odb"
 done
-plant top_lone_group "$top_odb"
+for fault in top_lone_group top_rewired top_output_used; do
+  plant $fault "$top_odb"
+done
+
+# ----------------------------------------------------------------------------
+# Used spare lists
+# ----------------------------------------------------------------------------
+# Each list names cells of the top as change 3's stage would, with a comment
+rewired=$(sed -n 's/^rewired //p' "$work/top_rewired.odb.names")
+logic_cell=$(sed -n 's/^logic //p' "$work/top_rewired.odb.names")
+if [ "$(wc -w <<<"$rewired")" -ne 2 ] || [ -z "$logic_cell" ]; then
+  echo "FAULT TEST FAIL: the rewired plant named no cells"
+  exit 1
+fi
+write_list() {
+  local name=$1
+  shift
+  { echo "# spares used by change 3"; printf '%s\n' "$@"; } >"$work/$name.txt"
+}
+write_list used_all $rewired
+write_list used_one $(head -n 1 <<<"$rewired")
+write_list used_logic $rewired "$logic_cell"
+write_list used_inverter spare_g03_inv_0
+
+# The second set of every group that has two leaves each group whole and
+# the free share under 2%. Both NAND2 of g02 leave a gap in the band.
+write_list used_second $(sed -n 's/^spare \(spare_[A-Za-z0-9]*_[a-z0-9]*_1\)$/\1/p' "$work/top_rewired.odb.names")
+write_list used_g02 spare_g02_nand2_0 spare_g02_nand2_1
+write_list used_joined "$(echo $rewired)"
 
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
-# Each case runs in the background, four at a time, and leaves its verdict
-# in NAME.result. A clean case must end on SPARES PASS with exit 0, a fault
-# must end on SPARES FAIL with the expected reason and a non-zero exit. A
-# hole case must pass while points inside the keep-out are out of reach.
+# Each case runs in the background, SPARES_JOBS (default 4) at a time, and
+# leaves its verdict in NAME.result. A clean case must end on SPARES PASS
+# with exit 0, a fault must end on SPARES FAIL with the expected reason and
+# a non-zero exit. A hole case must pass while points inside the keep-out
+# are out of reach.
 run_case() {
   local name=$1 expect=$2 pattern=$3
   shift 3
-  while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
   (
-    env -u CHECK_ODB -u CHECK_ENGINE_ODB "$@" openroad -no_init -exit -no_splash "$check" >"$work/$name.log" 2>&1
+    env -u CHECK_ODB -u CHECK_ENGINE_ODB -u SPARES_USED "$@" openroad -no_init -exit -no_splash "$check" >"$work/$name.log" 2>&1
     status=$?
     last=$(tail -n 1 "$work/$name.log")
     inner=$(sed -n 's/^  inside the keep-outs .* worst \([0-9.]*\) um.*/\1/p' "$work/$name.log")
@@ -259,6 +323,7 @@ run_case() {
   ) &
 }
 
+parallel=${SPARES_JOBS:-4}
 run_case engine_clean   pass ""                                CHECK_ODB="$engine_odb"
 run_case top_clean      pass ""                                CHECK_ODB="$top_odb" CHECK_ENGINE_ODB="$engine_odb"
 run_case lone_group     fail "worst distance .* is over"       CHECK_ODB="$work/lone_group.odb"
@@ -267,7 +332,7 @@ run_case low_area       fail "spare share .* is below"         CHECK_ODB="$work/
 run_case untied_input   fail "input spare_g01_nand2_0/A is open" CHECK_ODB="$work/untied_input.odb"
 run_case foreign_input  fail "input spare_g02_nor2_0/A is not on a tie cell of group g02" CHECK_ODB="$work/foreign_input.odb"
 run_case missing_kind   fail "group g01 lacks XOR2"            CHECK_ODB="$work/missing_kind.odb"
-run_case skip_moved     fail "skip select gate has [01] spare groups" CHECK_ODB="$work/skip_moved.odb"
+run_case skip_moved     fail "kept module \*u_skip_select\* has [01] spare groups" CHECK_ODB="$work/skip_moved.odb"
 run_case no_spares      fail "no spare cells"                  CHECK_ODB="$work/no_spares.odb"
 run_case keepout_hole   hole ""                                CHECK_ODB="$work/keepout_hole.odb"
 run_case keepout_beside fail "worst distance .* is over"       CHECK_ODB="$work/keepout_beside.odb"
@@ -279,11 +344,28 @@ run_case no_engine_odb  fail "without the engine database"     CHECK_ODB="$top_o
 run_case missing_odb    fail "is missing"                      CHECK_ODB="$work/absent.odb"
 run_case no_odb         fail "CHECK_ODB is not set"            CHECK_UNUSED=1
 
+# Used spare lists at the top
+top_case() {
+  local name=$1 expect=$2 pattern=$3 odb=$4 list=$5
+  run_case "$name" "$expect" "$pattern" CHECK_ODB="$work/$odb.odb" CHECK_ENGINE_ODB="$engine_odb" \
+    ${list:+SPARES_USED="$work/$list"}
+}
+top_case listed_clean       pass ""                                             top_rewired     used_all.txt
+top_case used_unlisted      fail "input spare_g05_nor2_0/A is not on a tie cell of group g05" top_rewired used_one.txt
+top_case rewired_no_list    fail "input spare_g04_nand2_0/A is not on a tie cell of group g04" top_rewired ""
+top_case listed_logic       fail "listed cell .* is not a spare cell of gusto_dpi" top_rewired    used_logic.txt
+top_case missing_list       fail "used spare list .*absent.txt can't be read"   top_rewired     absent.txt
+top_case joined_names       fail "is not one instance name"                     top_rewired     used_joined.txt
+top_case output_unlisted    fail "output spare_g03_inv_0/Y drives"              top_output_used ""
+top_case output_listed      pass ""                                             top_output_used used_inverter.txt
+top_case listed_share       fail "free spare share .* is below"                 top_rewired     used_second.txt
+top_case listed_reach       fail "worst distance .* is over"                    top_rewired     used_g02.txt
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 wait
-cases=18
+cases=28
 cat "$work"/*.result
 results=$(ls "$work"/*.result | wc -l)
 missed=$(cat "$work"/*.result | grep -c '^MISSED')

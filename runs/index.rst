@@ -117,12 +117,16 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | release     |              | checks pass     |         |         |          |          |          |           |                   |
 |     | 1.0)        |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 22  | ec07ed9 +   | gusto_dpi    | change 3 stage, | +40.8   | 0       | +3.6 ps  | 0        | 0        | 4,936     | 915.7             |
+|     | three eco/  | revision C   | full sign-off   |         |         |          |          |          |           |                   |
+|     | patches     |              | PASS with       |         |         |          |          |          |           |                   |
+|     | (work tree) |              | --record        |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
 * Runs 1 and 2: Run record: first synthesis and count.
-* Runs 3 to 6: Run record: placement of the engine and top, with the pictures of both placed
-  levels beside it.
+* Runs 3 to 6: Run record: placement of the engine and top.
 * Run 7: Run record: first clock tree (stopped).
 * Run 8: Run record: engine clock tree to global route.
 * Runs 9 to 11: Run record: routed engine. Run 9's figures are the sign-off command's timing
@@ -135,14 +139,17 @@ The records below give the cause and the decision of each run.
 * Run 15: Run record: make signoff, run 15 (sign-off figures of both levels and the own checks).
 * Runs 16a and 16b: Run record: engine clock tree on the 52% outline (trials of the new outline
   on the frozen RTL; their figures are the flow's own at global route).
-* Runs 17 and 18: Run record: both levels on the 52% outline (sign-off figures and own checks),
-  and Run record: respin provisions for change 1 and change 2.
+* Runs 17 and 18: Run record: both levels on the 52% outline (sign-off figures, worst paths and
+  own checks, with the pictures of both placed levels beside it), and Run record: respin
+  provisions for change 1 and change 2.
 * Run 19: Run record: respin provisions for change 1 and change 2, sections 5 to 9 (revision B
   of both levels from runs 17 and 18, each recorded with ``--record``, and the layer comparison).
 * Runs 20 and 21: Run record: release 1.0. Each is one ``make signoff`` of both revisions and
   both levels. The figures of runs 20 and 21 are the sign-off command's, with the engine's and
   the two tops' setup slack given in that order, and the worst hold slack of the four levels.
   Run 21 is release 1.0.
+* Run 22: Run record: change 3. Revision C's top from the routed revision B top of the working
+  build, recorded with ``--record``; its cell count is the synthesis of the patched top.
 
 2 Function runs
 ===============

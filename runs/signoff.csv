@@ -31,6 +31,22 @@ gusto_dpi-revb,setup_slack_ns,0.040992
 gusto_dpi-revb,synth_cells,4980
 gusto_dpi-revb,timed_endpoints,5496
 gusto_dpi-revb,wire_length_um,97237.9
+gusto_dpi-revc,bench_literal_bytes_per_kcycle,969.1
+gusto_dpi-revc,bench_short_copy_bytes_per_kcycle,967.7
+gusto_dpi-revc,bench_skip_bytes_per_kcycle,8098.1
+gusto_dpi-revc,cell_area_um2,915.697
+gusto_dpi-revc,core_area_um2,55086.3
+gusto_dpi-revc,die_area_um2,57176.2
+gusto_dpi-revc,excepted_endpoints,380
+gusto_dpi-revc,exceptions,16
+gusto_dpi-revc,hold_slack_ns,0.003601
+gusto_dpi-revc,max_delays_ns,1
+gusto_dpi-revc,period_ns,1.111
+gusto_dpi-revc,power_mw,44.0309
+gusto_dpi-revc,setup_slack_ns,0.040765
+gusto_dpi-revc,synth_cells,4936
+gusto_dpi-revc,timed_endpoints,5496
+gusto_dpi-revc,wire_length_um,97716.3
 gusto_engine,bench_literal_bytes_per_kcycle,969.1
 gusto_engine,bench_short_copy_bytes_per_kcycle,967.7
 gusto_engine,bench_skip_bytes_per_kcycle,8098.1

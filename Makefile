@@ -47,6 +47,8 @@ include tests/scan/scan.mk
 
 include flow/flow.mk
 include flow/revb.mk
+include flow/revc.mk
+include tests/bench/bench.mk
 include flow/handoff.mk
 include formal/formal.mk
 

@@ -75,7 +75,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=registers",
-      "+test=copy_rate"
+      "+test=copy_rate",
+      "+test=busy_status"
     ]
   },
   "spec": "doc/interface.rst",

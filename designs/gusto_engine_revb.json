@@ -75,7 +75,8 @@
       "+test=fabric_reset +revision=B",
       "+test=both_resets +revision=B",
       "+test=registers +revision=B",
-      "+test=copy_rate +revision=B"
+      "+test=copy_rate +revision=B",
+      "+test=busy_status +revision=B"
     ]
   },
   "spec": "doc/interface.rst",

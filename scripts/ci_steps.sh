@@ -43,6 +43,7 @@ step cases make cases-check
 step xsim make xsim
 step xsim_faults make xsim-fault-test
 step block_paths python3 scripts/check_block_paths.py designs/gusto_dpi.json build/block_paths
+step busy_status_faults make busy-status-faults
 
 step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants \
   -j "$SIGNOFF_CORES" --out build/signoff/ci_function &

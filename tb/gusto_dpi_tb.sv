@@ -116,6 +116,8 @@ module gusto_dpi_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic [SCAN_WIDTH-1:0] scan_out;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
 
   gusto_dpi dut (
     .core_clk      (core_clk),
@@ -140,8 +142,8 @@ module gusto_dpi_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       ({SCAN_WIDTH{1'b0}}),
     .scan_out      (scan_out)
   );
@@ -179,7 +181,19 @@ module gusto_dpi_tb;
     .ev_credit     (ev_credit),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
-    .s_axis_tuser  (s_axis_tuser)
+    .s_axis_tuser  (s_axis_tuser),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
   );
 
   // ==========================================================================
@@ -230,6 +244,10 @@ module gusto_dpi_tb;
     fail("watchdog: simulated time limit reached");
   end
 
+  // A task that switches between beats and bus transfers first waits for an
+  // edge of the clock that it switches to. Inputs driven just after an edge
+  // of the other clock can otherwise land on an edge of their own clock, and
+  // a beat can then be taken twice.
   task automatic core_cycles(input int count);
     repeat (count) begin
       @(posedge core_clk);
@@ -327,6 +345,7 @@ module gusto_dpi_tb;
     #(core_period_ns * random_fraction());
     core_rst_n = 1'b1;
     u_ahb.wait_edge_count(2);
+    fabric_cycles(1);
     wait_core_visible();
     find_engines();
   endtask
@@ -391,7 +410,7 @@ module gusto_dpi_tb;
     end
     $readmemh({case_folder, "/meta.hex"}, meta_words, 0, META_HEADER - 1);
     case_beats    = int'(meta_words[0]);
-    case_events   = int'(meta_words[revision == "B" ? 3 : 1]);
+    case_events   = int'(meta_words[revision == "A" ? 1 : 3]);
     case_bodies   = int'(meta_words[2]);
     case_sections = int'(meta_words[4]);
     if (meta_words[META_HEADER - 1] == '1 || case_bodies > MAX_BODIES || case_sections > MAX_SECTIONS) begin
@@ -559,6 +578,7 @@ module gusto_dpi_tb;
   task automatic send_case();
     int next;
     u_events.arm_case();
+    core_cycles(1);
     next = 0;
     for (int index = 0; index < case_sections; index++) begin
       send_range(next, section_first(index) - 1);
@@ -576,6 +596,9 @@ module gusto_dpi_tb;
     if (check_credits) begin
       u_events.pattern = CREDITS_OFF;
       core_cycles(8);
+    end
+    fabric_cycles(1);
+    if (check_credits) begin
       u_ahb.check_word(ADDR_CREDITS, 32'(u_events.outstanding() & 8'hFF), "CREDITS");
     end
     u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS");
@@ -597,6 +620,7 @@ module gusto_dpi_tb;
     $display("counters: %0d events, %0d bodies, %0d NO_ENGINE, %0d dropped beats, %0d beats",
              u_events.events_seen, u_events.body_ends_seen, u_events.no_engine_seen, u_events.dropped_model,
              u_events.beats_seen);
+    u_events.engine_report();
   endtask
 
   task automatic pass();
@@ -689,11 +713,15 @@ module gusto_dpi_tb;
   // end at the same lane. Tag 5 is printed only, because the specification
   // gives no cost for a copy whose distance differs from the one before.
   //
-  // A pair whose length and distance carry no extra bits is decoded in two
-  // cycles, and one with a distance extra bit in three. Each block of tags
-  // 6 and 7 starts with a table build that lets the copy unit drain, so the
-  // copy waits for its pair and tag 7 takes at least one cycle more for
-  // each block.
+  // The bound of tags 6 and 7 comes from the decoder's rule (gusto-dpi
+  // Specification, section 2.1): a pair takes three cycles, or two when
+  // neither its length nor its distance carries extra bits. Length 3 and
+  // distance 1 carry none, and distance 5 (code 4) carries one, which gives
+  // tag 7 one more decoder cycle for each pair. The header and table build
+  // at the start of each block let the copy unit finish the previous copy,
+  // and the copies are 3 bytes at a distance under 16, which both bodies
+  // scan in full at one byte a cycle. Tag 7 therefore takes at least
+  // 24 x (3 - 2) cycles more than tag 6.
   task automatic send_tagged_body(input int tag, output logic [15:0] flow);
     logic [17:0] user;
     int          first;
@@ -732,14 +760,19 @@ module gusto_dpi_tb;
     longint      cycles [8];
     longint      bytes  [8];
     longint      pair_blocks;
+    longint      pair_bound;
     longint      literal_bound;
     longint      copy_bound;
+    localparam int PLAIN_PAIR_CYCLES = 2;
+    localparam int EXTRA_PAIR_CYCLES = 3;
     u_stream.set_pacing(seed, 0, 0, 0, 0);
     u_events.set_credits(seed, CREDITS_EAGER, 64);
     start_case("rate");
     for (int engine = 0; engine < num_engines; engine++) begin
+      fabric_cycles(1);
       enable_engines(32'd1 << engine);
       u_events.arm_case();
+      core_cycles(1);
       for (int tag = 1; tag <= 7; tag++) begin
         send_tagged_body(tag, flow);
         if (u_events.last_engine[flow] != engine) begin
@@ -763,12 +796,13 @@ module gusto_dpi_tb;
       $display("engine %0d: copies at two distances in turn take %0d cycles more than at one, %0.2f for each copy",
                engine, cycles[5] - cycles[4], real'(cycles[5] - cycles[4]) * 258.0 / real'(bytes[5] - bytes[1]));
       pair_blocks = bytes[6] / 8;
-      $display("engine %0d: %0d blocks of one pair take %0d cycles with plain distances, %0d with an extra bit",
-               engine, pair_blocks, cycles[6], cycles[7]);
+      pair_bound  = pair_blocks * (EXTRA_PAIR_CYCLES - PLAIN_PAIR_CYCLES);
+      $display("engine %0d: %0d blocks of one pair take %0d cycles with plain distances, %0d with an extra bit, bound %0d more",
+               engine, pair_blocks, cycles[6], cycles[7], pair_bound);
       if ((bytes[4] - bytes[3]) % 16 != 0 || bytes[5] != bytes[4] || bytes[6] % 8 != 0 || bytes[7] != bytes[6]) begin
         fail("the copy bodies of the rate case do not match their plan");
       end
-      if (cycles[7] - cycles[6] < pair_blocks) begin
+      if (cycles[7] - cycles[6] < pair_bound) begin
         fail($sformatf("engine %0d: pairs without extra bits not decoded a cycle faster", engine));
       end
       if (cycles[2] - cycles[1] > literal_bound) begin
@@ -778,7 +812,58 @@ module gusto_dpi_tb;
         fail($sformatf("engine %0d: skipped copies slower than 16 bytes every two cycles", engine));
       end
     end
+    check_scan_counts();
     final_checks(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Engine counts
+  // ==========================================================================
+
+  // The bodies of the scan case go one at a time to each engine alone. The
+  // engine's BYTES, SCANNED and SKIPPED are read after its BODY_END has
+  // left and before it takes the next body.
+  task automatic check_scan_counts();
+    logic [17:0] user;
+    logic [31:0] bytes;
+    logic [31:0] scanned;
+    logic [31:0] skipped;
+    int          last;
+    int          body;
+    int          sent;
+
+    load_case("scan");
+    u_events.load_counts(case_folder, case_bodies);
+    enable_engines(32'h0);
+    load_tables();
+    for (int engine = 0; engine < num_engines; engine++) begin
+      enable_engines(32'd1 << engine);
+      u_events.arm_case();
+      body = 0;
+      for (int first = 0; first < case_beats; first = last + 1) begin
+        user = u_stream.beat_user(first);
+        if (!user[16]) begin
+          fail($sformatf("beat %0d of the scan case does not start a body", first));
+        end
+        last = first;
+        while (!user[17]) begin
+          last++;
+          user = u_stream.beat_user(last);
+        end
+        core_cycles(1);
+        u_stream.send(first, last, sent);
+        while (u_events.pending_for(user[15:0]) > 0) begin
+          core_cycles(1);
+        end
+        fabric_cycles(1);
+        u_ahb.read_word(engine_base(engine) + ENGINE_BYTES, bytes);
+        u_ahb.read_word(engine_base(engine) + ENGINE_SCANNED, scanned);
+        u_ahb.read_word(engine_base(engine) + ENGINE_SKIPPED, skipped);
+        u_events.check_counts(body, engine, user[15:0], bytes, scanned, skipped, revision != "A");
+        body++;
+      end
+      u_events.wait_all(QUIET_LIMIT);
+    end
   endtask
 
   // ==========================================================================
@@ -880,8 +965,10 @@ module gusto_dpi_tb;
     after_write = 0;
     count       = 0;
     answered    = 0;
+    core_cycles(1);
     fork
       begin
+        fabric_cycles(1);
         u_ahb.write_word(ADDR_ENABLE, all_engines);
         answered = u_events.cycle;
         written  = 1'b1;
@@ -942,6 +1029,7 @@ module gusto_dpi_tb;
     // first pass, cut by the reset
     u_events.arm_case();
     cut_at = case_beats / 4 + random_below(case_beats / 2 + 1);
+    core_cycles(1);
     fork
       u_stream.send(0, case_beats - 1, sent);
       begin
@@ -964,6 +1052,7 @@ module gusto_dpi_tb;
     if (credit_edges != 23) begin
       fail($sformatf("bench counted %0d credits at edges 3 to 25", credit_edges));
     end
+    fabric_cycles(1);
     u_ahb.check_word(ADDR_CREDITS, 32'(credit_edges - u_events.events_seen), "CREDITS after the core reset");
     u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after the core reset");
 
@@ -996,6 +1085,7 @@ module gusto_dpi_tb;
       end
     join
     u_events.wait_all(QUIET_LIMIT);
+    fabric_cycles(1);
     wait_core_visible();
     u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after a quiet core reset");
     u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS after a quiet core reset");
@@ -1087,6 +1177,7 @@ module gusto_dpi_tb;
                      cut_edge, result, previous, write ? $sformatf(" or 0x%08h", written & all_engines) : ""));
     end
     core_cycles(40);
+    fabric_cycles(1);
     u_ahb.read_word(ADDR_ENABLE, second);
     if (second !== result) begin
       fail($sformatf("ENABLE changed from 0x%08h to 0x%08h after a cut %s", result, second, write ? "write" : "read"));
@@ -1151,6 +1242,7 @@ module gusto_dpi_tb;
     u_stream.set_pacing(seed, 20, 4, 2, 200);
     u_events.set_credits(seed, CREDITS_MIXED, 16);
     u_events.arm_case();
+    core_cycles(1);
     fork
       u_stream.send(0, case_beats - 1, sent);
       begin
@@ -1208,7 +1300,10 @@ module gusto_dpi_tb;
     reset_at = 200 + random_below(3000);
     register_noise = 1'b1;
     fork
-      u_stream.send(0, case_beats - 1, sent);
+      begin
+        core_cycles(1);
+        u_stream.send(0, case_beats - 1, sent);
+      end
       random_register_activity();
       begin
         core_cycles(reset_at);
@@ -1233,6 +1328,210 @@ module gusto_dpi_tb;
     enable_engines(all_engines);
     u_events.set_credits(seed + 7, CREDITS_MIXED, 6);
     send_case();
+    final_checks(1'b1, 1'b1);
+    run_shift_mode();
+  endtask
+
+  // ==========================================================================
+  // Shift mode
+  // ==========================================================================
+
+  // Shift mode holds scan_en and test_mode at 1 (Integration Notes, section
+  // 7.2). The chains are stitched in the layout, and the bench stays outside
+  // the design, so the clock gates themselves are checked by the own proofs
+  // of make formal. Here the idle engines sit in shift mode with their gates
+  // held open, and functional mode returns with a release of both resets.
+  // Both resets are held through shift mode, because a netlist shifts its
+  // chains through the port registers, and the reset keeps those ports
+  // quiet. Shifting overwrites every scanned flop, so the class map and
+  // table are loaded again before the traffic case runs once more. The RTL
+  // has no timing, so the functional clocks stand in for the 10 ns shift
+  // clock.
+  localparam int SHIFT_CYCLES = 64;
+
+  task automatic run_shift_mode();
+    int      dropped;
+    realtime asserted_at;
+    core_cycles(16);
+    #(core_period_ns * random_fraction());
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    asserted_at  = $realtime;
+    core_cycles(4);
+    @(negedge core_clk);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    core_cycles(SHIFT_CYCLES);
+    @(negedge core_clk);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    core_cycles(4);
+    hold_minimum(asserted_at);
+    #(core_period_ns * random_fraction());
+    fabric_rst_n = 1'b1;
+    #(core_period_ns * random_fraction());
+    core_rst_n = 1'b1;
+
+    u_events.forget_all(dropped);
+    u_ahb.wait_edge_count(2);
+    wait_core_visible();
+    u_ahb.check_word(ADDR_ENABLE, 32'h0, "ENABLE after shift mode");
+    fabric_cycles(1);
+    load_tables();
+    enable_engines(all_engines);
+    u_events.set_credits(seed + 9, CREDITS_MIXED, 6);
+    send_case();
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Directed bodies
+  // ==========================================================================
+
+  // Raw DEFLATE bodies written out of the case generator's encoder and
+  // checked against zlib when they were made:
+  //
+  //   long   one dynamic block whose literal/length code gives A to L the
+  //          lengths 1 to 12, and the end of block and symbol 265 the two
+  //          13-bit codes. Symbol 265 (lengths 11 and 12) thus takes the
+  //          first 13-bit code past those without extra bits. A, a copy of
+  //          11 at distance 1, B, a copy of 12 at distance 1, then C to L:
+  //          35 bytes.
+  //   plain  eight dynamic blocks of K L M N O and a copy of 3 at distance
+  //          1. Distance codes 1 to 3 and 5 to 11 have the lengths 1 to 10,
+  //          so codes 0 and 4 are 11 bits long: 64 bytes.
+  //   extra  the same with distance 5, code 4 and its one extra bit.
+  //   copy   one fixed block: 40 x, "cdxxxxxx", 32 x and "ab" as literals,
+  //          then a copy of 40 at distance 42. "abcd" ends at byte 83, the
+  //          copy's second byte, and its source bytes carry no flag: 122
+  //          bytes.
+  localparam string BODY_LONG  = "4dc1c1812449926531daf0bea87964f5f04fcf5e17f0ffe9ffb77bdfefefdf7ffffbbfff07";
+  localparam string BODY_PLAIN = {
+    "0ccb898124c911034101f1e9af0d9ce66064f5ecc9e9f8df19961303499223068202e2d35f1b38cdc1c8ead993d3f1bf",
+    "332c27069224470c0405c4a7bf36709a8391d5b327a7e37f67584e0c24498e18080a884f7f6de0340723ab674f4ec7ff",
+    "ceb09c1848921c311014109ffedac0690e4656cf9e9c8eff9d613931902439622028203efdb581d31c8cac9e3d391dff",
+    "3bc37262204972c44050407cfa6b03a73918593d7b723afef786e5c44092e48881a080f8f4d7064e7330b27af6e474fc",
+    "ef"};
+  localparam string BODY_EXTRA = {
+    "0ccb898124c911034101f1e9af0d9ce66064f5ecc9e9f8bf332c27069224470c0405c4a7bf36709a8391d5b327a7e3ff",
+    "ceb09c1848921c311014109ffedac0690e4656cf9e9c8eff3bc37262204972c44050407cfa6b03a73918593d7b723afe",
+    "ef0ccb898124c911034101f1e9af0d9ce66064f5ecc9e9f8bf332c27069224470c0405c4a7bf36709a8391d5b327a7e3",
+    "ffceb09c1848921c311014109ffedac0690e4656cf9e9c8eff7bc37262204972c44050407cfa6b03a73918593d7b723a",
+    "feef"};
+  localparam string BODY_COPY  = {
+    "aba8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8484ea9a8a8a8a8a8",
+    "a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8a8484c22562500"};
+
+  localparam logic [15:0] DIRECTED_FLOW = 16'hD1E0;
+  localparam logic [15:0] PATTERN_ID    = 16'h0ABC;
+  localparam int          PAIR_BLOCKS   = 8;
+
+  // One pattern, "abcd", with classes 1 to 4 for a to d. Every state goes
+  // to state 1 on a, and state s to s + 1 on the next pattern byte.
+  function automatic logic [255:0] pattern_row(input int state);
+    logic [255:0] row;
+    row = '0;
+    row[8 +: 8] = 8'd1;
+    if (state >= 1 && state <= 3) begin
+      row[8 * (state + 1) +: 8] = 8'(state + 1);
+    end
+    row[224 +: 6] = 6'(state);
+    if (state == 4) begin
+      row[230]      = 1'b1;
+      row[231 +: 16] = PATTERN_ID;
+    end
+    return row;
+  endfunction
+
+  task automatic load_pattern_table();
+    logic [255:0] row;
+    for (int word = 0; word < 64; word++) begin
+      u_ahb.write_word(ADDR_CLASS_MAP + 16'(4 * word), (word == 24) ? 32'h0302_0100 : (word == 25) ? 32'h4 : 32'h0);
+    end
+    for (int state = 0; state <= 4; state++) begin
+      row = pattern_row(state);
+      for (int word = 0; word < 8; word++) begin
+        u_ahb.write_word(ADDR_TABLE + 16'(32 * state + 4 * word), row[32 * word +: 32]);
+      end
+    end
+  endtask
+
+  // Sends the body in beats of 16 bytes and returns the cycle in which its
+  // first beat was taken.
+  task automatic send_hex_body(input logic [15:0] flow, input string text, output longint first_taken);
+    logic [7:0]   bytes [$];
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         taken;
+    int           value;
+    for (int index = 0; index + 1 < text.len(); index += 2) begin
+      void'($sscanf(text.substr(index, index + 1), "%h", value));
+      bytes.push_back(8'(value));
+    end
+    for (int first = 0; first < bytes.size(); first += 16) begin
+      data = '0;
+      keep = '0;
+      for (int lane = 0; lane < 16 && first + lane < bytes.size(); lane++) begin
+        data[8 * lane +: 8] = bytes[first + lane];
+        keep[lane]          = 1'b1;
+      end
+      u_stream.put_beat({first + 16 >= bytes.size(), first == 0, flow}, keep, data, taken);
+      if (!taken) begin
+        fail($sformatf("beat %0d of directed flow 0x%04h not taken", first / 16, flow));
+      end
+      if (first == 0) begin
+        first_taken = u_events.cycle;
+      end
+    end
+  endtask
+
+  task automatic run_hex_body(input logic [15:0] flow, input string text, input int match_count, input int bytes,
+                              output longint cycles);
+    longint first_taken;
+    if (match_count > 0) begin
+      u_events.expect_event({4'h1, 2'd0, flow, PATTERN_ID, 26'd83});
+    end
+    u_events.expect_event({4'h3, 2'd0, flow, 16'(match_count), 26'(bytes)});
+    core_cycles(1);
+    send_hex_body(flow, text, first_taken);
+    while (u_events.pending_for(flow) > 0) begin
+      core_cycles(1);
+    end
+    cycles = u_events.cycle - first_taken;
+  endtask
+
+  // A length code right after the codes without extra bits must still read
+  // its extra bit, a distance code of 11 bits is decoded like a
+  // shorter one, and a pair whose distance has an extra bit takes one cycle
+  // more than a plain pair (gusto-dpi Specification, section 2.1). A match
+  // whose string starts before a skippable copy and ends in the copy's
+  // second byte is reported (Interface Specification, section 5.3).
+  task automatic run_directed_bodies();
+    longint cycles;
+    longint plain;
+    longint extra;
+    u_events.set_credits(seed, CREDITS_EAGER, 64);
+    fabric_cycles(1);
+    enable_engines(32'h0);
+    load_pattern_table();
+    for (int engine = 0; engine < num_engines; engine++) begin
+      fabric_cycles(1);
+      enable_engines(32'd1 << engine);
+      run_hex_body(DIRECTED_FLOW, BODY_LONG, 0, 35, cycles);
+      run_hex_body(DIRECTED_FLOW + 16'd1, BODY_COPY, 1, 122, cycles);
+      run_hex_body(DIRECTED_FLOW + 16'd2, BODY_PLAIN, 0, 8 * PAIR_BLOCKS, plain);
+      run_hex_body(DIRECTED_FLOW + 16'd3, BODY_EXTRA, 0, 8 * PAIR_BLOCKS, extra);
+      $display("engine %0d: %0d blocks with an 11-bit distance code take %0d cycles plain, %0d with an extra bit",
+               engine, PAIR_BLOCKS, plain, extra);
+      if (extra - plain < PAIR_BLOCKS) begin
+        fail($sformatf("engine %0d: pairs with 11-bit distance codes and no extra bits not decoded a cycle faster",
+                       engine));
+      end
+      if (u_events.last_engine[DIRECTED_FLOW + 16'd3] != engine) begin
+        fail($sformatf("directed bodies ran on engine %0d with only engine %0d enabled",
+                       u_events.last_engine[DIRECTED_FLOW + 16'd3], engine));
+      end
+    end
     final_checks(1'b1, 1'b1);
   endtask
 
@@ -1324,21 +1623,25 @@ module gusto_dpi_tb;
     foreach (slice_events[index]) begin
       u_events.expect_event(slice_events[index]);
     end
+    core_cycles(1);
     send_slice(0, slice_beats.size() - 1);
     u_events.wait_all(QUIET_LIMIT);
     if (u_events.last_engine[slice_flow] != engine) begin
       fail($sformatf("body ran on engine %0d with only engine %0d enabled", u_events.last_engine[slice_flow], engine));
     end
     core_cycles(20);
+    fabric_cycles(1);
     u_ahb.check_word(engine_base(engine) + ENGINE_BYTES, 32'(slice_bytes),
                      $sformatf("engine %0d BYTES", engine));
   endtask
 
   task automatic body_on_engine_set(input logic [31:0] mask, input int engine);
+    fabric_cycles(1);
     enable_engines(mask);
     foreach (slice_events[index]) begin
       u_events.expect_event(slice_events[index]);
     end
+    core_cycles(1);
     send_slice(0, slice_beats.size() - 1);
     u_events.wait_all(QUIET_LIMIT);
     if (u_events.last_engine[slice_flow] != engine) begin
@@ -1543,10 +1846,12 @@ module gusto_dpi_tb;
     if (slice_beats.size() < 2) begin
       fail("the register run needs a body of two beats or more");
     end
+    fabric_cycles(1);
     enable_engines(32'h1);
     foreach (slice_events[index]) begin
       u_events.expect_event(slice_events[index]);
     end
+    core_cycles(1);
     send_slice(0, 0);
     u_events.expect_event({4'h2, 2'd3, 16'hB0D1, 4'd7, 12'd0, 26'd0});
     u_stream.put_beat({2'b01, 16'hB0D1}, 16'h0, 128'h0, taken);
@@ -1556,14 +1861,18 @@ module gusto_dpi_tb;
     u_events.wait_all(QUIET_LIMIT);
 
     // no engine enabled: the start is dropped and the rest counted
+    fabric_cycles(1);
     enable_engines(32'h0);
     u_events.expect_event({4'h2, 2'd3, slice_flow, 4'd7, 12'd0, 26'd0});
+    core_cycles(1);
     send_slice(0, slice_beats.size() - 1);
     dropped_expected += slice_beats.size() - 1;
     u_events.wait_all(QUIET_LIMIT);
 
     // beats of a flow that no engine holds open
+    fabric_cycles(1);
     enable_engines(all_engines);
+    core_cycles(1);
     for (int index = 0; index < 3; index++) begin
       u_stream.put_beat({2'b00, 16'hD00D}, 16'hFFFF, {8{16'hA5A5}}, taken);
       dropped_expected++;
@@ -1571,6 +1880,7 @@ module gusto_dpi_tb;
     u_stream.put_beat({2'b10, 16'hD00D}, 16'h0, 128'h0, taken);
     dropped_expected++;
     core_cycles(20);
+    fabric_cycles(1);
     u_ahb.check_word(ADDR_DROPPED, 32'(dropped_expected), "DROPPED_BEATS");
     u_ahb.check_word(ADDR_NO_ENGINE, 32'h2, "NO_ENGINE");
 
@@ -1580,7 +1890,9 @@ module gusto_dpi_tb;
     foreach (slice_events[index]) begin
       u_events.expect_event(slice_events[index]);
     end
+    core_cycles(1);
     send_slice(0, half);
+    fabric_cycles(1);
     u_ahb.write_word(ADDR_ENABLE, 32'h0);
     u_ahb.read_word(ADDR_STATUS, value);
     if (slice_beats.size() > 1 && value[8] !== 1'b1) begin
@@ -1592,6 +1904,7 @@ module gusto_dpi_tb;
     u_ahb.expect_error(1'b1, ADDR_CLASS_MAP + 16'hC, 3'd2, "CLASS_MAP write while engine 0 is busy");
     u_ahb.expect_error(1'b1, ADDR_TABLE + 16'h1C, 3'd2, "TABLE write while engine 0 is busy");
     if (slice_beats.size() > half + 1) begin
+      core_cycles(1);
       send_slice(half + 1, slice_beats.size() - 1);
     end
     u_events.wait_all(QUIET_LIMIT);
@@ -1599,6 +1912,7 @@ module gusto_dpi_tb;
       fail("body moved off engine 0 after it was disabled");
     end
     core_cycles(40);
+    fabric_cycles(1);
     u_ahb.check_word(ADDR_STATUS, 32'h0, "STATUS after the body drained");
     saved = class_map_word(3);
     u_ahb.write_word(ADDR_CLASS_MAP + 16'hC, saved);
@@ -1606,16 +1920,19 @@ module gusto_dpi_tb;
     check_write_at_drain();
 
     // the retained table still gives the case's events
+    fabric_cycles(1);
     enable_engines(all_engines);
     foreach (slice_events[index]) begin
       u_events.expect_event(slice_events[index]);
     end
+    core_cycles(1);
     send_slice(0, slice_beats.size() - 1);
     u_events.wait_all(QUIET_LIMIT);
 
     core_cycles(40);
     u_events.pattern = CREDITS_OFF;
     core_cycles(8);
+    fabric_cycles(1);
     u_ahb.check_word(ADDR_CREDITS, 32'(u_events.outstanding()), "CREDITS");
     u_ahb.check_word(ADDR_EVENTS, 32'(u_events.events_seen), "EVENTS");
     u_ahb.check_word(ADDR_DROPPED, 32'(dropped_expected), "DROPPED_BEATS");
@@ -1658,6 +1975,7 @@ module gusto_dpi_tb;
     end
 
     u_events.set_credits(seed, CREDITS_OFF, 0);
+    core_cycles(1);
     u_stream.send(0, 1, sent);
     if (sent != 2) begin
       fail("arbitration bodies not taken");
@@ -1696,6 +2014,171 @@ module gusto_dpi_tb;
   endtask
 
   // ==========================================================================
+  // Engine busy bit
+  // ==========================================================================
+
+  localparam int END_HOLD = 200;
+
+  // A body whose BODY_END is its only event, so that the BODY_END is what
+  // waits in the merge while credits are held back.
+  task automatic find_quiet_body();
+    logic [17:0] user;
+    for (int first = 0; first < case_beats; first++) begin
+      user = u_stream.beat_user(first);
+      if (user[16] && body_events(user[15:0]) && slice_events.size() == 1 && body_beats(first)
+          && slice_beats.size() >= 8) begin
+        $display("body for the busy run: flow 0x%04h, %0d beats, %0d bytes", slice_flow, slice_beats.size(),
+                 slice_bytes);
+        return;
+      end
+    end
+    fail("no body in the case has its BODY_END as its only event and eight beats or more");
+  endtask
+
+  task automatic check_busy_open(input int engine, input string when);
+    logic [31:0] engine_status;
+    logic [31:0] status;
+    u_ahb.read_word(engine_base(engine) + ENGINE_STATUS, engine_status);
+    u_ahb.read_word(ADDR_STATUS, status);
+    if (engine_status[0] !== 1'b1 || status[engine] !== 1'b1 || status[8 + engine] !== 1'b1) begin
+      fail($sformatf("engine %0d not shown busy and open %s: engine STATUS 0x%08h, STATUS 0x%08h", engine, when,
+                     engine_status, status));
+    end
+  endtask
+
+  // In revisions A and B the engine's own STATUS bit 0 drops as its
+  // BODY_END enters the merge, while STATUS keeps the engine busy until the
+  // grant (Interface Specification, section 10.1). Revision C shows the busy
+  // of the dispatch rule in both.
+  task automatic check_busy_waiting(input int engine);
+    logic [31:0] engine_status;
+    logic [31:0] status;
+    logic        expected;
+    expected = (revision == "C");
+    u_ahb.read_word(engine_base(engine) + ENGINE_STATUS, engine_status);
+    u_ahb.read_word(ADDR_STATUS, status);
+    if (u_events.pending_for(slice_flow) == 0) begin
+      fail($sformatf("engine %0d BODY_END left with %0d credits returned, threshold %0d", engine,
+                     u_events.credit_threshold - 1, u_events.credit_threshold));
+    end
+    if (status[engine] !== 1'b1 || status[8 + engine] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h while the BODY_END of engine %0d waits, expected busy and not open", status,
+                     engine));
+    end
+    if (engine_status[0] !== expected) begin
+      fail($sformatf("erratum 1: engine %0d STATUS bit 0 reads %0b while its BODY_END waits in the merge, revision %s expects %0b (engine STATUS 0x%08h, STATUS 0x%08h)",
+                     engine, engine_status[0], revision, expected, engine_status, status));
+    end
+    $display("engine %0d with its BODY_END waiting: engine STATUS 0x%08h, STATUS 0x%08h", engine, engine_status,
+             status);
+  endtask
+
+  task automatic check_busy_left(input int engine);
+    logic [31:0] engine_status;
+    logic [31:0] status;
+    u_ahb.read_word(engine_base(engine) + ENGINE_STATUS, engine_status);
+    u_ahb.read_word(ADDR_STATUS, status);
+    if (engine_status[0] !== 1'b0 || status[engine] !== 1'b0) begin
+      fail($sformatf("engine %0d still shown busy after its BODY_END left: engine STATUS 0x%08h, STATUS 0x%08h",
+                     engine, engine_status, status));
+    end
+  endtask
+
+  // The first pass on each engine times the BODY_END from the end beat. A
+  // core reset then clears the credit count, and the second pass runs with
+  // one credit less than the threshold, which holds its BODY_END in the
+  // merge while both STATUS registers are read.
+  //
+  // A read in the cycle in which a busy bit changes may return the old or
+  // the new value (Interface Specification, section 9). Every read is
+  // therefore kept many cycles from a change: the waiting read starts twice
+  // the first pass's time plus 64 cycles after the end beat, and the last
+  // read 20 cycles after the BODY_END was seen.
+  task automatic run_busy_status();
+    int     last;
+    int     accepted;
+    int     end_to_event;
+    longint end_beat;
+    longint released;
+    u_stream.set_pacing(seed, 0, 0, 0, 0);
+    u_events.set_credits(seed, CREDITS_EAGER, 16);
+    start_case("rate");
+    find_quiet_body();
+    last = slice_beats.size() - 1;
+
+    for (int engine = 0; engine < num_engines; engine++) begin
+      // first pass, credits returned
+      fabric_cycles(1);
+      enable_engines(32'd1 << engine);
+      u_events.expect_event(slice_events[0]);
+      core_cycles(1);
+      send_slice(0, last - 1);
+      core_cycles(END_HOLD);
+      send_slice(last, last);
+      end_beat = u_events.cycle;
+      u_events.wait_all(QUIET_LIMIT);
+      end_to_event = int'(u_events.cycle - end_beat);
+      if (u_events.last_engine[slice_flow] != engine) begin
+        fail($sformatf("busy body ran on engine %0d with only engine %0d enabled", u_events.last_engine[slice_flow],
+                       engine));
+      end
+
+      // credit count cleared, then one credit short of the threshold
+      u_events.set_credits(seed, CREDITS_OFF, 0);
+      pulse_core_reset(1'b0);
+      fabric_cycles(1);
+      wait_core_visible();
+      enable_engines(32'd1 << engine);
+      u_events.set_credits(seed, CREDITS_EAGER, 1);
+      for (int cycle = 0; u_events.outstanding() < u_events.credit_threshold - 1; cycle++) begin
+        if (cycle > 200) begin
+          fail("bench credits not returned after the core reset");
+        end
+        core_cycles(1);
+      end
+      core_cycles(4);
+      fabric_cycles(1);
+      u_ahb.check_word(ADDR_CREDITS, 32'(u_events.credit_threshold - 1), "CREDITS before the busy body");
+
+      // second pass
+      u_events.expect_event(slice_events[0]);
+      accepted = u_stream.beats_accepted;
+      core_cycles(1);
+      fork
+        send_slice(0, last - 1);
+        begin
+          wait (u_stream.beats_accepted >= accepted + last / 2);
+          fabric_cycles(1);
+          check_busy_open(engine, "while its body streams in");
+        end
+      join
+      fork
+        core_cycles(END_HOLD);
+        begin
+          fabric_cycles(1);
+          check_busy_open(engine, "while its end beat is held back");
+        end
+      join
+      core_cycles(1);
+      send_slice(last, last);
+      core_cycles(2 * end_to_event + 64);
+      fabric_cycles(1);
+      check_busy_waiting(engine);
+
+      // credits back, the BODY_END leaves
+      released = u_events.cycle;
+      u_events.set_credits(seed + engine, CREDITS_EAGER, 16);
+      u_events.wait_all(QUIET_LIMIT);
+      $display("engine %0d: BODY_END %0d cycles after the end beat with credits, %0d cycles after credits returned",
+               engine, end_to_event, u_events.cycle - released);
+      core_cycles(20);
+      fabric_cycles(1);
+      check_busy_left(engine);
+    end
+    final_checks(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1715,7 +2198,9 @@ module gusto_dpi_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("revision=%s", revision));
-    if (revision == "B") begin
+    // Revision C changes only the engine STATUS busy bit, so it takes
+    // revision B's matching rule, events and credit threshold.
+    if (revision == "B" || revision == "C") begin
       u_events.credit_threshold = 4;
       u_events.events_file      = "events_b.hex";
     end else if (revision != "A") begin
@@ -1731,7 +2216,10 @@ module gusto_dpi_tb;
 
     case (test_name)
       "workload":     run_workload();
-      "formats":      run_stream("formats", CREDITS_MIXED, 4, 20, 3, 0, 0);
+      "formats": begin
+        run_stream("formats", CREDITS_MIXED, 4, 20, 3, 0, 0);
+        run_directed_bodies();
+      end
       "copies":       run_stream("copies", CREDITS_BURST, 16, 0, 0, 1, 50);
       "interleave":   run_stream("interleave", CREDITS_MIXED, 2, 30, 5, 3, 400);
       "random1":      run_stream("random1", CREDITS_TRICKLE, 3, 10, 2, 0, 0);
@@ -1741,6 +2229,7 @@ module gusto_dpi_tb;
       "both_resets":  run_both_resets();
       "registers":    run_registers();
       "copy_rate":    run_copy_rate();
+      "busy_status":  run_busy_status();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

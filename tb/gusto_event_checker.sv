@@ -13,7 +13,19 @@ module gusto_event_checker #(
   output logic         ev_credit,
   input  logic         s_axis_tvalid,
   input  logic         s_axis_tready,
-  input  logic [17:0]  s_axis_tuser
+  input  logic [17:0]  s_axis_tuser,
+  input  logic         fabric_clk,
+  input  logic         fabric_rst_n,
+  input  logic         ahb_hsel,
+  input  logic [15:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  input  logic         ahb_hreadyout,
+  input  logic         ahb_hresp,
+  input  logic [31:0]  ahb_hrdata
 );
 
   localparam logic [3:0] TYPE_MATCH     = 4'h1;
@@ -22,6 +34,9 @@ module gusto_event_checker #(
   localparam logic [3:0] REASON_NO_ENGINE = 4'd7;
   localparam int         CREDIT_COUNT_EDGE = 3;
   localparam int         FIRST_READY_EDGE  = 5;
+  localparam logic [15:0] ADDR_ENABLE      = 16'h0100;
+  localparam int         DISPATCHER        = 3;
+  localparam int         MAX_COUNT_BODIES  = 256;
 
   // credit patterns
   localparam int PATTERN_ALWAYS   = 0;
@@ -98,8 +113,57 @@ module gusto_event_checker #(
   int          saved_window   = 8;
   logic [31:0] random_state   = 32'h0BAD_5EED;
 
+  // dispatch replay
+  localparam int OUTCOME_WAIT = 4;
+  localparam int STATE_FREE   = 0;
+  localparam int STATE_DRAIN  = 1;
+  localparam int STATE_OPEN   = 2;
+
+  typedef struct {
+    longint      stamp;
+    logic [15:0] flow;
+    logic        start;
+    logic        last;
+  } beat_record_t;
+
+  typedef struct {
+    longint      first;
+    longint      last;
+    logic [31:0] value;
+    logic        closed;
+  } enable_change_t;
+
+  beat_record_t replay_beats [$];
+  logic         replay_open    [4];
+  logic         replay_busy    [4];
+  logic [15:0]  replay_flow    [4];
+  int           replay_ordinal [4];
+  int           replay_taken   [4];
+  longint       end_stamps     [4][$];
+  longint       replay_point   = 0;
+  int           observed  [int][$];
+  int           predicted [int][$];
+  logic         in_body   [int];
+  int           engine_checks  = 0;
+  int           choice_checks  = 0;
+
+  // ENABLE as written and read on the bus
+  logic [31:0]    enable_base = '0;
+  enable_change_t enable_changes [$];
+  logic           bus_pending = 1'b0;
+  logic           bus_write   = 1'b0;
+  logic [15:0]    bus_address = '0;
+  logic [2:0]     bus_size    = '0;
+  logic           bus_sampled = 1'b0;
+  logic           bus_crossed = 1'b0;
+
+  // engine counts of the scan case
+  logic [175:0] count_words [MAX_COUNT_BODIES];
+  int           num_counts = 0;
+
   initial begin
     ev_credit = 1'b0;
+    replay_clear();
     for (int index = 0; index < 4; index++) begin
       engine_bodies[index] = 0;
       engine_slow[index]   = 0;
@@ -275,6 +339,8 @@ module gusto_event_checker #(
   // every counter of the design restarts at a core reset
   always @(negedge core_rst_n) begin
     clear_counts();
+    replay_clear();
+    enable_reset();
   end
 
   // A credit at core edge n is registered at n and counted at n+1, so the
@@ -321,6 +387,7 @@ module gusto_event_checker #(
       last_activity = cycle;
       beat_taken(s_axis_tuser);
     end
+    replay_run();
 
     drive_credit();
   end
@@ -369,6 +436,17 @@ module gusto_event_checker #(
       end
     end
 
+    if (no_engine || !in_body.exists(flow)) begin
+      engine_seen(flow, engine);
+    end
+    if (!no_engine) begin
+      in_body[flow] = 1'b1;
+    end
+    if (event_word[63:60] == TYPE_BODY_END) begin
+      in_body.delete(flow);
+      end_stamps[engine].push_back(cycle);
+    end
+
     // one body, one engine
     if (!no_engine) begin
       if (body_engine.exists(flow) && body_engine[flow] != engine) begin
@@ -409,6 +487,7 @@ module gusto_event_checker #(
     last    = user[17];
     is_open = model_open.exists(flow);
     beats_seen++;
+    replay_beats.push_back('{cycle, flow, start, last});
     if (start) begin
       body_opened(flow);
       if (!is_open && model_open_count < num_engines && !last && !starts_dropped) begin
@@ -475,6 +554,417 @@ module gusto_event_checker #(
     $display("FIGURE short_copy_bytes_per_kcycle %0.1f", per_kcycle(figure_bytes[2], figure_cycles[2]));
     $display("FIGURE skip_bytes_per_kcycle %0.1f",
              per_kcycle(figure_bytes[4] - figure_bytes[3], figure_cycles[4] - figure_cycles[3]));
+  endtask
+
+  // ==========================================================================
+  // Engine of each body
+  // ==========================================================================
+
+  // Starts are replayed in the order they were accepted, by the dispatch
+  // rules, against the BODY_END stamps seen on the port and the ENABLE
+  // values written on the bus. A start is decided at a point, the stamp of
+  // the edge that ends the cycle in which the dispatcher acts: the cycle
+  // after the beat was accepted or after the previous start, or the cycle
+  // after the BODY_END that ends its wait.
+  //
+  // The port shows a grant one cycle late, and the busy rule leaves open
+  // whether the cycle after the grant still counts. An engine whose
+  // BODY_END is seen at the point itself may therefore be taken as busy or
+  // idle. A start whose point lies within an ENABLE write may meet the old
+  // or the new value (Interface Specification, section 9). These are the
+  // only free choices, and where one is left the body's first event picks
+  // among the outcomes that the rules allow.
+  //
+  // A start queued behind a beat that a full input buffer holds back is
+  // handled later than its point. With two engines the delay cannot change
+  // the outcome, because one engine is being fed and the other is the one
+  // chosen, so none is left to become idle meanwhile. A build with three
+  // engines would need a wider window here.
+
+  task automatic replay_clear();
+    replay_beats.delete();
+    for (int engine = 0; engine < 4; engine++) begin
+      replay_open[engine]    = 1'b0;
+      replay_busy[engine]    = 1'b0;
+      replay_flow[engine]    = '0;
+      replay_ordinal[engine] = 0;
+      replay_taken[engine]   = 0;
+      end_stamps[engine].delete();
+    end
+    observed.delete();
+    predicted.delete();
+    in_body.delete();
+    replay_point = cycle;
+  endtask
+
+  function automatic string outcome_names(input logic [4:0] outcomes);
+    string names;
+    names = "";
+    for (int index = 0; index < 5; index++) begin
+      if (outcomes[index]) begin
+        names = {names, (names == "") ? "" : " or ", (index == DISPATCHER) ? "NO_ENGINE"
+                 : (index == OUTCOME_WAIT) ? "wait" : $sformatf("engine %0d", index)};
+      end
+    end
+    return (names == "") ? "nothing" : names;
+  endfunction
+
+  // The first event of each body: its engine, or DISPATCHER for NO_ENGINE.
+  task automatic engine_seen(input logic [15:0] flow, input int engine);
+    int wanted;
+    if (predicted.exists(flow) && predicted[flow].size() > 0) begin
+      wanted = predicted[flow].pop_front();
+      if (engine != wanted) begin
+        fail($sformatf("body of flow 0x%04h came from %s, the dispatch rules give %s", flow,
+                       outcome_names(5'd1 << engine), outcome_names(5'd1 << wanted)));
+      end
+    end else begin
+      observed[flow].push_back(engine);
+    end
+  endtask
+
+  function automatic logic [7:0] enable_values(input longint point);
+    logic [7:0]  values;
+    logic [31:0] mask;
+    mask   = (32'd1 << num_engines) - 1;
+    values = 8'd1 << (enable_base & mask);
+    foreach (enable_changes[index]) begin
+      if (point < enable_changes[index].first) begin
+        break;
+      end
+      if (enable_changes[index].closed && point > enable_changes[index].last) begin
+        values = 8'd1 << (enable_changes[index].value & mask);
+      end else begin
+        values |= 8'd1 << (enable_changes[index].value & mask);
+      end
+    end
+    return values;
+  endfunction
+
+  // bit 0 free, bit 1 draining, bit 2 open
+  function automatic logic [2:0] engine_states(input int engine, input longint point);
+    longint stamp;
+    if (replay_open[engine]) begin
+      return 3'b100;
+    end
+    if (!replay_busy[engine]) begin
+      return 3'b001;
+    end
+    if (replay_ordinal[engine] >= end_stamps[engine].size()) begin
+      return 3'b010;
+    end
+    stamp = end_stamps[engine][replay_ordinal[engine]];
+    if (stamp < point) begin
+      return 3'b001;
+    end
+    return (stamp == point) ? 3'b011 : 3'b010;
+  endfunction
+
+  // Rules 2 to 5 of section 3.2 for every ENABLE value and engine state
+  // that the point allows.
+  function automatic logic [4:0] outcomes(input logic [15:0] flow, input longint point);
+    logic [7:0] values;
+    logic [2:0] states [4];
+    int         either [$];
+    logic [4:0] result;
+    values = enable_values(point);
+    for (int engine = 0; engine < num_engines; engine++) begin
+      states[engine] = engine_states(engine, point);
+      if (states[engine] == 3'b011) begin
+        either.push_back(engine);
+      end
+    end
+    result = '0;
+    for (int value = 0; value < 8; value++) begin
+      if (!values[value]) begin
+        continue;
+      end
+      for (int pick = 0; pick < (1 << either.size()); pick++) begin
+        logic same;
+        logic any;
+        int   idle;
+        same = 1'b0;
+        any  = 1'b0;
+        idle = -1;
+        for (int engine = num_engines - 1; engine >= 0; engine--) begin
+          int state;
+          state = states[engine][2] ? STATE_OPEN : states[engine][1] ? STATE_DRAIN : STATE_FREE;
+          foreach (either[index]) begin
+            if (either[index] == engine) begin
+              state = ((pick >> index) & 1) ? STATE_DRAIN : STATE_FREE;
+            end
+          end
+          if (state == STATE_DRAIN) begin
+            any  = 1'b1;
+            same = same | (replay_flow[engine] == flow);
+          end
+          if (state == STATE_FREE && ((value >> engine) & 1)) begin
+            idle = engine;
+          end
+        end
+        if (same || (idle < 0 && any)) begin
+          result[OUTCOME_WAIT] = 1'b1;
+        end else if (idle >= 0) begin
+          result[idle] = 1'b1;
+        end else begin
+          result[DISPATCHER] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // The next point at which a waiting start can have another outcome: the
+  // cycle after a draining engine's BODY_END, or an edge of an ENABLE
+  // window. A BODY_END not yet seen lies beyond the current cycle.
+  function automatic longint next_point(input longint point);
+    longint next;
+    longint stamp;
+    next = -1;
+    for (int engine = 0; engine < num_engines; engine++) begin
+      if (!replay_busy[engine] || replay_open[engine]) begin
+        continue;
+      end
+      if (replay_ordinal[engine] < end_stamps[engine].size()) begin
+        stamp = end_stamps[engine][replay_ordinal[engine]] + 1;
+      end else begin
+        stamp = cycle + 2;
+      end
+      if (stamp > point && (next < 0 || stamp < next)) begin
+        next = stamp;
+      end
+    end
+    foreach (enable_changes[index]) begin
+      stamp = enable_changes[index].first;
+      if (stamp <= point && enable_changes[index].closed) begin
+        stamp = enable_changes[index].last + 1;
+      end
+      if (stamp > point && (next < 0 || stamp < next)) begin
+        next = stamp;
+      end
+    end
+    return next;
+  endfunction
+
+  task automatic replay_start(output logic done);
+    beat_record_t beat;
+    longint       point;
+    longint       taken_at [5];
+    logic [4:0]   found;
+    logic [4:0]   step;
+    int           engine;
+    done = 1'b0;
+    beat = replay_beats[0];
+
+    // rule 1: the open body of the flow is cut, and the start then waits
+    for (int index = 0; index < num_engines; index++) begin
+      if (replay_open[index] && replay_flow[index] == beat.flow) begin
+        replay_open[index] = 1'b0;
+      end
+    end
+
+    point = (beat.stamp > replay_point) ? beat.stamp + 1 : replay_point + 1;
+    found = '0;
+    forever begin
+      if (cycle <= point) begin
+        return;
+      end
+      step = outcomes(beat.flow, point);
+      for (int index = 0; index < 4; index++) begin
+        if (step[index] && !found[index]) begin
+          found[index]    = 1'b1;
+          taken_at[index] = point;
+        end
+      end
+      if (!step[OUTCOME_WAIT]) begin
+        break;
+      end
+      point = next_point(point);
+      if (point < 0) begin
+        fail($sformatf("start of flow 0x%04h accepted at cycle %0d waits with no engine draining", beat.flow,
+                       beat.stamp));
+      end
+    end
+
+    if (observed.exists(beat.flow) && observed[beat.flow].size() > 0) begin
+      engine = observed[beat.flow].pop_front();
+      if (!found[engine]) begin
+        fail($sformatf("body of flow 0x%04h accepted at cycle %0d came from %s, the dispatch rules give %s",
+                       beat.flow, beat.stamp, outcome_names(5'd1 << engine), outcome_names(found)));
+      end
+    end else if ($countones(found) == 1) begin
+      engine = 0;
+      while (!found[engine]) begin
+        engine++;
+      end
+      predicted[beat.flow].push_back(engine);
+    end else begin
+      return;
+    end
+    engine_checks++;
+    if ($countones(found) > 1) begin
+      choice_checks++;
+    end
+
+    replay_point = taken_at[engine];
+    if (engine != DISPATCHER) begin
+      replay_busy[engine]    = 1'b1;
+      replay_open[engine]    = !beat.last;
+      replay_flow[engine]    = beat.flow;
+      replay_ordinal[engine] = replay_taken[engine];
+      replay_taken[engine]++;
+    end
+    void'(replay_beats.pop_front());
+    done = 1'b1;
+  endtask
+
+  task automatic replay_run();
+    beat_record_t beat;
+    logic         done;
+    while (replay_beats.size() > 0) begin
+      if (replay_beats[0].start) begin
+        replay_start(done);
+        if (!done) begin
+          return;
+        end
+        continue;
+      end
+      beat = replay_beats.pop_front();
+      for (int engine = 0; engine < num_engines; engine++) begin
+        if (replay_open[engine] && replay_flow[engine] == beat.flow && beat.last) begin
+          replay_open[engine] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // Starts still waiting for their first event are allowed only while the
+  // case leaves a body open.
+  task automatic engine_report();
+    replay_run();
+    if (replay_beats.size() > 0 && model_open_count == 0) begin
+      fail($sformatf("the engine of the body of flow 0x%04h accepted at cycle %0d is still undecided",
+                     replay_beats[0].flow, replay_beats[0].stamp));
+    end
+    $display("engine check: %0d starts replayed, %0d of them with a free choice, %0d beats waiting", engine_checks,
+             choice_checks, replay_beats.size());
+  endtask
+
+  // ==========================================================================
+  // ENABLE on the register bus
+  // ==========================================================================
+
+  // A write lands in the core at some cycle between its data phase and its
+  // OKAY, so that stretch is a window with both values. A write cut by a
+  // fabric reset, or one that meets a core reset, stays open until ENABLE
+  // is read back or written again.
+  task automatic enable_settle(input logic [31:0] value);
+    foreach (enable_changes[index]) begin
+      if (!enable_changes[index].closed) begin
+        enable_changes[index].closed = 1'b1;
+        enable_changes[index].last   = cycle;
+        enable_changes[index].value  = value;
+      end
+    end
+  endtask
+
+  task automatic enable_reset();
+    enable_change_t kept [$];
+    enable_base = '0;
+    foreach (enable_changes[index]) begin
+      if (!enable_changes[index].closed) begin
+        kept.push_back('{cycle, 0, enable_changes[index].value, 1'b0});
+      end
+    end
+    enable_changes = kept;
+    bus_crossed    = bus_pending;
+  endtask
+
+  always @(posedge fabric_clk) begin
+    logic enable_write;
+    enable_write = bus_pending && bus_write && bus_address == ADDR_ENABLE && bus_size == 3'd2;
+    if (!fabric_rst_n) begin
+      bus_pending = 1'b0;
+    end else begin
+      if (enable_write && !bus_sampled) begin
+        enable_changes.push_back('{cycle, 0, ahb_hwdata, 1'b0});
+        bus_sampled = 1'b1;
+      end
+      if (bus_pending && ahb_hreadyout) begin
+        if (enable_write && !bus_crossed) begin
+          if (ahb_hresp) begin
+            void'(enable_changes.pop_back());
+          end else begin
+            enable_changes[enable_changes.size() - 1].closed = 1'b1;
+            enable_changes[enable_changes.size() - 1].last   = cycle;
+          end
+        end else if (!bus_write && bus_address == ADDR_ENABLE && bus_size == 3'd2 && !ahb_hresp) begin
+          enable_settle(ahb_hrdata);
+        end
+        bus_pending = 1'b0;
+      end
+      if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
+        bus_pending = 1'b1;
+        bus_write   = ahb_hwrite;
+        bus_address = ahb_haddr;
+        bus_size    = ahb_hsize;
+        bus_sampled = 1'b0;
+        bus_crossed = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Engine counts
+  // ==========================================================================
+
+  task automatic load_counts(input string folder, input int count);
+    if (count < 1 || count > MAX_COUNT_BODIES) begin
+      fail($sformatf("%s holds %0d bodies, the count check takes 1 to %0d", folder, count, MAX_COUNT_BODIES));
+    end
+    for (int index = 0; index < MAX_COUNT_BODIES; index++) begin
+      count_words[index] = '1;
+    end
+    $readmemh({folder, "/counts.hex"}, count_words, 0, count - 1);
+    for (int index = 0; index < count; index++) begin
+      if (count_words[index] == '1) begin
+        fail($sformatf("%s/counts.hex line %0d is short or malformed", folder, index));
+      end
+    end
+    num_counts = count;
+  endtask
+
+  // The head of a skipped copy may run on while its last bytes are still in
+  // the matcher, which turns skipped bytes into scanned ones. The sum of
+  // SCANNED and SKIPPED less BYTES, the rescanned bytes, is therefore
+  // compared exactly, and SCANNED only against its floor.
+  task automatic check_counts(input int index, input int engine, input logic [15:0] flow, input logic [31:0] bytes,
+                              input logic [31:0] scanned, input logic [31:0] skipped, input logic revision_b);
+    logic [175:0] word;
+    longint       floor;
+    longint       rescanned;
+    if (index >= num_counts) begin
+      fail($sformatf("no counts for body %0d", index));
+    end
+    word      = count_words[index];
+    floor     = revision_b ? word[63:32] : word[127:96];
+    rescanned = revision_b ? word[31:0] : word[95:64];
+    $display("body %0d (flow 0x%04h) on engine %0d: BYTES %0d, SCANNED %0d (floor %0d), SKIPPED %0d, rescanned %0d (expected %0d)",
+             index, flow, engine, bytes, scanned, floor, skipped, longint'(scanned) + skipped - bytes, rescanned);
+    if (word[175:160] != flow) begin
+      fail($sformatf("counts.hex line %0d is for flow 0x%04h, body %0d has flow 0x%04h", index, word[175:160], index,
+                     flow));
+    end
+    if (bytes != word[159:128]) begin
+      fail($sformatf("engine %0d BYTES %0d after body %0d, expected %0d", engine, bytes, index, word[159:128]));
+    end
+    if (longint'(scanned) + skipped - bytes != rescanned) begin
+      fail($sformatf("engine %0d rescanned %0d bytes in body %0d (SCANNED %0d, SKIPPED %0d), expected %0d", engine,
+                     longint'(scanned) + skipped - bytes, index, scanned, skipped, rescanned));
+    end
+    if (scanned < floor) begin
+      fail($sformatf("engine %0d SCANNED %0d after body %0d, below the floor of %0d", engine, scanned, index, floor));
+    end
   endtask
 
   // ==========================================================================

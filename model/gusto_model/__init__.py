@@ -4,6 +4,7 @@
 # ============================================================================
 
 from .automaton import PatternError, Table, classmap_lines, compile_patterns, table_lines
+from .counts import Counts, engine_counts
 from .dispatch import Beat, Body, StreamResult, run_stream
 from .inflate import (
     BAD_DISTANCE,

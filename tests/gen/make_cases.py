@@ -35,6 +35,9 @@ The folders are the bench's runs:
     rate        literal and skipped-copy bodies of the exact rate run,
                 tags 1 to 5, and blocks of one pair with and without a
                 distance extra bit, tags 6 and 7
+    scan        bodies sent one at a time for the engines' counts: tail
+                rescans and revision B restarts that the rescan limit
+                keeps inside the copy, and their neighbours
 
 Every folder holds classmap.hex, table.hex, beats.hex, events.hex,
 events_b.hex, sections.hex and meta.hex as the bench reads them with
@@ -49,7 +52,11 @@ of beats that the bench sends under its own pacing: first beat in bits
 cycles in 15:0. meta.hex holds the number of beats, events, body starts,
 revision B events and sections, then one line per body start in stream
 order: flow in bits 55:40, figure tag in 39:32 and inflated bytes (the
-BODY_END count, 0 for a dropped body) in 31:0.
+BODY_END count, 0 for a dropped body) in 31:0. The scan folder also holds
+counts.hex, one line per body start: flow in bits 175:160, BYTES in
+159:128, then for revision A the floor of SCANNED in 127:96 and the
+rescanned bytes (SCANNED plus SKIPPED less BYTES) in 95:64, and for
+revision B the same in 63:32 and 31:0.
 
 Every body is inflated by the model and checked against the plan that made
 it and against Python zlib where zlib accepts the stream. The run stops on
@@ -72,6 +79,7 @@ import case_formats  # noqa: E402
 import case_interleave  # noqa: E402
 import case_mixed  # noqa: E402
 import case_rate  # noqa: E402
+import case_scan  # noqa: E402
 import case_workload  # noqa: E402
 from builder import summary, verify_files, write_case  # noqa: E402
 
@@ -88,6 +96,7 @@ BUILDERS = {
     "traffic": case_mixed.build_traffic,
     "directed": case_directed.build,
     "rate": case_rate.build,
+    "scan": case_scan.build,
 }
 
 

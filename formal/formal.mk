@@ -1,19 +1,22 @@
 # ============================================================================
 # formal.mk
-# Equivalence proofs of mutants that change no output
+# Own proofs of mutants that the bench cannot show
 # ============================================================================
 
 PYTHON        ?= python3
 FORMAL_BUILD  ?= $(abspath build/formal)
-FORMAL_PROOFS := mutant_01 mutant_04
+FORMAL_PROOFS := mutant_01 mutant_04 mutant_15 mutant_17 mutant_23 mutant_98
 
 # proofs whose unchanged module carries added observation wires
 FORMAL_REFERENCES := mutant_04
 
 .PHONY: formal
 
-# Each proof runs twice: against the mutant, where it must hold, and against
-# a fault of the same module, where it must fail.
+# Each proof runs twice: on its first source, where it must hold, and on a
+# fault of the same module, where it must fail. For a mutant that changes
+# no output the first source is the mutant, or the unchanged module with an
+# invariant. The clock gate proofs check the unchanged gate, and their fault
+# is the mutant itself, which only the gated clock shows.
 formal:
 	mkdir -p $(FORMAL_BUILD)
 	for proof in $(FORMAL_REFERENCES); do \

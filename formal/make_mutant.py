@@ -11,7 +11,12 @@ Usage:
 
 NAME is a mutant below, a fault (NAME ending in _fault) that changes the
 module's outputs and must make its proof fail, or an unchanged module with
-added observation wires (NAME ending in _reference). OUT is the file written.
+added observation wires (NAME ending in _reference). A proof of an
+invariant of the unchanged module, such as that of mutant 15, names the
+module with its assertion after the mutant, and its fault breaks the
+invariant. A check that shows a mutant the bench cannot see, such as those
+of the clock gate, names the unchanged module after the mutant, and its
+fault is the mutant itself. OUT is the file written.
 """
 
 import os
@@ -27,6 +32,23 @@ QUEUE_ENTRIES = ("\nendmodule",
                  "  assign formal_second = (queue_count >= 2'd2) ? queue_mask[1] : 16'd0;\n"
                  "  assign formal_third  = ((state == T_SORT_RUN) && (queue_count == 2'd3)) ? queue_mask[2] : 16'd0;\n"
                  "\nendmodule")
+
+# The decoder reads body_ready only in S_IDLE, where the window must be
+# empty. The assertion is checked on the unchanged inflate front.
+IDLE_WINDOW = ("\nendmodule",
+               "\n  always_comb begin\n"
+               "    assert (decoding || (fill == 7'd0));\n"
+               "  end\n"
+               "\nendmodule")
+
+# The S_LITLEN step of the decoder, where mutant 98 sets token_reason.
+LITLEN_STEP = ("          S_LITLEN: begin\n"
+               "            if (truncated_code) begin\n"
+               "              token_valid  <= 1'b1;\n"
+               "              token_kind   <= TOKEN_SLOW;\n"
+               "              token_reason <= truncated_reason;\n"
+               "              state        <= S_DRAIN;\n"
+               "            end else if (step) begin\n")
 
 # name: (source, [(text replaced, replacement), ...])
 EDITS = {
@@ -51,6 +73,34 @@ EDITS = {
                         [("      store_pending <= 1'b0;\n",
                           "      store_pending <= 1'b1;\n"),
                          QUEUE_ENTRIES]),
+    # engine mutant 15 drops 'fill != 0' from body_ready, so the unchanged
+    # front is checked for an empty window in S_IDLE
+    "mutant_15": ("rtl/gusto_inflate.sv", [IDLE_WINDOW]),
+    # body_ready without chunk_valid, so a chunk enters an idle window
+    "mutant_15_fault": ("rtl/gusto_inflate.sv",
+                        [("    .body_ready     (chunk_valid || (fill != 7'd0) || window_done),\n",
+                          "    .body_ready     (window_done),\n"),
+                         IDLE_WINDOW]),
+    # the unchanged gate wrapper, checked against the gate's rules
+    "mutant_17": ("rtl/gusto_clock_gate.sv", []),
+    # engine mutant 17: the test enable inverted at the SE pin
+    "mutant_17_fault": ("rtl/gusto_clock_gate.sv",
+                        [("    .SE   (test_enable),\n", "    .SE   (!test_enable),\n")]),
+    "mutant_23": ("rtl/gusto_clock_gate.sv", []),
+    # top mutant 23: engine 1's SE pin held at 1
+    "mutant_23_fault": ("rtl/gusto_clock_gate.sv",
+                        [("    .SE   (test_enable),\n", "    .SE   (1'b1),\n")]),
+    # engine mutant 98: token_reason set to FORMAT on every S_LITLEN step
+    "mutant_98": ("rtl/gusto_huffman_decoder.sv",
+                  [(LITLEN_STEP, LITLEN_STEP + "              token_reason <= SLOW_FORMAT;\n")]),
+    # a header cut short reported as FORMAT
+    "mutant_98_fault": ("rtl/gusto_huffman_decoder.sv",
+                        [("              token_reason <= truncated_reason;\n"
+                          "              state        <= S_DRAIN;\n"
+                          "            end else if (step && header_error) begin\n",
+                          "              token_reason <= SLOW_FORMAT;\n"
+                          "              state        <= S_DRAIN;\n"
+                          "            end else if (step && header_error) begin\n")]),
 }
 
 

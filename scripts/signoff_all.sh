@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff_all.sh
-# Both revisions and levels to GDS, sign-off and own checks
+# Every revision and level to GDS, sign-off and own checks
 # ============================================================================
 
 set -u
@@ -56,24 +56,27 @@ signoff_level() {
 # Own checks on one revision
 # ----------------------------------------------------------------------------
 # They read the databases and the parasitics and netlists of that
-# revision's sign-off runs.
+# revision's sign-off runs. Revision C has revision B's engine, whose
+# hand-off views revision B writes.
 own_checks() {
-  local revision=$1 suffix=$2
+  local revision=$1 engine_suffix=$2 top_suffix=$3
   step "spares_$revision" make spares-check CHECK_REVISION="$revision" FLOW_THREADS=4
   step "layout_$revision" make layout-check CHECK_REVISION="$revision" FLOW_THREADS=4
   step "skip_loop_$revision" make skip-loop CHECK_REVISION="$revision"
-  step "scan_sim_$revision" make scan-sim \
-    SCAN_ENGINE_NETLIST="build/signoff/gusto_engine$suffix/layout/final.v" \
-    SCAN_TOP_NETLIST="build/signoff/gusto_dpi$suffix/layout/final.v"
-  step "flat_timing_$revision" env FLAT_WORK="build/flat/revision_$revision" \
-    FLAT_ENGINE_NETLIST="build/signoff/gusto_engine$suffix/layout/final.v" \
-    FLAT_TOP_NETLIST="build/signoff/gusto_dpi$suffix/layout/final.v" \
-    FLAT_ENGINE_SPEF_SS="build/signoff/gusto_engine$suffix/parasitics/SS.spef" \
-    FLAT_ENGINE_SPEF_FF="build/signoff/gusto_engine$suffix/parasitics/FF.spef" \
-    FLAT_TOP_SPEF_SS="build/signoff/gusto_dpi$suffix/parasitics/SS.spef" \
-    FLAT_TOP_SPEF_FF="build/signoff/gusto_dpi$suffix/parasitics/FF.spef" \
+  step "scan_sim_$revision" make scan-sim CHECK_REVISION="$revision" \
+    SCAN_ENGINE_NETLIST="build/signoff/gusto_engine$engine_suffix/layout/final.v" \
+    SCAN_TOP_NETLIST="build/signoff/gusto_dpi$top_suffix/layout/final.v"
+  step "flat_timing_$revision" env FLAT_WORK="build/flat/revision_$revision" CHECK_REVISION="$revision" \
+    FLAT_ENGINE_NETLIST="build/signoff/gusto_engine$engine_suffix/layout/final.v" \
+    FLAT_TOP_NETLIST="build/signoff/gusto_dpi$top_suffix/layout/final.v" \
+    FLAT_ENGINE_SPEF_SS="build/signoff/gusto_engine$engine_suffix/parasitics/SS.spef" \
+    FLAT_ENGINE_SPEF_FF="build/signoff/gusto_engine$engine_suffix/parasitics/FF.spef" \
+    FLAT_TOP_SPEF_SS="build/signoff/gusto_dpi$top_suffix/parasitics/SS.spef" \
+    FLAT_TOP_SPEF_FF="build/signoff/gusto_dpi$top_suffix/parasitics/FF.spef" \
     make flat-timing
-  step "handoff_${revision}_engine" make "handoff-$revision-gusto_engine" FLOW_THREADS=4
+  if [ "$revision" != C ]; then
+    step "handoff_${revision}_engine" make "handoff-$revision-gusto_engine" FLOW_THREADS=4
+  fi
   step "handoff_${revision}_top" make "handoff-$revision-gusto_dpi" FLOW_THREADS=4
 }
 
@@ -99,8 +102,8 @@ step top_flow make top-final FLOW_THREADS="$THREADS"
 wait "$engine_a_pid"
 
 {
-  step signoff_top signoff_level gusto_dpi signoff/gusto_dpi.toml 6
-  own_checks A ""
+  step signoff_top signoff_level gusto_dpi signoff/gusto_dpi.toml 5
+  own_checks A "" ""
   step handoff_keepout_test make handoff-keepout-test
   step skip_loop_test make skip-loop-test
 } &
@@ -110,15 +113,29 @@ top_a_pid=$!
 # Revision B top, after the revision B engine's sign-off
 # ----------------------------------------------------------------------------
 wait "$engine_b_pid"
-step top_revb make top-revb FLOW_THREADS=4 &&
-  step signoff_top_revb signoff_level gusto_dpi-revb signoff/gusto_dpi_revb.toml 6
+step top_revb make top-revb FLOW_THREADS=4
+{
+  [ "$(cat "$LOG_DIR/top_revb.status")" = 0 ] &&
+    step signoff_top_revb signoff_level gusto_dpi-revb signoff/gusto_dpi_revb.toml 5
+} &
+top_b_pid=$!
+
+# ----------------------------------------------------------------------------
+# Revision C top, from the routed revision B top
+# ----------------------------------------------------------------------------
+[ "$(cat "$LOG_DIR/top_revb.status")" = 0 ] &&
+  step top_revc make top-revc FLOW_THREADS=4 &&
+  step signoff_top_revc signoff_level gusto_dpi-revc signoff/gusto_dpi_revc.toml 5
+wait "$top_b_pid"
 wait "$top_a_pid"
-own_checks B -revb
+own_checks B -revb -revb
+own_checks C -revb -revc
 
 # ----------------------------------------------------------------------------
 # Checks across the revisions
 # ----------------------------------------------------------------------------
 step layer_compare make layer-compare FLOW_THREADS=4
+step layer_compare_revc make layer-compare-revc FLOW_THREADS=4
 step layer_compare_test make layer-compare-test FLOW_THREADS=4
 step xsim make xsim
 
@@ -128,14 +145,17 @@ step xsim make xsim
 # A step that never ran has no status file and counts as failed.
 failed=()
 for name in engine_flow signoff_engine engine_revb signoff_engine_revb top_flow signoff_top \
-            top_revb signoff_top_revb spares_A layout_A skip_loop_A scan_sim_A flat_timing_A spares_B layout_B \
-            skip_loop_B scan_sim_B flat_timing_B handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top \
-            handoff_keepout_test skip_loop_test layer_compare layer_compare_test xsim; do
+            top_revb signoff_top_revb top_revc signoff_top_revc \
+            spares_A layout_A skip_loop_A scan_sim_A flat_timing_A \
+            spares_B layout_B skip_loop_B scan_sim_B flat_timing_B \
+            spares_C layout_C skip_loop_C scan_sim_C flat_timing_C \
+            handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top handoff_C_top \
+            handoff_keepout_test skip_loop_test layer_compare layer_compare_revc layer_compare_test xsim; do
   if [ "$(cat "$LOG_DIR/$name.status" 2>/dev/null)" != 0 ]; then
     failed+=("$name")
   fi
 done
-for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb; do
+for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb signoff_top_revc; do
   verdict=$(grep -h '^SIGNOFF' "$LOG_DIR/$name.log" 2>/dev/null | tail -1)
   echo "signoff_all: $name: ${verdict:-no verdict}"
   [[ $verdict == "SIGNOFF PASS "* ]] || failed+=("$name verdict")
@@ -145,4 +165,4 @@ if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff_all: not signed off, failed: ${failed[*]}"
   exit 1
 fi
-echo "signoff_all: both revisions of both levels and every own check passed"
+echo "signoff_all: every revision and level and every own check passed"

@@ -79,6 +79,69 @@ The sign-off figures of runs 17 and 18 are given below, with run 15 for comparis
 The routed ECO of the engine added two hold cells (u_ctrl.wdata[2] at 1.52 ps and the reset
 register at 2.89 ps) and no threshold swap; the top's made no change.
 
+The worst paths of both levels are taken from the sign-off command's timing reports of runs 17
+and 18 (functional mode, setup at SS, hold at FF). The lines below are cut from those reports.
+
+::
+
+   gusto_engine, run 17, setup at SS
+   Startpoint: u_scan.u_copy_unit.remaining[1]$_DFFE_PP_
+   Endpoint: u_scan.u_recent_buffer.slot_data[359]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0203    0.0005    0.4256 ^ u_scan.u_copy_unit.remaining[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 1.1110    1.1110   clock core_clk (rise edge)
+                       0.0171    0.0001    1.4802 ^ u_scan.u_recent_buffer.slot_data[359]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0224   slack (MET)
+
+   gusto_engine, run 17, hold at FF
+   Startpoint: u_inflate.u_symbol_resolve.a_value[13]$_SDFF_PN0_
+   Endpoint: u_inflate.u_huffman_decoder.u_table_build.lit_end[30]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0093    0.0004    0.1978 ^ u_inflate.u_symbol_resolve.a_value[13]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0108    0.0006    0.2361 ^ u_inflate.u_huffman_decoder.u_table_build.lit_end[30]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0051   slack (MET)
+
+   gusto_dpi, run 18, setup at SS
+   Startpoint: u_engine1 (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_dispatcher.in_data[89]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0161    0.0002    0.1683 ^ u_engine1/clk (gusto_engine)
+        1    1.1311    0.0132    0.7699    0.9382 v u_engine1/in_ready (gusto_engine)
+                                 1.1110    1.1110   clock core_clk (rise edge)
+                       0.0242    0.0016    1.5763 ^ u_dispatcher.in_data[89]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0406   slack (MET)
+
+   gusto_dpi, run 18, hold at FF
+   Startpoint: s_axis_tdata[109] (input port clocked by core_clk)
+   Endpoint: u_ingress_buffer.data[1][109]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0171    0.0031    0.2512 ^ u_event_merge.ev_data[51]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.2512 v input external delay
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0159    0.0023    0.2824 ^ u_ingress_buffer.data[1][109]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0037   slack (MET)
+
+Their clock arrivals, measured from the clock edge, are listed below. The top's setup path starts
+inside engine 1, so its launch is the arrival at the engine's clock pin, and the engine's own tree
+lies in the 769.9 ps arc to in_ready. An input port is launched at the clock arrival of the
+register that its constraint takes as the mean arrival.
+
++---------------------------+--------------------+--------------------+-----------+
+| Path                      | Launch clock (ps)  | Capture clock (ps) | Slack (ps)|
++===========================+====================+====================+===========+
+| gusto_engine, setup at SS | 425.6              | 369.2              | +22.4     |
++---------------------------+--------------------+--------------------+-----------+
+| gusto_engine, hold at FF  | 197.8              | 236.1              | +5.1      |
++---------------------------+--------------------+--------------------+-----------+
+| gusto_dpi, setup at SS    | 168.3 (engine pin) | 465.3              | +40.6     |
++---------------------------+--------------------+--------------------+-----------+
+| gusto_dpi, hold at FF     | 251.2 (port)       | 282.4              | +3.7      |
++---------------------------+--------------------+--------------------+-----------+
+
+The placed levels of runs 17 and 18 are pictured in ``runs/gusto_engine_placed.png`` and
+``runs/gusto_dpi_placed.png`` (``make pictures``).
+
 The own checks of run 18 all passed. The results are listed below.
 
 +--------------------------+---------------------------------------------------------------------+

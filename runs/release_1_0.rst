@@ -118,6 +118,13 @@ and 19, and the record check passed at every level. The top's mutant figure in r
 | Frozen items changed        |                    |                    | 0 of 6             | 0 of 6             |
 +-----------------------------+--------------------+--------------------+--------------------+--------------------+
 
+The worst setup path at SS and the worst hold path at FF of each level, with their clock
+arrivals at launch and capture, are quoted in the run record of both levels on the 52% outline,
+section 3, and in the run record of the respin provisions, sections 6 and 8. They are cut from the
+sign-off reports of runs 17 to 19. Run 21's setup and hold reports of the functional mode at SS and
+FF were compared with those files at all four levels and are byte for byte the same, so the
+excerpts are run 21's paths as well.
+
 The own checks gave the results below on both revisions.
 
 +----------------------------------------------+----------------------------------------------+--------------------------+

@@ -115,6 +115,31 @@ Its figures are compared with revision A's below.
 | Frozen items changed          |                       | 0 of 6                |
 +-------------------------------+-----------------------+-----------------------+
 
+The worst paths of run 19's engine are cut below from the sign-off command's timing reports
+(functional mode). The setup path is revision A's, 0.3 ps earlier at both clock pins. The hold
+path is new: the path from in_valid, which had 6.3 ps in run 17, now has the least margin.
+
+::
+
+   gusto_engine-revb, run 19, setup at SS
+   Startpoint: u_scan.u_copy_unit.remaining[1]$_DFFE_PP_
+   Endpoint: u_scan.u_recent_buffer.slot_data[359]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0203    0.0005    0.4253 ^ u_scan.u_copy_unit.remaining[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 1.1110    1.1110   clock core_clk (rise edge)
+                       0.0171    0.0001    1.4799 ^ u_scan.u_recent_buffer.slot_data[359]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0224   slack (MET)
+
+   gusto_engine-revb, run 19, hold at FF
+   Startpoint: in_valid (input port clocked by core_clk)
+   Endpoint: u_inflate.u_input_buffer.used[0]$_SDFF_PP0_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0115    0.0005    0.1951 ^ u_inflate.u_input_buffer.slot_data[2][47]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.1951 ^ input external delay
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0100    0.0004    0.2427 ^ u_inflate.u_input_buffer.used[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0046   slack (MET)
+
 7 Skip loop after change 1
 ==========================
 
@@ -182,6 +207,45 @@ The mutant figure of this run is not that of commit 25d668b. The run read the te
 working tree, which then held the register test that was committed later as 5b669dd, and that
 test caught top mutant 20. Without it, in run 20, the revision B top caught 25 of 30 and failed
 its mutant check (gusto-dpi Runs, run record of release 1.0).
+
+The worst paths of run 19's top, cut from the same reports, have the start and end points of run
+18's, with the clock pins 0.1 to 0.3 ps later. The port's reference register at the mean arrival
+is another one than in run 18.
+
+::
+
+   gusto_dpi-revb, run 19, setup at SS
+   Startpoint: u_engine1 (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_dispatcher.in_data[89]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0161    0.0002    0.1684 ^ u_engine1/clk (gusto_engine)
+                                 1.1110    1.1110   clock core_clk (rise edge)
+                       0.0242    0.0016    1.5765 ^ u_dispatcher.in_data[89]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0410   slack (MET)
+
+   gusto_dpi-revb, run 19, hold at FF
+   Startpoint: s_axis_tdata[109] (input port clocked by core_clk)
+   Endpoint: u_ingress_buffer.data[1][109]$_DFFE_PP_
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0152    0.0025    0.2514 ^ u_event_merge.ev_data[42]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.2514 v input external delay
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                       0.0159    0.0023    0.2827 ^ u_ingress_buffer.data[1][109]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0036   slack (MET)
+
+The clock arrivals of the revision B paths, measured from the clock edge, are listed below.
+
++--------------------------------+--------------------+--------------------+------------+
+| Path                           | Launch clock (ps)  | Capture clock (ps) | Slack (ps) |
++================================+====================+====================+============+
+| gusto_engine-revb, setup at SS | 425.3              | 368.9              | +22.4      |
++--------------------------------+--------------------+--------------------+------------+
+| gusto_engine-revb, hold at FF  | 195.1 (port)       | 242.7              | +4.6       |
++--------------------------------+--------------------+--------------------+------------+
+| gusto_dpi-revb, setup at SS    | 168.4 (engine pin) | 465.5              | +41.0      |
++--------------------------------+--------------------+--------------------+------------+
+| gusto_dpi-revb, hold at FF     | 251.4 (port)       | 282.7              | +3.6       |
++--------------------------------+--------------------+--------------------+------------+
 
 9 Layer comparison
 ==================

@@ -3,15 +3,15 @@ gusto-dpi Design Review
 ============================
 
 The plan was reviewed against the requirements before design work (R1 to R19), again after the
-architecture changes that followed (R20 to R25), and once more when the outline was derived again
-at 52% over both levels (R26 to R33). Each finding below is given with its failing case,
-its severity, the fix or the reason for none, the test or run that covers it, and its latest
-result.
+architecture changes that followed (R20 to R25), once more when the outline was derived again
+at 52% over both levels (R26 to R33), and for revision C after release 1.0 (R34 to R37). Each
+finding below is given with its failing case, its severity, the fix or the reason for none, the
+test or run that covers it, and its latest result.
 
 The bench results come from the bench check of the sign-off command at both levels, which runs the
-same eleven runs of the top's testbench with two engines. The physical results are taken from the
-run records of runs 17 and 18 (both levels on the 52% outline), listed in gusto-dpi Runs,
-section 1. A finding whose test or run has failed or not run stays open.
+same runs of the top's testbench with two engines (eleven up to release 1.0, twelve since). The
+physical results are taken from the run records of runs 17 and 18 (both levels on the 52%
+outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, section 1. A finding whose test or run has failed or not run stays open.
 
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | ID  | Failing case                           | Severity | Fix or reason for none                 | Covered by                       | Result                                         |
@@ -145,12 +145,13 @@ section 1. A finding whose test or run has failed or not run stays open.
 |     | overwritten.                           |          |                                        |                                  | +revision=B on the patched RTL, outside the    |
 |     |                                        |          |                                        |                                  | sign-off command.                              |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R22 | A rescan starts before the copy's      | serious  | The rescan start is limited to the     | test=copies                      | test=copies passed in runs 17 and 18,          |
-|     | first byte and reports a false match.  |          | copy's first byte. In revision B a     |                                  | including bodies whose restart would start     |
-|     |                                        |          | flagged first source word continues    |                                  | inside the copy's source pattern. The limit    |
-|     |                                        |          | the head scan from its running state   |                                  | itself is not visible in the events, so a copy |
-|     |                                        |          | instead of restarting.                 |                                  | unit without it passes the bench (listed as a  |
-|     |                                        |          |                                        |                                  | weakness).                                     |
+| R22 | A rescan starts before the copy's      | serious  | The rescan start is limited to the     | test=copies; test=copy_rate      | test=copies passed in runs 17 and 18. The      |
+|     | first byte and reports a false match.  |          | copy's first byte. In revision B a     | reads each engine's BYTES,       | limit is not visible in the events, so since   |
+|     |                                        |          | flagged first source word continues    | SCANNED and SKIPPED against the  | run 22 copy_rate compares the rescanned bytes  |
+|     |                                        |          | the head scan from its running state   | model                            | per body with the model. A copy unit without   |
+|     |                                        |          | instead of restarting.                 |                                  | the limit, or without it on restarts only,     |
+|     |                                        |          |                                        |                                  | fails there (60 bytes against 48, 52 against   |
+|     |                                        |          |                                        |                                  | 32). SCANNED alone is held to a floor only.    |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R23 | The events of two successive bodies of | serious  | A start waits while an engine drains a | test=interleave                  | test=interleave passed (sign-off bench check,  |
 |     | one flow cannot be told apart.         |          | body of the same flow, until that      |                                  | commit 0de6d51).                               |
@@ -212,4 +213,36 @@ section 1. A finding whose test or run has failed or not run stays open.
 |     | (gap, strip) and an IR figure quoted   |          | runs.                                  |                                  | Integration Notes.                             |
 |     | without its run.                       |          |                                        |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-
+| R34 | The own spare check fails on every     | minor    | Change 3's stage writes the list of    | Own spare check on revision C,   | Revision C top (working build): 19 listed, 19  |
+|     | correct revision C: change 3 moves     |          | spare cells that it used. The check    | and its fault test               | rewired, free share 2.01%, worst reach 23.71   |
+|     | spare gate inputs off their ties, and  |          | leaves them out, fails any other spare |                                  | um to a group that still holds every kind      |
+|     | the check fails any spare input off a  |          | off its ties or in use, and reports    |                                  | (SPARES PASS). Fault test: an unlisted used    |
+|     | tie and counts used gates in the 2%    |          | the free share and the reach of groups |                                  | spare, a listed non-spare and a missing list   |
+|     | share.                                 |          | that still hold every kind. The stage  |                                  | each fail.                                     |
+|     |                                        |          | leaves one gate of each kind free in   |                                  |                                                |
+|     |                                        |          | every group.                           |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R35 | The gate list cannot come from a       | serious  | The cone is derived from the RTL       | Gate list in the run record of   | 19 gates on band spares, longest connection    |
+|     | netlist comparison: synthesis of the   |          | change and attached to nets found from | change 3; equivalence and RTL    | 48.1 um. equiv and rtl passed on revision C's  |
+|     | patched top renames generated nets     |          | register and port pins (the held       | checks of revision C's sign-off  | layout (sign-off run revc_phys, working        |
+|     | across the flattened top and maps the  |          | address, the merge's holding flops     |                                  | build).                                        |
+|     | cone onto cells that are not spare     |          | found from the engine's ev_data and    |                                  |                                                |
+|     | kinds.                                 |          | ev_ready pins, the engine's busy and   |                                  |                                                |
+|     |                                        |          | cfg_rdata pins).                       |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R36 | Routing the changed nets can eat the   | serious  | The stage compares every net's wiring  | Net-by-net wiring comparison,    | 51 changed nets routed with 0 violations;      |
+|     | top's hold margin: change 2's stage    |          | shape by shape with revision B's and   | hold at FF and register skew     | 6,555 other nets kept, 3 moved (the clock      |
+|     | rerouted neighbouring wires on M1 to   |          | lists the nets that moved. Holding the |                                  | roots of both clocks and fabric_clk). Hold at  |
+|     | M5 for one 0.66 um net, and change 3   |          | other nets as special wires crashed    |                                  | FF +3.601 ps against +3.598 ps, port skew      |
+|     | routes about fifty nets through the    |          | the router, so the moved nets are      |                                  | 29.69 against 29.71 ps.                        |
+|     | band.                                  |          | recorded instead.                      |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R37 | The proposed clock-gate proof for top  | minor    | Neither a one-engine proof of the      | Own proofs mutant_17 and         | Both proofs hold on the unchanged gate, and    |
+|     | mutant 23 states a false property: the |          | outputs nor of the four registers is   | mutant_23 of make formal; the    | their faults (the two mutants) fail at step 1. |
+|     | engine's write, address, wdata and     |          | sound, since the matcher's pipeline,   | shift-mode pass at the end of    | The mutant check still counts 17 and 23 as     |
+|     | cfg_rdata registers load on every      |          | its lookup register and the SRAM read  | both_resets                      | survivors, because a bench probe of the gated  |
+|     | gated edge.                            |          | data also change on idle edges. The    |                                  | clock, which caught both, reaches inside the   |
+|     |                                        |          | gate wrapper is proved instead: no     |                                  | design and fails the design check.             |
+|     |                                        |          | edge without an enable in functional   |                                  |                                                |
+|     |                                        |          | mode, every edge in test mode.         |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

@@ -550,10 +550,22 @@ are listed below.
 +--------------+-----------------------------------------------------------------------+
 | registers    | Register map, error responses, refused writes, enable and disable     |
 +--------------+-----------------------------------------------------------------------+
+| copy_rate    | Copy timing by distance code, and each engine's BYTES, SCANNED and    |
+|              | SKIPPED after bodies sent one at a time, against the model            |
++--------------+-----------------------------------------------------------------------+
+| busy_status  | Each engine's STATUS and the top's STATUS while its BODY_END waits in |
+|              | the merge and after it has left, by the rule of the revision          |
++--------------+-----------------------------------------------------------------------+
+
+The event checker predicts which engine runs each body from the dispatch rules of the Interface
+Specification, section 3.2, and checks the engine field of every event. The formats run ends with
+directed bodies on each engine alone, and the both_resets run ends with a pass in shift mode
+followed by traffic. The bench takes ``+revision=A``, ``B`` or ``C``. Revision C behaves as
+revision B everywhere except in busy_status.
 
 The workload run prints three figures. Each is 1000 times the inflated bytes of one engine's body
 over the cycles from its first beat accepted to its BODY_END event. The targets and the figures of
-the sign-off bench (ten runs, all passing) are listed below.
+the sign-off bench (twelve runs, all passing) are listed below.
 
 +-----------------------------+---------------------------------------------+------------+------------+
 | Figure                      | Body                                        | Target     | Measured   |

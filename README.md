@@ -7,7 +7,9 @@ inflated bytes. Copies whose source bytes show that no pattern can complete insi
 skipped. Matches, requests for software help and the end of each body leave as 64-bit events on a
 port with credits, and software loads the automaton and reads status over AHB-Lite. The slice is
 built in ASAP7 with OpenROAD-flow-scripts at 900 MHz, as two levels: the engine `gusto_engine`,
-hardened once and placed twice, and the top `gusto_dpi`. Revision B is its metal-only respin.
+hardened once and placed twice, and the top `gusto_dpi`. Revisions B and C are its metal-only
+respins. Revision B changes the matching of flagged copies and the credit threshold, and revision
+C also corrects the busy bit of each engine's STATUS register (erratum 1 of revisions A and B).
 
 ![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
@@ -59,31 +61,42 @@ Closed in release 1.0: both revisions of both levels are signed off, nothing sta
 `signoff/pending`, and both changes of revision B are routed as rewired spare and tie cells (four
 pins in each engine, one in the top).
 
+Closed after release 1.0, in the work toward release 1.1:
+
+* Erratum 1 is corrected in revision C by change 3, 19 spare gates of the top's band rewired by a
+  scripted stage on the routed revision B top. The erratum test (`test=busy_status`) tells the
+  three revisions apart, and fails on a revision C without the change and on a revision A with it.
+* The event checker predicts each body's engine from the dispatch rules and checks the engine
+  field of every event.
+* The rescan limit to the copy's first byte is checked through each engine's byte counts against
+  the model, in `test=copy_rate`.
+* The copy_rate bound for 15-bit distance codes is derived from the decoder's cycles per pair. The
+  derived bound equals the old figure, and the test still passes.
+* Every bench task that switches between a bus transfer and ingress beats waits for an edge of
+  the clock that it switches to. Two reset-timed tasks are left as they were, because their
+  timing is set to the reset and an extra edge would move it (`watch_core_release`, whose first
+  read would then lie 0.15 ns inside the shortest reset, and `probe_first_beat`, whose drive
+  never lands on a core edge).
+* Engine mutants 19, 102 and 103 and revision B's top mutant 106 are caught by tests, engine
+  mutants 15 and 98 are proved to change no output, and the clock gate's rules that engine mutant
+  17 and top mutant 23 break are proved (`make formal`).
+
 Open, and known weaknesses of the verification:
 
-* The top's mutant check catches 27 of 30 in revision A and 26 of 30 in revision B in release
-  1.0, where the bar is 26. Mutants 1 and 4 are shown to change no output by the own proofs of
-  `make formal`. Mutant 23 (engine 1's clock gate never closes) has neither a test nor a proof,
-  because its proof needs two copies of a whole engine. Control mutants 101 (an engine register
-  decode that the AHB slave's filter already covers), 104 and 106 (revision B) have no test.
-* After release 1.0, commit df98618 added copies that read recent bytes after a scan in the same
-  lane of another slot. They show mutant 5 (a depth write of the recent-byte buffer that also
-  lands in a second slot) in revision B mode, where it had survived, and the revision B top's
-  mutant check then caught 27 of 30 (`--only mutants`, not a full sign-off run).
-* No check confirms which engine ran a body, because the model leaves the engine out. Engine 1
-  gets bodies only while engine 0 is busy, so its coverage depends on the timing of the cases.
-* The limit of a rescan to the copy's first byte cannot be seen in the events, so a copy unit
-  without it passes the testbench.
-* The engine's own STATUS busy bit drops while its BODY_END waits in the event merge's holding
-  register. The top's STATUS and the dispatcher stay exact.
+* Engine mutants 9 and 99, top mutant 101 and revision B's top mutant 104 survive, with the
+  reasons given in `runs/mutant_survivors.rst`. Mutants 17 and 23 are shown only by own proofs of
+  the clock gate, because a bench probe of the gated clock fails the design check, so the mutant
+  check still counts them as survivors.
+* The engine counts of `test=copy_rate` compare BYTES and the rescanned bytes exactly, but hold
+  SCANNED itself to a floor, because the head of a skipped copy may run on by a few bytes that no
+  document bounds.
 * Revision B rescans flagged copies more than it must, and has short stalls that revision A does
   not have.
-* The copy_rate bound for 15-bit distance codes equals the measured figure exactly.
-* Change stages reroute neighbouring wires, so M1 to M5 differ between the revisions beyond the
-  rewired nets.
-* Several bench tasks go from a bus transfer straight to ingress beats. When a fabric edge falls
-  exactly on a core edge, a beat can be taken twice. No run met it, and the newest register test
-  waits for an edge of its own clock before each switch.
+* Change stages reroute neighbouring wires. Change 3's stage compares every net with revision B's
+  and moved the wiring of three nets beside its own 51, the roots of both clock trees. Holding the
+  other nets during the route crashed the router.
+* After change 3, engine 1's busy gate sits 48 um from its inputs, because the band's groups hold
+  two gates of each kind and the stage leaves one of each free in every group.
 
 ## Tools
 
@@ -104,12 +117,13 @@ four-state reset simulation in Icarus and its fault test, runs
 lock, design, bench and coverage checks, takes the engine through placement with its placement,
 floorplan and scan checks and their fault test, checks that no combinational path runs between
 the engines' pins at the top, runs `signoff run --early` on both levels, and ends with a count of
-passed and failed steps.
+passed and failed steps. It also runs the erratum test of every revision in its own mode, and the
+test's two fault directions (`make busy-status-faults`).
 
-`make signoff` builds both revisions of both levels from a clean checkout and signs them off. From
-an empty `build/` it takes about three hours at 8 threads, an hour of it in the engine's flow. It
-fails unless every level gives SIGNOFF PASS and every own check passes. Its steps and logs are in
-`build/signoff_all/`.
+`make signoff` builds revisions A, B and C of both levels from a clean checkout and signs them off
+at five levels (`gusto_engine`, `gusto_engine-revb`, `gusto_dpi`, `gusto_dpi-revb`,
+`gusto_dpi-revc`). It fails unless every level gives SIGNOFF PASS and every own check passes. Its
+steps and logs are in `build/signoff_all/`.
 
 Other targets:
 
@@ -126,18 +140,20 @@ Other targets:
 | `make pictures`, `pictures-routed` | pictures of both placed levels, and of both routed levels |
 | `make flow-ci` | the flow part of `make ci` |
 | `make revb` | revision B from the routed revision A databases: `eco/` patches on a copy of the RTL, the change stages, revision B's views |
-| `make layer-compare`, `layer-compare-test` | per-layer comparison of the two revisions' top GDS, passing only with differences on M1 and above, and its fault test |
-| `make handoff` | the hand-off views of both revisions and levels (below) |
-| `make formal` | own formal proofs of two mutants that change no output |
-| `make spares-check`, `layout-check`, `skip-loop`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; the skip loop's slack; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `skip-loop-test`, `scan-sim-fault-test`, `flat-timing-test`). `CHECK_REVISION=B` runs the first three on revision B |
+| `make revc` | revision C's top from the routed revision B top: all three patches on a copy of the RTL, change 3's stage, the final report and GDS |
+| `make layer-compare`, `layer-compare-revc`, `layer-compare-test` | per-layer comparison of the top GDS of revisions A and B, and of revision C against A and against B, each passing only with differences on M1 and above, and its fault test |
+| `make busy-status-test`, `busy-status-faults` | the erratum test on revisions A, B and C in their own modes, and on a revision C without change 3 and a revision A with it, which must both fail |
+| `make handoff` | the hand-off views of every revision and level (below) |
+| `make formal` | own formal proofs of mutants that change no output, each with a fault twin that must fail |
+| `make spares-check`, `layout-check`, `skip-loop`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; the skip loop's slack; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `skip-loop-test`, `scan-sim-fault-test`, `flat-timing-test`). `CHECK_REVISION=B` or `C` runs them on revision B or C; on revision C the spare check leaves out the spares that change 3 used |
 
 `THREADS` (default 8) sets the flow's thread count. `build/` may be a link to a cache folder.
 
 ## Hand-off views
 
-`make handoff` writes the views below for each revision (A, B) and level (`gusto_engine`,
+`make handoff` writes the views below for each revision (A, B, C) and level (`gusto_engine`,
 `gusto_dpi`) into `build/handoff/<revision>/<level>/`, and fails naming any view that is
-missing. The views are not committed. The chip takes those of `gusto_dpi`, whose abstract leaves
+missing. Revision C has only a top, built with revision B's engine. The views are not committed. The chip takes those of `gusto_dpi`, whose abstract leaves
 M1 to M4 open over the keep-out (Integration Notes, sections 6.2 and 10).
 
 | File | View |
@@ -156,11 +172,11 @@ M1 to M4 open over the keep-out (Integration Notes, sections 6.2 and 10).
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for the SRAMs, the clock gate and the synchronizers |
 | `tb/` | the self-checking top-level testbench and the simulation models of the SRAMs and the clock gate |
 | `model/` | the Python reference model: inflate, pattern compiler, scan and events |
-| `tests/` | the case generator (`tests/gen/`), the generated cases (`tests/cases/`) and the fault tests of the own checks |
-| `eco/` | the patches of change 1 and change 2 |
-| `formal/` | own proofs that two mutants change no output |
+| `tests/` | the case generator (`tests/gen/`), the generated cases (`tests/cases/`), the erratum test's fault directions (`tests/bench/`) and the fault tests of the own checks |
+| `eco/` | the patches of changes 1 and 2 (revision B) and change 3 (revision C) |
+| `formal/` | own proofs that mutants change no output |
 | `flow/` | ORFS configuration, constraints by mode, the hook scripts of both levels and the change stages |
-| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of every revision, the locked limits and the pending list |
 | `designs/` | the design description of each level and revision for the sign-off command |
 | `doc/` | the specification, the interface specification, the integration notes and the design review |
 | `runs/` | the table of runs, run records and layout pictures |

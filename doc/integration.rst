@@ -76,8 +76,8 @@ figures of the routed block are listed below for the SS, TT and FF corners.
 +------------+----------------------------------------+---------+---------+---------+
 
 The figures are those of the sign-off command's port skew check on the extracted layout of
-revision A in run 21 (gusto-dpi Runs). Revision B keeps the clock tree, and its figures in run 21
-differ from these by at most 0.2 ps. The limits are 55.6 ps of skew for core_clk and 100 ps for
+revision A in run 21 (gusto-dpi Runs). Revisions B and C keep the clock tree, and their figures
+in run 23 (release 1.1) differ from these by at most 0.2 ps. The limits are 55.6 ps of skew for core_clk and 100 ps for
 fabric_clk.
 
 3 Resets

@@ -692,14 +692,15 @@ spares and their distances are given in gusto-dpi Runs, run record of change 3.
 ==========
 
 Sign-off is configured for the engine and for the top, each including its locked limits, with
-revision B as a variant. The project's own scripts cover flat timing across both levels,
+revision B of both levels and revision C of the top as variants. The project's own scripts cover flat timing across both levels,
 utilization, clock skew and insertion delay, the SLVT share, spare coverage, the keep-out, pin
 sides, macro orientation, scan shift through every chain and the four-state reset simulation.
 
-The figures below come from run 21, one ``make signoff`` on a clone of release 1.0 that built both
-revisions of both levels of the RTL of commit ec07ed9 on the outline of section 5, and judged
-them with the sign-off command and the own scripts (gusto-dpi Runs, run record of release 1.0).
-Where revision B differs from revision A, its figure is given as well. The main targets and
+The figures below come from run 23, one ``make signoff`` on a clone of release 1.1 that built
+revisions A, B and C of the RTL of commit ec07ed9 with the patches of section 8 on the outline of
+section 5, and judged them with the sign-off command and the own scripts (gusto-dpi Runs, run
+record of release 1.1). Revisions A and B gave the figures of release 1.0 (run 21) again. Where
+revision B or C differs from revision A, its figure is given as well. The main targets and
 their figures are listed below.
 
 +----------------------------+--------------------------------+--------------------------------------+
@@ -714,18 +715,20 @@ their figures are listed below.
 | Top die                    | At most 57,200 um2, 1.5 to 1   | 292.896 x 195.21 um, 57,176 um2      |
 +----------------------------+--------------------------------+--------------------------------------+
 | Setup at SS, both clocks   | 5% OCV, no violation           | Engine +22.4 ps, top +40.6 ps        |
-|                            |                                | (revision B +41.0 ps), flat +22.4 ps |
+|                            |                                | (revision B +41.0 ps, revision C     |
+|                            |                                | +40.8 ps), flat +22.4 ps             |
 +----------------------------+--------------------------------+--------------------------------------+
 | Skip loop slack at SS      | At least 150 ps (revision A),  | 344.4 ps in revision A, 344.5 ps in  |
 |                            | at least 0 (revision B)        | revision B after change 1            |
 +----------------------------+--------------------------------+--------------------------------------+
 | Hold at SS and FF          | No violation                   | Engine +5.1 ps (revision B +4.6 ps), |
-|                            |                                | top +3.7 ps (revision B +3.6 ps),    |
-|                            |                                | flat +5.1 ps at FF                   |
+|                            |                                | top +3.7 ps (revisions B and C       |
+|                            |                                | +3.6 ps), flat +5.1 ps at FF         |
 +----------------------------+--------------------------------+--------------------------------------+
 | SLVT share                 | At most 28% of cells           | Engine 12.0%, top 9.5%               |
 +----------------------------+--------------------------------+--------------------------------------+
-| Spare cell area            | At least 2% of each level      | Engine 2.29%, top 2.24%              |
+| Spare cell area            | At least 2% of each level      | Engine 2.29%, top 2.24% (revision C  |
+|                            |                                | 2.01% still free after change 3)     |
 +----------------------------+--------------------------------+--------------------------------------+
 | Spare coverage             | Every point within 25 um       | Worst 23.52 um (engine), 23.71 um    |
 |                            |                                | (top)                                |
@@ -735,11 +738,12 @@ their figures are listed below.
 | Throughput                 | Section 7.2                    | 969.1, 967.7 and 8,098.1 bytes per   |
 |                            |                                | kcycle                               |
 +----------------------------+--------------------------------+--------------------------------------+
-| Revision B, frozen items   | No change below M1, in the     | 0 changes of 6 items at each level   |
-|                            | placement or the clock tree    |                                      |
+| Revisions B and C, frozen  | No change below M1, in the     | 0 changes of 6 items at each level   |
+| items                      | placement or the clock tree    | and revision                         |
 +----------------------------+--------------------------------+--------------------------------------+
 | Layer comparison of the    | Differences on M1 and above    | 11 of 44 layers differ, M1 to M6 and |
-| two top GDS                | only                           | V1 to V5                             |
+| top GDS (B and C against A,| only                           | V1 to V5, in each of the three       |
+| C against B)               |                                | comparisons                          |
 +----------------------------+--------------------------------+--------------------------------------+
 
 After synthesis the engine has 6,282 flops and 5,292.3 um2 of cells, change 1's dormant logic included. Both levels are synthesized

@@ -122,6 +122,14 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | patches     |              | PASS with       |         |         |          |          |          |           |                   |
 |     | (work tree) |              | --record        |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 23  | ec07ed9 +   | both levels, | full sign-off   | +22.4 / | 0       | +3.6 ps  | 0        | 0        | 47,638    | 6,396 and 915.7   |
+|     | patches     | revisions A, | PASS at all     | +40.6 / |         |          |          |          | and 6,369 |                   |
+|     | (ef01815,   | B and C      | five with       | +41.0 / |         |          |          |          |           |                   |
+|     | make        |              | --release, own  | +40.8   |         |          |          |          |           |                   |
+|     | signoff,    |              | checks pass     |         |         |          |          |          |           |                   |
+|     | release     |              |                 |         |         |          |          |          |           |                   |
+|     | 1.1)        |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -150,6 +158,8 @@ The records below give the cause and the decision of each run.
   Run 21 is release 1.0.
 * Run 22: Run record: change 3. Revision C's top from the routed revision B top of the working
   build, recorded with ``--record``; its cell count is the synthesis of the patched top.
+* Run 23: Run record: release 1.1. One ``make signoff`` of revisions A, B and C from an empty
+  build folder. Setup slacks are given for the engine and the tops of revisions A, B and C.
 
 2 Function runs
 ===============

@@ -162,6 +162,6 @@ bench checks passed at both levels on the same bench (16 of 16 and 15 of 15 benc
   section 3. None of them has an own proof.
 * Mutants 17 and 23 are shown only by the own proofs of the gate. The sign-off command still counts
   them as survivors.
-* The gate-level runs (gatesim) were not made with the new checks. In shift mode the netlists
-  shift their chains, with both resets held.
-* The engine's revision B draw was not run again.
+* The gate-level runs (gatesim) with the new checks, and the engine's revision B draw, were made
+  in run 23 (release 1.1): gatesim passed at every level, and the engine's revision B draw caught
+  27 of 30 and 17 of 20.

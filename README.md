@@ -13,47 +13,52 @@ C also corrects the busy bit of each engine's STATUS register (erratum 1 of revi
 
 ![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
-The picture shows the routed engine (144.3 x 170.1 um) of release 1.0; the routed top, two
-engines under a band of top logic, is in `runs/gusto_dpi_routed.png`.
+The picture shows the routed engine (144.3 x 170.1 um), which release 1.1 builds as release 1.0
+did; the routed top, two engines under a band of top logic, is in `runs/gusto_dpi_routed.png`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0f6d11a. One `make signoff` on a clone of that commit (run 21) built both
-revisions of both levels to GDS, the change stages of revision B included, and the sign-off
-command gave **SIGNOFF PASS** with `--release` at all four: `gusto_engine`, `gusto_dpi`,
-`gusto_engine-revb` and `gusto_dpi-revb`. Every own check passed on both revisions, the layer
-comparison of the two top GDS was clean, and every hand-off view was written. The clone's routed
-engine came from the same flow, started in that clone at commit 25d668b, and no input of either
-level's flow differs between the two commits. The run is recorded in `runs/release_1_0.rst`.
+Release 1.1 is commit ef01815. One `make signoff` on a fresh clone of that commit with an empty
+`build/` (run 23, 2 h 55 min at 8 threads) built revisions A, B and C to GDS, the change stages
+included, and the sign-off command gave **SIGNOFF PASS** with `--release` at all five levels:
+`gusto_engine`, `gusto_engine-revb`, `gusto_dpi`, `gusto_dpi-revb` and `gusto_dpi-revc`. Every
+own check passed on every revision, the layer comparisons of revision C's top against revisions A
+and B were clean, and every hand-off view was written. Revisions A and B gave the figures of
+release 1.0 again. The run is recorded in `runs/release_1_1.rst`, and change 3 in
+`runs/change3.rst`.
+
+Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels (run 21,
+`runs/release_1_0.rst`).
 
 ## Targets and results
 
-The table gives each target of the specification against run 21, made at commit 0f6d11a (the
-RTL is that of commit ec07ed9, with the patches of `eco/` for revision B). Where the revisions
-differ, both figures are given.
+The table gives each target of the specification against run 23, made at commit ef01815 (the
+RTL is that of commit ec07ed9, with the patches of `eco/` for revisions B and C). Where the
+revisions differ, each figure is given.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps, top +40.6 ps (revision B +41.0 ps); flat across both levels +22.4 ps | 21, 0f6d11a |
-| Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at the top's sign-off | 21, 0f6d11a |
-| Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps (revision B +4.6 ps), top +3.7 ps (revision B +3.6 ps); flat +5.1 ps at FF | 21, 0f6d11a |
-| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps (revision B 38.3 ps), top 29.8 ps (revision B 29.7 ps) at SS | 21, 0f6d11a |
-| Skip loop slack at SS | at least 150 ps in revision A, 0 in revision B | 344.4 ps, and 344.5 ps after change 1 | 21, 0f6d11a |
-| Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) | 21, 0f6d11a |
-| Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis | 21, 0f6d11a |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps, top +40.6 ps (revision B +41.0 ps, revision C +40.8 ps); flat across both levels +22.4 ps | 23, ef01815 |
+| Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at the top's sign-off | 23, ef01815 |
+| Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps (revision B +4.6 ps), top +3.7 ps (revisions B and C +3.6 ps); flat +5.1 ps at FF | 23, ef01815 |
+| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps (revision B 38.3 ps), top 29.8 ps (revisions B and C 29.7 ps) at SS | 23, ef01815 |
+| Skip loop slack at SS | at least 150 ps in revision A, 0 in revisions B and C | 344.4 ps, and 344.5 ps after change 1 | 23, ef01815 |
+| Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) | 23, ef01815 |
+| Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis (revision C 4,936) | 23, ef01815 |
 | Engine count, SRAM macros | 2 to 3, 8 to 12 | 2 engines, 8 macros | first synthesis |
-| Engine netlist size (sign-off) | at most 42,000 logic cells | 40,161 | 21, 0f6d11a |
-| SLVT share | at most 28% of cells | engine 12.0%, top 9.5% | own layout check, 21, 0f6d11a |
-| Literal throughput | at least 950 bytes per kcycle | 969.1 | bench, 21, 0f6d11a |
-| Short-copy throughput | at least 950 bytes per kcycle | 967.7 | bench, 21, 0f6d11a |
-| Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 | bench, 21, 0f6d11a |
-| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites | 21, 0f6d11a |
-| Spare cells | at least 2% of cell area, 25 um coverage | engine 2.29%, worst point 23.5 um; top 2.24%, 23.7 um | own spare check, 21, 0f6d11a |
-| Bench, coverage | all runs pass, 90% lines and branches | pass; engine 98.5% and 97.5%, top 98.7% and 97.8% | 21, 0f6d11a |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 16 of 20 (both revisions); top 27 of 30 and 19 of 20, revision B 26 of 30 and 17 of 20 | 21, 0f6d11a |
-| Revision B frozen items | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level | 21, 0f6d11a |
-| Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5 | 21, 0f6d11a |
-| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at both levels of both revisions | 21, 0f6d11a |
+| Engine netlist size (sign-off) | at most 42,000 logic cells | 40,161 | 23, ef01815 |
+| SLVT share | at most 28% of cells | engine 12.0%, top 9.5% | own layout check, 23, ef01815 |
+| Literal throughput | at least 950 bytes per kcycle | 969.1 | bench, 23, ef01815 |
+| Short-copy throughput | at least 950 bytes per kcycle | 967.7 | bench, 23, ef01815 |
+| Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 | bench, 23, ef01815 |
+| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites | 23, ef01815 |
+| Spare cells | at least 2% of cell area, 25 um coverage | engine 2.29%, worst point 23.5 um; top 2.24%, 23.7 um; revision C top 2.01% still free after change 3, 23.7 um | own spare check, 23, ef01815 |
+| Bench, coverage | all runs pass, 90% lines and branches | pass, twelve runs; engine 98.5% and 97.5%, top 98.7% and 97.8% (revisions B and C 98.5% and 98.3%) | 23, ef01815 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20 | 23, ef01815 |
+| Erratum 1 by revision | revision C busy until after the grant, A and B as the erratum | busy_status passes at every level in the revision's own mode, and fails on a revision C without change 3 and a revision A with it | 23, ef01815; CI |
+| Frozen items of revisions B and C | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level and revision | 23, ef01815 |
+| Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5, for B against A, C against A and C against B | 23, ef01815 |
+| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at all five levels | 23, ef01815 |
 
 ## What is closed and what is open
 
@@ -120,10 +125,11 @@ the engines' pins at the top, runs `signoff run --early` on both levels, and end
 passed and failed steps. It also runs the erratum test of every revision in its own mode, and the
 test's two fault directions (`make busy-status-faults`).
 
-`make signoff` builds revisions A, B and C of both levels from a clean checkout and signs them off
-at five levels (`gusto_engine`, `gusto_engine-revb`, `gusto_dpi`, `gusto_dpi-revb`,
+`make signoff` builds revisions A, B and C from a clean checkout and signs them off at five
+levels (`gusto_engine`, `gusto_engine-revb`, `gusto_dpi`, `gusto_dpi-revb`,
 `gusto_dpi-revc`). It fails unless every level gives SIGNOFF PASS and every own check passes. Its
-steps and logs are in `build/signoff_all/`.
+steps and logs are in `build/signoff_all/`. From an empty `build/` it took 2 h 55 min at 8
+threads in run 23, an hour of it in the engine's flow.
 
 Other targets:
 

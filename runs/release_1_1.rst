@@ -89,6 +89,6 @@ and so did the four-state reset simulation.
 * ``make ci`` is not part of ``make signoff``. It was run through ``.ci/run`` on a clean clone of
   ef01815 with an empty home folder (12 steps passed, none failed, 14 min with the sign-off run
   beside it).
-* ``make formal`` is not part of ``make signoff``. Its six proofs were run on the working tree
-  (gusto-dpi Runs, run record of the mutant survivors).
+* ``make formal`` is not part of ``make signoff``. It was run after run 23 on the same proofs:
+  all six held, and each fault twin failed.
 * The survivors and weaknesses listed in the README stay open.

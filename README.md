@@ -95,6 +95,9 @@ Open, and known weaknesses of the verification:
 * The engine counts of `test=copy_rate` compare BYTES and the rescanned bytes exactly, but hold
   SCANNED itself to a floor, because the head of a skipped copy may run on by a few bytes that no
   document bounds.
+* The copy_rate bound derived from the decoder's cycles assumes that the two timed 3-byte copies
+  (distances 1 and 5) take equal time, because both are scanned in full. The specification does
+  not state that its stall rule leaves scanned copies out.
 * Revision B rescans flagged copies more than it must, and has short stalls that revision A does
   not have.
 * Change stages reroute neighbouring wires. Change 3's stage compares every net with revision B's

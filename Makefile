@@ -48,6 +48,7 @@ include tests/scan/scan.mk
 include flow/flow.mk
 include flow/revb.mk
 include flow/revc.mk
+include flow/revd.mk
 include tests/bench/bench.mk
 include flow/handoff.mk
 include formal/formal.mk

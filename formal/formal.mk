@@ -6,6 +6,7 @@
 PYTHON        ?= python3
 FORMAL_BUILD  ?= $(abspath build/formal)
 FORMAL_PROOFS := mutant_01 mutant_04 mutant_15 mutant_17 mutant_23 mutant_98
+FORMAL_REVD   := enable_banks enable_class_map enable_staging mutant_104 mutant_109
 
 # proofs whose unchanged module carries added observation wires
 FORMAL_REFERENCES := mutant_04
@@ -16,7 +17,9 @@ FORMAL_REFERENCES := mutant_04
 # fault of the same module, where it must fail. For a mutant that changes
 # no output the first source is the mutant, or the unchanged module with an
 # invariant. The clock gate proofs check the unchanged gate, and their fault
-# is the mutant itself, which only the gated clock shows.
+# is the mutant itself, which only the gated clock shows. Revision D's
+# gate enables are checked against the loads they clock, each with a fault
+# that drops some of them.
 formal:
 	mkdir -p $(FORMAL_BUILD)
 	for proof in $(FORMAL_REFERENCES); do \
@@ -25,5 +28,10 @@ formal:
 	for proof in $(FORMAL_PROOFS); do \
 	  $(PYTHON) formal/make_mutant.py $$proof $(FORMAL_BUILD)/$$proof.sv || exit 1; \
 	  $(PYTHON) formal/make_mutant.py $${proof}_fault $(FORMAL_BUILD)/$${proof}_fault.sv || exit 1; \
+	  (cd formal && FORMAL_BUILD=$(FORMAL_BUILD) sby -f --prefix $(FORMAL_BUILD)/$$proof $$proof.sby) || exit 1; \
+	done
+	for proof in $(FORMAL_REVD); do \
+	  $(PYTHON) formal/make_revd.py $$proof $(FORMAL_BUILD)/$$proof.sv || exit 1; \
+	  $(PYTHON) formal/make_revd.py $${proof}_fault $(FORMAL_BUILD)/$${proof}_fault.sv || exit 1; \
 	  (cd formal && FORMAL_BUILD=$(FORMAL_BUILD) sby -f --prefix $(FORMAL_BUILD)/$$proof $$proof.sby) || exit 1; \
 	done

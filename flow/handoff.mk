@@ -70,3 +70,19 @@ handoff-keepout-test:
 	ENGINE_UNCUT_LEF=$(ENGINE_REVA)/gusto_engine.lef \
 	TOP_LEF=$(HANDOFF_DIR)/A/gusto_dpi/gusto_dpi.lef TOP_ODB=$(TOP_REVA)/6_final.odb \
 	  $(GUSTO_ROOT)/tests/flow/lef_keepout_faults.sh
+
+# Drop-in abstracts
+.PHONY: abstract-compare abstract-compare-test
+
+# Revision D replaces revision C's top and revision B's engine. Both pairs
+# are compared, so that one run lists every difference.
+abstract-compare:
+	status=0; \
+	$(PYTHON) $(GUSTO_ROOT)/scripts/compare_abstracts.py $(HANDOFF_DIR)/C/gusto_dpi/gusto_dpi.lef \
+	  $(HANDOFF_DIR)/D/gusto_dpi/gusto_dpi.lef || status=1; \
+	$(PYTHON) $(GUSTO_ROOT)/scripts/compare_abstracts.py $(HANDOFF_DIR)/B/gusto_engine/gusto_engine.lef \
+	  $(HANDOFF_DIR)/D/gusto_engine/gusto_engine.lef || status=1; \
+	exit $$status
+
+abstract-compare-test:
+	PYTHON=$(PYTHON) bash $(GUSTO_ROOT)/tests/flow/compare_abstracts_faults.sh

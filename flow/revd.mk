@@ -59,8 +59,9 @@ engine-revd-abstract-gp: engine-revd-gp
 	    RUN_LOG_NAME_STEM=write_abstract_$${corner%:*} CORNER=$${corner#*:} ABSTRACT_CORNER=$${corner%:*} run || exit 1; \
 	done
 
+# Revision D has no metal-only hooks, so its check leaves out revision A's
 engine-revd-check: engine-revd-gp
-	$(ORFS_ENGINE_REVD) RUN_SCRIPT=$(GUSTO_ROOT)/flow/common/check_placed.tcl \
+	$(ORFS_ENGINE_REVD) RUN_SCRIPT=$(GUSTO_ROOT)/flow/revd/check_placed.tcl \
 	  RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=3_3_place_gp run
 
 # ----------------------------------------------------------------------------
@@ -103,3 +104,14 @@ top-revd-check: top-revd-gp
 	  RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=3_3_place_gp run
 
 top-revd: top-revd-synth top-revd-final
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# As revision A's floorplan-check, on the legalized engine: global
+# placement alone still leaves a few cells in the keep-out.
+.PHONY: engine-revd-floorplan-check
+
+engine-revd-floorplan-check: engine-revd-place
+	$(ORFS_ENGINE_REVD) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ENGINE_REVD)/3_place.odb run

@@ -115,3 +115,44 @@ top-revd: top-revd-synth top-revd-final
 engine-revd-floorplan-check: engine-revd-place
 	$(ORFS_ENGINE_REVD) RUN_SCRIPT=$(GUSTO_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ENGINE_REVD)/3_place.odb run
+
+# ----------------------------------------------------------------------------
+# Own checks of the routed revision D
+# ----------------------------------------------------------------------------
+# Both levels read the parasitics of their sign-off runs, so these run after
+# them. The top's part is tried only once its database exists, and a
+# missing one fails.
+.PHONY: layout-check-revd spares-check-revd skip-loop-revd
+
+layout-check-revd:
+	status=0; \
+	for corner in SS FF; do \
+	  lib_corner=$$(tr A-Z a-z <<<$$corner); \
+	  CHECK_ODB=$(ENGINE_REVD)/6_final.odb CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/gusto_engine-revd/parasitics/$$corner.spef \
+	    $(LAYOUT_CHECK) || status=1; \
+	  if [ "$(REVD_LEVELS)" != engine ]; then \
+	    CHECK_ODB=$(TOP_REVD)/6_final.odb CHECK_ENGINE_ODB=$(ENGINE_REVD)/6_final.odb CHECK_CORNER=$$corner \
+	      CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi/func.sdc \
+	      CHECK_SPEF=$(SIGNOFF_OUT)/gusto_dpi-revd/parasitics/$$corner.spef \
+	      ENGINE_LIB=$(ENGINE_REVD)/gusto_engine_$$lib_corner.lib \
+	      $(LAYOUT_CHECK) || status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+spares-check-revd:
+	CHECK_ODB=$(ENGINE_REVD)/6_final.odb \
+	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(GUSTO_ROOT)/flow/revd/check_spares.tcl
+	if [ "$(REVD_LEVELS)" != engine ]; then \
+	  CHECK_ODB=$(TOP_REVD)/6_final.odb CHECK_ENGINE_ODB=$(ENGINE_REVD)/6_final.odb \
+	    $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(GUSTO_ROOT)/flow/revd/check_spares.tcl; \
+	fi
+
+# Changes 1 to 3 are in revision D's RTL, so the skip loop keeps at least 0
+skip-loop-revd:
+	SKIP_NETLIST=$(SIGNOFF_OUT)/gusto_engine-revd/layout/final.v \
+	SKIP_SPEF=$(SIGNOFF_OUT)/gusto_engine-revd/parasitics/SS.spef \
+	SKIP_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc SKIP_LIMIT_PS=0 FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit $(GUSTO_ROOT)/flow/revd/skip_loop.tcl

@@ -9,7 +9,9 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 FLOW_THREADS=${FLOW_THREADS:-8}
+REVD_THREADS=${REVD_THREADS:-7}
 SIGNOFF_CORES=${SIGNOFF_CORES:-5}
+REVD_SIGNOFF_CORES=${REVD_SIGNOFF_CORES:-4}
 LOG_DIR=build/ci
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
@@ -43,15 +45,38 @@ step cases make cases-check
 step xsim make xsim
 step xsim_faults make xsim-fault-test
 step block_paths python3 scripts/check_block_paths.py designs/gusto_dpi.json build/block_paths
-step busy_status_faults make busy-status-faults
 
 step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants \
   -j "$SIGNOFF_CORES" --out build/signoff/ci_function &
-function_pid=$!
 
 step engine_function run_signoff signoff/gusto_engine.toml --only lock,design,bench,coverage \
   -j 2 --out build/signoff/ci_engine_function &
-engine_function_pid=$!
+
+step revd_function run_signoff signoff/gusto_dpi_revd.toml --only lock,design,bench,coverage,mutants \
+  -j "$REVD_SIGNOFF_CORES" --out build/signoff/ci_revd_function &
+
+step revd_engine_function run_signoff signoff/gusto_engine_revd.toml --only lock,design,bench,coverage \
+  -j 2 --out build/signoff/ci_revd_engine_function &
+
+step busy_status_faults make busy-status-faults &
+
+# ----------------------------------------------------------------------------
+# Revision D flow, beside revision A's
+# ----------------------------------------------------------------------------
+
+# The two flows share the machine, so revision D gets the cores that
+# revision A leaves, on every make call. Its flow runs with -k so that a
+# failed check still leaves the placed engine's views for the early
+# sign-off of the top.
+(
+  step revd_flow make -k engine-revd-check engine-revd-floorplan-check engine-revd-abstract-gp \
+    FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS"
+  step early_engine_revd run_signoff signoff/gusto_engine_revd.toml --out build/signoff/ci_early_engine_revd \
+    --early build/flow/gusto_engine/results/asap7/gusto_engine/revd/3_3_place_gp.odb
+  step top_revd_synth make top-revd-synth FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS"
+  step early_top_revd run_signoff signoff/gusto_dpi_revd.toml --out build/signoff/ci_early_top_revd \
+    --early build/flow/gusto_dpi/results/asap7/gusto_dpi/revd/1_2_yosys.v
+) &
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, its checks and the early sign-off
@@ -64,7 +89,7 @@ step top_synth make top-synth FLOW_THREADS="$FLOW_THREADS"
 step early_top run_signoff signoff/gusto_dpi.toml --out build/signoff/ci_early_top \
   --early build/flow/gusto_dpi/results/asap7/gusto_dpi/base/1_2_yosys.v
 
-wait "$function_pid" "$engine_function_pid"
+wait
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -84,7 +109,8 @@ for status_file in "$LOG_DIR"/*.status; do
   fi
 done
 
-for name in function engine_function early_engine early_top; do
+for name in function engine_function early_engine early_top \
+  revd_function revd_engine_function early_engine_revd early_top_revd; do
   [ -f "$LOG_DIR/$name.log" ] && grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' "$LOG_DIR/$name.log"
 done
 

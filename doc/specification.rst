@@ -750,3 +750,104 @@ After synthesis the engine has 6,282 flops and 5,292.3 um2 of cells, change 1's 
 with the flow's default ABC script. Generic synthesis without ABC (``-noabc``) gave 61,144 cells in
 the engine, and the area script (``ABC_AREA=1``) built the 26-bit byte counter as a ripple chain of
 22 stages, which failed by 268 ps at placement.
+
+10 Revision D
+=============
+
+Revision D is an all-layer stepping of revision C that lowers the power of the same workload at
+the same clock, throughput and margins. Its function is revision C's, with changes 1, 2 and 3
+written as ordinary logic: the copy unit reads a flagged source word again for its rescan without
+a kept select gate, the event merge grants while at least four credits are counted, and an engine
+STATUS read returns the top's busy in bit 0. It keeps the outline, pins, keep-out and power pins of
+both levels, so that its views replace revision C's. Its RTL lies in ``rtl/revd/``, whose modules
+replace those of the same names, and its flow settings and scripts in ``flow/gusto_engine_revd/``,
+``flow/gusto_dpi_revd/`` and ``flow/revd/``. Revisions A to C are built from their own files as
+before.
+
+10.1 Clock gates
+----------------
+
+Revision D adds four clock gates in each engine, each behind the ``gusto_clock_gate`` wrapper with
+``test_mode`` on its test enable, so that shift mode clocks every flop and macro. Each enable comes
+from registers alone and is timed to the gate's own clock pin. The gates are listed below.
+
++-------------------------------+-------------------------------------------+----------------------------+
+| Gate                          | Enable                                    | Sinks                      |
++===============================+===========================================+============================+
+| ``u_history.u_bank0_gate``,   | A pending read back, a valid window at    | One history bank each      |
+| ``u_history.u_bank1_gate``    | its lane end in the literal phase, the    |                            |
+|                               | head, skip and tail phases, or a          |                            |
+|                               | completed word waiting for that bank      |                            |
++-------------------------------+-------------------------------------------+----------------------------+
+| ``u_class_map.u_map_gate``    | A class map write                         | 1,280 class map flops      |
++-------------------------------+-------------------------------------------+----------------------------+
+| ``u_ctrl.u_stage_gate``       | A table write access (words 0 to 6 load)  | 224 table staging flops    |
++-------------------------------+-------------------------------------------+----------------------------+
+
+Each bank's enable is a superset of its chip enable. It is never taken from the skip decision, so
+the skip loop keeps its length, and never from copy active or scan active alone, because the copy
+unit reads a bank in the literal phase and writes completed words in any phase. Own proofs in
+``make formal`` show that each bank's enable is high in every cycle in which its chip enable is,
+that the map gate is open in every map write and that the staging gate is open in every staging
+load (gusto-dpi Runs, run record of revision D mutants).
+
+The automaton table stays on the engine's root gate. Its chip enable is held high, and the held
+state is read again in every cycle without a byte, so the row of the current state is always on
+the macro output, after a table write and after a core reset included. A gate that opened only on
+steps, restarts and writes would leave the row of the last written word there, and the first
+byte of the next body would be stepped from it. The 128x64 SRAM also stays on the root gate,
+because it is read in nearly every cycle of a literal run. Neither group of port registers (the
+input buffer slots that take ``in_data`` and the event FIFO entries that drive ``ev_data``) is
+gated, so they stay at the depth of the other registers of the tree.
+
+10.2 Clock tree
+---------------
+
+The engine's tree is built by the flow's tree builder with BUFx12 cells above the leaves and
+BUFx6f leaf buffers, with sink clustering and level balancing under the class map and staging
+gates. On the placed revision D engine, BUFx6f leaves cut the tree's power at the full clock rate
+from 5.04 to 4.05 mW at TT against BUFx12 throughout, and narrowed the register arrivals at SS
+from 500 to 600 ps to 480 to 580 ps.
+
+The four SRAM clocks are taken off the tree before it is built and hung on it afterwards, one
+tree level above the leaf buffer nearest to each clock pin, so that each macro is clocked about
+one buffer delay ahead of the flops. The automaton table and the 128x64 SRAM each get a BUFx6f of
+their own there. Each bank gate takes the place of that buffer beside its macro's pin and is
+sized up from the wrapper's ICGx1 to an ICGx5 of the same function, because the ICGx1 drove the
+25 fF macro pin with a slew of 386 ps at SS. Every SRAM input needs 50 ps of hold, and a macro
+clocked with the flops took 1,304 delay cells in revision A. On the placed revision D engine, hold
+repair after the tree inserted 237 cells.
+
+Revision A padded every leaf more than 35 ps ahead of the latest one, with 804 BUFx2 cells
+(0.42 mW on the workload). Revision D pads only the leaves that clock port registers and the
+leaves below the class map and staging gates, each until it is within 20 ps of the mean arrival
+of all registers at SS. The gated leaves run only on register writes, so their delay cells cost
+no power on the workload, and they would otherwise stand about 25 ps ahead of the other leaves
+and pull the mean away from the port registers.
+
+10.3 Power
+----------
+
+The power bounds follow from release 1.1's split. Of the engine's 20.96 mW on test=workload at TT,
+the 10.0 mW that the analysis adds for the SRAM arrays cannot move, so the rest (10.96 mW) falls by
+at least 27% to give at most 18.0 mW. Two engines at that bound and the top's own 2.1 mW give at
+most 38.1 mW for the top. Both bounds are goals of revision D's sign-off configurations. Run 25
+measured the engine as given below (gusto-dpi Runs, run record of the revision D engine).
+
++------------------------------+-------------+------------+
+| Part (mW)                    | Release 1.1 | Revision D |
++==============================+=============+============+
+| SRAM macros, with 10.0 added | 14.36       | 12.50      |
++------------------------------+-------------+------------+
+| Clock network                | 2.90        | 1.65       |
++------------------------------+-------------+------------+
+| Sequential                   | 2.76        | 2.10       |
++------------------------------+-------------+------------+
+| Combinational                | 0.93        | 0.92       |
++------------------------------+-------------+------------+
+| Engine ``power_mw``          | 20.96       | 17.16      |
++------------------------------+-------------+------------+
+
+The history bank gates save most (1.87 mW), because each bank is written about once in 32 cycles
+of a literal run and read only for copies. The class map and staging gates take 1,504 of the
+engine's 6,319 flops off the running clock.

@@ -130,6 +130,15 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | release     |              |                 |         |         |          |          |          |           |                   |
 |     | 1.1)        |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 24  | 58598cb     | both levels, | mutants and     |         |         | not run  | not run  | not run  |           |                   |
+|     | (revision D |              | coverage PASS   |         |         |          |          |          |           |                   |
+|     | RTL)        |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 25  | 58598cb     | gusto_engine | full sign-off   | +14.4   | 0       | +3.4 ps  | 0        | 0        | 46,220    | 6,231.2           |
+|     | (revision D | revision D   | PASS, power     |         |         |          |          |          |           |                   |
+|     | RTL, work   |              | 17.16 mW        |         |         |          |          |          |           |                   |
+|     | tree flow)  |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -160,6 +169,10 @@ The records below give the cause and the decision of each run.
   build, recorded with ``--record``; its cell count is the synthesis of the patched top.
 * Run 23: Run record: release 1.1. One ``make signoff`` of revisions A, B and C from an empty
   build folder. Setup slacks are given for the engine and the tops of revisions A, B and C.
+* Run 24: Run record: revision D mutants. Mutants and coverage on revision D's RTL, with own
+  proofs of the new gate enables.
+* Run 25: Run record: revision D engine. The power of release 1.1 by part and group, which chose
+  the measures, is in Run record: power of release 1.1 by part, unit and register group (run 23).
 
 2 Function runs
 ===============

@@ -1,0 +1,133 @@
+=============================================
+Run record: revision D engine (runs 24 and 25)
+=============================================
+
+1 Run
+=====
+
+Revision D is the low-power stepping of revision C (Specification, section 10). Run 24 is the
+mutant and coverage run on its RTL (run record of revision D mutants). Run 25 built revision D's
+engine from commit 58598cb's RTL with the flow of ``flow/gusto_engine_revd/`` (``make
+engine-revd-final`` and ``engine-revd-abstract`` at 7 threads) and judged it with ``signoff run
+signoff/gusto_engine_revd.toml`` and the own checks ``skip-loop-revd``, ``spares-check-revd`` and
+``layout-check-revd`` (engine only). The sign-off run passed every check except ``record``, which
+asks for a row in ``runs/signoff.csv``; a second run with ``--record`` wrote it. The top of revision
+D was routed on this engine but was not signed off in run 25.
+
+2 Power
+=======
+
+The power check runs test=workload of the locked bench at TT and 900 MHz, with the specification's
+3 mW per 256x256 macro and 1 mW per 128x64 macro added to each macro's Liberty power (10.0 mW an
+engine). Release 1.1's figures are those of run 23 (run record of the power of release 1.1). The
+engine's figure and its parts before and after are given below.
+
++------------------------------+---------------+----------------+-----------------------------------+
+| Part (mW)                    | Release 1.1   | Revision D     | Main cause                        |
++==============================+===============+================+===================================+
+| SRAM macros, with 10.0 added | 14.36         | 12.50          | Bank gates: 1.089 to 0.155 and    |
+|                              |               |                | 0.156 mW per bank                 |
++------------------------------+---------------+----------------+-----------------------------------+
+| Clock network                | 2.90          | 1.65           | BUFx6f leaves, 118 delay cells    |
+|                              |               |                | against 804, gated class map and  |
+|                              |               |                | staging branches                  |
++------------------------------+---------------+----------------+-----------------------------------+
+| Sequential                   | 2.76          | 2.10           | 1,504 flops on gated clocks       |
++------------------------------+---------------+----------------+-----------------------------------+
+| Combinational                | 0.93          | 0.92           |                                   |
++------------------------------+---------------+----------------+-----------------------------------+
+| Total ``power_mw``           | 20.96         | 17.16          | Goal at most 18.0                 |
++------------------------------+---------------+----------------+-----------------------------------+
+| Leakage, within the parts    | 0.59          | 0.57           |                                   |
++------------------------------+---------------+----------------+-----------------------------------+
+
+The part that the design can move fell from 10.96 to 7.16 mW, by 35%, against the 27% that the
+goal asks. The automaton table (1.088 mW) and the 128x64 SRAM (1.097 mW) keep their Liberty power,
+because both stay on the engine's root gate. The part figures other than the total are summed
+from ``power/instances.tsv`` by cell name and master. ``scripts/power_groups.py`` was not run on
+revision D: it looks for the engine's modules in ``rtl/`` and stops, because revision D's replaced
+modules lie in ``rtl/revd/``.
+
+3 Clock tree
+============
+
+The tree was built as section 10.2 of the specification describes. Its cells are listed below,
+from the sign-off run's instance list.
+
++------------------------------------+-------------+---------------+
+| Cells                              | Release 1.1 | Revision D    |
++====================================+=============+===============+
+| BUFx12 tree buffers                | 694         | 115           |
++------------------------------------+-------------+---------------+
+| BUFx6f tree buffers                | 0           | 600           |
++------------------------------------+-------------+---------------+
+| BUFx2 leaf delay cells             | 804         | 118           |
++------------------------------------+-------------+---------------+
+| Clock load cells of the builder    | 529         | 513           |
++------------------------------------+-------------+---------------+
+| Clock gates                        | 1 ICGx1     | 3 ICGx1,      |
+|                                    |             | 2 ICGx5       |
++------------------------------------+-------------+---------------+
+| Hold cells (HB4xp67 and BUFx2)     | 1,381       | 723           |
++------------------------------------+-------------+---------------+
+
+The own layout check read the insertion delay at each corner from the sign-off run's parasitics,
+as given below.
+
++---------------------------------------+-------------+-------------+
+| Figure (ps)                           | SS          | FF          |
++=======================================+=============+=============+
+| Registers, late arrival min to max    | 418.4-461.9 | 228.5-257.2 |
++---------------------------------------+-------------+-------------+
+| Registers, late mean                  | 439.7       | 240.7       |
++---------------------------------------+-------------+-------------+
+| Register skew (limit 100)             | 43.6        | 28.8        |
++---------------------------------------+-------------+-------------+
+| SRAM clock pins, late mean            | 416.9       | 226.7       |
++---------------------------------------+-------------+-------------+
+
+The SRAM clocks stand 22.8 ps ahead of the mean register arrival at SS and 14.0 ps at FF. The
+sign-off run gave a port skew of 28.8 ps against its window of 55.6 ps, a register skew of 47.4 ps,
+an insertion delay of 407.6 ps and a clock slew of 22.7 ps at TT.
+
+4 Timing and checks
+===================
+
+The main figures of the sign-off run are listed below.
+
++-------------------------------+------------------------------+
+| Figure                        | Revision D                   |
++===============================+==============================+
+| Setup at SS                   | +14.4 ps (release 1.1 +22.4) |
++-------------------------------+------------------------------+
+| Hold at FF                    | +3.6 ps; +3.4 ps at TT       |
++-------------------------------+------------------------------+
+| Skip loop at SS (own check)   | +287.3 ps (release 1.1,      |
+|                               | revision B, +344.5)          |
++-------------------------------+------------------------------+
+| Static IR drop                | 0.36% (limit 1%)             |
++-------------------------------+------------------------------+
+| Cells after synthesis         | 43,876 (release 1.1 44,031)  |
++-------------------------------+------------------------------+
+| Cell area, routed             | 6,231.2 um2                  |
++-------------------------------+------------------------------+
+| Spares (own check)            | 2.35%, worst 23.60 um,       |
+|                               | skip1 and skip2 within       |
+|                               | 0.4 um of the skip decision  |
++-------------------------------+------------------------------+
+| Throughput                    | 969.1, 967.7 and 8,098.1     |
++-------------------------------+------------------------------+
+
+Every other check of the sign-off command passed, among them equivalence with revision D's
+synthesis, the bench at RTL and on the netlist (gatesim), mutants, coverage, DRC and LVS. The
+routed ECO stage found nothing to change: setup +14.36 ps at SS and hold +3.61 ps at FF. The
+picture below shows the routed engine.
+
+.. image:: gusto_engine_revd_routed.png
+
+5 Not run
+=========
+
+The scan shift simulation, the four-state reset simulation and flat timing were not run on
+revision D in run 25, and the top's sign-off was not finished. These stay open until the release
+run of revision D.

@@ -28,13 +28,13 @@ proc balance_port_cells {} {
       lappend inputs $port
     }
   }
-  # keyed by database name, which carries no escapes
+  # keyed by name without escapes, which the timer and the database write apart
   set port_cells [dict create]
   foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
-    dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
+    dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
   }
   foreach cell [get_fanin -to [get_ports -filter "direction==output"] -flat -startpoints_only -only_cells] {
-    dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
+    dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
   }
   return $port_cells
 }
@@ -55,7 +55,7 @@ proc balance_report {tag port_cells} {
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     lappend all $arrival
-    if {[dict exists $port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+    if {[dict exists $port_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
       lappend ports $arrival
     }
   }
@@ -89,7 +89,7 @@ proc balance_port_arrival {leaf port_cells} {
   set net [[signal_pin $leaf OUTPUT] getNet]
   set earliest {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![dict exists $port_cells [[$iterm getInst] getName]]} {
+    if {![$iterm isInputSignal] || ![dict exists $port_cells [string map {\\ {}} [[$iterm getInst] getName]]]} {
       continue
     }
     set arrival [get_property [balance_sta_pin $iterm] arrival_max_rise]

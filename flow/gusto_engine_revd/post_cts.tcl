@@ -164,7 +164,8 @@ foreach gate_pin $::bank_gate_pins {
   if {$sram_pin eq {}} {
     error "bank gate [$gate getName] drives no SRAM clock pin"
   }
-  $gate swapMaster $gate_master
+  # through the resizer, so that the timer sees the new master
+  replace_cell [$gate getName] ICGx5_ASAP7_75t_R
   lassign [beside_pin $sram_pin [$gate_master getWidth]] pin_x pin_y x y
   lassign [nearest_of $leaf_buffers $pin_x $pin_y] nearest nearest_distance
   set parent_net [level_above $nearest]

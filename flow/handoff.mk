@@ -3,12 +3,13 @@
 # Hand-off views of every revision and level
 # ============================================================================
 
-# Included after flow.mk, revb.mk and revc.mk. Each revision and level gets its own
+# Included after flow.mk, revb.mk, revc.mk and revd.mk. Each revision and level gets its own
 # folder under build/handoff, and the target fails if any view is missing.
 HANDOFF_DIR     ?= $(GUSTO_ROOT)/build/handoff
 HANDOFF_CORNERS := ss:WC tt:TC ff:BC
 
-.PHONY: handoff handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-C-gusto_dpi handoff-keepout-test
+.PHONY: handoff handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-C-gusto_dpi
+.PHONY: handoff-D-gusto_engine handoff-D-gusto_dpi handoff-keepout-test
 
 # Copies of what the flow writes, SPEF of every corner, and for the top its
 # own abstract and Liberty. The abstract is opened over the keep-outs and
@@ -55,10 +56,15 @@ $(eval $(call handoff_level,B,gusto_dpi,$(TOP_REVB),$(ORFS_TOP_REVB),1,$(ENGINE_
 # Revision C changes only the top, and its engine is revision B's
 $(eval $(call handoff_level,C,gusto_dpi,$(TOP_REVC),$(ORFS_TOP_REVC),1,$(ENGINE_REVB)))
 
+# Revision D is built afresh at both levels
+$(eval $(call handoff_level,D,gusto_engine,$(ENGINE_REVD),$(ORFS_ENGINE_REVD),0,))
+$(eval $(call handoff_level,D,gusto_dpi,$(TOP_REVD),$(ORFS_TOP_REVD),1,$(ENGINE_REVD)))
+
 # Every level is tried, so that one run lists all that is missing
 handoff:
 	status=0; \
-	for target in handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-C-gusto_dpi; do \
+	for target in handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-C-gusto_dpi \
+	              handoff-D-gusto_engine handoff-D-gusto_dpi; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

@@ -23,7 +23,8 @@ case ${CHECK_REVISION:-A} in
   A) ENGINE_SIGNOFF=build/signoff/gusto_engine      TOP_SIGNOFF=build/signoff/gusto_dpi ;;
   B) ENGINE_SIGNOFF=build/signoff/gusto_engine-revb TOP_SIGNOFF=build/signoff/gusto_dpi-revb ;;
   C) ENGINE_SIGNOFF=build/signoff/gusto_engine-revb TOP_SIGNOFF=build/signoff/gusto_dpi-revc ;;
-  *) echo "FLAT FAIL: CHECK_REVISION is '$CHECK_REVISION', not A, B or C"; exit 1 ;;
+  D) ENGINE_SIGNOFF=build/signoff/gusto_engine-revd TOP_SIGNOFF=build/signoff/gusto_dpi-revd ;;
+  *) echo "FLAT FAIL: CHECK_REVISION is '$CHECK_REVISION', not A, B, C or D"; exit 1 ;;
 esac
 FLAT_DEV=${FLAT_DEV:-0}
 ENGINE_NETLIST_GIVEN=${FLAT_ENGINE_NETLIST:+1}

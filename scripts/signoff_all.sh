@@ -81,6 +81,18 @@ own_checks() {
 }
 
 # ----------------------------------------------------------------------------
+# Revision D, built beside revisions A to C on cores of its own
+# ----------------------------------------------------------------------------
+REVD_THREADS=${REVD_THREADS:-4}
+{
+  step engine_revd make engine-revd-abstract FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS" &&
+    step signoff_engine_revd signoff_level gusto_engine-revd signoff/gusto_engine_revd.toml 4
+  step top_revd make top-revd-final FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS" &&
+    step signoff_top_revd signoff_level gusto_dpi-revd signoff/gusto_dpi_revd.toml 5
+} &
+revd_pid=$!
+
+# ----------------------------------------------------------------------------
 # Revision A engine, then its sign-off beside revision B's change stage
 # ----------------------------------------------------------------------------
 step engine_flow make engine-abstract FLOW_THREADS="$THREADS"
@@ -132,6 +144,21 @@ own_checks B -revb -revb
 own_checks C -revb -revc
 
 # ----------------------------------------------------------------------------
+# Own checks of revision D
+# ----------------------------------------------------------------------------
+wait "$revd_pid"
+step spares_D make spares-check-revd FLOW_THREADS=4
+step layout_D make layout-check-revd FLOW_THREADS=4
+step skip_loop_D make skip-loop-revd
+step scan_sim_D make scan-sim CHECK_REVISION=D
+step flat_timing_D env FLAT_WORK=build/flat/revision_D CHECK_REVISION=D make flat-timing
+step xsim_D env XSIM_DESIGN=designs/gusto_dpi_revd.json XSIM_BUILD=build/xsim_revd make xsim
+step handoff_D_engine make handoff-D-gusto_engine FLOW_THREADS=4
+step handoff_D_top make handoff-D-gusto_dpi FLOW_THREADS=4
+step abstract_compare make abstract-compare
+step abstract_compare_test make abstract-compare-test
+
+# ----------------------------------------------------------------------------
 # Checks across the revisions
 # ----------------------------------------------------------------------------
 step layer_compare make layer-compare FLOW_THREADS=4
@@ -150,12 +177,16 @@ for name in engine_flow signoff_engine engine_revb signoff_engine_revb top_flow 
             spares_B layout_B skip_loop_B scan_sim_B flat_timing_B \
             spares_C layout_C skip_loop_C scan_sim_C flat_timing_C \
             handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top handoff_C_top \
-            handoff_keepout_test skip_loop_test layer_compare layer_compare_revc layer_compare_test xsim; do
+            handoff_keepout_test skip_loop_test layer_compare layer_compare_revc layer_compare_test xsim \
+            engine_revd signoff_engine_revd top_revd signoff_top_revd \
+            spares_D layout_D skip_loop_D scan_sim_D flat_timing_D xsim_D handoff_D_engine handoff_D_top \
+            abstract_compare abstract_compare_test; do
   if [ "$(cat "$LOG_DIR/$name.status" 2>/dev/null)" != 0 ]; then
     failed+=("$name")
   fi
 done
-for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb signoff_top_revc; do
+for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb signoff_top_revc \
+            signoff_engine_revd signoff_top_revd; do
   verdict=$(grep -h '^SIGNOFF' "$LOG_DIR/$name.log" 2>/dev/null | tail -1)
   echo "signoff_all: $name: ${verdict:-no verdict}"
   [[ $verdict == "SIGNOFF PASS "* ]] || failed+=("$name verdict")

@@ -27,9 +27,11 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
 mkdir -p "$build" || fail "cannot create $build"
 
-files=$(cd "$root" && $PYTHON "$repo/scripts/design_files.py" designs/gusto_dpi.json files) \
-  || fail "cannot read the file list of $root/designs/gusto_dpi.json"
-[ -n "$files" ] || fail "empty file list in $root/designs/gusto_dpi.json"
+# XSIM_DESIGN names another revision's design file, such as designs/gusto_dpi_revd.json
+design=${XSIM_DESIGN:-designs/gusto_dpi.json}
+files=$(cd "$root" && $PYTHON "$repo/scripts/design_files.py" "$design" files) \
+  || fail "cannot read the file list of $root/$design"
+[ -n "$files" ] || fail "empty file list in $root/$design"
 
 sources=()
 for file in $files; do

@@ -180,7 +180,7 @@ flow-clean:
 # it and before the next run empties its folder.
 SIGNOFF_OUT  := $(GUSTO_ROOT)/build/signoff
 
-# CHECK_REVISION (A, B or C) picks the databases and sign-off runs. Revision
+# CHECK_REVISION (A, B, C or D) picks the databases and sign-off runs. Revision
 # C changes only the top, so its engine checks and the skip loop read
 # revision B's engine.
 CHECK_REVISION ?= A
@@ -199,8 +199,13 @@ CHECK_ENGINE     := $(ENGINE_WORK)/results/asap7/gusto_engine/revb
 CHECK_TOP        := $(TOP_WORK)/results/asap7/gusto_dpi/revc
 CHECK_ENGINE_RUN := gusto_engine-revb
 CHECK_TOP_RUN    := gusto_dpi-revc
+else ifeq ($(CHECK_REVISION),D)
+CHECK_ENGINE     := $(ENGINE_WORK)/results/asap7/gusto_engine/revd
+CHECK_TOP        := $(TOP_WORK)/results/asap7/gusto_dpi/revd
+CHECK_ENGINE_RUN := gusto_engine-revd
+CHECK_TOP_RUN    := gusto_dpi-revd
 else
-$(error CHECK_REVISION is '$(CHECK_REVISION)', not A, B or C)
+$(error CHECK_REVISION is '$(CHECK_REVISION)', not A, B, C or D)
 endif
 
 LAYOUT_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) \

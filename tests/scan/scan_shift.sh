@@ -62,7 +62,7 @@ yosys -q -l "$build/models/yosys.log" -p "$read_commands opt_clean; write_verilo
   >/dev/null 2>&1
 [ -s "$cells" ] || fail "yosys wrote no cell models (log $build/models/yosys.log)"
 
-models=("$cells" "$repo/tb/models/ICGx1_ASAP7_75t_R.sv" \
+models=("$cells" "$repo/tb/models/ICGx1_ASAP7_75t_R.sv" "$repo/tests/scan/models/ICGx5_ASAP7_75t_R.sv" \
         "$repo/tb/models/fakeram7_256x256.sv" "$repo/tb/models/fakeram7_128x64.sv")
 for model in "${models[@]}"; do
   [ -s "$model" ] || fail "model $model not found"

@@ -32,7 +32,7 @@ facts for the chip are given below. Coordinates are in um from the lower-left co
 | Keep-out for the chip   | 30 x 30 um at (12.16, 2.16) to (42.16, 32.16) in engine 0        |
 |                         | (section 6.2)                                                    |
 +-------------------------+------------------------------------------------------------------+
-| Revisions               | A, B and C, with the same pins and outline (section 9)           |
+| Revisions               | A, B, C and D, with the same pins and outline (section 9)        |
 +-------------------------+------------------------------------------------------------------+
 | Views for each revision | GDS, LEF, Liberty, netlist, SPEF and SDC (section 10)            |
 +-------------------------+------------------------------------------------------------------+
@@ -377,11 +377,20 @@ software that waits for the end of a body polls bit e of STATUS (0x0104), not th
 STATUS register. The exact rules are given in the gusto-dpi Interface Specification, sections
 5.3, 6.4 and 10, and the changes in the gusto-dpi Specification, section 8.
 
+Revision D is an all-layer stepping with revision C's function and lower power. Every mask may
+differ, but its pins, outline, keep-outs and power pins are those of revision C at both levels, so
+its views replace revision C's top and revision B's engine as a drop-in. The own comparison of the
+abstracts (``make abstract-compare``) found no difference in the outline, the 352 pins of the top
+and the 318 pins of the engine, their shapes and layers, the supply pins or the keep-out openings
+on M1 to M4. To the chip, revision D behaves as revision C in every item of the table above. The
+chip's power budget may take 36.2 mW for the block on the workload of the gusto-dpi Specification,
+section 10.3, against 44.0 mW for revision C.
+
 10 Hand-off Views
 =================
 
 The views of every revision and level are written by ``make handoff`` into
-``build/handoff/<revision>/<level>/``, where the revision is A, B or C and the level is
+``build/handoff/<revision>/<level>/``, where the revision is A, B, C or D and the level is
 ``gusto_engine`` or ``gusto_dpi``. Revision C has only a top, whose engine views are those of
 revision B. The target fails and names every view that is missing. The
 views of one folder are listed below.

@@ -77,3 +77,18 @@ gusto_engine-revb,setup_slack_ns,0.022438
 gusto_engine-revb,synth_cells,44031
 gusto_engine-revb,timed_endpoints,27010
 gusto_engine-revb,wire_length_um,277062
+gusto_engine-revd,bench_literal_bytes_per_kcycle,969.1
+gusto_engine-revd,bench_short_copy_bytes_per_kcycle,967.7
+gusto_engine-revd,bench_skip_bytes_per_kcycle,8098.1
+gusto_engine-revd,cell_area_um2,6231.2
+gusto_engine-revd,core_area_um2,24205
+gusto_engine-revd,die_area_um2,24543.4
+gusto_engine-revd,excepted_endpoints,0
+gusto_engine-revd,exceptions,4
+gusto_engine-revd,hold_slack_ns,0.003435
+gusto_engine-revd,period_ns,1.111
+gusto_engine-revd,power_mw,17.1647
+gusto_engine-revd,setup_slack_ns,0.014363
+gusto_engine-revd,synth_cells,43876
+gusto_engine-revd,timed_endpoints,27018
+gusto_engine-revd,wire_length_um,271576

@@ -47,6 +47,22 @@ gusto_dpi-revc,setup_slack_ns,0.040765
 gusto_dpi-revc,synth_cells,4936
 gusto_dpi-revc,timed_endpoints,5496
 gusto_dpi-revc,wire_length_um,97716.3
+gusto_dpi-revd,bench_literal_bytes_per_kcycle,969.1
+gusto_dpi-revd,bench_short_copy_bytes_per_kcycle,967.7
+gusto_dpi-revd,bench_skip_bytes_per_kcycle,8098.1
+gusto_dpi-revd,cell_area_um2,899.805
+gusto_dpi-revd,core_area_um2,55086.3
+gusto_dpi-revd,die_area_um2,57176.2
+gusto_dpi-revd,excepted_endpoints,380
+gusto_dpi-revd,exceptions,16
+gusto_dpi-revd,hold_slack_ns,0.013209
+gusto_dpi-revd,max_delays_ns,1
+gusto_dpi-revd,period_ns,1.111
+gusto_dpi-revd,power_mw,36.1938
+gusto_dpi-revd,setup_slack_ns,0.036629
+gusto_dpi-revd,synth_cells,5091
+gusto_dpi-revd,timed_endpoints,5496
+gusto_dpi-revd,wire_length_um,97500.7
 gusto_engine,bench_literal_bytes_per_kcycle,969.1
 gusto_engine,bench_short_copy_bytes_per_kcycle,967.7
 gusto_engine,bench_skip_bytes_per_kcycle,8098.1

@@ -249,25 +249,25 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R38 | Gating the automaton table's clock     | serious  | The automaton table and the 128x64     | Locked bench on revision D's RTL | All twelve runs passed on the RTL (bench       |
 |     | steps the first byte from a stale row: |          | SRAM stay on the engine's root gate,   | and netlist; bodies after a      | check) and on the routed engine's netlist      |
-|     | after a TABLE load the last write      |          | and the specification states that the  | TABLE load and after a core      | (gatesim, run 25). Gap: the locked bench       |
-|     | leaves row 255 on the macro output,    |          | table's output is loop state (section  | reset                            | starts its first body after a table load only  |
-|     | and after a core reset the table is    |          | 10.1).                                 |                                  | after the ENABLE write and its read-back, and  |
-|     | not read, so a gate open only on       |          |                                        |                                  | after a core reset only after its credit and   |
-|     | steps, restarts and writes gives the   |          |                                        |                                  | register checks, so no body starts in the      |
+|     | after a TABLE load the last write      |          | and the specification states that the  | TABLE load and after a core      | (gatesim, runs 25 and 26). Gap: the locked     |
+|     | leaves row 255 on the macro output,    |          | table's output is loop state (section  | reset                            | bench starts its first body after a table load |
+|     | and after a core reset the table is    |          | 10.1).                                 |                                  | only after the ENABLE write and its read-back, |
+|     | not read, so a gate open only on       |          |                                        |                                  | and after a core reset only after its credit   |
+|     | steps, restarts and writes gives the   |          |                                        |                                  | and register checks, so no body starts in the  |
 |     | next body a wrong first step.          |          |                                        |                                  | first cycles after either.                     |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R39 | Gating the port registers or dropping  | serious  | The input buffer slots and event FIFO  | Port skew of revision D's sign-  | Engine (run 25): port skew 28.8 ps, register   |
 |     | the leaf balance pushes the engine's   |          | entries stay ungated, and delay cells  | off; own skew check at SS and FF | skew 43.6 ps at SS and 28.8 ps at FF, with 118 |
-|     | port registers out of the 55.6 ps      |          | remain on the leaves of port registers |                                  | delay cells. The top's figures are open.       |
-|     | window: a gate near its sinks adds     |          | and of the gated branches, each padded |                                  |                                                |
+|     | port registers out of the 55.6 ps      |          | remain on the leaves of port registers |                                  | delay cells. Top (run 26): port skew 18.3 ps,  |
+|     | window: a gate near its sinks adds     |          | and of the gated branches, each padded |                                  | register skew 48.6 ps at SS and 33.9 ps at FF. |
 |     | about 52 ps, and run 11 without        |          | to within 20 ps of the mean.           |                                  |                                                |
 |     | balance put them 63.3 ps after the     |          |                                        |                                  |                                                |
 |     | mean.                                  |          |                                        |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R40 | History bank gates driven by copy      | serious  | Each bank's enable is a superset of    | test=copies and test=interleave  | Both runs passed on the RTL and the netlist    |
-|     | active lose accesses (literal-phase    |          | its chip enable from the copy unit's   | on revision D; own proof         | (run 25); enable_banks holds and its fault     |
-|     | reads and writes), and gates driven by |          | registers (pending read, valid window  | enable_banks; skip loop slack    | fails at step 6 (run 24); skip loop +287.3 ps  |
-|     | scan active save nothing (high in      |          | at its lane end, head, skip and tail   |                                  | at SS; each bank draws 0.155 mW against 1.089  |
-|     | about 97% of the workload's cycles).   |          | phases, completed word for that bank), |                                  | mW.                                            |
+|     | active lose accesses (literal-phase    |          | its chip enable from the copy unit's   | on revision D; own proof         | (runs 25 and 26); enable_banks holds and its   |
+|     | reads and writes), and gates driven by |          | registers (pending read, valid window  | enable_banks; skip loop slack    | fault fails at step 6 (run 24); skip loop      |
+|     | scan active save nothing (high in      |          | at its lane end, head, skip and tail   |                                  | +287.3 ps at SS; each bank draws 0.155 mW      |
+|     | about 97% of the workload's cycles).   |          | phases, completed word for that bank), |                                  | against 1.089 mW.                              |
 |     |                                        |          | never from the skip decision.          |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

@@ -851,3 +851,8 @@ measured the engine as given below (gusto-dpi Runs, run record of the revision D
 The history bank gates save most (1.87 mW), because each bank is written about once in 32 cycles
 of a literal run and read only for copies. The class map and staging gates take 1,504 of the
 engine's 6,319 flops off the running clock.
+
+The top of run 26 draws 36.19 mW against the bound of 38.1 mW: two engines at 17.16 mW and 1.86 mW
+of its own, against 2.12 mW in release 1.1. Its tree is built of BUFx6f cells without the
+builder's dummy loads, which took its clock network from 0.944 to 0.699 mW, and its SLVT cells are
+swapped to RVT wherever setup allows.

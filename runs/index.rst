@@ -139,6 +139,11 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | RTL, work   |              | 17.16 mW        |         |         |          |          |          |           |                   |
 |     | tree flow)  |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 26  | 58598cb     | gusto_dpi    | full sign-off   | +36.6   | 0       | +13.2 ps | 0        | 0        | 6,432     | 899.8             |
+|     | (revision D | revision D   | with --record,  |         |         |          |          |          |           |                   |
+|     | RTL, work   |              | power 36.19 mW  |         |         |          |          |          |           |                   |
+|     | tree flow)  |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -171,6 +176,7 @@ The records below give the cause and the decision of each run.
   build folder. Setup slacks are given for the engine and the tops of revisions A, B and C.
 * Run 24: Run record: revision D mutants. Mutants and coverage on revision D's RTL, with own
   proofs of the new gate enables.
+* Run 26: Run record: revision D top.
 * Run 25: Run record: revision D engine. The power of release 1.1 by part and group, which chose
   the measures, is in Run record: power of release 1.1 by part, unit and register group (run 23).
 

@@ -1,0 +1,82 @@
+==========================================
+Run record: revision D top (run 26)
+==========================================
+
+1 Run
+=====
+
+Run 26 built revision D's top from commit 58598cb's RTL on the routed revision D engine of run 25
+(``make top-revd-final`` at 7 threads) and judged it with ``signoff run
+signoff/gusto_dpi_revd.toml --record``. The top's flow (``flow/gusto_dpi_revd/``) reads revision
+A's outline, pins, keep-out and power grid, and changes the clock tree, the SLVT cells and the
+spare groups. Its tree settings were chosen on a trial top built on revision B's engine views,
+whose figures are marked as such below.
+
+2 Changes against revision C
+============================
+
+Three settings differ from the released top.
+
+* The tree is built of BUFx6f cells without the builder's dummy loads. On the trial's placement,
+  the tree's power at full clock rate and TT was 0.963 mW with revision A's BUFx12 tree, 0.705 mW
+  with BUFx6f and no dummy loads, and 0.648 mW with BUFx8 in clusters of 25, whose clock pin slew
+  at SS reached 61.4 ps at global route against the limit of 60 ps. BUFx6f was taken.
+* Every SLVT cell is swapped to its RVT twin after the floorplan, and the resizer puts SLVT back
+  only where setup fails.
+* The spare groups sit beside the event merge's credit count (two groups) and the register
+  block's held address (one group of at least four NAND2 and four NOR2, the gates that change 3
+  took), by ``flow/revd/spares.tcl``. ``synth_keep.tcl`` keeps those two registers' nets through
+  synthesis, because their anchors are found by net name.
+
+The flow SDC gives ``scan_en`` and ``test_mode`` a loose bound of 8 ns from a clocked start with
+a hold false path, instead of revision A's full false path, which left 1,108 scan-enable
+endpoints unconstrained in the placement check of the trial.
+
+3 Figures
+=========
+
+The sign-off run's figures against release 1.1's revision C top (run 23) are listed below.
+
++-------------------------------------+-------------------+-------------------+
+| Figure                              | Revision C        | Revision D        |
++=====================================+===================+===================+
+| ``power_mw`` (goal at most 38.1)    | 44.03             | 36.19             |
++-------------------------------------+-------------------+-------------------+
+| Of it, two engines                  | 41.91             | 34.33             |
++-------------------------------------+-------------------+-------------------+
+| Of it, the top's own                | 2.12              | 1.86              |
++-------------------------------------+-------------------+-------------------+
+| Top clock network (mW)              | 0.944             | 0.699             |
++-------------------------------------+-------------------+-------------------+
+| Top sequential (mW)                 | 1.117             | 1.114             |
++-------------------------------------+-------------------+-------------------+
+| Top leakage (mW)                    | 0.0078            | 0.0010            |
++-------------------------------------+-------------------+-------------------+
+| Tree buffers                        | 89 BUFx12, 2 BUFx4| 91 BUFx6f, 2 BUFx4|
++-------------------------------------+-------------------+-------------------+
+| Dummy loads, hold cells             | 66, 379           | 0, 327            |
++-------------------------------------+-------------------+-------------------+
+| Setup at SS                         | +40.8 ps          | +36.6 ps          |
++-------------------------------------+-------------------+-------------------+
+| Hold                                | +3.6 ps at FF     | +13.2 ps          |
++-------------------------------------+-------------------+-------------------+
+| Port skew (window 55.6 ps)          | 29.7 ps           | 18.3 ps           |
++-------------------------------------+-------------------+-------------------+
+| Register skew, insertion delay      | 50.3 ps, 508.1 ps | 46.4 ps, 536.9 ps |
++-------------------------------------+-------------------+-------------------+
+| Clock slew at TT (limit 60 ps)      | 25.7 ps           | 30.5 ps           |
++-------------------------------------+-------------------+-------------------+
+| Static IR drop (limit 2%)           | 1.08%             | 0.88%             |
++-------------------------------------+-------------------+-------------------+
+| Cells after synthesis               | 4,936             | 5,091             |
++-------------------------------------+-------------------+-------------------+
+
+The engine's power in the top's figure is the engine's own sign-off run (run 25), counted for
+each of the two engines.
+
+4 Verdict
+=========
+
+Every check passed but ``levels``, which read the engine's first sign-off run of run 25. That run
+had failed only its ``record`` check, before the engine's row was written to
+``runs/signoff.csv``. The engine and then the top were run again after the rows were committed.

@@ -30,11 +30,12 @@ release 1.0 again. The run is recorded in `runs/release_1_1.rst`, and change 3 i
 Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels (run 21,
 `runs/release_1_0.rst`).
 
-Revision D, a low-power all-layer stepping of revision C toward release 2.0, is under way and not
-released. Its engine gives SIGNOFF PASS with its power goal met: 17.16 mW on the workload against
-20.96 mW in release 1.1 and a bound of 18.0 mW (run 25, `runs/revd_engine.rst`). Its top is routed
-on that engine, and its sign-off, the release run of all seven levels and its hand-off views are
-still open (see the last section).
+Revision D, a low-power all-layer stepping of revision C toward release 2.0, is built and not yet
+released. Both of its levels meet their power goals in the working build: the engine draws
+17.16 mW on the workload against 20.96 mW in release 1.1 (bound 18.0 mW, run 25,
+`runs/revd_engine.rst`) and the top 36.19 mW against 44.03 mW (bound 38.1 mW, run 26,
+`runs/revd_top.rst`). Its own checks pass, and its abstracts match revision C's pin for pin. The
+release run of all seven levels from a clean checkout is still open (see the last section).
 
 ## Targets and results
 
@@ -65,7 +66,8 @@ revisions differ, each figure is given.
 | Frozen items of revisions B and C | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level and revision | 23, ef01815 |
 | Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5, for B against A, C against A and C against B | 23, ef01815 |
 | Sign-off | SIGNOFF PASS at every level | PASS with `--release` at all five levels | 23, ef01815 |
-| Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW | engine 17.16 mW (release 1.1 20.96 mW); top not yet signed off (release 1.1 44.03 mW) | 25, work toward release 2.0 |
+| Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW | engine 17.16 mW (release 1.1 20.96 mW), top 36.19 mW (release 1.1 44.03 mW) | 25 and 26, work toward release 2.0 |
+| Revision D timing and windows | as revisions A to C | engine setup +14.4 ps at SS, hold +3.4 ps; top +36.6 ps and +13.2 ps; flat +14.4 ps and +9.4 ps at FF; port skew engine 28.8 ps, top 18.3 ps; skip loop +287.3 ps | 25 and 26 |
 
 ## What is closed and what is open
 
@@ -115,11 +117,9 @@ Open, and known weaknesses of the verification:
 
 Open in revision D (toward release 2.0):
 
-* The top of revision D is routed on revision D's engine but its sign-off, the top's power goal of
-  38.1 mW, flat timing across both levels, the scan shift and four-state reset simulations, the
-  own checks of the top, the comparison of revision D's abstracts with revision C's
-  (`make abstract-compare`), its hand-off views and the release run of all seven levels have not
-  run yet.
+* The release run of revisions A to D at all seven levels from a clean checkout (`make signoff`)
+  has not run yet, so release 2.0 is not made. Revision D's figures come from the working build
+  of runs 25 and 26, and its abstracts were compared with release 1.1's views of run 23.
 * The locked bench starts no body in the first cycles after a TABLE load or a core reset, so the
   case of review item R38 is covered only by keeping the automaton table ungated.
 * `scripts/power_groups.py` stops on revision D, because it looks for the engine's modules in

@@ -43,10 +43,34 @@ engine's figure and its parts before and after are given below.
 
 The part that the design can move fell from 10.96 to 7.16 mW, by 35%, against the 27% that the
 goal asks. The automaton table (1.088 mW) and the 128x64 SRAM (1.097 mW) keep their Liberty power,
-because both stay on the engine's root gate. The part figures other than the total are summed
-from ``power/instances.tsv`` by cell name and master. ``scripts/power_groups.py`` was not run on
-revision D: it looks for the engine's modules in ``rtl/`` and stops, because revision D's replaced
-modules lie in ``rtl/revd/``.
+because both stay on the engine's root gate. The figures were made with ``scripts/power_groups.py``
+on the sign-off run with ``--record`` (its parts table sums the clock network to 1.647 mW and the
+total to 17.165 mW, as ``report.json`` gives), which now also reads the modules of ``rtl/revd/``.
+
+The gated groups and macros of revision D are given below, with their clock edges as a share of
+the ``clk`` port's edges on the workload. The engine's root gate runs at 0.395 of the port's rate
+in both releases, because engine 0 is idle for the rest of the workload.
+
++------------------------------------------+-------+-------------------+-------------------+
+| Group or macro                           | Flops | Release 1.1 (mW,  | Revision D (mW,   |
+|                                          |       | clock rate)       | clock rate)       |
++==========================================+=======+===================+===================+
+| Class map (``class_group``)              | 1,280 | 0.558, 0.395      | 0.001, 0.001      |
++------------------------------------------+-------+-------------------+-------------------+
+| Table staging (``u_ctrl.stage``)         | 224   | 0.097, 0.395      | 0.003, 0.012      |
++------------------------------------------+-------+-------------------+-------------------+
+| History bank 0 macro                     |       | 1.089, 0.395      | 0.155, 0.010      |
++------------------------------------------+-------+-------------------+-------------------+
+| History bank 1 macro                     |       | 1.091, 0.395      | 0.156, 0.010      |
++------------------------------------------+-------+-------------------+-------------------+
+
+Each bank's clock rate on the workload equals its chip enable's duty (0.0105), so its gate opens
+only in its write cycles. The 118 delay cells all went to leaves below the class map and staging
+gates, so they draw nothing on the workload. The largest groups still on the running clock are the
+recent-byte buffer (720 flops, 0.303 mW), the input buffer slots (512, 0.208 mW), the copy unit's
+window words (480, 0.208 mW) and the decoder's table registers (about 1,300 flops in
+``u_table_build``, about 0.55 mW), which load only while a dynamic block's table is built. The
+decoder's table registers would be the next measure if more power had to go.
 
 3 Clock tree
 ============

@@ -74,6 +74,17 @@ The sign-off run's figures against release 1.1's revision C top (run 23) are lis
 The engine's power in the top's figure is the engine's own sign-off run (run 25), counted for
 each of the two engines.
 
+The own checks on run 26's parasitics passed: the layout check at SS and FF (register skew 48.6
+and 33.9 ps, SLVT 0.1% of the top's cells), the spare check (2.44% free, worst point 23.77 um,
+merge1, merge2 and regs1 within 0.75 um of their anchors), flat timing across both levels (setup
++14.4 ps at SS, hold +9.4 ps at FF, no unconstrained endpoint), the shift simulation through the
+4 engine and 12 top chains, and the four-state reset simulation of revision D's RTL. The abstracts
+written by ``make handoff-D-gusto_engine`` and ``handoff-D-gusto_dpi`` matched release 1.1's
+revision B engine and revision C top views of run 23 in every item of ``compare_abstracts.py``.
+The picture below shows the routed top.
+
+.. image:: gusto_dpi_revd_routed.png
+
 4 Verdict
 =========
 

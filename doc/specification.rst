@@ -771,18 +771,26 @@ Revision D adds four clock gates in each engine, each behind the ``gusto_clock_g
 ``test_mode`` on its test enable, so that shift mode clocks every flop and macro. Each enable comes
 from registers alone and is timed to the gate's own clock pin. The gates are listed below.
 
-+-------------------------------+-------------------------------------------+----------------------------+
-| Gate                          | Enable                                    | Sinks                      |
-+===============================+===========================================+============================+
-| ``u_history.u_bank0_gate``,   | A pending read back, a valid window at    | One history bank each      |
-| ``u_history.u_bank1_gate``    | its lane end in the literal phase, the    |                            |
-|                               | head, skip and tail phases, or a          |                            |
-|                               | completed word waiting for that bank      |                            |
-+-------------------------------+-------------------------------------------+----------------------------+
-| ``u_class_map.u_map_gate``    | A class map write                         | 1,280 class map flops      |
-+-------------------------------+-------------------------------------------+----------------------------+
-| ``u_ctrl.u_stage_gate``       | A table write access (words 0 to 6 load)  | 224 table staging flops    |
-+-------------------------------+-------------------------------------------+----------------------------+
++----------------------------+----------------------------------------+-------------------------+-----------------+
+| Gate                       | Enable                                 | Sinks                   | Saves (run 25)  |
++============================+========================================+=========================+=================+
+| ``u_history.u_bank0_gate`` | A pending read back, a valid window at | History bank 0          | 0.934 mW        |
+|                            | its lane end in the literal phase, the |                         |                 |
+|                            | head, skip and tail phases, or a       |                         |                 |
+|                            | completed word waiting for bank 0      |                         |                 |
++----------------------------+----------------------------------------+-------------------------+-----------------+
+| ``u_history.u_bank1_gate`` | As for bank 0, with a completed word   | History bank 1          | 0.935 mW        |
+|                            | waiting for bank 1                     |                         |                 |
++----------------------------+----------------------------------------+-------------------------+-----------------+
+| ``u_class_map.u_map_gate`` | A class map write                      | 1,280 class map flops   | 0.557 mW        |
++----------------------------+----------------------------------------+-------------------------+-----------------+
+| ``u_ctrl.u_stage_gate``    | A table write access (words 0 to 6     | 224 table staging flops | 0.094 mW        |
+|                            | load)                                  |                         |                 |
++----------------------------+----------------------------------------+-------------------------+-----------------+
+
+The savings are those of the sinks themselves on test=workload at TT, against release 1.1. The
+clock tree's own saving, which the gated branches share with the smaller leaf buffers, is given in
+section 10.3.
 
 Each bank's enable is a superset of its chip enable. It is never taken from the skip decision, so
 the skip loop keeps its length, and never from copy active or scan active alone, because the copy
@@ -815,8 +823,22 @@ one buffer delay ahead of the flops. The automaton table and the 128x64 SRAM eac
 their own there. Each bank gate takes the place of that buffer beside its macro's pin and is
 sized up from the wrapper's ICGx1 to an ICGx5 of the same function, because the ICGx1 drove the
 25 fF macro pin with a slew of 386 ps at SS. Every SRAM input needs 50 ps of hold, and a macro
-clocked with the flops took 1,304 delay cells in revision A. On the placed revision D engine, hold
-repair after the tree inserted 237 cells.
+clocked with the flops took 1,304 delay cells in revision A. Revision D's engine ended with 723
+hold cells (run 25) against 1,381 in release 1.1.
+
+The engine's tree of run 25 has 115 BUFx12 and 600 BUFx6f cells with about six levels on the
+root gate's branch and three below each register gate. Its insertion delay and skew, read by the
+own layout check from the sign-off parasitics, are given below.
+
++----------------------------------+-------------+-------------+
+| Figure (ps)                      | SS          | FF          |
++==================================+=============+=============+
+| Register arrival, mean           | 439.7       | 240.7       |
++----------------------------------+-------------+-------------+
+| Register skew (limit 100)        | 43.6        | 28.8        |
++----------------------------------+-------------+-------------+
+| SRAM clock pins, mean            | 416.9       | 226.7       |
++----------------------------------+-------------+-------------+
 
 Revision A padded every leaf more than 35 ps ahead of the latest one, with 804 BUFx2 cells
 (0.42 mW on the workload). Revision D pads only the leaves that clock port registers and the

@@ -149,9 +149,20 @@ picture below shows the routed engine.
 
 .. image:: gusto_engine_revd_routed.png
 
-5 Not run
+5 Own checks of revision D seen to fail
+=======================================
+
+The revision D copies of the own checks were each run once on a bad input. The skip-loop check
+(``flow/revd/skip_loop.tcl``) with a limit of 300 ps printed ``SKIP LOOP FAIL`` against the loop's
+287.3 ps. The placement check (``flow/revd/check_placed.tcl``) on the floorplan database, whose
+cells are not yet joined to the supplies, failed on every supply pin. The spare check
+(``flow/revd/check_spares.tcl``) failed on a copy of the routed engine without the group
+``skip1`` and on a copy with ``skip2`` moved 30 um away. The drop-in comparison has its own fault
+test (``make abstract-compare-test``).
+
+6 Not run
 =========
 
-The scan shift simulation, the four-state reset simulation and flat timing were not run on
-revision D in run 25, and the top's sign-off was not finished. These stay open until the release
-run of revision D.
+The scan shift simulation, the four-state reset simulation and flat timing were run on revision D
+after run 26 and passed (run record of the revision D top). What stays open is the release run of
+all seven levels from a clean checkout.

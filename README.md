@@ -147,13 +147,17 @@ lock, design, bench and coverage checks, takes the engine through placement with
 floorplan and scan checks and their fault test, checks that no combinational path runs between
 the engines' pins at the top, runs `signoff run --early` on both levels, and ends with a count of
 passed and failed steps. It also runs the erratum test of every revision in its own mode, and the
-test's two fault directions (`make busy-status-faults`).
+test's two fault directions (`make busy-status-faults`). Revision D gets the same function checks,
+its engine's flow through placement with its checks and early sign-off, and the early check of
+its synthesized top, beside revision A's.
 
-`make signoff` builds revisions A, B and C from a clean checkout and signs them off at five
-levels (`gusto_engine`, `gusto_engine-revb`, `gusto_dpi`, `gusto_dpi-revb`,
-`gusto_dpi-revc`). It fails unless every level gives SIGNOFF PASS and every own check passes. Its
-steps and logs are in `build/signoff_all/`. From an empty `build/` it took 2 h 55 min at 8
-threads in run 23, an hour of it in the engine's flow.
+`make signoff` builds revisions A, B, C and D from a clean checkout and signs them off at seven
+levels (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_dpi`, `gusto_dpi-revb`,
+`gusto_dpi-revc`, `gusto_dpi-revd`). Revision D is built beside the others at its own thread
+count (`REVD_THREADS`, default 4). It fails unless every level gives SIGNOFF PASS and every own
+check passes. Its steps and logs are in `build/signoff_all/`. From an empty `build/`, revisions A
+to C took 2 h 55 min at 8 threads in run 23, an hour of it in the engine's flow; the run with
+revision D has not been made yet.
 
 Other targets:
 
@@ -173,6 +177,9 @@ Other targets:
 | `make revc` | revision C's top from the routed revision B top: all three patches on a copy of the RTL, change 3's stage, the final report and GDS |
 | `make layer-compare`, `layer-compare-revc`, `layer-compare-test` | per-layer comparison of the top GDS of revisions A and B, and of revision C against A and against B, each passing only with differences on M1 and above, and its fault test |
 | `make busy-status-test`, `busy-status-faults` | the erratum test on revisions A, B and C in their own modes, and on a revision C without change 3 and a revision A with it, which must both fail |
+| `make engine-revd-final`, `top-revd-final` | revision D, the low-power stepping, at each level to GDS, from `rtl/revd/` and its own flow settings |
+| `make spares-check-revd`, `layout-check-revd`, `skip-loop-revd` | the own checks of revision D's routed levels (`REVD_LEVELS=engine` for the engine alone); `scan-sim` and `flat-timing` take `CHECK_REVISION=D` |
+| `make abstract-compare`, `abstract-compare-test` | revision D's abstracts against revision C's top and revision B's engine (outline, pins, shapes, supply pins, keep-out openings), and its fault test |
 | `make handoff` | the hand-off views of every revision and level (below) |
 | `make formal` | own formal proofs of mutants that change no output, each with a fault twin that must fail |
 | `make spares-check`, `layout-check`, `skip-loop`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; the skip loop's slack; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `skip-loop-test`, `scan-sim-fault-test`, `flat-timing-test`). `CHECK_REVISION=B` or `C` runs them on revision B or C; on revision C the spare check leaves out the spares that change 3 used |

@@ -90,4 +90,6 @@ The picture below shows the routed top.
 
 Every check passed but ``levels``, which read the engine's first sign-off run of run 25. That run
 had failed only its ``record`` check, before the engine's row was written to
-``runs/signoff.csv``. The engine and then the top were run again after the rows were committed.
+``runs/signoff.csv``. After the rows were committed, the engine and then the top were run again
+without ``--record``: both gave SIGNOFF PASS, the engine with 29 checks passed and the top with
+30, ``levels``, ``goals`` and ``record`` among them.

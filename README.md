@@ -31,7 +31,8 @@ Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels
 `runs/release_1_0.rst`).
 
 Revision D, a low-power all-layer stepping of revision C toward release 2.0, is built and not yet
-released. Both of its levels meet their power goals in the working build: the engine draws
+released. Both of its levels give SIGNOFF PASS with their power goals met in the working build
+(`gusto_engine-revd` and `gusto_dpi-revd`): the engine draws
 17.16 mW on the workload against 20.96 mW in release 1.1 (bound 18.0 mW, run 25,
 `runs/revd_engine.rst`) and the top 36.19 mW against 44.03 mW (bound 38.1 mW, run 26,
 `runs/revd_top.rst`). Its own checks pass, and its abstracts match revision C's pin for pin. The

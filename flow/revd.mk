@@ -105,6 +105,9 @@ top-revd-check: top-revd-gp
 
 top-revd: top-revd-synth top-revd-final
 
+# Both levels of revision D with the engine's views
+revd: engine-revd-abstract top-revd
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

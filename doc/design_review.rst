@@ -248,13 +248,17 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     |                                        |          | mode, every edge in test mode.         |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R38 | Gating the automaton table's clock     | serious  | The automaton table and the 128x64     | Locked bench on revision D's RTL | All twelve runs passed on the RTL (bench       |
-|     | steps the first byte from a stale row: |          | SRAM stay on the engine's root gate,   | and netlist; bodies after a      | check) and on the routed engine's netlist      |
-|     | after a TABLE load the last write      |          | and the specification states that the  | TABLE load and after a core      | (gatesim, runs 25 and 26). Gap: the locked     |
-|     | leaves row 255 on the macro output,    |          | table's output is loop state (section  | reset                            | bench starts its first body after a table load |
-|     | and after a core reset the table is    |          | 10.1).                                 |                                  | only after the ENABLE write and its read-back, |
-|     | not read, so a gate open only on       |          |                                        |                                  | and after a core reset only after its credit   |
-|     | steps, restarts and writes gives the   |          |                                        |                                  | and register checks, so no body starts in the  |
-|     | next body a wrong first step.          |          |                                        |                                  | first cycles after either.                     |
+|     | steps the first byte from a stale row: |          | SRAM stay on the engine's root gate,   | and netlist; make table-gate-    | check) and on the routed engine's netlist      |
+|     | after a TABLE load the last write      |          | and the specification states that the  | fault, the bench on a copy of    | (gatesim, runs 25 and 26). No run starts a     |
+|     | leaves the old contents of the last    |          | table's output is loop state (section  | revision D with the table gated  | body within 93 core cycles of the last TABLE   |
+|     | written row on the macro output, and   |          | 10.1).                                 | on writes, steps and restarts    | write or 117 of a core reset's end, but a      |
+|     | after a core reset the table is not    |          |                                        |                                  | gated table keeps its stale row until the      |
+|     | read, so a gate open only on steps,    |          |                                        |                                  | first step. test=registers, which loads the    |
+|     | restarts and writes gives the next     |          |                                        |                                  | tables over another case's rows, therefore     |
+|     | body a wrong first step.               |          |                                        |                                  | fails on the gated copy with a MATCH at the    |
+|     |                                        |          |                                        |                                  | wrong offset, and passes on revision D. Gap:   |
+|     |                                        |          |                                        |                                  | no run catches the core reset half of the      |
+|     |                                        |          |                                        |                                  | case.                                          |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R39 | Gating the port registers or dropping  | serious  | The input buffer slots and event FIFO  | Port skew of revision D's sign-  | Engine (run 25): port skew 28.8 ps, register   |
 |     | the leaf balance pushes the engine's   |          | entries stay ungated, and delay cells  | off; own skew check at SS and FF | skew 43.6 ps at SS and 28.8 ps at FF, with 118 |

@@ -58,7 +58,10 @@ step revd_function run_signoff signoff/gusto_dpi_revd.toml --only lock,design,be
 step revd_engine_function run_signoff signoff/gusto_engine_revd.toml --only lock,design,bench,coverage \
   -j 2 --out build/signoff/ci_revd_engine_function &
 
-step busy_status_faults make busy-status-faults &
+{
+  step busy_status_faults make busy-status-faults
+  step table_gate_fault make table-gate-fault
+} &
 
 # ----------------------------------------------------------------------------
 # Revision D flow, beside revision A's

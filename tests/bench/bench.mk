@@ -1,9 +1,9 @@
 # ============================================================================
 # bench.mk
-# Engine busy test and its fault directions
+# Own bench checks and their fault directions
 # ============================================================================
 
-.PHONY: busy-status-test busy-status-faults
+.PHONY: busy-status-test busy-status-faults table-gate-fault
 
 # Revisions B and C are simulated from their patched RTL in build/.
 busy-status-test: revb-rtl revc-rtl
@@ -11,3 +11,7 @@ busy-status-test: revb-rtl revc-rtl
 
 busy-status-faults: revb-rtl revc-rtl
 	bash tests/bench/busy_status_faults.sh faults
+
+# Revision D's bench against an automaton table on a gated clock
+table-gate-fault:
+	bash tests/bench/table_gate_fault.sh

@@ -346,29 +346,41 @@ Revisions B and C are metal-only respins of revision A. The three revisions have
 outline and keep-outs, and the same layers below M1, placement and clock tree. Only M1 and above
 differ. Revision B rewires spare and tie cells in the engines (change 1) and in the top (change 2).
 Revision C is revision B with spare logic gates of the top rewired into the engine register read
-path (change 3). The differences seen by the chip are listed below.
+path (change 3). Revision D, an all-layer stepping with revision C's function, is described at the
+end of this section. The differences seen by the chip are listed below.
 
-+----------------------------+------------------------------+------------------------------+------------------------------+
-| Item                       | Revision A                   | Revision B                   | Revision C                   |
-+============================+==============================+==============================+==============================+
-| Credit threshold           | Events are granted while the | Events are granted while the | As revision B                |
-|                            | count is at least 2          | count is at least 4          |                              |
-|                            |                              | (change 2)                   |                              |
-+----------------------------+------------------------------+------------------------------+------------------------------+
-| Credits returned before    | 2                            | 4                            | 4                            |
-| the first event            |                              |                              |                              |
-+----------------------------+------------------------------+------------------------------+------------------------------+
-| Matches inside copies      | A match whose state string   | Reported (change 1)          | As revision B                |
-|                            | lies wholly inside one copy  |                              |                              |
-|                            | is not reported              |                              |                              |
-+----------------------------+------------------------------+------------------------------+------------------------------+
-| Copies whose source        | Head scan, skip and tail     | Scanned in full from the     | As revision B                |
-| carries a match flag       | rescan as for any other copy | first flagged source word    |                              |
-+----------------------------+------------------------------+------------------------------+------------------------------+
-| Engine STATUS bit 0        | Clears while the engine's    | As revision A (erratum 1)    | Busy until the cycle after   |
-|                            | BODY_END waits in the merge  |                              | the BODY_END is granted      |
-|                            | (erratum 1)                  |                              | (change 3)                   |
-+----------------------------+------------------------------+------------------------------+------------------------------+
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Item                       | Revision A             | Revision B             | Revision C             | Revision D             |
++============================+========================+========================+========================+========================+
+| Credit threshold           | Events are granted     | Events are granted     | As revision B          | As revision C          |
+|                            | while the count is at  | while the count is at  |                        |                        |
+|                            | least 2                | least 4 (change 2)     |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Credits returned before    | 2                      | 4                      | 4                      | 4                      |
+| the first event            |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Matches inside copies      | A match whose state    | Reported (change 1)    | As revision B          | As revision C          |
+|                            | string lies wholly     |                        |                        |                        |
+|                            | inside one copy is not |                        |                        |                        |
+|                            | reported               |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Copies whose source        | Head scan, skip and    | Scanned in full from   | As revision B          | As revision C          |
+| carries a match flag       | tail rescan as for any | the first flagged      |                        |                        |
+|                            | other copy             | source word            |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Engine STATUS bit 0        | Clears while the       | As revision A (erratum | Busy until the cycle   | As revision C          |
+|                            | engine's BODY_END      | 1)                     | after the BODY_END is  |                        |
+|                            | waits in the merge     |                        | granted (change 3)     |                        |
+|                            | (erratum 1)            |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Masks that differ from     | None                   | M1 and above           | M1 and above           | All                    |
+| revision A                 |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
+| Power on the workload of   | 44.0 mW                | 44.0 mW                | 44.0 mW                | 36.2 mW                |
+| the gusto-dpi              |                        |                        |                        |                        |
+| Specification, section     |                        |                        |                        |                        |
+| 10.3                       |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+
 
 Revisions B and C send every MATCH event that revision A sends, and the match count of BODY_END
 follows the rule of its revision. Event formats, event order, the register map and the ID value are
@@ -380,9 +392,10 @@ STATUS register. The exact rules are given in the gusto-dpi Interface Specificat
 Revision D is an all-layer stepping with revision C's function and lower power. Every mask may
 differ, but its pins, outline, keep-outs and power pins are those of revision C at both levels, so
 its views replace revision C's top and revision B's engine as a drop-in. The own comparison of the
-abstracts (``make abstract-compare``) found no difference in the outline, the 352 pins of the top
-and the 318 pins of the engine, their shapes and layers, the supply pins or the keep-out openings
-on M1 to M4. To the chip, revision D behaves as revision C in every item of the table above. The
+abstracts (``make abstract-compare``, release run 27) found no difference in the outline, the 352
+pins of the top and the 318 pins of the engine, their shapes and layers, the supply pins or the
+keep-out openings on M1 to M4. To the chip, revision D behaves as revision C in every functional
+item of the table above. The
 chip's power budget may take 36.2 mW for the block on the workload of the gusto-dpi Specification,
 section 10.3, against 44.0 mW for revision C.
 

@@ -692,15 +692,16 @@ spares and their distances are given in gusto-dpi Runs, run record of change 3.
 ==========
 
 Sign-off is configured for the engine and for the top, each including its locked limits, with
-revision B of both levels and revision C of the top as variants. The project's own scripts cover flat timing across both levels,
+revision B of both levels, revision C of the top and revision D of both levels as variants. The project's own scripts cover flat timing across both levels,
 utilization, clock skew and insertion delay, the SLVT share, spare coverage, the keep-out, pin
 sides, macro orientation, scan shift through every chain and the four-state reset simulation.
 
-The figures below come from run 23, one ``make signoff`` on a clone of release 1.1 that built
+The figures below come from run 27, one ``make signoff`` on a clone of release 2.0 that built
 revisions A, B and C of the RTL of commit ec07ed9 with the patches of section 8 on the outline of
-section 5, and judged them with the sign-off command and the own scripts (gusto-dpi Runs, run
-record of release 1.1). Revisions A and B gave the figures of release 1.0 (run 21) again. Where
-revision B or C differs from revision A, its figure is given as well. The main targets and
+section 5, and revision D beside them, and judged them with the sign-off command and the own
+scripts (gusto-dpi Runs, run record of release 2.0). Revisions A, B and C gave the figures of
+release 1.1 (run 23) again. Where revision B or C differs from revision A, its figure is given as
+well. Revision D's figures are given in section 10. The main targets and
 their figures are listed below.
 
 +----------------------------+--------------------------------+--------------------------------------+
@@ -854,7 +855,8 @@ The power bounds follow from release 1.1's split. Of the engine's 20.96 mW on te
 the 10.0 mW that the analysis adds for the SRAM arrays cannot move, so the rest (10.96 mW) falls by
 at least 27% to give at most 18.0 mW. Two engines at that bound and the top's own 2.1 mW give at
 most 38.1 mW for the top. Both bounds are goals of revision D's sign-off configurations. Run 25
-measured the engine as given below (gusto-dpi Runs, run record of the revision D engine).
+measured the engine as given below (gusto-dpi Runs, run record of the revision D engine), and the
+release run 27 gave the same figures at both levels.
 
 +------------------------------+-------------+------------+
 | Part (mW)                    | Release 1.1 | Revision D |

@@ -144,6 +144,13 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | RTL, work   |              | power 36.19 mW  |         |         |          |          |          |           |                   |
 |     | tree flow)  |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 27  | 1edb121     | both levels, | full sign-off   | +22.4 / | 0       | +3.4 ps  | 0        | 0        | 47,638,   | 6,396, 6,231.2,   |
+|     | (make       | revisions A, | PASS at all     | +14.4 / |         |          |          |          | 46,220,   | 915.7 and 899.8   |
+|     | signoff,    | B, C and D   | seven with      | +40.6 / |         |          |          |          | 6,369 and |                   |
+|     | release     |              | --release, own  | +41.0 / |         |          |          |          | 6,432     |                   |
+|     | 2.0)        |              | checks pass     | +40.8 / |         |          |          |          |           |                   |
+|     |             |              |                 | +36.6   |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -176,9 +183,13 @@ The records below give the cause and the decision of each run.
   build folder. Setup slacks are given for the engine and the tops of revisions A, B and C.
 * Run 24: Run record: revision D mutants. Mutants and coverage on revision D's RTL, with own
   proofs of the new gate enables.
-* Run 26: Run record: revision D top.
 * Run 25: Run record: revision D engine. The power of release 1.1 by part and group, which chose
   the measures, is in Run record: power of release 1.1 by part, unit and register group (run 23).
+* Run 26: Run record: revision D top.
+* Run 27: Run record: release 2.0. One ``make signoff`` of revisions A, B, C and D from an empty
+  build folder. Setup slacks are given for the engines of revisions A and D and the tops of
+  revisions A, B, C and D, and the hold slack is the worst of the seven levels (revision D's
+  engine at TT). Cells and cell areas are the placed engines and tops of revisions A and D.
 
 2 Function runs
 ===============

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run record: revision D engine (runs 24 and 25)
-=============================================
+==============================================
 
 1 Run
 =====
@@ -149,7 +149,44 @@ picture below shows the routed engine.
 
 .. image:: gusto_engine_revd_routed.png
 
-5 Own checks of revision D seen to fail
+5 Worst paths
+=============
+
+The worst setup path at SS runs from the matcher's stage 1 valid flop to a slot of the recent-byte
+buffer, through the buffer's write decode. Both flops hang below the root gate on the BUFx12 tree
+with BUFx6f leaves. The capture clock arrives 53.5 ps before the launch clock, of which 30.5 ps
+returns as reconvergence pessimism. The lines below are from the sign-off run's
+``timing/func/SS/setup.rpt``.
+
+::
+
+   Startpoint: u_scan.u_matcher.m1_valid$_SDFF_PP0_
+   Endpoint: u_scan.u_recent_buffer.slot_data[392]$_DFFE_PP_
+      0.4316 ^ u_scan.u_matcher.m1_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+      1.0770 v place6454/Y (BUFx5_ASAP7_75t_R)             fanout 26
+      1.2638 ^ _64277_/Y (NAND2x1_ASAP7_75t_R)             fanout 13, slew 184 ps
+      1.4375   data arrival time
+      1.4891 ^ u_scan.u_recent_buffer.slot_data[392]$_DFFE_PP_/CLK
+      1.4518   data required time
+      0.0144   slack (MET)
+
+The worst hold path at FF is the engine's reset input to its reset register, which is clocked ahead
+of the root gate through a chain of eleven BUFx12 delay cells, so that it arrives with the gated
+registers (248.1 ps against their mean of 240.7 ps). The input delay counts from the port registers' mean clock arrival (207.8 ps). The
+same path is worst at TT, at +3.4 ps.
+
+::
+
+   Startpoint: rst_n (input port clocked by core_clk)
+   Endpoint: u_ctrl.rst$_DFF_P_
+      0.2078   input external delay
+      0.2425 ^ hold8678/Y (HB4xp67_ASAP7_75t_R)
+      0.2605   data arrival time
+      0.2481 ^ u_ctrl.rst$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      0.2569   data required time
+      0.0036   slack (MET)
+
+6 Own checks of revision D seen to fail
 =======================================
 
 The revision D copies of the own checks were each run once on a bad input. The skip-loop check
@@ -160,9 +197,10 @@ cells are not yet joined to the supplies, failed on every supply pin. The spare 
 ``skip1`` and on a copy with ``skip2`` moved 30 um away. The drop-in comparison has its own fault
 test (``make abstract-compare-test``).
 
-6 Not run
+7 Not run
 =========
 
 The scan shift simulation, the four-state reset simulation and flat timing were run on revision D
-after run 26 and passed (run record of the revision D top). What stays open is the release run of
-all seven levels from a clean checkout.
+after run 26 and passed (run record of the revision D top). Release run 27 built the engine again
+from a clean checkout at 4 threads and gave the same figures, worst paths included, with
+``--release`` (run record of release 2.0).

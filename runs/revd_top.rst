@@ -85,11 +85,50 @@ The picture below shows the routed top.
 
 .. image:: gusto_dpi_revd_routed.png
 
-4 Verdict
+4 Worst paths
+=============
+
+The worst setup path at SS starts in engine 0, whose Liberty view gives 722.3 ps from its clock
+pin to ``busy`` (the engine's own insertion delay included), and ends at the dispatcher's input
+data register. The top's registers are clocked behind ten BUFx4 delay cells after the root, which
+place them at the engines' mean insertion delay, so the capture clock arrives at 491.1 ps. The lines
+below are from the sign-off run's ``timing/func/SS/setup.rpt``, and release run 27 gave the same
+paths and figures.
+
+::
+
+   Startpoint: u_engine0 (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_dispatcher.in_data[0]$_DFFE_PP_
+      0.1603 ^ u_engine0/clk (gusto_engine)
+      0.8826 ^ u_engine0/busy (gusto_engine)
+      1.5113   data arrival time
+      1.4494 ^ core_clk_delay_9/Y (BUFx4_ASAP7_75t_R)
+      1.6021 ^ u_dispatcher.in_data[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      1.5480   data required time
+      0.0366   slack (MET)
+
+The worst hold path at FF is an ingress data bit into the ingress buffer. The input delay counts
+from the port registers' mean clock arrival (258.4 ps), and the capture register's clock arrives
+42.0 ps later, at 300.4 ps.
+
+::
+
+   Startpoint: s_axis_tdata[82] (input port clocked by core_clk)
+   Endpoint: u_ingress_buffer.data[1][82]$_DFFE_PP_
+      0.2584   input external delay
+      0.2807 v input183/Y (BUFx2_ASAP7_75t_R)
+      0.3291   data arrival time
+      0.3004 ^ u_ingress_buffer.data[1][82]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      0.3159   data required time
+      0.0132   slack (MET)
+
+5 Verdict
 =========
 
 Every check passed but ``levels``, which read the engine's first sign-off run of run 25. That run
 had failed only its ``record`` check, before the engine's row was written to
 ``runs/signoff.csv``. After the rows were committed, the engine and then the top were run again
 without ``--record``: both gave SIGNOFF PASS, the engine with 29 checks passed and the top with
-30, ``levels``, ``goals`` and ``record`` among them.
+30, ``levels``, ``goals`` and ``record`` among them. Release run 27 built both levels again from a
+clean checkout and gave SIGNOFF PASS with ``--release`` and the same figures (run record of
+release 2.0).

@@ -10,13 +10,30 @@ built in ASAP7 with OpenROAD-flow-scripts at 900 MHz, as two levels: the engine 
 hardened once and placed twice, and the top `gusto_dpi`. Revisions B and C are its metal-only
 respins. Revision B changes the matching of flagged copies and the credit threshold, and revision
 C also corrects the busy bit of each engine's STATUS register (erratum 1 of revisions A and B).
+Revision D is an all-layer stepping with revision C's function, pins and outline, which draws 18%
+less power on the workload.
 
 ![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
-The picture shows the routed engine (144.3 x 170.1 um), which release 1.1 builds as release 1.0
-did; the routed top, two engines under a band of top logic, is in `runs/gusto_dpi_routed.png`.
+The picture shows the routed engine of revisions A to C (144.3 x 170.1 um), which release 2.0
+builds as release 1.0 did. The routed top, two engines under a band of top logic, is in
+`runs/gusto_dpi_routed.png`, and revision D's levels are in `runs/gusto_engine_revd_routed.png`
+and `runs/gusto_dpi_revd_routed.png`.
 
 ## Releases
+
+Release 2.0 is commit 1edb121. One `make signoff` on a fresh clone of that commit with an empty
+`build/` (run 27, 2 h 40 min, revisions A to C at 8 threads and revision D beside them at 4)
+built revisions A, B, C and D to GDS, and the sign-off command gave **SIGNOFF PASS** with
+`--release` at all seven levels: `gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`,
+`gusto_dpi`, `gusto_dpi-revb`, `gusto_dpi-revc` and `gusto_dpi-revd`. Revision D met its power
+goals at both levels (engine 17.16 mW against at most 18.0 mW, top 36.19 mW against at most
+38.1 mW, from 20.96 mW and 44.03 mW in release 1.1). Every own check passed on every revision,
+revision D's abstracts matched those of revision C's top and revision B's engine in every item,
+and every hand-off view was written. Revisions A, B and C gave the figures of release 1.1 again.
+The lock check had no locked folder beside the clone in that run, so it was run on the same clone
+afterwards and passed at all seven levels. The run is recorded in `runs/release_2_0.rst`, and
+revision D in `runs/revd_engine.rst` and `runs/revd_top.rst`.
 
 Release 1.1 is commit ef01815. One `make signoff` on a fresh clone of that commit with an empty
 `build/` (run 23, 2 h 55 min at 8 threads) built revisions A, B and C to GDS, the change stages
@@ -30,45 +47,37 @@ release 1.0 again. The run is recorded in `runs/release_1_1.rst`, and change 3 i
 Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels (run 21,
 `runs/release_1_0.rst`).
 
-Revision D, a low-power all-layer stepping of revision C toward release 2.0, is built and not yet
-released. Both of its levels give SIGNOFF PASS with their power goals met in the working build
-(`gusto_engine-revd` and `gusto_dpi-revd`): the engine draws
-17.16 mW on the workload against 20.96 mW in release 1.1 (bound 18.0 mW, run 25,
-`runs/revd_engine.rst`) and the top 36.19 mW against 44.03 mW (bound 38.1 mW, run 26,
-`runs/revd_top.rst`). Its own checks pass, and its abstracts match revision C's pin for pin. The
-release run of all seven levels from a clean checkout is still open (see the last section).
-
 ## Targets and results
 
-The table gives each target of the specification against run 23, made at commit ef01815 (the
-RTL is that of commit ec07ed9, with the patches of `eco/` for revisions B and C). Where the
-revisions differ, each figure is given.
+The table gives each target of the specification against run 27, made at commit 1edb121 (the RTL
+of revisions A to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C,
+and revision D's is in `rtl/revd/`). Where the revisions differ, each figure is given.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps, top +40.6 ps (revision B +41.0 ps, revision C +40.8 ps); flat across both levels +22.4 ps | 23, ef01815 |
-| Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at the top's sign-off | 23, ef01815 |
-| Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps (revision B +4.6 ps), top +3.7 ps (revisions B and C +3.6 ps); flat +5.1 ps at FF | 23, ef01815 |
-| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps (revision B 38.3 ps), top 29.8 ps (revisions B and C 29.7 ps) at SS | 23, ef01815 |
-| Skip loop slack at SS | at least 150 ps in revision A, 0 in revisions B and C | 344.4 ps, and 344.5 ps after change 1 | 23, ef01815 |
-| Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) | 23, ef01815 |
-| Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis (revision C 4,936) | 23, ef01815 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps (revision D +14.4 ps), top +40.6 ps (revision B +41.0 ps, C +40.8 ps, D +36.6 ps); flat across both levels +22.4 ps (D +14.4 ps) | 27, 1edb121 |
+| Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at every top's sign-off | 27, 1edb121 |
+| Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps (revision B +4.6 ps, D +3.4 ps at TT and +3.6 ps at FF), top +3.7 ps (revisions B and C +3.6 ps, D +13.2 ps); flat +5.1 ps at FF (D +9.4 ps) | 27, 1edb121 |
+| Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps (revision B 38.3 ps, D 28.8 ps), top 29.8 ps (revisions B and C 29.7 ps, D 18.3 ps) at SS | 27, 1edb121 |
+| Skip loop slack at SS | at least 150 ps in revision A, 0 in revisions B to D | 344.4 ps, 344.5 ps after change 1, 287.3 ps in revision D | 27, 1edb121 |
+| Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) in every revision | 27, 1edb121 |
+| Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis (revision C top 4,936; revision D engine 43,876 and top 5,091) | 27, 1edb121 |
 | Engine count, SRAM macros | 2 to 3, 8 to 12 | 2 engines, 8 macros | first synthesis |
-| Engine netlist size (sign-off) | at most 42,000 logic cells | 40,161 | 23, ef01815 |
-| SLVT share | at most 28% of cells | engine 12.0%, top 9.5% | own layout check, 23, ef01815 |
-| Literal throughput | at least 950 bytes per kcycle | 969.1 | bench, 23, ef01815 |
-| Short-copy throughput | at least 950 bytes per kcycle | 967.7 | bench, 23, ef01815 |
-| Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 | bench, 23, ef01815 |
-| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites | 23, ef01815 |
-| Spare cells | at least 2% of cell area, 25 um coverage | engine 2.29%, worst point 23.5 um; top 2.24%, 23.7 um; revision C top 2.01% still free after change 3, 23.7 um | own spare check, 23, ef01815 |
-| Bench, coverage | all runs pass, 90% lines and branches | pass, twelve runs; engine 98.5% and 97.5%, top 98.7% and 97.8% (revisions B and C 98.5% and 98.3%) | 23, ef01815 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20 | 23, ef01815 |
-| Erratum 1 by revision | revision C busy until after the grant, A and B as the erratum | busy_status passes at every level in the revision's own mode, and fails on a revision C without change 3 and a revision A with it | 23, ef01815; CI |
-| Frozen items of revisions B and C | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level and revision | 23, ef01815 |
-| Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5, for B against A, C against A and C against B | 23, ef01815 |
-| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at all five levels | 23, ef01815 |
-| Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW | engine 17.16 mW (release 1.1 20.96 mW), top 36.19 mW (release 1.1 44.03 mW) | 25 and 26, work toward release 2.0 |
-| Revision D timing and windows | as revisions A to C | engine setup +14.4 ps at SS, hold +3.4 ps; top +36.6 ps and +13.2 ps; flat +14.4 ps and +9.4 ps at FF; port skew engine 28.8 ps, top 18.3 ps; skip loop +287.3 ps | 25 and 26 |
+| Engine netlist size (sign-off) | at most 42,000 logic cells | 40,161 (revision D 40,004) | 27, 1edb121 |
+| SLVT share | at most 28% of cells | engine 12.0%, top 9.5% (revision D 8.7% and 0.1%) | own layout check, 27, 1edb121 |
+| Literal throughput | at least 950 bytes per kcycle | 969.1 in every revision | bench, 27, 1edb121 |
+| Short-copy throughput | at least 950 bytes per kcycle | 967.7 in every revision | bench, 27, 1edb121 |
+| Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 in every revision | bench, 27, 1edb121 |
+| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites (revision D 0.36% and 0.88%) | 27, 1edb121 |
+| Spare cells | at least 2% of cell area, 25 um coverage | engine 2.29%, worst point 23.5 um; top 2.24%, 23.7 um; revision C top 2.01% still free after change 3, 23.7 um; revision D engine 2.35%, 23.6 um, top 2.44%, 23.8 um | own spare check, 27, 1edb121 |
+| Bench, coverage | all runs pass, 90% lines and branches | pass, twelve runs; engine 98.5% and 97.5%, top 98.7% and 97.8% (revisions B and C 98.5% and 98.3%; revision D engine 98.5% and 98.2%, top 98.5% and 98.3%) | 27, 1edb121 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 28 of 30 and 17 of 20, D 29 of 30 and 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20, D 28 of 30 and 18 of 20 | 27, 1edb121 |
+| Erratum 1 by revision | revisions C and D busy until after the grant, A and B as the erratum | busy_status passes at every level in the revision's own mode (revision D in revision C's), and fails on a revision C without change 3 and a revision A with it | 27, 1edb121; CI |
+| Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW (goals of revision D) | engine 17.16 mW (revisions A to C 20.96 mW), top 36.19 mW (revisions A to C 44.03 mW) | 27, 1edb121 |
+| Revision D as a drop-in for revision C | same outline, pins, layers, keep-out openings and power pins | own abstract comparison: every item matches at both levels | 27, 1edb121 |
+| Frozen items of revisions B and C | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level and revision | 27, 1edb121 |
+| Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5, for B against A, C against A and C against B | 27, 1edb121 |
+| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at all seven levels | 27, 1edb121 |
 
 ## What is closed and what is open
 
@@ -116,17 +125,23 @@ Open, and known weaknesses of the verification:
 * After change 3, engine 1's busy gate sits 48 um from its inputs, because the band's groups hold
   two gates of each kind and the stage leaves one of each free in every group.
 
-Open in revision D (toward release 2.0):
+Closed in release 2.0: revision D, the low-power stepping, is signed off at both levels with its
+power goals met, beside revisions A, B and C with their released figures, and its hand-off views
+are a drop-in for revision C's (the own abstract comparison finds no difference).
 
-* The release run of revisions A to D at all seven levels from a clean checkout (`make signoff`)
-  has not run yet, so release 2.0 is not made. Revision D's figures come from the working build
-  of runs 25 and 26, and its abstracts were compared with release 1.1's views of run 23.
-* The locked bench starts no body in the first cycles after a TABLE load or a core reset, so the
-  case of review item R38 is covered only by keeping the automaton table ungated.
-* `scripts/power_groups.py` stops on revision D, because it looks for the engine's modules in
-  `rtl/` only.
+Open in revision D:
+
+* The locked bench starts its first body at least 93 core cycles after the last TABLE write and
+  117 after a core reset ends, never in the first cycles. A table gated on writes, steps and
+  restarts keeps its stale row until the first step, so `test=registers` still catches it after a
+  TABLE load (`make table-gate-fault`), but no run catches the core reset half of review item
+  R38's case. The table stays ungated by design.
 * Engine mutants 9 and 99 and top mutant 101 survive on revision D for release 1.0's reasons;
   revision D's survivors 104 and 109 are covered by own proofs only (`runs/mutants_revd.rst`).
+* The decoder's table registers (about 1,300 flops, 0.55 mW on the workload) stay on the running
+  clock, because the power goals were met without gating them.
+* The engine keeps the SLVT cells that synthesis and repair chose (8.7% of its cells, 0.57 mW of
+  leakage in all). Only the top swaps SLVT cells to RVT where setup allows.
 
 ## Tools
 
@@ -150,15 +165,15 @@ the engines' pins at the top, runs `signoff run --early` on both levels, and end
 passed and failed steps. It also runs the erratum test of every revision in its own mode, and the
 test's two fault directions (`make busy-status-faults`). Revision D gets the same function checks,
 its engine's flow through placement with its checks and early sign-off, and the early check of
-its synthesized top, beside revision A's.
+its synthesized top, beside revision A's, and the bench is run on a revision D whose automaton
+table is gated, which must fail (`make table-gate-fault`).
 
 `make signoff` builds revisions A, B, C and D from a clean checkout and signs them off at seven
 levels (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_dpi`, `gusto_dpi-revb`,
 `gusto_dpi-revc`, `gusto_dpi-revd`). Revision D is built beside the others at its own thread
 count (`REVD_THREADS`, default 4). It fails unless every level gives SIGNOFF PASS and every own
 check passes. Its steps and logs are in `build/signoff_all/`. From an empty `build/`, revisions A
-to C took 2 h 55 min at 8 threads in run 23, an hour of it in the engine's flow; the run with
-revision D has not been made yet.
+to D took 2 h 40 min in run 27, about an hour of it in the engine's flow.
 
 Other targets:
 
@@ -177,6 +192,7 @@ Other targets:
 | `make revb` | revision B from the routed revision A databases: `eco/` patches on a copy of the RTL, the change stages, revision B's views |
 | `make revc` | revision C's top from the routed revision B top: all three patches on a copy of the RTL, change 3's stage, the final report and GDS |
 | `make layer-compare`, `layer-compare-revc`, `layer-compare-test` | per-layer comparison of the top GDS of revisions A and B, and of revision C against A and against B, each passing only with differences on M1 and above, and its fault test |
+| `make table-gate-fault` | the bench on revision D and on a copy whose automaton table is gated on writes, steps and restarts, passing only if a run fails on the copy |
 | `make busy-status-test`, `busy-status-faults` | the erratum test on revisions A, B and C in their own modes, and on a revision C without change 3 and a revision A with it, which must both fail |
 | `make engine-revd-final`, `top-revd-final` | revision D, the low-power stepping, at each level to GDS, from `rtl/revd/` and its own flow settings |
 | `make spares-check-revd`, `layout-check-revd`, `skip-loop-revd` | the own checks of revision D's routed levels (`REVD_LEVELS=engine` for the engine alone); `scan-sim` and `flat-timing` take `CHECK_REVISION=D` |
@@ -189,10 +205,11 @@ Other targets:
 
 ## Hand-off views
 
-`make handoff` writes the views below for each revision (A, B, C) and level (`gusto_engine`,
+`make handoff` writes the views below for each revision (A, B, C, D) and level (`gusto_engine`,
 `gusto_dpi`) into `build/handoff/<revision>/<level>/`, and fails naming any view that is
-missing. Revision C has only a top, built with revision B's engine. The views are not committed. The chip takes those of `gusto_dpi`, whose abstract leaves
-M1 to M4 open over the keep-out (Integration Notes, sections 6.2 and 10).
+missing. Revision C has only a top, built with revision B's engine. Revision D's views replace
+revision C's as a drop-in. The views are not committed. The chip takes those of `gusto_dpi`,
+whose abstract leaves M1 to M4 open over the keep-out (Integration Notes, sections 6.2 and 10).
 
 | File | View |
 |---|---|

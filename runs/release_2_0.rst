@@ -105,7 +105,9 @@ reset simulation of revisions A and D.
 
 * ``make ci`` is not part of ``make signoff``. It was run through ``.ci/run`` on a clean clone of
   63d65a0 with an empty home folder before the release run (18 steps passed, none failed, 11 min
-  27 s). Commit 1edb121 adds only the ``make revd`` target to it.
+  27 s). Commit 1edb121 adds only the ``make revd`` target to it. After the release, the same dry
+  run on commit 33c9b01, which adds ``make table-gate-fault`` to CI, passed 19 steps with none
+  failed in 11 min 6 s.
 * ``make formal`` is not part of ``make signoff``. It was run on the working checkout of 1edb121
   beside the release run: all eleven proofs held, and each fault twin failed (5 min).
 * ``make table-gate-fault`` came after the release commit. It runs the locked bench on revision D

@@ -49,6 +49,7 @@ include flow/flow.mk
 include flow/revb.mk
 include flow/revc.mk
 include flow/revd.mk
+include flow/reve.mk
 include tests/bench/bench.mk
 include flow/handoff.mk
 include formal/formal.mk

@@ -1,0 +1,17 @@
+# ============================================================================
+# flow.sdc
+# Revision E engine constraints for placement, tree and repair
+# ============================================================================
+
+source $::env(GUSTO_FLOW)/gusto_engine_reve/func.sdc
+
+# ----------------------------------------------------------------------------
+# Scan controls
+# ----------------------------------------------------------------------------
+# scan_en and test_mode are left free in the flow, so that repair buffers
+# the scan enable net and fixes hold on the shift paths as well. Sign-off
+# holds both by case analysis in each of its modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0   [get_ports {scan_en test_mode}]

@@ -51,6 +51,7 @@ include flow/revc.mk
 include flow/revd.mk
 include flow/reve.mk
 include tests/bench/bench.mk
+include tests/lockstep/lockstep.mk
 include flow/handoff.mk
 include formal/formal.mk
 

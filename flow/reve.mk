@@ -41,3 +41,31 @@ engine-reve-grt: engine-reve-cts
 
 engine-reve-final: engine-reve-grt
 	$(ORFS_ENGINE_REVE) GUSTO_BOTH_CORNERS=1 finish
+
+# ----------------------------------------------------------------------------
+# Timing forecast
+# ----------------------------------------------------------------------------
+# Revision D's routed levels timed at 1.000 ns with the parasitics of their
+# sign-off runs, each level and corner in a session of its own.
+REVE_FORECAST := $(GUSTO_ROOT)/build/reve/forecast
+REVD_SIGNOFF   = $(SIGNOFF_OUT)
+
+.PHONY: reve-forecast
+
+reve-forecast:
+	mkdir -p $(REVE_FORECAST)
+	status=0; \
+	for session in engine:SS engine:FF flat:SS flat:FF; do \
+	  level=$${session%:*}; corner=$${session#*:}; \
+	  sdc=$(GUSTO_ROOT)/flow/gusto_$$([ $$level = engine ] && echo engine || echo dpi)_reve/func.sdc; \
+	  FORECAST_LEVEL=$$level FORECAST_CORNER=$$corner FORECAST_SDC=$$sdc \
+	  FORECAST_OUT=$(REVE_FORECAST)/$${level}_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	  ENGINE_NETLIST=$(REVD_SIGNOFF)/gusto_engine-revd/layout/final.v \
+	  ENGINE_SPEF=$(REVD_SIGNOFF)/gusto_engine-revd/parasitics/$$corner.spef \
+	  TOP_NETLIST=$(REVD_SIGNOFF)/gusto_dpi-revd/layout/final.v \
+	  TOP_SPEF=$(REVD_SIGNOFF)/gusto_dpi-revd/parasitics/$$corner.spef \
+	    sta -no_init -exit -threads $(REVE_THREADS) $(GUSTO_ROOT)/flow/reve/forecast.tcl \
+	    >$(REVE_FORECAST)/$${level}_$$corner.log 2>&1 || status=1; \
+	  grep -q "^FORECAST DONE" $(REVE_FORECAST)/$${level}_$$corner.log || status=1; \
+	done; \
+	exit $$status

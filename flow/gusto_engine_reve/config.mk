@@ -7,7 +7,8 @@
 # clock tree plan at a core period of 1.000 ns. Its own modules in
 # rtl/reve/ replace those of revision D, which replace revision A's.
 REVE_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-REVE_SOURCES    := $(sort $(wildcard $(REVE_ROOT)/rtl/reve/*.sv))
+REVE_RTL        ?= $(REVE_ROOT)/rtl/reve
+REVE_SOURCES    := $(sort $(wildcard $(REVE_RTL)/*.sv))
 REVE_FROM_D     := $(filter-out $(addprefix %/,$(notdir $(REVE_SOURCES))),$(sort $(wildcard $(REVE_ROOT)/rtl/revd/*.sv)))
 REVE_REPLACED   := $(addprefix %/,$(notdir $(REVE_SOURCES) $(REVE_FROM_D))) %/gusto_pkg.sv %/gusto_skip_select.sv %/gusto_credit_select.sv
 GUSTO_VERILOG   := $(REVE_ROOT)/rtl/gusto_pkg.sv $(REVE_SOURCES) $(REVE_FROM_D) \

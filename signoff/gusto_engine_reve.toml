@@ -30,7 +30,68 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.4]
+
+# Budgets derived from the flat paths at 1.000 ns (Specification, section 11)
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "in_data*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "in_flow*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "ev_ready"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ev_valid"
+modes = ["func"]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["func"]
+output_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]

@@ -45,12 +45,23 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Engine budgets are taken from the top. Its dispatcher, merge and register
-# block launch every engine input from a register (110 ps clock to output),
-# and about 290 ps of wire and decision logic across the band is left, so
-# inputs get 400 ps. Engine outputs feed the dispatcher and merge decisions,
-# which need about 500 ps of the cycle ahead of their registers.
-set_input_delay  {*}$outside -max 400 $engine_inputs
+# Engine budgets are the top's share, counted from the engine's mean
+# register arrival and derived from the flat paths at 1.000 ns (revision D
+# routed, revision E's top at global route). The top launches every input
+# from a register and delivers it 190 to 350 ps after that mean, which the
+# input budgets cover. Each output gets the time that the top's decision
+# takes after the pin, the top's earlier clock included.
+set_input_delay  {*}$outside -max 300 $engine_inputs
+set_input_delay  {*}$outside -max 320 [get_ports cfg_wdata*]
+set_input_delay  {*}$outside -max 340 [get_ports {in_data* in_flow*}]
+set_input_delay  {*}$outside -max 360 [get_ports {cfg_write ev_ready}]
+set_input_delay  {*}$outside -max 520 [get_ports cfg_addr*]
 set_input_delay  {*}$outside -min 0   $engine_inputs
+
 set_output_delay {*}$outside -max 500 $engine_outputs
+set_output_delay {*}$outside -max 600 [get_ports {busy in_ready}]
+set_output_delay {*}$outside -max 620 [get_ports ev_valid]
+set_output_delay {*}$outside -max 570 [get_ports cfg_ready]
+set_output_delay {*}$outside -max 400 [get_ports ev_data*]
+set_output_delay {*}$outside -max 450 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0   $engine_outputs

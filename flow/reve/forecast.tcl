@@ -49,6 +49,12 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
+
+# The top alone also needs the engine's view of the corner
+if {[info exists ::env(FORECAST_ENGINE_LIB)]} {
+  require_file $::env(FORECAST_ENGINE_LIB)
+  read_liberty $::env(FORECAST_ENGINE_LIB)
+}
 set_cmd_units -time ps -capacitance fF -resistance kOhm -distance um
 
 # ----------------------------------------------------------------------------
@@ -58,7 +64,7 @@ if {$odb ne ""} {
   read_db $odb
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -$::env(FORECAST_PARASITICS)
-  set engines [expr {$level eq "flat" ? {u_engine0 u_engine1} : {{}}}]
+  set engines [dict get {flat {u_engine0 u_engine1} engine {{}} top {}} $level]
 } elseif {$level eq "flat"} {
   read_verilog $::env(ENGINE_NETLIST)
   read_verilog $::env(TOP_NETLIST)
@@ -164,6 +170,53 @@ foreach row [lsort -real -index 3 $rows] {
 puts $out ""
 
 # ----------------------------------------------------------------------------
+# Named classes
+# ----------------------------------------------------------------------------
+# FORECAST_CLASSES names a file of classes, one "start end" pair of unit
+# prefixes a line ("port NAME" for a port), whose worst slack is reported
+# whether or not it fails, so that two runs can be compared class by class.
+# "pin NAME" names a pin that the class passes through, such as an engine
+# output under the engine's timing view.
+proc class_objects {unit} {
+  if {[string match "port *" $unit]} {
+    return [get_ports [lindex $unit 1]]
+  }
+  if {[string match "pin *" $unit]} {
+    return [get_pins [lindex $unit 1]]
+  }
+  set found {}
+  foreach cell $::class_cells {
+    if {[string match "$unit.*" [get_full_name $cell]]} { lappend found $cell }
+  }
+  return $found
+}
+
+if {[info exists ::env(FORECAST_CLASSES)] && $::env(FORECAST_CLASSES) ne ""} {
+  set class_cells [concat [all_registers -cells] [get_cells -quiet -hierarchical *u_macro] \
+    [get_cells -quiet -hierarchical *u_icg]]
+  set file [open $::env(FORECAST_CLASSES)]
+  puts $out "Named classes"
+  puts $out [format "%-40s %-40s %9s" Start End "Worst ps"]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    lassign [split $line |] start end
+    set start [string trim $start]
+    set end [string trim $end]
+    set from [class_objects $start]
+    set to [class_objects $end]
+    set slack "none"
+    if {[llength $from] && [llength $to]} {
+      set start_option [expr {[string match "pin *" $start] ? "-through" : "-from"}]
+      set found [find_timing_paths -path_delay $side -group_path_count 1 $start_option $from -to $to]
+      if {[llength $found]} { set slack [ps [get_property [lindex $found 0] slack]] }
+    }
+    puts $out [format "%-40s %-40s %9s" $start $end $slack]
+  }
+  close $file
+  puts $out ""
+}
+
+# ----------------------------------------------------------------------------
 # Loops of the specification
 # ----------------------------------------------------------------------------
 proc worst_to {args} {
@@ -174,6 +227,7 @@ proc worst_to {args} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# The top alone, with the engines under their views, has no loop or engine port to time
 set registers [all_registers -cells]
 puts $out "Loops"
 foreach engine $engines {
@@ -200,7 +254,8 @@ puts $out ""
 # mean is given for each engine and for the top's own registers.
 puts $out "Mean register clock arrival (ps)"
 set sums [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+set latencies [expr {$::clock_tree_built ? [::clock_arrival::latencies] : {core_clk {}}}]
+dict for {pin corners} [dict get $latencies core_clk] {
   set group [expr {[regexp {^(u_engine\d)/} [get_full_name $pin] -> engine] ? $engine : "level"}]
   dict for {name seconds} $corners {
     dict lappend sums $group [sta::time_sta_ui $seconds]
@@ -220,7 +275,7 @@ puts $out ""
 # Arrival is at the engine pin, relative to the ideal clock edge.
 puts $out "Engine ports"
 puts $out [format "%-24s %-5s %9s %9s %9s" Port Dir "Slack" "At pin" "Required"]
-foreach engine $engines {
+foreach engine [expr {$level eq "top" ? {u_engine0 u_engine1} : $engines}] {
   set at [expr {$engine eq "" ? "" : "$engine/"}]
   if {$engine eq ""} {
     set objects [concat [all_inputs -no_clocks] [all_outputs]]

@@ -880,3 +880,93 @@ The top of run 26 draws 36.19 mW against the bound of 38.1 mW: two engines at 17
 of its own, against 2.12 mW in release 1.1. Its tree is built of BUFx6f cells without the
 builder's dummy loads, which took its clock network from 0.944 to 0.699 mW, and its SLVT cells are
 swapped to RVT wherever setup allows.
+
+11 Revision E
+=============
+
+Revision E is a speed grade of revision D. Its core clock runs at 1.000 ns (1.0 GHz) instead of
+1.111 ns, which raises the ingress rate from 115 to 128 Gb/s and each engine's byte rate from 7.2
+to 8.0 Gb/s. Its function, clock gates, throughput per cycle and every other target are revision
+D's, and the port budgets in nanoseconds are unchanged. It keeps the outline, pins and their
+layers, keep-out and power pins of both levels, so that its views replace revision D's. Its RTL
+lies in ``rtl/reve/``, whose modules replace those of revision D and revision A of the same names,
+and its flow settings in ``flow/gusto_engine_reve/``, ``flow/gusto_dpi_reve/`` and
+``flow/reve.mk``. The chip must supply ``core_clk`` at 1.000 ns with the uncertainty of section 4.1;
+``fabric_clk`` stays at 2.0 ns. The port-register window is 5% of the period, 50.0 ps.
+
+11.1 RTL changes
+----------------
+
+Timed at 1.000 ns with its own sign-off parasitics, revision D failed setup by up to 96.6 ps at
+both levels in 2,743 flat endpoints (gusto-dpi Runs, run record of the revision E forecast). Each
+change below removes one failing class at its cause, and none adds a cycle to a loop or changes
+what is seen at a port in any cycle. Registers that copy others are loaded and reset exactly as
+their originals and carry ``keep``, so that synthesis does not merge them back.
+
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Class (forecast slack)             | Cause                             | Change                                     |
++====================================+===================================+============================================+
+| Matcher to recent-byte buffer      | ``m1_valid`` runs through the sum | The matcher computes both counts one stage |
+| (-96.6 ps), matcher to copy unit   | of pending bytes into the credit  | ahead from the incoming byte and registers |
+| (-51.6 ps)                         | check and the slot writes         | them. The window shift is the last select  |
+|                                    |                                   | of ``low_data``, with a bank parity copy   |
+|                                    |                                   | for each lane                              |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Copy unit to recent-byte buffer    | One ``high_select`` and one       | Lane copies of the low and high selects    |
+| (-84.2 ps), copy unit to matcher   | rotate select drive 240 to 285    | and of the coarse and fine rotate selects. |
+| (-33.5 ps)                         | loads, and the depth clamp is a   | The clamp compares two halves ahead        |
+|                                    | ripple of MAJ cells               |                                            |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Copy unit to copy unit             | ``tail_empty`` subtracts          | A ``copied`` count is kept beside          |
+| (``head_fields``, -60.5 ps)        | ``remaining`` from the length and | ``remaining``, so the test is a zero test  |
+|                                    | compares in the same cycle        |                                            |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Copy unit to history banks         | A binary ``write_slot`` behind a  | A one-hot write slot, one copy for every   |
+| (-42.5 ps)                         | four-level buffer tree            | four lanes                                 |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Matcher to matcher (-41.4 ps)      | The class map read is a mux tree  | A predecoded AND-OR read over the 64       |
+|                                    | on ``class_index``                | groups                                     |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Table output to event FIFO         | ``out_depth > m2_limit`` maps to  | The compare is split into halves ahead     |
+| (-14.4 ps)                         | a ripple after the SRAM read      |                                            |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Code table to bit window           | The extra-bit count passes the    | Fixed and direct symbols are decoded from  |
+| (-67.9 ps, the bit-window advance) | lane decode, the symbol path and  | the token index, the table source gets a   |
+|                                    | one shift select of fanout 36     | select of its own from registers, and the  |
+|                                    |                                   | select is built once for each 16-bit group |
+|                                    |                                   | of the window and for the fill             |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Decoder to bit window (-60.7 ps)   | The state decode (OR5, fanout 26) | A kept copy of the decoder state drives    |
+|                                    | feeds the shift select            | the window controls                        |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Bit window to decoder (-46.0 ps),  | Each code bit has about 90 loads  | Four copies of the code bits, one for each |
+| bit window to code table (-31.1)   |                                   | group of compares                          |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Table build (-45.0 ps)             | The code register enables include | The enables use the queue's room in the    |
+|                                    | the decoder's bits-available      | derive states, where the build asks for no |
+|                                    | compare                           | bits                                       |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| ``in_valid`` to input buffer,      | ``in_valid`` gates the enable of  | The slot under the write pointer takes the |
+| ``s_axis_tvalid`` to ingress       | every data flop                   | beat whenever ready is high, and valid     |
+| buffer (-82.6 ps)                  |                                   | moves only the pointer and count           |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Engine ``busy`` to dispatcher      | An inverter and output buffer in  | ``busy`` is stored inverted and leaves a   |
+| (-70.7 ps) and ingress buffer      | the engine, then 562 ps of        | flop. The dispatcher forms its decision    |
+| (-36.5 ps)                         | dispatch decision                 | for every busy pattern from registers, and |
+|                                    |                                   | ``busy`` only selects one                  |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Engine ``ev_valid`` to ingress     | ``ev_valid`` and ``ev_data`` are  | A registered empty flag and a head         |
+| buffer (-34.5 ps) and merge        | decoded from the FIFO count and   | register, so both leave flops. The merge's |
+| credits (-14.3 ps)                 | read index                        | credit steps are separate sums selected by |
+|                                    |                                   | the grant                                  |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Core registers' event counts       | A 32-bit increment as a chain of  | Two 16-bit halves with a registered flag   |
+| (-39.8 ps)                         | OR cells                          | that the low half is all ones              |
++------------------------------------+-----------------------------------+--------------------------------------------+
+| Engine control to class map        | The register address is decoded   | The write decodes are registered with the  |
+| (-3.4 ps)                          | after its capture                 | address                                    |
++------------------------------------+-----------------------------------+--------------------------------------------+
+
+The engine's gate enable takes the port requests (``cfg_valid``, ``in_valid``) last. A registered
+enable would change the cycles in which the engine is clocked, so the enable keeps its inputs and
+the engine's input budgets are set from the flat paths instead (section 11.3).

@@ -35,11 +35,12 @@ export POST_GLOBAL_PLACE_TCL  = $(GUSTO_FLOW)/gusto_engine_revd/post_global_plac
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Revision D's tree plan: the history bank gates and the SRAM clock pins
+# Revision D's tree plan, with the root gate moved beside the clock pin
+# first: the history bank gates and the SRAM clock pins
 # are hung on the tree after it is built, with BUFx6f leaves under a BUFx12
 # trunk.
-export PRE_CTS_TCL            = $(GUSTO_FLOW)/gusto_engine_revd/pre_cts.tcl
-export POST_CTS_TCL           = $(GUSTO_FLOW)/gusto_engine_revd/post_cts.tcl
+export PRE_CTS_TCL            = $(GUSTO_FLOW)/gusto_engine_reve/pre_cts.tcl
+export POST_CTS_TCL           = $(GUSTO_FLOW)/gusto_engine_reve/post_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                 -buf_list {BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
                                 -root_buf BUFx12_ASAP7_75t_R -sink_clustering_buffer BUFx6f_ASAP7_75t_R

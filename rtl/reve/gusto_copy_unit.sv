@@ -258,11 +258,15 @@ module gusto_copy_unit (
   // view of each lane from its own select copy
   always_comb begin
     for (int k = 0; k < 16; k++) begin
+      logic [2:0] low_lane_select;
+      logic [2:0] high_lane_select;
+      low_lane_select       = lane_low_select[k];
+      high_lane_select      = lane_high_select[k];
       low_view[15*k +: 15]  = low_data[15*k +: 15]  & {15{lane_low_entry[k]}};
       high_view[15*k +: 15] = high_data[15*k +: 15] & {15{lane_high_entry[k]}};
       for (int n = 0; n < 3; n++) begin
-        low_view[15*k +: 15]  = low_view[15*k +: 15]  | (slot_data[240*n + 15*k +: 15] & {15{lane_low_select[k][n]}});
-        high_view[15*k +: 15] = high_view[15*k +: 15] | (slot_data[240*n + 15*k +: 15] & {15{lane_high_select[k][n]}});
+        low_view[15*k +: 15]  = low_view[15*k +: 15]  | (slot_data[240*n + 15*k +: 15] & {15{low_lane_select[n]}});
+        high_view[15*k +: 15] = high_view[15*k +: 15] | (slot_data[240*n + 15*k +: 15] & {15{high_lane_select[n]}});
       end
     end
   end
@@ -299,14 +303,18 @@ module gusto_copy_unit (
     coarse = '0;
     group  = '0;
     for (int j = 0; j < 19; j++) begin
+      logic [3:0] coarse_lane_select;
+      coarse_lane_select = lane_coarse_select[j];
       for (int c = 0; c < 4; c++) begin
         coarse[15*j +: 15] = coarse[15*j +: 15]
-                           | (window_lanes[60*c + 15*j +: 15] & {15{lane_coarse_select[j][c]}});
+                           | (window_lanes[60*c + 15*j +: 15] & {15{coarse_lane_select[c]}});
       end
     end
     for (int k = 0; k < 16; k++) begin
+      logic [3:0] fine_lane_select;
+      fine_lane_select = lane_fine_select[k];
       for (int f = 0; f < 4; f++) begin
-        group[15*k +: 15] = group[15*k +: 15] | (coarse[15*(f + k) +: 15] & {15{lane_fine_select[k][f]}});
+        group[15*k +: 15] = group[15*k +: 15] | (coarse[15*(f + k) +: 15] & {15{fine_lane_select[f]}});
       end
     end
   end
@@ -364,10 +372,14 @@ module gusto_copy_unit (
     for (int k = 0; k < 16; k++) begin
       logic [5:0] greater;
       logic [5:1] equal;
-      step_limit[k]    = 7'(report_limit) + 7'(4'(k) - position[3:0]);
-      source_depth[k]  = group[15*k + 8 +: 6];
-      greater          = source_depth[k] & ~step_limit[k][5:0];
-      equal            = ~(source_depth[k][5:1] ^ step_limit[k][5:1]);
+      logic [6:0] limit;
+      logic [5:0] source;
+      limit            = 7'(report_limit) + 7'(4'(k) - position[3:0]);
+      source           = group[15*k + 8 +: 6];
+      step_limit[k]    = limit;
+      source_depth[k]  = source;
+      greater          = source & ~limit[5:0];
+      equal            = ~(source[5:1] ^ limit[5:1]);
       upper_greater[k] = greater[5] | (equal[5] & greater[4]) | (equal[5] & equal[4] & greater[3]);
       upper_equal[k]   = &equal[5:3];
       lower_greater[k] = greater[2] | (equal[2] & greater[1]) | (equal[2] & equal[1] & greater[0]);
@@ -377,9 +389,11 @@ module gusto_copy_unit (
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       logic [5:0] depth;
+      logic [6:0] limit;
       depth = source_depth[k];
-      if (!step_limit[k][6] && (upper_greater[k] || (upper_equal[k] && lower_greater[k]))) begin
-        depth = step_limit[k][5:0];
+      limit = step_limit[k];
+      if (!limit[6] && (upper_greater[k] || (upper_equal[k] && lower_greater[k]))) begin
+        depth = limit[5:0];
       end
       step_data[15*k +: 15] = {group[15*k + 14], depth, group[15*k +: 8]};
     end
@@ -650,10 +664,12 @@ module gusto_copy_unit (
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
+      logic [2:0] quad_select;
+      quad_select             = quad_write_select[k / 4];
       write_lanes[15*k +: 15] = 15'd0;
       for (int n = 0; n < 3; n++) begin
         write_lanes[15*k +: 15] = write_lanes[15*k +: 15]
-                                | (slot_data[240*n + 15*k +: 15] & {15{quad_write_select[k / 4][n]}});
+                                | (slot_data[240*n + 15*k +: 15] & {15{quad_select[n]}});
       end
     end
   end

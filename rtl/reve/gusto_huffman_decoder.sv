@@ -494,8 +494,6 @@ module gusto_huffman_decoder (
   // this select after its clear.
   logic [4:0][2:0] lane_copy_n;
   logic [4:0][2:0] lane_index;
-  logic [4:0][7:0] length_open;
-  logic [4:0][7:0] distance_open;
 
   for (genvar group = 0; group < 5; group++) begin : g_lane_copy
     (* keep *) always_ff @(posedge clk) begin
@@ -511,14 +509,18 @@ module gusto_huffman_decoder (
 
   always_comb begin
     for (int group = 0; group < 5; group++) begin
+      logic [2:0] group_lane;
+      logic [7:0] length_open;
+      logic [7:0] distance_open;
+      group_lane                   = lane_index[group];
       table_select[17*group +: 17] = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        length_open[group][lane]   = table_open && !window_distance && (lane_index[group] == 3'(lane));
-        distance_open[group][lane] = table_open && window_distance && (lane_index[group] == 3'(lane));
-        if (length_open[group][lane]) begin
+        length_open[lane]   = table_open && !window_distance && (group_lane == 3'(lane));
+        distance_open[lane] = table_open && window_distance && (group_lane == 3'(lane));
+        if (length_open[lane]) begin
           table_select[17*group +: 17] = table_select[17*group +: 17] | {1'b0, extra_select(sram_rdata[8*lane +: 5], 1'b0)};
         end
-        if (distance_open[group][lane]) begin
+        if (distance_open[lane]) begin
           table_select[17*group +: 17] = table_select[17*group +: 17] | {1'b0, extra_select(sram_rdata[8*lane +: 5], 1'b1)};
         end
       end

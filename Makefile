@@ -50,6 +50,7 @@ include flow/revb.mk
 include flow/revc.mk
 include flow/revd.mk
 include flow/reve.mk
+include flow/reve_checks.mk
 include tests/bench/bench.mk
 include tests/lockstep/lockstep.mk
 include flow/handoff.mk

@@ -180,9 +180,9 @@ flow-clean:
 # it and before the next run empties its folder.
 SIGNOFF_OUT  := $(GUSTO_ROOT)/build/signoff
 
-# CHECK_REVISION (A, B, C or D) picks the databases and sign-off runs. Revision
-# C changes only the top, so its engine checks and the skip loop read
-# revision B's engine.
+# CHECK_REVISION (A to E) picks the databases and sign-off runs. Revision C
+# changes only the top, so its engine checks and the skip loop read revision
+# B's engine.
 CHECK_REVISION ?= A
 ifeq ($(CHECK_REVISION),A)
 CHECK_ENGINE     := $(ENGINE_RESULT)
@@ -204,9 +204,21 @@ CHECK_ENGINE     := $(ENGINE_WORK)/results/asap7/gusto_engine/revd
 CHECK_TOP        := $(TOP_WORK)/results/asap7/gusto_dpi/revd
 CHECK_ENGINE_RUN := gusto_engine-revd
 CHECK_TOP_RUN    := gusto_dpi-revd
+else ifeq ($(CHECK_REVISION),E)
+CHECK_ENGINE     := $(ENGINE_WORK)/results/asap7/gusto_engine/reve
+CHECK_TOP        := $(TOP_WORK)/results/asap7/gusto_dpi/reve
+CHECK_ENGINE_RUN := gusto_engine-reve
+CHECK_TOP_RUN    := gusto_dpi-reve
 else
-$(error CHECK_REVISION is '$(CHECK_REVISION)', not A, B, C or D)
+$(error CHECK_REVISION is '$(CHECK_REVISION)', not A, B, C, D or E)
 endif
+
+# Revision E is timed at 1.000 ns with its own constraints, and its register
+# skew is bounded by the port-register window, 5% of that period. The other
+# revisions keep the constraints of revision A and the check's own bound.
+REVE_SKEW_PS     ?= 50.0
+CHECK_SDC_SUFFIX := $(if $(filter E,$(CHECK_REVISION)),_reve)
+CHECK_SKEW       := $(if $(filter E,$(CHECK_REVISION)), CHECK_SKEW_PS=$(REVE_SKEW_PS))
 
 LAYOUT_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) \
                 $(GUSTO_ROOT)/scripts/check_layout.tcl
@@ -218,12 +230,12 @@ layout-check:
 	status=0; \
 	for corner in SS FF; do \
 	  lib_corner=$$(tr A-Z a-z <<<$$corner); \
-	  CHECK_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner \
-	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc \
+	  CHECK_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner$(CHECK_SKEW) \
+	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_engine$(CHECK_SDC_SUFFIX)/func.sdc \
 	    CHECK_SPEF=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/parasitics/$$corner.spef \
 	    $(LAYOUT_CHECK) || status=1; \
-	  CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner \
-	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi/func.sdc \
+	  CHECK_ODB=$(CHECK_TOP)/6_final.odb CHECK_ENGINE_ODB=$(CHECK_ENGINE)/6_final.odb CHECK_CORNER=$$corner$(CHECK_SKEW) \
+	    CHECK_SDC=$(GUSTO_ROOT)/flow/gusto_dpi$(CHECK_SDC_SUFFIX)/func.sdc \
 	    CHECK_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP_RUN)/parasitics/$$corner.spef \
 	    ENGINE_LIB=$(CHECK_ENGINE)/gusto_engine_$$lib_corner.lib \
 	    $(LAYOUT_CHECK) || status=1; \
@@ -248,14 +260,16 @@ spares-check:
 	  $(if $(CHECK_SPARES_USED),SPARES_USED=$(CHECK_SPARES_USED)) $(SPARES_CHECK)
 
 # Revision A keeps the 150 ps that change 1 may take from the skip loop.
-# Revisions B and C, both on revision B's engine, keep at least zero.
-SKIP_LIMIT_PS := $(if $(filter B C,$(CHECK_REVISION)),0,150)
+# Revisions B and C, both on revision B's engine, keep at least zero, as
+# does revision E, which has no skip select and takes revision D's script.
+SKIP_LIMIT_PS := $(if $(filter B C E,$(CHECK_REVISION)),0,150)
+SKIP_SCRIPT   := $(if $(filter E,$(CHECK_REVISION)),flow/revd,scripts)/skip_loop.tcl
 
 skip-loop:
 	SKIP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/layout/final.v \
 	SKIP_SPEF=$(SIGNOFF_OUT)/$(CHECK_ENGINE_RUN)/parasitics/SS.spef \
-	SKIP_SDC=$(GUSTO_ROOT)/flow/gusto_engine/func.sdc SKIP_LIMIT_PS=$(SKIP_LIMIT_PS) FLOW_HOME=$(FLOW_HOME) \
-	  sta -no_init -exit $(GUSTO_ROOT)/scripts/skip_loop.tcl
+	SKIP_SDC=$(GUSTO_ROOT)/flow/gusto_engine$(CHECK_SDC_SUFFIX)/func.sdc SKIP_LIMIT_PS=$(SKIP_LIMIT_PS) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit $(GUSTO_ROOT)/$(SKIP_SCRIPT)
 
 skip-loop-test:
 	FLOW_HOME=$(FLOW_HOME) $(GUSTO_ROOT)/tests/flow/skip_loop_faults.sh

@@ -3,27 +3,29 @@
 # Hand-off views of every revision and level
 # ============================================================================
 
-# Included after flow.mk, revb.mk, revc.mk and revd.mk. Each revision and level gets its own
-# folder under build/handoff, and the target fails if any view is missing.
+# Included after flow.mk and revb.mk to reve.mk. Each revision and level gets
+# its own folder under build/handoff, and the target fails if any view is
+# missing.
 HANDOFF_DIR     ?= $(GUSTO_ROOT)/build/handoff
 HANDOFF_CORNERS := ss:WC tt:TC ff:BC
 
 .PHONY: handoff handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-C-gusto_dpi
-.PHONY: handoff-D-gusto_engine handoff-D-gusto_dpi handoff-keepout-test
+.PHONY: handoff-D-gusto_engine handoff-D-gusto_dpi handoff-E-gusto_engine handoff-E-gusto_dpi handoff-keepout-test
 
 # Copies of what the flow writes, SPEF of every corner, and for the top its
 # own abstract and Liberty. The abstract is opened over the keep-outs and
 # then checked. A copy that fails is reported with the other missing views
 # at the end. $(1) revision, $(2) level, $(3) results folder, $(4) ORFS
 # call, $(5) 1 where the level's Liberty and LEF are written here, $(6) the
-# engine views and database that the top is built with.
+# engine views and database that the top is built with, $(7) the folder of
+# the functional constraints where it is not the level's own.
 define handoff_level
 handoff-$(1)-$(2):
 	rm -rf $(HANDOFF_DIR)/$(1)/$(2)
 	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
 	-cp $(3)/6_final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
 	-cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
-	-cp $(GUSTO_ROOT)/flow/$(2)/func.sdc $(GUSTO_ROOT)/flow/$(2)/shift.sdc $(HANDOFF_DIR)/$(1)/$(2)/
+	-cp $(if $(7),$(7),$(GUSTO_ROOT)/flow/$(2))/func.sdc $(GUSTO_ROOT)/flow/$(2)/shift.sdc $(HANDOFF_DIR)/$(1)/$(2)/
 	-if [ $(5) = 0 ]; then \
 	  cp $(3)/$(2).lef $(3)/$(2)_ss.lib $(3)/$(2)_tt.lib $(3)/$(2)_ff.lib $(HANDOFF_DIR)/$(1)/$(2)/; \
 	fi
@@ -60,11 +62,16 @@ $(eval $(call handoff_level,C,gusto_dpi,$(TOP_REVC),$(ORFS_TOP_REVC),1,$(ENGINE_
 $(eval $(call handoff_level,D,gusto_engine,$(ENGINE_REVD),$(ORFS_ENGINE_REVD),0,))
 $(eval $(call handoff_level,D,gusto_dpi,$(TOP_REVD),$(ORFS_TOP_REVD),1,$(ENGINE_REVD)))
 
+# Revision E has its own functional constraints at 1.000 ns and keeps the
+# shift mode of the others
+$(eval $(call handoff_level,E,gusto_engine,$(ENGINE_REVE),$(ORFS_ENGINE_REVE),0,,$(GUSTO_ROOT)/flow/gusto_engine_reve))
+$(eval $(call handoff_level,E,gusto_dpi,$(TOP_REVE),$(ORFS_TOP_REVE),1,$(ENGINE_REVE),$(GUSTO_ROOT)/flow/gusto_dpi_reve))
+
 # Every level is tried, so that one run lists all that is missing
 handoff:
 	status=0; \
 	for target in handoff-A-gusto_engine handoff-A-gusto_dpi handoff-B-gusto_engine handoff-B-gusto_dpi handoff-C-gusto_dpi \
-	              handoff-D-gusto_engine handoff-D-gusto_dpi; do \
+	              handoff-D-gusto_engine handoff-D-gusto_dpi handoff-E-gusto_engine handoff-E-gusto_dpi; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

@@ -12,6 +12,7 @@ FLOW_THREADS=${FLOW_THREADS:-8}
 REVD_THREADS=${REVD_THREADS:-7}
 SIGNOFF_CORES=${SIGNOFF_CORES:-5}
 REVD_SIGNOFF_CORES=${REVD_SIGNOFF_CORES:-4}
+REVE_THREADS=${REVE_THREADS:-4}
 LOG_DIR=build/ci
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
@@ -46,11 +47,21 @@ step xsim make xsim
 step xsim_faults make xsim-fault-test
 step block_paths python3 scripts/check_block_paths.py designs/gusto_dpi.json build/block_paths
 
-step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants \
-  -j "$SIGNOFF_CORES" --out build/signoff/ci_function &
+# Revision E's checks follow those of revision A in the same slots, so that
+# the machine is not loaded with every bench at once.
+{
+  step function run_signoff signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants \
+    -j "$SIGNOFF_CORES" --out build/signoff/ci_function
+  step reve_function run_signoff signoff/gusto_dpi_reve.toml --only lock,design,bench,coverage,mutants \
+    -j "$SIGNOFF_CORES" --out build/signoff/ci_reve_function
+} &
 
-step engine_function run_signoff signoff/gusto_engine.toml --only lock,design,bench,coverage \
-  -j 2 --out build/signoff/ci_engine_function &
+{
+  step engine_function run_signoff signoff/gusto_engine.toml --only lock,design,bench,coverage \
+    -j 2 --out build/signoff/ci_engine_function
+  step reve_engine_function run_signoff signoff/gusto_engine_reve.toml --only lock,design,bench,coverage \
+    -j 2 --out build/signoff/ci_reve_engine_function
+} &
 
 step revd_function run_signoff signoff/gusto_dpi_revd.toml --only lock,design,bench,coverage,mutants \
   -j "$REVD_SIGNOFF_CORES" --out build/signoff/ci_revd_function &
@@ -61,6 +72,7 @@ step revd_engine_function run_signoff signoff/gusto_engine_revd.toml --only lock
 {
   step busy_status_faults make busy-status-faults
   step table_gate_fault make table-gate-fault
+  step lockstep make lockstep
 } &
 
 # ----------------------------------------------------------------------------
@@ -79,6 +91,21 @@ step revd_engine_function run_signoff signoff/gusto_engine_revd.toml --only lock
   step top_revd_synth make top-revd-synth FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS"
   step early_top_revd run_signoff signoff/gusto_dpi_revd.toml --out build/signoff/ci_early_top_revd \
     --early build/flow/gusto_dpi/results/asap7/gusto_dpi/revd/1_2_yosys.v
+) &
+
+# ----------------------------------------------------------------------------
+# Revision E flow, beside the others
+# ----------------------------------------------------------------------------
+
+# Run with -k as revision D's, on four cores by default
+(
+  step reve_flow make -k engine-reve-check engine-reve-floorplan-check engine-reve-abstract-gp \
+    FLOW_THREADS="$REVE_THREADS" REVE_THREADS="$REVE_THREADS"
+  step early_engine_reve run_signoff signoff/gusto_engine_reve.toml --out build/signoff/ci_early_engine_reve \
+    --early build/flow/gusto_engine/results/asap7/gusto_engine/reve/3_3_place_gp.odb
+  step top_reve_synth make top-reve-synth FLOW_THREADS="$REVE_THREADS" REVE_THREADS="$REVE_THREADS"
+  step early_top_reve run_signoff signoff/gusto_dpi_reve.toml --out build/signoff/ci_early_top_reve \
+    --early build/flow/gusto_dpi/results/asap7/gusto_dpi/reve/1_2_yosys.v
 ) &
 
 # ----------------------------------------------------------------------------
@@ -113,7 +140,8 @@ for status_file in "$LOG_DIR"/*.status; do
 done
 
 for name in function engine_function early_engine early_top \
-  revd_function revd_engine_function early_engine_revd early_top_revd; do
+  revd_function revd_engine_function early_engine_revd early_top_revd \
+  reve_function reve_engine_function early_engine_reve early_top_reve; do
   [ -f "$LOG_DIR/$name.log" ] && grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' "$LOG_DIR/$name.log"
 done
 

@@ -19,12 +19,16 @@ FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-10}
 # Inputs
 # ----------------------------------------------------------------------------
 # Sign-off runs of each revision. Revision C's top holds revision B's engine.
+# Revision E runs at 1.000 ns and has its own functional constraints.
+SDC_FOLDER=flow/gusto_dpi
 case ${CHECK_REVISION:-A} in
   A) ENGINE_SIGNOFF=build/signoff/gusto_engine      TOP_SIGNOFF=build/signoff/gusto_dpi ;;
   B) ENGINE_SIGNOFF=build/signoff/gusto_engine-revb TOP_SIGNOFF=build/signoff/gusto_dpi-revb ;;
   C) ENGINE_SIGNOFF=build/signoff/gusto_engine-revb TOP_SIGNOFF=build/signoff/gusto_dpi-revc ;;
   D) ENGINE_SIGNOFF=build/signoff/gusto_engine-revd TOP_SIGNOFF=build/signoff/gusto_dpi-revd ;;
-  *) echo "FLAT FAIL: CHECK_REVISION is '$CHECK_REVISION', not A, B, C or D"; exit 1 ;;
+  E) ENGINE_SIGNOFF=build/signoff/gusto_engine-reve TOP_SIGNOFF=build/signoff/gusto_dpi-reve
+     SDC_FOLDER=flow/gusto_dpi_reve ;;
+  *) echo "FLAT FAIL: CHECK_REVISION is '$CHECK_REVISION', not A, B, C, D or E"; exit 1 ;;
 esac
 FLAT_DEV=${FLAT_DEV:-0}
 ENGINE_NETLIST_GIVEN=${FLAT_ENGINE_NETLIST:+1}
@@ -35,7 +39,7 @@ FLAT_ENGINE_SPEF_SS=${FLAT_ENGINE_SPEF_SS:-$ENGINE_SIGNOFF/parasitics/SS.spef}
 FLAT_ENGINE_SPEF_FF=${FLAT_ENGINE_SPEF_FF:-$ENGINE_SIGNOFF/parasitics/FF.spef}
 FLAT_TOP_SPEF_SS=${FLAT_TOP_SPEF_SS:-$TOP_SIGNOFF/parasitics/SS.spef}
 FLAT_TOP_SPEF_FF=${FLAT_TOP_SPEF_FF:-$TOP_SIGNOFF/parasitics/FF.spef}
-FLAT_SDC_FUNC=${FLAT_SDC_FUNC:-flow/gusto_dpi/func.sdc}
+FLAT_SDC_FUNC=${FLAT_SDC_FUNC:-$SDC_FOLDER/func.sdc}
 FLAT_SDC_SHIFT=${FLAT_SDC_SHIFT:-flow/gusto_dpi/shift.sdc}
 
 # Results of an earlier run must not be read as this run's

@@ -93,6 +93,37 @@ REVD_THREADS=${REVD_THREADS:-4}
 revd_pid=$!
 
 # ----------------------------------------------------------------------------
+# Revision E, on cores of its own once revisions A and D have their engines
+# ----------------------------------------------------------------------------
+# The engine's detailed route peaks near 17 GB, so revision E's engine waits
+# for the engine flows of revisions A and D to end, and its route meets
+# neither of theirs. The lockstep comparison reads only the RTL and uses the
+# three cores that are free meanwhile. The top is built while the engine is
+# signed off, and the top's sign-off, which reads the engine's verdict,
+# waits for it.
+REVE_THREADS=${REVE_THREADS:-4}
+{
+  step lockstep_E make lockstep
+  step lockstep_fault_E make lockstep-fault
+  step lockstep_phases_E make lockstep-phases
+  until [ -f "$LOG_DIR/engine_flow.status" ] && [ -f "$LOG_DIR/engine_revd.status" ]; do
+    sleep 30
+  done
+
+  engine_signoff_pid=
+  if step engine_reve make engine-reve-abstract FLOW_THREADS="$REVE_THREADS" REVE_THREADS="$REVE_THREADS"; then
+    step signoff_engine_reve signoff_level gusto_engine-reve signoff/gusto_engine_reve.toml 4 &
+    engine_signoff_pid=$!
+  fi
+  step top_reve make top-reve-final FLOW_THREADS="$REVE_THREADS" REVE_THREADS="$REVE_THREADS"
+  top_status=$?
+  [ -n "$engine_signoff_pid" ] && wait "$engine_signoff_pid"
+  [ "$top_status" -eq 0 ] &&
+    step signoff_top_reve signoff_level gusto_dpi-reve signoff/gusto_dpi_reve.toml 5
+} &
+reve_pid=$!
+
+# ----------------------------------------------------------------------------
 # Revision A engine, then its sign-off beside revision B's change stage
 # ----------------------------------------------------------------------------
 step engine_flow make engine-abstract FLOW_THREADS="$THREADS"
@@ -167,6 +198,25 @@ step layer_compare_test make layer-compare-test FLOW_THREADS=4
 step xsim make xsim
 
 # ----------------------------------------------------------------------------
+# Own checks of revision E
+# ----------------------------------------------------------------------------
+# They come last because revision E's flow starts late. Its drop-in check
+# reads revision D's hand-off views, which are written above.
+wait "$reve_pid"
+step spares_E make spares-check-reve FLOW_THREADS=4
+step layout_E make layout-check-reve FLOW_THREADS=4
+step skip_loop_E make skip-loop-reve
+step scan_sim_E make scan-sim CHECK_REVISION=E
+step flat_timing_E env FLAT_WORK=build/flat/revision_E CHECK_REVISION=E make flat-timing
+step xsim_E env XSIM_DESIGN=designs/gusto_dpi_reve.json XSIM_BUILD=build/xsim_reve make xsim
+step registers_phases_E make registers-phases-netlist
+step registers_phases_test_E make registers-phases-netlist-test
+step handoff_E_engine make handoff-E-gusto_engine FLOW_THREADS=4
+step handoff_E_top make handoff-E-gusto_dpi FLOW_THREADS=4
+step abstract_compare_E make abstract-compare-reve
+step abstract_compare_test_E make abstract-compare-reve-test
+
+# ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
 # A step that never ran has no status file and counts as failed.
@@ -180,13 +230,16 @@ for name in engine_flow signoff_engine engine_revb signoff_engine_revb top_flow 
             handoff_keepout_test skip_loop_test layer_compare layer_compare_revc layer_compare_test xsim \
             engine_revd signoff_engine_revd top_revd signoff_top_revd \
             spares_D layout_D skip_loop_D scan_sim_D flat_timing_D xsim_D handoff_D_engine handoff_D_top \
-            abstract_compare abstract_compare_test; do
+            abstract_compare abstract_compare_test \
+            lockstep_E lockstep_fault_E lockstep_phases_E engine_reve signoff_engine_reve top_reve signoff_top_reve \
+            spares_E layout_E skip_loop_E scan_sim_E flat_timing_E xsim_E registers_phases_E registers_phases_test_E \
+            handoff_E_engine handoff_E_top abstract_compare_E abstract_compare_test_E; do
   if [ "$(cat "$LOG_DIR/$name.status" 2>/dev/null)" != 0 ]; then
     failed+=("$name")
   fi
 done
 for name in signoff_engine signoff_engine_revb signoff_top signoff_top_revb signoff_top_revc \
-            signoff_engine_revd signoff_top_revd; do
+            signoff_engine_revd signoff_top_revd signoff_engine_reve signoff_top_reve; do
   verdict=$(grep -h '^SIGNOFF' "$LOG_DIR/$name.log" 2>/dev/null | tail -1)
   echo "signoff_all: $name: ${verdict:-no verdict}"
   [[ $verdict == "SIGNOFF PASS "* ]] || failed+=("$name verdict")

@@ -8,6 +8,7 @@ set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 mode=${1:-compare}
+mutant=${2:-}
 build=${LOCKSTEP_BUILD:-$repo/build/lockstep}
 jobs=${LOCKSTEP_JOBS:-3}
 limit=${LOCKSTEP_TIMEOUT:-600}
@@ -16,6 +17,7 @@ case_seeds=${LOCKSTEP_CASE_SEEDS:-101 202 303 404}
 edit=${LOCKSTEP_FAULT:-on}
 fault_runs=${LOCKSTEP_FAULT_RUNS:-copies workload}
 phase_seeds=${LOCKSTEP_PHASE_SEEDS:-38 83 79 21 26 88 63}
+case_kind=${LOCKSTEP_CASES:-random}
 period=1.0
 json=designs/gusto_dpi_revd.json
 PYTHON=${PYTHON:-python3}
@@ -30,7 +32,12 @@ fail() {
 
 case $mode in
   compare | self | fault | phases) ;;
-  *) fail "unknown mode $mode, expected compare, self, fault or phases" ;;
+  mutant)
+    [ "$case_kind" = random ] || [ "$case_kind" = directed ] || fail "LOCKSTEP_CASES takes random or directed, not $case_kind"
+    $PYTHON tests/lockstep/lockstep_mutants.py list | tr ' ' '\n' | grep -qx -- "$mutant" \
+      || fail "mutant mode needs one of: $($PYTHON tests/lockstep/lockstep_mutants.py list)"
+    ;;
+  *) fail "unknown mode $mode, expected compare, self, fault, phases or mutant" ;;
 esac
 [[ $jobs =~ ^[1-3]$ ]] || fail "LOCKSTEP_JOBS must be 1 to 3, not $jobs"
 
@@ -63,6 +70,10 @@ for file in rtl/reve/*.sv; do
   cp "$file" "$snapshot/" || fail "cannot copy $file"
   reve_count=$((reve_count + 1))
 done
+if [ "$mode" = mutant ]; then
+  $PYTHON tests/lockstep/lockstep_mutants.py "$mutant" "$snapshot" || fail "mutant $mutant did not apply"
+  reve_count=$(ls "$snapshot"/*.sv | wc -l)
+fi
 if [ "$mode" = self ]; then
   echo "revision D in both slots"
 elif [ $reve_count -eq 0 ]; then
@@ -114,6 +125,9 @@ case $mode in
   compare)
     pair reve "$reve_files" "$revd_files"
     ;;
+  mutant)
+    pair mutant "$reve_files" "$revd_files"
+    ;;
   self)
     pair self "$revd_files" "$revd_files"
     ;;
@@ -147,7 +161,12 @@ esac
 
 # Random bodies from the case generator, one folder per seed.
 cases=$build/$mode/cases
-if [ "$mode" = compare ] || [ "$mode" = self ]; then
+if [ "$mode" = mutant ] && [ "$case_kind" = directed ]; then
+  for seed in $case_seeds; do
+    $PYTHON tests/lockstep/lockstep_cases.py "$cases/seed$seed" "$seed" \
+      || fail "cannot generate the directed cases of seed $seed"
+  done
+elif [ "$mode" = compare ] || [ "$mode" = self ] || [ "$mode" = mutant ]; then
   for seed in $case_seeds; do
     $PYTHON - "$cases/seed$seed" "$seed" <<'EOF' || fail "cannot generate the random cases of seed $seed"
 import os
@@ -173,8 +192,11 @@ fi
 runs=$build/$mode/runs
 : >"$runs"
 case $mode in
-  compare | self)
-    binary=$([ "$mode" = compare ] && echo reve || echo self)
+  compare | self | mutant)
+    case $mode in
+      compare) binary=reve ;;
+      *) binary=$mode ;;
+    esac
     $PYTHON - "$json" >"$build/$mode/bench.args" <<'EOF' || fail "cannot read the bench runs of $json"
 import json
 import sys
@@ -196,9 +218,12 @@ EOF
         1) options="+verilator+rand+reset+1 +lockstep_qualify" ;;
         *) fail "LOCKSTEP_FILLS takes 0 and 1, not $fill" ;;
       esac
-      while IFS='|' read -r test args; do
-        echo "$test.fill$fill|$binary|$args +period_ns=$period $options" >>"$runs"
-      done <"$build/$mode/bench.args"
+      # Directed cases add nothing to the bench's own runs.
+      if [ "$mode" != mutant ] || [ "$case_kind" != directed ]; then
+        while IFS='|' read -r test args; do
+          echo "$test.fill$fill|$binary|$args +period_ns=$period $options" >>"$runs"
+        done <"$build/$mode/bench.args"
+      fi
       for seed in $case_seeds; do
         for test in random1 random2; do
           echo "$test.seed$seed.fill$fill|$binary|+test=$test +revision=C +cases=$cases/seed$seed" \
@@ -231,11 +256,20 @@ run() {
   echo "$? $((SECONDS - begun))" >"$build/$2/$1.status"
 }
 
+# Logs of an earlier mutant run in the same folder would stop this one.
+if [ "$mode" = mutant ]; then
+  find "$build/mutant" -maxdepth 1 \( -name '*.status' -o -name '*.log' \) ! -name build.log -delete
+fi
+
 run_started=$SECONDS
 while IFS='|' read -r name binary args; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
+  # A mutant needs one difference, so no run starts after the first.
+  if [ "$mode" = mutant ] && grep -qs "^LOCKSTEP DIFF" "$build/$binary"/*.log; then
+    break
+  fi
   rm -f "$build/$binary/$name.status" "$build/$binary/$name.log"
   run "$name" "$binary" "$args" &
 done <"$runs"
@@ -273,9 +307,14 @@ verdict() {
 }
 
 failed=0
+skipped=0
 caught=()
 core_total=0
 while IFS='|' read -r name binary args; do
+  if [ "$mode" = mutant ] && [ ! -f "$build/$binary/$name.status" ]; then
+    skipped=$((skipped + 1))
+    continue
+  fi
   result=$(verdict "$binary" "$name")
   seconds=$(cut -s -d' ' -f2 "$build/$binary/$name.status" 2>/dev/null)
   if [ "$mode" = phases ]; then
@@ -290,7 +329,9 @@ while IFS='|' read -r name binary args; do
   fi
   case $mode:$result in
     fault:difference*) caught+=("$name") ;;
+    mutant:difference*) caught+=("$name, ${result#difference, }") ;;
     fault:pass* | fault:bench*) ;;
+    mutant:bench*) caught+=("$name, ${result}") ;;
     *:pass*) ;;
     *) failed=1 ;;
   esac
@@ -302,6 +343,18 @@ if [ "$mode" = fault ]; then
   [ $failed -eq 0 ] || fail "a fault run could not be judged (logs in $build/fault)"
   [ ${#caught[@]} -gt 0 ] || fail "the comparison caught no head slip in $fault_runs (edit $edit)"
   echo "LOCKSTEP PASS head slip caught by ${caught[*]}"
+  exit 0
+fi
+if [ "$mode" = mutant ] && [ "$mutant" = none ]; then
+  [ $failed -eq 0 ] && [ ${#caught[@]} -eq 0 ] || fail "revision E without a mutant differs or fails (logs in $build/mutant)"
+  echo "LOCKSTEP PASS no mutant: $total runs, $core_total core cycles compared"
+  exit 0
+fi
+if [ "$mode" = mutant ]; then
+  grep -qs "^LOCKSTEP MUTANT $mutant in " "$build/mutant"/*.log || fail "mutant $mutant was not active in any run"
+  [ $failed -eq 0 ] || fail "mutant $mutant: a run could not be judged (logs in $build/mutant)"
+  [ ${#caught[@]} -gt 0 ] || fail "mutant $mutant not caught: $((total - skipped)) runs, $core_total core cycles compared"
+  echo "LOCKSTEP PASS mutant $mutant caught by ${caught[0]} ($skipped runs not started)"
   exit 0
 fi
 [ $failed -eq 0 ] || fail "$mode: a run failed or differed (logs in $build)"

@@ -6,11 +6,12 @@
 .PHONY: scan-sim scan-sim-fault-test
 
 # Sign-off runs of each revision, engine then top. Revision C's top holds
-# revision B's engine, and revision D is built afresh at both levels.
+# revision B's engine, and revisions D and E are built afresh at both levels.
 SCAN_RUNS_A := gusto_engine gusto_dpi
 SCAN_RUNS_B := gusto_engine-revb gusto_dpi-revb
 SCAN_RUNS_C := gusto_engine-revb gusto_dpi-revc
 SCAN_RUNS_D := gusto_engine-revd gusto_dpi-revd
+SCAN_RUNS_E := gusto_engine-reve gusto_dpi-reve
 CHECK_REVISION ?= A
 SCAN_RUNS := $(SCAN_RUNS_$(CHECK_REVISION))
 

@@ -399,6 +399,14 @@ item of the table above. The
 chip's power budget may take 36.2 mW for the block on the workload of the gusto-dpi Specification,
 section 10.3, against 44.0 mW for revision C.
 
+Revision E is a speed grade of revision D with revision D's function, pins, outline, keep-outs and
+power pins, so its views replace revision D's as a drop-in. The chip must supply ``core_clk`` with
+a period of 1.000 ns (1.0 GHz) instead of 1.111 ns, with 33 ps of setup and 8 ps of hold
+uncertainty as before. ``fabric_clk`` stays at 2.0 ns, and the port budgets (gusto-dpi
+Specification, section 6.2) keep their values in nanoseconds, so they take a larger share of the
+shorter core period. To the chip, revision E behaves as revision D in every cycle at every port. The power
+bound on the workload is 44.03 mW at 1.0 GHz, release 1.1's figure at 900 MHz.
+
 10 Hand-off Views
 =================
 

@@ -970,3 +970,62 @@ their originals and carry ``keep``, so that synthesis does not merge them back.
 The engine's gate enable takes the port requests (``cfg_valid``, ``in_valid``) last. A registered
 enable would change the cycles in which the engine is clocked, so the enable keeps its inputs and
 the engine's input budgets are set from the flat paths instead (section 11.3).
+
+11.2 Implementation
+-------------------
+
+Revision E keeps revision D's floorplan, macro places, power grid, spare groups and tree plan
+(BUFx12 trunk, BUFx6f leaves, SRAM clocks and history bank gates hung on the built tree, port
+registers balanced to within 20 ps of the mean). Synthesis maps for 1,000 ps. The engine's root
+gate is moved beside the clock pin once the tree is built and sized up from ICGx1 to ICGx5 to
+drive the wire to the gated tree's first buffer. Left among its sinks, 100 um from the clock pin
+and from the requests that open it, its enable missed setup by 15 to 26 ps at global route, of
+which about 100 ps was the gate's own setup time at 120 to 150 ps of slew. No clock skew is used
+for setup at either level. The flow judges each engine at global route on its built tree before
+detailed routing, at a slack of at least 0 with scan flops, OCV and uncertainty, because ideal
+clocks at placement hide the root gate's enable (gusto-dpi Runs, run record of revision E).
+
+11.3 Engine port budgets
+------------------------
+
+The engine's port budgets are the top's share of each path, counted from the mean clock arrival
+of the engine's registers. They are derived from the flat paths at 1.000 ns: revision D's routed
+levels (run 28) and revision E's top at global route on the engine's views, where the engine's
+budget origin lies 588.9 ps after the top's clock root. An input's budget covers the time after
+that origin at which the top delivers it at the engine pin. An output's budget is the period less
+the setup uncertainty less the time after the origin by which the top needs it at the pin. The
+budgets are listed below.
+
++------------------------------------------+-----------+-------------------------------------------+
+| Port                                     | Budget ps | Flat path at 1.000 ns                     |
++==========================================+===========+===========================================+
+| ``in_valid``, ``cfg_valid``, other       | 300       | Delivered 188 to 275 ps after the origin  |
+| inputs                                   |           |                                           |
++------------------------------------------+-----------+-------------------------------------------+
+| ``cfg_wdata``                            | 320       | 299 ps                                    |
++------------------------------------------+-----------+-------------------------------------------+
+| ``in_data``, ``in_flow``                 | 340       | 308 and 330 ps                            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``cfg_write``, ``ev_ready``              | 360       | 343 and 346 ps                            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``cfg_addr``                             | 520       | 481 ps in revision D, 261 ps in revision  |
+|                                          |           | E                                         |
++------------------------------------------+-----------+-------------------------------------------+
+| ``busy``                                 | 600       | Needed 376 ps after the origin            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``in_ready``                             | 600       | Needed 391 ps after the origin            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``ev_valid``                             | 620       | Needed 358 ps after the origin            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``cfg_ready``                            | 570       | Needed 415 ps after the origin            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``cfg_rdata``                            | 450       | Needed 562 ps after the origin            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``ev_data``                              | 400       | Needed 595 ps after the origin            |
++------------------------------------------+-----------+-------------------------------------------+
+| ``scan_out`` and other outputs           | 500       | Constant in the functional mode           |
++------------------------------------------+-----------+-------------------------------------------+
+
+The engine's gate enable takes ``in_valid`` and ``cfg_valid``, so their 300 ps budget is also what
+the gate's enable must meet. The top's flat timing across both levels is the own check that the
+budgets hold (``make flat-timing CHECK_REVISION=E``).

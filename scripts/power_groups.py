@@ -27,7 +27,7 @@ FLOP_CELL = re.compile(r"^(S?DFF|SDFH)")
 LOGIC_NAME = re.compile(r"^([^/]+/)?_\d+_$")
 ANONYMOUS = re.compile(r"^_\d+_$")
 DRIVE = re.compile(r"x[0-9p]+f?_ASAP7_75t_[A-Z]+$")
-RTL_FILE = re.compile(r"(^|/)rtl/(revd/)?[^/]+\.s?v$")
+RTL_FILE = re.compile(r"(^|/)rtl/(rev[de]/)?[^/]+\.s?v$")
 INSTANCE = re.compile(r"\b(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(\s*\.")
 
 CELL_LINE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")

@@ -11,7 +11,8 @@ hardened once and placed twice, and the top `gusto_dpi`. Revisions B and C are i
 respins. Revision B changes the matching of flagged copies and the credit threshold, and revision
 C also corrects the busy bit of each engine's STATUS register (erratum 1 of revisions A and B).
 Revision D is an all-layer stepping with revision C's function, pins and outline, which draws 18%
-less power on the workload.
+less power on the workload. Revision E, in work toward release 3.0, is a 1.0 GHz speed grade of
+revision D with the same function, pins and outline.
 
 ![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
@@ -166,12 +167,17 @@ passed and failed steps. It also runs the erratum test of every revision in its 
 test's two fault directions (`make busy-status-faults`). Revision D gets the same function checks,
 its engine's flow through placement with its checks and early sign-off, and the early check of
 its synthesized top, beside revision A's, and the bench is run on a revision D whose automaton
-table is gated, which must fail (`make table-gate-fault`).
+table is gated, which must fail (`make table-gate-fault`). Revision E gets the same, and its RTL
+is compared cycle by cycle with revision D's on every bench run and on random bodies (`make
+lockstep`). A CI dry run of commit 7a1302c on a clean clone with an empty HOME passed 26 steps in
+16 min 58 s.
 
-`make signoff` builds revisions A, B, C and D from a clean checkout and signs them off at seven
-levels (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_dpi`, `gusto_dpi-revb`,
-`gusto_dpi-revc`, `gusto_dpi-revd`). Revision D is built beside the others at its own thread
-count (`REVD_THREADS`, default 4). It fails unless every level gives SIGNOFF PASS and every own
+`make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
+(`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,
+`gusto_dpi-revb`, `gusto_dpi-revc`, `gusto_dpi-revd`, `gusto_dpi-reve`). Revisions D and E are
+built beside the others at their own thread counts (`REVD_THREADS` and `REVE_THREADS`, default
+4), and revision E's engine starts once the engines of revisions A and D are routed, because
+three engines in detailed routing at once would need more than the machine's 48 GB. It fails unless every level gives SIGNOFF PASS and every own
 check passes. Its steps and logs are in `build/signoff_all/`. From an empty `build/`, revisions A
 to D took 2 h 40 min in run 27, about an hour of it in the engine's flow.
 

@@ -126,3 +126,72 @@ after the tree is built and before revision D's tree steps and repair. The gate 
 wire to the first buffer of the gated tree, which is why it is sized up. The wire moved from the
 gate's input to its output, so the registers' mean arrival at global route stayed at 469.3 ps
 (490.6 ps in the second trial).
+
+4 Engine at sign-off (run 32)
+=============================
+
+The engine of run 32 was routed with 0 violations and taken through the routed ECO stage, which
+swapped 12 cells to SLVT on two paths (setup at SS from +2.95 to +7.47 ps on its own extraction)
+and put one delay cell ahead of ``u_ctrl.rst`` (hold -12.78 ps at SS). ``signoff run
+signoff/gusto_engine_reve.toml -j 4 --record`` then passed 27 checks and failed ``clocks``:
+
+::
+
+   FAIL  clocks       9 of 10 items passed, 807 s
+           fail port_skew/func/SS/core_clk: 0.060354 ns (at most 0.05), u_ctrl.rst$_DFF_P_/CLK at
+           0.4698, mean 0.4094; 1 of 830 port registers over
+   SIGNOFF FAIL gusto_engine-reve (not signed off): 27 passed; failed: clocks
+
+Every other figure meets its target at 1.000 ns, as listed below.
+
++------------------------------------+----------------------+----------------------+
+| Figure                             | Revision D (run 27)  | Revision E (run 32)  |
++====================================+======================+======================+
+| Core period                        | 1.111 ns             | 1.000 ns             |
++------------------------------------+----------------------+----------------------+
+| Setup at SS                        | +14.4 ps             | +6.4 ps              |
++------------------------------------+----------------------+----------------------+
+| Hold (worst corner)                | +3.4 ps at TT        | +9.1 ps at FF        |
++------------------------------------+----------------------+----------------------+
+| Port skew at SS                    | 28.8 ps (55.6 window)| 60.4 ps (50.0 window)|
++------------------------------------+----------------------+----------------------+
+| Mean register arrival at SS        | 407.6 ps             | 409.4 ps             |
++------------------------------------+----------------------+----------------------+
+| ``power_mw`` at TT                 | 17.16 mW at 900 MHz  | 18.08 mW at 1.0 GHz  |
++------------------------------------+----------------------+----------------------+
+| Leakage                            | 0.57 mW              | 0.59 mW              |
++------------------------------------+----------------------+----------------------+
+| SLVT cells                         | 8.7%                 | 11.5% (5,438 of      |
+|                                    |                      | 47,258)              |
++------------------------------------+----------------------+----------------------+
+| Hold cells (HB4xp67)               | 723                  | 661                  |
++------------------------------------+----------------------+----------------------+
+| Cells after synthesis              | 43,876               | 44,285               |
++------------------------------------+----------------------+----------------------+
+
+The power goal of at most 20.96 mW is met with 2.88 mW to spare, against the 17.9 mW that
+revision D's figure scales to. The parts are the SRAM macros with the 10.0 mW that the analysis
+adds (12.66 mW), the clock network (1.90 mW, 773 tree buffers), the flops (2.45 mW), the logic
+(0.69 mW) and the repair cells (0.37 mW), from ``scripts/power_groups.py`` on run 32.
+
+The worst setup path at SS runs from a lane copy of the copy unit's low select to the recent-byte
+buffer (launch clock at 442.6 ps, capture at 1,390.4 ps, arrival 1,341.7 ps, +6.4 ps). The worst
+hold path at FF runs from the table build's ``cl_sorted`` to a table staging word (+9.1 ps).
+
+The port skew is that of one register. The reset register ``u_ctrl.rst`` stays on the ungated
+root branch, and the tree builder delayed that branch by 12 BUFx12 cells to match the gated tree
+as it stood with the root gate among its sinks:
+
+::
+
+   clkbuf_0_clk/Y                 38.3
+   delaybuf_3_core_clk/Y          70.0   ... 12 delay buffers of about 30.5 ps ...
+   delaybuf_14_core_clk/Y        407.7
+   clkbuf_regs_0_core_clk/Y      438.1
+   clkbuf_0_clk_regs/Y           468.5
+   u_ctrl.rst$_DFF_P_/CLK        498.4   (placement parasitics; 469.8 ps at sign-off)
+
+The root gate was moved beside the clock pin after the tree was built (section 3), so the
+builder's balance no longer held, and the branch arrives 60.4 ps after the mean. The fix is to move the gate
+before the tree and hold it there, so that the builder balances the ungated branch against the
+gate's new place. It stands in ``signoff/pending`` until a routed run shows it.

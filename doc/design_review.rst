@@ -5,7 +5,7 @@ gusto-dpi Design Review
 The plan was reviewed against the requirements before design work (R1 to R19), again after the
 architecture changes that followed (R20 to R25), once more when the outline was derived again
 at 52% over both levels (R26 to R33), for revision C after release 1.0 (R34 to R37), and for revision D after release 1.1 (R38 to
-R40). Each
+R40), and for revision E after release 2.0 (R41 to R45). Each
 finding below is given with its failing case, its severity, the fix or the reason for none, the
 test or run that covers it, and its latest result.
 
@@ -274,4 +274,35 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | scan active save nothing (high in      |          | at its lane end, head, skip and tail   |                                  | +287.3 ps at SS; each bank draws 0.155 mW      |
 |     | about 97% of the workload's cycles).   |          | phases, completed word for that bank), |                                  | against 1.089 mW.                              |
 |     |                                        |          | never from the skip decision.          |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R41 | The port-register window was taken as  | serious  | The window is 50.0 ps in the           | Port skew of revision E's sign-  | Open. Top (run 33): port skew 34.4 ps. Engine  |
+|     | 55.6 ps. At 1.000 ns it is 50.0 ps, a  |          | specification (section 11). No clock   | off; own skew check at SS and FF | (run 32): port skew 60.4 ps, one register      |
+|     | gate near its sinks adds about 52 ps,  |          | skew is used for setup, the port       | with a 50.0 ps bound (make       | (u_ctrl.rst on the ungated branch) late after  |
+|     | and skew on the 720 recent-buffer      |          | registers keep revision D's balance,   | layout-check-reve)               | the root gate's move. Own check: register skew |
+|     | flops moves the engine's mean arrival  |          | and the port classes that failed are   |                                  | 104.8 ps (engine) and 71.9 ps (top) at SS,     |
+|     | by 11.4 ps.                            |          | fixed in the RTL.                      |                                  | 47.0 and 48.7 ps at FF.                        |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R42 | Placed timing with ideal clocks cannot | serious  | Placed timing is judged on a trial     | The placed estimate beside the   | Revision D's RTL placed at -0.9 ps and read    |
+|     | show early whether 1 GHz closes: the   |          | tree at global route, at a slack of at | slack at global route (run       | -97.1 ps at global route (run 29), all at the  |
+|     | root gate's enable loses the gap       |          | least 0, before a routed run.          | records of the revision E        | root gate's enable. Revision E's engine placed |
+|     | between the gate's clock pin and its   |          |                                        | forecast and of revision E)      | at -2.0 ps, read +34.9 ps at global route and  |
+|     | sinks.                                 |          |                                        |                                  | +6.4 ps at sign-off (run 32) with the gate     |
+|     |                                        |          |                                        |                                  | moved beside the clock pin.                    |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R43 | The engine's output budget is not what | serious  | Each engine port's budget comes from   | The forecast's per-port table at | Flat timing of runs 32 and 33 passes: setup    |
+|     | the top uses: the top takes 628.7 ps   |          | the flat paths (specification, section | both levels (run 28); revision   | +6.4 ps at SS (the engine's own path), hold    |
+|     | after busy, and in_ready falls to      |          | 11.3), and the forecast decides which  | E's flat timing against its      | +9.1 ps at FF. busy and ev_valid leave flops   |
+|     | about -70 ps at 1.000 ns.              |          | level removes each port class's        | level budgets (make flat-timing  | in revision E, and the top's setup slack is    |
+|     |                                        |          | deficit.                               | CHECK_REVISION=E)                | +58.5 ps.                                      |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R44 | The locked bench cannot show that      | serious  | Revision E's RTL runs in lockstep with | make lockstep and make lockstep- | 40 runs, 4,383,468 core cycles, no difference  |
+|     | cycle behaviour is unchanged, because  |          | revision D's on every bench case and   | fault                            | (commit 5ac7af6). A copy of revision E with a  |
+|     | it holds some counts to a floor.       |          | on random bodies, at both levels,      |                                  | one-cycle slip at the head of a copy is caught |
+|     |                                        |          | comparing every port and register read |                                  | by test=copies and test=workload. Five mutant  |
+|     |                                        |          | in every cycle.                        |                                  | survivors are caught by it too (run 30).       |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R45 | At 1.000 and 2.000 ns the fabric edges | minor    | The register test also runs at seeds   | make lockstep-phases (RTL); make | test=registers passed at seven phases from     |
+|     | fall at one phase of the core clock,   |          | that spread the phase over the core    | registers-phases-netlist         | 0.203 to 0.794 ns on the RTL, plain and in     |
+|     | so the register crossing is exercised  |          | period.                                | (netlist of revision E's sign-   | lockstep, and on the netlist of run 33.        |
+|     | at one phase only.                     |          |                                        | off)                             |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

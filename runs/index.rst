@@ -151,6 +151,33 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | 2.0)        |              | checks pass     | +40.8 / |         |          |          |          |           |                   |
 |     |             |              |                 | +36.6   |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 28  | 1edb121     | both levels  | timing forecast | -96.6   | -82,282 | +3.7 ps  |          |          |           |                   |
+|     | (revision D | at 1.000 ns  |                 |         |         |          |          |          |           |                   |
+|     | routed)     |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 29  | 8c7bcd6     | gusto_engine | global route at | -97.1   | -97.1   | not run  | not run  | not run  | 43,880    |                   |
+|     | (revision D |              | 1.000 ns        |         |         |          |          |          | after     |                   |
+|     | RTL)        |              |                 |         |         |          |          |          | synthesis |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 30  | 0955112     | both levels  | mutants and     |         |         | not run  | not run  | not run  |           |                   |
+|     | (revision E |              | coverage PASS   |         |         |          |          |          |           |                   |
+|     | RTL)        |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 31  | work tree   | gusto_engine | global route,   | -26.2,  |         | not run  | not run  | not run  | 44,356    |                   |
+|     | of b33a05d  | revision E   | trials          | -15.1   |         |          |          |          | after     |                   |
+|     | to 5ac7af6  |              |                 |         |         |          |          |          | synthesis |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 32  | 5ac7af6     | gusto_engine | sign-off: 27    | +6.4    | 0       | +9.1 ps  | 0        | 0        | 47,258    | 6,523.5           |
+|     |             | revision E   | pass, clocks    |         |         |          |          |          |           |                   |
+|     |             |              | FAIL (port skew |         |         |          |          |          |           |                   |
+|     |             |              | 60.4 ps), 18.08 |         |         |          |          |          |           |                   |
+|     |             |              | mW              |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 33  | 5ac7af6     | gusto_dpi    | sign-off: 28    | +58.5   | 0       | +11.0 ps | 0        | 0        | 6,750     | 939.7             |
+|     |             | revision E   | pass, levels    |         |         |          |          |          |           |                   |
+|     |             |              | FAIL (engine),  |         |         |          |          |          |           |                   |
+|     |             |              | 38.24 mW        |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -190,6 +217,12 @@ The records below give the cause and the decision of each run.
   build folder. Setup slacks are given for the engines of revisions A and D and the tops of
   revisions A, B, C and D, and the hold slack is the worst of the seven levels (revision D's
   engine at TT). Cells and cell areas are the placed engines and tops of revisions A and D.
+* Runs 28 and 29: Run record: revision E timing forecast and first trial. Revision D's routed
+  levels at 1.000 ns, and revision D's RTL through revision E's flow to global route.
+* Run 30: Run record: revision E mutants. Mutants and coverage on revision E's RTL, with the ten
+  survivors covered by the lockstep comparison and own proofs.
+* Runs 31 to 33: Run record: revision E. Engine trials on the root gate's enable, the engine and
+  top through sign-off at 1.000 ns.
 
 2 Function runs
 ===============

@@ -192,6 +192,102 @@ as it stood with the root gate among its sinks:
    u_ctrl.rst$_DFF_P_/CLK        498.4   (placement parasitics; 469.8 ps at sign-off)
 
 The root gate was moved beside the clock pin after the tree was built (section 3), so the
-builder's balance no longer held, and the branch arrives 60.4 ps after the mean. The fix is to move the gate
-before the tree and hold it there, so that the builder balances the ungated branch against the
-gate's new place. It stands in ``signoff/pending`` until a routed run shows it.
+builder's balance no longer held, and the branch arrives 60.4 ps after the mean. The branch was balanced on the placement
+estimate, and the estimate and the routed tree part differently in the two revisions, as the
+clock arrivals below show (SS, from the tree's estimate with ``set_wire_rc -clock -layer M5``
+and from sign-off's parasitics).
+
++-------------------------------------+------------------+------------------+------------------+
+| Arrival at SS (ps)                  | Revision D,      | Revision E,      | Revision E,      |
+|                                     | run 27           | run 32           | trial (gate held)|
++=====================================+==================+==================+==================+
+| Registers' mean, estimate at tree   | 496.2            | 510.7            | 494.7            |
++-------------------------------------+------------------+------------------+------------------+
+| ``u_ctrl.rst``, estimate at tree    | 454.1            | 470.5            | 469.1            |
++-------------------------------------+------------------+------------------+------------------+
+| Registers' mean, sign-off           | 407.5            | 409.4            | not routed       |
++-------------------------------------+------------------+------------------+------------------+
+| ``u_ctrl.rst``, sign-off            | 436.4            | 469.8            | not routed       |
++-------------------------------------+------------------+------------------+------------------+
+
+A trial that moved the gate before the tree and held it there as FIRM (variant ``reve_t2``,
+through the tree only) kept the gate beside the pin but left the branch 25.6 ps ahead of the
+estimated mean, later than run 32's 40.2 ps, so holding the gate alone does not remove the
+miss. The next run balances the ungated branch after the move so that it lands about 30 ps after
+the routed mean, as in revision D. The miss stands in ``signoff/pending`` until a routed run
+shows the fix.
+
+5 Top at sign-off and own checks (run 33)
+=========================================
+
+The top was built on run 32's engine views (``make top-reve-final`` at 4 threads) and signed
+off with ``signoff run signoff/gusto_dpi_reve.toml -j 5 --record``. It passed 28 checks and
+failed only ``levels``, because the engine's own run says FAIL:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail gusto_engine: build/signoff/gusto_engine-reve/report.json says FAIL
+   SIGNOFF FAIL gusto_dpi-reve (not signed off): 28 passed; failed: levels
+
+Its figures against revision D's are given below.
+
++------------------------------------+----------------------+----------------------+
+| Figure                             | Revision D (run 27)  | Revision E (run 33)  |
++====================================+======================+======================+
+| Setup at SS                        | +36.6 ps             | +58.5 ps             |
++------------------------------------+----------------------+----------------------+
+| Hold (worst corner)                | +13.2 ps             | +11.0 ps at FF       |
++------------------------------------+----------------------+----------------------+
+| Port skew at SS                    | 18.3 ps              | 34.4 ps              |
++------------------------------------+----------------------+----------------------+
+| ``power_mw`` at TT                 | 36.19 mW at 900 MHz  | 38.24 mW at 1.0 GHz  |
++------------------------------------+----------------------+----------------------+
+| Cells after synthesis              | 5,091                | 5,288                |
++------------------------------------+----------------------+----------------------+
+
+The power goal of at most 44.03 mW is met with 5.79 mW to spare. The worst setup path at SS runs
+from the event merge's ``ev_data[37]`` register to its port against the 555 ps events budget
+(launch clock at 608.8 ps, +58.5 ps), so the dispatch class of the forecast (engine ``busy`` to
+the dispatcher, -70.7 ps) keeps at least that. The worst hold path at FF runs from
+``scan_in[8]`` to the dispatcher (+11.0 ps).
+
+The own checks ran on runs 32 and 33 as listed below.
+
++------------------------------------------+--------+------------------------------------------------+
+| Check                                    | Result | Figures                                        |
++==========================================+========+================================================+
+| Flat timing (``make flat-timing          | PASS   | Setup +6.4 ps at SS, hold +9.1 ps at FF, no    |
+| CHECK_REVISION=E``)                      |        | unconstrained or unannotated endpoint          |
++------------------------------------------+--------+------------------------------------------------+
+| Skip loop at 1.000 ns                    | PASS   | +199.1 ps into bank 1's address                |
++------------------------------------------+--------+------------------------------------------------+
+| Spares                                   | PASS   | Worst point 23.57 um in the engine, 23.74 um   |
+|                                          |        | at the top                                     |
++------------------------------------------+--------+------------------------------------------------+
+| Layout (SLVT, utilization, keep-out,     | FAIL   | Every part passes but the register skew at SS: |
+| pins, macro orientation, register skew   |        | 104.8 ps in the engine and 71.9 ps at the top  |
+| against 50.0 ps)                         |        | (47.0 and 48.7 ps at FF)                       |
++------------------------------------------+--------+------------------------------------------------+
+| Scan shift (``make scan-sim              | PASS   | 4 engine chains and 12 top chains, every bit   |
+| CHECK_REVISION=E``)                      |        | compared                                       |
++------------------------------------------+--------+------------------------------------------------+
+| Four-state reset simulation (``make xsim | PASS   | No control output unknown after either reset   |
+| XSIM_DESIGN=designs/gusto_dpi_reve.json``)|       |                                                |
++------------------------------------------+--------+------------------------------------------------+
+| Register test at seven fabric phases on  | PASS   | Phases 0.203 to 0.794 ns, from the sign-off    |
+| the netlist (``make                      |        | run's gate-level command                       |
+| registers-phases-netlist``)              |        |                                                |
++------------------------------------------+--------+------------------------------------------------+
+| Hand-off views (``make handoff-E-...``)  | PASS   | Every view of both levels written              |
++------------------------------------------+--------+------------------------------------------------+
+| Abstracts against revision D's release   | PASS   | Outline, pins, shapes, supply pins and keep-out|
+| views (``make abstract-compare-reve``)   |        | openings match at both levels; the fault test  |
+| and its fault test                       |        | catches every planted fault                    |
++------------------------------------------+--------+------------------------------------------------+
+
+Flat timing agrees with the level budgets (review item R43): its worst setup path is the
+engine's own, and no path across the engine's pins is worse. The engine's register skew rose
+with the root gate's move: sign-off's ``clock_skew_ns`` reads 102.0 ps against 47.4 ps in
+revision D, while setup still holds. Both misses of the 50.0 ps bounds stand in
+``signoff/pending``.

@@ -63,6 +63,22 @@ gusto_dpi-revd,setup_slack_ns,0.036629
 gusto_dpi-revd,synth_cells,5091
 gusto_dpi-revd,timed_endpoints,5496
 gusto_dpi-revd,wire_length_um,97500.7
+gusto_dpi-reve,bench_literal_bytes_per_kcycle,969.1
+gusto_dpi-reve,bench_short_copy_bytes_per_kcycle,967.7
+gusto_dpi-reve,bench_skip_bytes_per_kcycle,8098.1
+gusto_dpi-reve,cell_area_um2,939.696
+gusto_dpi-reve,core_area_um2,55086.3
+gusto_dpi-reve,die_area_um2,57176.2
+gusto_dpi-reve,excepted_endpoints,380
+gusto_dpi-reve,exceptions,16
+gusto_dpi-reve,hold_slack_ns,0.011014
+gusto_dpi-reve,max_delays_ns,1
+gusto_dpi-reve,period_ns,1
+gusto_dpi-reve,power_mw,38.2404
+gusto_dpi-reve,setup_slack_ns,0.058464
+gusto_dpi-reve,synth_cells,5288
+gusto_dpi-reve,timed_endpoints,5508
+gusto_dpi-reve,wire_length_um,99028.3
 gusto_engine,bench_literal_bytes_per_kcycle,969.1
 gusto_engine,bench_short_copy_bytes_per_kcycle,967.7
 gusto_engine,bench_skip_bytes_per_kcycle,8098.1

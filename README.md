@@ -75,6 +75,11 @@ and revision D's is in `rtl/revd/`). Where the revisions differ, each figure is 
 | Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 28 of 30 and 17 of 20, D 29 of 30 and 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20, D 28 of 30 and 18 of 20 | 27, 1edb121 |
 | Erratum 1 by revision | revisions C and D busy until after the grant, A and B as the erratum | busy_status passes at every level in the revision's own mode (revision D in revision C's), and fails on a revision C without change 3 and a revision A with it | 27, 1edb121; CI |
 | Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW (goals of revision D) | engine 17.16 mW (revisions A to C 20.96 mW), top 36.19 mW (revisions A to C 44.03 mW) | 27, 1edb121 |
+| Core clock at SS, revision E (not signed off) | 1.000 ns, slack >= 0 | engine +6.4 ps, top +58.5 ps, flat across both levels +6.4 ps; hold +9.1 ps (engine, FF) and +11.0 ps (top, FF) | 32, 33, 5ac7af6 |
+| Port registers about the mean, revision E | within 50.0 ps | engine 60.4 ps, a miss (the reset register), top 34.4 ps at SS | 32, 33, 5ac7af6 |
+| Power on the workload at TT and 1.0 GHz, revision E | engine at most 20.96 mW, top at most 44.03 mW | engine 18.08 mW, top 38.24 mW | 32, 33, 5ac7af6 |
+| Revision E as a drop-in for revision D | same outline, pins, layers, keep-out openings and power pins | own abstract comparison with release 2.0's views: every item matches at both levels | 33, 5ac7af6 |
+| Revision E against revision D, cycle by cycle | no difference at any port or register read | none in 40 runs, 4,383,468 core cycles (`make lockstep`) | 5ac7af6 |
 | Revision D as a drop-in for revision C | same outline, pins, layers, keep-out openings and power pins | own abstract comparison: every item matches at both levels | 27, 1edb121 |
 | Frozen items of revisions B and C | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level and revision | 27, 1edb121 |
 | Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5, for B against A, C against A and C against B | 27, 1edb121 |
@@ -143,6 +148,22 @@ Open in revision D:
   clock, because the power goals were met without gating them.
 * The engine keeps the SLVT cells that synthesis and repair chose (8.7% of its cells, 0.57 mW of
   leakage in all). Only the top swaps SLVT cells to RVT where setup allows.
+
+In work toward release 3.0, revision E (the 1 GHz speed grade of revision D):
+
+* Revision D's routed levels were timed at 1.000 ns (run 28, `make reve-forecast`): setup failed
+  by up to 96.6 ps in 2,743 flat endpoints, and the failing classes were removed at their cause in
+  revision E's RTL (`rtl/reve/`, Specification, section 11). The lockstep comparison with
+  revision D (`make lockstep`) finds no difference at any port or register read in 40 runs and
+  4.38 million core cycles, and catches a one-cycle slip at the head of a copy.
+* The engine of run 32 passes setup at 1.000 ns by 6.4 ps and hold by 9.1 ps, and draws 18.08 mW
+  against the goal of 20.96 mW, but is not signed off: its reset register arrives 60.4 ps after
+  the registers' mean against the 50.0 ps window (`signoff/pending`, run record of revision E).
+* Release 3.0 has not been made. Revision E's own checks have run once on run 32's databases
+  (run record of revision E), and `make signoff` with revision E has not been run.
+* The mutant check counts ten revision E survivors. Five are caught by the lockstep comparison,
+  two of them only on directed cases that the locked case set cannot take, and five are shown by
+  own proofs to change no output (`runs/mutants_reve.rst`).
 
 ## Tools
 

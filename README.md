@@ -223,6 +223,12 @@ Other targets:
 | `make busy-status-test`, `busy-status-faults` | the erratum test on revisions A, B and C in their own modes, and on a revision C without change 3 and a revision A with it, which must both fail |
 | `make engine-revd-final`, `top-revd-final` | revision D, the low-power stepping, at each level to GDS, from `rtl/revd/` and its own flow settings |
 | `make spares-check-revd`, `layout-check-revd`, `skip-loop-revd` | the own checks of revision D's routed levels (`REVD_LEVELS=engine` for the engine alone); `scan-sim` and `flat-timing` take `CHECK_REVISION=D` |
+| `make reve-forecast` | revision D's routed levels timed at 1.000 ns with their sign-off parasitics, by failing class, loop and engine port (`flow/reve/forecast.tcl`) |
+| `make engine-reve-final`, `engine-reve-abstract`, `top-reve-final` | revision E, the 1 GHz speed grade, at each level to GDS and the engine's views, from `rtl/reve/` and its own flow settings |
+| `make lockstep`, `lockstep-fault`, `lockstep-phases` | revision E's RTL against revision D's, cycle by cycle at every port of the top and both engines, on every bench run and random bodies; its fault test (a one-cycle slip at the head of a copy); the register test at seven fabric phases |
+| `make layout-check-reve`, `spares-check-reve`, `skip-loop-reve`, `registers-phases-netlist` | the own checks of revision E's routed levels, and the register test at seven fabric phases on its sign-off netlist; `scan-sim` and `flat-timing` take `CHECK_REVISION=E` |
+| `make abstract-compare-reve`, `abstract-compare-reve-test` | revision E's abstracts against revision D's at both levels, and its fault test |
+| `make formal-reve` | own proofs that revision E's mutant survivors change no output, each with a fault twin |
 | `make abstract-compare`, `abstract-compare-test` | revision D's abstracts against revision C's top and revision B's engine (outline, pins, shapes, supply pins, keep-out openings), and its fault test |
 | `make handoff` | the hand-off views of every revision and level (below) |
 | `make formal` | own formal proofs of mutants that change no output, each with a fault twin that must fail |
@@ -232,7 +238,7 @@ Other targets:
 
 ## Hand-off views
 
-`make handoff` writes the views below for each revision (A, B, C, D) and level (`gusto_engine`,
+`make handoff` writes the views below for each revision (A, B, C, D, E) and level (`gusto_engine`,
 `gusto_dpi`) into `build/handoff/<revision>/<level>/`, and fails naming any view that is
 missing. Revision C has only a top, built with revision B's engine. Revision D's views replace
 revision C's as a drop-in. The views are not committed. The chip takes those of `gusto_dpi`,

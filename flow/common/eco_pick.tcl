@@ -13,7 +13,12 @@
 foreach library $::env(ECO_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# A level whose tree was trimmed after routing names its own database
+if {[info exists ::env(ECO_ROUTED_ODB)]} {
+  read_db $::env(ECO_ROUTED_ODB)
+} else {
+  read_db $::env(RESULTS_DIR)/5_2_route.odb
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics

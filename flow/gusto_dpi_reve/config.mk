@@ -45,3 +45,5 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont
 # Routed ECO
 # ----------------------------------------------------------------------------
 export ECO_SDC_FILES          = $(GUSTO_FLOW)/gusto_dpi_reve/func.sdc $(GUSTO_FLOW)/gusto_dpi/shift.sdc
+# The tree is trimmed on extracted parasitics first (clock_trim.tcl)
+export PRE_FILLCELL_TCL       = $(GUSTO_FLOW)/gusto_dpi_reve/eco.tcl

@@ -50,3 +50,5 @@ export GUSTO_PORT_SPREAD      = 20
 # Routed ECO
 # ----------------------------------------------------------------------------
 export ECO_SDC_FILES          = $(GUSTO_FLOW)/gusto_engine_reve/func.sdc
+# The tree is trimmed on extracted parasitics first (clock_trim.tcl)
+export PRE_FILLCELL_TCL       = $(GUSTO_FLOW)/gusto_engine_reve/eco.tcl

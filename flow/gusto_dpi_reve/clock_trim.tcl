@@ -3,27 +3,27 @@
 # Revision E top clock trim on the routed tree
 # ============================================================================
 #
-# Sourced ahead of the routed ECO. In run 33 the top's core_clk registers
-# spread over 71.9 ps at SS against the 50.0 ps bound of revision E. The
-# tree builder's leaves near the clock root were about 55 ps ahead of the
-# event merge's leaves at the east edge, and two spare flops beyond a leaf's
-# reach, each on a buffer of its own fed beside that leaf, stood 15 ps after
-# the latest leaf. On extracted parasitics at the slow corner, such a
-# single-flop buffer that stands after the latest leaf is fed one tree level
-# higher where that brings it closer to the registers' mean, and then every
-# leaf more than trim_window ps ahead of the latest register gets BUFx2
-# cells in series ahead of it.
+# Sourced ahead of the routed ECO. In run 33 the top's core_clk flops spread
+# over 71.9 ps at SS against the 50.0 ps bound of revision E. The event
+# merge's leaves at the east edge stood about 55 ps after the leaves near
+# the clock root, and two spare flops beyond a leaf's reach, each on a
+# buffer of its own fed beside that leaf, 15 ps after the latest leaf.
+#
+# On extracted parasitics at the slow corner, the buffers above the latest
+# flops are swapped to their SLVT twins until the flops spread over at most
+# trim_spread ps (clock_arrivals.tcl), which keeps every wire. A single-flop
+# buffer that still stands after the latest leaf is then fed one tree level
+# higher where that brings it closer to the flops' mean, and only its input
+# is routed again. Delay buffers ahead of the early leaves were tried first
+# and stopped the router on a pin access (DRT-1231) in the dense register
+# rows, so the tree is only made faster here.
 
 set trim_dir $::env(OBJECTS_DIR)/clock_trim
 file delete -force $trim_dir
 file mkdir $trim_dir
 source $::env(GUSTO_FLOW)/reve/clock_trim_util.tcl
 
-set trim_window 40.0
-set trim_step   25.0
-set trim_most   3
-set trim_master BUFx2_ASAP7_75t_R
-
+set trim_spread 45.0
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -53,24 +53,29 @@ foreach net [$block getNets] {
   set upper_net [[trim_signal_pin [$feed getInst] INPUT] getNet]
   set upper [$upper_net getFirstOutput]
   if {$upper eq "NULL"} continue
-  dict set singles [$buffer getName] [list $feed_net $upper_net [trim_output_pin [$feed getInst]] \
+  dict set singles [$buffer getName] [list $upper_net [trim_output_pin [$feed getInst]] \
     [trim_output_pin [$upper getInst]]]
   lappend upper_pins [trim_output_pin [$feed getInst]] [trim_output_pin [$upper getInst]]
 }
 
 # ----------------------------------------------------------------------------
-# Arrivals as routed
+# Swaps and arrivals as routed
 # ----------------------------------------------------------------------------
-set findings [trim_arrivals $::env(RESULTS_DIR)/5_2_route.odb [lsort -unique $upper_pins]]
+set findings [trim_arrivals $::env(RESULTS_DIR)/5_2_route.odb [lsort -unique $upper_pins] \
+  [list TRIM_SWAP_SPREAD=$trim_spread TRIM_SWAP_CLOCK=core_clk TRIM_SWAP_SKIP=[dict keys $singles]]]
 
 set leaf_arrivals [dict create]
 set pin_arrival [dict create]
+set swaps {}
 set register_total 0.0
 set register_count 0
 set handle [open $findings]
 while {[gets $handle line] >= 0} {
   lassign $line kind name clock arrival
   switch $kind {
+    swap {
+      lappend swaps [lrange $line 1 3]
+    }
     port -
     register {
       if {$clock ne "core_clk"} continue
@@ -94,19 +99,19 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 if {$register_count == 0} {
-  error "no core_clk registers among the arrivals"
+  error "no core_clk flops among the arrivals"
 }
 set register_mean [expr {$register_total / $register_count}]
 set latest 0.0
 set earliest Inf
 dict for {leaf values} $leaf_arrivals {
-  set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$values])}]
   if {![dict exists $singles $leaf]} {
-    set latest [expr {max($latest, [tcl::mathfunc::max {*}$values])}]
+    set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$values])}]
+    set latest   [expr {max($latest, [tcl::mathfunc::max {*}$values])}]
   }
 }
-puts [format "Clock trim: %d core_clk flops on %d leaves, %.1f to %.1f ps at SS off the single-flop buffers" \
-  $register_count [dict size $leaf_arrivals] $earliest $latest]
+puts [format "Clock trim: %d core_clk flops, mean %.1f ps; after %d swaps %.1f to %.1f ps at SS off the single-flop buffers" \
+  $register_count $register_mean [llength $swaps] $earliest $latest]
 
 # ----------------------------------------------------------------------------
 # Late single-flop buffers
@@ -114,51 +119,35 @@ puts [format "Clock trim: %d core_clk flops on %d leaves, %.1f to %.1f ps at SS 
 set raises {}
 dict for {buffer entry} $singles {
   if {![dict exists $leaf_arrivals $buffer]} continue
-  lassign $entry feed_net upper_net feed_pin upper_pin
+  lassign $entry upper_net feed_pin upper_pin
   set arrival [lindex [dict get $leaf_arrivals $buffer] 0]
   if {$arrival <= $latest} continue
   set raised [expr {$arrival - [dict get $pin_arrival $feed_pin] + [dict get $pin_arrival $upper_pin]}]
   puts [format "  %s: %.1f ps, %.1f ps if fed from %s" $buffer $arrival $raised [$upper_net getName]]
   if {abs($raised - $register_mean) < abs($arrival - $register_mean)} {
     lappend raises [list $buffer $upper_net $raised]
-    dict set leaf_arrivals $buffer [list $raised]
-  } else {
-    set latest [expr {max($latest, $arrival)}]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Early leaves
-# ----------------------------------------------------------------------------
-set floor [expr {$latest - $trim_window}]
-set delays {}
-dict for {leaf values} $leaf_arrivals {
-  set early [tcl::mathfunc::min {*}$values]
-  set late  [tcl::mathfunc::max {*}$values]
-  if {$early >= $floor} continue
-  set count [expr {min($trim_most, int(ceil(($floor - $early) / $trim_step)))}]
-  while {$count > 0 && $late + $count * $trim_step > $latest} {
-    incr count -1
-  }
-  if {$count > 0} {
-    lappend delays [list $leaf $count $early]
   }
 }
 
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-if {[llength $raises] > 0 || [llength $delays] > 0} {
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend fixed $inst
-    }
+foreach swap $swaps {
+  lassign $swap name before after
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   }
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+    error "swap does not match the database at $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $after]
+  puts "Clock trim: $name from $before to $after"
+}
+
+if {[llength $raises] > 0} {
   global_route -start_incremental
   set changed_nets {}
-
   foreach raise $raises {
     lassign $raise buffer_name upper_net raised
     set input [trim_signal_pin [$block findInst $buffer_name] INPUT]
@@ -168,40 +157,6 @@ if {[llength $raises] > 0 || [llength $delays] > 0} {
     lappend changed_nets $old_net $upper_net
     puts [format "Clock trim: %s fed from %s (%.1f ps expected)" $buffer_name [$upper_net getName] $raised]
   }
-
-  set master [[ord::get_db] findMaster $trim_master]
-  set index 0
-  foreach delay $delays {
-    lassign $delay leaf_name count early
-    set leaf  [$block findInst $leaf_name]
-    set input [trim_signal_pin $leaf INPUT]
-    set net   [$input getNet]
-    lassign [$leaf getLocation] x y
-    lappend changed_nets $net
-    for {set step 0} {$step < $count} {incr step} {
-      set buffer [odb::dbInst_create $block $master clock_trim_$index]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block clock_trim_net_$index]
-      $new_net setSigType CLOCK
-      [trim_signal_pin $buffer INPUT] connect $net
-      [trim_signal_pin $buffer OUTPUT] connect $new_net
-      set net $new_net
-      lappend changed_nets $new_net
-      incr index
-    }
-    $input disconnect
-    $input connect $net
-    puts [format "Clock trim: %d %s ahead of %s (earliest sink %.1f ps, floor %.1f ps)" \
-      $count $trim_master $leaf_name $early $floor]
-  }
-
-  detailed_placement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
   foreach net [lsort -unique $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -213,9 +168,11 @@ if {[llength $raises] > 0 || [llength $delays] > 0} {
   if {![design_is_routed]} {
     error "clock trim left unrouted nets"
   }
+}
 
-  # The ECO judges the trimmed tree
+# The ECO judges the trimmed tree
+if {[llength $swaps] > 0 || [llength $raises] > 0} {
   write_db $trim_dir/5_2_trim.odb
   set ::env(ECO_ROUTED_ODB) $trim_dir/5_2_trim.odb
 }
-puts [format "Clock trim: %d single-flop buffers fed higher, %d leaves delayed" [llength $raises] [llength $delays]]
+puts [format "Clock trim: %d threshold swaps, %d single-flop buffers fed higher" [llength $swaps] [llength $raises]]

@@ -9,14 +9,16 @@
 # the clock root, and two spare flops beyond a leaf's reach, each on a
 # buffer of its own fed beside that leaf, 15 ps after the latest leaf.
 #
-# On extracted parasitics at the slow corner, the buffers above the latest
-# flops are swapped to their SLVT twins until the flops spread over at most
-# trim_spread ps (clock_arrivals.tcl), which keeps every wire. A single-flop
-# buffer that still stands after the latest leaf is then fed one tree level
-# higher where that brings it closer to the flops' mean, and only its input
-# is routed again. Delay buffers ahead of the early leaves were tried first
-# and stopped the router on a pin access (DRT-1231) in the dense register
-# rows, so the tree is only made faster here.
+# On extracted parasitics at the slow corner, a single-flop buffer that
+# stands after the latest leaf is first fed one tree level higher where that
+# brings it closer to the flops' mean, and the nets that it leaves and joins
+# are routed again. Then, on the parasitics of that routing, the buffers
+# above the latest flops are swapped to their SLVT twins until the flops
+# spread over at most trim_spread ps (clock_arrivals.tcl), which keeps every
+# wire. The swaps come last because the new route of a trunk net moved every
+# leaf below it by 8 to 14 ps in the first trial. Delay buffers ahead of the
+# early leaves were tried before and stopped the router on a pin access
+# (DRT-1231) in the dense register rows, so the tree is only made faster.
 
 set trim_dir $::env(OBJECTS_DIR)/clock_trim
 file delete -force $trim_dir
@@ -59,59 +61,70 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Swaps and arrivals as routed
+# Arrivals as routed
 # ----------------------------------------------------------------------------
-set findings [trim_arrivals $::env(RESULTS_DIR)/5_2_route.odb [lsort -unique $upper_pins] \
-  [list TRIM_SWAP_SPREAD=$trim_spread TRIM_SWAP_CLOCK=core_clk TRIM_SWAP_SKIP=[dict keys $singles]]]
-
-set leaf_arrivals [dict create]
-set pin_arrival [dict create]
-set swaps {}
-set register_total 0.0
-set register_count 0
-set handle [open $findings]
-while {[gets $handle line] >= 0} {
-  lassign $line kind name clock arrival
-  switch $kind {
-    swap {
-      lappend swaps [lrange $line 1 3]
-    }
-    port -
-    register {
-      if {$clock ne "core_clk"} continue
-      set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-      if {![trim_is_flop [$iterm getInst]]} continue
-      set register_total [expr {$register_total + $arrival}]
-      incr register_count
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        error "no clock driver for $name"
+# Flop arrivals of core_clk by the buffer that drives them, the named pins'
+# arrivals and the swaps, from one findings file
+proc trim_read {findings} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set pins [dict create]
+  set swaps {}
+  set handle [open $findings]
+  while {[gets $handle line] >= 0} {
+    lassign $line kind name clock arrival
+    switch $kind {
+      swap {
+        lappend swaps [lrange $line 1 3]
       }
-      dict lappend leaf_arrivals [[$driver getInst] getName] $arrival
-    }
-    pin {
-      dict set pin_arrival $name $clock
-    }
-    default {
-      error "unknown arrival line: $line"
+      port -
+      register {
+        if {$clock ne "core_clk"} continue
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {![trim_is_flop [$iterm getInst]]} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          error "no clock driver for $name"
+        }
+        dict lappend leaves [[$driver getInst] getName] $arrival
+      }
+      pin {
+        dict set pins $name $clock
+      }
+      default {
+        error "unknown arrival line: $line"
+      }
     }
   }
+  close $handle
+  if {[dict size $leaves] == 0} {
+    error "no core_clk flops in $findings"
+  }
+  return [list $leaves $pins $swaps]
 }
-close $handle
-if {$register_count == 0} {
-  error "no core_clk flops among the arrivals"
-}
-set register_mean [expr {$register_total / $register_count}]
-set latest 0.0
-set earliest Inf
-dict for {leaf values} $leaf_arrivals {
-  if {![dict exists $singles $leaf]} {
+
+proc trim_range {leaves skip} {
+  set earliest Inf
+  set latest 0.0
+  set total 0.0
+  set count 0
+  dict for {leaf values} $leaves {
+    foreach value $values {
+      set total [expr {$total + $value}]
+      incr count
+    }
+    if {[dict exists $skip $leaf]} continue
     set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$values])}]
     set latest   [expr {max($latest, [tcl::mathfunc::max {*}$values])}]
   }
+  list $earliest $latest [expr {$total / $count}] $count
 }
-puts [format "Clock trim: %d core_clk flops, mean %.1f ps; after %d swaps %.1f to %.1f ps at SS off the single-flop buffers" \
-  $register_count $register_mean [llength $swaps] $earliest $latest]
+
+lassign [trim_read [trim_arrivals $::env(RESULTS_DIR)/5_2_route.odb [lsort -unique $upper_pins] {} routed]] \
+  leaf_arrivals pin_arrival
+lassign [trim_range $leaf_arrivals $singles] earliest latest register_mean register_count
+puts [format "Clock trim: %d core_clk flops, mean %.1f ps, %.1f to %.1f ps at SS off the single-flop buffers" \
+  $register_count $register_mean $earliest $latest]
 
 # ----------------------------------------------------------------------------
 # Late single-flop buffers
@@ -129,22 +142,7 @@ dict for {buffer entry} $singles {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-foreach swap $swaps {
-  lassign $swap name before after
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
-    error "swap does not match the database at $name"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $after]
-  puts "Clock trim: $name from $before to $after"
-}
-
+set trimmed_odb $::env(RESULTS_DIR)/5_2_route.odb
 if {[llength $raises] > 0} {
   global_route -start_incremental
   set changed_nets {}
@@ -168,11 +166,32 @@ if {[llength $raises] > 0} {
   if {![design_is_routed]} {
     error "clock trim left unrouted nets"
   }
+  set trimmed_odb $trim_dir/5_2_raised.odb
+  write_db $trimmed_odb
 }
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+lassign [trim_read [trim_arrivals $trimmed_odb {} \
+  [list TRIM_SWAP_SPREAD=$trim_spread TRIM_SWAP_CLOCK=core_clk] swapped]] \
+  leaf_arrivals pin_arrival swaps
+lassign [trim_range $leaf_arrivals {}] earliest latest register_mean register_count
+foreach swap $swaps {
+  lassign $swap name before after
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+    error "swap does not match the database at $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $after]
+  puts "Clock trim: $name from $before to $after"
+}
+puts [format "Clock trim: %d core_clk flops %.1f to %.1f ps at SS after %d threshold swaps" \
+  $register_count $earliest $latest [llength $swaps]]
 
 # The ECO judges the trimmed tree
 if {[llength $swaps] > 0 || [llength $raises] > 0} {
   write_db $trim_dir/5_2_trim.odb
   set ::env(ECO_ROUTED_ODB) $trim_dir/5_2_trim.odb
 }
-puts [format "Clock trim: %d threshold swaps, %d single-flop buffers fed higher" [llength $swaps] [llength $raises]]
+puts [format "Clock trim: %d single-flop buffers fed higher, %d threshold swaps" [llength $raises] [llength $swaps]]

@@ -34,8 +34,7 @@ set findings [open $::env(TRIM_FINDINGS) w]
 # TRIM_SWAP_CLOCK are swapped to their SLVT twins, nearest the flop first,
 # until the flops spread over at most that many ps. A swap keeps the
 # footprint and pins, so the routed wires stay. A swap that does not narrow
-# the spread is undone. Flops below the buffers in TRIM_SWAP_SKIP are left
-# out of the spread.
+# the spread is undone.
 proc trim_driver {pin} {
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   if {[llength $driver] != 1} {
@@ -57,14 +56,12 @@ proc trim_slvt_twin {cell} {
   return {}
 }
 
-proc trim_flop_arrivals {clock skip} {
+proc trim_flop_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {![string match *DF* [get_property $cell ref_name]]} continue
     if {[get_property [get_property $pin clocks] full_name] ne $clock} continue
-    set driver [trim_driver $pin]
-    if {$driver ne {} && [dict exists $skip [get_full_name $driver]]} continue
     lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
   }
   return [lsort -real -index 0 $arrivals]
@@ -75,13 +72,9 @@ proc trim_spread {arrivals} {
 }
 
 if {[info exists ::env(TRIM_SWAP_SPREAD)]} {
-  set skip [dict create]
-  foreach name $::env(TRIM_SWAP_SKIP) {
-    dict set skip $name 1
-  }
   set clock $::env(TRIM_SWAP_CLOCK)
   set rejected [dict create]
-  set arrivals [trim_flop_arrivals $clock $skip]
+  set arrivals [trim_flop_arrivals $clock]
   puts [format "Swap start: %s flops %.1f to %.1f ps" $clock [lindex $arrivals 0 0] [lindex $arrivals end 0]]
   for {set round 1} {$round <= 60} {incr round} {
     set spread [trim_spread $arrivals]
@@ -102,7 +95,7 @@ if {[info exists ::env(TRIM_SWAP_SPREAD)]} {
       if {$twin eq {}} continue
       set before [get_property $cell ref_name]
       replace_cell $cell $twin
-      set trial [trim_flop_arrivals $clock $skip]
+      set trial [trim_flop_arrivals $clock]
       if {[trim_spread $trial] < $spread - 0.1} {
         puts $findings [list swap $name $before [get_property $twin name]]
         puts [format "Swap %d: %s to %s, spread %.1f ps" $round $name [get_property $twin name] [trim_spread $trial]]

@@ -33,11 +33,11 @@ proc trim_is_flop {inst} {
 # Arrivals at the slow corner on extracted parasitics, in a session of its
 # own (clock_arrivals.tcl), with the named pins' arrivals added. swap_env
 # holds the TRIM_SWAP_* settings of threshold swaps, if any.
-proc trim_arrivals {odb pins {swap_env {}}} {
+proc trim_arrivals {odb pins {swap_env {}} {stem arrivals}} {
   set trim_dir $::env(OBJECTS_DIR)/clock_trim
-  set findings $trim_dir/arrivals.txt
+  set findings $trim_dir/$stem.txt
   set openroad_exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
-  exec env {*}$swap_env TRIM_ODB=$odb TRIM_SPEF=$trim_dir/routed.spef \
+  exec env {*}$swap_env TRIM_ODB=$odb TRIM_SPEF=$trim_dir/$stem.spef \
     TRIM_SDC=[lindex $::env(ECO_SDC_FILES) 0] TRIM_LIB_FILES=$::env(SLOW_LIB_FILES) \
     TRIM_FINDINGS=$findings TRIM_PINS=$pins \
     $openroad_exe -exit -no_init -no_splash -threads $::env(NUM_CORES) \

@@ -985,6 +985,16 @@ for setup at either level. The flow judges each engine at global route on its bu
 detailed routing, at a slack of at least 0 with scan flops, OCV and uncertainty, because ideal
 clocks at placement hide the root gate's enable (gusto-dpi Runs, run record of revision E).
 
+Both trees are trimmed once more after detailed routing, on parasitics extracted at SS, because
+the placement estimates put the engine's gated tree about 100 ps later than it routes. In the
+engine, the ungated branch of the reset register is shortened by whole delay buffers to the
+length that puts that register closest to the port registers' mean, and a register that the tree
+builder hangs on a branch net is moved to the nearest leaf. At the top, a spare flop's own buffer
+that stands after the latest leaf is fed one tree level higher, and then the buffers above the
+latest flops are swapped to their SLVT twins until the flops spread over at most 45 ps. The
+swaps keep every footprint and wire. Both levels then keep the port registers within 20 ps of
+the mean and every register within the 50.0 ps window at SS and FF.
+
 11.3 Engine port budgets
 ------------------------
 

@@ -178,6 +178,12 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     |             |              | FAIL (engine),  |         |         |          |          |          |           |                   |
 |     |             |              | 38.24 mW        |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 34  | 2747016     | both levels, | clock trims on  | +6.4 /  | 0       | +7.3 ps  | 0        | 0        |           |                   |
+|     | (work tree, | revision E   | runs 32 and 33, |  +61.1  |         |          |          |          |           |                   |
+|     | routed      |              | clocks and      |         |         |          |          |          |           |                   |
+|     | databases   |              | timing PASS     |         |         |          |          |          |           |                   |
+|     | of 32, 33)  |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -223,6 +229,9 @@ The records below give the cause and the decision of each run.
   survivors covered by the lockstep comparison and own proofs.
 * Runs 31 to 33: Run record: revision E. Engine trials on the root gate's enable, the engine and
   top through sign-off at 1.000 ns.
+* Run 34: Run record: revision E, section 6. The routed clock trims of both levels on the routed
+  databases of runs 32 and 33, timed with ``signoff run --only clocks,timing``; the hold slack is
+  the top's at FF. Figures are from the working build, not from a full sign-off run.
 
 2 Function runs
 ===============

@@ -1,5 +1,5 @@
 =============================================================
-Run record: revision E, the 1 GHz speed grade (runs 31 to 33)
+Run record: revision E, the 1 GHz speed grade (runs 31 to 34)
 =============================================================
 
 1 Runs
@@ -213,9 +213,7 @@ and from sign-off's parasitics).
 A trial that moved the gate before the tree and held it there as FIRM (variant ``reve_t2``,
 through the tree only) kept the gate beside the pin but left the branch 25.6 ps ahead of the
 estimated mean, later than run 32's 40.2 ps, so holding the gate alone does not remove the
-miss. The next run balances the ungated branch after the move so that it lands about 30 ps after
-the routed mean, as in revision D. The miss stands in ``signoff/pending`` until a routed run
-shows the fix.
+miss. Run 34 (section 6) trims the ungated branch on the routed tree instead.
 
 5 Top at sign-off and own checks (run 33)
 =========================================
@@ -289,5 +287,90 @@ The own checks ran on runs 32 and 33 as listed below.
 Flat timing agrees with the level budgets (review item R43): its worst setup path is the
 engine's own, and no path across the engine's pins is worse. The engine's register skew rose
 with the root gate's move: sign-off's ``clock_skew_ns`` reads 102.0 ps against 47.4 ps in
-revision D, while setup still holds. Both misses of the 50.0 ps bounds stand in
-``signoff/pending``.
+revision D, while setup still holds. Run 34 (section 6) removes both misses of the 50.0 ps
+bounds.
+
+6 Clock trims on the routed trees (run 34)
+==========================================
+
+Both misses of section 4 and 5 come from clock arrivals that the flow judged on placement
+estimates. Run 34 therefore trims each level's tree after detailed routing, on parasitics
+extracted from the routed database at SS, ahead of the routed timing ECO
+(``flow/gusto_engine_reve/clock_trim.tcl``, ``flow/gusto_dpi_reve/clock_trim.tcl``, with
+``flow/reve/clock_arrivals.tcl`` as the measuring session). It restarted from the routed
+databases of runs 32 and 33 in the working build, at 4 threads for the engine and 8 for the top.
+The top was built on run 32's engine views, and both were then timed by ``signoff run --only
+clocks,timing`` with the trimmed engine's views.
+
+**Engine.** The measuring session counts the same 830 port registers as sign-off, with a mean of
+439.4 ps at SS, and puts the reset register at 497.4 ps (+58.0 ps). Each delay buffer of the
+ungated chain is worth about 30.5 ps, so the trim took the last two out:
+
+::
+
+   Clock trim: 830 port registers, mean 439.4 ps at SS; ungated branch latest 497.4 ps (+58.0)
+      1 delay buffers out: +27.8 ps
+      2 delay buffers out: -2.6 ps
+      3 delay buffers out: -33.2 ps
+   Clock trim: u_inflate.u_bit_window.class_copy_n\[9\]$_DFF_P_/CLK moved from
+     clknet_6_22__leaf_gated_clk_regs to clknet_leaf_409_gated_clk_regs (9.4 um)
+
+The register moved to a leaf was the earliest of the engine (392.9 ps at SS): the tree builder
+had hung it on a level-6 net beside five leaf buffers. The changed nets were routed again (91
+violations in the first pass, 0 after the third). The ECO then found setup +3.85 ps and hold
++37.4 ps at SS and +9.07 ps at FF, made the same 12 SLVT swaps as in run 32, and needed no hold
+cell, because the reset register's input no longer misses hold at SS once its clock is earlier.
+
+**Top.** Three trials were needed, as listed below.
+
++----------------------------------------+--------------------------------------------------+
+| Trial                                  | Result                                           |
++========================================+==================================================+
+| BUFx2 cells ahead of every leaf more   | 34 cells planned; detailed routing stopped with  |
+| than 40 ps ahead of the latest flop    | DRT-1231 (no access point for                    |
+|                                        | ``u_core_regs.rdata[12]`` SI), also with the     |
+|                                        | neighbours' nets routed again and with a site of |
+|                                        | padding                                          |
++----------------------------------------+--------------------------------------------------+
+| SLVT swaps above the latest flops, then| Swaps predicted 552.6 to 595.3 ps; at sign-off   |
+| the two late spare-flop buffers fed a  | 560.4 to 608.4 ps (48.0 ps), because the new     |
+| tree level higher                      | route of the trunk net ``clknet_1_1_0_core_clk`` |
+|                                        | moved its leaves by 8 to 14 ps                   |
++----------------------------------------+--------------------------------------------------+
+| Spare-flop buffers fed higher and      | 560.4 to 613.2 ps after that routing; three      |
+| routed first, then the swaps chosen on | swaps (two leaves and ``clkbuf_3_5_0_core_clk``) |
+| that routing                           | gave 557.7 to 591.0 ps, as sign-off then read    |
++----------------------------------------+--------------------------------------------------+
+
+The spare flops ``spare_g08_dff`` and ``spare_g09_dff`` lie beyond a leaf's reach and had buffers
+of their own, fed beside the leaf, which put them 15 ps after the latest leaf (621.6 and
+624.5 ps). Fed one level higher, they stand near the mean. A swap keeps the footprint and pins,
+so the swaps need no routing, and their prediction held to the tenth of a picosecond.
+
+**Figures.** The trims remove both misses of the 50.0 ps bounds, as listed below (SS unless
+marked).
+
++------------------------------------+----------------------+----------------------+
+| Figure                             | Runs 32 and 33       | Run 34               |
++====================================+======================+======================+
+| Engine port skew                   | 60.4 ps              | 15.4 ps (12.8 at FF) |
++------------------------------------+----------------------+----------------------+
+| Engine register skew (own check)   | 104.8 ps, 47.0 at FF | 35.0 ps, 24.8 at FF  |
++------------------------------------+----------------------+----------------------+
+| Engine ``clock_skew_ns``           | 102.0 ps             | 33.3 ps              |
++------------------------------------+----------------------+----------------------+
+| Engine setup and hold              | +6.4 ps, +9.1 ps     | +6.4 ps, +9.1 ps     |
++------------------------------------+----------------------+----------------------+
+| Top port skew                      | 34.4 ps              | 15.2 ps              |
++------------------------------------+----------------------+----------------------+
+| Top register skew (own check)      | 71.9 ps, 48.7 at FF  | 33.3 ps, 17.9 at FF  |
++------------------------------------+----------------------+----------------------+
+| Top ``clock_skew_ns``              | 68.2 ps              | 30.6 ps              |
++------------------------------------+----------------------+----------------------+
+| Top setup and hold                 | +58.5 ps, +11.0 ps   | +61.1 ps, +7.3 ps    |
++------------------------------------+----------------------+----------------------+
+
+The registers' mean arrival at SS stays at 409.4 ps in the engine, so no port budget moves. The
+trims are part of the flow from commit 2747016 on, and release 3.0 (run 35) builds both levels
+with them from the RTL.
+

@@ -275,12 +275,13 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | about 97% of the workload's cycles).   |          | phases, completed word for that bank), |                                  | against 1.089 mW.                              |
 |     |                                        |          | never from the skip decision.          |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R41 | The port-register window was taken as  | serious  | The window is 50.0 ps in the           | Port skew of revision E's sign-  | Open. Top (run 33): port skew 34.4 ps. Engine  |
-|     | 55.6 ps. At 1.000 ns it is 50.0 ps, a  |          | specification (section 11). No clock   | off; own skew check at SS and FF | (run 32): port skew 60.4 ps, one register      |
-|     | gate near its sinks adds about 52 ps,  |          | skew is used for setup, the port       | with a 50.0 ps bound (make       | (u_ctrl.rst on the ungated branch) late after  |
-|     | and skew on the 720 recent-buffer      |          | registers keep revision D's balance,   | layout-check-reve)               | the root gate's move. Own check: register skew |
-|     | flops moves the engine's mean arrival  |          | and the port classes that failed are   |                                  | 104.8 ps (engine) and 71.9 ps (top) at SS,     |
-|     | by 11.4 ps.                            |          | fixed in the RTL.                      |                                  | 47.0 and 48.7 ps at FF.                        |
+| R41 | The port-register window was taken as  | serious  | The window is 50.0 ps in the           | Port skew of revision E's sign-  | Runs 32 and 33 missed: engine port skew 60.4   |
+|     | 55.6 ps. At 1.000 ns it is 50.0 ps, a  |          | specification (section 11). No clock   | off; own skew check at SS and FF | ps (u_ctrl.rst on the ungated branch), register|
+|     | gate near its sinks adds about 52 ps,  |          | skew is used for setup, the port       | with a 50.0 ps bound (make       | skew 104.8 and 71.9 ps at SS. After the routed |
+|     | and skew on the 720 recent-buffer      |          | registers keep revision D's balance,   | layout-check-reve)               | clock trims (run 34): port skew 15.4 and 15.2  |
+|     | flops moves the engine's mean arrival  |          | the port classes that failed are fixed |                                  | ps, register skew 35.0 and 33.3 ps at SS, 24.8 |
+|     | by 11.4 ps.                            |          | in the RTL, and both trees are trimmed |                                  | and 17.9 ps at FF.                             |
+|     |                                        |          | on the routed database (section 11.2). |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R42 | Placed timing with ideal clocks cannot | serious  | Placed timing is judged on a trial     | The placed estimate beside the   | Revision D's RTL placed at -0.9 ps and read    |
 |     | show early whether 1 GHz closes: the   |          | tree at global route, at a slack of at | slack at global route (run       | -97.1 ps at global route (run 29), all at the  |

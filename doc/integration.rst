@@ -346,41 +346,44 @@ Revisions B and C are metal-only respins of revision A. The three revisions have
 outline and keep-outs, and the same layers below M1, placement and clock tree. Only M1 and above
 differ. Revision B rewires spare and tie cells in the engines (change 1) and in the top (change 2).
 Revision C is revision B with spare logic gates of the top rewired into the engine register read
-path (change 3). Revision D, an all-layer stepping with revision C's function, is described at the
-end of this section. The differences seen by the chip are listed below.
+path (change 3). Revision D, an all-layer stepping with revision C's function, and revision E, its
+1 GHz speed grade, are described at the end of this section. The differences seen by the chip are
+listed below.
 
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Item                       | Revision A             | Revision B             | Revision C             | Revision D             |
-+============================+========================+========================+========================+========================+
-| Credit threshold           | Events are granted     | Events are granted     | As revision B          | As revision C          |
-|                            | while the count is at  | while the count is at  |                        |                        |
-|                            | least 2                | least 4 (change 2)     |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Credits returned before    | 2                      | 4                      | 4                      | 4                      |
-| the first event            |                        |                        |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Matches inside copies      | A match whose state    | Reported (change 1)    | As revision B          | As revision C          |
-|                            | string lies wholly     |                        |                        |                        |
-|                            | inside one copy is not |                        |                        |                        |
-|                            | reported               |                        |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Copies whose source        | Head scan, skip and    | Scanned in full from   | As revision B          | As revision C          |
-| carries a match flag       | tail rescan as for any | the first flagged      |                        |                        |
-|                            | other copy             | source word            |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Engine STATUS bit 0        | Clears while the       | As revision A (erratum | Busy until the cycle   | As revision C          |
-|                            | engine's BODY_END      | 1)                     | after the BODY_END is  |                        |
-|                            | waits in the merge     |                        | granted (change 3)     |                        |
-|                            | (erratum 1)            |                        |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Masks that differ from     | None                   | M1 and above           | M1 and above           | All                    |
-| revision A                 |                        |                        |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
-| Power on the workload of   | 44.0 mW                | 44.0 mW                | 44.0 mW                | 36.2 mW                |
-| the gusto-dpi              |                        |                        |                        |                        |
-| Specification, section     |                        |                        |                        |                        |
-| 10.3                       |                        |                        |                        |                        |
-+----------------------------+------------------------+------------------------+------------------------+------------------------+
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Item                       | Revision A             | Revision B             | Revision C             | Revision D             | Revision E             |
++============================+========================+========================+========================+========================+========================+
+| Core clock period          | 1.111 ns (900 MHz)     | 1.111 ns (900 MHz)     | 1.111 ns (900 MHz)     | 1.111 ns (900 MHz)     | 1.000 ns (1.0 GHz)     |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Credit threshold           | Events are granted     | Events are granted     | As revision B          | As revision C          | As revision D          |
+|                            | while the count is at  | while the count is at  |                        |                        |                        |
+|                            | least 2                | least 4 (change 2)     |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Credits returned before    | 2                      | 4                      | 4                      | 4                      | As revision D          |
+| the first event            |                        |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Matches inside copies      | A match whose state    | Reported (change 1)    | As revision B          | As revision C          | As revision D          |
+|                            | string lies wholly     |                        |                        |                        |                        |
+|                            | inside one copy is not |                        |                        |                        |                        |
+|                            | reported               |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Copies whose source        | Head scan, skip and    | Scanned in full from   | As revision B          | As revision C          | As revision D          |
+| carries a match flag       | tail rescan as for any | the first flagged      |                        |                        |                        |
+|                            | other copy             | source word            |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Engine STATUS bit 0        | Clears while the       | As revision A (erratum | Busy until the cycle   | As revision C          | As revision D          |
+|                            | engine's BODY_END      | 1)                     | after the BODY_END is  |                        |                        |
+|                            | waits in the merge     |                        | granted (change 3)     |                        |                        |
+|                            | (erratum 1)            |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Masks that differ from     | None                   | M1 and above           | M1 and above           | All                    | All                    |
+| revision A                 |                        |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
+| Power on the workload of   | 44.0 mW                | 44.0 mW                | 44.0 mW                | 36.2 mW                | 38.2 mW at 1.0 GHz     |
+| the gusto-dpi              |                        |                        |                        |                        |                        |
+| Specification, section     |                        |                        |                        |                        |                        |
+| 10.3                       |                        |                        |                        |                        |                        |
++----------------------------+------------------------+------------------------+------------------------+------------------------+------------------------+
 
 Revisions B and C send every MATCH event that revision A sends, and the match count of BODY_END
 follows the rule of its revision. Event formats, event order, the register map and the ID value are
@@ -411,7 +414,7 @@ bound on the workload is 44.03 mW at 1.0 GHz, release 1.1's figure at 900 MHz.
 =================
 
 The views of every revision and level are written by ``make handoff`` into
-``build/handoff/<revision>/<level>/``, where the revision is A, B, C or D and the level is
+``build/handoff/<revision>/<level>/``, where the revision is A, B, C, D or E and the level is
 ``gusto_engine`` or ``gusto_dpi``. Revision C has only a top, whose engine views are those of
 revision B. The target fails and names every view that is missing. The
 views of one folder are listed below.

@@ -280,8 +280,9 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | gate near its sinks adds about 52 ps,  |          | skew is used for setup, the port       | with a 50.0 ps bound (make       | skew 104.8 and 71.9 ps at SS. After the routed |
 |     | and skew on the 720 recent-buffer      |          | registers keep revision D's balance,   | layout-check-reve)               | clock trims (run 34): port skew 15.4 and 15.2  |
 |     | flops moves the engine's mean arrival  |          | the port classes that failed are fixed |                                  | ps, register skew 35.0 and 33.3 ps at SS, 24.8 |
-|     | by 11.4 ps.                            |          | in the RTL, and both trees are trimmed |                                  | and 17.9 ps at FF.                             |
-|     |                                        |          | on the routed database (section 11.2). |                                  |                                                |
+|     | by 11.4 ps.                            |          | in the RTL, and both trees are trimmed |                                  | and 17.9 ps at FF. Release 3.0 (run 35): port  |
+|     |                                        |          | on the routed database (section 11.2). |                                  | skew 15.4 and 17.0 ps, register skew 35.0 and  |
+|     |                                        |          |                                        |                                  | 38.4 ps at SS, 24.8 and 22.4 ps at FF; closed. |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R42 | Placed timing with ideal clocks cannot | serious  | Placed timing is judged on a trial     | The placed estimate beside the   | Revision D's RTL placed at -0.9 ps and read    |
 |     | show early whether 1 GHz closes: the   |          | tree at global route, at a slack of at | slack at global route (run       | -97.1 ps at global route (run 29), all at the  |

@@ -184,6 +184,12 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | databases   |              | timing PASS     |         |         |          |          |          |           |                   |
 |     | of 32, 33)  |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 35  | 2747016     | both levels, | full sign-off   | +6.4 /  | 0       | +3.4 ps  | 0        | 0        | 47,255,   | 6,522.9,          |
+|     | (make       | revisions A  | PASS at all     | +22.6   |         |          |          |          | 6,628     | 922.9             |
+|     | signoff,    | to E         | nine, own       |         |         |          |          |          |           |                   |
+|     | release     |              | checks pass     |         |         |          |          |          |           |                   |
+|     | 3.0)        |              |                 |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -232,6 +238,10 @@ The records below give the cause and the decision of each run.
 * Run 34: Run record: revision E, section 6. The routed clock trims of both levels on the routed
   databases of runs 32 and 33, timed with ``signoff run --only clocks,timing``; the hold slack is
   the top's at FF. Figures are from the working build, not from a full sign-off run.
+* Run 35: Run record: release 3.0. One ``make signoff`` of revisions A to E from an empty build
+  folder. Setup slacks, cells and cell areas are revision E's engine and top, and the hold slack
+  is the worst of the nine levels (revision D's engine at TT); the other levels gave run 27's
+  figures again.
 
 2 Function runs
 ===============

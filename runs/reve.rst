@@ -370,7 +370,9 @@ marked).
 | Top setup and hold                 | +58.5 ps, +11.0 ps   | +61.1 ps, +7.3 ps    |
 +------------------------------------+----------------------+----------------------+
 
-The registers' mean arrival at SS stays at 409.4 ps in the engine, so no port budget moves. The
-trims are part of the flow from commit 2747016 on, and release 3.0 (run 35) builds both levels
-with them from the RTL.
+The registers' mean arrival at SS stays at 409.4 ps in the engine, so no port budget moves, and
+the top's flop mean moves from 572.1 to 575.1 ps. The trims are part of the flow from commit
+2747016 on. Release 3.0 (run 35) built both levels with them from the RTL: the engine gave run
+34's figures again, and the top, built on that run's engine views, came to a register skew of
+38.4 ps at SS and 22.4 ps at FF and a port skew of 17.0 ps (run record of release 3.0).
 

@@ -63,6 +63,22 @@ gusto_dpi-revd,setup_slack_ns,0.036629
 gusto_dpi-revd,synth_cells,5091
 gusto_dpi-revd,timed_endpoints,5496
 gusto_dpi-revd,wire_length_um,97500.7
+gusto_dpi-reve,bench_literal_bytes_per_kcycle,969.1
+gusto_dpi-reve,bench_short_copy_bytes_per_kcycle,967.7
+gusto_dpi-reve,bench_skip_bytes_per_kcycle,8098.1
+gusto_dpi-reve,cell_area_um2,922.87
+gusto_dpi-reve,core_area_um2,55086.3
+gusto_dpi-reve,die_area_um2,57176.2
+gusto_dpi-reve,excepted_endpoints,380
+gusto_dpi-reve,exceptions,16
+gusto_dpi-reve,hold_slack_ns,0.008367
+gusto_dpi-reve,max_delays_ns,1
+gusto_dpi-reve,period_ns,1
+gusto_dpi-reve,power_mw,38.2229
+gusto_dpi-reve,setup_slack_ns,0.02263
+gusto_dpi-reve,synth_cells,5288
+gusto_dpi-reve,timed_endpoints,5508
+gusto_dpi-reve,wire_length_um,98473.1
 gusto_engine,bench_literal_bytes_per_kcycle,969.1
 gusto_engine,bench_short_copy_bytes_per_kcycle,967.7
 gusto_engine,bench_skip_bytes_per_kcycle,8098.1
@@ -108,3 +124,18 @@ gusto_engine-revd,setup_slack_ns,0.014363
 gusto_engine-revd,synth_cells,43876
 gusto_engine-revd,timed_endpoints,27018
 gusto_engine-revd,wire_length_um,271576
+gusto_engine-reve,bench_literal_bytes_per_kcycle,969.1
+gusto_engine-reve,bench_short_copy_bytes_per_kcycle,967.7
+gusto_engine-reve,bench_skip_bytes_per_kcycle,8098.1
+gusto_engine-reve,cell_area_um2,6522.95
+gusto_engine-reve,core_area_um2,24205
+gusto_engine-reve,die_area_um2,24543.4
+gusto_engine-reve,excepted_endpoints,0
+gusto_engine-reve,exceptions,4
+gusto_engine-reve,hold_slack_ns,0.009069
+gusto_engine-reve,period_ns,1
+gusto_engine-reve,power_mw,18.0698
+gusto_engine-reve,setup_slack_ns,0.006413
+gusto_engine-reve,synth_cells,44285
+gusto_engine-reve,timed_endpoints,28522
+gusto_engine-reve,wire_length_um,306435

@@ -11,17 +11,31 @@ hardened once and placed twice, and the top `gusto_dpi`. Revisions B and C are i
 respins. Revision B changes the matching of flagged copies and the credit threshold, and revision
 C also corrects the busy bit of each engine's STATUS register (erratum 1 of revisions A and B).
 Revision D is an all-layer stepping with revision C's function, pins and outline, which draws 18%
-less power on the workload. Revision E, in work toward release 3.0, is a 1.0 GHz speed grade of
-revision D with the same function, pins and outline.
+less power on the workload. Revision E is a 1.0 GHz speed grade of revision D with the same
+function, pins and outline.
 
 ![Routed engine: history banks 0 and 1 facing each other in the north-west, the automaton table in the south-east, the 128x64 code table above it, the keep-out on the south edge](runs/gusto_engine_routed.png)
 
 The picture shows the routed engine of revisions A to C (144.3 x 170.1 um), which release 2.0
 builds as release 1.0 did. The routed top, two engines under a band of top logic, is in
-`runs/gusto_dpi_routed.png`, and revision D's levels are in `runs/gusto_engine_revd_routed.png`
-and `runs/gusto_dpi_revd_routed.png`.
+`runs/gusto_dpi_routed.png`, revision D's levels are in `runs/gusto_engine_revd_routed.png`
+and `runs/gusto_dpi_revd_routed.png`, and revision E's in `runs/gusto_engine_reve_routed.png` and
+`runs/gusto_dpi_reve_routed.png`.
 
 ## Releases
+
+Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
+`build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and
+revisions D and E beside them at 4) built revisions A to E to GDS, and the sign-off command gave
+**SIGNOFF PASS** at all nine levels: with `--release` at the seven levels of release 2.0, which
+gave their released figures again, and with `--record` at `gusto_engine-reve` and
+`gusto_dpi-reve`, whose rows it wrote. Revision E runs the core clock at 1.000 ns with setup
++6.4 ps in the engine and +22.6 ps at the top, and met its power goals (engine 18.07 mW against at
+most 20.96 mW, top 38.22 mW against at most 44.03 mW, at 1.0 GHz). Every own check passed on every
+revision, revision E's abstracts matched revision D's in every item, its lockstep comparison with
+revision D found no difference, and every hand-off view was written. The run is recorded in
+`runs/release_3_0.rst`, and revision E in `runs/reve_forecast.rst`, `runs/reve.rst` and
+`runs/mutants_reve.rst`.
 
 Release 2.0 is commit 1edb121. One `make signoff` on a fresh clone of that commit with an empty
 `build/` (run 27, 2 h 40 min, revisions A to C at 8 threads and revision D beside them at 4)
@@ -52,7 +66,9 @@ Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels
 
 The table gives each target of the specification against run 27, made at commit 1edb121 (the RTL
 of revisions A to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C,
-and revision D's is in `rtl/revd/`). Where the revisions differ, each figure is given.
+and revision D's is in `rtl/revd/`). Revision E's rows are from run 35, the release run of commit
+2747016, in which revisions A to D gave run 27's figures again, and its RTL is in `rtl/reve/`.
+Where the revisions differ, each figure is given.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -75,15 +91,17 @@ and revision D's is in `rtl/revd/`). Where the revisions differ, each figure is 
 | Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 28 of 30 and 17 of 20, D 29 of 30 and 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20, D 28 of 30 and 18 of 20 | 27, 1edb121 |
 | Erratum 1 by revision | revisions C and D busy until after the grant, A and B as the erratum | busy_status passes at every level in the revision's own mode (revision D in revision C's), and fails on a revision C without change 3 and a revision A with it | 27, 1edb121; CI |
 | Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW (goals of revision D) | engine 17.16 mW (revisions A to C 20.96 mW), top 36.19 mW (revisions A to C 44.03 mW) | 27, 1edb121 |
-| Core clock at SS, revision E (not signed off) | 1.000 ns, slack >= 0 | engine +6.4 ps, top +58.5 ps, flat across both levels +6.4 ps; hold +9.1 ps (engine, FF) and +11.0 ps (top, FF) | 32, 33, 5ac7af6 |
-| Port registers about the mean, revision E | within 50.0 ps | engine 60.4 ps, a miss (the reset register), top 34.4 ps at SS | 32, 33, 5ac7af6 |
-| Power on the workload at TT and 1.0 GHz, revision E | engine at most 20.96 mW, top at most 44.03 mW | engine 18.08 mW, top 38.24 mW | 32, 33, 5ac7af6 |
-| Revision E as a drop-in for revision D | same outline, pins, layers, keep-out openings and power pins | own abstract comparison with release 2.0's views: every item matches at both levels | 33, 5ac7af6 |
-| Revision E against revision D, cycle by cycle | no difference at any port or register read | none in 40 runs, 4,383,468 core cycles (`make lockstep`) | 5ac7af6 |
+| Core clock at SS, revision E | 1.000 ns, slack >= 0 | engine +6.4 ps, top +22.6 ps, flat across both levels +6.4 ps; hold +9.1 ps (engine, FF) and +8.4 ps (top, FF) | 35, 2747016 |
+| Port registers about the mean, revision E | within 50.0 ps | engine 15.4 ps, top 17.0 ps at SS | 35, 2747016 |
+| Register skew, revision E (own check) | at most 50.0 ps at SS and FF | engine 35.0 and 24.8 ps, top 38.4 and 22.4 ps | own layout check, 35, 2747016 |
+| Skip loop, SLVT and spares, revision E | slack >= 0 at 1.000 ns; at most 28%; 2%, 25 um | 199.1 ps; engine 11.5%, top 1.8%; engine 2.35%, 23.6 um, top 2.46%, 23.7 um | own checks, 35, 2747016 |
+| Power on the workload at TT and 1.0 GHz, revision E | engine at most 20.96 mW, top at most 44.03 mW | engine 18.07 mW, top 38.22 mW | 35, 2747016 |
+| Revision E as a drop-in for revision D | same outline, pins, layers, keep-out openings and power pins | own abstract comparison: every item matches at both levels | 35, 2747016 |
+| Revision E against revision D, cycle by cycle | no difference at any port or register read | none in 40 runs, 4,383,468 core cycles (`make lockstep`) | 35, 2747016 |
 | Revision D as a drop-in for revision C | same outline, pins, layers, keep-out openings and power pins | own abstract comparison: every item matches at both levels | 27, 1edb121 |
 | Frozen items of revisions B and C | no change below M1, in placement or in the clock tree | 0 changes of 6 at each level and revision | 27, 1edb121 |
 | Layer comparison | differences on M1 and above only | 11 of 44 layers differ, M1 to M6 and V1 to V5, for B against A, C against A and C against B | 27, 1edb121 |
-| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at all seven levels | 27, 1edb121 |
+| Sign-off | SIGNOFF PASS at every level | PASS at all nine levels, with `--release` at the seven of release 2.0 and `--record` at revision E's two | 35, 2747016 |
 
 ## What is closed and what is open
 
@@ -149,21 +167,25 @@ Open in revision D:
 * The engine keeps the SLVT cells that synthesis and repair chose (8.7% of its cells, 0.57 mW of
   leakage in all). Only the top swaps SLVT cells to RVT where setup allows.
 
-In work toward release 3.0, revision E (the 1 GHz speed grade of revision D):
+Closed in release 3.0: revision E, the 1 GHz speed grade of revision D, is signed off at both
+levels at 1.000 ns with its power goals met, beside revisions A to D with their released figures.
+Revision D's routed levels were timed at 1.000 ns first (run 28, `make reve-forecast`), and the
+failing classes were removed at their cause in revision E's RTL (`rtl/reve/`, Specification,
+section 11). The lockstep comparison with revision D (`make lockstep`) finds no difference at any
+port or register read, and catches a one-cycle slip at the head of a copy. Both clock trees are
+trimmed on the routed database, which brought the engine's reset register back into the 50.0 ps
+window (60.4 ps in run 32, 15.4 ps in run 35).
 
-* Revision D's routed levels were timed at 1.000 ns (run 28, `make reve-forecast`): setup failed
-  by up to 96.6 ps in 2,743 flat endpoints, and the failing classes were removed at their cause in
-  revision E's RTL (`rtl/reve/`, Specification, section 11). The lockstep comparison with
-  revision D (`make lockstep`) finds no difference at any port or register read in 40 runs and
-  4.38 million core cycles, and catches a one-cycle slip at the head of a copy.
-* The engine of run 32 passes setup at 1.000 ns by 6.4 ps and hold by 9.1 ps, and draws 18.08 mW
-  against the goal of 20.96 mW, but is not signed off: its reset register arrives 60.4 ps after
-  the registers' mean against the 50.0 ps window (`signoff/pending`, run record of revision E).
-* Release 3.0 has not been made. Revision E's own checks have run once on run 32's databases
-  (run record of revision E), and `make signoff` with revision E has not been run.
+Open in revision E:
+
 * The mutant check counts ten revision E survivors. Five are caught by the lockstep comparison,
   two of them only on directed cases that the locked case set cannot take, and five are shown by
   own proofs to change no output (`runs/mutants_reve.rst`).
+* The engine's setup slack at 1.000 ns is +6.4 ps, after 12 SLVT swaps of the routed ECO on two
+  paths into the recent-byte buffer.
+* The clock trims are judged on the flow's own extraction at SS only. Sign-off read the same
+  arrivals in runs 34 and 35, but the trims do not look at FF, where the spreads came out at 24.8
+  and 22.4 ps.
 
 ## Tools
 
@@ -191,7 +213,8 @@ its synthesized top, beside revision A's, and the bench is run on a revision D w
 table is gated, which must fail (`make table-gate-fault`). Revision E gets the same, and its RTL
 is compared cycle by cycle with revision D's on every bench run and on random bodies (`make
 lockstep`). A CI dry run of commit 7a1302c on a clean clone with an empty HOME passed 26 steps in
-16 min 58 s.
+16 min 58 s, and one of commit 87b1e29 passed the same 26 steps in 25 min 51 s while release run 35
+was building beside it.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,
@@ -200,7 +223,9 @@ built beside the others at their own thread counts (`REVD_THREADS` and `REVE_THR
 4), and revision E's engine starts once the engines of revisions A and D are routed, because
 three engines in detailed routing at once would need more than the machine's 48 GB. It fails unless every level gives SIGNOFF PASS and every own
 check passes. Its steps and logs are in `build/signoff_all/`. From an empty `build/`, revisions A
-to D took 2 h 40 min in run 27, about an hour of it in the engine's flow.
+to D took 2 h 40 min in run 27, about an hour of it in the engine's flow, and revisions A to E
+took 4 h 07 min in run 35, of which revision E's engine flow alone took 1 h 51 min after the
+engines of revisions A and D.
 
 Other targets:
 

@@ -32,7 +32,7 @@ facts for the chip are given below. Coordinates are in um from the lower-left co
 | Keep-out for the chip   | 30 x 30 um at (12.16, 2.16) to (42.16, 32.16) in engine 0        |
 |                         | (section 6.2)                                                    |
 +-------------------------+------------------------------------------------------------------+
-| Revisions               | A, B, C and D, with the same pins and outline (section 9)        |
+| Revisions               | A, B, C, D and E, with the same pins and outline (section 9)     |
 +-------------------------+------------------------------------------------------------------+
 | Views for each revision | GDS, LEF, Liberty, netlist, SPEF and SDC (section 10)            |
 +-------------------------+------------------------------------------------------------------+
@@ -283,8 +283,10 @@ budget. The power figures are listed below.
 +----------------------------+-------------------------------------------------------------+
 | Static IR-drop limit       | 1% in the engines, 2% at the top                            |
 +----------------------------+-------------------------------------------------------------+
-| Static IR drop, worst      | From the routed run of the new outline, to be filled (see   |
-|                            | gusto-dpi Runs)                                             |
+| Static IR drop, worst      | Engine 0.37% and top 1.08% in revisions A to C, engine      |
+|                            | 0.36% and top 0.88% in revision D (run 27, release 2.0).    |
+|                            | Revision E's figures of run 35 were not kept in the run     |
+|                            | records.                                                    |
 +----------------------------+-------------------------------------------------------------+
 
 7.2 Scan

@@ -153,10 +153,12 @@ new start, so with every engine disabled and none busy, every start is dropped w
 * while a start waits under rule 1, 2 or 4 of section 3.2,
 * while the engine that holds the beat's flow open cannot take the beat.
 
-The dispatcher waits for nothing else, so an interleaved stream cannot deadlock. Note that a
-waiting beat holds back every beat behind it, whatever its flow. A slow body can therefore hold
-back the shared stream behind its full input buffer, and a start can hold it back while an engine
-drains (gusto-dpi Design Review, finding R18).
+The port buffers two beats, so in the last three cases ``s_axis_tready`` goes low only after at
+most one more beat has been accepted behind the start or beat concerned. The dispatcher waits for
+nothing else, so an interleaved stream cannot deadlock. Note that a waiting beat holds back every
+beat behind it, whatever its flow. A slow body can therefore hold back the shared stream behind its
+full input buffer, and a start can hold it back while an engine drains (gusto-dpi Design Review,
+finding R18).
 
 4 Framing
 =========
@@ -288,7 +290,13 @@ consumes and drops the remaining beats up to the body's end beat, and then sends
 +------+--------------+--------------------------------------------------------------+-------------------------+
 | 3    | FORMAT       | A format error, listed below                                 | Bytes before the error  |
 +------+--------------+--------------------------------------------------------------+-------------------------+
-| 4    | TRUNCATED    | The body ended before its final block ended                  | Bytes inflated          |
+| 4    | TRUNCATED    | The body ended before its final block ended                  | Bytes inflated: each    |
+|      |              |                                                              | byte of a stored block  |
+|      |              |                                                              | that arrived, and each  |
+|      |              |                                                              | literal and copy whose  |
+|      |              |                                                              | code, length, distance  |
+|      |              |                                                              | and extra bits all      |
+|      |              |                                                              | arrived                 |
 +------+--------------+--------------------------------------------------------------+-------------------------+
 | 5    | TRAILING     | A byte after the final block and the trailer (section 4)     | Bytes of the body       |
 +------+--------------+--------------------------------------------------------------+-------------------------+
@@ -316,9 +324,14 @@ its unused code points is an error. Code counts in a dynamic block header above 
 literal/length or 30 distance codes are not errors by themselves.
 
 A cut body ends as if its data had ended at the cut and reports RESTART, also when its final block
-and trailer had already ended. A body that already reported another reason keeps it. When a format error is shown by
-bits within the last 16 bits of a body, the body reports FORMAT or TRUNCATED, and either is
-correct.
+and trailer had already ended. A body that already reported another reason keeps it. When a format
+error is shown by bits within the last 16 bits of a body, the body reports FORMAT or TRUNCATED
+(FORMAT or RESTART for a body cut by a restart), and either is correct.
+
+A distance symbol whose smallest distance already exceeds 8192 or the bytes inflated so far, or a
+code that can no longer be valid, shows its error before its last bits arrive. A body that ends
+after the bits that show a distance or format error and before the bits that complete it reports
+that error or TRUNCATED, and either is correct.
 
 6.3 Order
 ---------
@@ -379,7 +392,8 @@ reset (section 8.3). The accesses that get an ERROR response are listed below.
 |                                                              | the counters and the ENGINE         |
 |                                                              | registers                           |
 +--------------------------------------------------------------+-------------------------------------+
-| A core-domain register while FABRIC_STATUS bit 0 is 1        | Core domain in reset                |
+| A core-domain register while FABRIC_STATUS bit 0 is 1, and   | Core domain in reset (section 8.2)  |
+| at the first fabric edge at which it reads 0                 |                                     |
 +--------------------------------------------------------------+-------------------------------------+
 | A CLASS_MAP read or write, or a TABLE write, while any       | The access is refused, staged words |
 | engine is enabled or busy                                    | included                            |
@@ -408,11 +422,11 @@ class map and the table have no reset and keep their contents.
 | 0x0108             | CREDITS       | RO     | core   | Bits 7:0: the credit count                               |
 +--------------------+---------------+--------+--------+----------------------------------------------------------+
 | 0x010C             | DROPPED_BEATS | RO     | core   | Beats dropped because no engine holds their flow open    |
-|                    |               |        |        | (wraps)                                                  |
+|                    |               |        |        | (32 bits, wraps)                                         |
 +--------------------+---------------+--------+--------+----------------------------------------------------------+
-| 0x0110             | NO_ENGINE     | RO     | core   | Body starts dropped with NO_ENGINE (wraps)               |
+| 0x0110             | NO_ENGINE     | RO     | core   | Body starts dropped with NO_ENGINE (32 bits, wraps)      |
 +--------------------+---------------+--------+--------+----------------------------------------------------------+
-| 0x0114             | EVENTS        | RO     | core   | Events sent on the event port (wraps)                    |
+| 0x0114             | EVENTS        | RO     | core   | Events sent on the event port (32 bits, wraps)           |
 +--------------------+---------------+--------+--------+----------------------------------------------------------+
 | 0x0400 + 4k        | CLASS_MAP     | RW     | core   | k = 0 to 63. Bits 8j+4:8j hold the class of byte 4k+j (j |
 |                    |               |        |        | = 0 to 3). Writes go to every engine, reads come from    |
@@ -432,12 +446,16 @@ Bits not listed read as 0 and are ignored on write.
 --------------------
 
 Each engine has the registers below. BYTES, SCANNED and SKIPPED hold 26-bit counts in bits 25:0.
+They restart at 0 after the body's start beat is accepted and before its first event.
 
 +--------+------------+--------------------------------------------------------------------+
 | Offset | Name       | Content                                                            |
 +========+============+====================================================================+
 | 0x00   | STATUS     | Bit 0 busy (section 3.2), bit 1 decoding, bit 2 copy unit active.  |
-|        |            | Revisions A and B differ in bit 0 (erratum 1, section 10).         |
+|        |            | Revisions A and B differ in bit 0 (erratum 1, section 10). Bits 1  |
+|        |            | and 2 are 0 while bit 0 is 0. While the engine is busy they are    |
+|        |            | for diagnosis, and the cycles in which they change are not         |
+|        |            | specified.                                                         |
 +--------+------------+--------------------------------------------------------------------+
 | 0x04   | BYTES      | Inflated bytes of the current or last body                         |
 +--------+------------+--------------------------------------------------------------------+
@@ -446,9 +464,11 @@ Each engine has the registers below. BYTES, SCANNED and SKIPPED hold 26-bit coun
 +--------+------------+--------------------------------------------------------------------+
 | 0x0C   | SKIPPED    | Bytes of the current or last body that were skipped                |
 +--------+------------+--------------------------------------------------------------------+
-| 0x10   | BODIES     | Bodies ended (wraps)                                               |
+| 0x10   | BODIES     | Bodies ended (32 bits, wraps), counted when the engine queues the  |
+|        |            | BODY_END event, before the merge grants it                         |
 +--------+------------+--------------------------------------------------------------------+
-| 0x14   | SLOW_PATHS | SLOW_PATH events of this engine (wraps)                            |
+| 0x14   | SLOW_PATHS | SLOW_PATH events of this engine (32 bits, wraps), counted when the |
+|        |            | engine queues the event, before the merge grants it                |
 +--------+------------+--------------------------------------------------------------------+
 
 In revision B a copy whose source carries a match flag is scanned in full from its first flagged
@@ -460,9 +480,10 @@ skipped before that word, the scan that restores the automaton state counts as a
 
 A TABLE write to words 0 to 6 is staged. A write to word 7 writes the whole row, the staged words
 and word 7, to every engine's table. The staging is shared by all rows, so each row is written as
-words 0 to 7 before the next row. CLASS_MAP and TABLE are written while every engine is disabled
-and not busy, which is the case after a core reset, and CLASS_MAP is read back under the same
-condition. The Integration Notes give the sequence.
+words 0 to 7 before the next row. The staged words have no reset and are kept through a core reset.
+CLASS_MAP and TABLE are written while every engine is disabled and not busy, which is the case
+after a core reset, and CLASS_MAP is read back under the same condition. The Integration Notes give
+the sequence.
 
 8 Resets
 ========
@@ -503,8 +524,14 @@ being the first after the release. Fabric edge n is defined in the same way for 
 +-------------------------------------+-------------------------------------------------------------+
 | Core edge 5                         | The first edge at which a beat can be accepted              |
 +-------------------------------------+-------------------------------------------------------------+
-| At most 3 fabric edges after core   | FABRIC_STATUS bit 0 reads 0 and core-domain registers are   |
-| edge 2                              | served                                                      |
+| At most 3 fabric edges after core   | FABRIC_STATUS bit 0 reads 0                                 |
+| edge 2, or 4 when the release meets |                                                             |
+| the first synchronizer flop in its  |                                                             |
+| setup window                        |                                                             |
++-------------------------------------+-------------------------------------------------------------+
+| From the fabric edge after the      | Core-domain registers are served                            |
+| first at which FABRIC_STATUS bit 0  |                                                             |
+| reads 0                             |                                                             |
 +-------------------------------------+-------------------------------------------------------------+
 | In fabric reset and at fabric edges | The slave drives ahb_hreadyout 1 and OKAY. Address phases   |
 | 1 and 2                             | are ignored.                                                |
@@ -567,14 +594,14 @@ Where the order is free, either outcome is correct and the testbench must accept
 | A start for flow F while an engine drains an | The start waits until that BODY_END has been granted     |
 | earlier body of F                            | (rule 2), even if another engine is idle.                |
 +----------------------------------------------+----------------------------------------------------------+
-| A start that would be dropped while the      | The start waits with s_axis_tready low.                  |
+| A start that would be dropped while the      | The start waits (section 3.3).                           |
 | dispatcher's event register is full          |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
 | A restart of a body whose final block has    | SLOW_PATH RESTART, then BODY_END, since the body's end   |
 | already ended                                | beat never came (section 6.2).                           |
 +----------------------------------------------+----------------------------------------------------------+
-| A format error within the last 16 bits of a  | FORMAT or TRUNCATED, either is correct.                  |
-| body                                         |                                                          |
+| A format error within the last 16 bits of a  | FORMAT or TRUNCATED (FORMAT or RESTART for a body cut by |
+| body                                         | a restart), either is correct.                           |
 +----------------------------------------------+----------------------------------------------------------+
 | A start while every enabled engine holds an  | Dropped with NO_ENGINE.                                  |
 | open body and none drains                    |                                                          |
@@ -596,7 +623,8 @@ Where the order is free, either outcome is correct and the testbench must accept
 | A fabric reset during a core-domain access   | Performed once or not at all (section 8.3)               |
 +----------------------------------------------+----------------------------------------------------------+
 | A register access in the first cycle after a | Served from fabric edge 3. Core-domain registers answer  |
-| reset ends                                   | ERROR until FABRIC_STATUS bit 0 reads 0.                 |
+| reset ends                                   | ERROR up to and including the first fabric edge at which |
+|                                              | FABRIC_STATUS bit 0 reads 0.                             |
 +----------------------------------------------+----------------------------------------------------------+
 | A read of a counter, CREDITS or STATUS in    | The order is free. The old or the new value is returned. |
 | the cycle in which it changes                |                                                          |

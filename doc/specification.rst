@@ -477,7 +477,8 @@ decision, and groups along the top's band.
 
 The placement run of commit 4cc92fa is timed at SS with a 5% derate (10% on the SRAMs), 33 ps of
 setup uncertainty, ideal clocks and scan flops. The top is timed through the engine's SS view.
-The slacks are listed below. No clock tree, routing or hold analysis has been run yet.
+The slacks are listed below. They are estimates, because the SRAM macros have a typical timing
+view only. No clock tree, routing or hold analysis has been run yet.
 
 +------------------------------------------+------------+----------------------------------------+
 | Path                                     | Slack (ps) | Note                                   |
@@ -701,8 +702,10 @@ revisions A, B and C of the RTL of commit ec07ed9 with the patches of section 8 
 section 5, and revision D beside them, and judged them with the sign-off command and the own
 scripts (gusto-dpi Runs, run record of release 2.0). Revisions A, B and C gave the figures of
 release 1.1 (run 23) again. Where revision B or C differs from revision A, its figure is given as
-well. Revision D's figures are given in section 10. The main targets and
-their figures are listed below.
+well. Revision D's figures are given in section 10. Every SRAM macro has a typical timing and power
+view only, derated by 10% for timing, and each one-cycle loop runs through a macro, so the setup,
+hold, skip-loop and power figures are estimates and are marked so. The main targets and their
+figures are listed below.
 
 +----------------------------+--------------------------------+--------------------------------------+
 | Target                     | Limit                          | Figure                               |
@@ -715,16 +718,16 @@ their figures are listed below.
 +----------------------------+--------------------------------+--------------------------------------+
 | Top die                    | At most 57,200 um2, 1.5 to 1   | 292.896 x 195.21 um, 57,176 um2      |
 +----------------------------+--------------------------------+--------------------------------------+
-| Setup at SS, both clocks   | 5% OCV, no violation           | Engine +22.4 ps, top +40.6 ps        |
-|                            |                                | (revision B +41.0 ps, revision C     |
-|                            |                                | +40.8 ps), flat +22.4 ps             |
+| Setup at SS, both clocks   | 5% OCV, no violation           | Estimate: engine +22.4 ps, top       |
+|                            |                                | +40.6 ps (revision B +41.0 ps,       |
+|                            |                                | revision C +40.8 ps), flat +22.4 ps  |
 +----------------------------+--------------------------------+--------------------------------------+
-| Skip loop slack at SS      | At least 150 ps (revision A),  | 344.4 ps in revision A, 344.5 ps in  |
-|                            | at least 0 (revision B)        | revision B after change 1            |
+| Skip loop slack at SS      | At least 150 ps (revision A),  | Estimate: 344.4 ps in revision A,    |
+|                            | at least 0 (revision B)        | 344.5 ps in revision B, change 1     |
 +----------------------------+--------------------------------+--------------------------------------+
-| Hold at SS and FF          | No violation                   | Engine +5.1 ps (revision B +4.6 ps), |
-|                            |                                | top +3.7 ps (revisions B and C       |
-|                            |                                | +3.6 ps), flat +5.1 ps at FF         |
+| Hold at SS and FF          | No violation                   | Estimate: engine +5.1 ps (revision B |
+|                            |                                | +4.6 ps), top +3.7 ps (revisions B   |
+|                            |                                | and C +3.6 ps), flat +5.1 ps at FF   |
 +----------------------------+--------------------------------+--------------------------------------+
 | SLVT share                 | At most 28% of cells           | Engine 12.0%, top 9.5%               |
 +----------------------------+--------------------------------+--------------------------------------+
@@ -773,7 +776,8 @@ Revision D adds four clock gates in each engine, each behind the ``gusto_clock_g
 from registers alone and is timed to the gate's own clock pin. The gates are listed below.
 
 +----------------------------+----------------------------------------+-------------------------+-----------------+
-| Gate                       | Enable                                 | Sinks                   | Saves (run 25)  |
+| Gate                       | Enable                                 | Sinks                   | Saves, estimate |
+|                            |                                        |                         | (run 25)        |
 +============================+========================================+=========================+=================+
 | ``u_history.u_bank0_gate`` | A pending read back, a valid window at | History bank 0          | 0.934 mW        |
 |                            | its lane end in the literal phase, the |                         |                 |
@@ -789,7 +793,9 @@ from registers alone and is timed to the gate's own clock pin. The gates are lis
 |                            | load)                                  |                         |                 |
 +----------------------------+----------------------------------------+-------------------------+-----------------+
 
-The savings are those of the sinks themselves on test=workload at TT, against release 1.1. The
+The savings are those of the sinks themselves on test=workload at TT, against release 1.1. Like
+every power figure of the block, they rest on the SRAM macros' typical-only power views and are
+estimates. The
 clock tree's own saving, which the gated branches share with the smaller leaf buffers, is given in
 section 10.3.
 
@@ -859,7 +865,7 @@ measured the engine as given below (gusto-dpi Runs, run record of the revision D
 release run 27 gave the same figures at both levels.
 
 +------------------------------+-------------+------------+
-| Part (mW)                    | Release 1.1 | Revision D |
+| Part (mW, estimates)         | Release 1.1 | Revision D |
 +==============================+=============+============+
 | SRAM macros, with 10.0 added | 14.36       | 12.50      |
 +------------------------------+-------------+------------+
@@ -876,7 +882,7 @@ The history bank gates save most (1.87 mW), because each bank is written about o
 of a literal run and read only for copies. The class map and staging gates take 1,504 of the
 engine's 6,319 flops off the running clock.
 
-The top of run 26 draws 36.19 mW against the bound of 38.1 mW: two engines at 17.16 mW and 1.86 mW
+The top of run 26 draws an estimated 36.19 mW against the bound of 38.1 mW: two engines at 17.16 mW and 1.86 mW
 of its own, against 2.12 mW in release 1.1. Its tree is built of BUFx6f cells without the
 builder's dummy loads, which took its clock network from 0.944 to 0.699 mW, and its SLVT cells are
 swapped to RVT wherever setup allows.

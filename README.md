@@ -29,9 +29,10 @@ Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commi
 revisions D and E beside them at 4) built revisions A to E to GDS, and the sign-off command gave
 **SIGNOFF PASS** at all nine levels: with `--release` at the seven levels of release 2.0, which
 gave their released figures again, and with `--record` at `gusto_engine-reve` and
-`gusto_dpi-reve`, whose rows it wrote. Revision E runs the core clock at 1.000 ns with setup
-+6.4 ps in the engine and +22.6 ps at the top, and met its power goals (engine 18.07 mW against at
-most 20.96 mW, top 38.22 mW against at most 44.03 mW, at 1.0 GHz). Every own check passed on every
+`gusto_dpi-reve`, whose rows it wrote. Revision E runs the core clock at 1.000 ns with estimated
+setup slacks of +6.4 ps in the engine and +22.6 ps at the top, and met its power goals on
+estimated figures (engine 18.07 mW against at most 20.96 mW, top 38.22 mW against at most
+44.03 mW, at 1.0 GHz). Every own check passed on every
 revision, revision E's abstracts matched revision D's in every item, its lockstep comparison with
 revision D found no difference, and every hand-off view was written. The run is recorded in
 `runs/release_3_0.rst`, and revision E in `runs/reve_forecast.rst`, `runs/reve.rst` and
@@ -42,7 +43,7 @@ Release 2.0 is commit 1edb121. One `make signoff` on a fresh clone of that commi
 built revisions A, B, C and D to GDS, and the sign-off command gave **SIGNOFF PASS** with
 `--release` at all seven levels: `gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`,
 `gusto_dpi`, `gusto_dpi-revb`, `gusto_dpi-revc` and `gusto_dpi-revd`. Revision D met its power
-goals at both levels (engine 17.16 mW against at most 18.0 mW, top 36.19 mW against at most
+goals at both levels on estimated figures (engine 17.16 mW against at most 18.0 mW, top 36.19 mW against at most
 38.1 mW, from 20.96 mW and 44.03 mW in release 1.1). Every own check passed on every revision,
 revision D's abstracts matched those of revision C's top and revision B's engine in every item,
 and every hand-off view was written. Revisions A, B and C gave the figures of release 1.1 again.
@@ -68,15 +69,17 @@ The table gives each target of the specification against run 27, made at commit 
 of revisions A to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C,
 and revision D's is in `rtl/revd/`). Revision E's rows are from run 35, the release run of commit
 2747016, in which revisions A to D gave run 27's figures again, and its RTL is in `rtl/reve/`.
-Where the revisions differ, each figure is given.
+Where the revisions differ, each figure is given. Every SRAM macro has a typical timing and power
+view only, derated by 10% for timing, and each one-cycle loop runs through a macro, so the setup,
+hold, skip-loop and power figures are estimates and are marked so.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | engine +22.4 ps (revision D +14.4 ps), top +40.6 ps (revision B +41.0 ps, C +40.8 ps, D +36.6 ps); flat across both levels +22.4 ps (D +14.4 ps) | 27, 1edb121 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | estimate: engine +22.4 ps (revision D +14.4 ps), top +40.6 ps (revision B +41.0 ps, C +40.8 ps, D +36.6 ps); flat across both levels +22.4 ps (D +14.4 ps) | 27, 1edb121 |
 | Fabric clock at SS, 60 ps uncertainty | 2.0 ns, slack >= 0 | passes at every top's sign-off | 27, 1edb121 |
-| Hold at SS and FF, 8 ps | slack >= 0 | engine +5.1 ps (revision B +4.6 ps, D +3.4 ps at TT and +3.6 ps at FF), top +3.7 ps (revisions B and C +3.6 ps, D +13.2 ps); flat +5.1 ps at FF (D +9.4 ps) | 27, 1edb121 |
+| Hold at SS and FF, 8 ps | slack >= 0 | estimate: engine +5.1 ps (revision B +4.6 ps, D +3.4 ps at TT and +3.6 ps at FF), top +3.7 ps (revisions B and C +3.6 ps, D +13.2 ps); flat +5.1 ps at FF (D +9.4 ps) | 27, 1edb121 |
 | Port registers about the mean clock arrival | within 55.6 ps | engine 38.0 ps (revision B 38.3 ps, D 28.8 ps), top 29.8 ps (revisions B and C 29.7 ps, D 18.3 ps) at SS | 27, 1edb121 |
-| Skip loop slack at SS | at least 150 ps in revision A, 0 in revisions B to D | 344.4 ps, 344.5 ps after change 1, 287.3 ps in revision D | 27, 1edb121 |
+| Skip loop slack at SS | at least 150 ps in revision A, 0 in revisions B to D | estimate: 344.4 ps, 344.5 ps after change 1, 287.3 ps in revision D | 27, 1edb121 |
 | Die area at 52% over both levels | at most 57,200 um2, 1.5 to 1 | 57,176 um2 (292.896 x 195.21 um) in every revision | 27, 1edb121 |
 | Cells | about 50,000 (estimate) | about 92,000 planned and built: 2 engines of 44,031 and a top of 4,980 in synthesis (revision C top 4,936; revision D engine 43,876 and top 5,091) | 27, 1edb121 |
 | Engine count, SRAM macros | 2 to 3, 8 to 12 | 2 engines, 8 macros | first synthesis |
@@ -90,12 +93,12 @@ Where the revisions differ, each figure is given.
 | Bench, coverage | all runs pass, 90% lines and branches | pass, twelve runs; engine 98.5% and 97.5%, top 98.7% and 97.8% (revisions B and C 98.5% and 98.3%; revision D engine 98.5% and 98.2%, top 98.5% and 98.3%) | 27, 1edb121 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 28 of 30 and 17 of 20, D 29 of 30 and 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20, D 28 of 30 and 18 of 20 | 27, 1edb121 |
 | Erratum 1 by revision | revisions C and D busy until after the grant, A and B as the erratum | busy_status passes at every level in the revision's own mode (revision D in revision C's), and fails on a revision C without change 3 and a revision A with it | 27, 1edb121; CI |
-| Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW (goals of revision D) | engine 17.16 mW (revisions A to C 20.96 mW), top 36.19 mW (revisions A to C 44.03 mW) | 27, 1edb121 |
-| Core clock at SS, revision E | 1.000 ns, slack >= 0 | engine +6.4 ps, top +22.6 ps, flat across both levels +6.4 ps; hold +9.1 ps (engine, FF) and +8.4 ps (top, FF) | 35, 2747016 |
+| Power on the workload at TT, revision D | engine at most 18.0 mW, top at most 38.1 mW (goals of revision D) | estimate: engine 17.16 mW (revisions A to C 20.96 mW), top 36.19 mW (revisions A to C 44.03 mW) | 27, 1edb121 |
+| Core clock at SS, revision E | 1.000 ns, slack >= 0 | estimate: engine +6.4 ps, top +22.6 ps, flat across both levels +6.4 ps; hold +9.1 ps (engine, FF) and +8.4 ps (top, FF) | 35, 2747016 |
 | Port registers about the mean, revision E | within 50.0 ps | engine 15.4 ps, top 17.0 ps at SS | 35, 2747016 |
 | Register skew, revision E (own check) | at most 50.0 ps at SS and FF | engine 35.0 and 24.8 ps, top 38.4 and 22.4 ps | own layout check, 35, 2747016 |
-| Skip loop, SLVT and spares, revision E | slack >= 0 at 1.000 ns; at most 28%; 2%, 25 um | 199.1 ps; engine 11.5%, top 1.8%; engine 2.35%, 23.6 um, top 2.46%, 23.7 um | own checks, 35, 2747016 |
-| Power on the workload at TT and 1.0 GHz, revision E | engine at most 20.96 mW, top at most 44.03 mW | engine 18.07 mW, top 38.22 mW | 35, 2747016 |
+| Skip loop, SLVT and spares, revision E | slack >= 0 at 1.000 ns; at most 28%; 2%, 25 um | 199.1 ps (estimate); engine 11.5%, top 1.8%; engine 2.35%, 23.6 um, top 2.46%, 23.7 um | own checks, 35, 2747016 |
+| Power on the workload at TT and 1.0 GHz, revision E | engine at most 20.96 mW, top at most 44.03 mW | estimate: engine 18.07 mW, top 38.22 mW | 35, 2747016 |
 | Revision E as a drop-in for revision D | same outline, pins, layers, keep-out openings and power pins | own abstract comparison: every item matches at both levels | 35, 2747016 |
 | Revision E against revision D, cycle by cycle | no difference at any port or register read | none in 40 runs, 4,383,468 core cycles (`make lockstep`) | 35, 2747016 |
 | Revision D as a drop-in for revision C | same outline, pins, layers, keep-out openings and power pins | own abstract comparison: every item matches at both levels | 27, 1edb121 |

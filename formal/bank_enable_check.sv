@@ -13,7 +13,7 @@ module gusto_bank_enable_check (
   input  logic [8:0]   cmd_length,
   input  logic [13:0]  cmd_distance,
   input  logic [3:0]   cmd_reason,
-  input  logic [2:0]   ev_count,
+  input  logic [3:0]   ev_count,
   input  logic         tbl_we,
   input  logic [7:0]   tbl_addr,
   input  logic [255:0] tbl_wdata,

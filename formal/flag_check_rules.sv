@@ -20,7 +20,7 @@ module gusto_flag_check_rules (
   input  logic [1:0]   scan_pending,
   input  logic [2:0]   slot_pending,
   input  logic         matcher_busy,
-  input  logic [2:0]   event_count
+  input  logic [3:0]   event_count
 );
 
   gusto_copy_unit u_copy_unit (

@@ -59,7 +59,7 @@ module gusto_engine (
 
   logic         scan_ev_valid;
   logic [43:0]  scan_ev_data;
-  logic [2:0]   event_count;
+  logic [3:0]   event_count;
   logic [43:0]  event_word;
 
   logic         tbl_we;

@@ -44,7 +44,7 @@ module gusto_copy_unit (
   input  logic [2:0]         slot_pending,
   input  logic               matcher_busy,
   // events
-  input  logic [2:0]         event_count,
+  input  logic [3:0]         event_count,
   output logic               body_start,
   output logic               slow_valid,
   output logic [3:0]         slow_reason,
@@ -399,7 +399,7 @@ module gusto_copy_unit (
   logic window_match;
 
   // every scanned byte in flight may still need a queue entry
-  assign scan_credit = (4'(event_count) + 4'(scan_pending)) <= 4'd3;
+  assign scan_credit = (4'(event_count) + 4'(scan_pending)) <= 4'd7;
   assign cross_ok    = (unwritten <= 2'd1);
   assign at_lane_end = (front_lane == 4'hF);
 
@@ -418,7 +418,7 @@ module gusto_copy_unit (
   assign front_cross   = ((do_literal | do_head_scan) & at_lane_end) | (do_step & step_cross);
   assign produce_count = do_step ? step_count : 5'(do_literal | do_head_scan);
 
-  assign drained = ~matcher_busy & (event_count != 3'd4);
+  assign drained = ~matcher_busy & (event_count != 4'd8);
   assign do_end  = current_valid & (phase == PHASE_END) & drained;
   assign do_slow = current_valid & (phase == PHASE_SLOW) & drained;
 

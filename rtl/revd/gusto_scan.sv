@@ -18,7 +18,7 @@ module gusto_scan (
   // events to the engine's queue
   output logic         ev_valid,
   output logic [43:0]  ev_data,
-  input  logic [2:0]   ev_count,
+  input  logic [3:0]   ev_count,
   // table and class map access
   input  logic         tbl_we,
   input  logic [7:0]   tbl_addr,

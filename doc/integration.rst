@@ -435,8 +435,21 @@ views of one folder are listed below.
 | <level>_ss.spef, <level>_tt.spef,              | Parasitics at SS, TT and FF                     |
 | <level>_ff.spef                                |                                                 |
 +------------------------------------------------+-------------------------------------------------+
-| func.sdc, shift.sdc                            | Constraints of the functional and shift modes   |
+| func_ss.sdc, func_tt.sdc, func_ff.sdc          | Constraints of the functional mode at SS, TT    |
+|                                                | and FF                                          |
 +------------------------------------------------+-------------------------------------------------+
+| shift_ss.sdc, shift_tt.sdc, shift_ff.sdc       | Constraints of the shift mode at SS, TT and FF  |
++------------------------------------------------+-------------------------------------------------+
+
+Each port budget counts from the clock arrival at the level's registers. Sign-off takes it at the
+register nearest the mean arrival, late for setup and early for hold, and it differs by corner and
+mode. The constraints are therefore written for each mode and corner from the routed database, with
+that register's arrivals resolved into the port delays, so that they give exactly the budgets that
+sign-off judged. The port delays count from the ideal edge at the level's clock port, and the head
+of each file gives the arrivals used and the mean. A file sources no other file and names only
+ports, clocks and library cells, so it reads alone with the netlist or with the Liberty abstract of
+the same corner. ``make handoff`` reads each file so, with the level's netlist, and fails on any
+error or warning.
 
 The chip takes the views of ``gusto_dpi``. Those of ``gusto_engine`` are the views that the top
 was built and timed with. The top's Liberty models are written from its routed database with

@@ -67,12 +67,15 @@ Each engine works on one body at a time. Its units are listed below in data-flow
 | Matcher                     | Byte class, automaton step, depth and match flag of each     | 256x256 SRAM, class map in   |
 |                             | byte, match events                                           | flops                        |
 +-----------------------------+--------------------------------------------------------------+------------------------------+
-| Engine control              | Clock gate enable, reset register, configuration access,     | 4-entry event FIFO           |
+| Engine control              | Clock gate enable, reset register, configuration access,     | 8-entry event FIFO           |
 |                             | status                                                       |                              |
 +-----------------------------+--------------------------------------------------------------+------------------------------+
 
 The front of the engine (input buffer to symbol resolve) hands the back (copy unit and matcher) one
-command at a time from the command queue. A command is a literal, a copy (length 3 to 258,
+command at a time from the command queue. The copy unit issues a scanned byte only while at most 7
+events are queued or in flight in the matcher's three stages, so that every byte finds a place in
+the event FIFO. A byte holds its place for about five cycles from its issue to its event's grant,
+so with 8 entries a match at every byte still runs at one byte per cycle. A command is a literal, a copy (length 3 to 258,
 distance 1 to 8192), the end of the body or a slow-path request. The framing rules are given in the
 Interface Specification, section 4.
 
@@ -565,7 +568,9 @@ followed by traffic. The bench takes ``+revision=A``, ``B`` or ``C``. Revision C
 revision B everywhere except in busy_status.
 
 The workload run prints three figures. Each is 1000 times the inflated bytes of one engine's body
-over the cycles from its first beat accepted to its BODY_END event. The targets and the figures of
+over the cycles from its first beat accepted to its BODY_END event. Each figure holds for any byte
+values, any Huffman code and any table of the Interface Specification, section 5.1, a match at
+every byte included, while the credit count stays above the threshold. The targets and the figures of
 the sign-off bench (twelve runs, all passing) are listed below.
 
 +-----------------------------+---------------------------------------------+------------+------------+

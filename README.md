@@ -258,7 +258,8 @@ Other targets:
 | `make abstract-compare-reve`, `abstract-compare-reve-test` | revision E's abstracts against revision D's at both levels, and its fault test |
 | `make formal-reve` | own proofs that revision E's mutant survivors change no output, each with a fault twin |
 | `make abstract-compare`, `abstract-compare-test` | revision D's abstracts against revision C's top and revision B's engine (outline, pins, shapes, supply pins, keep-out openings), and its fault test |
-| `make handoff` | the hand-off views of every revision and level (below) |
+| `make handoff`, `handoff-sdc-test` | the hand-off views of every revision and level (below), and the planted faults of its constraint read |
+| `make xsim-edges` | the reset outputs between clock edges (a listed miss: fails on every revision, see the open items) |
 | `make formal` | own formal proofs of mutants that change no output, each with a fault twin that must fail |
 | `make spares-check`, `layout-check`, `skip-loop`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; the skip loop's slack; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `skip-loop-test`, `scan-sim-fault-test`, `flat-timing-test`). `CHECK_REVISION=B` or `C` runs them on revision B or C; on revision C the spare check leaves out the spares that change 3 used |
 
@@ -279,7 +280,7 @@ whose abstract leaves M1 to M4 open over the keep-out (Integration Notes, sectio
 | `<level>_ss.lib`, `<level>_tt.lib`, `<level>_ff.lib` | Liberty at SS, TT and FF, each written with one corner loaded |
 | `<level>.v` | final netlist with the scan chains |
 | `<level>_ss.spef`, `<level>_tt.spef`, `<level>_ff.spef` | parasitics per corner |
-| `func.sdc`, `shift.sdc` | constraints of the functional and shift modes |
+| `func_ss.sdc`, `func_tt.sdc`, `func_ff.sdc`, `shift_ss.sdc`, `shift_tt.sdc`, `shift_ff.sdc` | constraints of the functional and shift modes at each corner, written from the routed database with the port budgets as figures, each read alone in OpenSTA with the netlist by `make handoff` |
 
 ## Contents
 

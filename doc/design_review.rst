@@ -5,7 +5,8 @@ gusto-dpi Design Review
 The plan was reviewed against the requirements before design work (R1 to R19), again after the
 architecture changes that followed (R20 to R25), once more when the outline was derived again
 at 52% over both levels (R26 to R33), for revision C after release 1.0 (R34 to R37), and for revision D after release 1.1 (R38 to
-R40), and for revision E after release 2.0 (R41 to R45). Each
+R40), and for revision E after release 2.0 (R41 to R45). R46 and R47 are faults of the released
+design found after release 3.0. Each
 finding below is given with its failing case, its severity, the fix or the reason for none, the
 test or run that covers it, and its latest result.
 
@@ -307,4 +308,21 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | fall at one phase of the core clock,   |          | that spread the phase over the core    | registers-phases-netlist         | 0.203 to 0.794 ns on the RTL, plain and in     |
 |     | so the register crossing is exercised  |          | period.                                | (netlist of revision E's sign-   | lockstep, and on the netlist of run 33.        |
 |     | at one phase only.                     |          |                                        | off)                             |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R46 | A body of 32,768 literals that each    | serious  | The event queue holds 8 entries and a  | test=copy_rate, whose second     | The old RTL takes 1,280 cycles for the 1,024   |
+|     | end a match ran at 795 bytes per       |          | byte is issued while at most 7 events  | rate body adds 1,024 literals    | literals and fails. Revisions A, C, D and E    |
+|     | kcycle, and one with every 8th literal |          | are queued or in flight, in every      | that each end a match            | take 1,024 and pass (commit 21743c2). On a     |
+|     | a match at 882, because the copy unit  |          | revision (specification, section 2).   |                                  | case of 26 one-byte patterns outside the case  |
+|     | issued a byte only while the 4-entry   |          |                                        |                                  | set, bodies of 32,768 matching literals run at |
+|     | event queue had a place for every byte |          |                                        |                                  | 992.2 and 991.1 bytes per kcycle.              |
+|     | in flight, about five cycles each.     |          |                                        |                                  |                                                |
++-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
+| R47 | A reset asserted alone between two     | serious  | None yet. The locked reset bench       | make xsim-edges (outside CI and  | Fails on revisions A, D and E, 7 checks each   |
+|     | clock edges changes s_axis_tready,     |          | requires the reset values at the first | sign-off)                        | (commit 7052e5c). A trial copy with the        |
+|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | edge after the assertion, which        |                                  | outputs taken from their flops passed it and   |
+|     | at the assertion, inside the partners' |          | outputs that change only at edges      |                                  | failed the locked reset bench in 5 of 16 runs. |
+|     | setup and hold window.                 |          | cannot give. The Integration Notes,    |                                  | Open.                                          |
+|     |                                        |          | section 3, ask the chip to assert a    |                                  |                                                |
+|     |                                        |          | reset alone from a register on its     |                                  |                                                |
+|     |                                        |          | domain's clock.                        |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

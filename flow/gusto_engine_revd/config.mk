@@ -45,3 +45,11 @@ export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -balanc
 # Leaves of port registers more than this many ps ahead of the mean arrival
 # of all registers at the slow corner get delay buffers after the tree.
 export GUSTO_PORT_SPREAD    = 20
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# The clock trim goes ahead of revision A's timing ECO. With the 8-entry
+# event queue, run 36 routed the reset register 65.4 ps after the port
+# registers' mean at SS, against a window of 55.6 ps.
+export PRE_FILLCELL_TCL     = $(REVD_ROOT)/flow/gusto_engine_revd/eco.tcl

@@ -314,8 +314,9 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | kcycle, and one with every 8th literal |          | are queued or in flight, in every      | that each end a match            | take 1,024 and pass (commit 21743c2). On a     |
 |     | a match at 882, because the copy unit  |          | revision (specification, section 2).   |                                  | case of 26 one-byte patterns outside the case  |
 |     | issued a byte only while the 4-entry   |          |                                        |                                  | set, bodies of 32,768 matching literals run at |
-|     | event queue had a place for every byte |          |                                        |                                  | 992.2 and 991.1 bytes per kcycle.              |
-|     | in flight, about five cycles each.     |          |                                        |                                  |                                                |
+|     | event queue had a place for every byte |          |                                        |                                  | 992.2 and 991.1 bytes per kcycle. Run 36       |
+|     | in flight, about five cycles each.     |          |                                        |                                  | signed off revisions A and B with it;          |
+|     |                                        |          |                                        |                                  | revisions C to E are not signed off yet.       |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R47 | A reset asserted alone between two     | serious  | None yet. The locked reset bench       | make xsim-edges (outside CI and  | Fails on revisions A, D and E, 7 checks each   |
 |     | clock edges changes s_axis_tready,     |          | requires the reset values at the first | sign-off)                        | (commit 7052e5c). A trial copy with the        |

@@ -570,20 +570,20 @@ revision B everywhere except in busy_status.
 The workload run prints three figures. Each is 1000 times the inflated bytes of one engine's body
 over the cycles from its first beat accepted to its BODY_END event. Each figure holds for any byte
 values, any Huffman code and any table of the Interface Specification, section 5.1, a match at
-every byte included, while the credit count stays above the threshold. The targets and the figures of
-the sign-off bench (twelve runs, all passing) are listed below.
+every byte included, while the credit count stays above the threshold. The targets and the figures
+of the sign-off bench in run 36 (twelve runs, all passing, on revisions A and B) are listed below.
 
 +-----------------------------+---------------------------------------------+------------+------------+
 | Figure                      | Body                                        | Target     | Measured   |
 +=============================+=============================================+============+============+
-| literal_bytes_per_kcycle    | One dynamic block of 32,768 literals        | At least   | 969.1      |
+| literal_bytes_per_kcycle    | One dynamic block of 32,768 literals        | At least   | 979.8      |
 |                             |                                             | 950        |            |
 +-----------------------------+---------------------------------------------+------------+------------+
-| short_copy_bytes_per_kcycle | One dynamic block of 300 literals, then     | At least   | 967.7      |
+| short_copy_bytes_per_kcycle | One dynamic block of 300 literals, then     | At least   | 986.9      |
 |                             | 3-byte copies at distance 300, 32,768 bytes | 950        |            |
 |                             | in all                                      |            |            |
 +-----------------------------+---------------------------------------------+------------+------------+
-| skip_bytes_per_kcycle       | The ratio between two bodies that differ    | At least   | 8098.1     |
+| skip_bytes_per_kcycle       | The ratio between two bodies that differ    | At least   | 8090.2     |
 |                             | only in 128 extra 258-byte copies at        | 6000       |            |
 |                             | distance 1024 over text that leaves the     |            |            |
 |                             | automaton at depth 0                        |            |            |

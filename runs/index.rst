@@ -190,6 +190,12 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | release     |              | checks pass     |         |         |          |          |          |           |                   |
 |     | 3.0)        |              |                 |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 36  | 65a88ba     | both levels, | make signoff:   | +28.5 / | 0       | +3.8 ps  | 0        | 0        | 49,139,   | 6,603.6,          |
+|     | (make       | revisions A  | PASS at A and B |  +28.5  |         |          |          |          | 6,357     | 912.5             |
+|     | signoff,    | to E         | levels, FAIL at |         |         |          |          |          |           |                   |
+|     | stopped)    |              | D, C and E not  |         |         |          |          |          |           |                   |
+|     |             |              | built           |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -242,6 +248,10 @@ The records below give the cause and the decision of each run.
   folder. Setup slacks, cells and cell areas are revision E's engine and top, and the hold slack
   is the worst of the nine levels (revision D's engine at TT); the other levels gave run 27's
   figures again.
+* Run 36: Run record: event queue, hand-off constraints and run 36. One ``make signoff`` of the
+  repaired revisions A to E from an empty build folder, stopped at the end of the session. Setup
+  slacks, cells and cell areas are revision A's engine and top, and the hold slack is the worst of
+  the six levels judged (revision B's engine at FF).
 
 2 Function runs
 ===============

@@ -24,6 +24,21 @@ and `runs/gusto_dpi_revd_routed.png`, and revision E's in `runs/gusto_engine_rev
 
 ## Releases
 
+Main after release 3.0 holds two repairs of every revision that are not released yet. Each engine's
+event queue has 8 entries, so a match at every byte no longer costs a cycle: a body of 32,768
+literals that each end a match ran at 795.1 bytes per kcycle before and runs at 992.2 now
+(Specification, section 2). The hand-off constraints are written for each mode and corner with the
+port budgets as figures, and `make handoff` reads each of them alone in OpenSTA with the netlist
+(Integration Notes, section 10). Run 36, one `make signoff` on a fresh clone of commit 65a88ba with
+the locked limits beside it, built the repaired revisions but gave no release. Revisions A and B
+gave SIGNOFF PASS at their four levels, and their own checks and hand-off views passed. Revision
+D's engine missed the port-register window at SS (65.4 ps against at most 55.6 ps), and its top one
+slew limit. Revision C's change 3 did not route on the new layout, and revision E's engine route
+was ended by the machine's memory limit while a trial ran beside it. Commit 47743ec runs revision
+E's routed clock trim in revision D's engine too, which on run 36's database brought its port skew
+to 43.6 ps. Until a release run passes, release 3.0 is the signed-off design. `make signoff` at
+main builds the repaired revisions, and each release is rebuilt from its own commit.
+
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and
 revisions D and E beside them at 4) built revisions A to E to GDS, and the sign-off command gave
@@ -65,7 +80,8 @@ Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels
 
 ## Targets and results
 
-The table gives each target of the specification against run 27, made at commit 1edb121 (the RTL
+The table gives each target of the specification against the released design. Run 36's figures
+of the repaired revisions are in the run record `runs/event_queue.rst`. The rows are from run 27, made at commit 1edb121 (the RTL
 of revisions A to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C,
 and revision D's is in `rtl/revd/`). Revision E's rows are from run 35, the release run of commit
 2747016, in which revisions A to D gave run 27's figures again, and its RTL is in `rtl/reve/`.
@@ -189,6 +205,26 @@ Open in revision E:
 * The clock trims are judged on the flow's own extraction at SS only. Sign-off read the same
   arrivals in runs 34 and 35, but the trims do not look at FF, where the spreads came out at 24.8
   and 22.4 ps.
+
+Open after release 3.0:
+
+* The repaired revisions are not signed off (run 36, `runs/event_queue.rst`). Revision D's top has
+  one slew over its limit at SS (`place1829/Y`, 329.8 against 320 ps), which the routed ECO does
+  not repair. Change 3's stage gets past the router's stop on a pin without access point (DRT-1231)
+  and then ends with 12 violations around the clock root nets on the new layout. Revision E's
+  levels were not judged, and revision D's engine with the trim was judged only by the clocks and
+  slack checks.
+* A reset asserted alone between two clock edges changes `s_axis_tready`, `ev_valid`,
+  `ahb_hreadyout` and `ahb_hresp` at the assertion, not at an edge of their clock (review item
+  R47). `make xsim-edges` checks for edge-bound outputs and fails on revisions A, D and E, 7 checks
+  each. A top with edge-bound outputs passed it but failed the locked reset bench, which requires
+  the reset values at the first edge after the assertion, so the tops are unchanged. The
+  Integration Notes, section 3, ask the chip to assert a reset alone from a register on that
+  domain's clock.
+* The throughput figures with a match at every byte (992.2 and 991.1 bytes per kcycle) come from
+  the bench's copy_rate run on a case of 26 one-byte patterns that is not in the case set. The
+  case set holds the 1,024 matching literals of the rate case, which the bench bounds at one cycle
+  each.
 
 ## Tools
 

@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Sourced ahead of filler placement, on the routed database in a session of
-# its own. The last setup misses after routing are repaired by threshold
-# swaps, which keep every footprint and wire. Hold misses get a delay cell
+# its own. The last setup misses after routing, and pins over their slew
+# limit, are repaired by threshold swaps, which keep every footprint and
+# wire. Hold misses get a delay cell
 # ahead of the endpoint pin, and only the nets that changed are routed again.
 # The changes are picked on extracted parasitics by eco_pick.tcl, in one
 # session for each sign-off mode (ECO_SDC_FILES) and flow corner (CORNERS,
@@ -90,12 +91,13 @@ proc eco_judge {label} {
 set routed [eco_judge before]
 set hold_before  $::eco_hold
 set setup_before $::eco_setup
-set setup_short 0
+set swaps_wanted 0
 foreach line $routed {
-  lassign $line kind mode corner setup hold
-  puts [format "ECO before, %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
-  if {$corner eq $setup_corner && $setup < $::env(ECO_SETUP_MARGIN)} {
-    set setup_short 1
+  lassign $line kind mode corner setup hold slew_over
+  puts [format "ECO before, %s %s: setup %.2f ps, hold %.2f ps, %d pins over their slew limit" \
+    $mode $corner $setup $hold $slew_over]
+  if {$corner eq $setup_corner && ($setup < $::env(ECO_SETUP_MARGIN) || $slew_over > 0)} {
+    set swaps_wanted 1
   }
 }
 
@@ -106,7 +108,7 @@ foreach line $routed {
 # Swaps that take hold at any mode and corner below both zero and its
 # figure as routed are dropped as a whole.
 set swaps {}
-if {$setup_short} {
+if {$swaps_wanted} {
   foreach sdc $::env(ECO_SDC_FILES) {
     set mode [file rootname [file tail $sdc]]
     foreach line [eco_session swap $sdc $setup_corner $eco_dir/swap_${mode}.txt] {
@@ -126,8 +128,8 @@ if {[llength $swaps] > 0} {
   foreach line $routed line_after $swapped {
     lassign $line kind mode corner setup hold
     set hold_after [lindex $line_after 4]
-    puts [format "ECO swapped, %s %s: setup %.2f ps, hold %.2f ps" $mode $corner \
-      [lindex $line_after 3] $hold_after]
+    puts [format "ECO swapped, %s %s: setup %.2f ps, hold %.2f ps, %d pins over their slew limit" \
+      $mode $corner [lindex $line_after 3] $hold_after [lindex $line_after 5]]
     if {$hold_after < min(0.0, $hold)} {
       set broken 1
     }

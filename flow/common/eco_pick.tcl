@@ -147,6 +147,37 @@ if {$::env(ECO_STEP) eq "swap"} {
       [llength $changes] [llength $ends] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   }
 
+  # A pin over its slew limit gets its driver's SLVT twin, because the routed
+  # database takes no new buffer. A BUFx2 that drives both engines' inputs
+  # across the die can pass the limit at SS once routed.
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set slew_changes {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $pin] != 1} continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set twin [eco_faster [get_property $cell ref_name]]
+    if {$twin eq {}} {
+      puts "ECO $scene: slew over its limit at $pin_name, driven by [get_full_name $cell], which has no faster twin"
+      continue
+    }
+    lappend slew_changes [list $cell [get_property $cell ref_name] $twin]
+    replace_cell $cell $twin
+    puts "ECO $scene: slew over its limit at $pin_name, [get_full_name $cell] to [get_name $twin]"
+  }
+  if {[llength $slew_changes] > 0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+    foreach change $slew_changes {
+      lassign $change cell master
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    puts "ECO $scene: slew swaps undone, since they break hold"
+  }
+
   foreach inst [[ord::get_db_block] getInsts] {
     set before [dict get $masters [$inst getName]]
     set after  [[$inst getMaster] getName]
@@ -165,8 +196,10 @@ if {$::env(ECO_STEP) eq "swap"} {
 # less setup slack than the largest delay cell needs, so that eco.tcl can
 # choose a cell from all modes and corners.
 if {$::env(ECO_STEP) eq "judge"} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
   puts $findings [list worst $::env(ECO_MODE) $::env(ECO_CORNER) \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [regexp -all {\(VIOLATED\)} $slew_report]]
 
   # A delay cell goes ahead of a cell's pin, never on a port's own net
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 \

@@ -156,6 +156,13 @@ checks, with the figures below. The other checks of that level were not run on i
 | Hold (ps)                  | +6.9              | +6.8              |
 +----------------------------+-------------------+-------------------+
 
+The routed timing ECO now counts the pins over their slew limit at the setup corner, and swaps each
+one's driver to its SLVT twin. Run 36's revision D top skipped the swap step, since its setup was
++48.7 ps. On a copy of its routed database the ECO found the one pin and swapped ``place1829`` to
+``BUFx2_ASAP7_75t_SL``, and ``signoff run signoff/gusto_dpi_revd.toml --only electrical,slack``
+passed both checks, with no pin over its limit at SS (worst 263.9 ps against 320 ps), setup +48.7
+ps and hold +17.0 ps. The other checks of that level were not run on it.
+
 Change 3's stage now removes the wiring of a net whose pin stops the router with DRT-1231 and
 routes again. Run at 4 threads on a copy of run 36's routed revision B top, it met the same stop on
 ``_0830_``, went past it, and ended with 12 violations that 64 optimization iterations did not
@@ -175,9 +182,9 @@ of revision E with revision D passed, as did its fault test and the register tes
 
 * The run was stopped at the end of the session, so revision D's own checks, revision E's levels
   and the layer comparisons were not all judged, and it wrote no final summary.
-* Revision D's top has one slew over its limit at SS, and change 3 ends with 12 routing violations
-  on the new layout (section 5). Neither has a repair yet.
-* The revision D trim was judged on run 36's database by the clocks and slack checks only.
+* Change 3 ends with 12 routing violations on the new layout (section 5), and has no repair yet.
+* The revision D engine trim and the top's slew swap were judged on run 36's databases by the
+  clocks, slack and electrical checks only.
 * ``make formal`` and ``make formal-reve`` were not run in full. The proofs whose harnesses take the
   event count (mutants 104 and 109, revision E's 104, and the bank enable proofs) were run and pass.
 * ``make ci`` is not part of ``make signoff``. A CI dry run of commit 21743c2 on a clean clone with

@@ -36,8 +36,10 @@ D's engine missed the port-register window at SS (65.4 ps against at most 55.6 p
 slew limit. Revision C's change 3 did not route on the new layout, and revision E's engine route
 was ended by the machine's memory limit while a trial ran beside it. Commit 47743ec runs revision
 E's routed clock trim in revision D's engine too, which on run 36's database brought its port skew
-to 43.6 ps. Until a release run passes, release 3.0 is the signed-off design. `make signoff` at
-main builds the repaired revisions, and each release is rebuilt from its own commit.
+to 43.6 ps, and commit 85aa4d0 lets the routed ECO swap the driver of a pin over its slew limit,
+which cleared the slew of revision D's top. Until a release run passes, release 3.0 is the signed-
+off design. `make signoff` at main builds the repaired revisions, and each release is rebuilt from
+its own commit.
 
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and
@@ -208,12 +210,11 @@ Open in revision E:
 
 Open after release 3.0:
 
-* The repaired revisions are not signed off (run 36, `runs/event_queue.rst`). Revision D's top has
-  one slew over its limit at SS (`place1829/Y`, 329.8 against 320 ps), which the routed ECO does
-  not repair. Change 3's stage gets past the router's stop on a pin without access point (DRT-1231)
-  and then ends with 12 violations around the clock root nets on the new layout. Revision E's
-  levels were not judged, and revision D's engine with the trim was judged only by the clocks and
-  slack checks.
+* The repaired revisions are not signed off (run 36, `runs/event_queue.rst`). Change 3's stage gets
+  past the router's stop on a pin without access point (DRT-1231) and then ends with 12 violations
+  around the clock root nets on the new layout. Revision E's levels were not judged. Revision D's
+  engine with the clock trim and its top with the slew swap were judged on run 36's databases by
+  the clocks, slack and electrical checks only.
 * A reset asserted alone between two clock edges changes `s_axis_tready`, `ev_valid`,
   `ahb_hreadyout` and `ahb_hresp` at the assertion, not at an edge of their clock (review item
   R47). `make xsim-edges` checks for edge-bound outputs and fails on revisions A, D and E, 7 checks

@@ -37,9 +37,9 @@ slew limit. Revision C's change 3 did not route on the new layout, and revision 
 was ended by the machine's memory limit while a trial ran beside it. Commit 47743ec runs revision
 E's routed clock trim in revision D's engine too, which on run 36's database brought its port skew
 to 43.6 ps, and commit 85aa4d0 lets the routed ECO swap the driver of a pin over its slew limit,
-which cleared the slew of revision D's top. Until a release run passes, release 3.0 is the signed-
-off design. `make signoff` at main builds the repaired revisions, and each release is rebuilt from
-its own commit.
+which cleared the slew of revision D's top. Until a release run passes, release 3.0 is the
+signed-off design. `make signoff` at main builds the repaired revisions, and each release is
+rebuilt from its own commit.
 
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and

@@ -187,5 +187,6 @@ of revision E with revision D passed, as did its fault test and the register tes
   clocks, slack and electrical checks only.
 * ``make formal`` and ``make formal-reve`` were not run in full. The proofs whose harnesses take the
   event count (mutants 104 and 109, revision E's 104, and the bank enable proofs) were run and pass.
-* ``make ci`` is not part of ``make signoff``. A CI dry run of commit 21743c2 on a clean clone with
-  an empty home folder passed its 26 steps in 24 min 37 s, with trial builds beside it.
+* ``make ci`` is not part of ``make signoff``. CI dry runs on clean clones with an empty home folder
+  passed their 26 steps at commit 21743c2 (24 min 37 s, with trial builds beside it) and at commit
+  ae00110 (25 min 2 s, at low priority beside run 36).

@@ -241,20 +241,19 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-tests, checks that the generated test cases are up to date, runs the
-four-state reset simulation in Icarus and its fault test, runs
-`signoff run signoff/gusto_dpi.toml --only lock,design,bench,coverage,mutants` and the engine's
-lock, design, bench and coverage checks, takes the engine through placement with its placement,
-floorplan and scan checks and their fault test, checks that no combinational path runs between
-the engines' pins at the top, runs `signoff run --early` on both levels, and ends with a count of
-passed and failed steps. It also runs the erratum test of every revision in its own mode, and the
-test's two fault directions (`make busy-status-faults`). Revision D gets the same function checks,
-its engine's flow through placement with its checks and early sign-off, and the early check of
-its synthesized top, beside revision A's, and the bench is run on a revision D whose automaton
-table is gated, which must fail (`make table-gate-fault`). Revision E gets the same, and its RTL
-is compared cycle by cycle with revision D's on every bench run and on random bodies (`make
-lockstep`). A CI dry run of commit 7a1302c on a clean clone with an empty HOME passed 26 steps in
-16 min 58 s, and one of commit 87b1e29 passed the same 26 steps in 25 min 51 s while release run 35
-was building beside it.
+four-state reset simulation in Icarus and its fault test, runs `signoff run signoff/gusto_dpi.toml
+--only lock,design,bench,coverage,mutants` and the engine's lock, design, bench and coverage
+checks, takes the engine through placement with its placement, floorplan and scan checks and their
+fault test, checks that no combinational path runs between the engines' pins at the top, runs
+`signoff run --early` on both levels, and ends with a count of passed and failed steps. It also
+runs the erratum test of every revision in its own mode, and the test's two fault directions (`make
+busy-status-faults`). Revision D gets the same function checks, its engine's flow through placement
+with its checks and early sign-off, and the early check of its synthesized top, beside revision
+A's, and the bench is run on a revision D whose automaton table is gated, which must fail (`make
+table-gate-fault`). Revision E gets the same, and its RTL is compared cycle by cycle with revision
+D's on every bench run and on random bodies (`make lockstep`). A CI dry run of commit 7a1302c on a
+clean clone with an empty HOME passed 26 steps in 16 min 58 s, and one of commit ae00110 passed the
+same 26 steps in 25 min 2 s at low priority while run 36 was building beside it.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,

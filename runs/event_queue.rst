@@ -176,12 +176,19 @@ um, top 2.24% and 23.88 um), SLVT share (engine 8.4%, top 9.4%), register skew (
 loop (259.3 ps at SS, at least 150 ps), scan shift, flat timing and the hand-off views, whose six
 constraint files at each level were read alone in OpenSTA without an error. The lockstep comparison
 of revision E with revision D passed, as did its fault test and the register test at seven phases.
+Revision D's own checks passed on its routed levels as run 36 built them, with its engine's
+port-register miss: spares (engine 2.36%, 23.80 um, top 2.43%, 23.95 um), SLVT share (engine 8.1%,
+top 0.1%), register skew (engine 87.7 and 56.8 ps at SS and FF, top 58.5 ps at SS), the skip loop
+(152.3 ps, at least 0), scan shift, flat timing (setup +24.2 ps, hold +6.9 ps at FF), the
+four-state reset simulation and both levels' hand-off views. Revision D's abstract comparison with
+revision C and the layer comparisons of revision C failed, because revision C was not built. The
+layer comparison of revision B against revision A passed.
 
 6 Not run or open
 =================
 
-* The run was stopped at the end of the session, so revision D's own checks, revision E's levels
-  and the layer comparisons were not all judged, and it wrote no final summary.
+* The run was stopped at the end of the session, before revision E's levels and own checks were
+  judged, and it wrote no final summary.
 * Change 3 ends with 12 routing violations on the new layout (section 5), and has no repair yet.
 * The revision D engine trim and the top's slew swap were judged on run 36's databases by the
   clocks, slack and electrical checks only.

@@ -168,7 +168,9 @@ routes again. Run at 4 threads on a copy of run 36's routed revision B top, it m
 ``_0830_``, went past it, and ended with 12 violations that 64 optimization iterations did not
 clear: the clock root nets (``clknet_0_core_clk``, ``clknet_0_fabric_clk``) against the rails on M1
 and M2, and a short and cut spacing between ``net1811`` and ``net1482`` on M4, V3 and V4. The stage
-still fails on the new layout.
+still fails on the new layout. A trial that then routed the five signal nets named by the
+violations again from scratch (``_0001_``, both clock root nets, ``net1482`` and ``net1811``) left
+violations on the same five nets after two rounds, and was not kept.
 
 The own checks of revisions A and B passed: spares (engine 2.28% free with its worst point at 24.05
 um, top 2.24% and 23.88 um), SLVT share (engine 8.4%, top 9.4%), register skew (engine 59.2 and

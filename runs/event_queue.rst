@@ -128,7 +128,10 @@ The run gave no release, for the three causes below.
   change (``u_dispatcher.in_data[55]`` flop, pin SI), so ``gusto_dpi-revc`` was not built.
 * Revision E's engine route was ended by the kernel's out-of-memory killer at 16.3 GB, while a trial
   of the revision D clock trim (section 5) was routing beside it on the same machine. The run then
-  built the engine again inside the top's target, and that route is recorded below.
+  built the engine again inside the top's target. That build reached the routed clock trim, which
+  found the reset register's branch at +55.1 ps about the mean of 1,011 port registers and took two
+  delay buffers out, and was still routing the trim when the session ended. At global route the
+  flow read +35.0 ps of setup at SS, as in run 32, which gave +6.4 ps at sign-off.
 
 5 Repairs tried on run 36's databases
 =====================================

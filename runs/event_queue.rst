@@ -131,7 +131,7 @@ The run gave no release, for the three causes below.
   built the engine again inside the top's target. That build reached the routed clock trim, which
   found the reset register's branch at +55.1 ps about the mean of 1,011 port registers and took two
   delay buffers out, and was still routing the trim when the session ended. At global route the
-  flow read +35.0 ps of setup at SS, as in run 32, which gave +6.4 ps at sign-off.
+  flow read +35.0 ps of setup at SS, against +34.9 ps in run 32, which gave +6.4 ps at sign-off.
 
 5 Repairs tried on run 36's databases
 =====================================

@@ -84,18 +84,11 @@ fabric_clk.
 ========
 
 Each clock domain has its own active-low reset pin, ``core_rst_n`` and ``fabric_rst_n``. Both are
-asserted asynchronously and released through synchronizers inside the block. Either reset can be asserted alone, in any order, and the other domain
-keeps working. Both clocks must run while either reset is low. The minimum lengths and the cycles
-from which each port works are given in the Interface Specification, section 8.
-
-The reset of a domain reaches its port outputs at the assertion, not at a clock edge.
-``s_axis_tready`` and ``ev_valid`` fall, and ``ahb_hreadyout`` rises with ``ahb_hresp`` at OKAY, as
-soon as the reset pin falls, through the synchronizer's asynchronous clear. A reset asserted alone
-between two edges can therefore change these outputs inside the setup and hold window of the
-ingress source, the event receiver or the masters and slaves that share HREADY. The chip must
-assert each reset alone from a register on the clock of that domain's ports, or hold the interface
-idle around the assertion. At power-up, with both resets low before any traffic, this does not
-matter.
+asserted asynchronously and released through synchronizers inside the block. Either reset can be
+driven from any source and asserted alone, in any order, and the other domain keeps working. Both
+clocks must run while either reset is low. The port outputs come from flops, so a reset changes
+them only at an edge of their own clock. The minimum lengths and the cycles from which each port
+works are given in the Interface Specification, section 8.
 
 A core reset drops the bodies and events in flight and clears ENABLE. Software then repeats step 6
 of the bring-up in section 4. The class map and table are kept. A fabric reset only resets the

@@ -148,7 +148,7 @@ new start, so with every engine disabled and none busy, every start is dropped w
 
 ``s_axis_tready`` is low in the following cases:
 
-* from the assertion of ``core_rst_n`` through core edge 4 (section 8.2),
+* from the first core edge after the assertion of ``core_rst_n`` through core edge 4 (section 8.2),
 * while the dispatcher's event register holds a NO_ENGINE event that has not been granted,
 * while a start waits under rule 1, 2 or 4 of section 3.2,
 * while the engine that holds the beat's flow open cannot take the beat.
@@ -494,6 +494,11 @@ the sequence.
 Both reset pins are asserted asynchronously and released through two synchronizer flops. The
 minimum lengths below assume that both clocks run throughout.
 
+The logic and the port outputs of a domain take an assertion at the first edge of their clock
+after it. An assertion that falls less than 1,000 ps before an edge, the bound of its path in the
+constraints, can be taken at the following edge instead. Every port output comes from a flop and
+changes only at an edge of its own clock.
+
 +--------------+-------------------------------------------+
 | Reset        | Minimum time low                          |
 +==============+===========================================+
@@ -512,8 +517,13 @@ being the first after the release. Fabric edge n is defined in the same way for 
 +-------------------------------------+-------------------------------------------------------------+
 | Cycle                               | Behaviour                                                   |
 +=====================================+=============================================================+
-| From the assertion of core_rst_n    | s_axis_tready and ev_valid are 0. FABRIC_STATUS bit 0 reads |
-|                                     | 1.                                                          |
+| From the assertion of core_rst_n    | FABRIC_STATUS bit 0 reads 1.                                |
++-------------------------------------+-------------------------------------------------------------+
+| At the first core edge after the    | A beat accepted at this edge is dropped with its body. An   |
+| assertion of core_rst_n             | event in the output register is sent at this edge.          |
++-------------------------------------+-------------------------------------------------------------+
+| From the first core edge after the  | s_axis_tready and ev_valid are 0.                           |
+| assertion of core_rst_n             |                                                             |
 +-------------------------------------+-------------------------------------------------------------+
 | Core edges 1 and 2                  | ev_credit is not counted.                                   |
 +-------------------------------------+-------------------------------------------------------------+
@@ -533,8 +543,10 @@ being the first after the release. Fabric edge n is defined in the same way for 
 | first at which FABRIC_STATUS bit 0  |                                                             |
 | reads 0                             |                                                             |
 +-------------------------------------+-------------------------------------------------------------+
-| In fabric reset and at fabric edges | The slave drives ahb_hreadyout 1 and OKAY. Address phases   |
-| 1 and 2                             | are ignored.                                                |
+| From the first fabric edge after    | The slave drives ahb_hreadyout 1 and OKAY. Address phases   |
+| the assertion of fabric_rst_n       | are ignored. An ERROR response whose first cycle is at the  |
+| through fabric edge 2               | first edge after the assertion ends at the next fabric edge |
+|                                     | with ahb_hreadyout 1 and ahb_hresp 1.                       |
 +-------------------------------------+-------------------------------------------------------------+
 | Fabric edge 3                       | The first edge at which an address phase is served          |
 +-------------------------------------+-------------------------------------------------------------+
@@ -552,8 +564,10 @@ Each reset can be applied alone while the other domain runs. Its effects are giv
 +================================+====================================+==============================+
 | Bodies in the engines          | Dropped, with no further events    | Not affected                 |
 +--------------------------------+------------------------------------+------------------------------+
-| Events queued or in the output | Dropped                            | Not affected                 |
-| register                       |                                    |                              |
+| Events queued or in the output | Dropped, except that an event in   | Not affected                 |
+| register                       | the output register at the         |                              |
+|                                | assertion is sent at the first     |                              |
+|                                | core edge after it                 |                              |
 +--------------------------------+------------------------------------+------------------------------+
 | Credit count, open bits, core  | Cleared to 0 (ENABLE included)     | Not affected                 |
 | registers                      |                                    |                              |

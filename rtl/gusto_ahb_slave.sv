@@ -91,10 +91,12 @@ module gusto_ahb_slave
   state_t state;
 
   always_ff @(posedge clk) begin
+    // A reset that meets the first cycle of an ERROR response completes it,
+    // because the master has already seen HRESP high with HREADYOUT low.
     if (rst) begin
       state          <= IDLE;
       ahb_hreadyout  <= 1'b1;
-      ahb_hresp      <= 1'b0;
+      ahb_hresp      <= state == ERROR_FIRST;
       access_start   <= 1'b0;
     end else begin
       access_start <= 1'b0;

@@ -45,6 +45,7 @@ step model make model-test
 step cases make cases-check
 step xsim make xsim
 step xsim_faults make xsim-fault-test
+step xsim_edges make xsim-edges
 step block_paths python3 scripts/check_block_paths.py designs/gusto_dpi.json build/block_paths
 
 # Revision E's checks follow those of revision A in the same slots, so that

@@ -196,6 +196,7 @@ step layer_compare make layer-compare FLOW_THREADS=4
 step layer_compare_revc make layer-compare-revc FLOW_THREADS=4
 step layer_compare_test make layer-compare-test FLOW_THREADS=4
 step xsim make xsim
+step xsim_edges make xsim-edges
 
 # ----------------------------------------------------------------------------
 # Own checks of revision E
@@ -227,7 +228,7 @@ for name in engine_flow signoff_engine engine_revb signoff_engine_revb top_flow 
             spares_B layout_B skip_loop_B scan_sim_B flat_timing_B \
             spares_C layout_C skip_loop_C scan_sim_C flat_timing_C \
             handoff_A_engine handoff_A_top handoff_B_engine handoff_B_top handoff_C_top \
-            handoff_keepout_test skip_loop_test layer_compare layer_compare_revc layer_compare_test xsim \
+            handoff_keepout_test skip_loop_test layer_compare layer_compare_revc layer_compare_test xsim xsim_edges \
             engine_revd signoff_engine_revd top_revd signoff_top_revd \
             spares_D layout_D skip_loop_D scan_sim_D flat_timing_D xsim_D handoff_D_engine handoff_D_top \
             abstract_compare abstract_compare_test \

@@ -38,6 +38,8 @@ module gusto_ahb_master (
   logic error_first       = 1'b0;
   logic trace             = 1'b0;
   logic reset_acted       = 1'b0;
+  logic reset_edge_pending = 1'b0;
+  logic reset_error_second = 1'b0;
 
   initial begin
     trace      = $test$plusargs("ahb_trace");
@@ -65,8 +67,9 @@ module gusto_ahb_master (
 
   // master stops driving a transfer as soon as its reset asserts
   always @(negedge fabric_rst_n) begin
-    ahb_hsel   = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
+    ahb_hsel           = 1'b0;
+    ahb_htrans         = HTRANS_IDLE;
+    reset_edge_pending = 1'b1;
   end
 
   // ==========================================================================
@@ -79,12 +82,17 @@ module gusto_ahb_master (
                $realtime, fabric_edge_count + 1, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite,
                ahb_hreadyout, ahb_hresp, ahb_hrdata);
     end
-    // outputs are judged from the second edge of the first reset on, so
-    // that a synchronous reset has acted on a random start
+    // Outputs are judged from the second edge of the first reset on, so
+    // that a synchronous reset has acted on a random start, and from the
+    // second edge of each later reset, since the slave may take a reset at
+    // the first edge after its assertion and then complete an ERROR response
+    // whose first cycle was at that edge.
     if (!fabric_rst_n) begin
-      if (reset_acted && (!ahb_hreadyout || ahb_hresp)) begin
+      if (reset_acted && !reset_edge_pending && (!ahb_hreadyout || (ahb_hresp && !reset_error_second))) begin
         fail($sformatf("slave in reset drives hreadyout=%0b hresp=%0b, expected 1 and OKAY", ahb_hreadyout, ahb_hresp));
       end
+      reset_error_second <= reset_edge_pending && ahb_hresp && !ahb_hreadyout;
+      reset_edge_pending = 1'b0;
       reset_acted <= 1'b1;
       data_phase  <= 1'b0;
       error_first <= 1'b0;

@@ -85,6 +85,15 @@ module gusto_event_checker #(
   logic        drop_allowed [int];
   logic        was_dropped  [int];
 
+  // A reset asserted between two edges takes the ports at the next edge, so
+  // the event in the output register may still be taken there. It is judged
+  // against the expectations and credits of before the reset.
+  logic        reset_edge_pending = 1'b0;
+  logic [63:0] late_expected [int][$];
+  logic        late_drop_allowed [int];
+  int          late_usable      = 0;
+  int          late_events_seen = 0;
+
   // open flows as the dispatcher must see them, from the accepted beats
   logic        model_open [int];
   int          model_open_count = 0;
@@ -261,6 +270,9 @@ module gusto_event_checker #(
   // A core reset drops every event in flight, so nothing more is expected of
   // the bodies that were open.
   task automatic forget_all(output int dropped);
+    if (!core_rst_n) begin
+      keep_late();
+    end
     dropped = pending;
     expected.delete();
     body_plan.delete();
@@ -269,6 +281,43 @@ module gusto_event_checker #(
     body_engine.delete();
     pending = 0;
     drop_allowed.delete();
+  endtask
+
+  // the first caller after an assertion keeps what was expected
+  task automatic keep_late();
+    if (late_expected.size() == 0 && late_drop_allowed.size() == 0) begin
+      late_expected     = expected;
+      late_drop_allowed = drop_allowed;
+    end
+  endtask
+
+  task automatic check_late_event(input logic [63:0] event_word);
+    logic [15:0] flow;
+    logic [63:0] masked;
+    logic        no_engine;
+    flow      = event_word[57:42];
+    masked    = event_word;
+    masked[59:58] = 2'd0;
+    no_engine = event_word[63:60] == TYPE_SLOW_PATH && event_word[41:38] == REASON_NO_ENGINE;
+    assert (late_events_seen + 1 <= late_usable - (credit_threshold - 1))
+    else fail($sformatf("event at the first core edge of a reset sent with %0d credits counted, %0d events before it, threshold %0d",
+                        late_usable, late_events_seen, credit_threshold));
+    if (no_engine ? int'(event_word[59:58]) != DISPATCHER : int'(event_word[59:58]) >= num_engines) begin
+      fail($sformatf("event with engine field %0d: %s", int'(event_word[59:58]), describe(event_word)));
+    end
+    if (compare_events) begin
+      if (no_engine && late_drop_allowed.exists(flow)) begin
+        return;
+      end
+      if (!late_expected.exists(flow) || late_expected[flow].size() == 0) begin
+        fail($sformatf("unexpected event at the first core edge of a reset %s", describe(event_word)));
+      end
+      if (masked !== late_expected[flow][0]) begin
+        $display("  received %s", describe(event_word));
+        $display("  expected %s", describe(late_expected[flow][0]));
+        fail($sformatf("event mismatch on flow 0x%04h at the first core edge of a reset", flow));
+      end
+    end
   endtask
 
   function automatic int pending_for(input logic [15:0] flow);
@@ -338,6 +387,10 @@ module gusto_event_checker #(
 
   // every counter of the design restarts at a core reset
   always @(negedge core_rst_n) begin
+    reset_edge_pending = 1'b1;
+    late_usable        = credit_history[2];
+    late_events_seen   = events_seen;
+    keep_late();
     clear_counts();
     replay_clear();
     enable_reset();
@@ -355,12 +408,14 @@ module gusto_event_checker #(
 
     // Nothing leaves or enters while the core domain is in reset. Outputs
     // are judged from the second edge of the first reset on, so that a
-    // synchronous reset has acted on a random start.
-    if (reset_acted && edge_number < FIRST_READY_EDGE) begin
+    // synchronous reset has acted on a random start, and from the second
+    // edge of each later reset, since the ports may take a reset at the
+    // first edge after its assertion.
+    if (reset_acted && edge_number < FIRST_READY_EDGE && !reset_edge_pending) begin
       assert (!s_axis_tready)
       else fail($sformatf("s_axis_tready high at core edge %0d (reset asserted=%0b)", edge_number, !core_rst_n));
     end
-    if (reset_acted && !core_rst_n) begin
+    if (reset_acted && !core_rst_n && !reset_edge_pending) begin
       assert (!ev_valid) else fail("ev_valid high while core_rst_n is asserted");
     end
     if (!core_rst_n) begin
@@ -371,7 +426,10 @@ module gusto_event_checker #(
       credits_counted++;
     end
 
-    if (reset_acted && ev_valid) begin
+    if (reset_acted && ev_valid && reset_edge_pending && !core_rst_n) begin
+      last_activity = cycle;
+      check_late_event(ev_data);
+    end else if (reset_acted && ev_valid) begin
       events_seen++;
       last_activity = cycle;
       assert (events_seen <= usable - (credit_threshold - 1))
@@ -383,10 +441,15 @@ module gusto_event_checker #(
     credit_history[1] = credit_history[0];
     credit_history[0] = credits_counted;
 
-    if (reset_acted && s_axis_tvalid && s_axis_tready) begin
+    if (reset_acted && s_axis_tvalid && s_axis_tready && !(reset_edge_pending && !core_rst_n)) begin
       last_activity = cycle;
       beat_taken(s_axis_tuser);
     end
+    if (!core_rst_n) begin
+      reset_edge_pending = 1'b0;
+    end
+    late_expected.delete();
+    late_drop_allowed.delete();
     replay_run();
 
     drive_credit();

@@ -102,14 +102,13 @@ module gusto_dpi #(
   logic         head_start;
   logic         head_end;
   logic         dispatch_full_next;
-  logic         tready_q;
 
   gusto_ingress_buffer u_ingress_buffer (
     .clk           (core_clk),
     .rst           (core_rst),
     .hold          (dispatch_full_next),
     .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (tready_q),
+    .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tuser  (s_axis_tuser),
@@ -121,9 +120,6 @@ module gusto_dpi #(
     .out_start     (head_start),
     .out_end       (head_end)
   );
-
-  // Ready drops at once when the core reset is asserted, before the next edge.
-  assign s_axis_tready = tready_q & core_rst_n_sync;
 
   // ==========================================================================
   // Dispatcher
@@ -283,7 +279,6 @@ module gusto_dpi #(
   // Event merge
   // ==========================================================================
 
-  logic                   ev_valid_q;
   logic [7:0]             credits;
 
   gusto_event_merge #(
@@ -297,7 +292,7 @@ module gusto_dpi #(
     .dispatch_valid (dispatch_ev_valid),
     .dispatch_ready (dispatch_ev_ready),
     .dispatch_data  (dispatch_ev_data),
-    .ev_valid       (ev_valid_q),
+    .ev_valid       (ev_valid),
     .ev_data        (ev_data),
     .ev_credit      (ev_credit),
     .credits        (credits),
@@ -306,9 +301,6 @@ module gusto_dpi #(
 
   // An engine stays busy while its BODY_END waits in the merge.
   assign engine_busy = engine_working | end_held;
-
-  // Valid drops at once when the core reset is asserted, before the next edge.
-  assign ev_valid = ev_valid_q & core_rst_n_sync;
 
   // ==========================================================================
   // Core registers
@@ -351,7 +343,7 @@ module gusto_dpi #(
     .credits       (credits),
     .dropped_beat  (dropped_beat),
     .dropped_start (dropped_start),
-    .event_sent    (ev_valid_q)
+    .event_sent    (ev_valid)
   );
 
   gusto_reg_crossing_core u_crossing_core (
@@ -379,8 +371,6 @@ module gusto_dpi #(
   logic        access_done;
   logic        access_error;
   logic [31:0] access_rdata;
-  logic        hreadyout_q;
-  logic        hresp_q;
 
   gusto_reg_crossing_fabric u_crossing_fabric (
     .clk           (fabric_clk),
@@ -415,8 +405,8 @@ module gusto_dpi #(
     .ahb_hsize      (ahb_hsize),
     .ahb_hwdata     (ahb_hwdata),
     .ahb_hready     (ahb_hready),
-    .ahb_hreadyout  (hreadyout_q),
-    .ahb_hresp      (hresp_q),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
     .access_start   (access_start),
     .access_write   (access_write),
@@ -426,9 +416,5 @@ module gusto_dpi #(
     .access_error   (access_error),
     .access_rdata   (access_rdata)
   );
-
-  // The slave shows ready and OKAY as soon as the fabric reset is asserted.
-  assign ahb_hreadyout = hreadyout_q | fabric_rst;
-  assign ahb_hresp     = hresp_q & fabric_rst_n_sync;
 
 endmodule

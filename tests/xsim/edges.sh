@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # edges.sh
-# Edge-bound reset outputs on revisions A, D and E
+# Edge-bound reset outputs on every revision
 # ============================================================================
 
 set -u
@@ -15,6 +15,8 @@ failed=0
 
 revisions=(
   "a  designs/gusto_dpi.json"
+  "b  designs/gusto_dpi_revb.json"
+  "c  designs/gusto_dpi_revc.json"
   "d  designs/gusto_dpi_revd.json"
   "e  designs/gusto_dpi_reve.json"
 )

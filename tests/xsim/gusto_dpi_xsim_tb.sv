@@ -103,8 +103,10 @@ module gusto_dpi_xsim_tb;
   // ==========================================================================
 
   string phase         = "power-up";
-  logic  core_armed    = 1'b0;
-  logic  fabric_armed  = 1'b0;
+  logic  core_asserted   = 1'b0;
+  logic  fabric_asserted = 1'b0;
+  logic  core_armed      = 1'b0;
+  logic  fabric_armed    = 1'b0;
   int    failures      = 0;
   int    core_samples  = 0;
   int    fabric_samples = 0;
@@ -116,8 +118,10 @@ module gusto_dpi_xsim_tb;
     end
   endtask
 
-  // Every control output is sampled at every rising edge of either clock once
-  // the reset of its own domain has been asserted for the first time.
+  // Every control output is sampled at every rising edge of either clock
+  // after the first edge of its own clock that follows the first assertion of
+  // its domain's reset. The outputs come from flops, so that edge is the one
+  // at which they take their reset values.
   task automatic check_outputs(input string clock_name);
     if (core_armed) begin
       if ($isunknown(s_axis_tready)) report($sformatf("s_axis_tready is %b at %s edge", s_axis_tready, clock_name));
@@ -132,11 +136,13 @@ module gusto_dpi_xsim_tb;
   always @(posedge core_clk) begin
     if (core_armed) core_samples++;
     check_outputs("core_clk");
+    core_armed = core_armed | core_asserted;
   end
 
   always @(posedge fabric_clk) begin
     if (fabric_armed) fabric_samples++;
     check_outputs("fabric_clk");
+    fabric_armed = fabric_armed | fabric_asserted;
   end
 
   // ==========================================================================
@@ -156,8 +162,8 @@ module gusto_dpi_xsim_tb;
       fabric_rst_n = 1'b0;
     end
     #0.01;
-    core_armed   = core_armed | core;
-    fabric_armed = fabric_armed | fabric;
+    core_asserted   = core_asserted | core;
+    fabric_asserted = fabric_asserted | fabric;
     #(RESET_LOW - 0.01);
     core_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;

@@ -11,8 +11,6 @@ xsim:
 xsim-fault-test:
 	bash tests/xsim/fault_test.sh
 
-# Fails on the current RTL, where the four handshake outputs take a reset
-# between clock edges so that the reset bench sees their reset values at the
-# first edge. Kept out of CI and sign-off.
-xsim-edges:
+# Revisions B and C are simulated from their patched sources.
+xsim-edges: revb-rtl revc-rtl
 	bash tests/xsim/edges.sh

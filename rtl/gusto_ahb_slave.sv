@@ -91,12 +91,14 @@ module gusto_ahb_slave
   state_t state;
 
   always_ff @(posedge clk) begin
-    // A reset that meets the first cycle of an ERROR response completes it,
-    // because the master has already seen HRESP high with HREADYOUT low.
+    // A fabric reset that meets the first cycle of an ERROR response
+    // completes it, because the master has already seen HRESP high with
+    // HREADYOUT low. With the core domain in reset too, as at power-up, the
+    // state may be a random start, so the slave answers OKAY.
     if (rst) begin
       state          <= IDLE;
       ahb_hreadyout  <= 1'b1;
-      ahb_hresp      <= state == ERROR_FIRST;
+      ahb_hresp      <= (state == ERROR_FIRST) & !core_in_reset;
       access_start   <= 1'b0;
     end else begin
       access_start <= 1'b0;

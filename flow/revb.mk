@@ -85,7 +85,7 @@ engine-revb: engine-revb-synth engine-revb-abstract
 top-revb-synth: revb-rtl
 	$(ORFS_TOP_REVB) GUSTO_TOP_VERILOG="$(REVB_VERILOG)" $(TOP_REVB)/1_2_yosys.v
 
-$(TOP_REVB)/6_1_fill.odb: $(TOP_REVA)/6_final.odb $(ENGINE_REVB)/gusto_engine_insertion_tt.txt $(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl $(GUSTO_ROOT)/flow/common/tie_swap.tcl
+$(TOP_REVB)/6_1_fill.odb: $(TOP_REVA)/6_final.odb $(ENGINE_REVB)/gusto_engine_insertion_tt.txt $(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl $(GUSTO_ROOT)/flow/common/tie_swap.tcl $(GUSTO_ROOT)/flow/common/eco_route.tcl
 	REVB_START_DIR=$(TOP_REVA) $(ORFS_TOP_REVB) \
 	  RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl RUN_LOG_NAME_STEM=5_4_change2 run
 	test -f $@

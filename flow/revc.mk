@@ -42,7 +42,7 @@ $(REVC_RTL)/.patched: $(REVC_PATCHES) $(wildcard $(GUSTO_ROOT)/rtl/*.sv)
 top-revc-synth: revc-rtl
 	$(ORFS_TOP_REVC) GUSTO_TOP_VERILOG="$(REVC_VERILOG)" $(TOP_REVC)/1_2_yosys.v
 
-$(TOP_REVC)/6_1_fill.odb: $(TOP_REVB)/6_final.gds $(GUSTO_ROOT)/flow/gusto_dpi/change3.tcl
+$(TOP_REVC)/6_1_fill.odb: $(TOP_REVB)/6_final.gds $(GUSTO_ROOT)/flow/gusto_dpi/change3.tcl $(GUSTO_ROOT)/flow/common/eco_route.tcl
 	REVC_START_DIR=$(TOP_REVB) $(ORFS_TOP_REVC) \
 	  RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_dpi/change3.tcl RUN_LOG_NAME_STEM=5_4_change3 run
 	test -f $@

@@ -7,6 +7,7 @@
 # 6_1_fill.odb of the revision B variant, from which the stock final report
 # and GDS merge run as for revision A.
 source $::env(GUSTO_FLOW)/common/tie_swap.tcl
+source $::env(GUSTO_FLOW)/common/eco_route.tcl
 
 set start_dir $::env(REVB_START_DIR)
 read_db $start_dir/6_final.odb
@@ -44,7 +45,7 @@ foreach net $changed_nets {
 global_route -end_incremental
 
 set drc_report $::env(REPORTS_DIR)/5_change2_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+eco_detailed_route "change 2" $drc_report
 if {![design_is_routed]} {
   error "change 2 left unrouted nets"
 }

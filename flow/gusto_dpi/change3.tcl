@@ -6,6 +6,8 @@
 # REVC_START_DIR holds the routed revision B results. The stage writes
 # 6_1_fill.odb of the revision C variant, with the list of spare cells that
 # it used, its gate list and a net-by-net wiring comparison beside it.
+source $::env(GUSTO_FLOW)/common/eco_route.tcl
+
 set start_dir  $::env(REVC_START_DIR)
 set result_dir $::env(RESULTS_DIR)
 set report_dir $::env(REPORTS_DIR)
@@ -514,37 +516,8 @@ global_route -end_incremental
 # the comparison below lists every net whose wiring moved.
 puts "change 3: [dict size $changed] nets to route"
 
-# The router can stop on a pin of a net outside the change that has lost its
-# access point (DRT-1231). That net's wiring is removed and the route is run
-# again, at most three more times, and the net is listed among the moved
-# nets below.
 set drc_report $report_dir/5_change3_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set separator [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-  set inst      [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "change 3: no instance for $pin_name, which stopped the router"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  puts "change 3: $pin_name has no access point, so [$net getName] is routed again"
-  global_route -start_incremental
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  global_route -end_incremental
-}
+eco_detailed_route "change 3" $drc_report
 
 if {![design_is_routed]} {
   error "change 3 left unrouted nets"

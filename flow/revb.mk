@@ -86,8 +86,14 @@ top-revb-synth: revb-rtl
 	$(ORFS_TOP_REVB) GUSTO_TOP_VERILOG="$(REVB_VERILOG)" $(TOP_REVB)/1_2_yosys.v
 
 $(TOP_REVB)/6_1_fill.odb: $(TOP_REVA)/6_final.odb $(ENGINE_REVB)/gusto_engine_insertion_tt.txt $(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl $(GUSTO_ROOT)/flow/common/tie_swap.tcl $(GUSTO_ROOT)/flow/common/eco_route.tcl
-	REVB_START_DIR=$(TOP_REVA) $(ORFS_TOP_REVB) \
-	  RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl RUN_LOG_NAME_STEM=5_4_change2 run
+	rm -f $(TOP_REVB)/eco_reroute_nets.txt
+	for attempt in 1 2 3 4; do \
+	  stem=5_4_change2; [ $$attempt -eq 1 ] || stem=5_4_change2_$$attempt; \
+	  REVB_START_DIR=$(TOP_REVA) $(ORFS_TOP_REVB) \
+	    RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl RUN_LOG_NAME_STEM=$$stem run && break; \
+	  [ $$attempt -lt 4 ] && [ "$$(cat $(TOP_REVB)/eco_reroute_nets.txt 2>/dev/null | wc -l)" -eq $$attempt ] || exit 1; \
+	  echo "change2: session $$attempt stopped on a pin without access point, running again"; \
+	done
 	test -f $@
 
 $(TOP_REVB)/6_final.gds: $(TOP_REVB)/6_1_fill.odb

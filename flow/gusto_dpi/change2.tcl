@@ -36,7 +36,7 @@ set changed_nets [tie_swap_apply $found]
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-foreach net $changed_nets {
+foreach net [concat $changed_nets [eco_listed_nets]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

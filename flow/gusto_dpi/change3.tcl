@@ -499,6 +499,10 @@ foreach {gate kind function -} $gates {
   $inst setDoNotTouch 1
 }
 
+foreach net [eco_listed_nets] {
+  mark_changed $net
+}
+
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

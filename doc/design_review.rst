@@ -318,12 +318,13 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | in flight, about five cycles each.     |          |                                        |                                  | signed off revisions A and B with it;          |
 |     |                                        |          |                                        |                                  | revisions C to E are not signed off yet.       |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R47 | A reset asserted alone between two     | serious  | None yet. The locked reset bench       | make xsim-edges (outside CI and  | Fails on revisions A, D and E, 7 checks each   |
-|     | clock edges changes s_axis_tready,     |          | requires the reset values at the first | sign-off)                        | (commit 7052e5c). A trial copy with the        |
-|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | edge after the assertion, which        |                                  | outputs taken from their flops passed it and   |
-|     | at the assertion, inside the partners' |          | outputs that change only at edges      |                                  | failed the locked reset bench in 5 of 16 runs. |
-|     | setup and hold window.                 |          | cannot give. The Integration Notes,    |                                  | Open.                                          |
-|     |                                        |          | section 3, ask the chip to assert a    |                                  |                                                |
-|     |                                        |          | reset alone from a register on its     |                                  |                                                |
-|     |                                        |          | domain's clock.                        |                                  |                                                |
+| R47 | A reset asserted alone between two     | serious  | The four outputs come from their flops | make xsim-edges (CI and          | make xsim-edges fails on the tops of 94856d3,  |
+|     | clock edges changed s_axis_tready,     |          | in every revision, and the logic       | sign-off), at revisions A to E;  | 7 checks at each of revisions A, D and E, and  |
+|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench           | passes at revisions A to E from a1478f5. The   |
+|     | at the assertion, inside the partners' |          | the same edge. A fabric reset          |                                  | sign-off bench passes 16 of 16 items at every  |
+|     | setup and hold window.                 |          | completes an ERROR response that it    |                                  | revision, and from six random starts and all   |
+|     |                                        |          | meets in its first cycle while the     |                                  | ones in 84 of 84 runs at revisions A, C, D and |
+|     |                                        |          | core domain runs (Interface            |                                  | E. With both resets asserted in the first      |
+|     |                                        |          | Specification, section 8.2).           |                                  | cycle of an ERROR response, the response ends  |
+|     |                                        |          |                                        |                                  | with OKAY (listed as open).                    |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

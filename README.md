@@ -295,7 +295,7 @@ Other targets:
 | `make formal-reve` | own proofs that revision E's mutant survivors change no output, each with a fault twin |
 | `make abstract-compare`, `abstract-compare-test` | revision D's abstracts against revision C's top and revision B's engine (outline, pins, shapes, supply pins, keep-out openings), and its fault test |
 | `make handoff`, `handoff-sdc-test` | the hand-off views of every revision and level (below), and the planted faults of its constraint read |
-| `make xsim-edges` | the reset outputs between clock edges (a listed miss: fails on every revision, see the open items) |
+| `make xsim-edges` | each reset asserted between clock edges at every revision, in mid-traffic, during a crossing read and during an ERROR response: the four handshake outputs must hold until the next edge of their clock and take their reset values there |
 | `make formal` | own formal proofs of mutants that change no output, each with a fault twin that must fail |
 | `make spares-check`, `layout-check`, `skip-loop`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; the skip loop's slack; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `skip-loop-test`, `scan-sim-fault-test`, `flat-timing-test`). `CHECK_REVISION=B` or `C` runs them on revision B or C; on revision C the spare check leaves out the spares that change 3 used |
 

@@ -320,11 +320,15 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R47 | A reset asserted alone between two     | serious  | The four outputs come from their flops | make xsim-edges (CI and          | make xsim-edges fails on the tops of 94856d3,  |
 |     | clock edges changed s_axis_tready,     |          | in every revision, and the logic       | sign-off), at revisions A to E;  | 7 checks at each of revisions A, D and E, and  |
-|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench           | passes at revisions A to E from a1478f5. The   |
+|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench; run 37   | passes at revisions A to E from a1478f5. The   |
 |     | at the assertion, inside the partners' |          | the same edge. A fabric reset          |                                  | sign-off bench passes 16 of 16 items at every  |
 |     | setup and hold window.                 |          | completes an ERROR response that it    |                                  | revision, and from six random starts and all   |
 |     |                                        |          | meets in its first cycle while the     |                                  | ones in 84 of 84 runs at revisions A, C, D and |
-|     |                                        |          | core domain runs (Interface            |                                  | E. With both resets asserted in the first      |
-|     |                                        |          | Specification, section 8.2).           |                                  | cycle of an ERROR response, the response ends  |
-|     |                                        |          |                                        |                                  | with OKAY (listed as open).                    |
+|     |                                        |          | core domain runs (Interface            |                                  | E. Run 37's top of revision A fails crossings, |
+|     |                                        |          | Specification, section 8.2).           |                                  | because the synchronizer's output takes the    |
+|     |                                        |          |                                        |                                  | pin, and gate-level simulation in shift mode,  |
+|     |                                        |          |                                        |                                  | where the port flops shift scan data. With     |
+|     |                                        |          |                                        |                                  | both resets asserted in the first cycle of an  |
+|     |                                        |          |                                        |                                  | ERROR response, the response ends with OKAY.   |
+|     |                                        |          |                                        |                                  | Open.                                          |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

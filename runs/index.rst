@@ -196,6 +196,15 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     | stopped)    |              | D, C and E not  |         |         |          |          |          |           |                   |
 |     |             |              | built           |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 37  | d18c08d     | both levels, | make signoff:   | +28.5 / | 0       | +3.8 ps  | 0        | 0        | 49,139,   | 6,603.6, 915.5    |
+|     | (make       | revisions A  | PASS at engines | +27.9   |         |          |          |          | 6,386     |                   |
+|     | signoff,    | to E         | A and B, top A  |         |         |          |          |          |           |                   |
+|     | ended)      |              | FAIL            |         |         |          |          |          |           |                   |
+|     |             |              | (crossings,     |         |         |          |          |          |           |                   |
+|     |             |              | gatesim); E     |         |         |          |          |          |           |                   |
+|     |             |              | judged beside   |         |         |          |          |          |           |                   |
+|     |             |              | it              |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -252,6 +261,10 @@ The records below give the cause and the decision of each run.
   repaired revisions A to E from an empty build folder, stopped at the end of the session. Setup
   slacks, cells and cell areas are revision A's engine and top, and the hold slack is the worst of
   the six levels judged (revision B's engine at FF).
+* Run 37: Run record: reset outputs at clock edges, section 5. One ``make signoff`` of commit
+  d18c08d from an empty build folder, ended by the session before revision E was built. Setup
+  slacks, cells and cell areas are revision A's engine and top, and the hold slack is revision B's
+  engine at FF.
 
 2 Function runs
 ===============

@@ -82,3 +82,91 @@ the own checks of ``make signoff``.
 
 The four-state check now samples each output from the first edge of its own clock after the
 first assertion of its reset, since the outputs come from flops and are unknown until that edge.
+
+4 Change stages on the new layout
+=================================
+
+The top of commit a1478f5 was built at 8 threads from the engines of run 36, and the change
+stages of revisions B and C were run on it at 4 threads, as ``make signoff`` runs them. Change
+2's detailed route reached 9 violations in its first two iterations and then stopped in the third:
+
+::
+
+   [ERROR DRT-1231] Pin u_ingress_buffer.data\[0\]\[125\]$_DFFE_PP_/SE does not have access point
+
+The pin is a scan enable outside the change. The retry of commit 87ad109 removed that net's wiring
+and routed again in the same session, and the second route began with 468 violations at half of
+its first iteration, as change 3's retry in run 36 had ended with 12 after 64 iterations. The
+second route starts from the stopped router's state. A trial with the fillers taken out before the
+route stopped on the same pin in the same iteration, so the decap fillers' M1 obstructions are not
+the cause, and that change was not kept.
+
+Since commit 94a7202 a stage that stops on DRT-1231 lists the net and fails, and make runs it again
+from the start database, up to four sessions, each removing the wiring of every listed net with
+the stage's own nets.
+
++-----------------------------+-------------------------------------------------------------+
+| Stage                       | Result on the top of a1478f5                                |
++=============================+=============================================================+
+| Change 2, session 1         | DRT-1231 on net1894 in the third iteration                  |
++-----------------------------+-------------------------------------------------------------+
+| Change 2, session 2         | 9, 9, 9, 3, 3 violations, then 0                            |
++-----------------------------+-------------------------------------------------------------+
+| Change 3, session 1         | 125, 5, 4, 1, 1 violations, then 0; 51 changed nets, 2      |
+|                             | moved (clknet_0_core_clk, clknet_0_fabric_clk), 6,574 kept  |
++-----------------------------+-------------------------------------------------------------+
+
+5 Run 37
+========
+
+Run 37 is one ``make signoff`` on a fresh clone of commit d18c08d with an empty ``build/`` and the
+locked limits beside it, started at 01:09. The session ended it before revision E's levels were
+built, so it gave no release. The verdicts it reached are listed below (setup at SS, hold at the
+worse of SS and FF, port skew at SS).
+
++-------------------+----------------------------+---------+--------+-----------+----------+
+| Level             | Verdict                    | Setup   | Hold   | Port skew | Power    |
+|                   |                            | (ps)    | (ps)   | (ps)      | (mW)     |
++===================+============================+=========+========+===========+==========+
+| gusto_engine      | PASS, 27 checks            | +28.5   | +4.0   | 30.0      | 21.20    |
++-------------------+----------------------------+---------+--------+-----------+----------+
+| gusto_engine-revb | PASS, 28 checks            | +28.5   | +3.8   | 30.2      | 21.20    |
++-------------------+----------------------------+---------+--------+-----------+----------+
+| gusto_dpi         | FAIL: crossings, gatesim;  | +27.9   | +6.5   | 27.8      | 44.53    |
+|                   | 27 checks pass             |         |        |           |          |
++-------------------+----------------------------+---------+--------+-----------+----------+
+
+Revision A's own checks passed (spares, layout, skip loop, scan shift, flat timing, the engine's
+hand-off views). Revision A's top has a static IR drop of 1.09% and its engine 0.37%.
+
+Revision E was judged beside run 37 on a work tree of a1478f5, whose revision E sources are those
+of d18c08d: the engine from run 36's routed database through the routed clock trim (two delay
+buffers out of the ungated branch, +55.1 ps before), and the top built on it. The engine passed
+every check but record, which fails because the level has no row yet: setup +11.6 ps at SS at
+1.000 ns, hold +6.0 ps, 18.08 mW, static IR drop 0.38%, mutants 26 of 30 and 18 of 20. The top
+failed crossings and gatesim as revision A's did.
+
+Two causes stand behind the top's failures.
+
+* Crossings: the reset synchronizer's output also takes the pin (a1478f5), so the raw reset
+  reaches 214 flops outside the synchronizer chains, which the reset scheme does not allow:
+
+  ::
+
+     fail unlisted/func: 214 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to
+     u_crossing_fabric.waiting (fabric_clk), core_rst_n (asynchronous) to
+     u_ingress_buffer.write_index (core_clk), ...
+
+* Gate-level simulation of the final netlist, test=both_resets, from every start: ``s_axis_tready
+  high at core edge 0``. The run ends in shift mode with both resets held, and the four port flops,
+  which are in the scan chains, shift scan data to the ports. The bench requires the ports quiet
+  there. The synthesized netlist, which has no chains, passes.
+
+The first cause meets a conflict. Without the pin's direct path, a reset that is low from time
+zero clears the synchronizer only at the first edge in simulation, and the port flops take the
+reset one edge after the bench starts to judge them, which failed 72 of 84 random-start runs
+(section 2) and every lockstep run from all ones. With it, the crossing check fails. A top whose
+handshake outputs come straight from flops reset through the synchronizer can therefore pass
+neither the locked bench from random starts nor the crossing check, unless the bench judges the
+power-up reset from one edge later. The second cause needs the port flops out of the scan chains,
+or the outputs held in shift mode. Neither is done yet.

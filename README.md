@@ -24,22 +24,21 @@ and `runs/gusto_dpi_revd_routed.png`, and revision E's in `runs/gusto_engine_rev
 
 ## Releases
 
-Main after release 3.0 holds two repairs of every revision that are not released yet. Each engine's
-event queue has 8 entries, so a match at every byte no longer costs a cycle: a body of 32,768
-literals that each end a match ran at 795.1 bytes per kcycle before and runs at 992.2 now
+Main after release 3.0 holds three repairs of every revision that are not released yet. Each
+engine's event queue has 8 entries, so a match at every byte no longer costs a cycle: a body of
+32,768 literals that each end a match ran at 795.1 bytes per kcycle before and runs at 992.2 now
 (Specification, section 2). The hand-off constraints are written for each mode and corner with the
 port budgets as figures, and `make handoff` reads each of them alone in OpenSTA with the netlist
-(Integration Notes, section 10). Run 36, one `make signoff` on a fresh clone of commit 65a88ba with
-the locked limits beside it, built the repaired revisions but gave no release. Revisions A and B
-gave SIGNOFF PASS at their four levels, and their own checks and hand-off views passed. Revision
-D's engine missed the port-register window at SS (65.4 ps against at most 55.6 ps), and its top one
-slew limit. Revision C's change 3 did not route on the new layout, and revision E's engine route
-was ended by the machine's memory limit while a trial ran beside it. Commit 47743ec runs revision
-E's routed clock trim in revision D's engine too, which on run 36's database brought its port skew
-to 43.6 ps, and commit 85aa4d0 lets the routed ECO swap the driver of a pin over its slew limit,
-which cleared the slew of revision D's top. Until a release run passes, release 3.0 is the
-signed-off design. `make signoff` at main builds the repaired revisions, and each release is
-rebuilt from its own commit.
+(Integration Notes, section 10). The four handshake outputs come from their flops, so a reset
+changes them only at an edge of their own clock (Interface Specification, section 8.2), and
+`make xsim-edges` checks it at every revision. Runs 36 and 37 built the repaired revisions and
+gave no release. In run 37, one `make signoff` on a fresh clone of commit d18c08d with the locked
+limits beside it, which the session ended before revision E was built, the engines of revisions
+A and B gave SIGNOFF PASS, and revision A's top failed crossings and gate-level simulation
+(`runs/reset_outputs.rst`, section 5). Revision E's levels, judged beside it, gave the same top
+failures and an engine that passed every check but its missing record row. Until a release run
+passes, release 3.0 is the signed-off design. `make signoff` at main builds the repaired
+revisions, and each release is rebuilt from its own commit.
 
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and
@@ -82,8 +81,8 @@ Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels
 
 ## Targets and results
 
-The table gives each target of the specification against the released design. Run 36's figures
-of the repaired revisions are in the run record `runs/event_queue.rst`. The rows are from run 27, made at commit 1edb121 (the RTL
+The table gives each target of the specification against the released design. Run 36's and run 37's figures
+of the repaired revisions are in the run records `runs/event_queue.rst` and `runs/reset_outputs.rst`. The rows are from run 27, made at commit 1edb121 (the RTL
 of revisions A to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C,
 and revision D's is in `rtl/revd/`). Revision E's rows are from run 35, the release run of commit
 2747016, in which revisions A to D gave run 27's figures again, and its RTL is in `rtl/reve/`.
@@ -210,18 +209,25 @@ Open in revision E:
 
 Open after release 3.0:
 
-* The repaired revisions are not signed off (run 36, `runs/event_queue.rst`). Change 3's stage gets
-  past the router's stop on a pin without access point (DRT-1231) and then ends with 12 violations
-  around the clock root nets on the new layout. Revision E's levels were not judged. Revision D's
-  engine with the clock trim and its top with the slew swap were judged on run 36's databases by
-  the clocks, slack and electrical checks only.
-* A reset asserted alone between two clock edges changes `s_axis_tready`, `ev_valid`,
-  `ahb_hreadyout` and `ahb_hresp` at the assertion, not at an edge of their clock (review item
-  R47). `make xsim-edges` checks for edge-bound outputs and fails on revisions A, D and E, 7 checks
-  each. A top with edge-bound outputs passed it but failed the locked reset bench, which requires
-  the reset values at the first edge after the assertion, so the tops are unchanged. The
-  Integration Notes, section 3, ask the chip to assert a reset alone from a register on that
-  domain's clock.
+* The repaired revisions are not signed off (runs 36 and 37, `runs/event_queue.rst` and
+  `runs/reset_outputs.rst`). The tops of revisions B to D were not judged by run 37, and revision E
+  was judged beside it, and revision D's engine with the clock trim and its top with the slew swap were judged on run
+  36's databases by the clocks, slack and electrical checks only.
+* The tops fail the crossing check, because the reset synchronizer's output also takes the pin, so
+  the raw reset reaches 214 flops outside the synchronizer chains. Without that path, a reset held
+  low from time zero reaches the port flops one edge after the locked reset bench starts to judge
+  them in simulation, and 72 of 84 random-start runs of the bench fail, as would the sign-off
+  command's gate-level runs. The locked bench would have to judge the power-up reset from one edge
+  later for a top without the path to pass.
+* The final netlists fail test=both_resets in gate-level simulation, because the four port flops
+  are in the scan chains and shift scan data to the ports while both resets are held in shift
+  mode, where the locked bench requires them quiet. The flops are to leave the chains, or the
+  outputs to be held in shift mode.
+* With both resets asserted in the first cycle of an ERROR response, the response ends with OKAY,
+  because the slave cannot tell that case from a random start at power-up (review item R47).
+* Change 2's stage on the new top stopped once on a pin without access point (DRT-1231) and routed
+  cleanly in its second session, which removes that net's wiring from the start
+  (`runs/reset_outputs.rst`, section 4). Change 3 routed in its first session.
 * The throughput figures with a match at every byte (992.2 and 991.1 bytes per kcycle) come from
   the bench's copy_rate run on a case of 26 one-byte patterns that is not in the case set. The
   case set holds the 1,024 matching literals of the rate case, which the bench bounds at one cycle

@@ -404,6 +404,7 @@ foreach bterm [$block getBTerms] {
 # Scan flops and chains
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. flow common scan_util.tcl]
+set ::scan_port_registers [handshake_port_registers $block]
 
 set scan_flops {}
 foreach inst [$block getInsts] {

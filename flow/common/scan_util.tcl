@@ -125,6 +125,7 @@ proc fanout_flops {inst {levels 3}} {
 # second stage, which tells it apart from held data that a handshake reads.
 proc scan_exclusion {inst} {
   if {[string match spare_* [$inst getName]]} { return "spare flop" }
+  if {[$inst getName] in $::scan_port_registers} { return "handshake port register" }
   if {[has_async_pin $inst]} { return "reset synchronizer" }
   set clock [clock_source $inst]
   set foreign 0
@@ -137,6 +138,54 @@ proc scan_exclusion {inst} {
     return "synchronizer first stage"
   }
   return ""
+}
+
+# The handshake port registers stay out of the chains, so that they hold
+# their reset values while both resets are held in shift mode.
+set ::scan_handshake_ports {s_axis_tready ev_valid ahb_hreadyout ahb_hresp}
+set ::scan_port_registers {}
+
+# Flops that drive the named output ports, through at most four inverters
+# or buffers. Every port must be found, so that a renamed port cannot leave
+# its register in a chain unnoticed.
+proc port_registers {block port_names} {
+  set found {}
+  foreach port_name $port_names {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      error "no output port $port_name"
+    }
+    set inst ""
+    set net  [$bterm getNet]
+    for {set depth 0} {$depth <= 4} {incr depth} {
+      lassign [net_driver $net] kind iterm
+      if {$kind ne "pin"} {
+        set inst ""
+        break
+      }
+      set inst [$iterm getInst]
+      if {[is_flop $inst] || ![is_pass_cell $inst]} break
+      set input [input_iterm $inst A]
+      if {$input eq ""} {
+        set inst ""
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$inst eq "" || ![is_flop $inst]} {
+      error "output port $port_name is not driven by a flop"
+    }
+    lappend found [$inst getName]
+  }
+  return $found
+}
+
+# The top's handshake port registers, or none at a level without those ports
+proc handshake_port_registers {block} {
+  if {[$block findBTerm [lindex $::scan_handshake_ports 0]] eq "NULL"} {
+    return {}
+  }
+  return [port_registers $block $::scan_handshake_ports]
 }
 
 # ----------------------------------------------------------------------------

@@ -295,8 +295,9 @@ budget. The power figures are listed below.
 
 The block has 4 x NUM_ENGINES + 4 scan chains, built per clock domain and stitched in the layout.
 Engine e uses chains 4e to 4e+3 and the top uses the last four. In RTL ``scan_out`` is tied low, so
-the chains exist only in the netlist of the layout. The chains of the block as built are listed
-below. Each engine's flops are shared out over its four chains.
+the chains exist only in the netlist of the layout. The chains of the block as built in release
+3.0 are listed below. Each engine's flops are shared out over its four chains. The top's chains
+are two flops shorter per domain on main, since its handshake port registers left them.
 
 +------------+------------+--------------------+--------------+
 | Chains     | Clock      | Owner              | Scan flops   |
@@ -312,7 +313,9 @@ below. Each engine's flops are shared out over its four chains.
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. For shift, both are 1 and both clock ports
 carry the 100 MHz shift clock. ``test_mode`` holds the engines' clock gates open. The reset
-synchronizer flops are not on any chain.
+synchronizer flops are not on any chain, nor are the registers of ``s_axis_tready``, ``ev_valid``,
+``ahb_hreadyout`` and ``ahb_hresp``, so that these outputs keep their reset values while both
+resets are held in shift mode.
 
 8 Engine Count
 ==============

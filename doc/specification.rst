@@ -512,8 +512,8 @@ Scan chains are built per clock domain. Each engine has four core_clk chains, an
 chains 4e to 4e+3 of the scan ports. The top has four chains of its own after those of the
 engines (8 to 11 as built), three on core_clk and one on fabric_clk. Flops are swapped to
 ``SDFHx1`` by a script after floorplan and stitched by location after global placement, because
-the flow's scan commands do not work on ASAP7. The reset synchronizer flops are not scanned, and
-no chain ends on a synchronizer's first stage. A shift simulation flushes every chain at both levels. The scan ports
+the flow's scan commands do not work on ASAP7. The reset synchronizer flops and the four handshake port
+registers are not scanned, and no chain ends on a synchronizer's first stage. A shift simulation flushes every chain at both levels. The scan ports
 are listed in the Integration Notes, section 7.2.
 
 7.2 Verification

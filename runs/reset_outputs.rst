@@ -168,5 +168,7 @@ reset one edge after the bench starts to judge them, which failed 72 of 84 rando
 (section 2) and every lockstep run from all ones. With it, the crossing check fails. A top whose
 handshake outputs come straight from flops reset through the synchronizer can therefore pass
 neither the locked bench from random starts nor the crossing check, unless the bench judges the
-power-up reset from one edge later. The second cause needs the port flops out of the scan chains,
-or the outputs held in shift mode. Neither is done yet.
+power-up reset from one edge later. For the second cause, commit 8e26803 keeps the four port flops
+out of the top's scan chains. At the top's floorplan of a1478f5 the swap then left 14 flops out
+(the eight reset synchronizer flops, two synchronizer first stages and the four port registers)
+and swapped 1,100. No routed top with the change has been simulated at gate level yet.

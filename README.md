@@ -221,8 +221,8 @@ Open after release 3.0:
   later for a top without the path to pass.
 * The final netlists fail test=both_resets in gate-level simulation, because the four port flops
   are in the scan chains and shift scan data to the ports while both resets are held in shift
-  mode, where the locked bench requires them quiet. The flops are to leave the chains, or the
-  outputs to be held in shift mode.
+  mode, where the locked bench requires them quiet. Since commit 8e26803 the four flops stay out
+  of the top's chains, which no gate-level simulation of a routed top has judged yet.
 * With both resets asserted in the first cycle of an ERROR response, the response ends with OKAY,
   because the slave cannot tell that case from a random start at power-up (review item R47).
 * Change 2's stage on the new top stopped once on a pin without access point (DRT-1231) and routed

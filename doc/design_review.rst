@@ -325,10 +325,11 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | setup and hold window.                 |          | completes an ERROR response that it    |                                  | revision, and from six random starts and all   |
 |     |                                        |          | meets in its first cycle while the     |                                  | ones in 84 of 84 runs at revisions A, C, D and |
 |     |                                        |          | core domain runs (Interface            |                                  | E. Run 37's top of revision A fails crossings, |
-|     |                                        |          | Specification, section 8.2).           |                                  | because the synchronizer's output takes the    |
-|     |                                        |          |                                        |                                  | pin, and gate-level simulation in shift mode,  |
-|     |                                        |          |                                        |                                  | where the port flops shift scan data. With     |
-|     |                                        |          |                                        |                                  | both resets asserted in the first cycle of an  |
-|     |                                        |          |                                        |                                  | ERROR response, the response ends with OKAY.   |
-|     |                                        |          |                                        |                                  | Open.                                          |
+|     |                                        |          | Specification, section 8.2). The four  |                                  | because the synchronizer's output takes the    |
+|     |                                        |          | port flops are not scanned.            |                                  | pin, and gate-level simulation in shift mode,  |
+|     |                                        |          |                                        |                                  | where the port flops shifted scan data (out of |
+|     |                                        |          |                                        |                                  | the chains since 8e26803, not yet judged).     |
+|     |                                        |          |                                        |                                  | With both resets asserted in the first cycle   |
+|     |                                        |          |                                        |                                  | of an ERROR response, the response ends with   |
+|     |                                        |          |                                        |                                  | OKAY. Open.                                    |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

@@ -198,8 +198,8 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 | 37  | d18c08d     | both levels, | make signoff:   | +28.5 / | 0       | +3.8 ps  | 0        | 0        | 49,139,   | 6,603.6, 915.5    |
 |     | (make       | revisions A  | PASS at engines | +27.9   |         |          |          |          | 6,386     |                   |
-|     | signoff,    | to E         | A and B, top A  |         |         |          |          |          |           |                   |
-|     | ended)      |              | FAIL            |         |         |          |          |          |           |                   |
+|     | signoff,    | to E         | A, B and D, top |         |         |          |          |          |           |                   |
+|     | ended)      |              | A FAIL          |         |         |          |          |          |           |                   |
 |     |             |              | (crossings,     |         |         |          |          |          |           |                   |
 |     |             |              | gatesim); E     |         |         |          |          |          |           |                   |
 |     |             |              | judged beside   |         |         |          |          |          |           |                   |

@@ -135,9 +135,17 @@ worse of SS and FF, port skew at SS).
 | gusto_dpi         | FAIL: crossings, gatesim;  | +27.9   | +6.5   | 27.8      | 44.53    |
 |                   | 27 checks pass             |         |        |           |          |
 +-------------------+----------------------------+---------+--------+-----------+----------+
+| gusto_engine-revd | PASS, 28 checks            | +24.2   | +6.8   | 43.6      | 17.20    |
++-------------------+----------------------------+---------+--------+-----------+----------+
 
-Revision A's own checks passed (spares, layout, skip loop, scan shift, flat timing, the engine's
-hand-off views). Revision A's top has a static IR drop of 1.09% and its engine 0.37%.
+Revision A's own checks passed (spares, layout, skip loop, scan shift, flat timing, the hand-off
+views of both levels with the read of every hand-off SDC). Revision A's top has a static IR drop of
+1.09% and its engine 0.37%, revision D's engine 0.36%. Revision D's engine, with the routed clock
+trim of commit 47743ec, met the port-register window that it missed in run 36 (43.6 ps against at
+most 55.6 ps, from 65.4 ps) and its power goal (17.20 mW against at most 18.0 mW). Revision B's top
+was built: its change stage stopped once on DRT-1231 and routed in its second session, as in the
+trial of section 4. The session ended the run before revision B's top was judged, revision C's
+stage ran, revision D's top was built or revision E's engine was routed.
 
 Revision E was judged beside run 37 on a work tree of a1478f5, whose revision E sources are those
 of d18c08d: the engine from run 36's routed database through the routed clock trim (two delay

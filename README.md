@@ -34,7 +34,8 @@ changes them only at an edge of their own clock (Interface Specification, sectio
 `make xsim-edges` checks it at every revision. Runs 36 and 37 built the repaired revisions and
 gave no release. In run 37, one `make signoff` on a fresh clone of commit d18c08d with the locked
 limits beside it, which the session ended before revision E was built, the engines of revisions
-A and B gave SIGNOFF PASS, and revision A's top failed crossings and gate-level simulation
+A, B and D gave SIGNOFF PASS (revision D's port skew 43.6 ps, within the 55.6 ps window that it
+missed in run 36), and revision A's top failed crossings and gate-level simulation
 (`runs/reset_outputs.rst`, section 5). Revision E's levels, judged beside it, gave the same top
 failures and an engine that passed every check but its missing record row. Until a release run
 passes, release 3.0 is the signed-off design. `make signoff` at main builds the repaired
@@ -210,9 +211,9 @@ Open in revision E:
 Open after release 3.0:
 
 * The repaired revisions are not signed off (runs 36 and 37, `runs/event_queue.rst` and
-  `runs/reset_outputs.rst`). The tops of revisions B to D were not judged by run 37, and revision E
-  was judged beside it, and revision D's engine with the clock trim and its top with the slew swap were judged on run
-  36's databases by the clocks, slack and electrical checks only.
+  `runs/reset_outputs.rst`). The tops of revisions B to D were not judged by run 37, revision E was
+  judged beside it, and revision D's top with the slew swap was judged on run 36's database by the
+  clocks, slack and electrical checks only.
 * The tops fail the crossing check, because the reset synchronizer's output also takes the pin, so
   the raw reset reaches 214 flops outside the synchronizer chains. Without that path, a reset held
   low from time zero reaches the port flops one edge after the locked reset bench starts to judge

@@ -258,9 +258,10 @@ busy-status-faults`). Revision D gets the same function checks, its engine's flo
 with its checks and early sign-off, and the early check of its synthesized top, beside revision
 A's, and the bench is run on a revision D whose automaton table is gated, which must fail (`make
 table-gate-fault`). Revision E gets the same, and its RTL is compared cycle by cycle with revision
-D's on every bench run and on random bodies (`make lockstep`). A CI dry run of commit 7a1302c on a
-clean clone with an empty HOME passed 26 steps in 16 min 58 s, and one of commit ae00110 passed the
-same 26 steps in 25 min 2 s at low priority while run 36 was building beside it.
+D's on every bench run and on random bodies (`make lockstep`). The edge-bound reset outputs of
+every revision are checked by `make xsim-edges`. A CI dry run of commit 7a1302c on a clean clone
+with an empty HOME passed 26 steps in 16 min 58 s, and one of commit 7c8f6d0 passed its 27 steps in
+41 min 50 s at low priority while run 37 was building beside it.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,

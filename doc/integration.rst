@@ -285,9 +285,9 @@ budget. The power figures are listed below.
 | Static IR-drop limit       | 1% in the engines, 2% at the top                            |
 +----------------------------+-------------------------------------------------------------+
 | Static IR drop, worst      | Engine 0.37% and top 1.08% in revisions A to C, engine      |
-|                            | 0.36% and top 0.88% in revision D (run 27, release 2.0).    |
-|                            | Revision E's figures of run 35 were not kept in the run     |
-|                            | records.                                                    |
+|                            | 0.36% and top 0.88% in revision D (run 27, release 2.0),    |
+|                            | engine 0.38% and top 0.93% in revision E (run 38, on the    |
+|                            | commit of release 3.0)                                      |
 +----------------------------+-------------------------------------------------------------+
 
 7.2 Scan

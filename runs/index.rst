@@ -205,6 +205,14 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     |             |              | judged beside   |         |         |          |          |          |           |                   |
 |     |             |              | it              |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 38  | 2747016     | revision E,  | full sign-off:  | +6.4 /  | 0       | +8.4 ps  | 0        | 0        | 47,255,   | 6,522.9, 922.9    |
+|     | (revision   | both levels  | 27 checks pass  | +22.6   |         |          |          |          | 6,628     |                   |
+|     | E,          |              | at each level,  |         |         |          |          |          |           |                   |
+|     | repeated)   |              | lock and record |         |         |          |          |          |           |                   |
+|     |             |              | fail, and       |         |         |          |          |          |           |                   |
+|     |             |              | levels at the   |         |         |          |          |          |           |                   |
+|     |             |              | top             |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -265,6 +273,10 @@ The records below give the cause and the decision of each run.
   d18c08d from an empty build folder, ended by the session before revision E was built. Setup
   slacks, cells and cell areas are revision A's engine and top, and the hold slack is revision B's
   engine at FF.
+* Run 38: Run record: release 3.0, section 5. Revision E's two levels of commit 2747016 built
+  again at 4 threads and judged by the sign-off command, to measure their static drop. Setup
+  slacks, cells and cell areas are the engine's and the top's, and the hold slack is the top's at
+  FF.
 
 2 Function runs
 ===============

@@ -1,6 +1,6 @@
-================================
-Run record: release 3.0 (run 35)
-================================
+=========================================
+Run record: release 3.0 (runs 35 and 38)
+=========================================
 
 1 Run
 =====
@@ -130,7 +130,52 @@ against +58.5 ps in run 33, where the worst path was ``ev_data[37]`` to its port
 worst setup path is run 32's (+6.4 ps), and the worst hold paths are +9.1 ps in the engine and
 +8.4 ps at the top, both at FF.
 
-5 Not run or open
+5 Revision E repeated (run 38)
+==============================
+
+The records of run 35 kept no static drop for revision E, so both of its levels were built again
+from a fresh clone of commit 2747016, with an empty ``build/`` folder and the locked limits folder
+beside it, at the 4 threads of run 35 (``make engine-reve-abstract`` and ``make top-reve-final``),
+and each level was judged with ``signoff run`` without ``--record``. The engine took 2 h 58 min to
+its views and the top 44 min more, and the two sign-off runs ended 4 h 21 min after the start. The
+drops are listed below.
+
+::
+
+   gusto_engine-reve  drop/VDD  0.37914 % (at most 1), 2.65 mV at u_inflate.u_code_table.u_macro
+   gusto_engine-reve  drop/VSS  0.37914 % (at most 1), 2.65 mV at u_inflate.u_code_table.u_macro
+   gusto_dpi-reve     drop/VDD  0.93086 % (at most 2), 6.52 mV at u_engine1 (219.828, 87.21)
+   gusto_dpi-reve     drop/VSS  0.51486 % (at most 2), 3.6 mV at core_clk_engine_split
+
+Both levels gave run 35's figures again, which are compared below.
+
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+| Figure                         | Engine, run 35  | Engine, run 38  | Top, run 35     | Top, run 38     |
++================================+=================+=================+=================+=================+
+| Setup at SS (ps, estimate)     | +6.4            | +6.4            | +22.6           | +22.6           |
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+| Hold at FF (ps, estimate)      | +9.1            | +9.1            | +8.4            | +8.4            |
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+| Port skew at SS (ps)           | 15.4            | 15.4            | 17.0            | 17.0            |
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+| Power (mW, estimate)           | 18.07           | 18.07           | 38.22           | 38.22           |
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+| Static drop, worse rail        | not kept        | 0.38%           | not kept        | 0.93%           |
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+| Mutants caught                 | 27 of 30        | 26 of 30        | 27 of 30        | 27 of 30        |
++--------------------------------+-----------------+-----------------+-----------------+-----------------+
+
+The engine's mutant check passed at 86.7% (at least 85%), with 4 mutants proved equivalent and 1
+set aside, one caught mutant fewer than in run 35. The engine failed two checks and the top three,
+none of which judges the layout, so neither verdict is a sign-off. Lock failed at both levels,
+because the locked folder now holds later copies of ``tb/gusto_ahb_master.sv`` and
+``tb/gusto_event_checker.sv`` than the commit. Record failed at both levels, because the commit's
+``runs/signoff.csv`` has no rows for revision E, since run 35 wrote them and they were committed
+afterwards. The top's levels check failed because the engine's verdict that it reads is FAIL.
+Every other check passed at both levels (27 each). The own checks, the hand-off views and the
+other revisions were not run again.
+
+6 Not run or open
 =================
 
 * ``make ci`` is not part of ``make signoff``. It was run through ``.ci/run`` on a clean clone of

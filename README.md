@@ -82,14 +82,16 @@ Release 1.0 is commit 0f6d11a, which signed off revisions A and B of both levels
 
 ## Targets and results
 
-The table gives each target of the specification against the released design. Run 36's and run 37's figures
-of the repaired revisions are in the run records `runs/event_queue.rst` and `runs/reset_outputs.rst`. The rows are from run 27, made at commit 1edb121 (the RTL
-of revisions A to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C,
-and revision D's is in `rtl/revd/`). Revision E's rows are from run 35, the release run of commit
-2747016, in which revisions A to D gave run 27's figures again, and its RTL is in `rtl/reve/`.
-Where the revisions differ, each figure is given. Every SRAM macro has a typical timing and power
-view only, derated by 10% for timing, and each one-cycle loop runs through a macro, so the setup,
-hold, skip-loop and power figures are estimates and are marked so.
+The table gives each target of the specification against the released design. Run 36's and run
+37's figures of the repaired revisions are in the run records `runs/event_queue.rst` and
+`runs/reset_outputs.rst`. The rows are from run 27, made at commit 1edb121 (the RTL of revisions A
+to C is that of commit ec07ed9, with the patches of `eco/` for revisions B and C, and revision D's
+is in `rtl/revd/`). Revision E's rows are from run 35, the release run of commit 2747016, in which
+revisions A to D gave run 27's figures again, and its RTL is in `rtl/reve/`. Revision E's static
+drop is from run 38, which repeated revision E's levels on that commit and gave run 35's slacks,
+skews and power again. Where the revisions differ, each figure is given. Every SRAM macro has a
+typical timing and power view only, derated by 10% for timing, and each one-cycle loop runs
+through a macro, so the setup, hold, skip-loop and power figures are estimates and are marked so.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -106,7 +108,7 @@ hold, skip-loop and power figures are estimates and are marked so.
 | Literal throughput | at least 950 bytes per kcycle | 969.1 in every revision | bench, 27, 1edb121 |
 | Short-copy throughput | at least 950 bytes per kcycle | 967.7 in every revision | bench, 27, 1edb121 |
 | Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 in every revision | bench, 27, 1edb121 |
-| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites (revision D 0.36% and 0.88%) | 27, 1edb121 |
+| Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites (revision D 0.36% and 0.88%, revision E 0.38% and 0.93%) | 27, 1edb121; revision E 38, 2747016 |
 | Spare cells | at least 2% of cell area, 25 um coverage | engine 2.29%, worst point 23.5 um; top 2.24%, 23.7 um; revision C top 2.01% still free after change 3, 23.7 um; revision D engine 2.35%, 23.6 um, top 2.44%, 23.8 um | own spare check, 27, 1edb121 |
 | Bench, coverage | all runs pass, 90% lines and branches | pass, twelve runs; engine 98.5% and 97.5%, top 98.7% and 97.8% (revisions B and C 98.5% and 98.3%; revision D engine 98.5% and 98.2%, top 98.5% and 98.3%) | 27, 1edb121 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 18 of 20 (revision B 28 of 30 and 17 of 20, D 29 of 30 and 17 of 20); top 27 of 30 and 19 of 20, revisions B and C 27 of 30 and 18 of 20, D 28 of 30 and 18 of 20 | 27, 1edb121 |

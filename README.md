@@ -262,8 +262,8 @@ A's, and the bench is run on a revision D whose automaton table is gated, which 
 table-gate-fault`). Revision E gets the same, and its RTL is compared cycle by cycle with revision
 D's on every bench run and on random bodies (`make lockstep`). The edge-bound reset outputs of
 every revision are checked by `make xsim-edges`. A CI dry run of commit 7a1302c on a clean clone
-with an empty HOME passed 26 steps in 16 min 58 s, and one of commit 7c8f6d0 passed its 27 steps in
-41 min 50 s at low priority while run 37 was building beside it.
+with an empty HOME passed 26 steps in 16 min 58 s, and one of commit d9de234, with nothing beside
+it, passed its 27 steps in 22 min 35 s.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,

@@ -546,9 +546,7 @@ being the first after the release. Fabric edge n is defined in the same way for 
 | From the first fabric edge after    | The slave drives ahb_hreadyout 1 and OKAY. Address phases   |
 | the assertion of fabric_rst_n       | are ignored. An ERROR response whose first cycle is at the  |
 | through fabric edge 2               | first edge after the assertion ends at the next fabric edge |
-|                                     | with ahb_hreadyout 1 and ahb_hresp 1 while FABRIC_STATUS    |
-|                                     | bit 0 reads 0. While it reads 1, as at power-up, the        |
-|                                     | response ends with OKAY.                                    |
+|                                     | with ahb_hreadyout 1 and ahb_hresp 1.                       |
 +-------------------------------------+-------------------------------------------------------------+
 | Fabric edge 3                       | The first edge at which an address phase is served          |
 +-------------------------------------+-------------------------------------------------------------+

@@ -91,14 +91,13 @@ module gusto_ahb_slave
   state_t state;
 
   always_ff @(posedge clk) begin
-    // A fabric reset that meets the first cycle of an ERROR response
+    // A reset that meets the first cycle of an ERROR response at the port
     // completes it, because the master has already seen HRESP high with
-    // HREADYOUT low. With the core domain in reset too, as at power-up, the
-    // state may be a random start, so the slave answers OKAY.
+    // HREADYOUT low.
     if (rst) begin
       state          <= IDLE;
       ahb_hreadyout  <= 1'b1;
-      ahb_hresp      <= (state == ERROR_FIRST) & !core_in_reset;
+      ahb_hresp      <= ahb_hresp & !ahb_hreadyout;
       access_start   <= 1'b0;
     end else begin
       access_start <= 1'b0;

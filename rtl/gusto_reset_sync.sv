@@ -27,9 +27,6 @@ module gusto_reset_sync (
     end
   end
 
-  // The pin also clears the output directly. A reset that is low from
-  // power-up then holds the domain before the first clock edge in simulation
-  // too, where the clear of the flops acts only on a falling edge.
-  assign rst_n_out = stage2 & rst_n_in;
+  assign rst_n_out = stage2;
 
 endmodule

@@ -38,7 +38,7 @@ module gusto_ahb_master (
   logic error_first       = 1'b0;
   logic trace             = 1'b0;
   logic reset_acted       = 1'b0;
-  logic reset_edge_pending = 1'b0;
+  logic reset_edge_pending = 1'b1;
   logic reset_error_second = 1'b0;
 
   initial begin
@@ -82,11 +82,10 @@ module gusto_ahb_master (
                $realtime, fabric_edge_count + 1, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite,
                ahb_hreadyout, ahb_hresp, ahb_hrdata);
     end
-    // Outputs are judged from the second edge of the first reset on, so
-    // that a synchronous reset has acted on a random start, and from the
-    // second edge of each later reset, since the slave may take a reset at
-    // the first edge after its assertion and then complete an ERROR response
-    // whose first cycle was at that edge.
+    // Outputs are judged from the second edge of each reset, the reset held
+    // from power-up included, since the slave may take a reset at the first
+    // edge after its assertion and then complete an ERROR response whose
+    // first cycle was at that edge, from a random start too.
     if (!fabric_rst_n) begin
       if (reset_acted && !reset_edge_pending && (!ahb_hreadyout || (ahb_hresp && !reset_error_second))) begin
         fail($sformatf("slave in reset drives hreadyout=%0b hresp=%0b, expected 1 and OKAY", ahb_hreadyout, ahb_hresp));

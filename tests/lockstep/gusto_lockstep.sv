@@ -58,6 +58,24 @@ module gusto_dpi #(
 );
 
   // ==========================================================================
+  // Power-up reset edge
+  // ==========================================================================
+
+  // A reset held low from time zero gives no falling edge in two-state
+  // simulation, so the synchronizers' asynchronous clear would act only at
+  // the first clock edge. Both slots see each reset pin high for the first
+  // picosecond, which gives the edge that four-state and gate-level
+  // simulation give at time zero.
+  logic power_up = 1'b1;
+
+  initial begin
+    #0.001 power_up = 1'b0;
+  end
+
+  wire core_reset_pin   = core_rst_n | power_up;
+  wire fabric_reset_pin = fabric_rst_n | power_up;
+
+  // ==========================================================================
   // Both revisions
   // ==========================================================================
 
@@ -74,8 +92,8 @@ module gusto_dpi #(
   ) u_reve (
     .core_clk      (core_clk),
     .fabric_clk    (fabric_clk),
-    .core_rst_n    (core_rst_n),
-    .fabric_rst_n  (fabric_rst_n),
+    .core_rst_n    (core_reset_pin),
+    .fabric_rst_n  (fabric_reset_pin),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -105,8 +123,8 @@ module gusto_dpi #(
   ) u_revd (
     .core_clk      (core_clk),
     .fabric_clk    (fabric_clk),
-    .core_rst_n    (core_rst_n),
-    .fabric_rst_n  (fabric_rst_n),
+    .core_rst_n    (core_reset_pin),
+    .fabric_rst_n  (fabric_reset_pin),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (revd_s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),

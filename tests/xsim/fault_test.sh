@@ -103,7 +103,7 @@ try merge_credits rtl/gusto_event_merge.sv \
 
 # transfer state and hreadyout of the AHB slave
 try ahb_state rtl/gusto_ahb_slave.sv \
-  'if \(rst\) begin\s*state\s*<= IDLE;\s*ahb_hreadyout\s*<= 1.b1;\s*ahb_hresp\s*<= \(state == ERROR_FIRST\) & !core_in_reset;\s*access_start\s*<= 1.b0;\s*end else begin' \
+  'if \(rst\) begin\s*state\s*<= IDLE;\s*ahb_hreadyout\s*<= 1.b1;\s*ahb_hresp\s*<= ahb_hresp & !ahb_hreadyout;\s*access_start\s*<= 1.b0;\s*end else begin' \
   "if (rst) begin access_start <= 1'b0; end else begin" \
   "ahb_hreadyout is"
 

@@ -21,6 +21,7 @@ module gusto_dpi_edges_tb;
   localparam logic [15:0] ADDR_FSTATUS  = 16'h0004;
   localparam logic [15:0] ADDR_ENABLE   = 16'h0100;
   localparam logic [15:0] ADDR_CREDITS  = 16'h0108;
+  localparam logic [15:0] ADDR_UNMAPPED = 16'h0008;
   localparam logic [31:0] ID_VALUE      = 32'h4744_5001;
   localparam logic [17:0] EMPTY_BODY    = {2'b11, 16'h0E0E};
 
@@ -307,8 +308,10 @@ module gusto_dpi_edges_tb;
   // ahb_hreadyout low for a crossing read or for the first cycle of an ERROR
   // response. Those values stay on the bus until the next edge. A first
   // ERROR cycle seen there is followed by the second one, and the slave is
-  // then ready with OKAY at every edge until the release.
-  task automatic fabric_reset_in_access(input logic [15:0] address, input logic [2:0] size);
+  // then ready with OKAY at every edge until the release. With both set, the
+  // core reset is asserted at the same time.
+  task automatic fabric_reset_in_access(input logic [15:0] address, input logic [2:0] size, input logic error_first,
+                                        input logic both);
     logic ready;
     logic response;
 
@@ -334,8 +337,20 @@ module gusto_dpi_edges_tb;
     fork
       #RESET_LOW fabric_rst_n = 1'b1;
     join_none
+    if (both) begin
+      core_window = 1'b1;
+      core_rst_n  = 1'b0;
+      fork
+        #RESET_LOW core_rst_n = 1'b1;
+        @(posedge core_clk) #DRIVE_DELAY ev_credit = 1'b0;
+      join_none
+    end
     if (ready !== 1'b0) begin
       report($sformatf("the read of %04h did not hold ahb_hreadyout low when the fabric reset was asserted", address));
+    end
+    if (response !== error_first) begin
+      report($sformatf("the read of %04h drove ahb_hresp=%b when the fabric reset was asserted, expected %b", address,
+                       response, error_first));
     end
 
     @(posedge fabric_clk);
@@ -354,6 +369,40 @@ module gusto_dpi_edges_tb;
   endtask
 
   // ==========================================================================
+  // Fabric reset with the core domain in reset
+  // ==========================================================================
+
+  // The core reset is held until FABRIC_STATUS reads 1. A read of ENABLE is
+  // then refused with an ERROR response, and the fabric reset asserted in
+  // its first cycle must not cut it short.
+  task automatic fabric_reset_in_core_reset();
+    logic [31:0] data;
+    logic        error;
+    int          reads;
+
+    @(posedge core_clk);
+    #CORE_MIDWAY;
+    core_window = 1'b1;
+    core_rst_n  = 1'b0;
+    @(posedge core_clk);
+    #DRIVE_DELAY ev_credit = 1'b0;
+
+    reads = 0;
+    do begin
+      ahb_read(ADDR_FSTATUS, data, error);
+      reads++;
+    end while (data[0] !== 1'b1 && reads < 8);
+    if (error !== 1'b0 || data[0] !== 1'b1) begin
+      report($sformatf("FABRIC_STATUS read %08h with hresp %b while the core reset was held", data, error));
+    end
+
+    fabric_reset_in_access(ADDR_ENABLE, 3'd2, 1'b1, 1'b0);
+
+    @(posedge core_clk);
+    #CORE_MIDWAY core_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -367,20 +416,32 @@ module gusto_dpi_edges_tb;
     read_registers();
 
     phase = "fabric alone in a crossing read";
-    fabric_reset_in_access(ADDR_ENABLE, 3'd2);
+    fabric_reset_in_access(ADDR_ENABLE, 3'd2, 1'b0, 1'b0);
     phases_run++;
     idle_after_release();
     read_registers();
 
     phase = "fabric alone in an ERROR response";
-    fabric_reset_in_access(ADDR_ID, 3'd1);
+    fabric_reset_in_access(ADDR_ID, 3'd1, 1'b1, 1'b0);
+    phases_run++;
+    idle_after_release();
+    read_registers();
+
+    phase = "fabric in an ERROR response with the core in reset";
+    fabric_reset_in_core_reset();
+    phases_run++;
+    idle_after_release();
+    read_registers();
+
+    phase = "both in an ERROR response";
+    fabric_reset_in_access(ADDR_UNMAPPED, 3'd2, 1'b1, 1'b1);
     phases_run++;
     idle_after_release();
     read_registers();
 
     phase = "end";
-    if (windows_closed != 3) begin
-      report($sformatf("%0d windows closed at an edge, expected 3", windows_closed));
+    if (windows_closed != 7) begin
+      report($sformatf("%0d windows closed at an edge, expected 7", windows_closed));
     end
     if (failures == 0) begin
       $display("XSIM EDGES PASS %0d phases, %0d windows held to the next edge", phases_run, windows_closed);
@@ -392,7 +453,7 @@ module gusto_dpi_edges_tb;
   end
 
   initial begin
-    #20000;
+    #40000;
     $display("XSIM EDGES FAIL watchdog expired in phase %s", phase);
     $fatal(1, "watchdog");
   end

@@ -216,18 +216,10 @@ Open after release 3.0:
   `runs/reset_outputs.rst`). The tops of revisions B to D were not judged by run 37, revision E was
   judged beside it, and revision D's top with the slew swap was judged on run 36's database by the
   clocks, slack and electrical checks only.
-* The tops fail the crossing check, because the reset synchronizer's output also takes the pin, so
-  the raw reset reaches 214 flops outside the synchronizer chains. Without that path, a reset held
-  low from time zero reaches the port flops one edge after the locked reset bench starts to judge
-  them in simulation, and 72 of 84 random-start runs of the bench fail, as would the sign-off
-  command's gate-level runs. The locked bench would have to judge the power-up reset from one edge
-  later for a top without the path to pass.
 * The final netlists fail test=both_resets in gate-level simulation, because the four port flops
   are in the scan chains and shift scan data to the ports while both resets are held in shift
   mode, where the locked bench requires them quiet. Since commit 8e26803 the four flops stay out
   of the top's chains, which no gate-level simulation of a routed top has judged yet.
-* With both resets asserted in the first cycle of an ERROR response, the response ends with OKAY,
-  because the slave cannot tell that case from a random start at power-up (review item R47).
 * Change 2's stage on the new top stopped once on a pin without access point (DRT-1231) and routed
   cleanly in its second session, which removes that net's wiring from the start
   (`runs/reset_outputs.rst`, section 4). Change 3 routed in its first session.

@@ -258,8 +258,10 @@ reset while the gate is closed.
 ----------
 
 Each domain has its own reset pin (``core_rst_n`` and ``fabric_rst_n``). It is asserted
-asynchronously and released through a synchronizer in the top. Every other flop has a synchronous
-reset, because ASAP7 has no scan flop with an asynchronous one. The engines receive the
+asynchronously and released through a synchronizer in the top. Each synchronizer is two
+``DFFASRHQNx1`` cells with an asynchronous clear, instantiated in its wrapper, so that simulation
+with the cell models clears it at time zero under a reset held from power-up, as the silicon does.
+Every other flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous one. The engines receive the
 synchronized core reset through their own reset registers, one cycle later than the top. Pure data
 storage and data pipelines have no reset, and the class map and automaton table keep their
 contents through a core reset.

@@ -12,21 +12,32 @@ module gusto_reset_sync (
   // The output is also the asynchronous input of the other domain's view.
   /* verilator lint_off SYNCASYNCNET */
   logic stage1;
-  logic stage2;
+  logic stage1_n;
+  logic stage2_n;
   /* verilator lint_on SYNCASYNCNET */
 
-  // These two flops are left out of the scan chains. The asynchronous clear
-  // lets the output drop at once while the clock may be stopped.
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
+  // Both stages are kit flops with an asynchronous clear, left out of the
+  // scan chains. A behavioural clear acts only on a falling edge, so in
+  // simulation from a random start it would miss a reset held low from
+  // power-up. The cell models clear at time zero as the silicon does.
+  DFFASRHQNx1_ASAP7_75t_R stage1_flop (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_n_in),
+    .SETN   (1'b1),
+    .QN     (stage1_n)
+  );
 
-  assign rst_n_out = stage2;
+  assign stage1 = !stage1_n;
+
+  DFFASRHQNx1_ASAP7_75t_R stage2_flop (
+    .CLK    (clk),
+    .D      (stage1),
+    .RESETN (rst_n_in),
+    .SETN   (1'b1),
+    .QN     (stage2_n)
+  );
+
+  assign rst_n_out = !stage2_n;
 
 endmodule

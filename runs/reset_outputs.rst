@@ -180,3 +180,18 @@ power-up reset from one edge later. For the second cause, commit 8e26803 keeps t
 out of the top's scan chains. At the top's floorplan of a1478f5 the swap then left 14 flops out
 (the eight reset synchronizer flops, two synchronizer first stages and the four port registers)
 and swapped 1,100. No routed top with the change has been simulated at gate level yet.
+
+6 Correction
+============
+
+The conclusion of section 5 was wrong. The random-start failures of section 2 came from two-state
+RTL simulation, where an asynchronous clear acts only on a falling edge and a reset low from time
+zero gives none. The sign-off command's gate-level models clear such a flop at time zero, so a
+reset held from power-up holds both synchronizers before the first edge and the port flops take it
+at the first edge. The pin path was not needed, and commit 963d6fe removes it at every revision.
+The own runs from random starts give the reset pins a falling edge at 1 ps instead (``make
+lockstep``: 40 runs, 4,331,904 core cycles, pass). The same commit makes the slave complete exactly
+the first ERROR cycle that its port shows, in place of the test of FABRIC_STATUS bit 0, so a fabric
+reset in the first cycle of an ERROR response ends it with ``ahb_hresp`` 1 with the core domain in
+reset too. ``make xsim-edges`` checks both cases, and fails on the slave of commit a1478f5 at
+revisions A, D and E. The release run is recorded in the run record of release 4.0.

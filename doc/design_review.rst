@@ -318,18 +318,15 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | in flight, about five cycles each.     |          |                                        |                                  | signed off revisions A and B with it;          |
 |     |                                        |          |                                        |                                  | revisions C to E are not signed off yet.       |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
-| R47 | A reset asserted alone between two     | serious  | The four outputs come from their flops | make xsim-edges (CI and          | make xsim-edges fails on the tops of 94856d3,  |
-|     | clock edges changed s_axis_tready,     |          | in every revision, and the logic       | sign-off), at revisions A to E;  | 7 checks at each of revisions A, D and E, and  |
-|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench; run 37   | passes at revisions A to E from a1478f5. The   |
-|     | at the assertion, inside the partners' |          | the same edge. A fabric reset          |                                  | sign-off bench passes 16 of 16 items at every  |
-|     | setup and hold window.                 |          | completes an ERROR response that it    |                                  | revision, and from six random starts and all   |
-|     |                                        |          | meets in its first cycle while the     |                                  | ones in 84 of 84 runs at revisions A, C, D and |
-|     |                                        |          | core domain runs (Interface            |                                  | E. Run 37's top of revision A fails crossings, |
-|     |                                        |          | Specification, section 8.2). The four  |                                  | because the synchronizer's output takes the    |
-|     |                                        |          | port flops are not scanned.            |                                  | pin, and gate-level simulation in shift mode,  |
-|     |                                        |          |                                        |                                  | where the port flops shifted scan data (out of |
-|     |                                        |          |                                        |                                  | the chains since 8e26803, not yet judged).     |
-|     |                                        |          |                                        |                                  | With both resets asserted in the first cycle   |
-|     |                                        |          |                                        |                                  | of an ERROR response, the response ends with   |
-|     |                                        |          |                                        |                                  | OKAY. Open.                                    |
+| R47 | A reset asserted alone between two     | serious  | The four outputs come from their flops | make xsim-edges (CI and          | make xsim-edges fails on the tops of 94856d3   |
+|     | clock edges changed s_axis_tready,     |          | in every revision, and the logic       | sign-off), at revisions A to E;  | at revisions A, D and E, and on the slave of   |
+|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench; runs 37  | a1478f5 in an ERROR response with the core     |
+|     | at the assertion, inside the partners' |          | the same edge. A reset completes an    | and 39                           | domain in reset, and passes at revisions A to  |
+|     | setup and hold window.                 |          | ERROR response whose first cycle the   |                                  | E from 963d6fe. Run 39's top of revision A     |
+|     |                                        |          | port shows (Interface Specification,   |                                  | passes crossings and gatesim. Its engine       |
+|     |                                        |          | section 8.2). The four port flops are  |                                  | failed gatesim, where the top's RTL            |
+|     |                                        |          | not scanned, and each reset            |                                  | synchronizers cleared one edge late, and       |
+|     |                                        |          | synchronizer is two kit flops in its   |                                  | passes it on run 39's netlists with the        |
+|     |                                        |          | wrapper.                               |                                  | synchronizer cells of eec8d52. Not signed off  |
+|     |                                        |          |                                        |                                  | yet.                                           |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

@@ -194,4 +194,5 @@ lockstep``: 40 runs, 4,331,904 core cycles, pass). The same commit makes the sla
 the first ERROR cycle that its port shows, in place of the test of FABRIC_STATUS bit 0, so a fabric
 reset in the first cycle of an ERROR response ends it with ``ahb_hresp`` 1 with the core domain in
 reset too. ``make xsim-edges`` checks both cases, and fails on the slave of commit a1478f5 at
-revisions A, D and E. The release run is recorded in the run record of release 4.0.
+revisions A, D and E. Run 39 and the synchronizer cells that followed it are recorded in the run
+record of run 39.

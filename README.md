@@ -24,22 +24,25 @@ and `runs/gusto_dpi_revd_routed.png`, and revision E's in `runs/gusto_engine_rev
 
 ## Releases
 
-Main after release 3.0 holds three repairs of every revision that are not released yet. Each
-engine's event queue has 8 entries, so a match at every byte no longer costs a cycle: a body of
-32,768 literals that each end a match ran at 795.1 bytes per kcycle before and runs at 992.2 now
+Main after release 3.0 holds repairs of every revision that are not released yet. Each engine's
+event queue has 8 entries, so a match at every byte no longer costs a cycle: a body of 32,768
+literals that each end a match ran at 795.1 bytes per kcycle before and runs at 992.2 now
 (Specification, section 2). The hand-off constraints are written for each mode and corner with the
 port budgets as figures, and `make handoff` reads each of them alone in OpenSTA with the netlist
-(Integration Notes, section 10). The four handshake outputs come from their flops, so a reset
-changes them only at an edge of their own clock (Interface Specification, section 8.2), and
-`make xsim-edges` checks it at every revision. Runs 36 and 37 built the repaired revisions and
-gave no release. In run 37, one `make signoff` on a fresh clone of commit d18c08d with the locked
-limits beside it, which the session ended before revision E was built, the engines of revisions
-A, B and D gave SIGNOFF PASS (revision D's port skew 43.6 ps, within the 55.6 ps window that it
-missed in run 36), and revision A's top failed crossings and gate-level simulation
-(`runs/reset_outputs.rst`, section 5). Revision E's levels, judged beside it, gave the same top
-failures and an engine that passed every check but its missing record row. Until a release run
-passes, release 3.0 is the signed-off design. `make signoff` at main builds the repaired
-revisions, and each release is rebuilt from its own commit.
+(Integration Notes, section 10). The four handshake outputs come from their flops, which are not
+scanned, so a reset changes them only at an edge of their own clock (Interface Specification,
+section 8.2), and `make xsim-edges` checks it at every revision. A reset that meets the first
+cycle of an ERROR response completes it with HRESP high. Each reset synchronizer is two kit flops
+with an asynchronous clear in its wrapper, so simulation with the cell models clears it at time
+zero, and the raw reset reaches no flop outside the synchronizer chains. Runs 36, 37 and 39 built
+the repaired revisions and gave no release. In run 39, one `make signoff` on a fresh clone of
+commit 963d6fe with the locked limits beside it, revision A's top passed the crossing and
+gate-level checks, and revision A's engine failed only its gate-level check, because the top's
+behavioural synchronizers around it cleared one edge late from a random start. Commit eec8d52
+builds them from the kit cell, and the engine's gate-level check then passes 24 of 24 items on run
+39's engine netlists (`runs/reset_sync_cells.rst`). Until a release run passes, release 3.0 is the
+signed-off design. `make signoff` at main builds the repaired revisions, and each release is
+rebuilt from its own commit.
 
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and
@@ -212,14 +215,10 @@ Open in revision E:
 
 Open after release 3.0:
 
-* The repaired revisions are not signed off (runs 36 and 37, `runs/event_queue.rst` and
-  `runs/reset_outputs.rst`). The tops of revisions B to D were not judged by run 37, revision E was
-  judged beside it, and revision D's top with the slew swap was judged on run 36's database by the
-  clocks, slack and electrical checks only.
-* The final netlists fail test=both_resets in gate-level simulation, because the four port flops
-  are in the scan chains and shift scan data to the ports while both resets are held in shift
-  mode, where the locked bench requires them quiet. Since commit 8e26803 the four flops stay out
-  of the top's chains, which no gate-level simulation of a routed top has judged yet.
+* The repaired revisions are not signed off (runs 36, 37 and 39, `runs/event_queue.rst`,
+  `runs/reset_outputs.rst` and `runs/reset_sync_cells.rst`).
+* The synchronizer cells of commit eec8d52 have no layout of their own yet. Their gate-level
+  check was run on run 39's engine netlists and on the top's synthesized netlist only.
 * Change 2's stage on the new top stopped once on a pin without access point (DRT-1231) and routed
   cleanly in its second session, which removes that net's wiring from the start
   (`runs/reset_outputs.rst`, section 4). Change 3 routed in its first session.
@@ -297,7 +296,7 @@ Other targets:
 | `make formal-reve` | own proofs that revision E's mutant survivors change no output, each with a fault twin |
 | `make abstract-compare`, `abstract-compare-test` | revision D's abstracts against revision C's top and revision B's engine (outline, pins, shapes, supply pins, keep-out openings), and its fault test |
 | `make handoff`, `handoff-sdc-test` | the hand-off views of every revision and level (below), and the planted faults of its constraint read |
-| `make xsim-edges` | each reset asserted between clock edges at every revision, in mid-traffic, during a crossing read and during an ERROR response: the four handshake outputs must hold until the next edge of their clock and take their reset values there |
+| `make xsim-edges` | each reset asserted between clock edges at every revision, in mid-traffic, during a crossing read and during an ERROR response, and the fabric reset or both resets in an ERROR response with the core domain in reset: the four handshake outputs must hold until the next edge of their clock and take their reset values there, and the ERROR response must end with HRESP high |
 | `make formal` | own formal proofs of mutants that change no output, each with a fault twin that must fail |
 | `make spares-check`, `layout-check`, `skip-loop`, `scan-sim`, `flat-timing` | own checks of the routed levels (spares, SLVT share, density, keep-out, pins, macro orientation, clock skew; the skip loop's slack; scan shift; flat timing), each with a fault test (`spares-check-test`, `layout-check-test`, `skip-loop-test`, `scan-sim-fault-test`, `flat-timing-test`). `CHECK_REVISION=B` or `C` runs them on revision B or C; on revision C the spare check leaves out the spares that change 3 used |
 

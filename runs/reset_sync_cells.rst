@@ -54,6 +54,14 @@ synchronizers.
 +----------------------------------------------+------------------------------+----------------+
 | Proof of revision E's mutant 102, fault twin | (not run)                    | pass, fails    |
 +----------------------------------------------+------------------------------+----------------+
+| Top crossings and gatesim on a top routed at | (see section 4)              | 8 of 8 and 24  |
+| 4 threads on run 39's engine views           |                              | of 24 pass     |
++----------------------------------------------+------------------------------+----------------+
+
+The routed top in the last row was built from commit eec8d52 with ``make top-final THREADS=4``
+in a work tree holding run 39's engine views, to check the crossing entries' new cell names and
+the cells' models on a final netlist. It is not the layout that ``make signoff`` builds at 8
+threads, and no other check was run on it.
 
 4 Verdicts of run 39
 ====================
@@ -76,11 +84,25 @@ SS, hold at the worse of SS, TT and FF, port skew at SS, power on the workload a
 | gusto_dpi         | FAIL: levels; 28 checks    | +79.0   | +9.0   | 33.8      | 44.53    | 1.09%   |
 |                   | pass                       |         |        |           |          |         |
 +-------------------+----------------------------+---------+--------+-----------+----------+---------+
+| gusto_engine-revb | FAIL: gatesim; 27 checks   | +28.5   | +3.8   | 40.3      | 21.20    | 0.37%   |
+|                   | pass                       |         |        |           |          |         |
++-------------------+----------------------------+---------+--------+-----------+----------+---------+
+| gusto_engine-revd | FAIL: gatesim; 27 checks   | +24.2   | +6.8   | 43.6      | 17.20    | 0.36%   |
+|                   | pass                       |         |        |           |          |         |
++-------------------+----------------------------+---------+--------+-----------+----------+---------+
 
-The mutant checks caught 27 of 30 and 18 of 20 in control logic at the engine, and 27 of 30 and
-19 of 20 at the top.
+Revisions B and D failed the engine's gate-level check with the same lines in all 24 runs of each.
+The mutant checks caught 27 of 30 and 18 of 20 in control logic at revision A's engine, 27 and 17
+at revision B's, 28 and 17 at revision D's, and 27 of 30 and 19 of 20 at revision A's top.
+Revision A's own checks passed (spares, layout, skip loop, scan shift, flat timing, both levels'
+hand-off views with the read of every hand-off SDC, and the keep-out and skip-loop fault tests).
+The change stages of revisions B and C routed their tops in their first session, with no stop on
+a pin without access point.
 
 5 Not run or open
 =================
 
-The fix has no layout of its own yet, so no level of commit eec8d52 has been signed off.
+No level of commit eec8d52 has been through ``make signoff``, so none is signed off. The session
+ended run 39 before revision E's levels were built and before the tops of revisions B to D were
+judged. The static drop of the repaired design and the hand-off views of revisions C and E wait
+for the release run.

@@ -40,7 +40,8 @@ commit 963d6fe with the locked limits beside it, revision A's top passed the cro
 gate-level checks, and revision A's engine failed only its gate-level check, because the top's
 behavioural synchronizers around it cleared one edge late from a random start. Commit eec8d52
 builds them from the kit cell, and the engine's gate-level check then passes 24 of 24 items on run
-39's engine netlists (`runs/reset_sync_cells.rst`). Until a release run passes, release 3.0 is the
+39's engine netlists, as do the crossing and gate-level checks on a trial top of that commit routed
+on run 39's engine views (`runs/reset_sync_cells.rst`). Until a release run passes, release 3.0 is the
 signed-off design. `make signoff` at main builds the repaired revisions, and each release is
 rebuilt from its own commit.
 
@@ -217,11 +218,13 @@ Open after release 3.0:
 
 * The repaired revisions are not signed off (runs 36, 37 and 39, `runs/event_queue.rst`,
   `runs/reset_outputs.rst` and `runs/reset_sync_cells.rst`).
-* The synchronizer cells of commit eec8d52 have no layout of their own yet. Their gate-level
-  check was run on run 39's engine netlists and on the top's synthesized netlist only.
-* Change 2's stage on the new top stopped once on a pin without access point (DRT-1231) and routed
-  cleanly in its second session, which removes that net's wiring from the start
-  (`runs/reset_outputs.rst`, section 4). Change 3 routed in its first session.
+* The synchronizer cells of commit eec8d52 have not been through `make signoff`. Their gate-level
+  check was run on run 39's engine netlists, and the crossing and gate-level checks on a trial top
+  routed at 4 threads, with no other check.
+* Change 2's stage on the top of commit a1478f5 stopped once on a pin without access point
+  (DRT-1231) and routed cleanly in its second session, which removes that net's wiring from the
+  start (`runs/reset_outputs.rst`, section 4). In run 39 both change stages routed in their first
+  session.
 * The throughput figures with a match at every byte (992.2 and 991.1 bytes per kcycle) come from
   the bench's copy_rate run on a case of 26 one-byte patterns that is not in the case set. The
   case set holds the 1,024 matching literals of the rate case, which the bench bounds at one cycle
@@ -253,8 +256,9 @@ A's, and the bench is run on a revision D whose automaton table is gated, which 
 table-gate-fault`). Revision E gets the same, and its RTL is compared cycle by cycle with revision
 D's on every bench run and on random bodies (`make lockstep`). The edge-bound reset outputs of
 every revision are checked by `make xsim-edges`. A CI dry run of commit 7a1302c on a clean clone
-with an empty HOME passed 26 steps in 16 min 58 s, and one of commit d9de234, with nothing beside
-it, passed its 27 steps in 22 min 35 s.
+with an empty HOME passed 26 steps in 16 min 58 s, one of commit d9de234, with nothing beside it,
+passed its 27 steps in 22 min 35 s, and one of commit eec8d52 passed its 27 steps in 39 min 34 s
+beside run 39.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,

@@ -95,18 +95,20 @@ revd_pid=$!
 # ----------------------------------------------------------------------------
 # Revision E, on cores of its own once revisions A and D have their engines
 # ----------------------------------------------------------------------------
-# The engine's detailed route peaks near 17 GB, so revision E's engine waits
-# for the engine flows of revisions A and D to end, and its route meets
-# neither of theirs. The lockstep comparison reads only the RTL and uses the
-# three cores that are free meanwhile. The top is built while the engine is
-# signed off, and the top's sign-off, which reads the engine's verdict,
-# waits for it.
+# An engine's detailed route peaks near 17 GB, and revision B's change stage
+# routes the whole engine too, so revision E's engine waits for revision A's
+# engine flow and revision B's stage to end, and at most two engine routes
+# meet. Revision D's engine flow runs longest at its thread count (3 h 44 min
+# in run 39), and waiting for it too put revision E last by about an hour.
+# The lockstep comparison reads only the RTL and uses the three cores that
+# are free meanwhile. The top is built while the engine is signed off, and
+# the top's sign-off, which reads the engine's verdict, waits for it.
 REVE_THREADS=${REVE_THREADS:-4}
 {
   step lockstep_E make lockstep
   step lockstep_fault_E make lockstep-fault
   step lockstep_phases_E make lockstep-phases
-  until [ -f "$LOG_DIR/engine_flow.status" ] && [ -f "$LOG_DIR/engine_revd.status" ]; do
+  until [ -f "$LOG_DIR/engine_flow.status" ] && [ -f "$LOG_DIR/engine_revb.status" ]; do
     sleep 30
   done
 

@@ -264,12 +264,13 @@ beside run 39.
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,
 `gusto_dpi-revb`, `gusto_dpi-revc`, `gusto_dpi-revd`, `gusto_dpi-reve`). Revisions D and E are
 built beside the others at their own thread counts (`REVD_THREADS` and `REVE_THREADS`, default
-4), and revision E's engine starts once the engines of revisions A and D are routed, because
-three engines in detailed routing at once would need more than the machine's 48 GB. It fails unless every level gives SIGNOFF PASS and every own
-check passes. Its steps and logs are in `build/signoff_all/`. From an empty `build/`, revisions A
-to D took 2 h 40 min in run 27, about an hour of it in the engine's flow, and revisions A to E
-took 4 h 07 min in run 35, of which revision E's engine flow alone took 1 h 51 min after the
-engines of revisions A and D.
+4), and revision E's engine starts once revision A's engine and revision B's engine change are
+routed, because three whole-engine routes at once would need more than the machine's 48 GB. It
+fails unless every level gives SIGNOFF PASS and every own check passes. Its steps and logs are in
+`build/signoff_all/`. From an empty `build/`, revisions A to D took 2 h 40 min in run 27, about an
+hour of it in the engine's flow, and revisions A to E took 4 h 07 min in run 35. The engines with
+the 8-entry event queue take longer: in run 39, revision A's engine flow took 1 h 46 min at 8
+threads and revision D's 3 h 44 min at 4 threads, beside a CI dry run in the first 34 minutes.
 
 Other targets:
 

@@ -213,12 +213,14 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     |             |              | levels at the   |         |         |          |          |          |           |                   |
 |     |             |              | top             |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
-| 39  | 963d6fe     | both levels, | make signoff:   | +28.5 / | 0       | +4.0 ps  | 0        | 0        | 49,139,   | 6,603.6, 915.1    |
-|     | (make       | revisions A  | top A FAIL      | +79.0   |         |          |          |          | 6,352     |                   |
-|     | signoff,    | to E         | (levels),       |         |         |          |          |          |           |                   |
-|     | ended)      |              | engine A FAIL   |         |         |          |          |          |           |                   |
-|     |             |              | (gatesim); B to |         |         |          |          |          |           |                   |
-|     |             |              | E not judged    |         |         |          |          |          |           |                   |
+| 39  | 963d6fe     | both levels, | make signoff:   | +28.5 / | 0       | +3.8 ps  | 0        | 0        | 49,139,   | 6,603.6, 915.1    |
+|     | (make       | revisions A  | tops A to C     | +79.0   |         |          |          |          | 6,352     |                   |
+|     | signoff,    | to E         | FAIL (levels    |         |         |          |          |          |           |                   |
+|     | ended)      |              | only), engines  |         |         |          |          |          |           |                   |
+|     |             |              | A, B and D FAIL |         |         |          |          |          |           |                   |
+|     |             |              | (gatesim only); |         |         |          |          |          |           |                   |
+|     |             |              | D top and E not |         |         |          |          |          |           |                   |
+|     |             |              | judged          |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
@@ -286,7 +288,7 @@ The records below give the cause and the decision of each run.
   FF.
 * Run 39: Run record: run 39 and the reset synchronizer cells. One ``make signoff`` of commit
   963d6fe from an empty build folder, ended by the session. Setup slacks, cells and cell areas are
-  revision A's engine and top, and the hold slack is revision A's engine at FF.
+  revision A's engine and top, and the hold slack is revision B's engine at FF.
 
 2 Function runs
 ===============

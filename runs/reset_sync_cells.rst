@@ -90,19 +90,32 @@ SS, hold at the worse of SS, TT and FF, port skew at SS, power on the workload a
 | gusto_engine-revd | FAIL: gatesim; 27 checks   | +24.2   | +6.8   | 43.6      | 17.20    | 0.36%   |
 |                   | pass                       |         |        |           |          |         |
 +-------------------+----------------------------+---------+--------+-----------+----------+---------+
+| gusto_dpi-revb    | FAIL: levels; 29 checks    | +78.6   | +9.2   | 34.0      | 44.53    | 1.09%   |
+|                   | pass                       |         |        |           |          |         |
++-------------------+----------------------------+---------+--------+-----------+----------+---------+
+| gusto_dpi-revc    | FAIL: levels; 29 checks    | +77.3   | +9.6   | 34.6      | 44.53    | 1.09%   |
+|                   | pass                       |         |        |           |          |         |
++-------------------+----------------------------+---------+--------+-----------+----------+---------+
 
-Revisions B and D failed the engine's gate-level check with the same lines in all 24 runs of each.
-The mutant checks caught 27 of 30 and 18 of 20 in control logic at revision A's engine, 27 and 17
-at revision B's, 28 and 17 at revision D's, and 27 of 30 and 19 of 20 at revision A's top.
-Revision A's own checks passed (spares, layout, skip loop, scan shift, flat timing, both levels'
-hand-off views with the read of every hand-off SDC, and the keep-out and skip-loop fault tests).
-The change stages of revisions B and C routed their tops in their first session, with no stop on
-a pin without access point.
+Revisions B and D failed all 24 items of the engine's gate-level check with the same lines. The
+mutant checks caught 27 of 30 and 18 of 20 in control logic at revision A's engine, 27 and 17 at
+revision B's, 28 and 17 at revision D's, 27 of 30 and 19 of 20 at revision A's top, and 27 and 18 at
+the tops of revisions B and C. The tops of revisions B and C passed crossings and gatesim as
+revision A's did, and failed only levels, which reads revision B's engine. Revision A's own checks
+passed (spares, layout, skip loop, scan shift, flat timing, both levels' hand-off views with the
+read of every hand-off SDC, and the keep-out and skip-loop fault tests). The change stages of
+revisions B and C routed their tops in their first session, with no stop on a pin without access
+point.
 
 5 Not run or open
 =================
 
 No level of commit eec8d52 has been through ``make signoff``, so none is signed off. The session
-ended run 39 before revision E's levels were built and before the tops of revisions B to D were
-judged. The static drop of the repaired design and the hand-off views of revisions C and E wait
-for the release run.
+ended run 39 before revision E's levels were built, before revision D's top was judged and before
+the own checks of revisions B to E ran. The static drop of the repaired design and the hand-off
+views of revisions C and E wait for the release run.
+
+In run 39, revision E's engine started at 15:59, after revision D's engine flow, and would have
+ended its levels some eight hours after the start. ``make signoff`` now starts it after revision
+A's engine flow and revision B's engine change (15:07 in run 39). That schedule has not been run
+yet.

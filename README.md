@@ -36,9 +36,10 @@ cycle of an ERROR response completes it with HRESP high. Each reset synchronizer
 with an asynchronous clear in its wrapper, so simulation with the cell models clears it at time
 zero, and the raw reset reaches no flop outside the synchronizer chains. Runs 36, 37 and 39 built
 the repaired revisions and gave no release. In run 39, one `make signoff` on a fresh clone of
-commit 963d6fe with the locked limits beside it, revision A's top passed the crossing and
-gate-level checks, and revision A's engine failed only its gate-level check, because the top's
-behavioural synchronizers around it cleared one edge late from a random start. Commit eec8d52
+commit 963d6fe with the locked limits beside it, the tops of revisions A to C passed the crossing
+and gate-level checks and every other check but levels, and the engines of revisions A, B and D
+failed only their gate-level check, because the top's behavioural synchronizers around them
+cleared one edge late from a random start. Commit eec8d52
 builds them from the kit cell, and the engine's gate-level check then passes 24 of 24 items on run
 39's engine netlists, as do the crossing and gate-level checks on a trial top of that commit routed
 on run 39's engine views (`runs/reset_sync_cells.rst`). Until a release run passes, release 3.0 is the

@@ -31,20 +31,19 @@ literals that each end a match ran at 795.1 bytes per kcycle before and runs at 
 port budgets as figures, and `make handoff` reads each of them alone in OpenSTA with the netlist
 (Integration Notes, section 10). The four handshake outputs come from their flops, which are not
 scanned, so a reset changes them only at an edge of their own clock (Interface Specification,
-section 8.2), and `make xsim-edges` checks it at every revision. A reset that meets the first
-cycle of an ERROR response completes it with HRESP high. Each reset synchronizer is two kit flops
-with an asynchronous clear in its wrapper, so simulation with the cell models clears it at time
-zero, and the raw reset reaches no flop outside the synchronizer chains. Runs 36, 37 and 39 built
-the repaired revisions and gave no release. In run 39, one `make signoff` on a fresh clone of
-commit 963d6fe with the locked limits beside it, the tops of revisions A to C passed the crossing
-and gate-level checks and every other check but levels, and the engines of revisions A, B and D
-failed only their gate-level check, because the top's behavioural synchronizers around them
-cleared one edge late from a random start. Commit eec8d52
-builds them from the kit cell, and the engine's gate-level check then passes 24 of 24 items on run
-39's engine netlists, as do the crossing and gate-level checks on a trial top of that commit routed
-on run 39's engine views (`runs/reset_sync_cells.rst`). Until a release run passes, release 3.0 is the
-signed-off design. `make signoff` at main builds the repaired revisions, and each release is
-rebuilt from its own commit.
+section 8.2), and `make xsim-edges` checks it at every revision. A reset that meets the first cycle
+of an ERROR response completes it with HRESP high. Each reset synchronizer is two kit flops with an
+asynchronous clear in its wrapper, so simulation with the cell models clears it at time zero, and
+the raw reset reaches no flop outside the synchronizer chains. Runs 36, 37 and 39 built the repaired
+revisions and gave no release. In run 39, one `make signoff` on a fresh clone of commit 963d6fe with
+the locked limits beside it, the tops of revisions A to C passed the crossing and gate-level checks
+and every other check but levels, and the engines of revisions A, B and D failed only their
+gate-level check, because the top's behavioural synchronizers around them cleared one edge late from
+a random start. Commit eec8d52 builds them from the kit cell, and the engine's gate-level check then
+passes 24 of 24 items on run 39's engine netlists, as do the crossing and gate-level checks on a
+trial top of that commit routed on run 39's engine views (`runs/reset_sync_cells.rst`). Until a
+release run passes, release 3.0 is the signed-off design. `make signoff` at main builds the repaired
+revisions, and each release is rebuilt from its own commit.
 
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and

@@ -19,6 +19,11 @@ TOP_RESULT     := $(TOP_WORK)/results/asap7/gusto_dpi/base
 # DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
+# Detailed routes run in slots (scripts/route_slot.sh): at most two of an
+# engine and one of a top at once, as an engine's route peaks near 17 GB.
+ENGINE_ROUTE_SLOT = bash $(GUSTO_ROOT)/scripts/route_slot.sh engine 2
+TOP_ROUTE_SLOT    = bash $(GUSTO_ROOT)/scripts/route_slot.sh top 1
+
 ORFS_ENGINE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(GUSTO_ROOT)/flow/gusto_engine/config.mk \
   WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(ENGINE_VARIANT) \
@@ -55,7 +60,7 @@ engine-grt: engine-cts
 	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 grt
 
 engine-route: engine-grt
-	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 route
+	$(ENGINE_ROUTE_SLOT) $(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 route
 
 engine-final: engine-route
 	$(ORFS_ENGINE) GUSTO_BOTH_CORNERS=1 finish
@@ -112,6 +117,8 @@ top-place: $(ENGINE_VIEWS)
 	$(ORFS_TOP) place
 
 top-final: $(ENGINE_VIEWS)
+	$(ORFS_TOP) GUSTO_BOTH_CORNERS=1 grt
+	$(TOP_ROUTE_SLOT) $(ORFS_TOP) GUSTO_BOTH_CORNERS=1 route
 	$(ORFS_TOP) GUSTO_BOTH_CORNERS=1 finish
 
 top-check: top-gp

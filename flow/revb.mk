@@ -55,7 +55,7 @@ engine-revb-synth: revb-rtl
 	$(ORFS_ENGINE_REVB) GUSTO_VERILOG="$(REVB_VERILOG)" $(ENGINE_REVB)/1_2_yosys.v
 
 $(ENGINE_REVB)/6_1_fill.odb: $(ENGINE_REVA)/6_final.odb $(GUSTO_ROOT)/flow/gusto_engine/change1.tcl $(GUSTO_ROOT)/flow/common/tie_swap.tcl
-	REVB_START_DIR=$(ENGINE_REVA) $(ORFS_ENGINE_REVB) \
+	REVB_START_DIR=$(ENGINE_REVA) $(ENGINE_ROUTE_SLOT) $(ORFS_ENGINE_REVB) \
 	  RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_engine/change1.tcl RUN_LOG_NAME_STEM=5_4_change1 run
 	test -f $@
 
@@ -89,7 +89,7 @@ $(TOP_REVB)/6_1_fill.odb: $(TOP_REVA)/6_final.odb $(ENGINE_REVB)/gusto_engine_in
 	rm -f $(TOP_REVB)/eco_reroute_nets.txt
 	for attempt in 1 2 3 4; do \
 	  stem=5_4_change2; [ $$attempt -eq 1 ] || stem=5_4_change2_$$attempt; \
-	  REVB_START_DIR=$(TOP_REVA) $(ORFS_TOP_REVB) \
+	  REVB_START_DIR=$(TOP_REVA) $(TOP_ROUTE_SLOT) $(ORFS_TOP_REVB) \
 	    RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_dpi/change2.tcl RUN_LOG_NAME_STEM=$$stem run && break; \
 	  [ $$attempt -lt 4 ] && [ "$$(cat $(TOP_REVB)/eco_reroute_nets.txt 2>/dev/null | wc -l)" -eq $$attempt ] || exit 1; \
 	  echo "change2: session $$attempt stopped on a pin without access point, running again"; \

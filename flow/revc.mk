@@ -46,7 +46,7 @@ $(TOP_REVC)/6_1_fill.odb: $(TOP_REVB)/6_final.gds $(GUSTO_ROOT)/flow/gusto_dpi/c
 	rm -f $(TOP_REVC)/eco_reroute_nets.txt
 	for attempt in 1 2 3 4; do \
 	  stem=5_4_change3; [ $$attempt -eq 1 ] || stem=5_4_change3_$$attempt; \
-	  REVC_START_DIR=$(TOP_REVB) $(ORFS_TOP_REVC) \
+	  REVC_START_DIR=$(TOP_REVB) $(TOP_ROUTE_SLOT) $(ORFS_TOP_REVC) \
 	    RUN_SCRIPT=$(GUSTO_ROOT)/flow/gusto_dpi/change3.tcl RUN_LOG_NAME_STEM=$$stem run && break; \
 	  [ $$attempt -lt 4 ] && [ "$$(cat $(TOP_REVC)/eco_reroute_nets.txt 2>/dev/null | wc -l)" -eq $$attempt ] || exit 1; \
 	  echo "change3: session $$attempt stopped on a pin without access point, running again"; \

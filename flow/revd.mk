@@ -41,6 +41,7 @@ engine-revd-grt: engine-revd-cts
 	$(ORFS_ENGINE_REVD) GUSTO_BOTH_CORNERS=1 grt
 
 engine-revd-final: engine-revd-grt
+	$(ENGINE_ROUTE_SLOT) $(ORFS_ENGINE_REVD) GUSTO_BOTH_CORNERS=1 route
 	$(ORFS_ENGINE_REVD) GUSTO_BOTH_CORNERS=1 finish
 
 $(ENGINE_REVD)/gusto_engine_insertion_tt.txt:
@@ -97,6 +98,8 @@ top-revd-grt: top-revd-cts
 
 top-revd-final:
 	$(top_revd_views)
+	$(ORFS_TOP_REVD) GUSTO_BOTH_CORNERS=1 grt
+	$(TOP_ROUTE_SLOT) $(ORFS_TOP_REVD) GUSTO_BOTH_CORNERS=1 route
 	$(ORFS_TOP_REVD) GUSTO_BOTH_CORNERS=1 finish
 
 top-revd-check: top-revd-gp

@@ -42,6 +42,7 @@ engine-reve-grt: engine-reve-cts
 	$(ORFS_ENGINE_REVE) GUSTO_BOTH_CORNERS=1 grt
 
 engine-reve-final: engine-reve-grt
+	$(ENGINE_ROUTE_SLOT) $(ORFS_ENGINE_REVE) GUSTO_BOTH_CORNERS=1 route
 	$(ORFS_ENGINE_REVE) GUSTO_BOTH_CORNERS=1 finish
 
 # Each corner's view is written in a session of its own
@@ -96,6 +97,8 @@ top-reve-grt: top-reve-cts
 
 top-reve-final:
 	$(top_reve_views)
+	$(ORFS_TOP_REVE) GUSTO_BOTH_CORNERS=1 grt
+	$(TOP_ROUTE_SLOT) $(ORFS_TOP_REVE) GUSTO_BOTH_CORNERS=1 route
 	$(ORFS_TOP_REVE) GUSTO_BOTH_CORNERS=1 finish
 
 top-reve-check: top-reve-gp

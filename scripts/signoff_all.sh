@@ -63,7 +63,7 @@ own_checks() {
   step "spares_$revision" make spares-check CHECK_REVISION="$revision" FLOW_THREADS=4
   step "layout_$revision" make layout-check CHECK_REVISION="$revision" FLOW_THREADS=4
   step "skip_loop_$revision" make skip-loop CHECK_REVISION="$revision"
-  step "scan_sim_$revision" make scan-sim CHECK_REVISION="$revision" \
+  step "scan_sim_$revision" env SCAN_BUILD="$PWD/build/scan_$revision" make scan-sim CHECK_REVISION="$revision" \
     SCAN_ENGINE_NETLIST="build/signoff/gusto_engine$engine_suffix/layout/final.v" \
     SCAN_TOP_NETLIST="build/signoff/gusto_dpi$top_suffix/layout/final.v"
   step "flat_timing_$revision" env FLAT_WORK="build/flat/revision_$revision" CHECK_REVISION="$revision" \
@@ -80,38 +80,69 @@ own_checks() {
   step "handoff_${revision}_top" make "handoff-$revision-gusto_dpi" FLOW_THREADS=4
 }
 
+# wait_for NAME...: until each step has left its status file
+wait_for() {
+  local name
+  for name in "$@"; do
+    until [ -f "$LOG_DIR/$name.status" ]; do
+      sleep 30
+    done
+  done
+}
+
 # ----------------------------------------------------------------------------
-# Revision D, built beside revisions A to C on cores of its own
+# Simulations of the RTL, at low priority beside the flows
 # ----------------------------------------------------------------------------
-REVD_THREADS=${REVD_THREADS:-4}
+# The edge check comes first, as it writes the patched sources of revisions B
+# and C that revision B's engine later reads.
 {
-  step engine_revd make engine-revd-abstract FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS" &&
-    step signoff_engine_revd signoff_level gusto_engine-revd signoff/gusto_engine_revd.toml 4
-  step top_revd make top-revd-final FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS" &&
+  step xsim_edges nice make xsim-edges
+  step xsim nice make xsim
+  step xsim_D env XSIM_DESIGN=designs/gusto_dpi_revd.json XSIM_BUILD=build/xsim_revd nice make xsim
+  step xsim_E env XSIM_DESIGN=designs/gusto_dpi_reve.json XSIM_BUILD=build/xsim_reve nice make xsim
+  step lockstep_E nice make lockstep
+  step lockstep_fault_E nice make lockstep-fault
+  step lockstep_phases_E nice make lockstep-phases
+} &
+rtl_pid=$!
+
+# ----------------------------------------------------------------------------
+# Revisions D and E, each on its own from the start
+# ----------------------------------------------------------------------------
+# Revisions A, D and E build their engines side by side. Every detailed route
+# takes a slot first (scripts/route_slot.sh): an engine's route peaks near
+# 17 GB, so at most two engine routes, revision B's change stage among them,
+# and one top route run at once. Each level's sign-off runs while the top is
+# built, and the top's sign-off, which reads the engine's verdict, waits for
+# it. The own checks of each revision follow its sign-off, and each drop-in
+# comparison waits for the hand-off views that it reads.
+REVD_THREADS=${REVD_THREADS:-8}
+{
+  engine_signoff_pid=
+  if step engine_revd make engine-revd-abstract FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS"; then
+    step signoff_engine_revd signoff_level gusto_engine-revd signoff/gusto_engine_revd.toml 4 &
+    engine_signoff_pid=$!
+  fi
+  step top_revd make top-revd-final FLOW_THREADS="$REVD_THREADS" REVD_THREADS="$REVD_THREADS"
+  top_status=$?
+  [ -n "$engine_signoff_pid" ] && wait "$engine_signoff_pid"
+  [ "$top_status" -eq 0 ] &&
     step signoff_top_revd signoff_level gusto_dpi-revd signoff/gusto_dpi_revd.toml 5
+  step spares_D make spares-check-revd FLOW_THREADS=4
+  step layout_D make layout-check-revd FLOW_THREADS=4
+  step skip_loop_D make skip-loop-revd
+  step scan_sim_D env SCAN_BUILD="$PWD/build/scan_D" make scan-sim CHECK_REVISION=D
+  step flat_timing_D env FLAT_WORK=build/flat/revision_D CHECK_REVISION=D make flat-timing
+  step handoff_D_engine make handoff-D-gusto_engine FLOW_THREADS=4
+  step handoff_D_top make handoff-D-gusto_dpi FLOW_THREADS=4
+  wait_for handoff_B_engine handoff_C_top
+  step abstract_compare make abstract-compare
+  step abstract_compare_test make abstract-compare-test
 } &
 revd_pid=$!
 
-# ----------------------------------------------------------------------------
-# Revision E, on cores of its own once revisions A and D have their engines
-# ----------------------------------------------------------------------------
-# An engine's detailed route peaks near 17 GB, and revision B's change stage
-# routes the whole engine too, so revision E's engine waits for revision A's
-# engine flow and revision B's stage to end, and at most two engine routes
-# meet. Revision D's engine flow runs longest at its thread count (3 h 44 min
-# in run 39), and waiting for it too put revision E last by about an hour.
-# The lockstep comparison reads only the RTL and uses the three cores that
-# are free meanwhile. The top is built while the engine is signed off, and
-# the top's sign-off, which reads the engine's verdict, waits for it.
-REVE_THREADS=${REVE_THREADS:-4}
+REVE_THREADS=${REVE_THREADS:-8}
 {
-  step lockstep_E make lockstep
-  step lockstep_fault_E make lockstep-fault
-  step lockstep_phases_E make lockstep-phases
-  until [ -f "$LOG_DIR/engine_flow.status" ] && [ -f "$LOG_DIR/engine_revb.status" ]; do
-    sleep 30
-  done
-
   engine_signoff_pid=
   if step engine_reve make engine-reve-abstract FLOW_THREADS="$REVE_THREADS" REVE_THREADS="$REVE_THREADS"; then
     step signoff_engine_reve signoff_level gusto_engine-reve signoff/gusto_engine_reve.toml 4 &
@@ -122,6 +153,19 @@ REVE_THREADS=${REVE_THREADS:-4}
   [ -n "$engine_signoff_pid" ] && wait "$engine_signoff_pid"
   [ "$top_status" -eq 0 ] &&
     step signoff_top_reve signoff_level gusto_dpi-reve signoff/gusto_dpi_reve.toml 5
+  step spares_E make spares-check-reve FLOW_THREADS=4
+  step layout_E make layout-check-reve FLOW_THREADS=4
+  step skip_loop_E make skip-loop-reve
+  step scan_sim_E env SCAN_BUILD="$PWD/build/scan_E" make scan-sim CHECK_REVISION=E
+  step flat_timing_E env FLAT_WORK=build/flat/revision_E CHECK_REVISION=E make flat-timing
+  step registers_phases_E make registers-phases-netlist
+  step registers_phases_test_E make registers-phases-netlist-test
+  step handoff_E_engine make handoff-E-gusto_engine FLOW_THREADS=4
+  step handoff_E_top make handoff-E-gusto_dpi FLOW_THREADS=4
+  # Revision E's drop-in check reads revision D's hand-off views
+  wait_for handoff_D_engine handoff_D_top
+  step abstract_compare_E make abstract-compare-reve
+  step abstract_compare_test_E make abstract-compare-reve-test
 } &
 reve_pid=$!
 
@@ -177,47 +221,15 @@ own_checks B -revb -revb
 own_checks C -revb -revc
 
 # ----------------------------------------------------------------------------
-# Own checks of revision D
-# ----------------------------------------------------------------------------
-wait "$revd_pid"
-step spares_D make spares-check-revd FLOW_THREADS=4
-step layout_D make layout-check-revd FLOW_THREADS=4
-step skip_loop_D make skip-loop-revd
-step scan_sim_D make scan-sim CHECK_REVISION=D
-step flat_timing_D env FLAT_WORK=build/flat/revision_D CHECK_REVISION=D make flat-timing
-step xsim_D env XSIM_DESIGN=designs/gusto_dpi_revd.json XSIM_BUILD=build/xsim_revd make xsim
-step handoff_D_engine make handoff-D-gusto_engine FLOW_THREADS=4
-step handoff_D_top make handoff-D-gusto_dpi FLOW_THREADS=4
-step abstract_compare make abstract-compare
-step abstract_compare_test make abstract-compare-test
-
-# ----------------------------------------------------------------------------
-# Checks across the revisions
+# Checks across revisions A to C
 # ----------------------------------------------------------------------------
 step layer_compare make layer-compare FLOW_THREADS=4
 step layer_compare_revc make layer-compare-revc FLOW_THREADS=4
 step layer_compare_test make layer-compare-test FLOW_THREADS=4
-step xsim make xsim
-step xsim_edges make xsim-edges
 
-# ----------------------------------------------------------------------------
-# Own checks of revision E
-# ----------------------------------------------------------------------------
-# They come last because revision E's flow starts late. Its drop-in check
-# reads revision D's hand-off views, which are written above.
+wait "$rtl_pid"
+wait "$revd_pid"
 wait "$reve_pid"
-step spares_E make spares-check-reve FLOW_THREADS=4
-step layout_E make layout-check-reve FLOW_THREADS=4
-step skip_loop_E make skip-loop-reve
-step scan_sim_E make scan-sim CHECK_REVISION=E
-step flat_timing_E env FLAT_WORK=build/flat/revision_E CHECK_REVISION=E make flat-timing
-step xsim_E env XSIM_DESIGN=designs/gusto_dpi_reve.json XSIM_BUILD=build/xsim_reve make xsim
-step registers_phases_E make registers-phases-netlist
-step registers_phases_test_E make registers-phases-netlist-test
-step handoff_E_engine make handoff-E-gusto_engine FLOW_THREADS=4
-step handoff_E_top make handoff-E-gusto_dpi FLOW_THREADS=4
-step abstract_compare_E make abstract-compare-reve
-step abstract_compare_test_E make abstract-compare-reve-test
 
 # ----------------------------------------------------------------------------
 # Verdicts

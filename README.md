@@ -262,10 +262,12 @@ beside run 39.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,
-`gusto_dpi-revb`, `gusto_dpi-revc`, `gusto_dpi-revd`, `gusto_dpi-reve`). Revisions D and E are
-built beside the others at their own thread counts (`REVD_THREADS` and `REVE_THREADS`, default
-4), and revision E's engine starts once revision A's engine and revision B's engine change are
-routed, because three whole-engine routes at once would need more than the machine's 48 GB. It
+`gusto_dpi-revb`, `gusto_dpi-revc`, `gusto_dpi-revd`, `gusto_dpi-reve`). Revisions A, D and E
+build their engines side by side from the start, each at 8 threads (`THREADS`, `REVD_THREADS`
+and `REVE_THREADS`), and the RTL simulations run beside them at low priority. Every detailed route
+first takes a slot (`scripts/route_slot.sh`): at most two engine routes, revision B's engine change
+among them, and one top route run at once, because an engine's route peaks near 17 GB and three
+would need more than the machine's 48 GB. Each revision's own checks follow its sign-off runs. It
 fails unless every level gives SIGNOFF PASS and every own check passes. Its steps and logs are in
 `build/signoff_all/`. From an empty `build/`, revisions A to D took 2 h 40 min in run 27, about an
 hour of it in the engine's flow, and revisions A to E took 4 h 07 min in run 35. The engines with

@@ -110,6 +110,7 @@ through a macro, so the setup, hold, skip-loop and power figures are estimates a
 | Engine netlist size (sign-off) | at most 42,000 logic cells | 40,161 (revision D 40,004) | 27, 1edb121 |
 | SLVT share | at most 28% of cells | engine 12.0%, top 9.5% (revision D 8.7% and 0.1%) | own layout check, 27, 1edb121 |
 | Literal throughput | at least 950 bytes per kcycle | 969.1 in every revision | bench, 27, 1edb121 |
+| Literal throughput with a match at every byte (Specification, section 7.2) | at least 950 bytes per kcycle | **miss** in release 3.0: 795.1 with every literal a match and 881.9 with every 8th, measured at revisions A and E, whose copy units issue under the same rule as those of revisions B to D (4-entry event queue); 992.2 and 991.1 at main with the 8-entry queue, in no signed-off layout yet | own copy_rate run on 26 one-byte patterns, run record of the event queue, section 1 |
 | Short-copy throughput | at least 950 bytes per kcycle | 967.7 in every revision | bench, 27, 1edb121 |
 | Skipped-copy throughput | at least 6,000 bytes per kcycle | 8,098.1 in every revision | bench, 27, 1edb121 |
 | Static IR drop | at most 3% per rail (1% engine, 2% top) | engine 0.37%, top 1.08% at 30 um bump sites (revision D 0.36% and 0.88%, revision E 0.38% and 0.93%) | 27, 1edb121; revision E 38, 2747016 |

@@ -17,10 +17,14 @@ set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
 # Longest new connection of a spare gate. The held BODY_END decode of an
-# engine sits by its holding flops, up to 50 um east of the response
-# multiplexer, so one connection of the chain can reach twice the 25 um
-# spare coverage radius.
-set reach_um 50.0
+# engine sits by its holding flops. In the top with the 8-entry event queue,
+# placement puts both engines' holding flops between x = 159 and 211 um,
+# while engine 0's busy net reaches the band only at x = 50 um, so engine
+# 0's busy gate joins the spare buffer on that net 86.5 um away (run 40's
+# revision B top; 48.1 um at most on the tops of release 3.0). The guard
+# stops a mapping beyond 90 um, and the sign-off command's timing,
+# electrical and equivalence checks judge the routed result.
+set reach_um 90.0
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -64,28 +68,37 @@ proc register_inverse {pattern} {
 }
 
 # The held copy of an engine's event bit: the merge's holding flop whose D
-# input is driven by a gate that the engine's ev_data pin reaches through
-# repeaters. The flattened netlist numbers these flops across both engines,
-# so they are found from the engine's pin, not by name.
+# input the engine's ev_data pin reaches through combinational gates. The
+# flattened netlist numbers these flops across both engines, so they are
+# found from the engine's pin, not by name. Synthesis may build the select
+# in front of the flop from one gate or from several (a NOR2, an AO21 and an
+# inverter for ev_data[61] in the top with the 8-entry event queue), so the
+# search goes forward one gate level at a time, repeaters included, and
+# takes the holding flops at the first level that reaches any. Exactly one
+# must be found there. The sign-off command's equivalence check proves the
+# changed netlist equal to the one synthesized from revision C's patched
+# RTL, so a wrong flop fails there.
 proc held_event_inverse {engine pin_name} {
-  set nets [list [[$engine findITerm $pin_name] getNet]]
+  set frontier [list [[$engine findITerm $pin_name] getNet]]
+  set seen [dict create]
   set found {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach load [input_loads [lindex $nets $index]] {
-      set gate [$load getInst]
-      set output [$gate findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      if {[string match BUF* [[$gate getMaster] getName]]} {
-        lappend nets [$output getNet]
-        continue
-      }
-      foreach sink [input_loads [$output getNet]] {
-        set flop [$sink getInst]
-        if {[[$sink getMTerm] getName] eq "D" && [regexp {^u_event_merge\.held_data\[} [plain_name $flop]]} {
-          lappend found $flop
+  for {set level 0} {$level < 8 && [llength $found] == 0 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach load [input_loads $net] {
+        set gate [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [regexp {^u_event_merge\.held_data\[} [plain_name $gate]]} {
+          lappend found $gate
+          continue
         }
+        set output [$gate findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend next [$output getNet]
       }
     }
+    set frontier $next
   }
   set found [lsort -unique $found]
   if {[llength $found] != 1} {
@@ -179,9 +192,15 @@ foreach name [dict keys $sources] {
 # Each gate: name, spare kind, function, then pin and source pairs. A source
 # is a net of the table above, the output of an earlier gate, or the tie of
 # the spare's own group. The address decode is shared, and each engine gets
-# its held BODY_END decode, its busy and the read bit.
+# its held BODY_END decode, its busy and the read bit. The engine's busy net
+# also feeds the dispatcher's selection, a core-clock path, so a spare buffer
+# beside its existing load drives the new connection, and the net itself
+# gains one buffer input. Tapped directly, the new wire to engine 0's busy
+# gate (82.2 um in run 40's revision B top) cost the path from u_engine0/busy
+# to the dispatcher 10.1 ps of setup at SS.
 #   offset_zero_n = (access_address[7:0] != 0)
 #   end_held      = held & held_data[61:58] == BODY_END (4'b0011)
+#   working_b     = working, repeated
 #   busy_n        = !(working | end_held)
 #   status_bit    = read | (offset_zero & busy)
 set gates {
@@ -198,7 +217,8 @@ foreach e $engines {
     type_high$e  nand2 "held_data[$e][61:60] != 0"           [list A type_n61_$e B type_n60_$e] \
     type_low$e   nor2  "held_data[$e][59:58] == 3"           [list A type_n59_$e B type_n58_$e] \
     held_end$e   nor2  "held[$e] & held_data[$e][61:60] == 0" [list A held_n$e B type_high$e] \
-    busy_n$e     aoi22 "!(engine_busy[$e])"                  [list A1 held_end$e A2 type_low$e B1 working$e B2 tiehi] \
+    working_b$e  buf   "engine busy[$e], repeated"           [list A working$e] \
+    busy_n$e     aoi22 "!(engine_busy[$e])"                  [list A1 held_end$e A2 type_low$e B1 working_b$e B2 tiehi] \
     read_n$e     inv   "!cfg_rdata[$e][0]"                   [list A read$e] \
     status_bit$e oai22 "cfg_rdata[$e][0] | offset_zero & engine_busy[$e]" [list A1 offset_zero_n A2 busy_n$e B1 read_n$e B2 tielo]
 }

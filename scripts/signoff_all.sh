@@ -13,6 +13,17 @@ LOG_DIR=build/signoff_all
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 
+# Memory. Two engine routes, two sign-off runs and the tops' flows used all
+# of a 47 GB machine and at least 5 GB of swap in run 40, so the run stops
+# here, before any flow, where memory and swap together hold less than
+# SIGNOFF_MEMORY_GB (64 by default).
+memory_kb=$(awk '/^(MemTotal|SwapTotal):/ {sum += $2} END {print sum + 0}' /proc/meminfo 2>/dev/null)
+memory_gb=$(( ${memory_kb:-0} / 1048576 ))
+if [ "$memory_gb" -lt "${SIGNOFF_MEMORY_GB:-64}" ]; then
+  echo "signoff_all: memory and swap hold ${memory_gb} GB, less than the ${SIGNOFF_MEMORY_GB:-64} GB that the run needs; add swap"
+  exit 1
+fi
+
 # Steps may run in the background, so each leaves its exit status in
 # LOG_DIR/NAME.status and the verdicts are read from those at the end.
 step() {
@@ -199,12 +210,17 @@ wait "$engine_a_pid"
 top_a_pid=$!
 
 # ----------------------------------------------------------------------------
-# Revision B top, after the revision B engine's sign-off
+# Revision B top, once revision B's engine views are written
 # ----------------------------------------------------------------------------
-wait "$engine_b_pid"
-step top_revb make top-revb FLOW_THREADS=4
+# The change stage needs only the engine's views. The sign-offs of the tops
+# of revisions B and C read the engine's verdict, so they wait for it.
+wait_for engine_revb
+if [ "$(cat "$LOG_DIR/engine_revb.status")" = 0 ]; then
+  step top_revb make top-revb FLOW_THREADS=4
+fi
 {
-  [ "$(cat "$LOG_DIR/top_revb.status")" = 0 ] &&
+  [ "$(cat "$LOG_DIR/top_revb.status" 2>/dev/null)" = 0 ] &&
+    wait_for signoff_engine_revb &&
     step signoff_top_revb signoff_level gusto_dpi-revb signoff/gusto_dpi_revb.toml 5
 } &
 top_b_pid=$!
@@ -212,9 +228,11 @@ top_b_pid=$!
 # ----------------------------------------------------------------------------
 # Revision C top, from the routed revision B top
 # ----------------------------------------------------------------------------
-[ "$(cat "$LOG_DIR/top_revb.status")" = 0 ] &&
+[ "$(cat "$LOG_DIR/top_revb.status" 2>/dev/null)" = 0 ] &&
   step top_revc make top-revc FLOW_THREADS=4 &&
+  wait_for signoff_engine_revb &&
   step signoff_top_revc signoff_level gusto_dpi-revc signoff/gusto_dpi_revc.toml 5
+wait "$engine_b_pid"
 wait "$top_b_pid"
 wait "$top_a_pid"
 own_checks B -revb -revb

@@ -34,8 +34,10 @@ set ::spare_ties  {tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
 
 # The area target is above the 2% limit because resizing, the clock tree
 # and hold repair still add cells, about 5% of the engine's area by global
-# route.
-set area_share     0.025
+# route. The top's target is higher: its cells grow by about 15% after
+# placement (2.5% at placement gave 2.17% in run 40), and change 3 takes 21
+# of its spares in revision C, which must leave at least 2% free.
+set area_share     [expr {$level eq "gusto_dpi" ? 0.030 : 0.025}]
 set grid_pitch     30.0
 set reach_limit    24.0
 set sample_step    1.0

@@ -314,19 +314,19 @@ outline) and, for R34 to R36, of run 22 (change 3), listed in gusto-dpi Runs, se
 |     | kcycle, and one with every 8th literal |          | are queued or in flight, in every      | that each end a match            | take 1,024 and pass (commit 21743c2). On a     |
 |     | a match at 882, because the copy unit  |          | revision (specification, section 2).   |                                  | case of 26 one-byte patterns outside the case  |
 |     | issued a byte only while the 4-entry   |          |                                        |                                  | set, bodies of 32,768 matching literals run at |
-|     | event queue had a place for every byte |          |                                        |                                  | 992.2 and 991.1 bytes per kcycle. Run 36       |
-|     | in flight, about five cycles each.     |          |                                        |                                  | signed off revisions A and B with it;          |
-|     |                                        |          |                                        |                                  | revisions C to E are not signed off yet.       |
+|     | event queue had a place for every byte |          |                                        |                                  | 992.2 and 991.1 bytes per kcycle. Run 40       |
+|     | in flight, about five cycles each.     |          |                                        |                                  | (commit 639b580) signed off the engines and    |
+|     |                                        |          |                                        |                                  | tops of revisions A, B, D and E with it;       |
+|     |                                        |          |                                        |                                  | revision C's top is not signed off yet.        |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+
 | R47 | A reset asserted alone between two     | serious  | The four outputs come from their flops | make xsim-edges (CI and          | make xsim-edges fails on the tops of 94856d3   |
 |     | clock edges changed s_axis_tready,     |          | in every revision, and the logic       | sign-off), at revisions A to E;  | at revisions A, D and E, and on the slave of   |
-|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench; runs 37  | a1478f5 in an ERROR response with the core     |
-|     | at the assertion, inside the partners' |          | the same edge. A reset completes an    | and 39                           | domain in reset, and passes at revisions A to  |
-|     | setup and hold window.                 |          | ERROR response whose first cycle the   |                                  | E from 963d6fe. Run 39's top of revision A     |
-|     |                                        |          | port shows (Interface Specification,   |                                  | passes crossings and gatesim. Its engine       |
-|     |                                        |          | section 8.2). The four port flops are  |                                  | failed gatesim, where the top's RTL            |
-|     |                                        |          | not scanned, and each reset            |                                  | synchronizers cleared one edge late, and       |
-|     |                                        |          | synchronizer is two kit flops in its   |                                  | passes it on run 39's netlists with the        |
-|     |                                        |          | wrapper.                               |                                  | synchronizer cells of eec8d52. Not signed off  |
-|     |                                        |          |                                        |                                  | yet.                                           |
+|     | ev_valid, ahb_hreadyout and ahb_hresp  |          | behind each port takes the reset at    | the locked reset bench; runs 37, | a1478f5 in an ERROR response with the core     |
+|     | at the assertion, inside the partners' |          | the same edge. A reset completes an    | 39 and 40                        | domain in reset, and passes at revisions A to  |
+|     | setup and hold window.                 |          | ERROR response whose first cycle the   |                                  | E from 963d6fe. Run 40 (commit 639b580) signed |
+|     |                                        |          | port shows (Interface Specification,   |                                  | off the engines and tops of revisions A, B, D  |
+|     |                                        |          | section 8.2). The four port flops are  |                                  | and E, each passing crossings and gatesim with |
+|     |                                        |          | not scanned, and each reset            |                                  | the synchronizer cells; revision C's top is    |
+|     |                                        |          | synchronizer is two kit flops in its   |                                  | not signed off yet.                            |
+|     |                                        |          | wrapper.                               |                                  |                                                |
 +-----+----------------------------------------+----------+----------------------------------------+----------------------------------+------------------------------------------------+

@@ -289,6 +289,11 @@ budget. The power figures are listed below.
 |                            | engine 0.38% and top 0.93% in revision E (run 38, on the    |
 |                            | commit of release 3.0)                                      |
 +----------------------------+-------------------------------------------------------------+
+| Static IR drop, worst,     | Engine 0.37% and top 1.09% in revisions A and B, engine     |
+| repaired design at main    | 0.36% and top 0.89% in revision D, engine 0.38% and top     |
+| (not released)             | 0.93% in revision E (run 40, commit 639b580, where revision |
+|                            | C's top was not built)                                      |
++----------------------------+-------------------------------------------------------------+
 
 7.2 Scan
 --------

@@ -222,6 +222,14 @@ and routing, so those columns say "not run". The RTL column gives the commit who
 |     |             |              | D top and E not |         |         |          |          |          |           |                   |
 |     |             |              | judged          |         |         |          |          |          |           |                   |
 +-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
+| 40  | 639b580     | both levels, | make signoff:   | +28.5 / | 0       | +3.8 ps  | 0        | 0        | 49,139,   | 6,603.6, 924.8    |
+|     | (make       | revisions A  | eight of nine   | +60.7   |         |          |          |          | 6,533     |                   |
+|     | signoff)    | to E         | levels PASS;    |         |         |          |          |          |           |                   |
+|     |             |              | revision C's    |         |         |          |          |          |           |                   |
+|     |             |              | top not built   |         |         |          |          |          |           |                   |
+|     |             |              | (change 3's     |         |         |          |          |          |           |                   |
+|     |             |              | stage stopped)  |         |         |          |          |          |           |                   |
++-----+-------------+--------------+-----------------+---------+---------+----------+----------+----------+-----------+-------------------+
 
 The records below give the cause and the decision of each run.
 
@@ -289,6 +297,9 @@ The records below give the cause and the decision of each run.
 * Run 39: Run record: run 39 and the reset synchronizer cells. One ``make signoff`` of commit
   963d6fe from an empty build folder, ended by the session. Setup slacks, cells and cell areas are
   revision A's engine and top, and the hold slack is revision B's engine at FF.
+* Run 40: Run record: run 40 and change 3 on the repaired top. One ``make signoff`` of commit
+  639b580 from an empty build folder on the schedule with route slots. Setup slacks, cells and cell
+  areas are revision A's engine and top, and the hold slack is revision B's engine at FF.
 
 2 Function runs
 ===============

@@ -24,26 +24,37 @@ and `runs/gusto_dpi_revd_routed.png`, and revision E's in `runs/gusto_engine_rev
 
 ## Releases
 
-Main after release 3.0 holds repairs of every revision that are not released yet. Each engine's
-event queue has 8 entries, so a match at every byte no longer costs a cycle: a body of 32,768
-literals that each end a match ran at 795.1 bytes per kcycle before and runs at 992.2 now
-(Specification, section 2). The hand-off constraints are written for each mode and corner with the
-port budgets as figures, and `make handoff` reads each of them alone in OpenSTA with the netlist
-(Integration Notes, section 10). The four handshake outputs come from their flops, which are not
-scanned, so a reset changes them only at an edge of their own clock (Interface Specification,
-section 8.2), and `make xsim-edges` checks it at every revision. A reset that meets the first cycle
-of an ERROR response completes it with HRESP high. Each reset synchronizer is two kit flops with an
-asynchronous clear in its wrapper, so simulation with the cell models clears it at time zero, and
-the raw reset reaches no flop outside the synchronizer chains. Runs 36, 37 and 39 built the repaired
-revisions and gave no release. In run 39, one `make signoff` on a fresh clone of commit 963d6fe with
-the locked limits beside it, the tops of revisions A to C passed the crossing and gate-level checks
-and every other check but levels, and the engines of revisions A, B and D failed only their
-gate-level check, because the top's behavioural synchronizers around them cleared one edge late from
-a random start. Commit eec8d52 builds them from the kit cell, and the engine's gate-level check then
-passes 24 of 24 items on run 39's engine netlists, as do the crossing and gate-level checks on a
-trial top of that commit routed on run 39's engine views (`runs/reset_sync_cells.rst`). Until a
-release run passes, release 3.0 is the signed-off design. `make signoff` at main builds the repaired
-revisions, and each release is rebuilt from its own commit.
+Release 3.0 (commit 2747016) is the last layout that is finished and signed off. It has three faults
+that main repairs and that no signed-off layout holds yet:
+
+* Each engine's 4-entry event queue costs about one cycle per MATCH event. A body of 32,768 literals
+  that each end a match runs at 795.1 bytes per kcycle, and one with every 8th literal a match at
+  881.9, against at least 950 (Specification, section 7.2). Main's 8-entry queue runs them at 992.2
+  and 991.1 (`runs/event_queue.rst`).
+* A reset asserted alone between clock edges changes `s_axis_tready`, `ev_valid`, `ahb_hreadyout`
+  and `ahb_hresp` at the assertion, inside the partners' setup and hold window, and a fabric reset
+  in the first cycle of an ERROR response can end it with OKAY. At main the four outputs come from
+  flops outside the scan chains and change only at an edge of their own clock, the slave completes
+  an ERROR response that its port has shown with HRESP high, each reset synchronizer is two kit
+  flops in its wrapper, and `make xsim-edges` checks every revision (Interface Specification,
+  section 8.2).
+* The hand-off `func.sdc` and `shift.sdc` read only where the sign-off command's helper is
+  installed. At main each mode is written at each corner with the port budgets as figures, and `make
+  handoff` reads each file alone in OpenSTA with the netlist (Integration Notes, section 10).
+
+Run 40, one `make signoff` on a fresh clone of commit 639b580 with the locked limits beside it, gave
+SIGNOFF PASS at eight of the nine levels of the repaired design, the engines and tops of revisions
+A, B, D and E, and every own check of those revisions passed but the one that reads revision C's
+views. Their static drops are in the Integration Notes, section 7.1. Revision C's top was not built,
+because change 3's stage did not find the holding flops that it rewires in the new top. Commit
+bf03a24 mends the stage, and on a copy of run 40's routed revision B top revision C's top then gave
+SIGNOFF PASS (setup +60.1 ps at SS) and passed every own check but the spare check, which found
+1.94% of the top's cell area still free after change 3, below 2%. Commit 3f70125 gives the top
+spares for 3% of its cell area at placement, where it had 2.5%; on run 40's engine views the rebuilt
+revision A top then holds 2.58%, change 3 leaves 2.36% free in revision C, and the flow reads +40.6
+ps of setup at the top (+62.0 ps in run 40), with no level of it signed off yet. No release has been
+made since release 3.0. `make signoff` at main builds the repaired revisions, and each release is
+rebuilt from its own commit (`runs/run_40.rst`).
 
 Release 3.0 is commit 2747016. One `make signoff` on a fresh clone of that commit with an empty
 `build/` and the locked limits beside it (run 35, 4 h 07 min, revisions A to C at 8 threads and
@@ -217,15 +228,23 @@ Open in revision E:
 
 Open after release 3.0:
 
-* The repaired revisions are not signed off (runs 36, 37 and 39, `runs/event_queue.rst`,
-  `runs/reset_outputs.rst` and `runs/reset_sync_cells.rst`).
-* The synchronizer cells of commit eec8d52 have not been through `make signoff`. Their gate-level
-  check was run on run 39's engine netlists, and the crossing and gate-level checks on a trial top
-  routed at 4 threads, with no other check.
-* Change 2's stage on the top of commit a1478f5 stopped once on a pin without access point
-  (DRT-1231) and routed cleanly in its second session, which removes that net's wiring from the
-  start (`runs/reset_outputs.rst`, section 4). In run 39 both change stages routed in their first
-  session.
+* The repaired design is not signed off at every level. Run 40 gave SIGNOFF PASS at eight of the
+  nine levels. Revision C's top waits for a release run with change 3's mended stage and the top's
+  larger spare set, which have run only in trials on copies of run 40's work tree
+  (`runs/run_40.rst`).
+* On the repaired top, change 3 joins engine 0's busy gate to a spare buffer 86.3 um away, beyond
+  twice the 25 um spare coverage radius (48.1 um at most on the tops of release 3.0), because both
+  engines' holding flops sit between x = 159 and 211 um and engine 0's busy net reaches the band
+  only at x = 50 um. Its other connections reach 29.3 um at most.
+* Change 2's and change 3's stages can stop on a pin without access point (DRT-1231). The stage then
+  runs again with that net's wiring removed from the start, in up to four sessions
+  (`runs/reset_outputs.rst`, section 4). In runs 39 and 40 change 2's stage, and change 3's stage
+  in its trial on run 40's revision B top, routed in their first session.
+* Revision D's skip loop keeps 152.2 ps in run 40, 2.2 ps above the 150 ps that the own check holds
+  it to (the specification asks for at least 0 in revision D; release 3.0 kept 287.3 ps).
+* `make signoff` needs memory and swap of 64 GB together, and stops at its start on a machine with
+  less. In run 40 two engine routes, two sign-off runs and the tops' flows filled the machine's 47
+  GB and used at least 5 GB of swap, which was added to the machine during the run.
 * The throughput figures with a match at every byte (992.2 and 991.1 bytes per kcycle) come from
   the bench's copy_rate run on a case of 26 one-byte patterns that is not in the case set. The
   case set holds the 1,024 matching literals of the rate case, which the bench bounds at one cycle
@@ -246,34 +265,32 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-tests, checks that the generated test cases are up to date, runs the
 four-state reset simulation in Icarus and its fault test, runs `signoff run signoff/gusto_dpi.toml
---only lock,design,bench,coverage,mutants` and the engine's lock, design, bench and coverage
-checks, takes the engine through placement with its placement, floorplan and scan checks and their
-fault test, checks that no combinational path runs between the engines' pins at the top, runs
-`signoff run --early` on both levels, and ends with a count of passed and failed steps. It also
-runs the erratum test of every revision in its own mode, and the test's two fault directions (`make
+--only lock,design,bench,coverage,mutants` and the engine's lock, design, bench and coverage checks,
+takes the engine through placement with its placement, floorplan and scan checks and their fault
+test, checks that no combinational path runs between the engines' pins at the top, runs `signoff run
+--early` on both levels, and ends with a count of passed and failed steps. It also runs the erratum
+test of every revision in its own mode, and the test's two fault directions (`make
 busy-status-faults`). Revision D gets the same function checks, its engine's flow through placement
-with its checks and early sign-off, and the early check of its synthesized top, beside revision
-A's, and the bench is run on a revision D whose automaton table is gated, which must fail (`make
+with its checks and early sign-off, and the early check of its synthesized top, beside revision A's,
+and the bench is run on a revision D whose automaton table is gated, which must fail (`make
 table-gate-fault`). Revision E gets the same, and its RTL is compared cycle by cycle with revision
-D's on every bench run and on random bodies (`make lockstep`). The edge-bound reset outputs of
-every revision are checked by `make xsim-edges`. A CI dry run of commit 7a1302c on a clean clone
-with an empty HOME passed 26 steps in 16 min 58 s, one of commit d9de234, with nothing beside it,
-passed its 27 steps in 22 min 35 s, and one of commit eec8d52 passed its 27 steps in 39 min 34 s
-beside run 39.
+D's on every bench run and on random bodies (`make lockstep`). The edge-bound reset outputs of every
+revision are checked by `make xsim-edges`. A CI dry run of commit 6459681 on a clean clone with an
+empty HOME passed its 27 steps in 21 min 32 s.
 
 `make signoff` builds revisions A to E from a clean checkout and signs them off at nine levels
 (`gusto_engine`, `gusto_engine-revb`, `gusto_engine-revd`, `gusto_engine-reve`, `gusto_dpi`,
-`gusto_dpi-revb`, `gusto_dpi-revc`, `gusto_dpi-revd`, `gusto_dpi-reve`). Revisions A, D and E
-build their engines side by side from the start, each at 8 threads (`THREADS`, `REVD_THREADS`
-and `REVE_THREADS`), and the RTL simulations run beside them at low priority. Every detailed route
-first takes a slot (`scripts/route_slot.sh`): at most two engine routes, revision B's engine change
-among them, and one top route run at once, because an engine's route peaks near 17 GB and three
-would need more than the machine's 48 GB. Each revision's own checks follow its sign-off runs. It
-fails unless every level gives SIGNOFF PASS and every own check passes. Its steps and logs are in
-`build/signoff_all/`. From an empty `build/`, revisions A to D took 2 h 40 min in run 27, about an
-hour of it in the engine's flow, and revisions A to E took 4 h 07 min in run 35. The engines with
-the 8-entry event queue take longer: in run 39, revision A's engine flow took 1 h 46 min at 8
-threads and revision D's 3 h 44 min at 4 threads, beside a CI dry run in the first 34 minutes.
+`gusto_dpi-revb`, `gusto_dpi-revc`, `gusto_dpi-revd`, `gusto_dpi-reve`). Revisions A, D and E build
+their engines side by side from the start, each at 8 threads (`THREADS`, `REVD_THREADS` and
+`REVE_THREADS`), and the RTL simulations run beside them at low priority. Every detailed route first
+takes a slot (`scripts/route_slot.sh`): at most two engine routes, revision B's engine change among
+them, and one top route run at once, because an engine's route peaks near 17 GB. Revision B's top
+change starts once revision B's engine views are written, and each revision's own checks follow its
+sign-off runs. The run needs memory and swap of 64 GB together and stops at its start where they
+hold less (`SIGNOFF_MEMORY_GB`). It fails unless every level gives SIGNOFF PASS and every own check
+passes. Its steps and logs are in `build/signoff_all/`. From an empty `build/`, revisions A to E
+took 4 h 07 min in run 35 (release 3.0) and 3 h 40 min in run 40, where revision B's top change
+still waited 38 min for revision B's engine sign-off.
 
 Other targets:
 
